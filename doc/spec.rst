@@ -1,0 +1,535 @@
+.. ============================================================================
+.. spec.rst
+.. Sighnaghi-DDC engine specification
+.. ============================================================================
+
+==================================
+Sighnaghi-DDC Engine Specification
+==================================
+
+1 Design
+========
+
+The engine drives one feedline of a kinetic-inductance detector readout SoC.
+It synthesizes up to five resonator tones into one complex DAC stream, and
+down-converts the returning ADC stream into the same number of decimated I/Q
+channels. Each channel watches its own output for a pulse and sends framed
+records of pre- and post-trigger samples to the SoC. The engine is one hardened
+partition, implemented flat in ASAP7 as the level ``ddc_engine`` (top module
+``ddc_engine``).
+
+The parameter ``CHANNELS`` sets the number of channels. It is 4 in the
+implemented partition, and the RTL accepts 2 to 5. Memories, MACs and CORDICs
+scale with it.
+
+The main figures are given in the table below.
+
+=============================  ===============================================
+Item                           Value
+=============================  ===============================================
+Sample clock                   clk_core, 1.4 GHz (714 ps)
+DAC and ADC                    one complex 16-bit sample each per clk_core cycle
+Channel output                 one 16-bit I/Q sample per 64 clk_core cycles
+                               (21.875 MS/s)
+Decimation                     CIC 8, half-band 2, half-band 2, FIR 2
+Tone latency                   19 clk_core cycles from accumulator to DAC pins
+                               (limit 22)
+Memories                       2 fakeregfile_64x64 and 8 fakeram7_256x32 per
+                               channel
+Control                        32-bit AHB-Lite slave on hclk (250 MHz)
+Event frames                   64-bit valid/ready stream on clk_div4 (350 MHz)
+=============================  ===============================================
+
+Data flows from the west edge, where the converter PHY abuts the block, to the
+east edge, where the SoC takes frames and drives the AHB-Lite bus. The units
+are listed in the table below. Per-channel units are instantiated once per
+channel inside ``ddc_channel``.
+
+====================  ==============  ==========  ===========================================
+Unit                  Module          Clock       Function
+====================  ==============  ==========  ===========================================
+Converter interface   ddc_conv_if     clk_core    ADC and DAC registers at the pins, ADC
+                                                  broadcast to the channels
+Phase accumulator     ddc_phase_acc   clk_core    32-bit accumulator with reload, mixer angle
+Tone CORDIC           ddc_cordic      clk_core    rotates (AMPL, 0) by the accumulator phase
+Tone adder            ddc_tone_sum    clk_core    masks idle channels, sums, saturates
+Mixer CORDIC          ddc_cordic      clk_core    rotates the ADC sample by the mixer angle
+CIC integrators       ddc_cic_integ   clk_core    four 30-bit integrators per I and Q
+CIC combs             ddc_cic_comb    clk_div2    four combs, decimation by 8
+Half-band 1           ddc_halfband    clk_div2    11 taps, decimation by 2
+Half-band 2           ddc_halfband    clk_div4    15 taps, decimation by 2
+Final FIR             ddc_fir         clk_div4    32 symmetric programmable taps, by 2
+Trigger               ddc_trigger     clk_div4    squared distance from baseline
+Capture               ddc_capture     clk_div4    2,048-sample history, freeze, readout
+Framer                ddc_framer      clk_div4    arbitration, 64-bit frames
+Registers             ddc_regs        hclk        AHB-Lite slave, staging registers
+Configuration         ddc_cfg_xfer    hclk,       apply handshake, active configuration
+transfer                              clk_core,
+                                      clk_div4
+Clock and reset       ddc_clkgen      clk_core    dividers, clock muxes, reset sequencer,
+                                                  time base
+====================  ==============  ==========  ===========================================
+
+The ports, the register map, the frame format and the outcome of every
+conflict between requests are specified in the interface document
+(Sighnaghi-DDC Engine Interface). This document specifies the function.
+
+2 Clocks, Resets and the Time Base
+==================================
+
+2.1 Clocks
+----------
+
+The clocks are listed in the table below.
+
+============  ==================================  ==========  ==========================
+Clock         Source                              Period      Setup / hold uncertainty
+============  ==================================  ==========  ==========================
+clk_core      port clk_core, southwest corner     714 ps      21 / 8 ps
+clk_div2      divider on clk_core, clock mux      1,428 ps    43 / 8 ps
+clk_div4      divider on clk_core, clock mux      2,856 ps    86 / 8 ps
+hclk          port hclk, east edge                4,000 ps    120 / 8 ps
+clk_div4_out  clk_div4 forwarded to its port      2,856 ps    86 / 8 ps
+adc_clk       clk_core forwarded to its port      714 ps      21 / 8 ps
+============  ==================================  ==========  ==========================
+
+clk_div2 and clk_div4 are synchronous to clk_core, and each of their rising
+edges coincides with a rising edge of clk_core. hclk is asynchronous to the
+other clocks. Between clk_core and a divided clock the setup uncertainty is the
+larger of the two clocks' values. Every path between clk_core, clk_div2 and
+clk_div4 is an ordinary single-cycle path. Every crossing to or from hclk uses
+a two-stage synchronizer, or data held stable while a synchronized signal
+qualifies it, and is bounded to 1.0 ns.
+
+The divider flip-flops sit in ``ddc_clkgen`` beside the clock pin and are
+clocked from a tap at the root of the clk_core tree, outside its balancing.
+Each divider output passes through a clock mux (``ddc_clock_mux``) that selects
+clk_core while scan_mode is high.
+
+2.2 Core reset
+--------------
+
+rst_core_n resets the three synchronous domains together. It is asserted
+asynchronously and must stay low for at least 8 clk_core cycles. While it is
+low:
+
+* the dividers are stopped, so clk_div2, clk_div4 and clk_div4_out stay low;
+* dac_i, dac_q and frame_valid are forced to 0 through the asynchronous
+  assertion of the synchronized reset;
+* the active configuration is cleared, so every channel is disabled with all
+  settings zero, and any record in progress is abandoned;
+* the AHB-Lite slave, its staging registers and a pending apply are kept.
+  STATUS.CORE_RESET reads 1, and a pending apply waits until the core is out
+  of reset.
+
+The release is synchronized to clk_core by two flip-flops. The dividers then
+start in phase, and the first rising edge of clk_div4 (and of clk_div2) comes
+at most 8 clk_core cycles after the first clk_core rising edge at which
+rst_core_n is sampled high. The reset sequencer on clk_div4 keeps all three
+domains in reset for 8 rising edges of clk_div4, with the clocks running, and
+releases them together at the 8th edge. The release register sits on balanced
+clk_div4 sinks, so each release path is an ordinary single-cycle path.
+
+2.3 Time base
+-------------
+
+The core time T counts clk_core rising edges. T is 0 at the 8th rising edge of
+clk_div4 after a core reset, which is the release edge, and increases by one at
+each later clk_core rising edge. So the first clk_core edge at which the core
+registers see the reset released is T = 1. Rising edges of clk_div2 fall on
+even T, and those of clk_div4 on T that are multiples of 4. Every phase below
+is stated in T, and a register value "after edge T" is the value that the
+register holds during the cycle that follows edge T.
+
+``ddc_clkgen`` keeps free-running counters of T on the three clocks (T modulo
+64 on clk_core, T/2 modulo 32 on clk_div2 and T/4 modulo 16 on clk_div4), and a
+32-bit count of output periods, floor(T/64), on clk_div4. Every decimation
+phase and every timestamp derives from these counters and never from a
+counter behind a channel's clock gate, so a channel that is stopped and started
+again keeps the same phases.
+
+2.4 AHB reset
+-------------
+
+hresetn resets the hclk domain. It is asserted asynchronously, released through
+a two-stage synchronizer on hclk, and must stay low for at least 32 hclk cycles.
+During the reset ahb_hreadyout is 1 and ahb_hresp is 0, and no transfer is
+accepted. On the first hclk edge of the reset the apply request is cleared. The
+staging registers and the other AHB registers are cleared only once the core
+has dropped its acknowledge, so that a destination that is loading an apply
+never sees its data change. The minimum length of 32 hclk cycles covers the
+longest such wait (the wait for an output boundary plus both synchronizers),
+so every register reads its reset value in the first cycle after the release.
+The core keeps running on its active configuration.
+
+2.5 Modes
+---------
+
+The engine has two modes. In the functional mode (``func``) scan_mode and
+scan_en are low. In scan shift (``shift``) both are high, clk_core and hclk run
+at 100 MHz, and the flip-flops of the divided domains shift on clk_core through
+the clock muxes. While scan_mode is high the reset synchronizer outputs follow
+their reset pins directly, so the tester controls the resets. Every clock gate
+has its test enable on scan_en. The plan is 16 chains on clk_core-derived
+flip-flops (scan_in and scan_out bits 0 to 15) and 2 chains on hclk flip-flops
+(bits 16 and 17), balanced in length and stitched by placement. Chains never
+mix the two groups, and reset synchronizers and the first stage of every
+synchronizer are left off the chains. Until the chains are stitched, scan_out is
+tied low.
+
+3 Tone Path
+===========
+
+3.1 Phase accumulator
+---------------------
+
+Each channel has a 32-bit phase accumulator ``acc`` on the ungated clk_core. It
+runs whether the channel is enabled or not:
+
+* acc(T) = acc(T - 1) + FREQ, modulo 2\ :sup:`32`, in every cycle;
+* an apply at edge T\ :sub:`a` that includes the channel takes effect from
+  the accumulator value acc(T\ :sub:`a` + 1). That value is PHASE if the new
+  CTRL.RELOAD bit is set, and acc(T\ :sub:`a`) plus the new FREQ otherwise.
+
+The new AMPL, DELAY and ENABLE likewise apply to acc(T) from
+T = T\ :sub:`a` + 1 on, so every setting of an apply starts with one
+accumulator value. The phase is unsigned, and a full turn is 2\ :sup:`32`. A
+core reset clears acc. The mixer angle of the channel is
+-(acc(T) + DELAY) modulo 2\ :sup:`32`, registered one cycle after acc.
+
+3.2 CORDIC
+----------
+
+Both CORDICs are instances of one rotator. It takes a vector (x, y) of two
+signed 16-bit values and an unsigned 32-bit angle, and returns the vector
+rotated counter-clockwise by that angle and scaled by the CORDIC gain
+K = 1.646760258, as two signed 18-bit values. The result is defined exactly by
+the steps below. Every quantity is two's complement, and ``>>>`` is an
+arithmetic shift to the right (rounding towards minus infinity).
+
+1. Angle. Only the top 20 bits of the angle are used: a = angle[31:12].
+2. Quadrant. q = ((a + 2\ :sup:`17`) modulo 2\ :sup:`20`) >>> 18, so q is the
+   multiple of a quarter turn nearest to a. The residual z\ :sub:`0` is
+   a - q x 2\ :sup:`18`, taken modulo 2\ :sup:`20` as a signed 20-bit value, so
+   -2\ :sup:`17` <= z\ :sub:`0` < 2\ :sup:`17`.
+3. Pre-rotation. With X = x x 16 and Y = y x 16 as signed 22-bit values, the
+   vector (X\ :sub:`0`, Y\ :sub:`0`) is (X, Y), (-Y, X), (-X, -Y) or (Y, -X)
+   for q = 0, 1, 2 or 3.
+4. Iterations i = 0 to 15. d = +1 if z\ :sub:`i` >= 0, else -1.
+
+   * X\ :sub:`i+1` = X\ :sub:`i` - d x (Y\ :sub:`i` >>> i)
+   * Y\ :sub:`i+1` = Y\ :sub:`i` + d x (X\ :sub:`i` >>> i)
+   * z\ :sub:`i+1` = z\ :sub:`i` - d x ATAN[i]
+
+   X and Y are 22-bit and z is 20-bit. No step overflows for 16-bit inputs.
+5. Output. x_out = (X\ :sub:`16` + 8) >>> 4 and y_out = (Y\ :sub:`16` + 8) >>> 4,
+   each 18 bits.
+
+The arctangent table holds ATAN[i] = round(2\ :sup:`20` x atan(2\ :sup:`-i`) / 2π),
+as listed below.
+
+==  ========  ==  ======  ==  ====  ==  ====
+i   ATAN      i   ATAN    i   ATAN  i   ATAN
+==  ========  ==  ======  ==  ====  ==  ====
+0   131072    4   10417   8   652   12  41
+1   77376     5   5213    9   326   13  20
+2   40884     6   2607    10  163   14  10
+3   20753     7   1304    11  81    15  5
+==  ========  ==  ======  ==  ====  ==  ====
+
+The rotator has 17 register stages and no input register: inputs present in
+the cycle that ends at edge t give outputs after edge t + 16. Stage 1 holds
+the pre-rotation merged with iteration 0, stages 2 to 16 hold iterations 1 to
+15, and stage 17 holds the rounded output. The direction bits come from the
+angle path one stage ahead of the data.
+
+3.3 Tone and DAC
+----------------
+
+The tone CORDIC of channel c rotates (AMPL, 0) by acc(T). Its output,
+tone\ :sub:`c`\ (T), is K x AMPL x (cos, sin) of the phase, so AMPL is the
+tone amplitude at the DAC divided by K. A single tone reaches full scale at
+AMPL = 19,897.
+
+The tone adder sums the channels whose tone is live and saturates the sum to
+16 bits:
+
+  dac(T + 19) = sat16( sum over c of E\ :sub:`c`\ (T) x tone\ :sub:`c`\ (T) )
+
+for I and Q separately, where sat16 clamps to -32,768 and 32,767 and
+dac(T + 19) is the value on dac_i and dac_q after edge T + 19. E\ :sub:`c`\ (T)
+is the channel's effective enable (section 6.1) as it applies to acc(T). The
+sum is exact (21 bits) before saturation.
+
+The latency from the accumulator to the DAC pins is 19 cycles, budgeted in the
+table below. Each row is one register stage on clk_core.
+
+=====================  ======  ==============================================
+Stage                  Cycles  Content
+=====================  ======  ==============================================
+Accumulator            0       phase register, reference point
+Fold                   1       quadrant selection merged with iteration 0
+Iterations 1 to 15     15      one iteration each
+Output                 1       rounding to 18 bits
+Tone sum               1       enable mask, sum, saturation to 16 bits
+DAC register           1       drives dac_i and dac_q
+Total                  19      three spare stages against the limit of 22
+=====================  ======  ==============================================
+
+While no channel is live, dac_i and dac_q are 0.
+
+4 Receive Path
+==============
+
+4.1 Mixer
+---------
+
+The ADC sample on adc_i and adc_q at edge T, adc(T), is registered at the pins
+and broadcast to every channel through one more register. The mixer CORDIC of
+channel c rotates it by the mixer angle of the same accumulator value:
+
+  r(T) = CORDIC( adc(T), -(acc(T) + DELAY) )
+
+so r is an 18-bit complex sequence at the clk_core rate. The loop from the
+accumulator through the tone path, the PHY, the cable and back to the mixer is
+therefore fixed: a tone leaves the DAC pins 19 cycles after its accumulator
+value, and software programs DELAY as the phase that the accumulator advances
+over the measured loop delay.
+
+4.2 CIC decimator
+-----------------
+
+The CIC filter has four stages, a decimation of 8 and a differential delay of
+1. Its integrators run on clk_core and its combs on clk_div2, with 30-bit
+modular arithmetic. Its output is exactly
+
+  v(n) = sum over j = 0..28 of h\ :sub:`cic`\ [j] x r(n - j), modulo 2\ :sup:`30`
+
+  c(m) = (v(8m + 7) + 32) >>> 6, as a signed 24-bit value
+
+where h\ :sub:`cic` are the coefficients of (1 + z\ :sup:`-1` + ... +
+z\ :sup:`-7`)\ :sup:`4` (1, 4, 10, 20, 35, 56, 84, 120, 161, 204, 246, 284, 315, 336, 344, then
+the same in reverse), whose
+sum is 4,096. The integrators may split their adders into registered halves,
+provided the decimated values are exactly these.
+
+4.3 Half-band filters
+---------------------
+
+Both half-band filters decimate by 2 and have fixed coefficients in units of
+2\ :sup:`-17`:
+
+=====  ======  =================================================================
+Filter  Taps   Coefficients h[0] to h[N-1]
+=====  ======  =================================================================
+HB1    11      307, 0, -5779, 0, 38240, 65536, 38240, 0, -5779, 0, 307
+HB2    15      -219, 0, 2257, 0, -9055, 0, 39785, 65536, 39785, 0, -9055, 0,
+               2257, 0, -219
+=====  ======  =================================================================
+
+HB1 runs on clk_div2 and keeps 24 bits. HB2 runs on clk_div4 and keeps 8 more
+fractional bits, so it delivers 32 bits:
+
+  b(p) = sat24( (sum over j of h1[j] x c(2p + 1 - j) + 2\ :sup:`16`) >>> 17 )
+
+  a(q) = sat32( (sum over j of h2[j] x b(2q + 1 - j) + 2\ :sup:`8`) >>> 9 )
+
+where satN clamps to the signed N-bit range.
+
+4.4 Final FIR
+-------------
+
+The final FIR has 32 symmetric taps set by 16 programmable 18-bit signed
+coefficients COEF[0] to COEF[15], shared by all channels, and decimates by 2.
+It pre-adds each symmetric pair to 33 bits, accumulates 16 products in 56 bits,
+and rounds and saturates to the 16-bit output:
+
+  y(k) = sat16( (sum over j = 0..15 of COEF[j] x (a(2k + 1 - j) + a(2k - 30 + j)) + 2\ :sup:`31`) >>> 32 )
+
+for I and Q with the same coefficients. COEF[0] weighs the newest and the
+oldest sample of the window.
+
+Output sample k therefore uses the mixer outputs up to r(64k + 63), and each
+channel delivers one I/Q sample y(k) every 64 clk_core cycles. The index k is
+the sample's timestamp. Each channel keeps its FIR history in two two-port
+64x64 memories written with the same samples, one word a complex sample
+({Q[31:0], I[31:0]}). Each clk_div4 cycle memory A reads the newer and memory
+B the older sample of one symmetric pair, so the I and Q MACs each take one
+pre-added pair per cycle and 16 pairs per output.
+
+The FIR gain at DC is the sum of the 32 taps over 2\ :sup:`17`. With that sum
+at 2\ :sup:`17`, the overall gain from the ADC to the output is K / 2, about
+0.82.
+
+5 Trigger, Capture and Records
+==============================
+
+5.1 Trigger
+-----------
+
+Each output sample is compared with the channel's baseline (BASE_I, BASE_Q):
+
+  dist(k) = min( (y\ :sub:`I`\ (k) - BASE_I)\ :sup:`2` + (y\ :sub:`Q`\ (k) - BASE_Q)\ :sup:`2`, 2\ :sup:`32` - 1 )
+
+with 17-bit differences. The sample hits when dist(k) > THRESH, unsigned.
+
+5.2 History
+-----------
+
+Each channel writes its output samples into a circular history of 2,048
+samples, held in eight 256x32 memories. Sample k goes to bank k modulo 8 at
+address (k / 8) modulo 256, as {I[15:0], Q[15:0]}. The history is written
+every 16 clk_div4 cycles while the channel runs and is not frozen, and read
+only while it is frozen, so a bank never sees a read and a write in one cycle.
+
+5.3 Record sequence
+-------------------
+
+A record holds PRE = 2 x RECORD.PRE_PAIRS samples before the trigger sample,
+and POST = 2 x (RECORD.POST_PAIRS + 1) samples from the trigger sample on. The
+channel steps through the states below.
+
+1. Holdoff. After a core reset, an apply that includes the channel, or an
+   apply that loads the coefficients, the channel skips 32 output samples.
+   The first sample counted is k\ :sub:`0` = T\ :sub:`a` / 64 + 32, where
+   T\ :sub:`a` is the apply edge. The 32 samples cover the refill of the CIC,
+   half-band and FIR histories.
+2. Arming. From k\ :sub:`0`, or from the first sample written after a record
+   was sent, the channel counts written samples. It is armed once the count
+   reaches PRE, so every pre-trigger sample belongs to the current setting and
+   follows the last record.
+3. Trigger. The first armed sample that hits is the trigger sample t. Its
+   index is latched as the record's timestamp.
+4. Post-trigger. The channel writes samples up to t + POST - 1 and then
+   freezes. Writes stop, and the channel requests readout.
+5. Readout. The framer sends the header and then the samples t - PRE to
+   t + POST - 1, two per word, oldest first. When the last word has been
+   accepted on the frame port the channel unfreezes and returns to arming
+   with a count of 0.
+
+A channel that is not enabled neither arms nor triggers. An apply that
+includes the channel while its record is in progress (from the trigger sample
+until the last word is accepted) does not end the record. The record is sent
+complete, its header's CHANGED bit is set if the apply came before the last
+post-trigger sample was written, and the channel enters the holdoff once the
+record has been sent.
+
+5.4 Framer
+----------
+
+The framer serves frozen channels in round-robin order, starting with the
+channel after the one it served last, and sends each record whole. It reads two
+banks per clk_div4 cycle, registers the read data and holds it in a two-word
+skid buffer, so that a stall on frame_ready never depends on the memory
+outputs. frame_ready drives the load enable of the frame output registers
+directly, so a word moves at every clk_div4 edge at which frame_valid and
+frame_ready are both high. The frame format is given in the interface
+document.
+
+6 Enables, Configuration and Clock Gating
+=========================================
+
+6.1 Effective enable
+--------------------
+
+Each channel has one effective enable. It is high while the active
+CTRL.ENABLE bit is set, and also from the channel's trigger sample until the
+last word of that record has been accepted, so a disable during a record takes
+effect only once the record has been sent. The effective enable is used, in
+every domain, for the channel's clock gates, for the mask E\ :sub:`c` at the
+tone adder and for the trigger. A disabled channel adds nothing to the DAC.
+
+6.2 Apply
+---------
+
+Software writes the staging registers on the AHB-Lite bus and then writes the
+APPLY register with a mask of channels and a coefficient bit. The apply
+request is synchronized once, into clk_core. The core loads the staged values
+of the selected channels, and the coefficients if selected, into the active
+registers at the next output boundary, an edge T\ :sub:`a` with T\ :sub:`a`
+modulo 64 = 0, that follows the synchronized rising request. On clk_core the
+apply takes effect from the accumulator value acc(T\ :sub:`a` + 1), as section
+3.1 states. The clk_div4 part
+of the active configuration (baseline, threshold, record lengths and
+coefficients) loads at the same edge, timed from clk_core by an ordinary
+synchronous path, so each apply takes effect in both domains at one edge. The
+core latches T\ :sub:`a` as APPLY_TIME, then acknowledges.
+
+The request and acknowledge form a four-phase handshake. From the APPLY write
+until the acknowledge has fallen again, the apply is busy. While it is busy the
+staging registers and APPLY refuse writes with an ERROR response, so each apply
+loads exactly the values present when it was requested. The bus is never
+stalled, because the core may be in reset.
+
+An apply written within the first 16 clk_core cycles after an output boundary
+(T modulo 64 below 16) is loaded at the next boundary, 64 cycles later at
+most. The worst-case wait from the APPLY write to the load is 64 clk_core
+cycles plus the synchronizer.
+
+6.3 Clock gating
+----------------
+
+Every clock gate is an instance of ``ddc_clock_gate``, an integrated clock gate
+with its test enable on scan_en. The wrapper ORs its domain's synchronized
+reset into the enable, so every gated register sees clock edges, and therefore
+its synchronous reset, while the reset is held. The gates stop each channel's
+logic in each domain while its effective enable is low, and the staging
+register banks between their writes. A channel's clk_core gate stays open for
+24 cycles after the effective enable falls, so that the CORDIC and integrator
+pipelines drain, and opens one cycle before an apply edge that includes the
+channel. The phase accumulators, the tone adder, the time base and the
+active configuration registers are never gated.
+
+When a stopped channel starts again, its filter histories hold old samples.
+The holdoff of section 5.3 covers their refill, and every output sample from
+k\ :sub:`0` on equals the one that the channel would have given had it run
+without a stop.
+
+7 Memories
+==========
+
+Every memory is reached only through a wrapper, ``ddc_sram_2p64x64`` for the
+FIR history and ``ddc_sram_256x32`` for the capture history. Both macros use
+the project's own behavioural models (rtl/models), checked against the pins of
+the kit's LEF, because the kit's fakeregfile model has other ports and both kit
+models OR a write into the old word and drive unknown values while the macro is
+not enabled.
+
+The models behave as listed below. Both clocks of the two-port memory, and the
+clock of the single-port memory, are the channel's gated clk_div4.
+
+==================  ===========================================================
+Macro               Behaviour
+==================  ===========================================================
+fakeram7_256x32     At a rising clk edge with ce_in high: we_in high writes
+                    wd_in to addr_in, we_in low reads addr_in to rd_out.
+                    rd_out holds its value otherwise, and during a write.
+fakeregfile_64x64   At a rising wclk edge with wen_in high, each bit of
+                    wdata_in whose wmask_in bit is 1 is written to waddr_in.
+                    At a rising rclk edge with ren_in high, raddr_in is read to
+                    rdata_out. rdata_out holds its value otherwise. A read of
+                    the word being written returns the old word.
+==================  ===========================================================
+
+8 Verification Figures
+======================
+
+The testbench prints three figures that the limits hold. Each is given in the
+table below.
+
+=========================  ========  ==============================================
+Figure                     Limit     Measured as
+=========================  ========  ==============================================
+output_interval_cycles     64        the longest interval in clk_core cycles between
+                                     successive output samples of one channel in
+                                     the sustained workload, that is 64 times the
+                                     largest step of the sample index between
+                                     neighbouring samples of a record, each record
+                                     checked sample by sample against the model
+tone_latency_cycles        22        clk_core cycles from the accumulator reload
+                                     (edge APPLY_TIME + 1) to the first DAC sample
+                                     that carries the new tone
+divider_align_cycles       8         clk_core cycles from the first clk_core edge
+                                     that samples rst_core_n high to the first
+                                     rising edge of clk_div4_out
+=========================  ========  ==============================================
