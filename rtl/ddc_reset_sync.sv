@@ -1,0 +1,29 @@
+// ============================================================================
+// ddc_reset_sync.sv
+// Reset synchronizer, asynchronous assert, synchronous release
+// ============================================================================
+
+module ddc_reset_sync (
+    input  logic clk,
+    input  logic reset_n_in,
+    input  logic scan_mode,
+    output logic reset_n_out
+);
+
+    logic sync_stage1;
+    logic sync_stage2;
+
+    always_ff @(posedge clk or negedge reset_n_in) begin
+        if (!reset_n_in) begin
+            sync_stage1 <= 1'b0;
+            sync_stage2 <= 1'b0;
+        end else begin
+            sync_stage1 <= 1'b1;
+            sync_stage2 <= sync_stage1;
+        end
+    end
+
+    // Scan bypass, the tester drives the reset pin directly
+    assign reset_n_out = scan_mode ? reset_n_in : sync_stage2;
+
+endmodule
