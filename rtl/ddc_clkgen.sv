@@ -1,0 +1,156 @@
+// ============================================================================
+// ddc_clkgen.sv
+// Clock dividers, reset sequencer and time base
+// ============================================================================
+
+module ddc_clkgen (
+    input  logic        clk_core,
+    input  logic        rst_core_n,
+    input  logic        scan_mode,
+
+    output logic        clk_div2,
+    output logic        clk_div4,
+    output logic        core_reset_n_async,
+    output logic        rst_core,
+    output logic        rst_div2,
+    output logic        rst_div4,
+    output logic        core_in_reset,
+
+    output logic [5:0]  core_count,
+    output logic [4:0]  div2_count,
+    output logic [3:0]  div4_count,
+    output logic [31:0] frame_time
+);
+
+    localparam logic [2:0] HOLD_LAST = 3'd6;
+    localparam logic [2:0] HOLD_DONE = 3'd7;
+
+    logic       divider2;
+    logic       divider4;
+    logic       dividers_running;
+    logic [2:0] hold_count;
+    logic       hold_core;
+    logic       hold_div2;
+    logic       hold_div4;
+
+    // ------------------------------------------------------------------------
+    // Core reset synchronizer
+    // ------------------------------------------------------------------------
+
+    ddc_reset_sync u_reset_sync (
+        .clk         (clk_core),
+        .reset_n_in  (rst_core_n),
+        .scan_mode   (scan_mode),
+        .reset_n_out (core_reset_n_async)
+    );
+
+    // ------------------------------------------------------------------------
+    // Dividers
+    // ------------------------------------------------------------------------
+
+    // Both dividers leave reset on one clk_core edge, so clk_div2 and
+    // clk_div4 rise first together and every later rising edge of each
+    // falls on a clk_core rising edge.
+    //
+    // Blocking assignments put the divided clock edges in the same
+    // simulation step as the clk_core edge, before any register updates.
+    // With nonblocking ones the divided-clock registers would sample the
+    // new values of clk_core registers. divider4 is assigned first so that
+    // it reads the old divider2.
+    /* verilator lint_off BLKSEQ */
+    always_ff @(posedge clk_core) begin
+        divider4 = core_reset_n_async & (divider4 ^ ~divider2);
+        divider2 = core_reset_n_async & ~divider2;
+    end
+    /* verilator lint_on BLKSEQ */
+
+    always_ff @(posedge clk_core) begin
+        dividers_running <= core_reset_n_async;
+    end
+
+    ddc_clock_mux u_mux_div2 (
+        .clk_divided (divider2),
+        .clk_bypass  (clk_core),
+        .scan_mode   (scan_mode),
+        .clk_out     (clk_div2)
+    );
+
+    ddc_clock_mux u_mux_div4 (
+        .clk_divided (divider4),
+        .clk_bypass  (clk_core),
+        .scan_mode   (scan_mode),
+        .clk_out     (clk_div4)
+    );
+
+    // ------------------------------------------------------------------------
+    // Reset sequencer
+    // ------------------------------------------------------------------------
+
+    // dividers_running is still low at the first clk_div4 edge, which sets
+    // the hold. The release comes at the 8th clk_div4 edge, edge T = 0.
+    always_ff @(posedge clk_div4) begin
+        if (!dividers_running) begin
+            hold_count <= 3'd0;
+        end else if (hold_count != HOLD_DONE) begin
+            hold_count <= hold_count + 3'd1;
+        end
+    end
+
+    always_ff @(posedge clk_div4) begin
+        if (!dividers_running) begin
+            hold_core <= 1'b1;
+            hold_div2 <= 1'b1;
+            hold_div4 <= 1'b1;
+        end else if (hold_count == HOLD_LAST) begin
+            hold_core <= 1'b0;
+            hold_div2 <= 1'b0;
+            hold_div4 <= 1'b0;
+        end
+    end
+
+    // Domain resets, held from the pin while the dividers are stopped
+    assign rst_core = scan_mode ? ~rst_core_n : (hold_core | ~dividers_running);
+    assign rst_div2 = scan_mode ? ~rst_core_n : (hold_div2 | ~dividers_running);
+    assign rst_div4 = scan_mode ? ~rst_core_n : (hold_div4 | ~dividers_running);
+
+    always_ff @(posedge clk_core) begin
+        core_in_reset <= rst_core;
+    end
+
+    // ------------------------------------------------------------------------
+    // Time base
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk_core) begin
+        if (rst_core) begin
+            core_count <= 6'd0;
+        end else begin
+            core_count <= core_count + 6'd1;
+        end
+    end
+
+    always_ff @(posedge clk_div2) begin
+        if (rst_div2) begin
+            div2_count <= 5'd0;
+        end else begin
+            div2_count <= div2_count + 5'd1;
+        end
+    end
+
+    always_ff @(posedge clk_div4) begin
+        if (rst_div4) begin
+            div4_count <= 4'd0;
+        end else begin
+            div4_count <= div4_count + 4'd1;
+        end
+    end
+
+    always_ff @(posedge clk_div4) begin
+        if (rst_div4) begin
+            frame_time <= 32'd0;
+        end else if (div4_count == 4'd15) begin
+            frame_time <= frame_time + 32'd1;
+        end
+    end
+
+endmodule
