@@ -1,0 +1,144 @@
+# ============================================================================
+# Makefile
+# Build targets for ddc_engine
+# ============================================================================
+
+PROJECT_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+DESIGN        := ddc_engine
+CHANNELS      ?= 4
+BUILD_DIR     ?= $(PROJECT_DIR)/build/$(DESIGN)
+STAMP_DIR     := $(BUILD_DIR)/stamps
+
+include $(PROJECT_DIR)/tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------------
+
+FLOW_HOME     ?= /opt/orfs/flow
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
+LIB_DIR       := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR       := $(PLATFORM_DIR)/lef
+
+VT_TAGS       := R L SL
+SYNTH_LIB_FILES := $(foreach vt,$(VT_TAGS), \
+                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
+SRAM_LIB_FILES  := $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeregfile_64x64.lib
+TECH_LEF        := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEF_FILES  := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_LEF_FILES  := $(LEF_DIR)/fakeram7_256x32.lef $(LEF_DIR)/fakeregfile_64x64.lef
+PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7*
+
+# ----------------------------------------------------------------------------
+# Sources and stage keys
+# ----------------------------------------------------------------------------
+
+RTL_FILES     ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+FUNC_SDC      := $(PROJECT_DIR)/constraints/$(DESIGN).func.sdc
+SHIFT_SDC     := $(PROJECT_DIR)/constraints/$(DESIGN).shift.sdc
+SDC_FILES     := $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
+
+# A stage is redone when the content of its inputs changes, since the build
+# folder outlives each checkout and file dates say nothing.
+content_key    = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
+
+SYNTH_KEY     := $(call content_key,$(RTL_FILES) $(SDC_FILES) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk,$(CHANNELS) $(SYNTH_EFFORT))
+FLOORPLAN_KEY := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,config.mk scan_common.tcl outline.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl save_floorplan.tcl),$(SYNTH_KEY))
+PLACE_KEY     := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,pins.tcl scan_stitch.tcl save_place.tcl),$(FLOORPLAN_KEY))
+CTS_KEY       := $(call content_key,$(PROJECT_DIR)/flow/config.mk,$(PLACE_KEY))
+ROUTE_KEY     := $(call content_key,$(PROJECT_DIR)/flow/config.mk,$(CTS_KEY))
+
+SYNTH_DIR     := $(BUILD_DIR)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).synth.v
+FLOW_WORK     := $(BUILD_DIR)/flow
+RESULTS_DIR   := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
+REPORTS_DIR   := $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
+
+LAYOUT_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+                 NUM_CORES=$(TOOL_THREADS) $(LAYOUT_FLOW_ARGS)
+
+.PHONY: all synth floorplan place cts route check picture clean
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(STAMP_DIR)/synth.$(SYNTH_KEY)
+
+$(STAMP_DIR)/synth.$(SYNTH_KEY):
+	@test -n "$(RTL_FILES)" || { echo "no RTL in rtl/"; exit 1; }
+	mkdir -p $(SYNTH_DIR) $(STAMP_DIR)
+	rm -f $(STAMP_DIR)/synth.*
+	$(call run_synthesis,$(SYNTH_DIR),$(SYNTH_DIR),$(FUNC_SDC),$(RTL_FILES))
+	SYNTH_NETLIST=$(SYNTH_NETLIST) LIB_FILES="$(SYNTH_LIB_FILES) $(SRAM_LIB_FILES)" \
+	LEF_FILES="$(TECH_LEF) $(CELL_LEF_FILES) $(SRAM_LEF_FILES)" DESIGN_NAME=$(DESIGN) \
+	UNIT_REPORT=$(SYNTH_DIR)/unit_cells.rst \
+	$(call run_layout_script,$(PROJECT_DIR)/flow/unit_cells.tcl,$(SYNTH_DIR)/unit_cells.log)
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Floorplan, placement, clock tree and routing
+# ----------------------------------------------------------------------------
+
+floorplan: $(STAMP_DIR)/floorplan.$(FLOORPLAN_KEY)
+
+$(STAMP_DIR)/floorplan.$(FLOORPLAN_KEY): $(STAMP_DIR)/synth.$(SYNTH_KEY)
+	rm -f $(STAMP_DIR)/floorplan.* $(STAMP_DIR)/place.* $(STAMP_DIR)/cts.* $(STAMP_DIR)/route.*
+	mkdir -p $(RESULTS_DIR)
+	cp $(SYNTH_NETLIST) $(RESULTS_DIR)/1_2_yosys.v
+	echo "source $(FUNC_SDC)" > $(RESULTS_DIR)/1_2_yosys.sdc
+	$(LAYOUT_FLOW) do-1_synth do-floorplan
+	touch $@
+
+place: $(STAMP_DIR)/place.$(PLACE_KEY)
+
+$(STAMP_DIR)/place.$(PLACE_KEY): $(STAMP_DIR)/floorplan.$(FLOORPLAN_KEY)
+	rm -f $(STAMP_DIR)/place.* $(STAMP_DIR)/cts.* $(STAMP_DIR)/route.*
+	$(LAYOUT_FLOW) do-place
+	touch $@
+
+cts: $(STAMP_DIR)/cts.$(CTS_KEY)
+
+$(STAMP_DIR)/cts.$(CTS_KEY): $(STAMP_DIR)/place.$(PLACE_KEY)
+	rm -f $(STAMP_DIR)/cts.* $(STAMP_DIR)/route.*
+	$(LAYOUT_FLOW) do-cts
+	touch $@
+
+route: $(STAMP_DIR)/route.$(ROUTE_KEY)
+
+$(STAMP_DIR)/route.$(ROUTE_KEY): $(STAMP_DIR)/cts.$(CTS_KEY)
+	rm -f $(STAMP_DIR)/route.*
+	$(LAYOUT_FLOW) do-route
+	touch $@
+
+# ----------------------------------------------------------------------------
+# Checks and pictures
+# ----------------------------------------------------------------------------
+
+PLACED_DEF    ?= $(RESULTS_DIR)/3_place.def
+
+check: place
+	LEF_FILES="$(TECH_LEF) $(CELL_LEF_FILES) $(SRAM_LEF_FILES)" DEF_FILE=$(PLACED_DEF) \
+	CONFIG_FILE=$(PROJECT_DIR)/flow/config.mk \
+	$(call run_layout_script,$(PROJECT_DIR)/flow/check_floorplan.tcl,$(REPORTS_DIR)/check_floorplan.log) \
+	|| { cat $(REPORTS_DIR)/check_floorplan.log; exit 1; }
+	cat $(REPORTS_DIR)/check_floorplan.log
+
+picture: place
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(CELL_LEF_FILES) $(SRAM_LEF_FILES)" \
+	DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(BUILD_DIR)/place.png \
+	openroad -no_init -exit $(PROJECT_DIR)/flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+# ----------------------------------------------------------------------------
+# Simulation, models and benches
+# ----------------------------------------------------------------------------

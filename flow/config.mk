@@ -1,0 +1,104 @@
+# ============================================================================
+# config.mk
+# Layout flow settings for ddc_engine on ASAP7
+# ============================================================================
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export PLATFORM               = asap7
+export DESIGN_NAME            = ddc_engine
+export DESIGN_NICKNAME        = ddc_engine
+export FLOW_VARIANT           = base
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# RVT comes first, so taps, ties and fill are RVT; LVT and SLVT are loaded for
+# sizing and threshold swaps.
+export ASAP7_USE_VT           = RVT LVT SLVT
+export CORNER                 = WC
+
+export SRAM_LEFS              = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                                $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export SRAM_LIBS              = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+                                $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
+export ADDITIONAL_LEFS        += $(SRAM_LEFS)
+export ADDITIONAL_LIBS        += $(SRAM_LIBS)
+
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS)
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS)
+
+# The platform sets this list later, so the override is needed. DFFHQx4 has
+# no scan twin, and scan flops and clock gates come only from the scan swap
+# and the RTL.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+export SDC_FILE               = $(PROJECT_DIR)/constraints/ddc_engine.func.sdc
+export DDC_SDC_FILE           = $(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export PLACE_SITE             = asap7sc7p5t
+export DDC_UTILIZATION        = 0.63
+export DDC_DIE_MARGIN         = 2.16
+export DDC_LOGIC_WEST_WIDTH   = 68.0
+export DDC_PIN_CHANNEL        = 5.0
+export DDC_TAP_DISTANCE       = 25
+
+export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL    = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL            = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL                = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL           = $(FLOW_DIR)/save_floorplan.tcl
+
+export MACRO_PLACE_HALO       = 1 1
+export MACRO_ROWS_HALO_X      = 0.5
+export MACRO_ROWS_HALO_Y      = 0.54
+
+# ----------------------------------------------------------------------------
+# Pins and routing layers
+# ----------------------------------------------------------------------------
+
+export IO_PLACER_H            = M4 M6
+export IO_PLACER_V            = M5
+export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl
+
+export MIN_ROUTING_LAYER      = M2
+export MIN_CLK_ROUTING_LAYER  = M4
+export MAX_ROUTING_LAYER      = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/save_place.tcl
+
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT        = 100
+export SKIP_LAST_GASP         = 0
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Clock sources by port or instance, as the chains' domain split needs them
+export DDC_CLOCK_SOURCES      = clk_core clk_core hclk hclk \
+                                u_clkgen.u_mux_div2.u_cell clk_div2 \
+                                u_clkgen.u_mux_div4.u_cell clk_div4
+
+# Reset synchronizers and synchronizer first stages stay plain flops
+export DDC_SCAN_EXCLUDE       = *u_reset_sync.* *sync_stage1*

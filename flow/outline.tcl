@@ -1,0 +1,88 @@
+# ============================================================================
+# outline.tcl
+# Die and core sized from the synthesized area
+# ============================================================================
+
+source [file join [file dirname [info script]] scan_common.tcl]
+
+set db     [ord::get_db]
+set block  [ord::get_db_block]
+set dbu    [expr {double([$block getDefUnits])}]
+
+set utilization  $::env(DDC_UTILIZATION)
+set margin       $::env(DDC_DIE_MARGIN)
+set west_width   $::env(DDC_LOGIC_WEST_WIDTH)
+set pin_channel  $::env(DDC_PIN_CHANNEL)
+set tap_distance $::env(DDC_TAP_DISTANCE)
+
+# ----------------------------------------------------------------------------
+# Areas from the netlist
+# ----------------------------------------------------------------------------
+
+set cell_area    0.0
+set scan_growth  0.0
+set macro_area   0.0
+set macro_count  0
+set macro_width  0.0
+
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area  [expr {$macro_area + $area}]
+        set macro_width [expr {max($macro_width, [$master getWidth] / $dbu)}]
+        incr macro_count
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    set twin [scan_twin [$master getName]]
+    if {$twin ne "" && ![scan_excluded [$inst getName]]} {
+        set twin_master [$db findMaster $twin]
+        set twin_area [expr {[$twin_master getWidth] * [$twin_master getHeight] / $dbu / $dbu}]
+        set scan_growth [expr {$scan_growth + $twin_area - $area}]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Core from area and macro row length
+# ----------------------------------------------------------------------------
+
+set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
+set tap_area   [expr {[$tap_master getWidth] * [$tap_master getHeight] / $dbu / $dbu}]
+set row_height 0.27
+set grid       2.16
+
+set per_row    [expr {$macro_count / 2}]
+set row_length [expr {$per_row * $macro_width + $per_row / 2 * $pin_channel}]
+set min_width  [expr {$west_width + $row_length}]
+
+# Taps depend on the core, so the size is found twice
+set tap_total 0.0
+for {set pass 0} {$pass < 2} {incr pass} {
+    set need [expr {($cell_area + $scan_growth + $macro_area + $tap_total) / $utilization}]
+    set height_by_area  [expr {(-2.0 * $margin + sqrt(4.0 * $margin * $margin + 8.0 * $need)) / 4.0}]
+    set height_by_width [expr {($min_width - 2.0 * $margin) / 2.0}]
+    set core_height [expr {ceil(max($height_by_area, $height_by_width) / $grid) * $grid}]
+    set core_width  [expr {2.0 * $core_height + 2.0 * $margin}]
+    set rows        [expr {round($core_height / $row_height)}]
+    set tap_total   [expr {$rows * (ceil($core_width / $tap_distance) + 2) * $tap_area}]
+}
+
+set die_width  [expr {$core_width + 2.0 * $margin}]
+set die_height [expr {$core_height + 2.0 * $margin}]
+set core_area  [expr {$core_width * $core_height}]
+set used       [expr {$cell_area + $scan_growth + $macro_area + $tap_total}]
+
+puts "Outline derivation"
+puts [format "  cells            %10.1f um2" $cell_area]
+puts [format "  scan growth      %10.1f um2" $scan_growth]
+puts [format "  taps             %10.1f um2" $tap_total]
+puts [format "  macros           %10.1f um2  (%d)" $macro_area $macro_count]
+puts [format "  core needed      %10.1f um2  at %.0f%%" $need [expr {100.0 * $utilization}]]
+puts [format "  macro row        %10.2f um   from x = %.1f um" $row_length $west_width]
+puts [format "  core             %10.3f x %.3f um" $core_width $core_height]
+puts [format "  die              %10.3f x %.3f um" $die_width $die_height]
+puts [format "  utilization      %10.1f %%" [expr {100.0 * $used / $core_area}]]
+
+set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]
