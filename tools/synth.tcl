@@ -1,0 +1,69 @@
+# ============================================================================
+# synth.tcl
+# gatesyn synthesis of ddc_engine to ASAP7 cells
+# ============================================================================
+
+set top          $::env(DESIGN_NAME)
+set output_dir   $::env(SYNTH_DIR)
+set report_dir   $::env(SYNTH_REPORT_DIR)
+
+set_thread_count $::env(NUM_CORES)
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+# Standard cells first, since the first file sets the units (ps, fF); the
+# macros' typical views come last.
+foreach lib $::env(SYNTH_LIB_FILES) {
+    read_liberty $lib
+}
+foreach lib $::env(SYNTH_MACRO_LIB_FILES) {
+    read_liberty $lib
+}
+
+read_lef -tech $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(SYNTH_LEFS)] {
+    read_lef $lef
+}
+
+# DFFHQx4 has no scan twin, and the scan swap after the floorplan needs every
+# flop to be a DFFHQN.
+set_dont_use [concat $::env(DONT_USE_CELLS) {DFFHQx4* DFFLQ* SDF* ICG*}]
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+set_design_rules -same_polarity
+
+# Registers stay as written, so that the sign-off RTL check can pair them.
+set_register_policy keep
+set_keep_registers
+
+read_rtl -top $top -parameter CHANNELS=$::env(CHANNELS) $::env(SYNTH_RTL_FILES)
+
+# Units keep their borders, so that the flat netlist names every cell by the
+# unit that holds it; each is still built with the whole design's times.
+set_keep_hierarchy -in_place $::env(SYNTH_KEEP_MODULES)
+
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+# Five percent of late derate beyond the constraints' own leaves room for
+# what placement and the clock tree lose.
+set_layout_estimate -figures {derate 0.05}
+
+# ----------------------------------------------------------------------------
+# Build and write
+# ----------------------------------------------------------------------------
+
+synthesize -effort $::env(SYNTH_EFFORT)
+
+report_results                   > $report_dir/synth_results.txt
+report_estimate -path_count 4    > $report_dir/synth_estimate.txt
+report_cell_usage                > $report_dir/synth_cells.txt
+report_checks -path_count 20     > $report_dir/synth_paths.txt
+report_self_check                > $report_dir/synth_self_check.txt
+
+write_netlist -flat $output_dir/$top.synth.v
+write_register_record -flat $output_dir/$top.registers.tsv
