@@ -81,10 +81,16 @@ module ddc_fir (
 
   // Accumulation phase
   // The first pair of an output reaches the MAC while div4_count is 3, which
-  // is also the cycle in which the previous sum is complete.
+  // is also the cycle in which the previous sum is complete. The strobe is
+  // registered because it selects all 112 accumulator inputs.
   logic accumulate_start;
 
-  assign accumulate_start = (div4_count == 4'd3);
+  always_ff @(posedge clk) begin
+    if (rst)
+      accumulate_start <= 1'b0;
+    else
+      accumulate_start <= (div4_count == 4'd2);
+  end
 
   logic [1:0][15:0] result;
 
