@@ -5,7 +5,7 @@
 
 module ddc_halfband #(
   parameter int TAPS      = 11,
-  parameter int OUT_WIDTH = 24
+  parameter int OUT_WIDTH = (TAPS == 11) ? 24 : 32
 ) (
   input  logic                 clk,
   input  logic [2:0]           phase,
