@@ -8,7 +8,7 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
-gui::set_display_controls "Nets/*"          visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 0.25 $::env(IMAGE_FILE)
+save_image -resolution 0.25 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $::env(IMAGE_FILE)

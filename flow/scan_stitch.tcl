@@ -32,13 +32,22 @@ foreach inst [$block getInsts] {
 # Chains per domain
 # ----------------------------------------------------------------------------
 
-# The core-derived flops share chains 0 to 15 in proportion to their counts,
-# so that every chain holds one functional clock and its length is balanced.
-set core_total [expr {[llength $flops(clk_core)] + [llength $flops(clk_div2)] + [llength $flops(clk_div4)]}]
-set chains(clk_div2) [expr {max(1, round(16.0 * [llength $flops(clk_div2)] / $core_total))}]
-set chains(clk_div4) [expr {max(1, round(16.0 * [llength $flops(clk_div4)] / $core_total))}]
-set chains(clk_core) [expr {16 - $chains(clk_div2) - $chains(clk_div4)}]
-set chains(hclk)     2
+# The core-derived flops share chains 0 to 15 so that every chain holds one
+# functional clock: each further chain goes to the domain whose chains are
+# longest, which keeps the longest chain short.
+foreach domain {clk_core clk_div2 clk_div4} {
+    set chains($domain) 1
+}
+for {set spare 13} {$spare > 0} {incr spare -1} {
+    set longest clk_core
+    foreach domain {clk_div2 clk_div4} {
+        if {[llength $flops($domain)] * $chains($longest) > [llength $flops($longest)] * $chains($domain)} {
+            set longest $domain
+        }
+    }
+    incr chains($longest)
+}
+set chains(hclk) 2
 
 # Each chain takes a vertical slice of its domain's flops, runs south along
 # the slice's west half and back north along its east half, so that it starts
