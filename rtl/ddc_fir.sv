@@ -138,6 +138,7 @@ module ddc_fir (
   end
 
   // Output index
+  // y(k) reaches the outputs at edge 64k + 208, by which frame_time holds k + 3.
   always_ff @(posedge clk) begin
     if (accumulate_start)
       y_index <= frame_time - 32'd3;
