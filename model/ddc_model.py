@@ -32,7 +32,7 @@ CIC_TAPS = (1,   4,   10,  20,  35,  56,  84,  120, 161, 204, 246, 284, 315,
             10,  4,   1)
 
 # ############################################################################
-# Readings of the specification
+# Model choices
 # ############################################################################
 
 # A coefficient load puts every channel into holdoff. It is also taken to
@@ -40,18 +40,18 @@ CIC_TAPS = (1,   4,   10,  20,  35,  56,  84,  120, 161, 204, 246, 284, 315,
 COEF_APPLY_INCLUDES_EVERY_CHANNEL = True
 
 # Output sample k takes the coefficients loaded at the last apply edge at or
-# before 64k. Samples between that edge and the holdoff end are never checked,
-# so the choice only fixes what out<c>.mem holds there.
+# before 64k. The RTL mixes old and new taps in the samples between that edge
+# and the holdoff end, so out<c>.mem holds no exact value for them.
 def coefficient_sample(apply_time):
     return apply_time // CYCLES_PER_OUTPUT
 
 # Cycles from r(64k + 63) to the history write of sample k. The RTL sets the
 # real figure. The model uses it only to order writes against apply edges and
-# readouts, and the cases keep several samples of margin on either side.
+# readouts, and the case generator repeats every case at 128 and 512.
 SAMPLE_WRITE_DELAY = 256
 
-def sample_write_time(k):
-    return CYCLES_PER_OUTPUT * k + CYCLES_PER_OUTPUT - 1 + SAMPLE_WRITE_DELAY
+def sample_write_time(k, delay=SAMPLE_WRITE_DELAY):
+    return CYCLES_PER_OUTPUT * k + CYCLES_PER_OUTPUT - 1 + delay
 
 # ############################################################################
 # Register map
@@ -200,10 +200,6 @@ class Apply:
     coef:         bool
     settings:     list
     coefficients: tuple
-
-    @property
-    def sample(self):
-        return self.time // CYCLES_PER_OUTPUT
 
     @property
     def holdoff_end(self):
@@ -645,7 +641,7 @@ class ChannelSequence:
     hit_flags: object = None
 
 
-def simulate_records(results, applies, channels, port):
+def simulate_records(results, applies, channels, port, write_delay=SAMPLE_WRITE_DELAY):
     """Records of every channel, sequenced against one frame port model."""
     sequences = [ChannelSequence() for _ in range(channels)]
     records = []
@@ -654,7 +650,7 @@ def simulate_records(results, applies, channels, port):
     samples = len(results[0].y_i)
 
     for k in range(samples):
-        written_at = sample_write_time(k)
+        written_at = sample_write_time(k, write_delay)
         port.advance(written_at)
 
         # applies that land before this sample is written
