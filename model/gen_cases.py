@@ -468,6 +468,9 @@ def emit(case, directory):
     write_mem(os.path.join(directory, "writes.mem"), "AHB schedule",
               [w.encode() for w in case.schedule.writes])
 
+    # Line 3 holds while frame_ready is high a quarter of the clk_div4 cycles
+    # or more. Line 4 counts the header words that follow, one for each
+    # record that every port model sends, ordered by timestamp and channel.
     params = [cycles, samples, CHANNELS, least, len(agreed)] + [r.header() for r in agreed]
     write_mem(os.path.join(directory, "params.mem"),
               "N, K, CHANNELS, least records, header count, headers",
