@@ -292,9 +292,11 @@ channel c rotates it by the mixer angle of the same accumulator value:
 
 so r is an 18-bit complex sequence at the clk_core rate. The loop from the
 accumulator through the tone path, the PHY, the cable and back to the mixer is
-therefore fixed: a tone leaves the DAC pins 19 cycles after its accumulator
-value, and software programs DELAY as the phase that the accumulator advances
-over the measured loop delay.
+therefore fixed. A tone leaves the DAC pins 19 cycles after its accumulator
+value, so for a loop of L cycles from the DAC pins to the ADC pin register the
+tone returns with the phase acc(T) - FREQ x (19 + L). Software cancels it with
+DELAY = -FREQ x (19 + L), modulo 2\ :sup:`32`, plus any phase offset of the
+resonator that it wants removed.
 
 4.2 CIC decimator
 -----------------
