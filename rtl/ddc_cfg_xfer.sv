@@ -43,6 +43,7 @@ module ddc_cfg_xfer #(
     output logic [CHANNELS-1:0]           active_enable,
     output logic [CHANNELS-1:0]           active_reload,
     output logic [CHANNELS-1:0]           apply_strobe,
+    output logic [CHANNELS-1:0]           apply_window,
     output logic [CHANNELS-1:0]           apply_core,
 
     // Active clk_div4 configuration
@@ -61,11 +62,11 @@ module ddc_cfg_xfer #(
     // ------------------------------------------------------------------------
 
     logic                req_sync;
-    logic                boundary_next;
-    logic                load_strobe;
-    logic [CHANNELS-1:0] load_channel;
-    logic                load_coef;
+    logic                load_next;
     logic                load_done;
+    logic [CHANNELS-1:0] load_channel;
+    logic [CHANNELS-1:0] load_window;
+    logic                coef_window;
     logic                ack_q;
 
     ddc_sync u_req_sync (
@@ -74,28 +75,32 @@ module ddc_cfg_xfer #(
         .data_out (req_sync)
     );
 
-    // High in the cycle that ends at an output boundary (T mod 64 = 0)
+    // Decide one cycle ahead of the output boundary T_a. A request that has
+    // dropped by then loads nothing.
     always_ff @(posedge clk_core) begin
         if (rst_core) begin
-            boundary_next <= 1'b0;
+            load_next <= 1'b0;
+            load_done <= 1'b0;
         end else begin
-            boundary_next <= (core_count == 6'd62);
+            load_next <= req_sync & ~ack_q & (core_count == 6'd62);
+            load_done <= load_next;
         end
     end
 
-    // A request that drops before the boundary loads nothing
-    assign load_strobe  = req_sync & ~ack_q & boundary_next;
-    assign load_channel = apply_mask & {CHANNELS{load_strobe}};
-    assign load_coef    = apply_coef & load_strobe;
+    assign load_channel = apply_mask & {CHANNELS{load_next}};
     assign apply_strobe = load_channel;
+
+    // The clk_div4 side samples a window from edge T_a - 1 to edge T_a + 1,
+    // which changes at no clk_div4 edge and holds only the edge T_a.
+    assign load_window = apply_mask & {CHANNELS{load_next | load_done}};
+    assign coef_window = apply_coef & (load_next | load_done);
+    assign apply_window = load_window;
 
     always_ff @(posedge clk_core) begin
         if (rst_core) begin
             apply_core <= '0;
-            load_done  <= 1'b0;
         end else begin
             apply_core <= load_channel;
-            load_done  <= load_strobe;
         end
     end
 
@@ -186,12 +191,12 @@ module ddc_cfg_xfer #(
         assign active_enable[c] = enable_q;
         assign active_reload[c] = reload_q;
 
-        // The clk_div4 bank loads at edge T_a from the clk_core strobe, an
+        // The clk_div4 bank loads at edge T_a from the clk_core window, an
         // ordinary single-cycle path into the clk_div4 gate.
         ddc_clock_gate u_gate_div4_bank (
             .clk       (clk_div4),
             .rst       (rst_div4),
-            .enable    (load_channel[c]),
+            .enable    (load_window[c]),
             .scan_en   (scan_en),
             .clk_gated (clk_div4_bank)
         );
@@ -226,7 +231,7 @@ module ddc_cfg_xfer #(
         if (rst_div4) begin
             apply_hit <= '0;
         end else begin
-            apply_hit <= load_channel | {CHANNELS{load_coef}};
+            apply_hit <= load_window | {CHANNELS{coef_window}};
         end
     end
 
@@ -239,7 +244,7 @@ module ddc_cfg_xfer #(
     ddc_clock_gate u_gate_coef_bank (
         .clk       (clk_div4),
         .rst       (rst_div4),
-        .enable    (load_coef),
+        .enable    (coef_window),
         .scan_en   (scan_en),
         .clk_gated (clk_coef_bank)
     );

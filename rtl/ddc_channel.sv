@@ -26,6 +26,7 @@ module ddc_channel (
     input  logic              enable,
     input  logic              reload,
     input  logic              apply_strobe,
+    input  logic              apply_window,
     input  logic              apply_core,
 
     // Active clk_div4 configuration
@@ -56,11 +57,11 @@ module ddc_channel (
     output logic [63:0]       rec_data
 );
 
-    // Drains in clk_core cycles after the effective enable falls
-    localparam logic [7:0] DRAIN_CORE = 8'd24;
-    localparam logic [7:0] DRAIN_DIV2 = 8'd64;
-    localparam logic [7:0] DRAIN_DIV4 = 8'd192;
-    localparam logic [7:0] IDLE_LAST  = 8'd255;
+    // Drains after the effective enable falls, in cycles of each gate's clock
+    localparam logic [4:0] DRAIN_CORE = 5'd24;
+    localparam logic [4:0] DRAIN_DIV2 = 5'd24;
+    localparam logic [4:0] DRAIN_DIV4 = 5'd24;
+    localparam logic [4:0] IDLE_LAST  = 5'd31;
 
     // ------------------------------------------------------------------------
     // Effective enable and clock gates
@@ -70,7 +71,9 @@ module ddc_channel (
     logic        enable_q;
     logic        record_busy;
     logic        effective_enable;
-    logic [7:0]  idle_count;
+    logic [4:0]  idle_core;
+    logic [4:0]  idle_div2;
+    logic [4:0]  idle_div4;
     logic        gate_core_open;
     logic        gate_div2_open;
     logic        gate_div4_open;
@@ -94,21 +97,44 @@ module ddc_channel (
     assign effective_enable = enable_q | record_busy;
     assign tone_live        = effective_enable;
 
+    // Each domain counts its own idle cycles, so no gate enable is sampled
+    // by a divided clock at the clk_core edge where it changes.
     always_ff @(posedge clk_core) begin
         if (rst_core) begin
-            idle_count <= IDLE_LAST;
+            idle_core <= IDLE_LAST;
         end else if (effective_enable) begin
-            idle_count <= 8'd0;
-        end else if (idle_count != IDLE_LAST) begin
-            idle_count <= idle_count + 8'd1;
+            idle_core <= 5'd0;
+        end else if (idle_core != IDLE_LAST) begin
+            idle_core <= idle_core + 5'd1;
         end
     end
 
-    // Each gate also opens for the edges around an apply that includes the
-    // channel, so the gated units see the new setting and apply_hit.
-    assign gate_core_open = effective_enable | (idle_count < DRAIN_CORE) | apply_strobe | apply_core;
-    assign gate_div2_open = effective_enable | (idle_count < DRAIN_DIV2) | apply_strobe | apply_core;
-    assign gate_div4_open = effective_enable | (idle_count < DRAIN_DIV4) | apply_strobe | apply_hit;
+    always_ff @(posedge clk_div2) begin
+        if (rst_div2) begin
+            idle_div2 <= IDLE_LAST;
+        end else if (effective_enable) begin
+            idle_div2 <= 5'd0;
+        end else if (idle_div2 != IDLE_LAST) begin
+            idle_div2 <= idle_div2 + 5'd1;
+        end
+    end
+
+    always_ff @(posedge clk_div4) begin
+        if (rst_div4) begin
+            idle_div4 <= IDLE_LAST;
+        end else if (effective_enable) begin
+            idle_div4 <= 5'd0;
+        end else if (idle_div4 != IDLE_LAST) begin
+            idle_div4 <= idle_div4 + 5'd1;
+        end
+    end
+
+    // Each gate also opens around an apply that includes the channel. The
+    // divided gates take the window from edge T_a - 1 to T_a + 1, which
+    // changes at no divided edge.
+    assign gate_core_open = effective_enable | (idle_core < DRAIN_CORE) | apply_strobe | apply_core;
+    assign gate_div2_open = effective_enable | (idle_div2 < DRAIN_DIV2) | apply_window;
+    assign gate_div4_open = effective_enable | (idle_div4 < DRAIN_DIV4) | apply_window | apply_hit;
 
     ddc_clock_gate u_gate_core (
         .clk       (clk_core),

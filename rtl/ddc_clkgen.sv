@@ -27,6 +27,7 @@ module ddc_clkgen (
 
     logic       divider2;
     logic       divider4;
+    logic       dividers_started;
     logic       dividers_running;
     logic [2:0] hold_count;
     logic       hold_core;
@@ -64,8 +65,11 @@ module ddc_clkgen (
     end
     /* verilator lint_on BLKSEQ */
 
+    // dividers_running rises one clk_core edge after the first clk_div4
+    // edge, so that no clk_div4 register samples it while it changes.
     always_ff @(posedge clk_core) begin
-        dividers_running <= core_reset_n_async;
+        dividers_started <= core_reset_n_async;
+        dividers_running <= dividers_started;
     end
 
     ddc_clock_mux u_mux_div2 (

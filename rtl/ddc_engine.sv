@@ -118,6 +118,7 @@ module ddc_engine #(
     logic [CHANNELS-1:0]       active_enable;
     logic [CHANNELS-1:0]       active_reload;
     logic [CHANNELS-1:0]       apply_strobe;
+    logic [CHANNELS-1:0]       apply_window;
     logic [CHANNELS-1:0]       apply_core;
     logic [CHANNELS-1:0][15:0] active_base_i;
     logic [CHANNELS-1:0][15:0] active_base_q;
@@ -198,6 +199,7 @@ module ddc_engine #(
         .active_enable      (active_enable),
         .active_reload      (active_reload),
         .apply_strobe       (apply_strobe),
+        .apply_window       (apply_window),
         .apply_core         (apply_core),
         .active_base_i      (active_base_i),
         .active_base_q      (active_base_q),
@@ -281,6 +283,7 @@ module ddc_engine #(
             .enable         (active_enable[c]),
             .reload         (active_reload[c]),
             .apply_strobe   (apply_strobe[c]),
+            .apply_window   (apply_window[c]),
             .apply_core     (apply_core[c]),
             .base_i         (active_base_i[c]),
             .base_q         (active_base_q[c]),
