@@ -1,0 +1,49 @@
+# ============================================================================
+# sim_checks.mk
+# Reset, four-state and scan shift simulation checks
+# ============================================================================
+
+SIM_CHECKS_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SIM_CHECKS_BUILD ?= $(SIM_CHECKS_DIR)/build/checks_sim
+SIM_RTL_LIST     ?= $(SIM_CHECKS_DIR)/rtl/files.f
+
+include $(SIM_CHECKS_DIR)/tools/sim_checks.mk
+
+.PHONY: check-sim check-reset check-xprop check-scan
+
+check-sim: check-reset check-xprop check-scan
+
+# ----------------------------------------------------------------------------
+# RTL checks
+# ----------------------------------------------------------------------------
+
+check-reset:
+	RTL_LIST=$(SIM_RTL_LIST) CHECK_DIR=$(SIM_CHECKS_BUILD)/reset \
+	$(SIM_CHECKS_DIR)/checks/sim/reset_align.sh
+
+check-xprop:
+	RTL_LIST=$(SIM_RTL_LIST) CHECK_DIR=$(SIM_CHECKS_BUILD)/xprop \
+	$(SIM_CHECKS_DIR)/checks/sim/xprop.sh
+
+# ----------------------------------------------------------------------------
+# Scan shift on the stitched layout
+# ----------------------------------------------------------------------------
+
+# The layout after placement holds the stitched chains. SCAN_VERILOG names
+# a netlist to shift instead.
+SCAN_DEF        ?= $(or $(PLACED_DEF),$(SIM_CHECKS_DIR)/build/ddc_engine/flow/results/asap7/ddc_engine/base/3_place.def)
+SCAN_LEF_FILES  ?= $(TECH_LEF) $(CELL_LEF_FILES) $(SRAM_LEF_FILES)
+SCAN_CHECK_DIR  := $(SIM_CHECKS_BUILD)/scan
+SCAN_VERILOG    ?=
+SCAN_NETLIST    := $(or $(SCAN_VERILOG),$(SCAN_CHECK_DIR)/ddc_engine.scan.v)
+
+check-scan:
+	mkdir -p $(SCAN_CHECK_DIR)
+ifeq ($(SCAN_VERILOG),)
+	@test -f $(SCAN_DEF) || { echo "FAIL scan_shift: no stitched layout $(SCAN_DEF)"; exit 1; }
+	@test -n "$(strip $(SCAN_LEF_FILES))" || { echo "FAIL scan_shift: no LEF files, run from the top Makefile"; exit 1; }
+	LEF_FILES="$(SCAN_LEF_FILES)" DEF_FILE=$(SCAN_DEF) NETLIST_FILE=$(SCAN_NETLIST) \
+	$(call write_scan_netlist,$(SIM_CHECKS_DIR)/checks/sim/scan_netlist.tcl,$(SCAN_CHECK_DIR)/netlist.log) \
+	|| { echo "FAIL scan_shift: no netlist from $(SCAN_DEF), see $(SCAN_CHECK_DIR)/netlist.log"; exit 1; }
+endif
+	$(SIM_CHECKS_DIR)/checks/sim/scan_shift.py --netlist $(SCAN_NETLIST) --out $(SCAN_CHECK_DIR)
