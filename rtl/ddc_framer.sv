@@ -1,0 +1,238 @@
+// ============================================================================
+// ddc_framer.sv
+// Round-robin record readout onto the frame port
+// ============================================================================
+
+module ddc_framer #(
+    parameter int CHANNELS = 4
+) (
+    input  logic                       clk,
+    input  logic                       rst,
+    input  logic                       core_reset_n_async,
+
+    input  logic [CHANNELS-1:0]        rec_request,
+    input  logic [CHANNELS-1:0]        rec_changed,
+    input  logic [CHANNELS-1:0][31:0]  rec_timestamp,
+    input  logic [CHANNELS-1:0][8:0]   rec_pre_pairs,
+    input  logic [CHANNELS-1:0][8:0]   rec_post_pairs,
+    output logic [CHANNELS-1:0]        rec_read,
+    output logic [CHANNELS-1:0]        rec_done,
+    input  logic [CHANNELS-1:0][63:0]  rec_data,
+
+    input  logic                       frame_ready,
+    output logic [63:0]                frame_data,
+    output logic                       frame_valid,
+    output logic                       frame_first
+);
+
+    localparam logic [1:0] IDLE   = 2'b00;
+    localparam logic [1:0] HEADER = 2'b01;
+    localparam logic [1:0] DATA   = 2'b10;
+    localparam logic [1:0] DRAIN  = 2'b11;
+
+    localparam logic [3:0] MARKER      = 4'hA;
+    localparam int         SELECT_BITS = (CHANNELS > 4) ? 3 : (CHANNELS > 2) ? 2 : 1;
+
+    logic [1:0]  mode;
+    logic [2:0]  served;
+    logic [9:0]  words_left;
+
+    logic        header_changed;
+    logic [8:0]  header_pre_pairs;
+    logic [9:0]  header_words;
+    logic [31:0] header_timestamp;
+    logic [63:0] header_word;
+
+    logic        grant_found;
+    logic [2:0]  grant_channel;
+    logic [3:0]  candidate_sum;
+    logic [2:0]  candidate;
+
+    logic        can_issue;
+    logic        issue;
+    logic        issue_valid;
+    logic        issue_header;
+    logic        return_valid;
+    logic        return_header;
+    logic [1:0]  occupancy;
+
+    logic [63:0] read_data;
+    logic        read_first;
+    logic        read_valid;
+    logic [63:0] skid_data  [2];
+    logic        skid_first [2];
+    logic [1:0]  skid_count;
+
+    logic        skid_pop;
+    logic        read_bypass;
+    logic [1:0]  skid_kept;
+    logic        read_push;
+    logic        pop;
+    logic        drained;
+
+    // Round-robin grant
+    // The search runs from the farthest channel to the nearest after the one
+    // served last, so the nearest requesting channel is granted.
+    always_comb begin
+        grant_found   = 1'b0;
+        grant_channel = served;
+        candidate_sum = 4'd0;
+        candidate     = 3'd0;
+        for (int offset = CHANNELS; offset >= 1; offset--) begin
+            candidate_sum = {1'b0, served} + 4'(offset);
+            if (candidate_sum >= 4'(CHANNELS)) begin
+                candidate_sum = candidate_sum - 4'(CHANNELS);
+            end
+            candidate = candidate_sum[2:0];
+            if (rec_request[candidate[SELECT_BITS-1:0]]) begin
+                grant_found   = 1'b1;
+                grant_channel = candidate;
+            end
+        end
+    end
+
+    // Issue control
+    // Up to three words may be in flight or buffered, one in the read data
+    // register and two in the skid buffer. When all three are taken, a word
+    // leaving for the pins frees a place in the same cycle.
+    assign can_issue = (occupancy != 2'd3) || frame_ready;
+    assign issue     = can_issue && ((mode == HEADER) || (mode == DATA));
+    assign drained   = (occupancy == 2'd0) && frame_valid && frame_ready;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            mode   <= IDLE;
+            served <= 3'(CHANNELS - 1);
+        end else begin
+            case (mode)
+                IDLE: begin
+                    if (grant_found && (rec_done == '0)) begin
+                        mode   <= HEADER;
+                        served <= grant_channel;
+                    end
+                end
+                HEADER: begin
+                    if (issue) begin
+                        mode <= DATA;
+                    end
+                end
+                DATA: begin
+                    if (issue && (words_left == 10'd1)) begin
+                        mode <= DRAIN;
+                    end
+                end
+                default: begin
+                    if (drained) begin
+                        mode <= IDLE;
+                    end
+                end
+            endcase
+        end
+    end
+
+    // Record header
+    always_ff @(posedge clk) begin
+        if (mode == IDLE) begin
+            header_changed   <= rec_changed[grant_channel[SELECT_BITS-1:0]];
+            header_pre_pairs <= rec_pre_pairs[grant_channel[SELECT_BITS-1:0]];
+            header_words     <= {1'b0, rec_pre_pairs[grant_channel[SELECT_BITS-1:0]]} + {1'b0, rec_post_pairs[grant_channel[SELECT_BITS-1:0]]} + 10'd1;
+            header_timestamp <= rec_timestamp[grant_channel[SELECT_BITS-1:0]];
+        end
+    end
+
+    assign header_word = {MARKER, header_changed, served, 5'b0, header_words, header_pre_pairs, header_timestamp};
+
+    always_ff @(posedge clk) begin
+        if (mode == HEADER) begin
+            words_left <= header_words;
+        end else if (issue) begin
+            words_left <= words_left - 10'd1;
+        end
+    end
+
+    // Read issue and return
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            issue_valid   <= 1'b0;
+            issue_header  <= 1'b0;
+            return_valid  <= 1'b0;
+            return_header <= 1'b0;
+            rec_read      <= '0;
+            rec_done      <= '0;
+        end else begin
+            issue_valid   <= issue;
+            issue_header  <= issue && (mode == HEADER);
+            return_valid  <= issue_valid;
+            return_header <= issue_header;
+            for (int c = 0; c < CHANNELS; c++) begin
+                rec_read[c] <= issue && (mode == DATA) && (served == 3'(c));
+                rec_done[c] <= (mode == DRAIN) && drained && (served == 3'(c));
+            end
+        end
+    end
+
+    // Read data register
+    always_ff @(posedge clk) begin
+        if (return_valid) begin
+            read_data  <= return_header ? header_word : rec_data[served[SELECT_BITS-1:0]];
+            read_first <= return_header;
+        end
+    end
+
+    // Skid buffer moves
+    assign skid_pop    = frame_ready && (skid_count != 2'd0);
+    assign read_bypass = frame_ready && (skid_count == 2'd0) && read_valid;
+    assign skid_kept   = skid_count - {1'b0, skid_pop};
+    assign read_push   = read_valid && !read_bypass && (skid_kept != 2'd2);
+    assign pop         = skid_pop || read_bypass;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            read_valid <= 1'b0;
+            skid_count <= 2'd0;
+            occupancy  <= 2'd0;
+        end else begin
+            read_valid <= return_valid || (read_valid && !read_bypass && !read_push);
+            skid_count <= skid_kept + {1'b0, read_push};
+            occupancy  <= occupancy + {1'b0, issue} - {1'b0, pop};
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_push && (skid_kept == 2'd0)) begin
+            skid_data[0]  <= read_data;
+            skid_first[0] <= read_first;
+        end else if (skid_pop) begin
+            skid_data[0]  <= skid_data[1];
+            skid_first[0] <= skid_first[1];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_push && (skid_kept == 2'd1)) begin
+            skid_data[1]  <= read_data;
+            skid_first[1] <= read_first;
+        end
+    end
+
+    // Frame output registers
+    // frame_ready is the load enable of these registers with no logic in
+    // between, because the input budget leaves little of the period.
+    always_ff @(posedge clk) begin
+        if (frame_ready) begin
+            frame_data  <= (skid_count != 2'd0) ? skid_data[0] : read_data;
+            frame_first <= (skid_count != 2'd0) ? skid_first[0] : read_first;
+        end
+    end
+
+    // The domain reset is always preceded by the asynchronous clear, so it
+    // only has to keep new words out and stays off the load enable.
+    always_ff @(posedge clk or negedge core_reset_n_async) begin
+        if (!core_reset_n_async) begin
+            frame_valid <= 1'b0;
+        end else if (frame_ready) begin
+            frame_valid <= !rst && ((skid_count != 2'd0) || read_valid);
+        end
+    end
+
+endmodule
