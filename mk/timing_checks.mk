@@ -1,0 +1,101 @@
+# ============================================================================
+# timing_checks.mk
+# SLVT, utilization, crossing and clock tree checks
+# ============================================================================
+
+CHECK_TIMING_DIR   = $(PROJECT_DIR)/build/checks_timing
+CHECK_TIMING_TCL   = $(PROJECT_DIR)/checks/timing
+CHECK_THREADS      = 4
+
+# ----------------------------------------------------------------------------
+# Layouts by stage
+# ----------------------------------------------------------------------------
+
+FLOORPLAN_DEF     ?= $(RESULTS_DIR)/2_floorplan.def
+PLACE_DEF         ?= $(RESULTS_DIR)/3_place.def
+CTS_DEF           ?= $(RESULTS_DIR)/4_cts.def
+FINAL_DEF         ?= $(BUILD_DIR)/final/$(DESIGN).final.def
+FINAL_SPEF        ?= $(BUILD_DIR)/final/$(DESIGN).final.spef
+
+# The latest stage whose layout exists, unless CHECK_STAGE names one
+CHECK_STAGE       ?= $(or $(if $(wildcard $(FINAL_DEF)),final),$(if $(wildcard $(CTS_DEF)),cts), \
+                          $(if $(wildcard $(PLACE_DEF)),place),floorplan)
+stage_def          = $(strip $(if $(filter final,$(1)),$(FINAL_DEF),$(if $(filter cts,$(1)),$(CTS_DEF), \
+                     $(if $(filter place,$(1)),$(PLACE_DEF),$(FLOORPLAN_DEF)))))
+CHECK_DEF          = $(call stage_def,$(CHECK_STAGE))
+
+CROSSING_MODES    ?= func shift
+CLOCK_MODES       ?= func shift
+CLOCK_CORNERS     ?= slow fast typical
+
+.PHONY: check-slvt check-util check-crossings check-clocks
+
+# ----------------------------------------------------------------------------
+# Threshold share and utilization
+# ----------------------------------------------------------------------------
+
+check-slvt:
+	@mkdir -p $(CHECK_TIMING_DIR)
+	@log=$(CHECK_TIMING_DIR)/slvt.$(CHECK_STAGE).log; \
+	FLOW_HOME=$(FLOW_HOME) DEF_FILE=$(CHECK_DEF) \
+	openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CHECK_TIMING_TCL)/slvt_share.tcl \
+	    > $$log.run 2>&1; status=$$?; \
+	grep -v '^\[INFO' $$log.run > $$log; rm -f $$log.run; cat $$log; \
+	exit $$status
+
+# The floorplan always counts; later stages are reported as they appear
+check-util:
+	@mkdir -p $(CHECK_TIMING_DIR)
+	@failed=0; \
+	for stage in floorplan place cts final; do \
+	    case $$stage in \
+	        floorplan) def=$(FLOORPLAN_DEF) ;; place) def=$(PLACE_DEF) ;; \
+	        cts) def=$(CTS_DEF) ;; final) def=$(FINAL_DEF) ;; \
+	    esac; \
+	    if [ $$stage != floorplan ] && [ ! -f $$def ]; then continue; fi; \
+	    log=$(CHECK_TIMING_DIR)/util.$$stage.log; \
+	    FLOW_HOME=$(FLOW_HOME) DEF_FILE=$$def STAGE=$$stage \
+	    openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CHECK_TIMING_TCL)/utilization.tcl \
+	        > $$log.run 2>&1 || failed=1; \
+	    grep -v '^\[INFO' $$log.run > $$log; rm -f $$log.run; cat $$log; echo; \
+	done; \
+	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Crossings and clock tree
+# ----------------------------------------------------------------------------
+
+# One session per corner. The fast session merges the slow one's data into
+# the table and judges both, so the slow session's own verdict only shows.
+check-crossings:
+	@mkdir -p $(CHECK_TIMING_DIR)
+	@failed=0; \
+	for mode in $(CROSSING_MODES); do \
+	    rm -f $(CHECK_TIMING_DIR)/crossings.$$mode.*; \
+	    for corner in slow fast; do \
+	        table=none; \
+	        if [ $$corner = fast ]; then table=$(CHECK_TIMING_DIR)/crossings.$$mode.rst; fi; \
+	        log=$(CHECK_TIMING_DIR)/crossings.$$mode.$$corner.log; \
+	        FLOW_HOME=$(FLOW_HOME) CHECK_DIR=$(CHECK_TIMING_DIR) SPEF_FILE=$(FINAL_SPEF) \
+	        DEF_FILE=$(CHECK_DEF) STAGE=$(CHECK_STAGE) MODE=$$mode CORNER=$$corner CROSSING_TABLE=$$table \
+	        openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CHECK_TIMING_TCL)/crossing_table.tcl \
+	            > $$log.run 2>&1 || failed=1; \
+	        grep -v '^\[INFO' $$log.run > $$log; rm -f $$log.run; cat $$log; echo; \
+	    done; \
+	done; \
+	exit $$failed
+
+check-clocks:
+	@mkdir -p $(CHECK_TIMING_DIR)
+	@failed=0; \
+	for mode in $(CLOCK_MODES); do \
+	    for corner in $(CLOCK_CORNERS); do \
+	        log=$(CHECK_TIMING_DIR)/clocks.$$mode.$$corner.log; \
+	        FLOW_HOME=$(FLOW_HOME) SPEF_FILE=$(FINAL_SPEF) \
+	        DEF_FILE=$(CHECK_DEF) STAGE=$(CHECK_STAGE) MODE=$$mode CORNER=$$corner \
+	        openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CHECK_TIMING_TCL)/clock_tree.tcl \
+	            > $$log.run 2>&1 || failed=1; \
+	        grep -v '^\[INFO' $$log.run > $$log; rm -f $$log.run; cat $$log; echo; \
+	    done; \
+	done; \
+	exit $$failed
