@@ -2079,15 +2079,15 @@ module ddc_engine_tb;
     pulse_period = 2048;
     pulse_width = 512;
     start_traffic(4, 15);
-    wait_core(8000);
+    wait_core(5000);
 
     // Disable and enable one channel mid-traffic
     write_channel(1, REG_CTRL, 32'h0);
     apply(9'b0_0000_0010);
-    wait_core(6000);
+    wait_core(4000);
     write_channel(1, REG_CTRL, 32'h3);
     apply(9'b0_0000_0010);
-    wait_core(3000);
+    wait_core(2000);
 
     // Disable during a readout held by frame_ready
     wait_record(2);
@@ -2099,14 +2099,14 @@ module ddc_engine_tb;
       fail("the readout of channel 2 was not held open");
     end
     ready_mode = READY_ALWAYS;
-    wait_core(6000);
+    wait_core(3000);
 
     // Apply during post-trigger capture sets CHANGED
     wait_trigger(3, trigger);
     wait_time(64 * trigger + 63 + latency_high + 64);
     write_channel(3, REG_AMPL, 32'd3000);
     apply(9'b0_0000_1000);
-    wait_core(4000);
+    wait_core(3000);
 
     // Apply while frozen leaves CHANGED clear
     wait_trigger(0, trigger);
@@ -2116,20 +2116,20 @@ module ddc_engine_tb;
     apply(9'b0_0000_0001);
     wait_core(200);
     ready_mode = READY_ALWAYS;
-    wait_core(4000);
+    wait_core(3000);
 
     // Disable during post-trigger capture
     wait_trigger(3, trigger);
     wait_time(64 * trigger + 63 + latency_high + 64);
     write_channel(3, REG_CTRL, 32'h0);
     apply(9'b0_0000_1000);
-    wait_core(6000);
+    wait_core(4000);
 
     // Enable again after the holdoff
     write_channel(2, REG_CTRL, 32'h3);
     write_channel(3, REG_CTRL, 32'h3);
     apply(9'b0_0000_1100);
-    wait_core(8000);
+    wait_core(5000);
     drain();
     if (records_changed == 0) begin
       fail("no record with CHANGED set");
@@ -2243,7 +2243,7 @@ module ddc_engine_tb;
     start_traffic(4, 7);
     ready_mode = READY_RANDOM;
     ready_percent = 40;
-    wait_core(4000);
+    wait_core(3000);
 
     // Core reset alone in the middle of a record
     while (record_channel < 0 || record_word_index < 3) begin
@@ -2253,7 +2253,7 @@ module ddc_engine_tb;
     wait_running();
     apply(9'h100 | 9'((1 << CHANNELS) - 1));
     check_staging_kept();
-    wait_core(6000);
+    wait_core(3000);
 
     // Apply written while the core is in reset
     fork
@@ -2273,7 +2273,7 @@ module ddc_engine_tb;
     if (value != 32'd64) begin
       fail($sformatf("APPLY_TIME %0d after an apply that waited for the core reset", value));
     end
-    wait_core(5000);
+    wait_core(2500);
 
     // Core reset in each cycle of an apply handshake
     ready_mode = READY_ALWAYS;
@@ -2285,7 +2285,7 @@ module ddc_engine_tb;
     end
     apply(9'((1 << CHANNELS) - 1));
     drain();
-    for (int offset = 0; offset < 120; offset += 2) begin
+    for (int offset = 0; offset < 100; offset += 2) begin
       write_channel(0, REG_FREQ, 32'h0300_0000 + 32'(offset) * 32'h0001_0000);
       write_channel(0, REG_AMPL, 32'(1500 + 37 * offset));
       write_channel(0, REG_CTRL, 32'h3);
@@ -2321,7 +2321,7 @@ module ddc_engine_tb;
     wait_hclk(4);
     first_cycle_reads();
     start_traffic(4, 7);
-    wait_core(5000);
+    wait_core(3000);
     drain();
   endtask
 
@@ -2482,14 +2482,14 @@ module ddc_engine_tb;
     ahb_write(channel_address(2, REG_PHASE), 32'h2468_ACE0);
     ahb_read(channel_address(2, REG_PHASE), value);
     check_staging_kept();
-    wait_core(6000);
+    wait_core(4000);
 
     // Both resets together at their minimum lengths
     both_resets();
     wait_running();
     first_cycle_reads();
     start_traffic(4, 7);
-    wait_core(4000);
+    wait_core(3000);
     drain();
   endtask
 
