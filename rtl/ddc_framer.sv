@@ -218,10 +218,12 @@ module ddc_framer #(
     // Frame output registers
     // frame_ready is the load enable of these registers with no logic in
     // between, because the input budget leaves little of the period.
+    // frame_first is qualified by the read data valid bit, so it is known
+    // from the first ready edge after reset although read_first has no reset.
     always_ff @(posedge clk) begin
         if (frame_ready) begin
             frame_data  <= (skid_count != 2'd0) ? skid_data[0] : read_data;
-            frame_first <= (skid_count != 2'd0) ? skid_first[0] : read_first;
+            frame_first <= (skid_count != 2'd0) ? skid_first[0] : (read_valid && read_first);
         end
     end
 
