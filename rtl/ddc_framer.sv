@@ -70,6 +70,8 @@ module ddc_framer #(
     logic        pop;
     logic        drained;
 
+    logic [SELECT_BITS-1:0] grant_select;
+
     // Round-robin grant
     // The search runs from the farthest channel to the nearest after the one
     // served last, so the nearest requesting channel is granted.
@@ -131,12 +133,14 @@ module ddc_framer #(
     end
 
     // Record header
+    assign grant_select = grant_channel[SELECT_BITS-1:0];
+
     always_ff @(posedge clk) begin
         if (mode == IDLE) begin
-            header_changed   <= rec_changed[grant_channel[SELECT_BITS-1:0]];
-            header_pre_pairs <= rec_pre_pairs[grant_channel[SELECT_BITS-1:0]];
-            header_words     <= {1'b0, rec_pre_pairs[grant_channel[SELECT_BITS-1:0]]} + {1'b0, rec_post_pairs[grant_channel[SELECT_BITS-1:0]]} + 10'd1;
-            header_timestamp <= rec_timestamp[grant_channel[SELECT_BITS-1:0]];
+            header_changed   <= rec_changed[grant_select];
+            header_pre_pairs <= rec_pre_pairs[grant_select];
+            header_words     <= {1'b0, rec_pre_pairs[grant_select]} + {1'b0, rec_post_pairs[grant_select]} + 10'd1;
+            header_timestamp <= rec_timestamp[grant_select];
         end
     end
 
