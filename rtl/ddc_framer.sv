@@ -63,11 +63,11 @@ module ddc_framer #(
     logic        skid_first [2];
     logic [1:0]  skid_count;
 
-    logic        skid_pop;
-    logic        read_bypass;
-    logic [1:0]  skid_kept;
-    logic        read_push;
-    logic        pop;
+    logic        active;
+    logic        word_waiting;
+    logic [1:0]  move_count;
+    logic [1:0]  hold_count;
+    logic        hold_read;
     logic        drained;
 
     logic [SELECT_BITS-1:0] grant_select;
@@ -97,8 +97,9 @@ module ddc_framer #(
     // Up to three words may be in flight or buffered, one in the read data
     // register and two in the skid buffer. When all three are taken, a word
     // leaving for the pins frees a place in the same cycle.
+    assign active    = (mode == HEADER) || (mode == DATA);
     assign can_issue = (occupancy != 2'd3) || frame_ready;
-    assign issue     = can_issue && ((mode == HEADER) || (mode == DATA));
+    assign issue     = can_issue && active;
     assign drained   = (occupancy == 2'd0) && frame_valid && frame_ready;
 
     always_ff @(posedge clk) begin
@@ -183,37 +184,44 @@ module ddc_framer #(
         end
     end
 
-    // Skid buffer moves
-    assign skid_pop    = frame_ready && (skid_count != 2'd0);
-    assign read_bypass = frame_ready && (skid_count == 2'd0) && read_valid;
-    assign skid_kept   = skid_count - {1'b0, skid_pop};
-    assign read_push   = read_valid && !read_bypass && (skid_kept != 2'd2);
-    assign pop         = skid_pop || read_bypass;
+    // Skid buffer
+    // frame_ready arrives late, so each next value is formed from registers
+    // for a moving and for a held output word, and frame_ready only selects
+    // one. An entry that the count marks empty may load any word.
+    assign word_waiting = (skid_count != 2'd0) || read_valid;
+    assign move_count   = (skid_count == 2'd2) ? {1'b0, read_valid} + 2'd1 :
+                          (skid_count == 2'd1) ? {1'b0, read_valid} : 2'd0;
+    assign hold_count   = (skid_count == 2'd2) ? 2'd2 : skid_count + {1'b0, read_valid};
+    assign hold_read    = read_valid && (skid_count == 2'd2);
 
     always_ff @(posedge clk) begin
         if (rst) begin
             read_valid <= 1'b0;
             skid_count <= 2'd0;
             occupancy  <= 2'd0;
+        end else if (frame_ready) begin
+            read_valid <= return_valid;
+            skid_count <= move_count;
+            occupancy  <= occupancy + {1'b0, active} - {1'b0, word_waiting};
         end else begin
-            read_valid <= return_valid || (read_valid && !read_bypass && !read_push);
-            skid_count <= skid_kept + {1'b0, read_push};
-            occupancy  <= occupancy + {1'b0, issue} - {1'b0, pop};
+            read_valid <= return_valid || hold_read;
+            skid_count <= hold_count;
+            occupancy  <= occupancy + {1'b0, issue};
         end
     end
 
     always_ff @(posedge clk) begin
-        if (read_push && (skid_kept == 2'd0)) begin
+        if (frame_ready) begin
+            skid_data[0]  <= (skid_count == 2'd1) ? read_data : skid_data[1];
+            skid_first[0] <= (skid_count == 2'd1) ? read_first : skid_first[1];
+        end else if (skid_count == 2'd0) begin
             skid_data[0]  <= read_data;
             skid_first[0] <= read_first;
-        end else if (skid_pop) begin
-            skid_data[0]  <= skid_data[1];
-            skid_first[0] <= skid_first[1];
         end
     end
 
     always_ff @(posedge clk) begin
-        if (read_push && (skid_kept == 2'd1)) begin
+        if (frame_ready || (skid_count != 2'd2)) begin
             skid_data[1]  <= read_data;
             skid_first[1] <= read_first;
         end
