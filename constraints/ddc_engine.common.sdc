@@ -55,6 +55,18 @@ set_load 10 [get_ports {frame_data* frame_valid frame_first clk_div4_out}]
 set_load 10 [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 set_load 10 [get_ports scan_out*]
 
+# Chains 0 to 15 shift on clk_core-derived flops, 16 and 17 on hclk flops
+set scan_core_in  {}
+set scan_core_out {}
+for {set chain 0} {$chain < 16} {incr chain} {
+    lappend scan_core_in  "scan_in\[$chain\]"
+    lappend scan_core_out "scan_out\[$chain\]"
+}
+set scan_core_in  [get_ports $scan_core_in]
+set scan_core_out [get_ports $scan_core_out]
+set scan_hclk_in  [get_ports {scan_in[16] scan_in[17]}]
+set scan_hclk_out [get_ports {scan_out[16] scan_out[17]}]
+
 source /opt/signoff/sdc.tcl
 
 set core_outside [at_mean_arrival clk_core]
@@ -104,10 +116,11 @@ set_output_delay {*}$hclk_outside -min 0    $ahb_outputs
 set reset_ports [get_ports {rst_core_n hresetn}]
 
 # Both resets assert asynchronously and are released through synchronizers,
-# so the port paths need only a bound on their wire and buffer delay.
-set_max_delay 1000 -ignore_clock_latency -from $reset_ports
+# so the paths into registers need only a bound on their wire and buffer
+# delay. The paths that force outputs inactive during reset stay untimed.
+set_max_delay 1000 -ignore_clock_latency -from $reset_ports -to [all_registers]
 # Hold is meaningless on an asynchronous assertion.
-set_false_path -hold -from $reset_ports
+set_false_path -hold -from $reset_ports -to [all_registers]
 
 # ----------------------------------------------------------------------------
 # hclk crossings

@@ -46,9 +46,14 @@ source [file join [file dirname [info script]] ddc_engine.common.sdc]
 # Test ports
 # ----------------------------------------------------------------------------
 
-# The tester drives scan_in only in shift mode, and the SoC ties it low in
-# functional mode.
-set_false_path -from [get_ports scan_in*]
-# The tester reads scan_out only in shift mode, and the SoC leaves it open in
-# functional mode.
-set_false_path -to [get_ports scan_out*]
+# The SoC ties scan_in low and leaves scan_out open in this mode. The chains'
+# ends still get budgets, the clk_core chains those of the converter pins.
+set_input_delay  {*}$core_outside -max 290  $scan_core_in
+set_input_delay  {*}$core_outside -min 0    $scan_core_in
+set_output_delay {*}$core_outside -max 290  $scan_core_out
+set_output_delay {*}$core_outside -min 0    $scan_core_out
+
+set_input_delay  {*}$hclk_outside -max 2000 $scan_hclk_in
+set_input_delay  {*}$hclk_outside -min 0    $scan_hclk_in
+set_output_delay {*}$hclk_outside -max 2000 $scan_hclk_out
+set_output_delay {*}$hclk_outside -min 0    $scan_hclk_out

@@ -46,19 +46,12 @@ source [file join [file dirname [info script]] ddc_engine.common.sdc]
 # Test ports
 # ----------------------------------------------------------------------------
 
-set scan_core_in  {}
-set scan_core_out {}
-for {set chain 0} {$chain < 16} {incr chain} {
-    lappend scan_core_in  "scan_in\[$chain\]"
-    lappend scan_core_out "scan_out\[$chain\]"
-}
+set_input_delay  {*}$core_outside -max 2000 $scan_core_in
+set_input_delay  {*}$core_outside -min 0    $scan_core_in
+set_output_delay {*}$core_outside -max 2000 $scan_core_out
+set_output_delay {*}$core_outside -min 0    $scan_core_out
 
-set_input_delay  {*}$core_outside -max 2000 [get_ports $scan_core_in]
-set_input_delay  {*}$core_outside -min 0    [get_ports $scan_core_in]
-set_output_delay {*}$core_outside -max 2000 [get_ports $scan_core_out]
-set_output_delay {*}$core_outside -min 0    [get_ports $scan_core_out]
-
-set_input_delay  {*}$hclk_outside -max 2000 [get_ports {scan_in[16] scan_in[17]}]
-set_input_delay  {*}$hclk_outside -min 0    [get_ports {scan_in[16] scan_in[17]}]
-set_output_delay {*}$hclk_outside -max 2000 [get_ports {scan_out[16] scan_out[17]}]
-set_output_delay {*}$hclk_outside -min 0    [get_ports {scan_out[16] scan_out[17]}]
+set_input_delay  {*}$hclk_outside -max 2000 $scan_hclk_in
+set_input_delay  {*}$hclk_outside -min 0    $scan_hclk_in
+set_output_delay {*}$hclk_outside -max 2000 $scan_hclk_out
+set_output_delay {*}$hclk_outside -min 0    $scan_hclk_out
