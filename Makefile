@@ -46,9 +46,9 @@ SDC_FILES     := $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
 # folder outlives each checkout and file dates say nothing.
 content_key    = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
 
-SYNTH_KEY     := $(call content_key,$(RTL_FILES) $(SDC_FILES) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk,$(CHANNELS) $(SYNTH_EFFORT))
+SYNTH_KEY     := $(call content_key,$(RTL_FILES) $(SDC_FILES) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk,$(CHANNELS) $(SYNTH_EFFORT) $(SYNTH_KEEP_MODULES))
 FLOORPLAN_KEY := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,config.mk scan_common.tcl outline.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl save_floorplan.tcl),$(SYNTH_KEY))
-PLACE_KEY     := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,pins.tcl scan_stitch.tcl save_place.tcl),$(FLOORPLAN_KEY))
+PLACE_KEY     := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,pins.tcl scan_stitch.tcl place_repair.tcl save_place.tcl),$(FLOORPLAN_KEY))
 CTS_KEY       := $(call content_key,$(PROJECT_DIR)/flow/config.mk,$(PLACE_KEY))
 ROUTE_KEY     := $(call content_key,$(PROJECT_DIR)/flow/config.mk,$(CTS_KEY))
 
@@ -95,6 +95,8 @@ $(STAMP_DIR)/floorplan.$(FLOORPLAN_KEY): $(STAMP_DIR)/synth.$(SYNTH_KEY)
 	cp $(SYNTH_NETLIST) $(RESULTS_DIR)/1_2_yosys.v
 	echo "source $(FUNC_SDC)" > $(RESULTS_DIR)/1_2_yosys.sdc
 	$(LAYOUT_FLOW) do-1_synth do-floorplan
+	mkdir -p $(BUILD_DIR)/floorplan
+	cp $(RESULTS_DIR)/2_floorplan.def $(BUILD_DIR)/floorplan/$(DESIGN).floorplan.def
 	touch $@
 
 place: $(STAMP_DIR)/place.$(PLACE_KEY)
@@ -102,6 +104,8 @@ place: $(STAMP_DIR)/place.$(PLACE_KEY)
 $(STAMP_DIR)/place.$(PLACE_KEY): $(STAMP_DIR)/floorplan.$(FLOORPLAN_KEY)
 	rm -f $(STAMP_DIR)/place.* $(STAMP_DIR)/cts.* $(STAMP_DIR)/route.*
 	$(LAYOUT_FLOW) do-place
+	mkdir -p $(BUILD_DIR)/place
+	cp $(RESULTS_DIR)/3_place.def $(BUILD_DIR)/place/$(DESIGN).place.def
 	touch $@
 
 cts: $(STAMP_DIR)/cts.$(CTS_KEY)
@@ -122,7 +126,7 @@ $(STAMP_DIR)/route.$(ROUTE_KEY): $(STAMP_DIR)/cts.$(CTS_KEY)
 # Checks and pictures
 # ----------------------------------------------------------------------------
 
-PLACED_DEF    ?= $(RESULTS_DIR)/3_place.def
+PLACED_DEF    ?= $(BUILD_DIR)/place/$(DESIGN).place.def
 
 check: place
 	LEF_FILES="$(TECH_LEF) $(CELL_LEF_FILES) $(SRAM_LEF_FILES)" DEF_FILE=$(PLACED_DEF) \
@@ -135,6 +139,7 @@ picture: place
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(CELL_LEF_FILES) $(SRAM_LEF_FILES)" \
 	DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(BUILD_DIR)/place.png \
 	openroad -no_init -exit $(PROJECT_DIR)/flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+	convert $(BUILD_DIR)/place.png -colors 8 -strip $(BUILD_DIR)/place.small.png
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -83,6 +83,7 @@ export MAX_ROUTING_LAYER      = M7
 # ----------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/save_place.tcl
 
 export PLACE_DENSITY          = 0.62

@@ -8,7 +8,7 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF_FILE)
 
-save_image -resolution 0.25 \
+save_image -resolution 0.26 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     $::env(IMAGE_FILE)

@@ -31,8 +31,8 @@ proc unit_of {name} {
 
 set groups {}
 foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
-    set end   [unit_of [get_full_name [$path pin]]]
-    set start [unit_of [get_full_name [[$path start_path] pin]]]
+    set end   [unit_of [get_full_name [$path endpoint]]]
+    set start [unit_of [get_full_name [$path startpoint]]]
     set key "$start -> $end"
     set slack [$path slack]
     if {![dict exists $groups $key]} {
