@@ -49,9 +49,14 @@ set_keep_hierarchy -in_place $::env(SYNTH_KEEP_MODULES)
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
+# The estimate times the asynchronous reset ports from an arrival of its own
+# and found them out of reach, which relaxed the whole of clk_core. Synthesis
+# leaves them untimed; layout and sign-off keep the 1 ns bound of the SDC.
+set_false_path -from [get_ports {rst_core_n hresetn}]
+
 # Five percent of late derate beyond the constraints' own leaves room for
 # what placement and the clock tree lose.
-set_layout_estimate -figures {derate 0.05}
+set_layout_estimate -figures {derate 0.05 latency 0}
 
 # ----------------------------------------------------------------------------
 # Build and write

@@ -16,8 +16,14 @@ TOOLS_DIR         := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 # Synthesis
 # ----------------------------------------------------------------------------
 
-SYNTH_EFFORT      ?= medium
-SYNTH_KEEP_MODULES ?= ddc_*
+SYNTH_EFFORT      ?= high
+# Units keep their borders in synthesis. ddc_clkgen stays flat, so that the
+# constraints find its clock muxes under their layout names, and so does
+# ddc_channel: kept, its four copies were built once with guessed border
+# times, which cost the CORDICs 70 ps.
+SYNTH_KEEP_MODULES ?= ddc_conv_if ddc_tone_sum ddc_regs ddc_cfg_xfer ddc_framer \
+                      ddc_phase_acc ddc_cordic ddc_cic_integ ddc_cic_comb \
+                      ddc_halfband ddc_fir ddc_trigger ddc_capture
 
 # Arguments: netlist folder, report folder, constraint file, RTL files
 define run_synthesis
