@@ -218,6 +218,7 @@ module ddc_channel (
 
     ddc_cic_integ u_cic_integ (
         .clk        (clk_core_gated),
+        .rst        (rst_core),
         .core_count (core_count),
         .mix_i      (mix_i),
         .mix_q      (mix_q),

@@ -5,6 +5,7 @@
 
 module ddc_cic_integ (
   input  logic        clk,
+  input  logic        rst,
   input  logic [5:0]  core_count,
   input  logic [17:0] mix_i,
   input  logic [17:0] mix_q,
@@ -33,12 +34,22 @@ module ddc_cic_integ (
   end
 
   // Integrators
+  // The decimated output does not depend on the integrators' start value,
+  // but an unknown start never leaves a loop in four-state simulation, so
+  // the reset clears them.
   always_ff @(posedge clk) begin
-    integral_i[0] <= integral_i[0] + 30'(signed'(mix_i));
-    integral_q[0] <= integral_q[0] + 30'(signed'(mix_q));
-    for (int order = 1; order < 4; order++) begin
-      integral_i[order] <= integral_i[order] + integral_i[order-1];
-      integral_q[order] <= integral_q[order] + integral_q[order-1];
+    if (rst) begin
+      for (int order = 0; order < 4; order++) begin
+        integral_i[order] <= '0;
+        integral_q[order] <= '0;
+      end
+    end else begin
+      integral_i[0] <= integral_i[0] + 30'(signed'(mix_i));
+      integral_q[0] <= integral_q[0] + 30'(signed'(mix_q));
+      for (int order = 1; order < 4; order++) begin
+        integral_i[order] <= integral_i[order] + integral_i[order-1];
+        integral_q[order] <= integral_q[order] + integral_q[order-1];
+      end
     end
   end
 
