@@ -73,7 +73,6 @@ foreach unit [lsort [dict keys $count]] {
     incr sum_macros $macros
     set sum_area [expr {$sum_area + $area}]
 }
-puts $out $rule
 puts $out [format "%-25s  %8d  %8d  %8d  %12.1f" total $sum_cells $sum_flops $sum_macros $sum_area]
 puts $out $rule
 puts $out ""
