@@ -1,0 +1,40 @@
+.. ============================================================================
+.. check_floorplan.rst
+.. Floorplan check on a good and a bad placement
+.. ============================================================================
+
+==================================
+Floorplan Check Runs
+==================================
+
+1 Runs
+======
+
+flow/check_floorplan.tcl was run on the placed DEF of run p8 and on a copy
+of it with two faults: the macro of capture bank 0 of channel 0 turned to
+R180, and bank 2 moved 3 um west into the pin channel before it. The
+results are compared below.
+
+=====================  ==========  ==========  =====================
+Input                  Rules run   Failures    Verdict
+=====================  ==========  ==========  =====================
+placed DEF of p8       all         0           CHECK PASS, exit 0
+copy with two faults   all         6           CHECK FAIL, exit 1
+=====================  ==========  ==========  =====================
+
+The failing lines on the bad copy were:
+
+    FAIL  channel[0].u_channel.u_capture.bank[0].u_bank.u_macro orientation R180
+    FAIL  channel[0].u_channel.u_capture.bank[0].u_bank.u_macro opens its south pair as R0
+    FAIL  channel[0].u_channel.u_capture.bank[1].u_bank.u_macro pin channel 2.00 um
+    FAIL  channel[0].u_channel.u_capture.bank[2].u_bank.u_macro pin channel 2.00 um
+    FAIL  channel[0].u_channel.u_capture.bank[3].u_bank.u_macro backs onto its pair as MY
+    FAIL  241 cells inside macro halos
+    CHECK FAIL  6 failures
+
+2 Placed Design
+===============
+
+The check on the p8 placement gave 63.2% utilization, 18 chains from
+scan_in to scan_out with 578 to 1,227 flops each, and no chain mixing the
+core-derived and hclk flops. The bad copy was not kept.
