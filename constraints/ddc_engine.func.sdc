@@ -46,14 +46,15 @@ source [file join [file dirname [info script]] ddc_engine.common.sdc]
 # Test ports
 # ----------------------------------------------------------------------------
 
-# The SoC ties scan_in low and leaves scan_out open in this mode. The chains'
-# ends still get budgets, the clk_core chains those of the converter pins.
-set_input_delay  {*}$core_outside -max 290  $scan_core_in
-set_input_delay  {*}$core_outside -min 0    $scan_core_in
-set_output_delay {*}$core_outside -max 290  $scan_core_out
-set_output_delay {*}$core_outside -min 0    $scan_core_out
+# The SoC ties scan_in low and leaves scan_out open in this mode, so the
+# chains' ends get the whole cycle: a chain of a divided clock ends at a
+# port timed against clk_core, across the divided tree's later arrival.
+set_input_delay  {*}$core_outside -max 0 $scan_core_in
+set_input_delay  {*}$core_outside -min 0 $scan_core_in
+set_output_delay {*}$core_outside -max 0 $scan_core_out
+set_output_delay {*}$core_outside -min 0 $scan_core_out
 
-set_input_delay  {*}$hclk_outside -max 2000 $scan_hclk_in
-set_input_delay  {*}$hclk_outside -min 0    $scan_hclk_in
-set_output_delay {*}$hclk_outside -max 2000 $scan_hclk_out
-set_output_delay {*}$hclk_outside -min 0    $scan_hclk_out
+set_input_delay  {*}$hclk_outside -max 0 $scan_hclk_in
+set_input_delay  {*}$hclk_outside -min 0 $scan_hclk_in
+set_output_delay {*}$hclk_outside -max 0 $scan_hclk_out
+set_output_delay {*}$hclk_outside -min 0 $scan_hclk_out
