@@ -67,6 +67,18 @@ export MACRO_ROWS_HALO_X      = 0.5
 export MACRO_ROWS_HALO_Y      = 0.54
 
 # ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# Clock sources by port or instance, as the chains' domain split needs them
+export DDC_CLOCK_SOURCES      = clk_core clk_core hclk hclk \
+                                u_clkgen.u_mux_div2.u_cell clk_div2 \
+                                u_clkgen.u_mux_div4.u_cell clk_div4
+
+# Reset synchronizers and synchronizer first stages stay plain flops
+export DDC_SCAN_EXCLUDE       = *u_reset_sync.* *sync_stage1*
+
+# ----------------------------------------------------------------------------
 # Pins and routing layers
 # ----------------------------------------------------------------------------
 
@@ -93,13 +105,10 @@ export TNS_END_PERCENT        = 100
 export SKIP_LAST_GASP         = 0
 
 # ----------------------------------------------------------------------------
-# Scan
+# Clock tree
 # ----------------------------------------------------------------------------
 
-# Clock sources by port or instance, as the chains' domain split needs them
-export DDC_CLOCK_SOURCES      = clk_core clk_core hclk hclk \
-                                u_clkgen.u_mux_div2.u_cell clk_div2 \
-                                u_clkgen.u_mux_div4.u_cell clk_div4
-
-# Reset synchronizers and synchronizer first stages stay plain flops
-export DDC_SCAN_EXCLUDE       = *u_reset_sync.* *sync_stage1*
+# The stock repair after the tree would run on constraints read before it
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_timing.tcl
+export HOLD_SLACK_MARGIN      = 10
