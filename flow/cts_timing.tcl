@@ -13,3 +13,5 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
+
+write_def $::env(RESULTS_DIR)/4_cts.def
