@@ -26,8 +26,9 @@ Target          Work                                                 Result
                 repair, legalization
 ``check``       floorplan and scan check on the placed DEF           pass or fail, with one line per rule
 ``picture``     picture of the placed DEF                            build/ddc_engine/place.png
-``cts``,        clock tree and routing with the stock steps          build/ddc_engine/flow/results/
-``route``
+``cts``         stock clock tree, constraints read again on the      build/ddc_engine/cts/ddc_engine.cts.def
+                built tree, setup and hold repair
+``route``       routing with the stock steps                         build/ddc_engine/flow/results/
 ==============  ===================================================  ==========================================
 
 Each stage is redone only when the content of its inputs changes. A stage's
