@@ -35,6 +35,6 @@ The failing lines on the bad copy were:
 2 Placed Design
 ===============
 
-The check on the p8 placement gave 63.2% utilization, 18 chains from
+The check on the p8 and p9 placements gave 63.2% utilization, 18 chains from
 scan_in to scan_out with 578 to 1,227 flops each, and no chain mixing the
 core-derived and hclk flops. The bad copy was not kept.

@@ -27,6 +27,7 @@ p2     high effort, setup repair before            -42.1     -98.4       n/r
        legalization
 p3     ddc_channel left flat                       -9.4      -43.3       30,821
 p8     same flow, RTL at 54c0299                   -14.1     -392.4      30,984
+p9     scan ports given the whole cycle in func    -14.9     -418.9      n/r
 =====  ==========================================  ========  ==========  ========
 
 2 Diagnosis and Fixes
@@ -50,17 +51,17 @@ With ddc_channel flat and only the units inside it kept, each CORDIC met
 3 Remaining Paths
 =================
 
-Runs p4, p5, p7 and p8 repeat p3 on later RTL, and the worst slack moved between
+Runs p4, p5 and p7 to p9 repeat p3 on later RTL, and the worst slack moved between
 +5.5 and -59.5 ps without a change to the units that failed. Two units sit
 at the edge of one clk_core cycle, so that any change of the placement
-decides whether they meet. The failing endpoints of p8 are grouped by unit
-below.
+decides whether they meet. The failing endpoints of p9, the placement of the
+committed flow, are grouped by unit below.
 
 ==========================================  =========  ==========
 From and to                                 Endpoints  Worst (ps)
 ==========================================  =========  ==========
-channel[*].u_cic_integ to itself            13         -14.1
-u_tone_sum to itself                        30         -12.1
+channel[*].u_cic_integ to itself            3          -14.9
+u_tone_sum to itself                        30         -14.9
 ==========================================  =========  ==========
 
 The tone adder masks, sums and saturates four tones in one stage, and its

@@ -7,3 +7,5 @@ p5,working tree after 6ea4c1b,as p3,place,-59.5,-2073.8,,0.0995,,30780,63,place_
 p6,working tree after 6ea4c1b,as p3; layout effort high,place,-84.6,-3122.7,,0.0991,,30934,63,place_first.rst
 p7,working tree after 1e0e81b,as p3,place,-8.2,-181.8,,0.0985,,30917,63,place_first.rst
 p8,54c0299,as p3,place,-14.1,-392.4,,0.0993,,30984,63.2,place_first.rst
+c1,54c0299,as p3,cts,-547.2,-431144.2,0.9,,,,,cts_first.rst
+p9,54c0299,as p3; functional scan ports given the whole cycle,place,-14.9,-418.9,,,,,,place_first.rst
