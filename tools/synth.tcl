@@ -55,14 +55,16 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 set_false_path -from [get_ports {rst_core_n hresetn}]
 
 # Five percent of late derate beyond the constraints' own leaves room for
-# what placement and the clock tree lose.
+# what placement and the clock tree lose. No tree depth counts at the ports,
+# whose budgets count from the registers' mean clock arrival.
 set_layout_estimate -figures {derate 0.05 latency 0}
 
 # ----------------------------------------------------------------------------
 # Build and write
 # ----------------------------------------------------------------------------
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# The inner stages guide the equivalence check and leave the netlist as it is
+synthesize -effort $::env(SYNTH_EFFORT) -stages $output_dir/stages
 
 report_results                   > $report_dir/synth_results.txt
 report_estimate -path_count 4    > $report_dir/synth_estimate.txt
