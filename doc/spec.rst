@@ -18,9 +18,11 @@ records of pre- and post-trigger samples to the SoC. The engine is one hardened
 partition, implemented flat in ASAP7 as the level ``ddc_engine`` (top module
 ``ddc_engine``).
 
-The parameter ``CHANNELS`` sets the number of channels. It is 4 in the
-implemented partition, and the RTL accepts 2 to 5. Memories, MACs and CORDICs
-scale with it.
+The parameter ``CHANNELS`` sets the number of channels, and the RTL accepts 2
+to 5. Memories, MACs and CORDICs scale with it. The first synthesis at 4
+channels gave 106,533 cells against the planned 80,000, and 3 channels give
+about 82,000, so the implemented partition has CHANNELS = 3, with 30 memories.
+Section 9 gives the floorplan that follows.
 
 The main figures are given in the table below.
 
@@ -34,8 +36,9 @@ Channel output                 one 16-bit I/Q sample per 64 clk_core cycles
 Decimation                     CIC 8, half-band 2, half-band 2, FIR 2
 Tone latency                   19 clk_core cycles from accumulator to DAC pins
                                (limit 22)
+Channels                       3 (CHANNELS, 2 to 5 accepted)
 Memories                       2 fakeregfile_64x64 and 8 fakeram7_256x32 per
-                               channel
+                               channel, 30 in all
 Control                        32-bit AHB-Lite slave on hclk (250 MHz)
 Event frames                   64-bit valid/ready stream on clk_div4 (350 MHz)
 =============================  ===============================================

@@ -22,7 +22,7 @@ import ddc_model as model
 # ############################################################################
 
 CASE_ROOT      = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
-CHANNELS       = 4
+CHANNELS       = 3
 CLOCK_MHZ      = 1400.0
 DAC_LATENCY    = 19
 LOOP_DELAY     = 40
@@ -286,9 +286,9 @@ def case_workload():
 
 
 def case_laps():
-    # channel 3 takes the longest record, 2,046 of the 2,048 history samples
+    # the last channel takes the longest record, 2,046 of the 2,048 samples
     cycles = 2304 * 64
-    record = [(4, 7), (4, 7), (4, 7), (511, 511)]
+    record = [(4, 7)] * (CHANNELS - 1) + [(511, 511)]
 
     def compose(levels):
         schedule = Schedule()
@@ -333,17 +333,16 @@ def case_disable():
     # stops during post-trigger capture and restarts without RELOAD
     cycles = 704 * 64
     record = [(16, 39)] * CHANNELS
-    offsets = (0, 37, 0, 80)
-    holdoff_end = 52
+    offsets = (0, 37, 0, 80, 19)
+    first = {}
 
     def dip_sample(channel, n):
-        return holdoff_end + 34 + offsets[channel] + 160 * n
+        return first["holdoff_end"] + 34 + offsets[channel] + 160 * n
 
     def compose(levels):
         schedule = Schedule()
         apply_time = program_all(schedule, levels, record)
-        if apply_time // model.CYCLES_PER_OUTPUT + model.HOLDOFF_SAMPLES != holdoff_end:
-            raise ValueError("disable case expects the first holdoff to end at sample 52")
+        first["holdoff_end"] = apply_time // model.CYCLES_PER_OUTPUT + model.HOLDOFF_SAMPLES
 
         schedule.at(64 * (dip_sample(1, 0) + 110))
         schedule.channel_register(1, model.CH_CTRL, 0)

@@ -4,7 +4,7 @@
 // ============================================================================
 
 module ddc_engine #(
-    parameter int CHANNELS = 4
+    parameter int CHANNELS = 3
 ) (
     // Clock and reset
     input  logic        clk_core,
