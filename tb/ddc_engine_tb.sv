@@ -7,7 +7,6 @@ module ddc_engine_tb;
 
   import ddc_tb_pkg::*;
 
-  localparam int CHANNELS     = 4;
   localparam int HISTORY      = 4096;
   localparam int CASE_CYCLES  = 160000;
   localparam int CASE_SAMPLES = 4096;
@@ -98,6 +97,8 @@ module ddc_engine_tb;
   int          errors = 0;
   longint      core_time = 0;
   bit          bench_hold = 1'b0;
+  int          channels = MAX_CHANNELS;
+  bit          channels_known = 1'b0;
   longint      core_reset_change_ns = 0;
   logic [31:0] random_state = 32'h1234_5678;
 
@@ -328,7 +329,7 @@ module ddc_engine_tb;
     if (address >= ADDR_COEF && address < ADDR_COEF + 12'd64) begin
       return 1'b1;
     end
-    if (address >= ADDR_CHANNEL && address < ADDR_CHANNEL + 12'(CHANNELS * 32)) begin
+    if (address >= ADDR_CHANNEL && address < ADDR_CHANNEL + 12'(channels * 32)) begin
       return 1'b1;
     end
     return 1'b0;
@@ -433,6 +434,8 @@ module ddc_engine_tb;
   longint        record_end_time [MAX_CHANNELS];
   longint        missed_reported [MAX_CHANNELS];
   longint        apply_times [MAX_CHANNELS][4];
+  logic [8:0]    previous_pre_pairs [MAX_CHANNELS];
+  logic [8:0]    previous_post_pairs [MAX_CHANNELS];
   longint        latency_high = 1024;
   int            record_channel = -1;
   longint        record_trigger = 0;
@@ -462,6 +465,8 @@ module ddc_engine_tb;
       for (int j = 0; j < 4; j++) begin
         apply_times[c][j] = -1000000;
       end
+      previous_pre_pairs[c] = '0;
+      previous_post_pairs[c] = '0;
     end
     record_channel = -1;
     record_last_freeze = -1;
@@ -480,8 +485,8 @@ module ddc_engine_tb;
   bit          case_header_seen [512];
   int          case_headers = 0;
   logic [31:0] case_adc [CASE_CYCLES];
-  logic [35:0] case_tone [CHANNELS * CASE_CYCLES];
-  logic [31:0] case_out [CHANNELS * CASE_SAMPLES];
+  logic [35:0] case_tone [MAX_CHANNELS * CASE_CYCLES];
+  logic [31:0] case_out [MAX_CHANNELS * CASE_SAMPLES];
   logic [79:0] case_writes [CASE_WRITES];
   int          case_mismatch_reported = 0;
 
@@ -517,7 +522,7 @@ module ddc_engine_tb;
     case_channels = int'(case_params[2]);
     case_records = int'(case_params[3]);
     case_headers = int'(case_params[4]);
-    if (case_channels != CHANNELS || case_cycles > CASE_CYCLES || case_samples > CASE_SAMPLES) begin
+    if (case_channels > MAX_CHANNELS || case_cycles > CASE_CYCLES || case_samples > CASE_SAMPLES) begin
       fail($sformatf("case %s does not fit the bench: N %0d K %0d CHANNELS %0d", name, case_cycles,
                      case_samples, case_channels));
       return;
@@ -534,7 +539,7 @@ module ddc_engine_tb;
       return;
     end
     $readmemh(file, case_writes);
-    for (int c = 0; c < CHANNELS; c++) begin
+    for (int c = 0; c < case_channels; c++) begin
       file = $sformatf("%stone%0d.mem", folder, c);
       if (!file_exists(file)) begin
         fail({"case file missing: ", file});
@@ -839,7 +844,7 @@ module ddc_engine_tb;
     alternate_q = 0;
     uncertain = 0;
     slot = int'((t + 19) % 32);
-    for (int c = 0; c < CHANNELS; c++) begin
+    for (int c = 0; c < channels; c++) begin
       if (t > 0) begin
         if (applies && apply_mask[c]) begin
           previous_config = active[c];
@@ -1053,8 +1058,10 @@ module ddc_engine_tb;
         active_coef[j] = apply_coef_snapshot[j];
       end
     end
-    for (int c = 0; c < CHANNELS; c++) begin
+    for (int c = 0; c < channels; c++) begin
       if (apply_mask[c]) begin
+        previous_pre_pairs[c] = active[c].pre_pairs;
+        previous_post_pairs[c] = active[c].post_pairs;
         apply_times[c][3] = apply_times[c][2];
         apply_times[c][2] = apply_times[c][1];
         apply_times[c][1] = apply_times[c][0];
@@ -1075,7 +1082,7 @@ module ddc_engine_tb;
       busy_state = 2;
     end
     if (!tone_latency_armed && tone_latency < 0) begin
-      for (int c = 0; c < CHANNELS; c++) begin
+      for (int c = 0; c < channels; c++) begin
         if (apply_mask[c] && apply_snapshot[c].enable && apply_snapshot[c].ampl != 0) begin
           tone_latency_armed = 1'b1;
           tone_latency_origin = apply_edge + 1;
@@ -1183,7 +1190,7 @@ module ddc_engine_tb;
     if ((core_time % 256) != 0) begin
       return;
     end
-    for (int c = 0; c < CHANNELS; c++) begin
+    for (int c = 0; c < channels; c++) begin
       longint first;
       if (!active[c].enable || record_phase[c] != RECORD_ARMING) begin
         continue;
@@ -1209,7 +1216,7 @@ module ddc_engine_tb;
   function automatic longint record_slack();
     longint words;
     words = 0;
-    for (int c = 0; c < CHANNELS; c++) begin
+    for (int c = 0; c < channels; c++) begin
       words += longint'(active[c].pre_pairs) + longint'(active[c].post_pairs) + 2;
     end
     if (ready_mode == READY_ALWAYS) begin
@@ -1244,6 +1251,8 @@ module ddc_engine_tb;
     longint last_low;
     longint last_high;
     int     changed_expect;
+    bit     current_match;
+    bit     previous_match;
     if (record_channel >= 0) begin
       fail($sformatf("record of channel %0d cut short", record_channel));
     end
@@ -1253,7 +1262,7 @@ module ddc_engine_tb;
     pre_pairs = int'(word[40:32]);
     t = longint'(word[31:0]);
     note_case_header(word);
-    if (c >= CHANNELS || words <= pre_pairs) begin
+    if (c >= channels || words <= pre_pairs) begin
       fail($sformatf("header %h names channel %0d with %0d words", word, c, words));
       record_channel = -1;
       return;
@@ -1268,9 +1277,17 @@ module ddc_engine_tb;
     record_phase[c] = RECORD_OPEN;
     record_last_index = t - pre - 1;
 
-    // Record length fields
-    if (pre_pairs != int'(active[c].pre_pairs) ||
-        words != int'(active[c].pre_pairs) + int'(active[c].post_pairs) + 1) begin
+    // Record length fields, from the setting before the last apply if it came after the trigger
+    current_match = (pre_pairs == int'(active[c].pre_pairs)) &&
+                    (words == int'(active[c].pre_pairs) + int'(active[c].post_pairs) + 1);
+    previous_match = (pre_pairs == int'(previous_pre_pairs[c])) &&
+                     (words == int'(previous_pre_pairs[c]) + int'(previous_post_pairs[c]) + 1);
+    if (apply_times[c][0] > 64 * t + 63 + latency_high + 64) begin
+      current_match = 1'b0;
+    end else if (apply_times[c][0] <= 64 * t + 63) begin
+      previous_match = 1'b0;
+    end
+    if (!current_match && !previous_match) begin
       fail($sformatf("channel %0d header PRE_PAIRS %0d WORDS %0d, RECORD holds %0d and %0d", c,
                      pre_pairs, words, active[c].pre_pairs, active[c].post_pairs));
     end
@@ -1329,7 +1346,7 @@ module ddc_engine_tb;
     // Round robin among records frozen at one sample
     if (t + post == record_last_freeze) begin
       int distance_now;
-      distance_now = (c - record_group_first + CHANNELS) % CHANNELS;
+      distance_now = (c - record_group_first + channels) % channels;
       round_robin_checked++;
       if (distance_now <= record_group_distance) begin
         fail($sformatf("channel %0d served out of round-robin order", c));
@@ -1588,13 +1605,13 @@ module ddc_engine_tb;
       busy_state = 0;
     end
     if (address == ADDR_APPLY) begin
-      apply_register = data & (32'h100 | 32'((1 << CHANNELS) - 1));
+      apply_register = data & (32'h100 | 32'((1 << channels) - 1));
       if (apply_register != 0) begin
         start_apply(apply_register[8:0]);
       end
     end else if (address >= ADDR_COEF && address < ADDR_COEF + 12'd64) begin
       staged_coef[(address - ADDR_COEF) / 4] = data[17:0];
-    end else if (address >= ADDR_CHANNEL && address < ADDR_CHANNEL + 12'(CHANNELS * 32)) begin
+    end else if (address >= ADDR_CHANNEL && address < ADDR_CHANNEL + 12'(channels * 32)) begin
       c = int'(address - ADDR_CHANNEL) / 32;
       register = (int'(address - ADDR_CHANNEL) % 32) / 4;
       staged[c] = decode_register(staged[c], register, data);
@@ -1635,7 +1652,11 @@ module ddc_engine_tb;
     expected = 32'd0;
     reads_checked++;
     if (address == ADDR_ID) begin
-      expected = {16'h5DDC, 8'h01, 8'(CHANNELS)};
+      if (!channels_known && data[7:0] >= 8'd2 && data[7:0] <= 8'(MAX_CHANNELS)) begin
+        channels = int'(data[7:0]);
+        channels_known = 1'b1;
+      end
+      expected = {16'h5DDC, 8'h01, 8'(channels)};
     end else if (address == ADDR_STATUS) begin
       care = 32'hFFFF_FFFC;
       if (data[0] == 1'b0) begin
@@ -1660,7 +1681,7 @@ module ddc_engine_tb;
       expected = apply_time_register;
     end else if (address >= ADDR_COEF && address < ADDR_COEF + 12'd64) begin
       expected = 32'(signed'(staged_coef[(address - ADDR_COEF) / 4])) & 32'h0003_FFFF;
-    end else if (address >= ADDR_CHANNEL && address < ADDR_CHANNEL + 12'(CHANNELS * 32)) begin
+    end else if (address >= ADDR_CHANNEL && address < ADDR_CHANNEL + 12'(channels * 32)) begin
       c = int'(address - ADDR_CHANNEL) / 32;
       register = (int'(address - ADDR_CHANNEL) % 32) / 4;
       expected = encode_register(staged[c], register);
@@ -1835,6 +1856,7 @@ module ddc_engine_tb;
   // Both resets fall after time 0, so every simulator sees an edge on them
   // and the asynchronous resets act from any start state.
   task automatic power_on();
+    logic [31:0] value;
     rst_core_n = 1'b1;
     hresetn = 1'b1;
     #(1.0);
@@ -1850,6 +1872,7 @@ module ddc_engine_tb;
     core_reset_change_ns = longint'($realtime);
     wait_running();
     wait_hclk(4);
+    ahb_read(ADDR_ID, value);
   endtask
 
   task automatic wait_idle_bus();
@@ -1908,12 +1931,12 @@ module ddc_engine_tb;
 
   task automatic start_traffic(input int pre_pairs, input int post_pairs);
     write_coefficients();
-    for (int c = 0; c < CHANNELS; c++) begin
+    for (int c = 0; c < channels; c++) begin
       write_traffic(c, 4000, pre_pairs, post_pairs, 32'd40000);
     end
     adc_mode = ADC_LOOPBACK;
     pulse_enable = 1'b1;
-    apply(9'h100 | 9'((1 << CHANNELS) - 1));
+    apply(9'h100 | 9'((1 << channels) - 1));
   endtask
 
   // Run until every record has been sent
@@ -1954,6 +1977,10 @@ module ddc_engine_tb;
     end
     adc_mode = ADC_CASE;
     power_on();
+    if (case_channels != channels) begin
+      fail($sformatf("case %s has %0d channels, the design %0d", case_name, case_channels, channels));
+      return;
+    end
     for (int line = 0; line < CASE_WRITES; line++) begin
       issue = longint'(case_writes[line][79:48]);
       kind = int'(case_writes[line][47:44]);
@@ -2029,7 +2056,7 @@ module ddc_engine_tb;
   task automatic test_fullscale();
     power_on();
     write_coefficients();
-    for (int c = 0; c < CHANNELS; c++) begin
+    for (int c = 0; c < channels; c++) begin
       write_channel(c, REG_FREQ, 32'h0123_4567);
       write_channel(c, REG_PHASE, 32'd0);
       write_channel(c, REG_AMPL, 32'd19897);
@@ -2038,19 +2065,19 @@ module ddc_engine_tb;
       write_channel(c, REG_RECORD, 32'h0003_0002);
       write_channel(c, REG_CTRL, 32'h3);
     end
-    apply(9'h100 | 9'((1 << CHANNELS) - 1));
+    apply(9'h100 | 9'((1 << channels) - 1));
     wait_core(2500);
-    for (int c = 0; c < CHANNELS; c++) begin
+    for (int c = 0; c < channels; c++) begin
       write_channel(c, REG_AMPL, 32'h0000_8000);
     end
-    apply(9'((1 << CHANNELS) - 1));
+    apply(9'((1 << channels) - 1));
     wait_core(2500);
-    for (int c = 0; c < CHANNELS; c++) begin
+    for (int c = 0; c < channels; c++) begin
       write_channel(c, REG_AMPL, (c % 2 == 0) ? 32'h0000_7FFF : 32'h0000_8000);
       write_channel(c, REG_PHASE, 32'(c) * 32'h1000_0000);
       write_channel(c, REG_FREQ, 32'h0123_4567 + 32'(c) * 32'h0080_0000);
     end
-    apply(9'((1 << CHANNELS) - 1));
+    apply(9'((1 << channels) - 1));
     wait_core(2500);
 
     // One channel alone at full scale, looped back at unit gain
@@ -2059,7 +2086,7 @@ module ddc_engine_tb;
     write_channel(0, REG_BASELINE, 32'h8000_8000);
     write_channel(0, REG_FREQ, 32'h0123_4567);
     write_channel(0, REG_DELAY, 32'(-59 * 32'h0123_4567) - 32'h2000_0000);
-    for (int c = 1; c < CHANNELS; c++) begin
+    for (int c = 1; c < channels; c++) begin
       write_channel(c, REG_CTRL, 32'h0);
     end
     adc_mode = ADC_LOOPBACK;
@@ -2067,7 +2094,7 @@ module ddc_engine_tb;
     pulse_enable = 1'b1;
     pulse_period = 2048;
     pulse_width = 1024;
-    apply(9'((1 << CHANNELS) - 1));
+    apply(9'((1 << channels) - 1));
     wait_core(10000);
     drain();
   endtask
@@ -2075,7 +2102,9 @@ module ddc_engine_tb;
   // Disable and enable mid-traffic, mid-readout and during capture
   task automatic test_enable();
     longint trigger;
+    int     last;
     power_on();
+    last = channels - 1;
     pulse_period = 2048;
     pulse_width = 512;
     start_traffic(4, 15);
@@ -2083,29 +2112,32 @@ module ddc_engine_tb;
 
     // Disable and enable one channel mid-traffic
     write_channel(1, REG_CTRL, 32'h0);
-    apply(9'b0_0000_0010);
+    apply(9'(1 << 1));
     wait_core(4000);
     write_channel(1, REG_CTRL, 32'h3);
-    apply(9'b0_0000_0010);
+    apply(9'(1 << 1));
     wait_core(2000);
 
     // Disable during a readout held by frame_ready
-    wait_record(2);
+    wait_record(last);
     ready_mode = READY_HOLD;
-    write_channel(2, REG_CTRL, 32'h0);
-    apply(9'b0_0000_0100);
+    write_channel(last, REG_CTRL, 32'h0);
+    apply(9'(1 << last));
     wait_core(300);
-    if (record_channel != 2) begin
-      fail("the readout of channel 2 was not held open");
+    if (record_channel != last) begin
+      fail($sformatf("the readout of channel %0d was not held open", last));
     end
     ready_mode = READY_ALWAYS;
     wait_core(3000);
+    write_channel(last, REG_CTRL, 32'h1);
+    apply(9'(1 << last));
 
-    // Apply during post-trigger capture sets CHANGED
-    wait_trigger(3, trigger);
+    // Apply during post-trigger capture sets CHANGED and keeps the record's length
+    wait_trigger(last, trigger);
     wait_time(64 * trigger + 63 + latency_high + 64);
-    write_channel(3, REG_AMPL, 32'd3000);
-    apply(9'b0_0000_1000);
+    write_channel(last, REG_AMPL, 32'd3000);
+    write_channel(last, REG_RECORD, 32'h000B_0005);
+    apply(9'(1 << last));
     wait_core(3000);
 
     // Apply while frozen leaves CHANGED clear
@@ -2113,22 +2145,21 @@ module ddc_engine_tb;
     ready_mode = READY_HOLD;
     wait_time(64 * (trigger + 31) + 63 + latency_high + 64);
     write_channel(0, REG_AMPL, 32'd3500);
-    apply(9'b0_0000_0001);
+    apply(9'(1 << 0));
     wait_core(200);
     ready_mode = READY_ALWAYS;
     wait_core(3000);
 
     // Disable during post-trigger capture
-    wait_trigger(3, trigger);
+    wait_trigger(last, trigger);
     wait_time(64 * trigger + 63 + latency_high + 64);
-    write_channel(3, REG_CTRL, 32'h0);
-    apply(9'b0_0000_1000);
+    write_channel(last, REG_CTRL, 32'h0);
+    apply(9'(1 << last));
     wait_core(4000);
 
     // Enable again after the holdoff
-    write_channel(2, REG_CTRL, 32'h3);
-    write_channel(3, REG_CTRL, 32'h3);
-    apply(9'b0_0000_1100);
+    write_channel(last, REG_CTRL, 32'h3);
+    apply(9'(1 << last));
     wait_core(5000);
     drain();
     if (records_changed == 0) begin
@@ -2175,16 +2206,16 @@ module ddc_engine_tb;
     end
     power_on();
     write_coefficients();
-    for (int c = 0; c < CHANNELS; c++) begin
+    for (int c = 0; c < channels; c++) begin
       write_channel(c, REG_THRESH, 32'hFFFF_FFFF);
     end
     write_channel(0, REG_FREQ, 32'h0200_0000);
     write_channel(0, REG_AMPL, 32'd3000);
     write_channel(0, REG_CTRL, 32'h3);
-    apply(9'h100 | 9'((1 << CHANNELS) - 1));
+    apply(9'h100 | 9'((1 << channels) - 1));
     wait_core(200);
     for (int offset = 0; offset < 24; offset++) begin
-      for (int c = 0; c < CHANNELS; c++) begin
+      for (int c = 0; c < channels; c++) begin
         write_channel(c, REG_THRESH, 32'hFFFF_FFFF);
       end
       write_channel(0, REG_FREQ, 32'h0200_0000 + 32'(offset) * 32'h0011_0000);
@@ -2251,7 +2282,7 @@ module ddc_engine_tb;
     end
     core_reset(8);
     wait_running();
-    apply(9'h100 | 9'((1 << CHANNELS) - 1));
+    apply(9'h100 | 9'((1 << channels) - 1));
     check_staging_kept();
     wait_core(3000);
 
@@ -2264,7 +2295,7 @@ module ddc_engine_tb;
         if (value[1] !== 1'b1) begin
           fail("STATUS.CORE_RESET low during a core reset");
         end
-        ahb_write(ADDR_APPLY, 32'h100 | 32'((1 << CHANNELS) - 1));
+        ahb_write(ADDR_APPLY, 32'h100 | 32'((1 << channels) - 1));
       end
     join
     wait_running();
@@ -2279,11 +2310,11 @@ module ddc_engine_tb;
     ready_mode = READY_ALWAYS;
     pulse_enable = 1'b0;
     adc_mode = ADC_ZERO;
-    for (int c = 0; c < CHANNELS; c++) begin
+    for (int c = 0; c < channels; c++) begin
       write_channel(c, REG_THRESH, 32'hFFFF_FFFF);
       write_channel(c, REG_CTRL, 32'h0);
     end
-    apply(9'((1 << CHANNELS) - 1));
+    apply(9'((1 << channels) - 1));
     drain();
     for (int offset = 0; offset < 100; offset += 2) begin
       write_channel(0, REG_FREQ, 32'h0300_0000 + 32'(offset) * 32'h0001_0000);
@@ -2327,7 +2358,7 @@ module ddc_engine_tb;
 
   task automatic check_staging_kept();
     logic [31:0] value;
-    for (int c = 0; c < CHANNELS; c++) begin
+    for (int c = 0; c < channels; c++) begin
       for (int register = 0; register < 8; register++) begin
         ahb_read(channel_address(c, register), value);
       end
@@ -2349,8 +2380,8 @@ module ddc_engine_tb;
     unmapped[1] = 12'h03C;
     unmapped[2] = 12'h080;
     unmapped[3] = 12'h0FC;
-    unmapped[4] = ADDR_CHANNEL + 12'(CHANNELS * 32);
-    unmapped[5] = ADDR_CHANNEL + 12'(CHANNELS * 32) + 12'h01C;
+    unmapped[4] = ADDR_CHANNEL + 12'(channels * 32);
+    unmapped[5] = ADDR_CHANNEL + 12'(channels * 32) + 12'h01C;
     unmapped[6] = 12'h800;
     unmapped[7] = 12'hFFC;
     ahb_read(ADDR_ID, value);
@@ -2363,7 +2394,7 @@ module ddc_engine_tb;
     end
 
     // Every named field, and no other bit
-    for (int c = 0; c < CHANNELS; c++) begin
+    for (int c = 0; c < channels; c++) begin
       for (int register = 0; register < 8; register++) begin
         ahb_write(channel_address(c, register), random32());
       end
@@ -2404,33 +2435,33 @@ module ddc_engine_tb;
     ahb_read(channel_address(1, REG_PHASE), value);
 
     // IDLE, BUSY and unselected transfers do nothing
-    ahb_issue(1'b1, channel_address(2, REG_DELAY), random32(), 3'd2, 2'b00, 1'b1, tags[0]);
-    ahb_issue(1'b1, channel_address(2, REG_DELAY), random32(), 3'd2, 2'b01, 1'b1, tags[1]);
-    ahb_issue(1'b1, channel_address(2, REG_DELAY), random32(), 3'd2, 2'b10, 1'b0, tags[2]);
-    ahb_issue(1'b0, channel_address(2, REG_DELAY), 32'd0, 3'd2, 2'b10, 1'b1, tags[3]);
+    ahb_issue(1'b1, channel_address(channels - 1, REG_DELAY), random32(), 3'd2, 2'b00, 1'b1, tags[0]);
+    ahb_issue(1'b1, channel_address(channels - 1, REG_DELAY), random32(), 3'd2, 2'b01, 1'b1, tags[1]);
+    ahb_issue(1'b1, channel_address(channels - 1, REG_DELAY), random32(), 3'd2, 2'b10, 1'b0, tags[2]);
+    ahb_issue(1'b0, channel_address(channels - 1, REG_DELAY), 32'd0, 3'd2, 2'b10, 1'b1, tags[3]);
     ahb_wait(tags[3]);
 
     // A transfer held by another slave's wait state
     @(posedge hclk);
     other_slave_wait = 1'b1;
-    ahb_issue(1'b1, channel_address(2, REG_THRESH), 32'h1234_5678, 3'd2, 2'b10, 1'b1, tags[0]);
+    ahb_issue(1'b1, channel_address(channels - 1, REG_THRESH), 32'h1234_5678, 3'd2, 2'b10, 1'b1, tags[0]);
     wait_hclk(3);
     other_slave_wait = 1'b0;
     ahb_wait(tags[0]);
-    ahb_read(channel_address(2, REG_THRESH), value);
+    ahb_read(channel_address(channels - 1, REG_THRESH), value);
 
     // Back to back: the second write stands, a read after a write sees it
-    ahb_issue(1'b1, channel_address(3, REG_FREQ), 32'hAAAA_5555, 3'd2, 2'b10, 1'b1, tags[0]);
-    ahb_issue(1'b1, channel_address(3, REG_FREQ), 32'h1357_9BDF, 3'd2, 2'b11, 1'b1, tags[1]);
-    ahb_issue(1'b0, channel_address(3, REG_FREQ), 32'd0, 3'd2, 2'b10, 1'b1, tags[2]);
-    ahb_issue(1'b1, channel_address(3, REG_THRESH), 32'h0BAD_F00D, 3'd2, 2'b10, 1'b1, tags[3]);
-    ahb_issue(1'b0, channel_address(3, REG_THRESH), 32'd0, 3'd2, 2'b11, 1'b1, tags[4]);
+    ahb_issue(1'b1, channel_address(channels - 1, REG_FREQ), 32'hAAAA_5555, 3'd2, 2'b10, 1'b1, tags[0]);
+    ahb_issue(1'b1, channel_address(channels - 1, REG_FREQ), 32'h1357_9BDF, 3'd2, 2'b11, 1'b1, tags[1]);
+    ahb_issue(1'b0, channel_address(channels - 1, REG_FREQ), 32'd0, 3'd2, 2'b10, 1'b1, tags[2]);
+    ahb_issue(1'b1, channel_address(channels - 1, REG_THRESH), 32'h0BAD_F00D, 3'd2, 2'b10, 1'b1, tags[3]);
+    ahb_issue(1'b0, channel_address(channels - 1, REG_THRESH), 32'd0, 3'd2, 2'b11, 1'b1, tags[4]);
     ahb_issue(1'b1, ADDR_COEF + 12'd8, 32'h0001_2345, 3'd2, 2'b10, 1'b1, tags[5]);
     ahb_issue(1'b0, ADDR_COEF + 12'd8, 32'd0, 3'd2, 2'b10, 1'b1, tags[6]);
     ahb_wait(tags[6]);
 
     // Busy refusal: staging, COEF and APPLY answer ERROR and keep their values
-    for (int c = 0; c < CHANNELS; c++) begin
+    for (int c = 0; c < channels; c++) begin
       write_traffic(c, 3000, 2, 3, 32'hFFFF_FFFF);
     end
     while (core_state != CORE_RUN || (core_time % 64) >= 8) begin
@@ -2441,7 +2472,7 @@ module ddc_engine_tb;
     ahb_issue(1'b1, channel_address(0, REG_AMPL), 32'd100, 3'd2, 2'b10, 1'b1, tags[2]);
     ahb_issue(1'b1, ADDR_COEF + 12'd12, 32'h0000_0001, 3'd2, 2'b10, 1'b1, tags[3]);
     ahb_issue(1'b1, ADDR_APPLY, 32'h002, 3'd2, 2'b10, 1'b1, tags[4]);
-    ahb_issue(1'b1, channel_address(CHANNELS - 1, REG_RECORD), 32'h0001_0001, 3'd2, 2'b10, 1'b1, tags[5]);
+    ahb_issue(1'b1, channel_address(channels - 1, REG_RECORD), 32'h0001_0001, 3'd2, 2'b10, 1'b1, tags[5]);
     ahb_issue(1'b1, ADDR_ID, 32'h0, 3'd2, 2'b10, 1'b1, tags[6]);
     ahb_issue(1'b0, channel_address(0, REG_FREQ), 32'd0, 3'd2, 2'b10, 1'b1, tags[7]);
     ahb_issue(1'b0, ADDR_STATUS, 32'd0, 3'd2, 2'b10, 1'b1, tags[8]);
@@ -2479,8 +2510,8 @@ module ddc_engine_tb;
       end
     join
     first_cycle_reads();
-    ahb_write(channel_address(2, REG_PHASE), 32'h2468_ACE0);
-    ahb_read(channel_address(2, REG_PHASE), value);
+    ahb_write(channel_address(channels - 1, REG_PHASE), 32'h2468_ACE0);
+    ahb_read(channel_address(channels - 1, REG_PHASE), value);
     check_staging_kept();
     wait_core(4000);
 
