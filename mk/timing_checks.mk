@@ -43,7 +43,7 @@ check-slvt:
 	grep -v '^\[INFO' $$log.run > $$log; rm -f $$log.run; cat $$log; \
 	exit $$status
 
-# The floorplan always counts; later stages are reported as they appear
+# The floorplan is always measured, and later stages once their layouts exist
 check-util:
 	@mkdir -p $(CHECK_TIMING_DIR)
 	@failed=0; \

@@ -145,6 +145,73 @@ if {[llength $exceptions] && [measure_endpoints] ne $endpoints} {
     }
 }
 
+# An exception from a register of one of these clocks to a register of
+# another is taken to cover crossings even where a worse path at the same
+# endpoint hides it from the comparison above.
+proc object_clocks {object} {
+    if {![catch {get_name [get_clocks $object]} name]} {
+        return $name
+    }
+    set pins {}
+    if {![catch {get_cells $object} cells] && [llength $cells]} {
+        set pins [get_pins -of_objects $cells]
+    } elseif {![catch {get_pins $object} found] && [llength $found]} {
+        set pins [get_pins -of_objects [get_cells -of_objects $found]]
+    }
+    set names {}
+    foreach pin $pins {
+        if {[get_property $pin is_register_clock]} {
+            foreach item [get_property $pin clocks] {
+                lappend names [get_name $item]
+            }
+        }
+    }
+    lsort -unique $names
+}
+
+proc side_clocks {arguments keys} {
+    set names {}
+    set named 0
+    for {set index 0} {$index < [llength $arguments]} {incr index} {
+        if {[lindex $arguments $index] in $keys} {
+            set named 1
+            foreach object [lindex $arguments [incr index]] {
+                lappend names {*}[object_clocks $object]
+            }
+        }
+    }
+    if {!$named} {
+        return $::clocks
+    }
+    lsort -unique $names
+}
+
+foreach exception $exceptions {
+    lassign $exception command arguments
+    set text [describe $command $arguments]
+    if {$text in $covering} {
+        continue
+    }
+    set launches [side_clocks $arguments {-from -rise_from -fall_from}]
+    set aimed 0
+    foreach name $launches {
+        if {$name in $clocks} {
+            set aimed 1
+        }
+    }
+    if {!$aimed} {
+        continue
+    }
+    set captures [side_clocks $arguments {-to -rise_to -fall_to}]
+    foreach launch $launches {
+        foreach capture $captures {
+            if {$launch ne $capture && $launch in $clocks && $capture in $clocks && $text ni $covering} {
+                lappend covering $text
+            }
+        }
+    }
+}
+
 set grouped {}
 foreach arguments $recorded_groups {
     foreach word $arguments {
