@@ -17,7 +17,7 @@ CTS_DEF           ?= $(RESULTS_DIR)/4_cts.def
 FINAL_DEF         ?= $(BUILD_DIR)/final/$(DESIGN).final.def
 FINAL_SPEF        ?= $(BUILD_DIR)/final/$(DESIGN).final.spef
 
-# The latest stage whose layout exists, unless CHECK_STAGE names one
+# Latest stage with a layout
 CHECK_STAGE       ?= $(or $(if $(wildcard $(FINAL_DEF)),final),$(if $(wildcard $(CTS_DEF)),cts), \
                           $(if $(wildcard $(PLACE_DEF)),place),floorplan)
 stage_def          = $(strip $(if $(filter final,$(1)),$(FINAL_DEF),$(if $(filter cts,$(1)),$(CTS_DEF), \
@@ -43,7 +43,7 @@ check-slvt:
 	grep -v '^\[INFO' $$log.run > $$log; rm -f $$log.run; cat $$log; \
 	exit $$status
 
-# The floorplan is always measured, and later stages once their layouts exist
+# Floorplan and later stages
 check-util:
 	@mkdir -p $(CHECK_TIMING_DIR)
 	@failed=0; \
@@ -65,8 +65,8 @@ check-util:
 # Crossings and clock tree
 # ----------------------------------------------------------------------------
 
-# One session per corner. The fast session merges the slow one's data into
-# the table and judges both, so the slow session's own verdict only shows.
+# One session per corner. The fast session writes the table and judges both
+# corners.
 check-crossings:
 	@mkdir -p $(CHECK_TIMING_DIR)
 	@failed=0; \

@@ -13,7 +13,7 @@ set corner   [setting CORNER]
 set clocks           {clk_core clk_div2 clk_div4}
 set insertion_limit  {clk_core 380.0 clk_div2 450.0 clk_div4 450.0}
 set skew_limit       60.0
-# A forwarded clock is held to the spread allowed to its own port registers
+# Port registers' own allowed spread
 set forward_limit    30.0
 
 if {![tree_built $stage]} {
@@ -32,8 +32,8 @@ proc judge {ok text} {
     incr ::failures [expr {!$ok}]
 }
 
-# Arrival of the rising edge, midway between the early and late derated
-# arrivals, so that the 5% derates do not count as skew
+# The rising edge is taken midway between early and late, so that the 5%
+# derates do not count as skew.
 proc arrival {pin} {
     set late  [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
@@ -63,10 +63,9 @@ proc mean {values} {
 # Sinks of each domain
 # ----------------------------------------------------------------------------
 
-# The dividers are clocked from the root of the clk_core tree, outside its
-# balancing, so they count for insertion but not for skew. They are traced
-# through arcs that case analysis disables too, since shift mode bypasses
-# them.
+# The dividers hang on the root of the clk_core tree, outside its balancing,
+# so they count for insertion but not for skew. Shift mode bypasses them, so
+# they are traced through disabled arcs too.
 set dividers {}
 foreach clock {clk_div2 clk_div4} {
     foreach source [get_property [get_clocks $clock] sources] {
@@ -143,8 +142,7 @@ puts ""
 # Crossing flop pairs
 # ----------------------------------------------------------------------------
 
-# {launch capture} -> {pairs lowest highest worst_text}, skew as capture
-# arrival minus launch arrival
+# Capture minus launch arrival
 set pair_rows {}
 foreach launch $clocks {
     foreach capture $clocks {
@@ -267,7 +265,7 @@ puts ""
 # Clock-path slew
 # ----------------------------------------------------------------------------
 
-# Limits that the SDC set with set_max_transition -clock_path, by clock
+# Clock-path limits from the SDC
 set slew_limits {}
 foreach arguments $recorded_slew {
     if {"-clock_path" ni $arguments} {

@@ -25,8 +25,7 @@ set parasitics [read_parasitics $stage]
 # Endpoints by clock pair
 # ----------------------------------------------------------------------------
 
-# Endpoint group of a pin, the capturing instance with its bit index and
-# the synthesis suffix dropped, or the port without its bit index
+# Bank name without bit index
 proc endpoint_group {pin_name} {
     set slash [string last / $pin_name]
     if {$slash >= 0} {
@@ -39,7 +38,7 @@ proc endpoint_group {pin_name} {
     return $name
 }
 
-# {launch capture pin} -> slack in ps, for the worst path at every endpoint
+# Worst slack by endpoint
 proc measure_endpoints {} {
     set found {}
     foreach launch $::clocks {
@@ -65,7 +64,7 @@ set endpoints [measure_endpoints]
 # Exceptions on crossing paths
 # ----------------------------------------------------------------------------
 
-# Arguments that name an exception again for unset_path_exceptions
+# Exception as unset arguments
 proc unset_arguments {command arguments} {
     set kept {}
     set keys {-from -to -through -rise_from -fall_from -rise_to -fall_to -rise_through -fall_through}
@@ -109,9 +108,6 @@ proc describe {command arguments} {
     return $text
 }
 
-# Removing the exceptions must leave every crossing endpoint and its worst
-# slack as it was. Only when it does not are they removed one at a time, to
-# name those that cover crossings.
 # OpenSTA reads each caller's command line as a list to find the SDC line,
 # so the commands are run from lists.
 proc remove_exception {exception} {
@@ -124,6 +120,7 @@ proc restore_exception {exception} {
     uplevel #0 [linsert $arguments 0 ::session_original_$command]
 }
 
+# Crossings without the exceptions
 set exceptions $recorded_exceptions
 foreach exception $exceptions {
     remove_exception $exception
@@ -133,6 +130,8 @@ if {[llength $exceptions] && [measure_endpoints] ne $endpoints} {
     foreach exception $exceptions {
         restore_exception $exception
     }
+
+    # Exceptions one at a time
     set previous $endpoints
     foreach exception $exceptions {
         lassign $exception command arguments
@@ -145,9 +144,9 @@ if {[llength $exceptions] && [measure_endpoints] ne $endpoints} {
     }
 }
 
-# An exception from a register of one of these clocks to a register of
-# another is taken to cover crossings even where a worse path at the same
-# endpoint hides it from the comparison above.
+# A worse path at the same endpoint can hide an exception from the
+# comparison above, so one between registers of two of these clocks fails
+# as well.
 proc object_clocks {object} {
     if {![catch {get_name [get_clocks $object]} name]} {
         return $name
@@ -229,7 +228,7 @@ set grouped [lsort -unique $grouped]
 # Groups of this corner
 # ----------------------------------------------------------------------------
 
-# {launch capture group} -> {endpoints worst}
+# Worst slack by group
 set groups {}
 dict for {key slack} $endpoints {
     lassign $key launch capture pin

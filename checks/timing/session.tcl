@@ -22,10 +22,10 @@ if {[info exists ::env(PLATFORM_DIR)]} {
     set platform_dir [setting FLOW_HOME]/platforms/asap7
 }
 
-# Liberty warnings about the kit's own tables
+# Kit table warnings
 suppress_message STA 1212
 
-# hclk has no common period with the core clocks, by design
+# Asynchronous hclk
 suppress_message STA 1010
 
 proc verdict {failures {text ""}} {
@@ -64,8 +64,8 @@ proc read_layout {def_file} {
 # Corner libraries
 # ----------------------------------------------------------------------------
 
-# The platform's file list by threshold; the 250407 SIMPLE view at FF is left
-# out, as the platform does, so each cell has one model.
+# The 250407 SIMPLE view at FF is left out, as the platform does, so that
+# each cell has one model.
 proc read_corner {corner} {
     set tag [dict get {slow SS fast FF typical TT} $corner]
     set lib_dir $::platform_dir/lib/NLDM
@@ -79,7 +79,7 @@ proc read_corner {corner} {
             read_liberty $lib_dir/$file
         }
     }
-    # The SRAMs have a typical view only
+    # SRAMs, typical only
     read_liberty $lib_dir/fakeram7_256x32.lib
     read_liberty $lib_dir/fakeregfile_64x64.lib
 }
@@ -92,8 +92,7 @@ proc tree_built {stage} {
     expr {$stage in {cts route final}}
 }
 
-# Path exceptions and clock groups are recorded as the SDC makes them, so
-# that a check can tell which paths they cover.
+# Exceptions, groups and slew limits as set
 set recorded_exceptions {}
 set recorded_groups     {}
 set recorded_slew       {}

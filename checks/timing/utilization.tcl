@@ -89,7 +89,7 @@ puts [format "%-5s die aspect %.4f against %.1f:1 within %.1f%%" [expr {$aspect_
     $die_aspect $aspect_target [expr {100.0 * $aspect_tolerance}]]
 incr failures [expr {!$aspect_ok}]
 
-# Later stages have no utilization target and are only reported
+# Floorplan target only
 if {$stage eq "floorplan"} {
     set low  [expr {$target - $below_target}]
     set high [expr {$target + $above_target}]
