@@ -67,11 +67,14 @@ proc mean {values} {
 # so they count for insertion but not for skew. Shift mode bypasses them, so
 # they are traced through disabled arcs too.
 set dividers {}
+set divider_outputs {}
 foreach clock {clk_div2 clk_div4} {
     foreach source [get_property [get_clocks $clock] sources] {
         foreach start [get_fanin -to $source -startpoints_only -flat -trace_arcs all] {
             if {[get_property $start is_register_clock]} {
                 dict set dividers [plain_name $start] 1
+                set cell [get_cells -of_objects $start]
+                dict set divider_outputs $clock [get_pins -of_objects $cell -filter "direction == output"]
             }
         }
     }
@@ -290,23 +293,34 @@ foreach arguments $recorded_slew {
     }
 }
 
-set tree_pins 0
+# Divider outputs ahead of the muxes
+set pin_clock_names {}
+dict for {clock outputs} $divider_outputs {
+    foreach output $outputs {
+        foreach pin [get_pins -of_objects [get_nets -of_objects $output]] {
+            dict set pin_clock_names $pin $clock
+        }
+    }
+}
+
+foreach pin [get_pins -hierarchical *] {
+    set pin_clocks [lmap item [get_property $pin clocks] {get_name $item}]
+    if {[llength $pin_clocks]} {
+        dict set pin_clock_names $pin $pin_clocks
+    }
+}
+
+set tree_pins [dict size $pin_clock_names]
 set worst_slew 0.0
 set worst_slew_pin ""
 set over {}
-foreach pin [get_pins -hierarchical *] {
-    set pin_clocks [get_property $pin clocks]
-    if {![llength $pin_clocks]} {
-        continue
-    }
-    incr tree_pins
+dict for {pin pin_clocks} $pin_clock_names {
     set slew [get_property $pin slew_max]
     if {$slew > $worst_slew} {
         set worst_slew $slew
         set worst_slew_pin [plain_name $pin]
     }
-    foreach item $pin_clocks {
-        set name [get_name $item]
+    foreach name $pin_clocks {
         if {[dict exists $slew_limits $name] && $slew > [dict get $slew_limits $name]} {
             lappend over [format "%s %.1f ps on %s" [plain_name $pin] $slew $name]
             break
