@@ -865,7 +865,7 @@ module ddc_engine_tb;
 
       // Tone and live mask
       cordic(int'(signed'(active[c].ampl)), 0, acc[c], tone_i[c], tone_q[c]);
-      if (case_loaded && t < case_cycles && !fork_active) begin
+      if (case_loaded && c < case_channels && t < case_cycles && !fork_active) begin
         check_tone_file(c, t);
       end
       case (live_state(c))
@@ -939,7 +939,7 @@ module ddc_engine_tb;
                                          int'(signed'(active[c].base_i)), int'(signed'(active[c].base_q)))
                                 > longint'(active[c].thresh);
         y_latest[c] = k;
-        if (case_loaded && k < case_samples) begin
+        if (case_loaded && c < case_channels && k < case_samples) begin
           check_out_file(c, k);
         end
       end
