@@ -538,3 +538,90 @@ divider_align_cycles       8         clk_core cycles from the first clk_core edg
                                      that samples rst_core_n high to the first
                                      rising edge of clk_div4_out
 =========================  ========  ==============================================
+
+9 Floorplan and Clocking
+========================
+
+9.1 Outline and regions
+-----------------------
+
+The outline is a 2:1 rectangle, long east-west, sized from the synthesized
+area at a starting utilization of 63% (cells with scan-flop area, taps and
+macros over the core). The core must also be long enough for the longer macro
+row. With n macros in a row, standing in back-to-back pairs with a 5 um pin
+channel per pair, a row is n x 8.36 + n/2 x 5 um long. At CHANNELS = 3 the
+longer row holds 18 macros and is 195.5 um long, so the core is at least
+68 + 195.5 = 263.5 um long. The outline is fixed at RTL freeze and recorded in
+the layout flow's document.
+
+Data flows from the west edge to the east edge. The regions are listed in the
+table below, with x measured from the west core edge.
+
+=========================  ====================  ==============================================
+Region                     Place                 Content
+=========================  ====================  ==============================================
+Tone and mixer bank        0 to 68 um, full      one row per channel of accumulator, tone CORDIC
+                           height                and mixer CORDIC, channel 0 southmost,
+                                                 ddc_clkgen at the clock pin, converter registers
+                                                 beside their pins, tone adder in the southwest
+Decimation                 band, 68 to 176 um    CIC integrators at the west end, combs and HB1,
+                                                 then HB2
+FIR                        band, 176 to 220 um   pre-adders, MACs and coefficient selection,
+                                                 beside the FIR memories
+Trigger and capture        band, 220 to 250 um   trigger and capture control
+Framer and registers       band, east of 250 um  framer, AHB-Lite slave, staging registers,
+                                                 configuration transfer
+=========================  ====================  ==============================================
+
+9.2 Macro rows
+--------------
+
+The memories stand in two rows flush with the north and south core edges,
+from x = 68 um eastward, in back-to-back pairs (R0 and MY), so that every pin
+edge faces a pin channel of at least 5 um shared with the next pair. The rows
+hold the memories listed below. The FIR memories of each row stand at x = 176
+to 220 um beside the FIR region, and the capture memories fill the rest of the
+row, each channel's eight banks in one row.
+
+=========  ==========================================================  =======
+Row        Memories                                                    Count
+=========  ==========================================================  =======
+South      capture banks of channels 0 and 1, FIR pair of channel 0    18
+North      capture banks of channel 2, FIR pairs of channels 1 and 2   12
+=========  ==========================================================  =======
+
+The capture memories run at 350 MHz with a write every 16 cycles, so a bank
+may stand up to about 150 um from its control. No macro stands on the south
+half of the west edge or in front of the east pins.
+
+9.3 Pins
+--------
+
+clk_core and rst_core_n enter at the southwest corner. The converter ports
+and adc_clk lie on the south half of the west edge. The frame ports,
+clk_div4_out, the AHB-Lite ports, hclk and hresetn lie on the east edge. The
+scan ports lie on the north edge, west of the north row.
+
+9.4 Clock trees
+---------------
+
+The dividers sit at the clock pin and are clocked from a tap at the root of
+the clk_core tree, so the divided trees start about 150 ps after the pin and
+not after a full clk_core insertion. All three synchronous trees are built to
+one insertion target of about 350 ps at their sinks, so that skew stays within
+60 ps in each domain and at every crossing pair while clk_core stays within
+380 ps and the divided clocks within 450 ps. The clk_div4 tree is the longest
+(to the northeast memories) and gets a trunk on upper metal with a
+non-default rule. Crossing pairs between clk_core and clk_div2 lie at the
+integrator to comb boundary, and between clk_div2 and clk_div4 at HB1 to HB2,
+both in the decimation region. clk_div4_out and adc_clk leave the block with
+their arrival matched to the mean arrival at their port registers.
+
+9.5 Power grid
+--------------
+
+The grid uses M1 and M2 rails, M5 and M6 straps over the core and the macros
+(the macros' M4 supply pins are reached from M5), and M7 straps as the block's
+supply pins, at most about 80 um apart. Signals route on M1 to M7. Static IR
+drop is analysed with 1.2 mW per fakeram7_256x32 and 2.0 mW per
+fakeregfile_64x64, fed at the block's M7 pins, against 3% per rail.
