@@ -96,7 +96,6 @@ module ddc_engine_tb;
   real         hclk_phase_ns = 1.0;
   int          errors = 0;
   longint      core_time = 0;
-  bit          bench_hold = 1'b0;
   int          channels = MAX_CHANNELS;
   bit          channels_known = 1'b0;
   longint      core_reset_change_ns = 0;
@@ -175,7 +174,7 @@ module ddc_engine_tb;
       hclk = 1'b0;
       #(real'((period_ps * 9) / 10 - period_ps / 2) / 1000.0);
       hclk_pre();
-      hclk_sample = !bench_hold;
+      hclk_sample = 1'b1;
       #(real'(period_ps - (period_ps * 9) / 10) / 1000.0);
     end
   end
@@ -603,9 +602,6 @@ module ddc_engine_tb;
     logic div4_level;
     bit   rise;
     core_edges++;
-    if (bench_hold) begin
-      return;
-    end
     check_known();
     if (time_valid) begin
       core_time++;
@@ -797,9 +793,6 @@ module ddc_engine_tb;
 
   task automatic core_pre();
     rst_core_before_edge = rst_core_n;
-    if (bench_hold) begin
-      return;
-    end
     if (adc_clk !== 1'b0 && core_edges > 4) begin
       fail("adc_clk does not follow clk_core low");
     end
@@ -2526,19 +2519,12 @@ module ddc_engine_tb;
 
   // Reset from a random state, with both resets at their minimum lengths
   task automatic test_reset_random();
-    bench_hold = 1'b1;
-    rst_core_n = 1'b1;
-    hresetn = 1'b1;
     adc_mode = ADC_RANDOM;
     ready_mode = READY_RANDOM;
     ready_percent = 50;
     ahb_junk = 1'b1;
-    wait_core(random_range(10, 60));
-    #(real'(random_range(0, 700)) / 1000.0 * core_period_ns);
-    ahb_junk = 1'b0;
-    bench_hold = 1'b0;
+    #(real'(random_range(200, 1800)) / 1000.0);
     core_reset_assert();
-    #(real'(random_range(0, 4000)) / 1000.0);
     ahb_reset_assert();
     fork
       begin
@@ -2547,7 +2533,9 @@ module ddc_engine_tb;
         core_reset_change_ns = longint'($realtime);
       end
       begin
-        #(32.0 * hclk_period_ns);
+        #(real'(random_range(0, 20)) * hclk_period_ns);
+        ahb_junk = 1'b0;
+        #(real'(32 - random_range(0, 20)) * hclk_period_ns);
         hresetn = 1'b1;
       end
     join
