@@ -47,14 +47,14 @@ source [file join [file dirname [info script]] ddc_engine.common.sdc]
 # ----------------------------------------------------------------------------
 
 # The SoC ties scan_in low and leaves scan_out open in this mode, so the
-# chains' ends get the whole cycle: a chain of a divided clock ends at a
-# port timed against clk_core, across the divided tree's later arrival.
-set_input_delay  {*}$core_outside -max 0 $scan_core_in
-set_input_delay  {*}$core_outside -min 0 $scan_core_in
-set_output_delay {*}$core_outside -max 0 $scan_core_out
-set_output_delay {*}$core_outside -min 0 $scan_core_out
+# chains' ends keep nearly the whole cycle: a chain of a divided clock ends
+# at a port timed against clk_core, across the divided tree's later arrival.
+set_input_delay  {*}$core_outside -max 50 $scan_core_in
+set_input_delay  {*}$core_outside -min 0  $scan_core_in
+set_output_delay {*}$core_outside -max 50 $scan_core_out
+set_output_delay {*}$core_outside -min 0  $scan_core_out
 
-set_input_delay  {*}$hclk_outside -max 0 $scan_hclk_in
-set_input_delay  {*}$hclk_outside -min 0 $scan_hclk_in
-set_output_delay {*}$hclk_outside -max 0 $scan_hclk_out
-set_output_delay {*}$hclk_outside -min 0 $scan_hclk_out
+set_input_delay  {*}$hclk_outside -max 50 $scan_hclk_in
+set_input_delay  {*}$hclk_outside -min 0  $scan_hclk_in
+set_output_delay {*}$hclk_outside -max 50 $scan_hclk_out
+set_output_delay {*}$hclk_outside -min 0  $scan_hclk_out

@@ -55,3 +55,93 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by placement after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Ports beyond the specification's list
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name   = "clk_core"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "hclk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "rst_core_n"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "hresetn"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "scan_mode"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name   = "scan_en"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.05]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.05]
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 2.0]
+load_ff   = 10
+
+[[timing.port]]
+name    = "clk_div4_out"
+load_ff = 10
+
+[[timing.port]]
+name    = "adc_clk"
+load_ff = 2
+
+# Shift mode keeps the functional budgets on the functional ports
+[[timing.port]]
+name     = "adc_*"
+modes    = ["shift"]
+input_ns = [0.0, 0.290]
+driver   = "BUFx2_ASAP7_75t_R"
+load_ff  = 2
+
+[[timing.port]]
+name      = "dac_*"
+modes     = ["shift"]
+output_ns = [0.0, 0.290]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 2
+
+[[timing.port]]
+name      = "frame_*"
+modes     = ["shift"]
+input_ns  = [0.0, 1.3]
+output_ns = [0.0, 1.3]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "ahb_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
