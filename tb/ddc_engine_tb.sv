@@ -94,6 +94,7 @@ module ddc_engine_tb;
   real         core_period_ns = 0.714;
   real         hclk_period_ns = 4.0;
   real         hclk_phase_ns = 1.0;
+  bit          clocks_ready = 1'b0;
   int          errors = 0;
   longint      core_time = 0;
   int          channels = MAX_CHANNELS;
@@ -162,6 +163,7 @@ module ddc_engine_tb;
 
   initial begin
     int period_ps;
+    wait (clocks_ready);
     #(hclk_phase_ns);
     period_ps = int'(hclk_period_ns * 1000.0 + 0.5);
     forever begin
@@ -1808,14 +1810,36 @@ module ddc_engine_tb;
     end
   endtask
 
+  // A release lands clear of the bench's sample points, so the bench knows
+  // which edge first samples it.
+  task automatic release_core_reset();
+    real phase;
+    phase = ($realtime - 2.0) / core_period_ns;
+    phase = phase - $floor(phase);
+    if (phase >= 0.85) begin
+      #((1.1 - phase) * core_period_ns);
+    end
+    rst_core_n = 1'b1;
+    core_reset_change_ns = longint'($realtime);
+  endtask
+
+  task automatic release_ahb_reset();
+    real phase;
+    phase = ($realtime - hclk_phase_ns) / hclk_period_ns;
+    phase = phase - $floor(phase);
+    if (phase >= 0.85) begin
+      #((1.1 - phase) * hclk_period_ns);
+    end
+    hresetn = 1'b1;
+  endtask
+
   // Core reset of a given length, asserted at a random point of a cycle
   task automatic core_reset(input int cycles);
     @(posedge clk_core);
     #(real'(random_range(0, 700)) / 1000.0 * core_period_ns);
     core_reset_assert();
     #(real'(cycles) * core_period_ns);
-    rst_core_n = 1'b1;
-    core_reset_change_ns = longint'($realtime);
+    release_core_reset();
   endtask
 
   // AHB reset of a given length, asserted at a random point of a cycle
@@ -1824,7 +1848,7 @@ module ddc_engine_tb;
     #(real'(random_range(0, 850)) / 1000.0 * hclk_period_ns);
     ahb_reset_assert();
     #(real'(cycles) * hclk_period_ns);
-    hresetn = 1'b1;
+    release_ahb_reset();
   endtask
 
   // Both resets asserted at one instant, each released at its minimum length
@@ -1836,12 +1860,11 @@ module ddc_engine_tb;
     fork
       begin
         #(8.0 * core_period_ns);
-        rst_core_n = 1'b1;
-        core_reset_change_ns = longint'($realtime);
+        release_core_reset();
       end
       begin
         #(32.0 * hclk_period_ns);
-        hresetn = 1'b1;
+        release_ahb_reset();
       end
     join
   endtask
@@ -1923,6 +1946,9 @@ module ddc_engine_tb;
   endtask
 
   task automatic start_traffic(input int pre_pairs, input int post_pairs);
+    if (!channels_known) begin
+      fail("the channel count was not read from ID");
+    end
     write_coefficients();
     for (int c = 0; c < channels; c++) begin
       write_traffic(c, 4000, pre_pairs, post_pairs, 32'd40000);
@@ -2519,6 +2545,7 @@ module ddc_engine_tb;
 
   // Reset from a random state, with both resets at their minimum lengths
   task automatic test_reset_random();
+    int junk_cycles;
     adc_mode = ADC_RANDOM;
     ready_mode = READY_RANDOM;
     ready_percent = 50;
@@ -2529,14 +2556,14 @@ module ddc_engine_tb;
     fork
       begin
         #(8.0 * core_period_ns);
-        rst_core_n = 1'b1;
-        core_reset_change_ns = longint'($realtime);
+        release_core_reset();
       end
       begin
-        #(real'(random_range(0, 20)) * hclk_period_ns);
+        junk_cycles = random_range(0, 20);
+        #(real'(junk_cycles) * hclk_period_ns);
         ahb_junk = 1'b0;
-        #(real'(32 - random_range(0, 20)) * hclk_period_ns);
-        hresetn = 1'b1;
+        #(real'(32 - junk_cycles) * hclk_period_ns);
+        release_ahb_reset();
       end
     join
     wait_running();
@@ -2598,6 +2625,7 @@ module ddc_engine_tb;
       random_state = 32'h1;
     end
     hclk_phase_ns = 0.37 + real'(random_range(0, 3000)) / 1000.0;
+    clocks_ready = 1'b1;
     for (int c = 0; c < MAX_CHANNELS; c++) begin
       staged[c] = '0;
     end
