@@ -64,17 +64,20 @@
       "tests/cases"
     ],
     "seconds": 40,
+    "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=stalls +seed=1",
-      "+test=laps",
-      "+test=pulses",
-      "+test=fullscale",
-      "+test=enable",
-      "+test=ahb_reset_apply +seed=2",
-      "+test=core_reset +seed=3",
-      "+test=ahb",
-      "+test=reset_random +seed=4"
+      "+test=stalls +seed=2",
+      "+test=case +case=disable +ready=random +seed=3",
+      "+test=case +case=backtoback +seed=4",
+      "+test=case +case=laps +seed=5",
+      "+test=case +case=fullscale +seed=6",
+      "+test=reset_random +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=enable +seed=8",
+      "+test=ahb_reset_apply +seed=9",
+      "+test=core_reset +seed=10",
+      "+test=ahb +seed=11",
+      "+test=fullscale +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -108,21 +108,11 @@ module ddc_cfg_xfer #(
     // Acknowledge and APPLY_TIME
     // ------------------------------------------------------------------------
 
-    logic clk_apply_time;
-
-    ddc_clock_gate u_gate_apply_time (
-        .clk       (clk_core),
-        .rst       (rst_core),
-        .enable    (load_done),
-        .scan_en   (scan_en),
-        .clk_gated (clk_apply_time)
-    );
-
-    // frame_time changed at edge T_a, so it holds T_a / 64 here
-    always_ff @(posedge clk_apply_time) begin
-        if (rst_core) begin
-            apply_time <= 32'd0;
-        end else begin
+    // frame_time changed at edge T_a, so it holds T_a / 64 here. APPLY_TIME
+    // keeps its value through a core reset, because hclk may be copying it
+    // while the acknowledge is still up when the reset arrives.
+    always_ff @(posedge clk_core) begin
+        if (load_done) begin
             apply_time <= {frame_time[25:0], 6'd0};
         end
     end

@@ -33,6 +33,7 @@ module ddc_framer #(
     localparam logic [3:0] MARKER      = 4'hA;
     localparam int         SELECT_BITS = (CHANNELS > 4) ? 3 : (CHANNELS > 2) ? 2 : 1;
 
+    logic                              valid_q;
     logic [1:0]  mode;
     logic [2:0]  served;
     logic [9:0]  words_left;
@@ -239,14 +240,19 @@ module ddc_framer #(
         end
     end
 
-    // The domain reset is always preceded by the asynchronous clear, so it
-    // only has to keep new words out and stays off the load enable.
+    // Valid register and reset gate
+    // The gate holds frame_valid low for as long as the reset is held, from
+    // any start state; an edge-triggered clear alone misses a reset that is
+    // low from power-up. The domain reset also loads the register, because
+    // frame_ready may be low throughout the reset.
     always_ff @(posedge clk or negedge core_reset_n_async) begin
         if (!core_reset_n_async) begin
-            frame_valid <= 1'b0;
-        end else if (frame_ready) begin
-            frame_valid <= !rst && ((skid_count != 2'd0) || read_valid);
+            valid_q <= 1'b0;
+        end else if (frame_ready || rst) begin
+            valid_q <= !rst && ((skid_count != 2'd0) || read_valid);
         end
     end
+
+    assign frame_valid = valid_q & core_reset_n_async;
 
 endmodule
