@@ -30,43 +30,43 @@ No.   Finding                             Failing case                          
 R1    A registered frame_ready loses or   Ready falls for the edge at which word 4 is on    high      frame_ready drives the load enable of the frame     bench ``test=stalls``: random and
       repeats frame words                 the pins. The framer still sees the old ready,              output registers directly. A two-word skid buffer   single-cycle stalls, every word checked
                                           loads word 5 and loses word 4.                              covers the memory read latency.                     against the model
-R2    Clock gates closed during reset     hresetn held with no write leaves the staging     high      ddc_clock_gate ORs the domain's synchronized reset  four-state reset simulation, bench runs
-      stop synchronous resets             banks unclocked, so they come up unknown.                   into its enable. Every enable has a reset value.    from random start states
+R2    Clock gates closed during reset     hresetn held with no write leaves the staging     high      ddc_clock_gate ORs the domain's synchronized reset  four-state reset simulation, bench run
+      stop synchronous resets             banks unclocked, so they come up unknown.                   into its enable. Every enable has a reset value.    ``test=reset_random``
 R3    Dividers balanced as clk_core       300 ps of clk_core insertion plus 320 ps from     high      Dividers on a root tap outside the clk_core         the project's insertion and skew script
       sinks make the divided trees late   the divider to the northeast memories exceeds               balancing, one insertion target for all three       after the clock tree, crossing table
                                           450 ps.                                                     trees, reset sequencer on balanced clk_div4 sinks
 R4    Decimation and FIR regions          4,700 um2 of cells in 3,240 um2. A row of 20      high      Regions planned at 65% or less with scan-flop       first placement density and congestion
       overfull, macro rows too long       macros needs 217 um.                                        area. Core long enough for 68 um plus the row.      maps, floorplan check script
-R5    A disabled channel freezes          Its frozen tone stays in the DAC sum as DC. A     high      Tones masked by the effective enable. The gate      bench ``test=disable``
+R5    A disabled channel freezes          Its frozen tone stays in the DAC sum as DC. A     high      Tones masked by the effective enable. The gate      bench ``test=enable``, case ``disable``
       instead of idling                   disable during readout stops the capture                    stays open while a record is in progress. Holdoff
                                           clock, and the framer waits for ever.                       after an enable.
-R6    An hclk reset during an apply can   hresetn 3 ns after an apply clears staging        high      Four-phase handshake, load on the synchronized      bench ``test=reset_ahb``: hresetn in each
+R6    An hclk reset during an apply can   hresetn 3 ns after an apply clears staging        high      Four-phase handshake, load on the synchronized      bench ``test=ahb_reset_apply``: hresetn in each
       change the data being loaded        before the destination loads it.                            rising request, staging cleared only once the       cycle of an apply
                                                                                                       acknowledge is low.
-R7    The kit's memory models OR a        The second lap of the history stores              medium    Own models for both macros, checked against the     bench ``test=laps``
+R7    The kit's memory models OR a        The second lap of the history stores              medium    Own models for both macros, checked against the     bench case ``laps``     
       write into the old word             0x12340F0F OR 0x0001F000.                                   LEF pins. The framer registers the read data.
 R8    The frame port gives the SoC no     A receiver one clk_core cycle early fails the     high      clk_div4_out forwards clk_div4 beside the frame     skew script on clk_div4_out against the
       clk_div4 phase                      1.3 ns budget by up to 714 ps.                              pins, matched to the frame registers.               frame registers, integration notes
-R9    The tone CORDIC output had no room  Amplitude 30,000 gives 49,403, which wraps to     medium    18-bit tone outputs, saturation after the sum,      bench ``test=fullscale``
+R9    The tone CORDIC output had no room  Amplitude 30,000 gives 49,403, which wraps to     medium    18-bit tone outputs, saturation after the sum,      bench ``test=fullscale``, case ``fullscale``
       for its gain                        -16,133 in 16 bits.                                         amplitude scale including 1/K.
-R10   A trigger soon after a readout      1,024 pre-trigger samples and a pulse 437         medium    Armed only once PRE samples have been written       bench ``test=backtoback``
+R10   A trigger soon after a readout      1,024 pre-trigger samples and a pulse 437         medium    Armed only once PRE samples have been written       bench case ``backtoback``
       sends stale pre-trigger samples     samples after unfreeze leave 587 stale samples.             since unfreeze. Timestamp at the trigger sample.
 S1    AHB writes during a pending apply   APPLY, then a threshold and a frequency in        high      Writes to staging registers, COEF and APPLY are     bench ``test=ahb``: writes while BUSY,
       change the values being loaded      back-to-back writes. clk_div4 loads the later               refused with ERROR while the apply is busy.         values checked after the apply
                                           threshold with the earlier frequency.                       STATUS.BUSY. The bus is never stalled.
-S2    An hclk reset can load corrupt      hresetn just after the request rises clears       high      The request clears at the first reset edge, the     bench ``test=reset_ahb``, resets at
+S2    An hclk reset can load corrupt      hresetn just after the request rises clears       high      The request clears at the first reset edge, the     bench ``test=ahb_reset_apply``, resets at
       configuration                       staging while the destination loads, or a                   staging only once the acknowledge is low. hresetn   minimum length from a random start
                                           request flop that starts at 1 is never cleared.             lasts at least 32 hclk cycles.
-S3    A disable during post-trigger       The clk_core and clk_div2 gates close, so the     high      One effective enable per channel, high from the     bench ``test=disable``
+S3    A disable during post-trigger       The clk_core and clk_div2 gates close, so the     high      One effective enable per channel, high from the     bench ``test=enable``, case ``disable``
       capture starves the record          capture waits for ever for samples.                         trigger until the record is sent, for every gate
                                                                                                       and for the tone mask.
-S4    After an enable or retune a record  Pre-trigger count 1,000, the channel disabled     medium    The arming count restarts at every apply that       bench ``test=disable``, ``test=workload``
+S4    After an enable or retune a record  Pre-trigger count 1,000, the channel disabled     medium    The arming count restarts at every apply that       bench case ``disable``, ``test=enable``
       holds old samples                   for 1 ms and enabled: 950 old samples are sent.             includes the channel, after a holdoff of 32
                                                                                                       output samples for the filter refill.
 S5    Converter ports are signed off      With budgets from the register arrival, the DAC   high      adc_clk forwards clk_core beside the converter      skew script on adc_clk against the
       against a clock phase the PHY does  needs 741 ps of 714, and ADC hold fails by about            pins, matched to the port registers, and both       converter registers (open until the
       not receive                         350 ps if the PHY works from the pin clock.                 290 ps budgets count from it.                       clock tree is built)
-S6    A core reset in mid-record leaves   The receiver takes the next header as the rest    medium    frame_first marks each header. A receiver discards  bench ``test=reset_core``: core reset
+S6    A core reset in mid-record leaves   The receiver takes the next header as the rest    medium    frame_first marks each header. A receiver discards  bench ``test=core_reset``: core reset
       the frame receiver out of step      of the old record.                                          an unfinished record at frame_first.                mid-record, next record checked
 ====  ==================================  ================================================  ========  ==================================================  ===========================================
 
@@ -87,3 +87,7 @@ the plan's structure are listed below.
   that is enabled again without RELOAD keeps a phase-continuous tone.
 * A channel's clk_core gate stays open for 24 cycles after the effective enable
   falls, so the last live tones leave the CORDIC pipeline.
+* The first synthesis at CHANNELS = 4 gave 106,533 cells against the planned
+  80,000, so the partition is built with CHANNELS = 3 (about 82,000 cells and
+  30 memories). The macro rows hold 18 and 12 memories (specification,
+  section 9), and the core stays at least 68 um plus the longer row.

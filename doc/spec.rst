@@ -324,13 +324,13 @@ provided the decimated values are exactly these.
 Both half-band filters decimate by 2 and have fixed coefficients in units of
 2\ :sup:`-17`:
 
-=====  ======  =================================================================
-Filter  Taps   Coefficients h[0] to h[N-1]
-=====  ======  =================================================================
-HB1    11      307, 0, -5779, 0, 38240, 65536, 38240, 0, -5779, 0, 307
-HB2    15      -219, 0, 2257, 0, -9055, 0, 39785, 65536, 39785, 0, -9055, 0,
-               2257, 0, -219
-=====  ======  =================================================================
+======  ======  =================================================================
+Filter  Taps    Coefficients h[0] to h[N-1]
+======  ======  =================================================================
+HB1     11      307, 0, -5779, 0, 38240, 65536, 38240, 0, -5779, 0, 307
+HB2     15      -219, 0, 2257, 0, -9055, 0, 39785, 65536, 39785, 0, -9055, 0,
+                2257, 0, -219
+======  ======  =================================================================
 
 HB1 runs on clk_div2 and keeps 24 bits. HB2 runs on clk_div4 and keeps 8 more
 fractional bits, so it delivers 32 bits:
