@@ -10,9 +10,9 @@ Sign-off Run s1, Before Routing
 1 Run
 =====
 
-The whole sign-off command ran on commit f62ca3e of the RTL with the
-placement of the same day (CHANNELS = 3), before any clock tree or routing
-existed. Its purpose was to see which checks pass on the sources alone and
+The whole sign-off command ran on commit af55930 of the RTL with the
+synthesized netlist and placement of commit 13eb04d (CHANNELS = 3), before any
+clock tree or routing existed. Its purpose was to see which checks pass on the sources alone and
 which wait for the layout. The lines of the report are excerpted below.
 
 ::
