@@ -174,7 +174,9 @@ module ddc_engine_tb;
       hclk_drive();
       #(real'(period_ps / 2 - period_ps / 4) / 1000.0);
       hclk = 1'b0;
-      #(real'((period_ps * 9) / 10 - period_ps / 2) / 1000.0);
+      #(real'((period_ps * 7) / 10 - period_ps / 2) / 1000.0);
+      hclk_late();
+      #(real'((period_ps * 9) / 10 - (period_ps * 7) / 10) / 1000.0);
       hclk_pre();
       hclk_sample = 1'b1;
       #(real'(period_ps - (period_ps * 9) / 10) / 1000.0);
@@ -188,7 +190,8 @@ module ddc_engine_tb;
   typedef enum int {
     CORE_RESET,
     CORE_SEQUENCE,
-    CORE_RUN
+    CORE_RUN,
+    CORE_SCAN
   } core_state_t;
 
   core_state_t core_state = CORE_RESET;
@@ -203,7 +206,7 @@ module ddc_engine_tb;
   int          frame_stalled_count;
   int          frame_records_abandoned;
 
-  assign core_reset_monitor = (core_state != CORE_RUN);
+  assign core_reset_monitor = (core_state == CORE_RESET) || (core_state == CORE_SEQUENCE);
 
   ahb_lite_monitor ahb_monitor (
     .sample    (hclk_sample),
@@ -354,6 +357,7 @@ module ddc_engine_tb;
   int          y_i [MAX_CHANNELS][HISTORY];
   int          y_q [MAX_CHANNELS][HISTORY];
   bit          y_hit [MAX_CHANNELS][HISTORY];
+  bit          y_clipped [MAX_CHANNELS][HISTORY];
   longint      y_latest [MAX_CHANNELS];
 
   // Expected DAC values by slot (T modulo 32)
@@ -383,6 +387,7 @@ module ddc_engine_tb;
   int          records_changed = 0;
   int          dac_checked = 0;
   int          tone_file_checked = 0;
+  int          saturated_checked = 0;
 
   task automatic reference_clear();
     for (int c = 0; c < MAX_CHANNELS; c++) begin
@@ -598,6 +603,9 @@ module ddc_engine_tb;
   longint      release_edge = 0;
   longint      reset_assert_edge = 0;
   int          div4_rises = 0;
+  bit          scan_request = 1'b0;
+  longint      scan_reset_edge = -1;
+  int          scan_cycles = 0;
 
 
   task automatic core_post();
@@ -663,6 +671,9 @@ module ddc_engine_tb;
         if (core_state != CORE_RUN) begin
           check_dac_idle("core reset sequence");
         end
+      end
+      CORE_SCAN: begin
+        check_scan();
       end
       default: begin
         check_divider(div4_level, rise);
@@ -798,11 +809,40 @@ module ddc_engine_tb;
     if (adc_clk !== 1'b0 && core_edges > 4) begin
       fail("adc_clk does not follow clk_core low");
     end
+
+    // Scan entry where clk_core, clk_div2 and clk_div4 are all low
+    if (scan_request && core_state == CORE_RUN && (core_time % 4) == 3) begin
+      scan_request = 1'b0;
+      scan_mode = 1'b1;
+      core_state = CORE_SCAN;
+      time_valid = 1'b0;
+    end
+    if (core_state == CORE_SCAN && clk_div4_out !== 1'b0) begin
+      fail("clk_div4_out does not follow clk_core low in scan mode");
+    end
+
     if (core_state == CORE_RUN && ((core_time + 1) % 4) == 0) begin
       div4_sample = 1'b1;
     end
-    if (core_state != CORE_RUN && (core_edges % 4) == 0) begin
+    if ((core_state == CORE_RESET || core_state == CORE_SEQUENCE) && (core_edges % 4) == 0) begin
       div4_sample = 1'b1;
+    end
+  endtask
+
+  // Scan mode: the divided clocks are clk_core, and every domain reset
+  // follows rst_core_n at once. From the second edge after the pin falls,
+  // frame_valid and the DAC stay 0, during the reset and after it, since a
+  // reset disables every channel and abandons every record.
+  task automatic check_scan();
+    scan_cycles++;
+    if (clk_div4_out !== 1'b1) begin
+      fail("clk_div4_out does not follow clk_core high in scan mode");
+    end
+    if (scan_reset_edge >= 0 && core_edges >= scan_reset_edge + 2) begin
+      if (frame_valid !== 1'b0) begin
+        fail($sformatf("frame_valid high %0d cycles after a core reset in scan mode", core_edges - scan_reset_edge));
+      end
+      check_dac_idle("core reset in scan mode");
     end
   endtask
 
@@ -930,6 +970,8 @@ module ddc_engine_tb;
         end
         y_i[c][k % HISTORY] = int'(saturate((value + 64'sd2147483648) >>> 32, 16));
         y_q[c][k % HISTORY] = int'(saturate((value_q + 64'sd2147483648) >>> 32, 16));
+        y_clipped[c][k % HISTORY] = (longint'(y_i[c][k % HISTORY]) != (value + 64'sd2147483648) >>> 32) ||
+                                    (longint'(y_q[c][k % HISTORY]) != (value_q + 64'sd2147483648) >>> 32);
         y_hit[c][k % HISTORY] = distance(y_i[c][k % HISTORY], y_q[c][k % HISTORY],
                                          int'(signed'(active[c].base_i)), int'(signed'(active[c].base_q)))
                                 > longint'(active[c].thresh);
@@ -1426,6 +1468,9 @@ module ddc_engine_tb;
                        case_out[c * CASE_SAMPLES + int'(sample)]));
       end
     end
+    if (found == sample && y_clipped[c][sample % HISTORY]) begin
+      saturated_checked++;
+    end
     if (found >= 0) begin
       if (found - record_last_index > record_step_max) begin
         record_step_max = int'(found - record_last_index);
@@ -1481,6 +1526,7 @@ module ddc_engine_tb;
   bit           address_active = 1'b0;
   bit           data_active = 1'b0;
   bit           address_moves = 1'b0;
+  bit           late_data_pending = 1'b0;
   bit           data_phase_reset = 1'b0;
   bit           address_phase_reset = 1'b0;
   int           ahb_release_edges = 100;
@@ -1511,13 +1557,17 @@ module ddc_engine_tb;
     address_phase_reset = (hresetn !== 1'b1) || (ahb_release_edges < 3);
   endtask
 
+  // Write data comes late in the data phase, after the falling edge, with
+  // its complement before it. AHB-Lite only asks for setup to the edge that
+  // ends the phase, so a register that samples earlier takes the complement.
   task automatic hclk_drive();
     if (address_moves) begin
       data_phase = address_phase;
       data_active = 1'b1;
       data_phase_reset = address_phase_reset;
       address_active = 1'b0;
-      ahb_hwdata = address_phase.data;
+      ahb_hwdata = ~address_phase.data;
+      late_data_pending = 1'b1;
     end
     if (!address_active && ahb_queue.size() > 0) begin
       address_phase = ahb_queue.pop_front();
@@ -1546,6 +1596,13 @@ module ddc_engine_tb;
       ahb_hwdata = random32();
     end
     address_moves = 1'b0;
+  endtask
+
+  task automatic hclk_late();
+    if (late_data_pending) begin
+      ahb_hwdata = data_phase.data;
+      late_data_pending = 1'b0;
+    end
   endtask
 
   // Expected answer of a completed transfer
@@ -2099,23 +2156,32 @@ module ddc_engine_tb;
     apply(9'((1 << channels) - 1));
     wait_core(2500);
 
-    // One channel alone at full scale, looped back at unit gain
-    write_channel(0, REG_AMPL, 32'd19897);
-    write_channel(0, REG_THRESH, 32'hFFFF_FFFE);
-    write_channel(0, REG_BASELINE, 32'h8000_8000);
-    write_channel(0, REG_FREQ, 32'h0123_4567);
-    write_channel(0, REG_DELAY, 32'(-59 * 32'h0123_4567) - 32'h2000_0000);
-    for (int c = 1; c < channels; c++) begin
-      write_channel(c, REG_CTRL, 32'h0);
+    // Every channel on one tone, summed to full scale and looped back at
+    // unit gain. Taps of twice the gain make every FIR saturate inside the
+    // records.
+    for (int j = 0; j < 16; j++) begin
+      ahb_write(ADDR_COEF + 12'(4 * j), 32'(964 * (j + 1)));
+    end
+    for (int c = 0; c < channels; c++) begin
+      write_channel(c, REG_AMPL, 32'(19897 / channels));
+      write_channel(c, REG_THRESH, 32'hFFFF_FFFE);
+      write_channel(c, REG_BASELINE, 32'h8000_8000);
+      write_channel(c, REG_FREQ, 32'h0123_4567);
+      write_channel(c, REG_PHASE, 32'd0);
+      write_channel(c, REG_DELAY, 32'(-59 * 32'h0123_4567) - 32'h2000_0000);
+      write_channel(c, REG_CTRL, 32'h3);
     end
     adc_mode = ADC_LOOPBACK;
     loop_shift = 0;
     pulse_enable = 1'b1;
     pulse_period = 2048;
     pulse_width = 1024;
-    apply(9'((1 << channels) - 1));
+    apply(9'h100 | 9'((1 << channels) - 1));
     wait_core(10000);
     drain();
+    if (saturated_checked == 0) begin
+      fail("no saturated output sample reached a record");
+    end
   endtask
 
   // Disable and enable mid-traffic, mid-readout and during capture
@@ -2303,7 +2369,7 @@ module ddc_engine_tb;
     wait_running();
     apply(9'h100 | 9'((1 << channels) - 1));
     check_staging_kept();
-    wait_core(3000);
+    wait_next_record("the core reset in mid-record");
 
     // Apply written while the core is in reset
     fork
@@ -2371,8 +2437,68 @@ module ddc_engine_tb;
     wait_hclk(4);
     first_cycle_reads();
     start_traffic(4, 7);
-    wait_core(3000);
+    wait_next_record("both resets");
+    scan_reset();
     drain();
+  endtask
+
+  task automatic wait_next_record(input string after);
+    int count;
+    int waited;
+    count = records_checked;
+    waited = 0;
+    while (records_checked == count) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 12000) begin
+        fail({"no record checked after ", after});
+        return;
+      end
+    end
+  endtask
+
+  // Core reset in scan mode, with a word of channel 0 held on the pins
+  task automatic scan_reset();
+    int waited;
+    waited = 0;
+    while (frame_valid !== 1'b1 || record_channel != 0 || record_word_index > record_words - 4) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > 20000) begin
+        fail("no record to hold for the scan-mode reset");
+        return;
+      end
+    end
+    ready_mode = READY_HOLD;
+    scan_request = 1'b1;
+    while (core_state != CORE_SCAN) begin
+      @(posedge clk_core);
+    end
+    wait_core(16);
+    if (frame_valid !== 1'b1) begin
+      fail("no frame word held in scan mode");
+    end
+
+    // Reset in scan mode and out of it, with every channel disabled after it
+    #(0.3 * core_period_ns);
+    rst_core_n = 1'b0;
+    scan_reset_edge = core_edges;
+    wait_core(12);
+    rst_core_n = 1'b1;
+    ready_mode = READY_ALWAYS;
+    wait_core(200);
+    rst_core_n = 1'b0;
+    wait_core(12);
+
+    // Back to the functional mode with the reset held
+    @(negedge clk_core);
+    #(0.1 * core_period_ns);
+    scan_mode = 1'b0;
+    scan_reset_edge = -1;
+    core_reset_assert();
+    wait_core(10);
+    release_core_reset();
+    wait_running();
   endtask
 
   task automatic check_staging_kept();
@@ -2478,6 +2604,19 @@ module ddc_engine_tb;
     ahb_issue(1'b1, ADDR_COEF + 12'd8, 32'h0001_2345, 3'd2, 2'b10, 1'b1, tags[5]);
     ahb_issue(1'b0, ADDR_COEF + 12'd8, 32'd0, 3'd2, 2'b10, 1'b1, tags[6]);
     ahb_wait(tags[6]);
+
+    // Read right behind a write of all ones: only the named bits come back
+    for (int register = 0; register < 8; register++) begin
+      ahb_issue(1'b1, channel_address(channels - 1, register), 32'hFFFF_FFFF, 3'd2, 2'b10, 1'b1, tags[0]);
+      ahb_issue(1'b0, channel_address(channels - 1, register), 32'd0, 3'd2, 2'b10, 1'b1, tags[1]);
+    end
+    ahb_issue(1'b1, ADDR_COEF + 12'd60, 32'hFFFF_FFFF, 3'd2, 2'b10, 1'b1, tags[0]);
+    ahb_issue(1'b0, ADDR_COEF + 12'd60, 32'd0, 3'd2, 2'b10, 1'b1, tags[1]);
+    ahb_issue(1'b1, ADDR_APPLY_TIME, 32'hFFFF_FFFF, 3'd2, 2'b10, 1'b1, tags[0]);
+    ahb_issue(1'b0, ADDR_APPLY_TIME, 32'd0, 3'd2, 2'b10, 1'b1, tags[1]);
+    ahb_issue(1'b1, unmapped[1], 32'hFFFF_FFFF, 3'd2, 2'b10, 1'b1, tags[0]);
+    ahb_issue(1'b0, unmapped[1], 32'd0, 3'd2, 2'b10, 1'b1, tags[1]);
+    ahb_wait(tags[1]);
 
     // Busy refusal: staging, COEF and APPLY answer ERROR and keep their values
     for (int c = 0; c < channels; c++) begin
@@ -2602,6 +2741,8 @@ module ddc_engine_tb;
              test_name, dac_checked, records_checked, records_changed, round_robin_checked, frame_stalled_count);
     $display("BENCH NOTE test %s: %0d reads, %0d refused (%0d seen by the monitor), %0d records abandoned",
              test_name, reads_checked, writes_refused, ahb_monitor_refused, frame_records_abandoned);
+    $display("BENCH NOTE test %s: %0d saturated samples in records, %0d scan-mode cycles", test_name,
+             saturated_checked, scan_cycles);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
