@@ -18,7 +18,7 @@ module xprop_tb;
     localparam int DRIVE_OFFSET   = 500;
     localparam int OUTPUTS        = 11;
 
-    localparam logic [31:0] ID_VALUE = 32'h5DDC_0104;
+    localparam logic [23:0] ID_PREFIX = 24'h5DDC_01;
 
     // ------------------------------------------------------------------------
     // Design ports
@@ -254,6 +254,16 @@ module xprop_tb;
         $display("read 0x%03h  %h", address, data);
     endtask
 
+    // ID with the channel count in its low byte
+    task automatic expect_id();
+        logic [31:0] data;
+        ahb_read(12'h000, data);
+        if (data[31:8] !== ID_PREFIX || data[7:0] < 8'd2 || data[7:0] > 8'd5) begin
+            report_error($sformatf("read of 0x000 gives %h, expected %h0N with N in 2..5", data, ID_PREFIX));
+        end
+        $display("read 0x000  %h", data);
+    endtask
+
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
@@ -285,7 +295,7 @@ module xprop_tb;
         #(DRIVE_OFFSET);
         hresetn = 1'b1;
 
-        expect_read(12'h000, ID_VALUE);
+        expect_id();
         expect_read(12'h004, 32'd0);
         expect_read(12'h108, 32'd0);
         expect_read(12'h0FC, 32'd0);
