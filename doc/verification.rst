@@ -1,0 +1,323 @@
+.. ============================================================================
+.. verification.rst
+.. Testbench, runs and results of ddc_engine
+.. ============================================================================
+
+==================================
+Sighnaghi-DDC Engine Verification
+==================================
+
+1 Testbench
+===========
+
+1.1 Structure
+-------------
+
+The testbench ``ddc_engine_tb`` drives the engine at its ports only and checks
+it against the Sighnaghi-DDC Engine Specification and the Sighnaghi-DDC Engine
+Interface. It was written from those two documents and reads nothing inside
+the design. Its files are listed below.
+
+=======================  ====================================================
+File                     Content
+=======================  ====================================================
+tb/ddc_engine_tb.sv      clocks, stimulus, reference, checks and the tests
+tb/ddc_tb_pkg.sv         register map and reference arithmetic (rotator,
+                         wrap, saturation, squared distance)
+tb/ahb_lite_monitor.sv   protocol monitor of the AHB-Lite slave
+tb/frame_monitor.sv      handshake and record structure monitor of the frame
+                         port
+=======================  ====================================================
+
+Each clock comes from one loop in the bench. Within each cycle the bench
+drives its inputs a quarter period after the rising edge and samples the
+outputs a tenth of a period after it and a tenth before the next one, so no
+bench process samples a signal in the time step in which the design changes
+it. clk_core runs at 714 ps and hclk at 4 ns, with an hclk phase drawn from
+the seed. The AHB-Lite master drives the complement of the write data at the
+start of the data phase and the data itself at 7/10 of the hclk period, after
+the falling edge. The interface allows this, because write data needs only
+its setup time to the edge that ends the phase.
+
+1.2 Monitors
+------------
+
+The two monitors check the protocol rules of the interface document in every
+cycle, as listed below.
+
+=================  =========================================================
+Monitor            Rules
+=================  =========================================================
+ahb_lite_monitor   ahb_hreadyout high and ahb_hresp low during hresetn. No
+                   wait state and no response without a transfer. An ERROR
+                   response takes two cycles, and a transfer with a bad size
+                   or alignment is answered with ERROR. Read data is never
+                   unknown.
+frame_monitor      A word holds until it moves. Every header has marker 0xA
+                   and zero reserved bits, and the data words match the
+                   header's WORDS. frame_valid is low while the core is in
+                   reset, and a record cut by a core reset is counted as
+                   abandoned.
+=================  =========================================================
+
+1.3 Expectations
+----------------
+
+The bench mirrors the staging and active registers. At every clk_core edge T
+it steps the phase accumulators, the tones, the mixer, the CIC, both
+half-band filters and the FIR as sections 3 and 4 of the specification define
+them, bit for bit, and marks each output sample that hits. The apply edge is
+predicted from the APPLY write and compared with APPLY_TIME. The checks drawn
+from this reference are listed below.
+
+=====================  ======================================================
+Check                  Rule
+=====================  ======================================================
+DAC                    Every cycle after the core reset, dac(T + 19) is the
+                       saturated sum of the live tones. A channel whose
+                       effective enable the bench cannot know is allowed
+                       either way (section 6 below).
+Record header          The channel, PRE_PAIRS and WORDS agree with RECORD,
+                       the trigger sample hits and is the first armed hit,
+                       and CHANGED agrees with the applies of the channel.
+Record data            Every sample of every record equals y(k) of the
+                       reference.
+Missed trigger         An armed hit must be followed by its record within the
+                       latency bound.
+Register reads         Every read returns the mirrored value, with BUSY and
+                       CORE_RESET checked against the apply and reset state.
+AHB-Lite answers       Each transfer is answered OKAY or ERROR as the
+                       interface's table of accesses says.
+Reset sequence         clk_div4_out stays low in reset, its first edge comes
+                       within 8 cycles of the release, the release falls on
+                       its 8th edge, its phase follows T, and the DAC is 0
+                       until then.
+adc_clk                adc_clk follows clk_core in every cycle.
+=====================  ======================================================
+
+The runs with a case load the files that the model's case generator wrote
+(Test Cases). The bench drives the case's ADC stream and AHB-Lite schedule,
+compares the case's tone and output files with its own reference, checks
+every record against both, and requires every header that the case lists.
+A case is therefore checked twice, and a disagreement between the model and
+the bench fails the run.
+
+2 Runs
+======
+
+The design description lists twelve runs, the most that the sign-off command
+allows. Each run and what it covers is given in the table below, with the
+findings of the Design Review of the Plan (section 2) that it answers.
+
+==================================================  ===================================================  ==============
+Run                                                 Content                                              Findings
+==================================================  ===================================================  ==============
+``test=workload``                                   case workload, every channel on every pulse, 65      figures
+                                                    records
+``test=stalls +seed=2``                             case workload with random, 85% and single-cycle      R1
+                                                    stalls on frame_ready, 308 stalled words
+``test=case +case=disable +ready=random +seed=3``   a channel stopped between records and started        R1, R5, S3, S4
+                                                    again, a disable during post-trigger capture
+``test=case +case=backtoback +seed=4``              dips while frozen and before the count reaches PRE   R10
+``test=case +case=laps +seed=5``                    records after the history has wrapped                R7
+``test=case +case=fullscale +seed=6``               full-scale tones at both rails, saturating sum       R9
+``test=reset_random +seed=7``                       random start state of every register, both resets    R2, S2
+                                                    at their minimum lengths, random AHB-Lite traffic
+                                                    during reset
+``test=enable +seed=8``                             disable during readout and post-trigger capture,     R5, S3, S4
+                                                    apply during capture (CHANGED) and while frozen
+``test=ahb_reset_apply +seed=9``                    hresetn in each of 24 cycles of an apply             R6, S2
+``test=core_reset +seed=10``                        core reset in mid-record with the next record        S6
+                                                    checked, apply pending through a reset, a reset in
+                                                    each cycle of a handshake, a core reset in scan
+                                                    mode
+``test=ahb +seed=11``                               reset values, named bits, ERROR answers, busy        S1
+                                                    refusal, back-to-back transfers, hresetn in
+                                                    mid-traffic
+``test=fullscale +seed=12``                         sums clipped at both rails, every FIR saturated      R9
+                                                    inside records, saturated distances
+==================================================  ===================================================  ==============
+
+Findings R3, R4, R8 and S5 concern the clock trees, the floorplan and the
+port timing. They are checked by the layout's scripts and the sign-off
+command, not by the bench. The bench checks only that adc_clk and
+clk_div4_out follow their clocks.
+
+In the core reset run, the scan-mode part holds a word of channel 0 on the
+frame port, switches scan_mode at an instant at which every clock is low, and
+pulses rst_core_n. From the second clk_core edge after the pin falls,
+frame_valid and the DAC must stay 0, through the reset and for 200 cycles
+after it, since the reset disables every channel and abandons every record.
+The run then leaves scan mode with the reset held and goes through the
+ordinary reset sequence.
+
+3 Figures
+=========
+
+The bench prints the three figures of the specification (section 8). The
+sign-off command takes them from the workload run. On commit 8a52654 every run
+that prints a figure gave the same value, as listed below.
+
+=========================  =====  =====  ==========================================
+Figure                     Value  Limit  Runs that print it
+=========================  =====  =====  ==========================================
+output_interval_cycles     64     64     all but the case fullscale and
+                                         ahb_reset_apply runs, which take no record
+tone_latency_cycles        19     22     all twelve
+divider_align_cycles       2      8      all twelve
+=========================  =====  =====  ==========================================
+
+4 Coverage and Mutants
+======================
+
+The sign-off command ran the bench, coverage and mutant checks on commit
+8a52654, one after the other, with 4 cores. Its report lines are given
+below.
+
+::
+
+    PASS  bench        16 of 16 items passed, 36 s
+    figures: bench_divider_align_cycles=2 bench_tone_latency_cycles=19 bench_output_interval_cycles=64
+    PASS  coverage     3 of 3 items passed, 59 s
+            note: 22 points in constant functions, or in code that constants switch off, are not counted
+    PASS  mutants      2 of 2 items passed, 451 s
+            note: survivors were not tried for differences that no output uses: the design is too large
+            note: survivor 2 (all): rtl/ddc_regs.sv:103: ...
+            note: survivor 17 (all): rtl/ddc_channel.sv:136: ...
+            note: survivor 94 (control): rtl/ddc_channel.sv:104: ...
+            note: survivor 106 (control): rtl/ddc_fir.sv:131: ...
+
+The items behind these lines are listed below, together with the mutant check
+of the bench before commit 8a52654. Both mutant checks drew the same 50
+mutants.
+
+======================  ========================  ========================  =====
+Item                    Before commit 8a52654     Commit 8a52654            Bar
+======================  ========================  ========================  =====
+coverage, lines         not run                   100% (625 of 625)         90%
+coverage, branches      not run                   99.7% (287 of 288)        90%
+mutants, all            26 of 30 caught (86.7%)   28 of 30 caught (93.3%)   85%
+mutants, control        18 of 20 caught (90%)     18 of 20 caught (90%)     70%
+======================  ========================  ========================  =====
+
+The one branch not reached is the else arm at line 119 of the framer.
+
+The twelve runs took 13.8 s of simulation together, against the limit of
+40 s.
+
+5 Surviving Mutants
+===================
+
+The mutant check of the bench before commit 8a52654 left six survivors. Each
+is listed below with the test that now catches it, or the reason why no port
+can show it.
+
+====  ==========================  =================================  ===============================================
+No.   Place                       Change                             Answer
+====  ==========================  =================================  ===============================================
+1     ddc_clkgen.sv line 118      the clk_div4 reset of channel 0    caught by ``test=core_reset``: after a core
+                                  no longer follows rst_core_n in    reset in scan mode the channel keeps its frozen
+                                  scan mode                          record, and a frame follows the reset
+2     ddc_regs.sv line 103        RECORD takes the default mask of   none possible: the mask feeds only the test
+                                  all ones in the read-after-write   whether a written word has any writable bit,
+                                  forward                            and both masks are non-zero
+9     ddc_clock_gate.sv line 20   the write clock of channel 2's     caught by ``test=ahb``: the register takes
+                                  DELAY register inverted            the complement that the master drives early
+                                                                     in the data phase
+17    ddc_channel.sv line 136     the clk_div2 gate of channel 1     none possible: see below
+                                  shut for 24 cycles after the
+                                  effective enable falls, then open
+                                  while the channel is stopped
+94    ddc_channel.sv line 104     the reset value of channel 0's     none possible: see below
+                                  clk_core idle count, 27 instead
+                                  of 31
+106   ddc_fir.sv line 131         the FIR output register of         none possible: see below
+                                  channel 1 loads in every clk_div4
+                                  cycle
+====  ==========================  =================================  ===============================================
+
+Mutant 17 changes only the clock of a stopped channel's combs and first
+half-band filter. A stopped channel neither triggers nor writes its history,
+and its tone comes from the ungated clk_core path. When it starts again, the
+holdoff of 32 output samples (2,048 cycles) refills the CIC, half-band and
+FIR histories from new samples before any output is used, and the filters
+remember no more than about 1,400 cycles. The change is one of power only.
+
+Mutant 94 sets the idle count to 27 instead of 31 in a core reset. The
+clk_core gate is open while the count is below 24, so both values keep it
+shut. The mutant's count reaches 31 four cycles after the reset, or both
+restart from 0 when the channel is enabled. No clock edge changes. The drain
+length itself is visible at the DAC once it is too short for the last live
+tones to leave the 17 stages of the tone rotator. A copy of the RTL with a
+drain of 8 cycles failed the DAC check of the core reset run, whose 50
+disables are made with the threshold at its maximum, so that no record can
+leave a tone in doubt.
+
+Mutant 106 makes the output register reload the partial sum in the 15 of 16
+clk_div4 cycles in which y_valid is low. The trigger and the capture take the
+output only while y_valid is high, which is the cycle after the load at the
+end of the accumulation, where both versions hold the same value. The
+full-scale run now compares saturated FIR outputs of every channel in
+records (87 samples), as the survivor's note asked, but this does not reach
+the mutant.
+
+The sign-off command does not try survivors of a design of this size for
+differences that no output uses, so two of the four were proved apart from
+it, with Yosys, in the build folder. Mutant 2 was proved by an equivalence
+check of ddc_regs (CHANNELS = 3) against a copy that carries the mutation,
+with all 2,289 points equal. A copy whose forward mask for RECORD is 0 failed
+at one point. Mutant 94 was proved by induction on a copy of the idle count
+and the clk_core gate enable, from a core reset, with the reset value 27
+against 31. A reset value of 19 failed in the base case. The reasons for
+mutants 17 and 106 were worked out from the mutated lines and the registers
+that read them, and no tool has proved them.
+
+Each new check was seen to fail on a bad input, as listed below. The mutants
+ran in a bench built from the mutated netlist of the sign-off command's
+mutant check. Each broken copy replaced one file of the RTL or of the bench
+in a build of its own, outside the repository.
+
+=====================================  ======================================  ===========================================
+Check                                  Bad input                               Result
+=====================================  ======================================  ===========================================
+late write data                        mutant 9                                ``test=ahb`` fails, DELAY of channel 2
+                                                                               reads the complement of the written value
+scan-mode core reset                   mutant 1                                ``test=core_reset`` fails, frame_valid
+                                                                               high 13 cycles after the reset
+read right behind an all-ones write    register forward without its mask       ``test=ahb`` fails, AMPL of channel 2
+                                                                               reads 0xFFFFFFFF, not 0x0000FFFF
+saturated FIR outputs in records       FIR output truncated, not saturated     ``test=fullscale`` fails, samples read
+                                                                               0x9436 where 0x7FFF is expected
+next record after a core reset         pulses stopped after the mid-record     ``test=core_reset`` fails, no record
+                                       reset, in a copy of the bench           checked after the reset
+DAC with a short clk_core drain        drain of 8 cycles                       ``test=core_reset`` fails on the DAC
+=====================================  ======================================  ===========================================
+
+6 Checks Made Loosely or Not at All
+===================================
+
+The bench leaves the points below loose or unchecked.
+
+=======================================  =========================================================================
+Point                                    Treatment
+=======================================  =========================================================================
+Latency from the last sample to the      Bounded by the shortest latency seen so far, starting at 1,024 cycles.
+header                                   The bound sets the windows of the CHANGED and missed-trigger checks.
+DAC after a record of a disabled         Either way for 64 cycles after the last word, and while a hit that the
+channel                                  bench has not yet seen as a record may hold the channel enabled.
+STATUS.CORE_RESET                        Checked only 24 ns or more after a change of rst_core_n.
+Round robin                              Checked only among records frozen at the same sample.
+STATUS.BUSY and ERROR answers after a    Either answer is taken while the bench cannot know whether the apply
+reset during an apply                    has loaded.
+scan_out and scan shift                  Not checked. scan_out is tied low in the RTL and driven by the chains
+                                         in the netlists, and scan_en is never raised. Scan mode is entered once,
+                                         in the core reset run, at the functional clock rate.
+clk_div2                                 Not visible at the ports. It is checked only through the output samples.
+Coefficient apply during a record        Not exercised. No run loads coefficients while a record is open, so the
+                                         effect of such an apply on CHANGED and on the holdoff is not compared.
+Missed triggers                          Checked every 256 cycles, with a slack of 2,048 cycles plus 4 cycles (16
+                                         with stalls) for each word of one record of every channel.
+Clock gate drains                        Not visible at the ports beyond the DAC's last live tones (section 5).
+Gate-level runs                          The changed bench has not been run on a netlist. The synthesized
+                                         netlist predates the last RTL fix.
+=======================================  =========================================================================
