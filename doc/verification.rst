@@ -318,6 +318,8 @@ Coefficient apply during a record        Not exercised. No run loads coefficient
 Missed triggers                          Checked every 256 cycles, with a slack of 2,048 cycles plus 4 cycles (16
                                          with stalls) for each word of one record of every channel.
 Clock gate drains                        Not visible at the ports beyond the DAC's last live tones (section 5).
-Gate-level runs                          The changed bench has not been run on a netlist. The synthesized
-                                         netlist predates the last RTL fix.
+Gate-level runs                          Run on the synthesized netlist only, which predates the last RTL fix.
+                                         Of 48 runs (twelve, each from three random starts and from all ones),
+                                         44 passed. The four core reset runs failed on APPLY_TIME alone, the
+                                         fault that the fix removed. The routed netlist does not exist yet.
 =======================================  =========================================================================
