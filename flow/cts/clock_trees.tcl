@@ -9,7 +9,7 @@ set block        [ord::get_db_block]
 set clock_buffer BUFx12_ASAP7_75t_SL
 set tap_buffer   BUFx6f_ASAP7_75t_SL
 set ::delay_buffer BUFx6f_ASAP7_75t_L
-set tree_buffers [list BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL $clock_buffer]
+set tree_buffers [list BUFx8_ASAP7_75t_SL $clock_buffer BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL]
 set tree_skew    30
 
 proc driving_inst {iterm} {
