@@ -46,3 +46,24 @@ LAYOUT_FLOW_ARGS  := OPENROAD_EXE=$(shell command -v $(LAYOUT_TOOL))
 define run_layout_script
 	$(LAYOUT_TOOL) -no_init -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1
 endef
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# The reference is the RTL at its own default parameters, without the scan
+# outputs, which the RTL ties low and the layout drives from the chains. The
+# checker refuses inputs in its working folder, so they go one folder below.
+# Arguments: folder, RTL files, netlist below the folder
+define run_equivalence
+	cd $(1) && $(SYNTHESIS_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(SYNTH_LIB_FILES) $(SRAM_LIB_FILES)) \
+	    --remove-port scan_out --findings inputs/reference.findings -o inputs/$(DESIGN).ref.v $(2) \
+	    > reference.log 2>&1
+	cp -r $(SYNTH_DIR)/stages $(1)/inputs/stages
+	sed -e 's|@DESIGN@|$(DESIGN)|g' -e 's|@NETLIST@|$(3)|' -e 's|@THREADS@|$(TOOL_THREADS)|' \
+	    -e "s|@LIBERTY_FILES@|$(foreach lib,$(SYNTH_LIB_FILES) $(SRAM_LIB_FILES),'$(lib)',)|" -e 's|,]|]|' \
+	    $(TOOLS_DIR)equivalence.yaml > $(1)/job.yaml
+	cd $(1) && $(EQUIVALENCE_TOOL) --config job.yaml > equivalence.log 2>&1; status=$$?; \
+	grep -E 'Verdict|diagnosis' equivalence.log; exit $$status
+endef
+
