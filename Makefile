@@ -5,7 +5,8 @@
 
 PROJECT_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 DESIGN        := ddc_engine
-CHANNELS      ?= 4
+RTL_CHANNELS  := $(shell sed -n 's/^ *parameter int CHANNELS *= *\([0-9]*\).*/\1/p' $(PROJECT_DIR)/rtl/ddc_engine.sv)
+CHANNELS      ?= $(RTL_CHANNELS)
 BUILD_DIR     ?= $(PROJECT_DIR)/build/$(DESIGN)
 STAMP_DIR     := $(BUILD_DIR)/stamps
 
@@ -47,7 +48,7 @@ SDC_FILES     := $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
 content_key    = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
 
 SYNTH_KEY     := $(call content_key,$(RTL_FILES) $(SDC_FILES) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk $(PROJECT_DIR)/flow/unit_cells.tcl,$(CHANNELS) $(SYNTH_EFFORT) $(SYNTH_KEEP_MODULES))
-FLOORPLAN_KEY := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,config.mk scan_common.tcl outline.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl save_floorplan.tcl),$(SYNTH_KEY))
+FLOORPLAN_KEY := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,config.mk scan_common.tcl macro_rows.tcl outline.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl save_floorplan.tcl),$(SYNTH_KEY))
 PLACE_KEY     := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,pins.tcl scan_stitch.tcl place_repair.tcl save_place.tcl),$(FLOORPLAN_KEY))
 CTS_KEY       := $(call content_key,$(PROJECT_DIR)/flow/cts_timing.tcl,$(PLACE_KEY))
 ROUTE_KEY     := $(call content_key,$(PROJECT_DIR)/flow/config.mk,$(CTS_KEY))
@@ -62,7 +63,7 @@ LAYOUT_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
                  NUM_CORES=$(TOOL_THREADS) $(LAYOUT_FLOW_ARGS)
 
-.PHONY: all synth floorplan place cts route check picture clean
+.PHONY: all synth floorplan place cts route audit check equivalence picture clean
 
 all: place
 
@@ -129,13 +130,45 @@ $(STAMP_DIR)/route.$(ROUTE_KEY): $(STAMP_DIR)/cts.$(CTS_KEY)
 # ----------------------------------------------------------------------------
 
 PLACED_DEF    ?= $(BUILD_DIR)/place/$(DESIGN).place.def
+PENDING_FILE  := $(PROJECT_DIR)/signoff/pending
+AUDIT_MODES   := func shift
 
 check: place
 	LEF_FILES="$(TECH_LEF) $(CELL_LEF_FILES) $(SRAM_LEF_FILES)" DEF_FILE=$(PLACED_DEF) \
-	CONFIG_FILE=$(PROJECT_DIR)/flow/config.mk \
+	CONFIG_FILE=$(PROJECT_DIR)/flow/config.mk CHANNELS=$(CHANNELS) \
 	$(call run_layout_script,$(PROJECT_DIR)/flow/check_floorplan.tcl,$(REPORTS_DIR)/check_floorplan.log) \
 	|| { cat $(REPORTS_DIR)/check_floorplan.log; exit 1; }
 	cat $(REPORTS_DIR)/check_floorplan.log
+
+# Constraints, legality, supplies and setup slack of the placed design, in
+# each mode; a setup miss passes while signoff/pending lists place_wns.
+audit: place
+	@for mode in $(AUDIT_MODES); do \
+	    log=$(REPORTS_DIR)/place_audit.$$mode.log; \
+	    LEF_FILES="$(TECH_LEF) $(CELL_LEF_FILES) $(SRAM_LEF_FILES)" \
+	    LIB_FILES="$(SYNTH_LIB_FILES) $(SRAM_LIB_FILES)" DEF_FILE=$(PLACED_DEF) \
+	    SDC_FILE=$(PROJECT_DIR)/constraints/$(DESIGN).$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	    PENDING_FILE=$(PENDING_FILE) PENDING_KEY=place_wns \
+	    $(call run_layout_script,$(PROJECT_DIR)/flow/place_audit.tcl,$$log); status=$$?; \
+	    echo "Mode $$mode"; grep -E '^(pass|FAIL|AUDIT)' $$log | grep -v 'u_macro'; \
+	    test $$status -eq 0 || { grep -E '^FAIL' $$log; exit 1; }; \
+	done
+
+# The equivalence check refuses a path through a symbolic link, and build/
+# may be one.
+EQUIVALENCE_DIR := $(abspath $(shell realpath -m $(BUILD_DIR)))/equivalence
+
+# The reference is built at the RTL's own CHANNELS, so the check is refused
+# for a netlist built at another value.
+equivalence: place
+	@test "$(CHANNELS)" = "$(RTL_CHANNELS)" || { echo "equivalence needs CHANNELS = $(RTL_CHANNELS)"; exit 1; }
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/inputs
+	LEF_FILES="$(TECH_LEF) $(CELL_LEF_FILES) $(SRAM_LEF_FILES)" DEF_FILE=$(PLACED_DEF) \
+	TAP_CELL_NAME=TAPCELL_ASAP7_75t_R NETLIST_FILE=$(EQUIVALENCE_DIR)/$(DESIGN).place.v \
+	NETLIST_NO_SCAN_FILE=$(EQUIVALENCE_DIR)/inputs/$(DESIGN).place.noscan.v \
+	$(call run_layout_script,$(PROJECT_DIR)/flow/equivalence_netlist.tcl,$(EQUIVALENCE_DIR)/netlist.log)
+	$(call run_equivalence,$(EQUIVALENCE_DIR),$(RTL_FILES),inputs/$(DESIGN).place.noscan.v)
 
 picture: place
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(CELL_LEF_FILES) $(SRAM_LEF_FILES)" \
@@ -149,3 +182,5 @@ clean:
 # ----------------------------------------------------------------------------
 # Simulation, models and benches
 # ----------------------------------------------------------------------------
+
+-include $(sort $(wildcard $(PROJECT_DIR)/mk/*.mk))

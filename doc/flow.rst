@@ -15,21 +15,25 @@ OpenROAD-flow-scripts stages, which read the project's settings and hooks
 from flow/. The tools that run each step are named in tools/README.rst. The
 make targets are listed below, each with the files it writes.
 
-==============  ===================================================  ==========================================
-Target          Work                                                 Result
-==============  ===================================================  ==========================================
-``synth``       synthesis for the functional constraints, cell       build/ddc_engine/synth/ddc_engine.synth.v
-                count by unit
-``floorplan``   outline, scan swap, macro rows, taps, power grid     build/ddc_engine/floorplan/
-                                                                     ddc_engine.floorplan.def
-``place``       scan stitch, pins, timing-driven placement, setup    build/ddc_engine/place/ddc_engine.place.def
-                repair, legalization
-``check``       floorplan and scan check on the placed DEF           pass or fail, with one line per rule
-``picture``     picture of the placed DEF                            build/ddc_engine/place.png
-``cts``         stock clock tree, constraints read again on the      build/ddc_engine/cts/ddc_engine.cts.def
-                built tree, setup and hold repair
-``route``       routing with the stock steps                         build/ddc_engine/flow/results/
-==============  ===================================================  ==========================================
+==================  ===============================================  ==========================================
+Target              Work                                             Result
+==================  ===============================================  ==========================================
+``synth``           synthesis for the functional constraints, cell   build/ddc_engine/synth/ddc_engine.synth.v
+                    count by unit
+``floorplan``       outline, scan swap, macro rows, taps, power      build/ddc_engine/floorplan/
+                    grid                                             ddc_engine.floorplan.def
+``place``           scan stitch, pins, timing-driven placement,      build/ddc_engine/place/ddc_engine.place.def
+                    setup repair, legalization
+``audit``           constraints, legality, supplies and setup        pass or fail, with one line per rule
+                    slack of the placed design in both modes
+``check``           floorplan and scan check on the placed DEF       pass or fail, with one line per rule
+``equivalence``     placed, stitched netlist against the RTL         pass or fail
+``picture``         picture of the placed DEF                        build/ddc_engine/place.png
+``cts``             stock clock tree, constraints read again on      build/ddc_engine/cts/ddc_engine.cts.def
+                    the built tree, setup and hold repair
+``route``           routing with the stock steps                     build/ddc_engine/flow/results/
+``ci``              the continuous-integration steps of section 10   one line per step and a count
+==================  ===============================================  ==========================================
 
 Each stage is redone only when the content of its inputs changes. A stage's
 key is a hash over its scripts and settings and the key of the stage before,
@@ -79,58 +83,69 @@ budgets take their reference pins.
 
 The outline is a 2:1 rectangle. Its core is sized from the synthesized
 netlist at 63% utilization, counting the cells, the area that the scan swap
-adds, the taps and the macros, and it must be at least 68 um plus the
+adds, the taps and the macros, and it must be at least 68 um plus the longest
 macro row long. The hook flow/outline.tcl derives it before the floorplan is
-made, and the figures of the current netlist are given below.
+made, and the figures of the current netlist (CHANNELS = 3) are given below.
 
 ======================================  ==============
 Item                                    Value
 ======================================  ==============
-Standard cells                          15,499 um2
-Scan swap, DFFHQN to SDFH               1,505 um2
-Taps                                    252 um2
-Macros, 32 + 8                          13,109 um2
-Core needed at 63%                      48,198 um2
-Macro row, 20 macros and 10 channels    217.2 um
-Core                                    315.36 x 155.52 um
-Die, 2.16 um margin                     319.68 x 159.84 um
-Utilization at the floorplan            61.9%
+Standard cells                          11,864 um2
+Scan swap, DFFHQN to SDFH               1,150 um2
+Taps                                    206 um2
+Macros, 24 + 6                          9,831 um2
+Core needed at 63%                      36,561 um2
+Longest macro row, 18 macros            195.48 um
+Core                                    276.48 x 136.08 um
+Die, 2.16 um margin                     280.80 x 140.40 um
+Utilization at the floorplan            61.3%
 ======================================  ==============
 
 A row of n macros in n/2 back-to-back pairs with a 5 um pin channel per pair
-is n x 8.36 + n/2 x 5 um long, which is 217.2 um for 20 macros. The length
-rule therefore asks for 285.2 um, and the area rule sets the core here. The
-core height is rounded up to a multiple of 2.16 um, which keeps the rows
-(0.27 um) and the M4 tracks (0.048 um) on one grid, and the die is exactly
-twice as long as it is high.
+is n x 8.36 + n/2 x 5 um long, which is 195.48 um for the 18 macros of the
+south row. The length rule therefore asks for 263.48 um, and the area rule
+sets the core here. The core height is rounded up to a multiple of 2.16 um,
+which keeps the rows (0.27 um) and the M4 tracks (0.048 um) on one grid, and
+the die is exactly twice as long as it is high.
 
 4 Macro Rows
 ============
 
-The 40 SRAMs stand in two rows flush with the south and north core edges,
-from 68 um east of the west core edge. The south row holds the SRAMs of
-channels 0 and 1, the north row those of channels 2 and 3. Each row is laid
-out from west to east as listed below, in pairs of an R0 macro (pins on the
-west edge) and an MY macro (pins on the east edge) whose backs abut, and a
-5 um pin channel after each pair.
+The 30 SRAMs stand in two rows flush with the south and north core edges,
+from 68 um east of the west core edge. Each row is a run of pair slots one
+pitch (21.72 um) apart. A slot holds an R0 macro (pins on the west edge) and
+an MY macro (pins on the east edge) whose backs abut, followed by a 5 um pin
+channel. The FIR pairs take the first slots east of 176 um, beside the FIR
+region, the capture pairs fill the slots from 68 um, and those left over
+follow east of the FIR pairs.
 
-==========  =====================  ==========================================
-Pairs       x from core edge       Content
-==========  =====================  ==========================================
-1 to 4      68.00 to 154.88 um     capture banks 0 to 7 of the first channel
-5           154.88 to 176.60 um    capture banks 0 and 1 of the second channel
-6           176.60 to 198.32 um    FIR history A and B of the first channel
-7           198.32 to 220.04 um    FIR history A and B of the second channel
-8 to 10     220.04 to 285.20 um    capture banks 2 to 7 of the second channel
-==========  =====================  ==========================================
+The channels are shared out so that the rows differ by one pair at most at
+any CHANNELS. The south row holds the capture banks of the first half of the
+channels, rounded up, and the FIR pairs of the first half, rounded down. The
+north row holds the rest. The rows at CHANNELS = 3 are listed below.
 
-The first R0 macro faces the decimation region, and every other pin edge
-faces a pin channel, which also holds hold buffers for the SRAM inputs. The
-north macros stand on the M4 track grid, so a 28 um FIR macro stands up to
-one track pitch below the north core edge. The hook flow/macros.tcl finds
-the macros by master and takes the channel, bank and history side from the
-instance name. Rows are cut 0.5 um beside and 0.54 um above and below each
-macro.
+=====  ==========  =====================  ====================================
+Row    Slots       x from core edge       Content
+=====  ==========  =====================  ====================================
+south  1 to 4      68.00 to 154.88 um     capture banks 0 to 7 of channel 0
+south  5           154.88 to 176.60 um    capture banks 0 and 1 of channel 1
+south  6           176.60 to 198.32 um    FIR history A and B of channel 0
+south  7 to 9      198.32 to 263.48 um    capture banks 2 to 7 of channel 1
+north  1 to 4      68.00 to 154.88 um     capture banks 0 to 7 of channel 2
+north  5           154.88 to 176.60 um    free, logic of the decimation band
+north  6           176.60 to 198.32 um    FIR history A and B of channel 1
+north  7           198.32 to 220.04 um    FIR history A and B of channel 2
+=====  ==========  =====================  ====================================
+
+The first R0 macro of each row faces the decimation region, and every other
+pin edge faces a pin channel, which also holds hold buffers for the SRAM
+inputs. East of the north row the core is free up to the framer and register
+region. The north macros stand on the M4 track grid, so a 28 um FIR macro
+stands up to one track pitch below the north core edge. The plan is made by
+flow/macro_rows.tcl, which finds the macros by master and takes the channel,
+bank and history side from the instance name, and both the outline and the
+macro placement use it. Rows are cut 0.5 um beside and 0.54 um above and below
+each macro.
 
 5 Pins
 ======
@@ -194,10 +209,10 @@ lengths of the current netlist are listed below.
 ===========  ========  ============
 Chains       Domain    Flops each
 ===========  ========  ============
-0 to 7       clk_core  1,220 to 1,221
-8 to 10      clk_div2  1,226 to 1,227
-11 to 15     clk_div4  1,198 to 1,199
-16, 17       hclk      578, 579
+0 to 7       clk_core  919 to 920
+8 to 10      clk_div2  920
+11 to 15     clk_div4  932 to 933
+16, 17       hclk      480
 ===========  ========  ============
 
 8 Placement
@@ -220,8 +235,9 @@ Rule                Held to
 ==================  ==========================================================
 Outline             die 2:1 within 0.5%
 Utilization         cells, taps and macros at most 10 points over the 63% plan
-Macro rows          40 macros, channels 0 and 1 flush south, 2 and 3 flush
-                    north, all east of 68 um, FIR SRAMs within 176 to 220 um
+Macro rows          10 macros per channel, each in its row as in section 4
+                    and flush with that edge, all east of 68 um, FIR SRAMs
+                    within 176 to 220 um
 Macro orientation   R0 or MY only, R0 first in each pair, MY backing onto it
 Pin channels        at least 5 um in front of every pin edge
 Keep-outs           no cell inside a macro's row cut
@@ -231,3 +247,60 @@ Scan chains         18 chains from scan_in to scan_out, chains 0 to 15 on
                     core-derived flops and 16, 17 on hclk flops, no
                     synchronizer first stage, no scan flop left off a chain
 ==================  ==========================================================
+
+10 Placement Audit
+==================
+
+flow/place_audit.tcl reads the placed DEF with the slow-corner views and the
+constraints of one mode, and ``make audit`` runs it for func and shift. It
+prints one line per rule and exits 1 on any failure. The rules are listed
+below.
+
+==================  ==========================================================
+Rule                Held to
+==================  ==========================================================
+Constraints         every object query of the SDC finds at least one object
+Endpoints           no unconstrained endpoint, the forwarded clock ports
+                    aside
+Macros              fixed, inside the core, no two overlapping
+Cells               legal placement
+Supplies            every supply pin on its net, both grids connected
+Setup slack         no negative setup slack at clk_core, clk_div2, clk_div4
+                    or hclk, unless signoff/pending lists ``place_wns``
+==================  ==========================================================
+
+Hold is not judged, since it is repaired with the clock tree.
+
+11 Equivalence
+==============
+
+``make equivalence`` proves the placed netlist, with its scan flops and
+chains, equal to the RTL. The netlist is written from the placed DEF without
+taps. The reference is the RTL at its default CHANNELS, so the target stops
+when make was given another value. The scan outputs are taken off the
+reference and off a copy of the netlist, and scan_en and scan_mode are held
+low. Both resets are named and held for 40 clock ticks, and registers are
+paired by the search, not by name. Glitches and crossings between the clocks
+are not checked. The tool and its job file are described in
+tools/README.rst.
+
+12 Continuous Integration
+=========================
+
+``make ci`` runs the steps below one after another, each also after a
+failure, and keeps each step's log in build/ddc_engine/ci. It prints one line
+per step and ends with the count of steps passed and failed, and fails if any
+step failed. A sign-off verdict of PARTIAL or OPEN passes, FAIL and ERROR
+fail.
+
+==================  ==============================================================
+Step                Command
+==================  ==============================================================
+ci-bench            ``signoff run signoff/ddc_engine.toml --only lock,design,bench``
+ci-model            ``python3 model/test_model.py``
+ci-flow             ``make place audit``, from synthesis at full size
+ci-early            ``signoff run signoff/ddc_engine.toml --early`` on the placed
+                    DEF
+ci-check            ``make check``
+ci-equivalence      ``make equivalence``
+==================  ==============================================================

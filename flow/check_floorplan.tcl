@@ -89,7 +89,15 @@ judge [expr {$utilization <= $ceiling}] \
 # Macro rows, pairs and pin channels
 # ----------------------------------------------------------------------------
 
-judge [expr {[llength $macros] == 40}] "[llength $macros] macros"
+# Capture banks of the first half of the channels, rounded up, and FIR pairs
+# of the first half, rounded down, stand in the south row.
+set channels      $::env(CHANNELS)
+set south_capture [expr {($channels + 1) / 2}]
+set south_fir     [expr {$channels / 2}]
+set fir_west      [dict get $settings DDC_FIR_WEST]
+set fir_east      [dict get $settings DDC_FIR_EAST]
+
+judge [expr {[llength $macros] == 10 * $channels}] "[llength $macros] macros for $channels channels"
 
 set rows {south {} north {}}
 foreach inst $macros {
@@ -97,8 +105,9 @@ foreach inst $macros {
     regexp {channel\[(\d+)\]} $name -> channel
     lassign [box_um [$inst getBBox]] x0 y0 x1 y1
     set orientation [$inst getOrient]
+    set fir [string match *u_history_* $name]
     judge [expr {$orientation in {R0 MY}}] "$name orientation $orientation"
-    if {$channel < 2} {
+    if {$channel < ($fir ? $south_fir : $south_capture)} {
         judge [expr {abs($y0 - $core_bottom) < $flush}] "$name flush with the south core edge"
         dict lappend rows south [list $x0 $x1 $orientation $name]
     } else {
@@ -106,8 +115,8 @@ foreach inst $macros {
         dict lappend rows north [list $x0 $x1 $orientation $name]
     }
     judge [expr {$x0 >= $core_left + $west_width - $tolerance}] [format "%s east of x = %.1f um" $name $west_width]
-    if {[string match *u_history_* $name]} {
-        judge [expr {$x0 >= $core_left + 176.0 - 1.0 && $x1 <= $core_left + 220.0 + 1.0}] \
+    if {$fir} {
+        judge [expr {$x0 >= $core_left + $fir_west - 1.0 && $x1 <= $core_left + $fir_east + 1.0}] \
             [format "%s at x = %.1f to %.1f um, beside the FIR region" $name [expr {$x0 - $core_left}] [expr {$x1 - $core_left}]]
     }
 }

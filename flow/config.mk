@@ -53,6 +53,8 @@ export DDC_UTILIZATION        = 0.63
 export DDC_DIE_MARGIN         = 2.16
 export DDC_LOGIC_WEST_WIDTH   = 68.0
 export DDC_PIN_CHANNEL        = 5.0
+export DDC_FIR_WEST           = 176.0
+export DDC_FIR_EAST           = 220.0
 export DDC_TAP_DISTANCE       = 25
 
 export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/outline.tcl

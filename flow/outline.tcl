@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] scan_common.tcl]
+source [file join [file dirname [info script]] macro_rows.tcl]
 
 set db     [ord::get_db]
 set block  [ord::get_db_block]
@@ -12,7 +13,6 @@ set dbu    [expr {double([$block getDefUnits])}]
 set utilization  $::env(DDC_UTILIZATION)
 set margin       $::env(DDC_DIE_MARGIN)
 set west_width   $::env(DDC_LOGIC_WEST_WIDTH)
-set pin_channel  $::env(DDC_PIN_CHANNEL)
 set tap_distance $::env(DDC_TAP_DISTANCE)
 
 # ----------------------------------------------------------------------------
@@ -23,14 +23,12 @@ set cell_area    0.0
 set scan_growth  0.0
 set macro_area   0.0
 set macro_count  0
-set macro_width  0.0
 
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
         set macro_area  [expr {$macro_area + $area}]
-        set macro_width [expr {max($macro_width, [$master getWidth] / $dbu)}]
         incr macro_count
         continue
     }
@@ -52,8 +50,7 @@ set tap_area   [expr {[$tap_master getWidth] * [$tap_master getHeight] / $dbu / 
 set row_height 0.27
 set grid       2.16
 
-set per_row    [expr {$macro_count / 2}]
-set row_length [expr {$per_row * $macro_width + $per_row / 2 * $pin_channel}]
+set row_length [tcl::mathfunc::max {*}[dict values [dict get [macro_row_plan $block] lengths]]]
 set min_width  [expr {$west_width + $row_length}]
 
 # Taps depend on the core, so the size is found twice
@@ -79,7 +76,7 @@ puts [format "  scan growth      %10.1f um2" $scan_growth]
 puts [format "  taps             %10.1f um2" $tap_total]
 puts [format "  macros           %10.1f um2  (%d)" $macro_area $macro_count]
 puts [format "  core needed      %10.1f um2  at %.0f%%" $need [expr {100.0 * $utilization}]]
-puts [format "  macro row        %10.2f um   from x = %.1f um" $row_length $west_width]
+puts [format "  longest row      %10.2f um   from x = %.1f um" $row_length $west_width]
 puts [format "  core             %10.3f x %.3f um" $core_width $core_height]
 puts [format "  die              %10.3f x %.3f um" $die_width $die_height]
 puts [format "  utilization      %10.1f %%" [expr {100.0 * $used / $core_area}]]
