@@ -1,0 +1,57 @@
+# ============================================================================
+# flow_ci.mk
+# Continuous-integration steps, counted pass or fail
+# ============================================================================
+
+CI_LOG_DIR        = $(BUILD_DIR)/ci
+CI_SIGNOFF_DIR   := build/signoff_ci
+CI_EARLY_DIR     := build/signoff_ci_early
+CI_STEPS         := ci-bench ci-model ci-flow ci-early ci-check ci-equivalence
+
+.PHONY: ci $(CI_STEPS)
+
+# Every step runs, also after a failure, and its log is kept in the CI log
+# folder. The last line is the count, and make fails after it.
+ci:
+	@mkdir -p $(CI_LOG_DIR); \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(CI_LOG_DIR)/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); verdict=pass; \
+	    else \
+	        failed=$$((failed + 1)); verdict=FAIL; \
+	        tail -n 25 $(CI_LOG_DIR)/$$step.log; \
+	    fi; \
+	    printf '%-5s %-16s %5d s\n' $$verdict $$step $$(( $$(date +%s) - start )); \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Steps
+# ----------------------------------------------------------------------------
+
+# A partial or open verdict passes, since the pending list and --only leave
+# checks out on purpose; FAIL and ERROR exit non-zero.
+ci-bench:
+	@mkdir -p $(CI_LOG_DIR)
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(CI_SIGNOFF_DIR) | tee $(CI_LOG_DIR)/bench.out
+	tail -n 1 $(CI_LOG_DIR)/bench.out | grep -Eq '^SIGNOFF (PARTIAL|OPEN)'
+
+ci-model:
+	python3 model/test_model.py
+
+ci-flow:
+	$(MAKE) --no-print-directory place audit
+
+ci-early:
+	@mkdir -p $(CI_LOG_DIR)
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(CI_EARLY_DIR) | tee $(CI_LOG_DIR)/early.out
+	tail -n 1 $(CI_LOG_DIR)/early.out | grep -Eq '^SIGNOFF (PARTIAL|OPEN)'
+
+ci-check:
+	$(MAKE) --no-print-directory check
+
+ci-equivalence:
+	$(MAKE) --no-print-directory equivalence
