@@ -9,3 +9,6 @@ p7,working tree after 1e0e81b,as p3,place,-8.2,-181.8,,0.0985,,30917,63,place_fi
 p8,54c0299,as p3,place,-14.1,-392.4,,0.0993,,30984,63.2,place_first.rst
 c1,54c0299,as p3,cts,-547.2,-431144.2,0.9,,,,,cts_first.rst
 p9,54c0299,as p3; functional scan ports given the whole cycle,place,-14.9,-418.9,,,,,,place_first.rst
+p10,13eb04d,CHANNELS = 3; rows replanned for 30 macros,place,0.15,0.0,,0.0987,,23316,62.2,place_three.rst
+p11,c1a9cba,as p10,place,-816.4,-818.8,,,,,,place_three.rst
+p12,c1a9cba,as p10; frame_valid reset gate excepted,place,12.1,0.0,,0.0999,,23584,63.0,place_three.rst
