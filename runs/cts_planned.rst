@@ -10,13 +10,14 @@ Planned Clock Trees
 1 Runs
 ======
 
-Runs c2 to c8 built the clock trees on a copy of the placed database of run
+Runs c2 to c9 built the clock trees on a copy of the placed database of run
 p10 (CHANNELS = 3, 81,911 cells, 30 SRAMs). Each run read the copy with the
 slow and fast libraries, built the trees with flow/cts/clock_trees.tcl,
 read the constraints again with ``::clock_tree_built`` set, repaired setup
 and hold with a hold margin of 10 ps and legalized, as
-flow/cts/standalone.tcl does. Run c2 built the stock tree in the same way
-for comparison. Threads were pinned to 2 or 3 per session.
+flow/cts/standalone.tcl does. Run c9 did the same in the flow's own clock
+tree stage, and run c2 built the stock tree for comparison. Threads were
+pinned to 6 at most across the sessions that ran together.
 
 Each layout was judged three ways. The router's own estimate is what the
 tree builder and the repair see. checks/timing/clock_tree.tcl and
@@ -105,6 +106,21 @@ levels. The latest domain came 40 ps earlier, clk_core needed four delay
 buffers in place of six, clk_div4 none, and the trial route met every
 clock tree rule at the slow corner.
 
+c9, inside the flow's clock tree stage. The stock stage ran on a copy of
+the same placement in the build folder, with PRE_CTS_TCL set to
+flow/cts/clock_trees.tcl and CTS_ARGS set to ``-keep_tree -apply_ndr none``,
+so that the stock call kept the trees and only propagated the clocks. The
+stage's session padded clk_core by five buffers and clk_div4 by two, and the
+repair in flow/cts_timing.tcl inserted 1,979 hold buffers and left setup at
+-9.7 ps / -16 ps, again in the channel 2 integrators. On its trial route
+the clock tree check passed at both corners, with clk_core at 326 to
+348 ps, clk_div2 at 339 to 359 ps, clk_div4 at 358 to 388 ps and a worst
+pair skew of 50 ps. Three crossing groups missed hold at FF, by 9.6 ps at
+channel[2].u_channel.u_capture.read_phase and by under 1 ps at the HB2 delay
+lines of channels 0 and 2. The stage's own final report reads -256 ps of
+setup, since the stock script writes it before POST_CTS_TCL reads the
+constraints again.
+
 4 Clock Tree Stage
 ==================
 
@@ -130,6 +146,6 @@ Crossing setup / hold slack            setup passed      8 hold groups
 The trial routes were made in the build folder with the router's default
 settings, and left 2 routing violations. They are no substitute for the
 flow's routing stage, whose repair would still have to take the 0.9 ps hold
-miss. Hold was repaired on the router's estimate only. Sign-off was not run,
-and the trees were not built inside the flow's own clock tree stage. The
-shift-mode checks ran on the trial routes only.
+miss (9.6 ps in c9). Hold was repaired on the router's estimate only.
+Sign-off was not run. The shift-mode checks ran on the trial routes of c6
+and c8 only.
