@@ -16,8 +16,9 @@ slow and fast libraries, built the trees with flow/cts/clock_trees.tcl,
 read the constraints again with ``::clock_tree_built`` set, repaired setup
 and hold with a hold margin of 10 ps and legalized, as
 flow/cts/standalone.tcl does. Run c9 did the same in the flow's own clock
-tree stage, and run c2 built the stock tree for comparison. Threads were
-pinned to 6 at most across the sessions that ran together.
+tree stage, and run c2 built the stock tree for comparison. Each session
+ran on a pinned thread count of 2 to 6, and repeated runs gave the same
+figures.
 
 Each layout was judged three ways. The router's own estimate is what the
 tree builder and the repair see. checks/timing/clock_tree.tcl and
