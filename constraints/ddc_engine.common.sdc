@@ -97,12 +97,6 @@ set_input_delay  {*}$div4_outside -min 0    $frame_inputs
 set_output_delay {*}$div4_outside -max 1300 $frame_outputs
 set_output_delay {*}$div4_outside -min 0    $frame_outputs
 
-# frame_valid is gated by the synchronized core reset. The reset is released
-# only while the valid register is clear, so the release never reaches the
-# pin, and the assertion forces the pin low at once, whatever the clock.
-set core_reset_sync [get_cells u_clkgen.u_reset_sync.sync_stage2*]
-set_false_path -from $core_reset_sync -to [get_ports frame_valid]
-
 # ----------------------------------------------------------------------------
 # AHB-Lite slave, hclk, east edge
 # ----------------------------------------------------------------------------

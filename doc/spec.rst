@@ -117,8 +117,8 @@ asynchronously and must stay low for at least 8 clk_core cycles. While it is
 low:
 
 * the dividers are stopped, so clk_div2, clk_div4 and clk_div4_out stay low;
-* dac_i, dac_q and frame_valid are forced to 0 through the asynchronous
-  assertion of the synchronized reset;
+* dac_i and dac_q are forced to 0 through the asynchronous assertion of the
+  synchronized reset, and frame_valid by rst_core_n itself;
 * the active configuration is cleared, so every channel is disabled with all
   settings zero, and any record in progress is abandoned;
 * the AHB-Lite slave, its staging registers and a pending apply are kept.

@@ -319,6 +319,7 @@ module ddc_engine #(
         .clk                (clk_div4),
         .rst                (rst_div4),
         .core_reset_n_async (core_reset_n_async),
+        .reset_pin_n        (rst_core_n),
         .rec_request        (rec_request),
         .rec_changed        (rec_changed),
         .rec_timestamp      (rec_timestamp),

@@ -9,6 +9,7 @@ module ddc_framer #(
     input  logic                       clk,
     input  logic                       rst,
     input  logic                       core_reset_n_async,
+    input  logic                       reset_pin_n,
 
     input  logic [CHANNELS-1:0]        rec_request,
     input  logic [CHANNELS-1:0]        rec_changed,
@@ -241,10 +242,11 @@ module ddc_framer #(
     end
 
     // Valid register and reset gate
-    // The gate holds frame_valid low for as long as the reset is held, from
-    // any start state; an edge-triggered clear alone misses a reset that is
-    // low from power-up. The domain reset also loads the register, because
-    // frame_ready may be low throughout the reset.
+    // The reset pin itself holds frame_valid low for as long as the reset is
+    // held, from any start state; an edge-triggered clear alone misses a
+    // reset that is low from power-up. The pin rises while the register is
+    // still cleared, so the gate never passes the release. The domain reset
+    // also loads the register, because frame_ready may be low throughout.
     always_ff @(posedge clk or negedge core_reset_n_async) begin
         if (!core_reset_n_async) begin
             valid_q <= 1'b0;
@@ -253,6 +255,6 @@ module ddc_framer #(
         end
     end
 
-    assign frame_valid = valid_q & core_reset_n_async;
+    assign frame_valid = valid_q & reset_pin_n;
 
 endmodule
