@@ -110,6 +110,11 @@ export SKIP_LAST_GASP         = 0
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# The hook builds the planned trees, so the stock call only keeps them and
+# propagates the clocks.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts/clock_trees.tcl
+export CTS_ARGS               = -keep_tree -apply_ndr none
+
 # The stock repair after the tree would run on constraints read before it
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_timing.tcl
