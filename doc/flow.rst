@@ -261,7 +261,7 @@ Rule                Held to
 ==================  ==========================================================
 Constraints         every object query of the SDC finds at least one object
 Endpoints           no unconstrained endpoint, the forwarded clock ports
-                    aside
+                    aside; a set_max_delay bound counts as a constraint
 Macros              fixed, inside the core, no two overlapping
 Cells               legal placement
 Supplies            every supply pin on its net, both grids connected

@@ -57,7 +57,8 @@ judge [expr {[llength $unmatched] == 0}] "[llength $unmatched] constraint querie
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
-# The forwarded clock ports are clock sources, not data endpoints
+# The forwarded clock ports are clock sources, not data endpoints, and an
+# endpoint that only a set_max_delay bound reaches is timed by that bound.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -70,9 +71,17 @@ set report [sta::redirect_string_end]
 set unconstrained {}
 foreach line [lrange [split [string trim $report] "\n"] 1 end] {
     set endpoint [string trim $line]
-    if {$endpoint ne "" && $endpoint ni $clock_ports} {
-        lappend unconstrained $endpoint
+    if {$endpoint eq "" || $endpoint in $clock_ports} {
+        continue
     }
+    set pins [get_pins -quiet $endpoint]
+    if {[llength $pins] && [llength [find_timing_paths -path_delay max -to $pins -unconstrained]]} {
+        set path [lindex [find_timing_paths -path_delay max -to $pins -unconstrained] 0]
+        if {[$path slack] < 1e30} {
+            continue
+        }
+    }
+    lappend unconstrained $endpoint
 }
 foreach endpoint $unconstrained {
     judge 0 "unconstrained endpoint $endpoint"
