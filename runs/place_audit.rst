@@ -65,6 +65,19 @@ The two forwarded clock ports, adc_clk and clk_div4_out, have no output
 delay and are the only endpoints that the timer lists as unconstrained. They
 are clock sources, so the audit leaves them out.
 
+On p13 the timer also listed ``u_clkgen.core_in_reset`` in shift mode, whose
+data there comes from the rst_core_n pin alone and is timed by the 1 ns
+reset bound (666 ps of slack). The early sign-off run judged the constraints
+of p13 clean, so the audit now counts an endpoint that a set_max_delay bound
+reaches as timed. With that bound removed from a copy of the constraints the
+audit still failed on the endpoint:
+
+::
+
+    FAIL  unconstrained endpoint u_clkgen.core_in_reset$_DFF_P_/D
+    FAIL  1 unconstrained endpoints
+    AUDIT FAIL  2 failures
+
 3 Not Checked
 =============
 

@@ -15,7 +15,7 @@ With CHANNELS = 3 the netlist holds 81,911 cells and 30 SRAMs
 Run p10 took the RTL at 13eb04d through synthesis, the new floorplan and
 placement with the flow of p9 otherwise unchanged. Runs p11 and p12 repeat
 it on the RTL at c1a9cba, whose framer gates frame_valid with the core
-reset. Slacks are setup slacks
+reset, and p13 on the RTL at ecf6375, which gates it with the reset pin. Slacks are setup slacks
 at the slow corner with ideal clocks, scan flops, clock gates, 5% OCV and the
 specification's margins. Nothing was routed.
 
@@ -45,21 +45,21 @@ slot at 154.88 to 176.60 um free for the decimation band, and ends at
 The results are compared with p9, the last placement at four channels,
 below.
 
-==============================  ================  ================  ================
-Figure                          p9, 4 channels    p10               p12
-==============================  ================  ================  ================
-Cells after synthesis           106,533           81,911            81,937
-Macros                          40                30                30
-Core                            315.36 x 155.52   276.48 x 136.08   276.48 x 136.08
-clk_core WNS                    -14.9 ps          +0.15 ps          +12.1 ps
-clk_core TNS                    -418.9 ps         0                 0
-clk_div2 WNS                    +13 ps or more    +27.5 ps          +128.9 ps
-clk_div4 WNS                    +107 ps or more   +153.3 ps         +172.0 ps
-hclk WNS                        +836 ps or more   +888.4 ps         +988.3 ps
-Reset and hclk bounds, slack    n/r               +26.6 ps          +21.2 ps
-Global placement overflow       0.0993            0.0987            0.0999
-Utilization after legalization  63.2%             62.2%             63.0%
-==============================  ================  ================  ================
+==============================  ================  ================  ================  ================
+Figure                          p9, 4 channels    p10               p12               p13
+==============================  ================  ================  ================  ================
+Cells after synthesis           106,533           81,911            81,937            82,070
+Macros                          40                30                30                30
+Core                            315.36 x 155.52   276.48 x 136.08   276.48 x 136.08   276.48 x 136.08
+clk_core WNS                    -14.9 ps          +0.15 ps          +12.1 ps          +14.0 ps
+clk_core TNS                    -418.9 ps         0                 0                 0
+clk_div2 WNS                    +13 ps or more    +27.5 ps          +128.9 ps         +55.5 ps
+clk_div4 WNS                    +107 ps or more   +153.3 ps         +172.0 ps         +77.2 ps
+hclk WNS                        +836 ps or more   +888.4 ps         +988.3 ps         +955.4 ps
+Reset and hclk bounds, slack    n/r               +26.6 ps          +21.2 ps          +25.8 ps
+Global placement overflow       0.0993            0.0987            0.0999            0.0996
+Utilization after legalization  63.2%             62.2%             63.0%             62.0%
+==============================  ================  ================  ================  ================
 
 The placement's report of p10 gives the worst endpoints below.
 
@@ -85,8 +85,10 @@ clk_div4 crossing of 714 ps against the 1.3 ns output budget. It missed by
 816.4 ps, synthesis relaxed clk_div4 for it, and one integrator endpoint
 then missed by 2.4 ps. The reset is released only while the valid register
 is clear, so the release never reaches the pin, and the assertion forces the
-pin low asynchronously. The constraints now exclude that one path, with the
-reason written beside it. In p12 every clock met with 12.1 ps or more.
+pin low asynchronously. The constraints excluded that one path for p12, in
+which every clock met with 12.1 ps or more. The RTL at ecf6375 gates the
+output with the reset pin instead, the exception was removed, and p13 met
+every clock with 14.0 ps or more.
 
 The integrators remain the thinnest margin. The split of each integrator's
 adder into two registered halves with the carry pipelined, as the plan
@@ -94,13 +96,13 @@ allows, would take half the carry chain out of the loop and give these
 endpoints a margin that placement does not decide. It is an RTL change and
 was not made here.
 
-The bound of 1 ns on the reset ports leaves 21.2 ps in p12. Its worst path
+The bound of 1 ns on the reset ports leaves 21.2 ps in p12 and 25.8 ps in p13. Its worst path
 runs from hresetn through ten buffers of about 380 ps and the write decode
 of u_regs into ``u_regs.write_word``, since the AHB slave uses the raw
 hresetn in its transfer qualifier. Using the synchronized hclk reset there
 would leave the port only the synchronizer to reach.
 
-The picture of the p12 placement is runs/ddc_engine_place.png. The logic
+The picture of the p13 placement is runs/ddc_engine_place.png. The logic
 fills the band and the free north slot evenly, and no region stands empty
 beside a dense one.
 

@@ -12,4 +12,5 @@ p9,54c0299,as p3; functional scan ports given the whole cycle,place,-14.9,-418.9
 p10,13eb04d,CHANNELS = 3; rows replanned for 30 macros,place,0.15,0.0,,0.0987,,23316,62.2,place_three.rst
 p11,c1a9cba,as p10,place,-816.4,-818.8,,,,,,place_three.rst
 p12,c1a9cba,as p10; frame_valid reset gate excepted,place,12.1,0.0,,0.0999,,23584,63.0,place_three.rst
+p13,ecf6375,as p10; frame_valid gated by the reset pin,place,14.0,0.0,,0.0996,,23331,62.0,place_three.rst
 c10,c1a9cba,as p12; planned trees in the flow's stage,cts,12.4,0.0,10.0,,,,,cts_in_flow.rst

@@ -96,7 +96,7 @@ Total                        81,937    15,813        30      21,695.7
 
 The count is 2% over the plan's 80,000 cells. Each channel holds about
 23,800 cells and the shared units about 10,500. The RTL at 13eb04d gave
-81,911 cells. The threshold mix is given below. SLVT stays well under the limit of 35%.
+81,911 cells and the RTL at ecf6375 gives 82,070. The threshold mix is given below. SLVT stays well under the limit of 35%.
 
 ==========  ========  ========
 Threshold      Cells     Share
