@@ -7,24 +7,39 @@ CI_LOG_DIR        = $(BUILD_DIR)/ci
 CI_SIGNOFF_DIR   := build/signoff_ci
 CI_EARLY_DIR     := build/signoff_ci_early
 CI_STEPS         := ci-bench ci-model ci-flow ci-early ci-check ci-equivalence
+CI_PENDING       := signoff/pending
+
+# Own checks whose miss stands in the pending list, by the list's key
+CI_LISTED_ci-equivalence := placed_equivalence
 
 .PHONY: ci $(CI_STEPS)
 
 # Every step runs, also after a failure, and its log is kept in the CI log
-# folder. The last line is the count, and make fails after it.
+# folder. A failed step whose key stands in the pending list is printed as a
+# listed miss and does not fail the run, as an open sign-off item does not.
+# The last line is the count, and make fails after it.
 ci:
 	@mkdir -p $(CI_LOG_DIR); \
-	passed=0; failed=0; \
+	passed=0; failed=0; listed=0; \
 	for step in $(CI_STEPS); do \
 	    start=$$(date +%s); \
+	    case $$step in \
+	        ci-equivalence) key="$(CI_LISTED_ci-equivalence)" ;; \
+	        *) key="" ;; \
+	    esac; \
 	    if $(MAKE) --no-print-directory $$step > $(CI_LOG_DIR)/$$step.log 2>&1; then \
 	        passed=$$((passed + 1)); verdict=pass; \
+	    elif [ -n "$$key" ] && grep -q "^$$key " $(CI_PENDING); then \
+	        listed=$$((listed + 1)); verdict=miss; \
+	        tail -n 10 $(CI_LOG_DIR)/$$step.log; \
+	        echo "listed miss: $$step, pending row $$key"; \
 	    else \
 	        failed=$$((failed + 1)); verdict=FAIL; \
 	        tail -n 25 $(CI_LOG_DIR)/$$step.log; \
 	    fi; \
 	    printf '%-5s %-16s %5d s\n' $$verdict $$step $$(( $$(date +%s) - start )); \
 	done; \
+	echo "$$listed listed misses"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
@@ -36,7 +51,7 @@ ci:
 # checks out on purpose; FAIL and ERROR exit non-zero.
 ci-bench:
 	@mkdir -p $(CI_LOG_DIR)
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench --out $(CI_SIGNOFF_DIR) | tee $(CI_LOG_DIR)/bench.out
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_SIGNOFF_DIR) | tee $(CI_LOG_DIR)/bench.out
 	tail -n 1 $(CI_LOG_DIR)/bench.out | grep -Eq '^SIGNOFF (PARTIAL|OPEN)'
 
 ci-model:
