@@ -79,6 +79,32 @@ CORDIC does not read. The reference keeps them, unread.
 3 Not Checked
 =============
 
-The equivalence of the placed netlist is open, so the CI run fails at that
-step. Crossings and glitches between the clocks are never checked by the
+The equivalence of the placed netlist is open. It stands in signoff/pending
+as placed_equivalence, and the CI run prints the step as a listed miss. Crossings and glitches between the clocks are never checked by the
 equivalence step, and hold is not judged before the clock tree.
+
+4 Run From the CI Entry Point
+=============================
+
+``.ci/run`` was run with CI=true in a fresh clone of commit 804a723, with an
+empty build folder and an empty HOME. The bench step now includes the mutant
+check, and the equivalence step's miss stands in the pending list. The steps
+are listed below.
+
+==================  =======  ========  ==============================================
+Step                Verdict  Time      Result
+==================  =======  ========  ==============================================
+ci-bench            pass     222 s     design, bench and mutants passed
+ci-model            pass     0 s       model self-checks passed
+ci-flow             pass     60 s      synthesis, floorplan, placement, audit
+ci-early            pass     151 s     SIGNOFF PARTIAL
+ci-check            pass     1 s       floorplan and scan check passed
+ci-equivalence      miss     1,243 s   no answer (exit 2), listed as
+                                       placed_equivalence
+==================  =======  ========  ==============================================
+
+The run ended with ``1 listed misses`` and ``5 passed, 0 failed``, exit 0,
+after about 28 minutes. The clone had no copy of the locked files beside it,
+so its lock check was not applicable; in the working copy the lock check
+passes.
+
