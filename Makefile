@@ -52,6 +52,7 @@ FLOORPLAN_KEY := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,config.mk s
 PLACE_KEY     := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,pins.tcl scan_stitch.tcl place_repair.tcl save_place.tcl),$(FLOORPLAN_KEY))
 CTS_KEY       := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,cts_timing.tcl cts/clock_trees.tcl cts/clock_report.tcl),$(PLACE_KEY))
 ROUTE_KEY     := $(call content_key,$(PROJECT_DIR)/flow/config.mk,$(CTS_KEY))
+FINAL_KEY     := $(call content_key,$(PROJECT_DIR)/flow/config.mk,$(ROUTE_KEY))
 
 SYNTH_DIR     := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).synth.v
@@ -63,7 +64,7 @@ LAYOUT_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
                  NUM_CORES=$(TOOL_THREADS) $(LAYOUT_FLOW_ARGS)
 
-.PHONY: all synth floorplan place cts route audit check equivalence picture clean
+.PHONY: all synth floorplan place cts route final audit check equivalence picture clean
 
 all: place
 
@@ -121,8 +122,24 @@ $(STAMP_DIR)/cts.$(CTS_KEY): $(STAMP_DIR)/place.$(PLACE_KEY)
 route: $(STAMP_DIR)/route.$(ROUTE_KEY)
 
 $(STAMP_DIR)/route.$(ROUTE_KEY): $(STAMP_DIR)/cts.$(CTS_KEY)
-	rm -f $(STAMP_DIR)/route.*
+	rm -f $(STAMP_DIR)/route.* $(STAMP_DIR)/final.*
 	$(LAYOUT_FLOW) do-route
+	touch $@
+
+# Extraction, the final database, netlist and DEF, then the GDS merge. The
+# files that sign-off reads are copied out of the flow's folder.
+FINAL_DIR     := $(BUILD_DIR)/final
+
+final: $(STAMP_DIR)/final.$(FINAL_KEY)
+
+$(STAMP_DIR)/final.$(FINAL_KEY): $(STAMP_DIR)/route.$(ROUTE_KEY)
+	rm -f $(STAMP_DIR)/final.*
+	$(LAYOUT_FLOW) do-finish
+	$(LAYOUT_FLOW) do-gds
+	mkdir -p $(FINAL_DIR)
+	cp $(RESULTS_DIR)/6_final.def $(FINAL_DIR)/$(DESIGN).final.def
+	cp $(RESULTS_DIR)/6_final.gds $(FINAL_DIR)/$(DESIGN).final.gds
+	cp $(RESULTS_DIR)/6_final.v   $(FINAL_DIR)/$(DESIGN).final.v
 	touch $@
 
 # ----------------------------------------------------------------------------

@@ -119,3 +119,11 @@ export CTS_ARGS               = -keep_tree -apply_ndr none
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_timing.tcl
 export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
+# Routing, fill and GDS
+# ----------------------------------------------------------------------------
+
+# The kit's technology LEF gives no density rule, so fill is the filler cells
+# that close every row; the memories' layouts are abstracts with no shapes.
+export GDS_ALLOW_EMPTY        = fake.*

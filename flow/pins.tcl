@@ -43,9 +43,24 @@ foreach inst [$block getInsts] {
 # Clock and reset, southwest corner
 # ----------------------------------------------------------------------------
 
-set corner_y [expr {$core_bottom + 1.0}]
-place_pin -pin_name clk_core   -layer M4 -location [list 0 $corner_y]                -pin_size {0.240 0.024}
-place_pin -pin_name rst_core_n -layer M4 -location [list 0 [expr {$corner_y + 1.0}]] -pin_size {0.240 0.024}
+# place_pin takes the shape's centre and snaps nothing: the centre stands half
+# a pin length inside the west edge and on an M4 track, or the router marks
+# the pin off grid and outside the die.
+# The flow sources this hook inside a procedure, so the grid is kept in
+# namespace variables for the procedure below.
+set m4_grid   [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]
+set ::ddc_m4_origin [expr {[lindex $m4_grid 0] / $dbu}]
+set ::ddc_m4_pitch  [expr {([lindex $m4_grid 1] - [lindex $m4_grid 0]) / $dbu}]
+proc on_m4_track {y} {
+    return [expr {$::ddc_m4_origin + round(($y - $::ddc_m4_origin) / $::ddc_m4_pitch) * $::ddc_m4_pitch}]
+}
+set pin_length 0.240
+set pin_x      [expr {$pin_length / 2.0}]
+set corner_y   [on_m4_track [expr {$core_bottom + 1.0}]]
+place_pin -pin_name clk_core   -layer M4 -location [list $pin_x $corner_y] \
+    -pin_size [list $pin_length 0.024]
+place_pin -pin_name rst_core_n -layer M4 -location [list $pin_x [on_m4_track [expr {$corner_y + 1.0}]]] \
+    -pin_size [list $pin_length 0.024]
 
 # ----------------------------------------------------------------------------
 # Interfaces by edge
