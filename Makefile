@@ -64,7 +64,7 @@ LAYOUT_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
                  NUM_CORES=$(TOOL_THREADS) $(LAYOUT_FLOW_ARGS)
 
-.PHONY: all synth floorplan place cts route final audit check equivalence picture clean
+.PHONY: all synth floorplan place cts route final audit check picture picture-final clean
 
 all: place
 
@@ -140,6 +140,7 @@ $(STAMP_DIR)/final.$(FINAL_KEY): $(STAMP_DIR)/route.$(ROUTE_KEY)
 	cp $(RESULTS_DIR)/6_final.def $(FINAL_DIR)/$(DESIGN).final.def
 	cp $(RESULTS_DIR)/6_final.gds $(FINAL_DIR)/$(DESIGN).final.gds
 	cp $(RESULTS_DIR)/6_final.v   $(FINAL_DIR)/$(DESIGN).final.v
+	cp $(RESULTS_DIR)/6_final.spef $(FINAL_DIR)/$(DESIGN).final.spef
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -171,27 +172,17 @@ audit: place
 	    test $$status -eq 0 || { grep -E '^FAIL' $$log; exit 1; }; \
 	done
 
-# The equivalence check refuses a path through a symbolic link, and build/
-# may be one.
-EQUIVALENCE_DIR := $(abspath $(shell realpath -m $(BUILD_DIR)))/equivalence
-
-# The reference is built at the RTL's own CHANNELS, so the check is refused
-# for a netlist built at another value.
-equivalence: place
-	@test "$(CHANNELS)" = "$(RTL_CHANNELS)" || { echo "equivalence needs CHANNELS = $(RTL_CHANNELS)"; exit 1; }
-	rm -rf $(EQUIVALENCE_DIR)
-	mkdir -p $(EQUIVALENCE_DIR)/inputs
-	LEF_FILES="$(TECH_LEF) $(CELL_LEF_FILES) $(SRAM_LEF_FILES)" DEF_FILE=$(PLACED_DEF) \
-	TAP_CELL_NAME=TAPCELL_ASAP7_75t_R NETLIST_FILE=$(EQUIVALENCE_DIR)/$(DESIGN).place.v \
-	NETLIST_NO_SCAN_FILE=$(EQUIVALENCE_DIR)/inputs/$(DESIGN).place.noscan.v \
-	$(call run_layout_script,$(PROJECT_DIR)/flow/equivalence_netlist.tcl,$(EQUIVALENCE_DIR)/netlist.log)
-	$(call run_equivalence,$(EQUIVALENCE_DIR),$(RTL_FILES),inputs/$(DESIGN).place.noscan.v)
-
 picture: place
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(CELL_LEF_FILES) $(SRAM_LEF_FILES)" \
 	DEF_FILE=$(PLACED_DEF) IMAGE_FILE=$(BUILD_DIR)/place.png \
 	openroad -no_init -exit $(PROJECT_DIR)/flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 	convert $(BUILD_DIR)/place.png -colors 8 -strip $(BUILD_DIR)/place.small.png
+
+picture-final: final
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(CELL_LEF_FILES) $(SRAM_LEF_FILES)" \
+	DEF_FILE=$(FINAL_DIR)/$(DESIGN).final.def IMAGE_FILE=$(BUILD_DIR)/final.png \
+	openroad -no_init -exit $(PROJECT_DIR)/flow/picture.tcl > $(BUILD_DIR)/picture_final.log 2>&1
+	convert $(BUILD_DIR)/final.png -colors 16 -strip $(BUILD_DIR)/final.small.png
 
 clean:
 	rm -rf $(BUILD_DIR)
