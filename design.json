@@ -5,6 +5,7 @@
     "rtl/models/fakeregfile_64x64.sv",
     "rtl/ddc_clock_gate.sv",
     "rtl/ddc_clock_mux.sv",
+    "rtl/ddc_bypass_mux.sv",
     "rtl/ddc_sync.sv",
     "rtl/ddc_reset_sync.sv",
     "rtl/ddc_sram_2p64x64.sv",

@@ -172,7 +172,10 @@ The engine has two modes. In the functional mode (``func``) scan_mode and
 scan_en are low. In scan shift (``shift``) both are high, clk_core and hclk run
 at 100 MHz, and the flip-flops of the divided domains shift on clk_core through
 the clock muxes. While scan_mode is high the reset synchronizer outputs follow
-their reset pins directly, so the tester controls the resets. Every clock gate
+their reset pins directly, so the tester controls the resets. Each of these
+reset selects, like the clock muxes, is one kit cell behind a wrapper
+(``ddc_bypass_mux``), so that case analysis on scan_mode cuts the reset pin
+from every functional-mode path. Every clock gate
 has its test enable on scan_en. The plan is 16 chains on clk_core-derived
 flip-flops (scan_in and scan_out bits 0 to 15) and 2 chains on hclk flip-flops
 (bits 16 and 17), balanced in length and stitched by placement. Chains never
@@ -622,6 +625,6 @@ their arrival matched to the mean arrival at their port registers.
 
 The grid uses M1 and M2 rails, M5 and M6 straps over the core and the macros
 (the macros' M4 supply pins are reached from M5), and M7 straps as the block's
-supply pins, at most about 80 um apart. Signals route on M1 to M7. Static IR
+supply pins, a pair every 20 um. Signals route on M1 to M7. Static IR
 drop is analysed with 1.2 mW per fakeram7_256x32 and 2.0 mW per
 fakeregfile_64x64, fed at the block's M7 pins, against 3% per rail.

@@ -113,9 +113,36 @@ module ddc_clkgen (
     end
 
     // Domain resets, held from the pin while the dividers are stopped
-    assign rst_core = scan_mode ? ~rst_core_n : (hold_core | ~dividers_running);
-    assign rst_div2 = scan_mode ? ~rst_core_n : (hold_div2 | ~dividers_running);
-    assign rst_div4 = scan_mode ? ~rst_core_n : (hold_div4 | ~dividers_running);
+    logic reset_pin;
+    logic hold_core_reset;
+    logic hold_div2_reset;
+    logic hold_div4_reset;
+
+    assign reset_pin       = ~rst_core_n;
+    assign hold_core_reset = hold_core | ~dividers_running;
+    assign hold_div2_reset = hold_div2 | ~dividers_running;
+    assign hold_div4_reset = hold_div4 | ~dividers_running;
+
+    ddc_bypass_mux u_bypass_core (
+        .functional (hold_core_reset),
+        .bypass     (reset_pin),
+        .scan_mode  (scan_mode),
+        .selected   (rst_core)
+    );
+
+    ddc_bypass_mux u_bypass_div2 (
+        .functional (hold_div2_reset),
+        .bypass     (reset_pin),
+        .scan_mode  (scan_mode),
+        .selected   (rst_div2)
+    );
+
+    ddc_bypass_mux u_bypass_div4 (
+        .functional (hold_div4_reset),
+        .bypass     (reset_pin),
+        .scan_mode  (scan_mode),
+        .selected   (rst_div4)
+    );
 
     always_ff @(posedge clk_core) begin
         core_in_reset <= rst_core;

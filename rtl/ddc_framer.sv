@@ -102,7 +102,10 @@ module ddc_framer #(
     assign active    = (mode == HEADER) || (mode == DATA);
     assign can_issue = (occupancy != 2'd3) || frame_ready;
     assign issue     = can_issue && active;
-    assign drained   = (occupancy == 2'd0) && frame_valid && frame_ready;
+    // valid_q, not the pin-gated frame_valid, so that rst_core_n itself
+    // reaches no register. The synchronized reset clears valid_q as soon as
+    // the pin falls, so both give the same drain.
+    assign drained   = (occupancy == 2'd0) && valid_q && frame_ready;
 
     always_ff @(posedge clk) begin
         if (rst) begin

@@ -24,6 +24,11 @@ module ddc_reset_sync (
     end
 
     // Scan bypass, the tester drives the reset pin directly
-    assign reset_n_out = scan_mode ? reset_n_in : sync_stage2;
+    ddc_bypass_mux u_bypass (
+        .functional (sync_stage2),
+        .bypass     (reset_n_in),
+        .scan_mode  (scan_mode),
+        .selected   (reset_n_out)
+    );
 
 endmodule

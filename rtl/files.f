@@ -2,6 +2,7 @@ rtl/models/fakeram7_256x32.sv
 rtl/models/fakeregfile_64x64.sv
 rtl/ddc_clock_gate.sv
 rtl/ddc_clock_mux.sv
+rtl/ddc_bypass_mux.sv
 rtl/ddc_sync.sv
 rtl/ddc_reset_sync.sv
 rtl/ddc_sram_2p64x64.sv
