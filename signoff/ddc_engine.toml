@@ -145,3 +145,67 @@ input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver    = "BUFx2_ASAP7_75t_R"
 load_ff   = 10
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "an AHB-Lite slave tells an active transfer from IDLE and BUSY by htrans[1] alone; SEQ and NONSEQ are served alike"
+
+# ----------------------------------------------------------------------------
+# Crossings, functional mode
+# ----------------------------------------------------------------------------
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+modes  = ["func"]
+reason = "core reset pin, released through the clock generator's two-stage reset synchronizer (specification, section 2.2)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["hresetn"]
+to     = ["u_regs.u_reset_sync.sync_stage1", "u_regs.u_reset_sync.sync_stage2"]
+modes  = ["func"]
+reason = "AHB reset pin into the register file's two-stage reset synchronizer (specification, section 2.4)"
+
+[[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+modes  = ["func"]
+reason = "the AHB-Lite bus releases hresetn on an hclk edge, so the register file gates its transfer accept, write commit and ERROR response with the pin as a synchronous input and serves a transfer in the first cycle after the release; while the pin is low these registers are discarded, and the 32-cycle minimum reset clears them (specification, section 2.4)"
+
+# hclk and clk_core handshake
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.req_q"]
+to     = ["u_cfg_xfer.u_req_sync.sync_stage1"]
+reason = "apply request into clk_core (interface, section 3)"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_cfg_xfer.ack_q", "u_clkgen.u_reset_sync.sync_stage2"]
+to       = ["u_regs.u_ack_sync.sync_stage1"]
+gated_by = ["u_clkgen.u_reset_sync.sync_stage2"]
+reason   = "apply acknowledge into hclk; the synchronized core reset clears it, so a stopped core shows none"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clkgen.core_in_reset"]
+to     = ["u_regs.u_core_reset_sync.sync_stage1"]
+reason = "core reset status into hclk for STATUS.CORE_RESET"
+
+# Held data
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.channel_bank[*].*", "u_regs.coef_bank[*].*", "u_regs.apply_mask_q", "u_regs.apply_coef_q"]
+reason = "staging registers, held while the apply request is up, loaded into the active banks through the clock gates that the synchronized request opens at the output boundary (interface, section 3)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_xfer.apply_time"]
+to     = ["u_regs.apply_time_q"]
+reason = "APPLY_TIME, held by the core while its acknowledge is up and copied through the hclk clock gate that the synchronized acknowledge opens (interface, section 3)"
