@@ -21,8 +21,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.40 -off
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.40 -offset 0.513
 
 # M7 straps are the block's supply pins, where the SoC grid drops onto the
-# block; a pair every 40 um keeps each rail's pins under 80 um apart.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 40.0 -offset 10.0
+# block. A pair every 40 um let the static drop reach 3.8% at the FIR
+# memories between two pairs, so a pair stands every 20 um.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 20.0 -offset 10.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
