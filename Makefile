@@ -29,6 +29,12 @@ SYNTH_LIB_FILES := $(foreach vt,$(VT_TAGS), \
                    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz)
 SRAM_LIB_FILES  := $(LIB_DIR)/fakeram7_256x32.lib $(LIB_DIR)/fakeregfile_64x64.lib
+FAST_LIB_FILES  := $(foreach vt,$(VT_TAGS), \
+                   $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_FF_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_FF_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_FF_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_FF_nldm_220123.lib \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_FF_nldm_211120.lib.gz)
 TECH_LEF        := $(LEF_DIR)/asap7_tech_1x_201209.lef
 CELL_LEF_FILES  := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 SRAM_LEF_FILES  := $(LEF_DIR)/fakeram7_256x32.lef $(LEF_DIR)/fakeregfile_64x64.lef
@@ -64,7 +70,7 @@ LAYOUT_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
                  NUM_CORES=$(TOOL_THREADS) $(LAYOUT_FLOW_ARGS)
 
-.PHONY: all synth floorplan place cts route final audit check picture picture-final clean
+.PHONY: all synth floorplan place cts route final audit audit-final check picture picture-final clean
 
 all: place
 
@@ -167,10 +173,34 @@ audit: place
 	    LIB_FILES="$(SYNTH_LIB_FILES) $(SRAM_LIB_FILES)" DEF_FILE=$(PLACED_DEF) \
 	    SDC_FILE=$(PROJECT_DIR)/constraints/$(DESIGN).$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	    PENDING_FILE=$(PENDING_FILE) PENDING_KEY=place_wns \
-	    $(call run_layout_script,$(PROJECT_DIR)/flow/place_audit.tcl,$$log); status=$$?; \
+	    $(call run_layout_script,$(PROJECT_DIR)/flow/layout_audit.tcl,$$log); status=$$?; \
 	    echo "Mode $$mode"; grep -E '^(pass|FAIL|AUDIT)' $$log | grep -v 'u_macro'; \
 	    test $$status -eq 0 || { grep -E '^FAIL' $$log; exit 1; }; \
 	done
+
+# The routed layout in each mode, setup at the slow corner and hold at the
+# fast one, each in a session of its own, with the flow's extracted wires and
+# the router's violation report; a slack miss passes while signoff/pending
+# lists route_slack.
+AUDIT_CORNERS := slow fast
+
+audit-final: final
+	@failed=0; \
+	for mode in $(AUDIT_MODES); do \
+	    for corner in $(AUDIT_CORNERS); do \
+	        if [ $$corner = slow ]; then libs="$(SYNTH_LIB_FILES)"; delay=max; \
+	        else libs="$(FAST_LIB_FILES)"; delay=min; fi; \
+	        log=$(REPORTS_DIR)/final_audit.$$mode.$$corner.log; \
+	        LEF_FILES="$(TECH_LEF) $(CELL_LEF_FILES) $(SRAM_LEF_FILES)" \
+	        LIB_FILES="$$libs $(SRAM_LIB_FILES)" DEF_FILE=$(FINAL_DIR)/$(DESIGN).final.def \
+	        SPEF_FILE=$(FINAL_DIR)/$(DESIGN).final.spef ROUTE_DRC_REPORT=$(REPORTS_DIR)/5_route_drc.rpt \
+	        SDC_FILE=$(PROJECT_DIR)/constraints/$(DESIGN).$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	        PATH_DELAY=$$delay PENDING_FILE=$(PENDING_FILE) PENDING_KEY=route_slack \
+	        $(call run_layout_script,$(PROJECT_DIR)/flow/layout_audit.tcl,$$log) || failed=1; \
+	        echo "Mode $$mode, $$corner corner"; grep -E '^(pass|FAIL|AUDIT)' $$log | grep -v 'u_macro'; \
+	    done; \
+	done; \
+	exit $$failed
 
 picture: place
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TECH_LEF) $(CELL_LEF_FILES) $(SRAM_LEF_FILES)" \

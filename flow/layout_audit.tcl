@@ -1,6 +1,6 @@
 # ============================================================================
-# place_audit.tcl
-# Placed design against constraints, supplies, legality and slack
+# layout_audit.tcl
+# Layout against constraints, supplies, legality, routing and slack
 # ============================================================================
 
 foreach lef $::env(LEF_FILES) {
@@ -43,6 +43,9 @@ foreach query $queries {
         return $found
     }]
 }
+# A routed layout is timed on its built tree and extracted wires
+set routed [expr {[info exists ::env(SPEF_FILE)] && $::env(SPEF_FILE) ne ""}]
+set ::clock_tree_built $routed
 read_sdc $::env(SDC_FILE)
 foreach query $queries {
     rename $query {}
@@ -54,8 +57,12 @@ foreach item $unmatched {
 }
 judge [expr {[llength $unmatched] == 0}] "[llength $unmatched] constraint queries match nothing"
 
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+    read_spef $::env(SPEF_FILE)
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+}
 
 # The forwarded clock ports are clock sources, not data endpoints, and an
 # endpoint that only a set_max_delay bound reaches is timed by that bound.
@@ -142,11 +149,46 @@ foreach supply {VDD VSS} {
 }
 
 # ----------------------------------------------------------------------------
-# Setup slack
+# Routing
 # ----------------------------------------------------------------------------
 
-# Hold is repaired with the clock tree, so only setup is held here. A miss
-# passes while the pending list carries its key.
+if {$routed} {
+    set unrouted {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            lappend unrouted [$net getName]
+        }
+    }
+    foreach name [lrange $unrouted 0 19] {
+        judge 0 "net $name has no wires"
+    }
+    judge [expr {[llength $unrouted] == 0}] "[llength $unrouted] unrouted nets"
+
+    set report_file $::env(ROUTE_DRC_REPORT)
+    if {![file readable $report_file]} {
+        judge 0 "no router violation report at $report_file"
+    } else {
+        set file [open $report_file]
+        set violations [regexp -all -line {^violation type:} [read $file]]
+        close $file
+        judge [expr {$violations == 0}] "$violations router violations"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+
+# Placement is judged on setup alone, since hold is repaired with the tree.
+# A routed layout is judged on setup at the slow corner and on hold at the
+# fast one, each in a session of its own. A miss passes while the pending
+# list carries its key.
 set pending {}
 if {[file exists $::env(PENDING_FILE)]} {
     set file [open $::env(PENDING_FILE)]
@@ -158,14 +200,16 @@ if {[file exists $::env(PENDING_FILE)]} {
     close $file
 }
 
+set path_delay [expr {[info exists ::env(PATH_DELAY)] ? $::env(PATH_DELAY) : "max"}]
+set check      [dict get {max setup min hold} $path_delay]
 foreach clock {clk_core clk_div2 clk_div4 hclk} {
-    set paths [find_timing_paths -path_delay max -to [get_clocks $clock] -sort_by_slack -group_path_count 1]
+    set paths [find_timing_paths -path_delay $path_delay -to [get_clocks $clock] -sort_by_slack -group_path_count 1]
     if {[llength $paths] == 0} {
         judge 0 "$clock has no timed path"
         continue
     }
     set slack [sta::time_sta_ui [[lindex $paths 0] slack]]
-    set text [format "%s setup slack %.1f ps" $clock $slack]
+    set text [format "%s %s slack %.1f ps" $clock $check $slack]
     if {$slack < 0 && $::env(PENDING_KEY) in $pending} {
         puts "pass  $text, listed as $::env(PENDING_KEY)"
     } else {

@@ -29,9 +29,9 @@ check-xprop:
 # Scan shift on the stitched layout
 # ----------------------------------------------------------------------------
 
-# The layout after placement holds the stitched chains. SCAN_VERILOG names
-# a netlist to shift instead.
-SCAN_DEF        ?= $(or $(PLACED_DEF),$(SIM_CHECKS_DIR)/build/ddc_engine/flow/results/asap7/ddc_engine/base/3_place.def)
+# The routed layout when there is one, else the placed one, which already
+# holds the stitched chains. SCAN_VERILOG names a netlist to shift instead.
+SCAN_DEF        ?= $(or $(wildcard $(FINAL_DIR)/$(DESIGN).final.def),$(PLACED_DEF),$(SIM_CHECKS_DIR)/build/ddc_engine/flow/results/asap7/ddc_engine/base/3_place.def)
 SCAN_LEF_FILES  ?= $(TECH_LEF) $(CELL_LEF_FILES) $(SRAM_LEF_FILES)
 SCAN_CHECK_DIR  := $(SIM_CHECKS_BUILD)/scan
 SCAN_VERILOG    ?=
