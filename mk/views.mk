@@ -9,6 +9,7 @@ VIEWS_LOG_DIR      := $(VIEWS_DIR)/logs
 VIEWS_FINAL_DIR    ?= $(BUILD_DIR)/final
 VIEWS_SCRIPTS      := $(PROJECT_DIR)/flow/views
 VIEWS_SDC          := $(PROJECT_DIR)/constraints/$(DESIGN).views.sdc
+VIEWS_CHECK        := $(PROJECT_DIR)/checks/views/check_views.py
 VIEWS_THREADS      := 4
 
 VIEWS_LEF_FILES    := $(TECH_LEF) $(CELL_LEF_FILES) $(SRAM_LEF_FILES)
@@ -50,7 +51,7 @@ VIEWS_COPIES       := $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_DIR)/$(DESIGN).gds
 VIEWS_ALL          := $(VIEWS_LIBERTY) $(VIEWS_ABSTRACT) $(VIEWS_NETLIST) $(VIEWS_PHYSICAL) \
                       $(VIEWS_MODE_SDC) $(VIEWS_COPIES)
 
-.PHONY: views
+.PHONY: views check-views check-views-bad
 
 views: $(VIEWS_SNAPSHOT) $(VIEWS_ALL)
 
@@ -111,3 +112,43 @@ $(VIEWS_DIR)/$(DESIGN).%.sdc: $(VIEWS_DEF) $(VIEWS_SPEF) $(SDC_FILES) $(VIEWS_SC
 	$(LAYOUT_TOOL) -no_init -threads $(VIEWS_THREADS) -exit $(VIEWS_SCRIPTS)/mode_constraints.tcl \
 	    > $(VIEWS_LOG_DIR)/mode_constraints.$*.log 2>&1 \
 	    || { tail -20 $(VIEWS_LOG_DIR)/mode_constraints.$*.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+
+VIEWS_CHECK_ARGS    = --def $(VIEWS_DEF) --lef $(VIEWS_ABSTRACT) --sdc $(VIEWS_DIR)/$(DESIGN).func.sdc \
+                      --netlist $(VIEWS_NETLIST) --physical-netlist $(VIEWS_PHYSICAL)
+
+check-views: $(VIEWS_SNAPSHOT) $(VIEWS_ALL)
+	@python3 $(VIEWS_CHECK) $(VIEWS_CHECK_ARGS) \
+	    --slow $(VIEWS_DIR)/$(DESIGN)_ss.lib --typical $(VIEWS_DIR)/$(DESIGN)_tt.lib \
+	    --fast $(VIEWS_DIR)/$(DESIGN)_ff.lib > $(VIEWS_LOG_DIR)/check_views.log 2>&1; \
+	status=$$?; cat $(VIEWS_LOG_DIR)/check_views.log; exit $$status
+
+# Two broken copies, each of which the check must refuse with its verdict:
+# the slow view without one output port, and the fast and slow views swapped.
+VIEWS_BAD_DIR      := $(VIEWS_DIR)/bad
+
+check-views-bad: $(VIEWS_ALL)
+	@mkdir -p $(VIEWS_BAD_DIR)
+	@python3 $(VIEWS_CHECK) --remove-pin 'dac_i[3]' $(VIEWS_DIR)/$(DESIGN)_ss.lib \
+	    $(VIEWS_BAD_DIR)/$(DESIGN)_ss.no_dac.lib
+	@failed=0; \
+	for case in no_dac swapped; do \
+	    if [ $$case = no_dac ]; then \
+	        slow=$(VIEWS_BAD_DIR)/$(DESIGN)_ss.no_dac.lib; fast=$(VIEWS_DIR)/$(DESIGN)_ff.lib; \
+	    else \
+	        slow=$(VIEWS_DIR)/$(DESIGN)_ff.lib; fast=$(VIEWS_DIR)/$(DESIGN)_ss.lib; \
+	    fi; \
+	    log=$(VIEWS_LOG_DIR)/check_views.$$case.log; \
+	    python3 $(VIEWS_CHECK) $(VIEWS_CHECK_ARGS) --slow $$slow \
+	        --typical $(VIEWS_DIR)/$(DESIGN)_tt.lib --fast $$fast > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 1 ] && grep -q '^FAIL  hand-off views' $$log; then \
+	        echo "PASS  the check refused the $$case views"; grep '^FAIL' $$log | head -4; \
+	    else \
+	        echo "FAIL  the check did not refuse the $$case views (exit $$status)"; failed=1; \
+	    fi; \
+	done; \
+	exit $$failed
