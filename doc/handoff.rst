@@ -1,0 +1,211 @@
+.. ============================================================================
+.. handoff.rst
+.. Hand-off views of the routed ddc_engine partition
+.. ============================================================================
+
+===============================
+Sighnaghi-DDC Hand-off Views
+===============================
+
+1 Views
+=======
+
+``ddc_engine`` is handed to the SoC as a hardened partition of 280.8 by
+140.4 um. ``make views`` writes its views from the routed layout into
+build/ddc_engine/views/, and ``make check-views`` checks them. The target
+reads the final DEF, netlist, SPEF and GDS of the layout flow, copies them
+into views/input/ and works on that copy, so no layout stage is run. The
+views are written again whenever the final files change.
+
+The table lists the files handed over. Sizes are those of the layout that
+the figures in section 3 were taken from, with 204,565 placed cells.
+
+=========================  ===============================================  ========
+File                       Content                                          Size
+=========================  ===============================================  ========
+ddc_engine.lef             abstract: die size, pins on their layers, every  42 kB
+                           layer up to M7 blocked over the die
+ddc_engine_ss.lib          timing view at SS, 0.63 V, 100 C                 674 kB
+ddc_engine_tt.lib          timing view at TT, 0.70 V, 25 C                  680 kB
+ddc_engine_ff.lib          timing view at FF, 0.77 V, 0 C                   668 kB
+ddc_engine.v               routed netlist without fill, decap and tap       24 MB
+                           cells (90,463 cells)
+ddc_engine.physical.v      routed netlist with every placed cell and the    34 MB
+                           supply connections (204,565 cells)
+ddc_engine.spef            parasitics of the routed layout                  92 MB
+ddc_engine.gds             the routed partition                             124 MB
+ddc_engine.func.sdc        functional constraints, written out against      2.7 MB
+                           the routed clock trees
+ddc_engine.shift.sdc       scan shift constraints, likewise                 2.7 MB
+=========================  ===============================================  ========
+
+2 How the Views Are Written
+===========================
+
+Each Liberty view is written in a session of its own, which reads the kit's
+cell libraries of that corner alone (R, L and SL flavours), the memories'
+typical libraries, the final DEF with the kit's LEFs, and the SPEF. Loading
+one corner at a time keeps each view's clock-to-output delays at its own
+corner; with several corners loaded, the fast view takes the slow corner's
+clock latency and hides hold misses at the SoC.
+
+The SPEF is the one extraction of the final stage, made with the platform's
+OpenRCX rules at their single process corner (model index 0). The same
+parasitics therefore stand in all three views, and only the cells change
+between corners.
+
+The sessions read the functional mode from its own constraint file, which
+sources the func constraints with set_driving_cell made a no-op. The
+clocks are propagated through the routed trees, and the clock and data
+inputs see an ideal edge, so that the SoC's own drivers are counted once.
+With the writer's present version an SS view written with the driving
+cells came out identical to one without them. The constraint file keeps
+them out, so that the views do not depend on that.
+
+The model writer gives clk_div4_out no arc, because that port is reached
+from clk_core only through the divider register, which it treats as the
+source of clk_div4. Each session therefore writes a second model with
+clk_div4 removed and clk_div4_out given an output delay on clk_core. The
+divider register then launches the forwarded clock as data, and the
+clock-to-output arcs of that port are merged into the view, with their table
+templates renamed. The written constraints declare clk_div4_out as the
+forwarded clk_div4, itself clk_core divided by four, and the SoC declares
+that again on the partition's pin.
+
+The abstract is written once. Every routing layer that the partition uses
+(M1 to M7) is blocked over the whole die, so the SoC reaches the pins at the
+edge and routes across the partition only on M8 and M9. The supply pins VDD
+and VSS are the M7 stripes of the power grid, 15 of each.
+
+The logical netlist leaves out the fill, decap and tap cells, which the LEF
+marks as spacers and well taps. The physical netlist keeps them and writes
+the supply connections, for the SoC's layout check.
+
+Each mode's constraints are read at the slow corner on the routed layout and
+written out flat. The port budgets then name their reference registers, and
+the files no longer source the clock arrival procedures that the project's
+constraints read.
+
+3 Figures
+=========
+
+The table gives the views' figures on a few named ports. Delays are read
+from the late tables at a 20 ps clock edge and a 5 fF load, so they include
+the partition's clock insertion. A negative setup lets data arrive after the
+clock edge at the pin. The memories have a typical view only, which every
+corner reads with a derate of 10%, so every figure on a path through a
+memory is an estimate.
+
+==============  ===========================  ======  =======  ======
+Port            Figure (ps)                  SS      TT       FF
+==============  ===========================  ======  =======  ======
+adc_i[0]        setup to clk_core            -209.8  -169.4   -145.5
+adc_i[0]        hold to clk_core             292.5   226.5    193.9
+frame_ready     setup to clk_core            259.8   148.0    85.2
+frame_ready     hold to clk_core             257.6   208.5    182.3
+ahb_hwdata[0]   setup to hclk                391.4   247.5    172.0
+ahb_hwdata[0]   hold to hclk                 17.4    28.9     38.7
+dac_i[0]        clk_core to output           546.7   397.2    314.5
+frame_data[0]   clk_core to output           598.6   433.2    342.9
+clk_div4_out    clk_core to output           400.6   303.7    251.3
+adc_clk         clk_core to output           396.1   295.7    241.6
+ahb_hrdata[0]   hclk to output               378.6   266.5    204.5
+==============  ===========================  ======  =======  ======
+
+The clock figures of each view are given below. Insertion is the clock
+tree path at an ideal edge, and the minimum period is the one that the view
+reports for the partition's own paths.
+
+==========================  =======  =======  =======
+Figure (ps)                 SS       TT       FF
+==========================  =======  =======  =======
+clk_core insertion, late    395.3    302.2    252.8
+clk_core insertion, early   11.6     9.1      7.7
+hclk insertion, late        159.8    126.3    109.8
+clk_core minimum period     715.1    526.4    427.8
+hclk minimum period         1053.5   738.1    572.5
+==========================  =======  =======  =======
+
+The early clk_core insertion is the path to the divider registers beside
+the clock pin, and the late one is that to the latest register of the
+trees.
+
+On this layout the sessions read a worst setup slack of -1.1 ps at SS and
+a worst hold slack of -10.9 ps at FF. The views model the layout as it
+stands, so the SS view's clk_core period of 715.1 ps is 1.1 ps over the
+714 ps clock.
+
+4 Checks
+========
+
+``make check-views`` reads the DEF, the LEF, both netlists, the written
+functional constraints and the three views, and judges the following.
+
+* The LEF's SIZE equals the DEF's die, and every DEF port is a LEF pin with
+  the same direction, layers and shapes, with no pin beyond them.
+* The physical netlist holds the DEF's cells master by master, and the
+  logical netlist the same cells without fill, decap and taps.
+* In each view, every DEF port is a pin with the DEF's direction, and the
+  supplies are pg_pins.
+* In each view, every input with an input delay has setup and hold arcs
+  against the clock port behind its clock (clk_core for clk_div4 ports), and
+  every output with an output delay, and every forwarded clock, has an arc
+  from that clock port.
+* Every clock-to-output table of every output, rise and fall, early and
+  late, is smaller at FF than at TT and smaller at TT than at SS.
+* Each view is read back by OpenSTA without errors.
+
+An input that no cell reads has no arcs and is reported instead of judged.
+That holds for ahb_htrans[0], which the AHB slave does not decode.
+
+The results on the views of section 1 are summarized in the table below.
+
+=====================================================  ======
+Check                                                  Result
+=====================================================  ======
+LEF size against the die                               pass
+263 DEF ports against the LEF pins                     pass
+physical netlist, 204,565 cells                        pass
+logical netlist, 90,463 cells                          pass
+ports and directions, each view                        pass
+102 clocked inputs with setup and hold, each view      pass
+152 clocked outputs with clock-to-output, each view    pass
+corner order on 620 tables of 152 outputs              pass
+read-back of the three views                           pass
+=====================================================  ======
+
+``make check-views-bad`` shows the check refusing two broken inputs, and
+passes only if the check ends with its failing verdict on each. A copy of
+the SS view without dac_i[3] failed the port check of the slow view and its
+clock-to-output check (dac_i[3] has no arc from clk_core). The FF view given
+as the slow one and the SS view as the fast one failed the corner order on
+all 620 tables, the first being adc_clk with 352.0 ps at FF against 224.8 ps
+at SS. A LEF copy with adc_clk moved to M5 and a taller SIZE failed the size
+check and the pin check once, by hand.
+
+5 Limits
+========
+
+* The parasitics are one extraction at one process corner. The views carry
+  no RC corners, so the SS view is optimistic and the FF view pessimistic by
+  whatever wire variation the SoC's sign-off assumes.
+* The memories have typical timing only. Their paths carry the constraints'
+  10% derate at every corner, and no view is better than that derate.
+* The model writer leaves out exceptions that end with -to. The reset inputs
+  rst_core_n and hresetn are therefore modelled as single-cycle setup and
+  hold against clk_core and hclk, which is tighter than the partition's own
+  bound of 1.0 ns without clock latency.
+* scan_mode and scan_en are held by case analysis in the functional mode and
+  have no arcs. There is no view of the shift mode. The shift constraints
+  are handed over for the SoC's own test timing.
+* The clk_div4_out arc is a clock-to-output arc on the rising edge of
+  clk_core. The division by four is carried by the constraints only.
+* The writer puts early times into the timing groups that hold an sdf_cond
+  and late times into those without one. A timer that ignores sdf_cond sees
+  two arcs between the same pins, and must be confirmed to take the late
+  group for setup and the early one for hold. Only OpenSTA has read the
+  views here.
+* The abstract holds no antenna data. Its signal pins are the pin placer's
+  small shapes at the die edge (84 by 24 nm on M4, for example), which the
+  SoC must reach on their own tracks.
+* The views hold no power figures.
