@@ -153,7 +153,9 @@ functional constraints and the three views, and judges the following.
   from that clock port.
 * Every clock-to-output table of every output, rise and fall, early and
   late, is smaller at FF than at TT and smaller at TT than at SS.
-* Each view is read back by OpenSTA without errors.
+* OpenSTA reads each view into a top that holds one partition instance,
+  links it without errors, and traces a divide-by-4 clock declared on the
+  instance's clk_div4_out pin back to clk_core with a latency above zero.
 
 An input that no cell reads has no arcs and is reported instead of judged.
 That holds for ahb_htrans[0], which the AHB slave does not decode.
@@ -171,7 +173,7 @@ ports and directions, each view                        pass
 102 clocked inputs with setup and hold, each view      pass
 152 clocked outputs with clock-to-output, each view    pass
 corner order on 620 tables of 152 outputs              pass
-read-back of the three views                           pass
+top link, frame clock latency 344.5, 265.8, 223.3 ps  pass
 =====================================================  ======
 
 ``make check-views-bad`` shows the check refusing two broken inputs, and
@@ -180,8 +182,10 @@ the SS view without dac_i[3] failed the port check of the slow view and its
 clock-to-output check (dac_i[3] has no arc from clk_core). The FF view given
 as the slow one and the SS view as the fast one failed the corner order on
 all 620 tables, the first being adc_clk with 352.0 ps at FF against 224.8 ps
-at SS. A LEF copy with adc_clk moved to M5 and a taller SIZE failed the size
-check and the pin check once, by hand.
+at SS. Two more copies were checked once by hand. A LEF with adc_clk moved
+to M5 and a taller SIZE failed the size and pin checks, and an SS view
+without the merged clk_div4_out arcs failed the clock-to-output check and
+the top link.
 
 5 Limits
 ========
@@ -198,8 +202,25 @@ check and the pin check once, by hand.
 * scan_mode and scan_en are held by case analysis in the functional mode and
   have no arcs. There is no view of the shift mode. The shift constraints
   are handed over for the SoC's own test timing.
-* The clk_div4_out arc is a clock-to-output arc on the rising edge of
-  clk_core. The division by four is carried by the constraints only.
+* The frame ports are registered on clk_div4 inside the partition, but
+  their arcs are related to clk_core, the only clock pin. At the SoC they
+  then look like single-cycle clk_core paths. With an input delay of 1.3 ns
+  on the frame clock, frame_ready failed there by 1.21 ns on the SS view.
+  The SoC times these ports with a multicycle of four clk_core cycles, and
+  three for hold, as in the lines below. With them frame_ready passed by
+  0.93 ns, and frame_data[0] with a 1.3 ns output delay by 1.28 ns::
+
+      set_multicycle_path -setup -start 4 -from [get_clocks clk_core] \
+          -to [get_clocks FRAME_CLOCK] -through [get_pins ENGINE/frame_*]
+      set_multicycle_path -hold -start 3 -from [get_clocks clk_core] \
+          -to [get_clocks FRAME_CLOCK] -through [get_pins ENGINE/frame_*]
+      set_multicycle_path -setup -end 4 -from [get_clocks FRAME_CLOCK] \
+          -to [get_clocks clk_core] -through [get_pins ENGINE/frame_ready]
+      set_multicycle_path -hold -end 3 -from [get_clocks FRAME_CLOCK] \
+          -to [get_clocks clk_core] -through [get_pins ENGINE/frame_ready]
+
+  FRAME_CLOCK is the SoC's divide-by-4 clock on the partition's
+  clk_div4_out pin and ENGINE the partition's instance.
 * The writer puts early times into the timing groups that hold an sdf_cond
   and late times into those without one. A timer that ignores sdf_cond sees
   two arcs between the same pins, and must be confirmed to take the late

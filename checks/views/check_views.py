@@ -501,24 +501,59 @@ def check_corner_order(verdicts, views, output_roots):
                     f"{len(output_roots)} outputs", faults)
 
 
-def check_reader(verdicts, paths):
+TOP_SCRIPT = """
+read_liberty {view}
+read_verilog {top}
+link_design top
+create_clock -name clk_core -period 714 [get_ports clk_core]
+create_generated_clock -name frame_clock -source [get_ports clk_core] -divide_by 4 \\
+    [get_pins u_engine/clk_div4_out]
+set_propagated_clock [all_clocks]
+set_output_delay 0 -clock frame_clock [get_ports {{frame_data[0]}}]
+report_checks -to [get_ports {{frame_data[0]}}] -path_delay max -format full_clock_expanded
+"""
+
+FORWARDED_LATENCY = re.compile(r"^\s*([-\d.]+)\s+[-\d.]+ [\^v] u_engine/clk_div4_out \(ddc_engine\)", re.M)
+
+
+def top_wrapper(netlist_path, folder):
+    """A top of one partition instance, its ports wired straight out."""
+    with open(netlist_path) as handle:
+        text = handle.read(4_000_000)
+    declarations = re.findall(r"^ (input|output) (\[\d+:\d+\] )?(\S+);", text, re.M)
+    lines = ["module top (" + ", ".join(name for _, _, name in declarations) + ");"]
+    lines += [f"  {direction} {width or ''}{name};" for direction, width, name in declarations]
+    lines.append("  ddc_engine u_engine (" + ", ".join(f".{name}({name})" for _, _, name in declarations) + ");")
+    lines.append("endmodule")
+    path = os.path.join(folder, "top.v")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    return path
+
+
+def check_top(verdicts, corner, view_path, netlist_path):
     reader = shutil.which("sta")
     if reader is None:
-        verdicts.report(False, "no Liberty reader (sta) on PATH")
+        verdicts.report(False, f"{corner}: no timer (sta) on PATH to read the view")
         return
-    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
-        for path in paths:
-            script.write(f"read_liberty {path}\n")
-        script.write("exit\n")
-    try:
-        run = subprocess.run([reader, "-no_init", "-no_splash", "-exit", script.name],
+    with tempfile.TemporaryDirectory() as folder:
+        top = top_wrapper(netlist_path, folder)
+        script = os.path.join(folder, "top.tcl")
+        with open(script, "w") as handle:
+            handle.write(TOP_SCRIPT.format(view=view_path, top=top))
+        run = subprocess.run([reader, "-no_init", "-no_splash", "-exit", script],
                              capture_output=True, text=True, timeout=300)
-    finally:
-        os.unlink(script.name)
-    errors = [line for line in (run.stdout + run.stderr).splitlines()
-              if "Error" in line or "ERROR" in line]
-    verdicts.report(run.returncode == 0 and not errors,
-                    f"{len(paths)} views read back without errors", errors)
+    output = run.stdout + run.stderr
+    errors = [line for line in output.splitlines() if "Error" in line or "ERROR" in line]
+    latency = FORWARDED_LATENCY.search(output)
+    if latency is None:
+        errors.append("no latency of the frame clock through clk_div4_out")
+    elif float(latency.group(1)) <= 0:
+        errors.append(f"frame clock latency {latency.group(1)} ps through clk_div4_out")
+    text = f"{corner}: a top links the view and clocks frame_data from clk_div4_out"
+    if latency is not None:
+        text += f" ({float(latency.group(1)):.1f} ps)"
+    verdicts.report(run.returncode == 0 and not errors, text, errors)
 
 
 # ----------------------------------------------------------------------------
@@ -617,7 +652,8 @@ def main():
         check_view_ports(verdicts, corner, views[corner], def_pins)
         check_view_arcs(verdicts, corner, views[corner], input_roots, output_roots, unread)
     check_corner_order(verdicts, views, output_roots)
-    check_reader(verdicts, [view.path for view in views.values()])
+    for corner, view in views.items():
+        check_top(verdicts, corner, view.path, arguments.netlist)
 
     print_figures(views, FIGURE_PORTS)
     print()
