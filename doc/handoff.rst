@@ -173,7 +173,7 @@ ports and directions, each view                        pass
 102 clocked inputs with setup and hold, each view      pass
 152 clocked outputs with clock-to-output, each view    pass
 corner order on 620 tables of 152 outputs              pass
-top link, frame clock latency 344.5, 265.8, 223.3 ps  pass
+top link and frame clock latency, each view            pass
 =====================================================  ======
 
 ``make check-views-bad`` shows the check refusing two broken inputs, and
