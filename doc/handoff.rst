@@ -33,7 +33,7 @@ ddc_engine.v               routed netlist without fill, decap and tap       24 M
 ddc_engine.physical.v      routed netlist with every placed cell and the    34 MB
                            supply connections (204,565 cells)
 ddc_engine.spef            parasitics of the routed layout                  92 MB
-ddc_engine.gds             the routed partition                             124 MB
+ddc_engine.gds             the routed partition from the final stage        124 MB
 ddc_engine.func.sdc        functional constraints, written out against      2.7 MB
                            the routed clock trees
 ddc_engine.shift.sdc       scan shift constraints, likewise                 2.7 MB
@@ -181,8 +181,8 @@ passes only if the check ends with its failing verdict on each. A copy of
 the SS view without dac_i[3] failed the port check of the slow view and its
 clock-to-output check (dac_i[3] has no arc from clk_core). The FF view given
 as the slow one and the SS view as the fast one failed the corner order on
-all 620 tables, the first being adc_clk with 352.0 ps at FF against 224.8 ps
-at SS. Two more copies were checked once by hand. A LEF with adc_clk moved
+all 620 tables. The first was the early rise of adc_clk, 352.0 ps in the
+view given as fast against 224.8 ps in the one given as slow. Two more copies were checked once by hand. A LEF with adc_clk moved
 to M5 and a taller SIZE failed the size and pin checks, and an SS view
 without the merged clk_div4_out arcs failed the clock-to-output check and
 the top link.
@@ -194,11 +194,12 @@ the top link.
   no RC corners, so the SS view is optimistic and the FF view pessimistic by
   whatever wire variation the SoC's sign-off assumes.
 * The memories have typical timing only. Their paths carry the constraints'
-  10% derate at every corner, and no view is better than that derate.
+  10% derate at every corner, so the SS and FF figures of those paths are
+  estimates.
 * The model writer leaves out exceptions that end with -to. The reset inputs
-  rst_core_n and hresetn are therefore modelled as single-cycle setup and
-  hold against clk_core and hclk, which is tighter than the partition's own
-  bound of 1.0 ns without clock latency.
+  therefore get single-cycle setup and hold arcs, rst_core_n against
+  clk_core and hclk and hresetn against hclk. They are tighter than the
+  partition's own bound of 1.0 ns without clock latency.
 * scan_mode and scan_en are held by case analysis in the functional mode and
   have no arcs. There is no view of the shift mode. The shift constraints
   are handed over for the SoC's own test timing.
