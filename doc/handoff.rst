@@ -44,10 +44,13 @@ ddc_engine.shift.sdc       scan shift constraints, likewise                 2.7 
 
 Each Liberty view is written in a session of its own, which reads the kit's
 cell libraries of that corner alone (R, L and SL flavours), the memories'
-typical libraries, the final DEF with the kit's LEFs, and the SPEF. Loading
-one corner at a time keeps each view's clock-to-output delays at its own
-corner; with several corners loaded, the fast view takes the slow corner's
-clock latency and hides hold misses at the SoC.
+typical libraries, the final DEF with the kit's LEFs, and the SPEF. With
+one corner loaded, no figure of another corner can reach a view, such as
+the slow clock latency in a fast view, which would hide hold misses at the
+SoC. In a trial session with SS and FF loaded together, the FF model written
+for the fast corner came out identical to the one written alone, apart from
+the merged clk_div4_out arcs. The sessions stay separate all the same, so
+that the views do not depend on that.
 
 The SPEF is the one extraction of the final stage, made with the platform's
 OpenRCX rules at their single process corner (model index 0). The same
