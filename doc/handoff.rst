@@ -62,8 +62,8 @@ sources the func constraints with set_driving_cell made a no-op. The
 clocks are propagated through the routed trees, and the clock and data
 inputs see an ideal edge, so that the SoC's own drivers are counted once.
 With the writer's present version an SS view written with the driving
-cells came out identical to one without them. The constraint file keeps
-them out, so that the views do not depend on that.
+cells came out identical to one without them, and the constraint file
+keeps them out regardless.
 
 The model writer gives clk_div4_out no arc, because that port is reached
 from clk_core only through the divider register, which it treats as the
