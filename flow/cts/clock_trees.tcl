@@ -229,14 +229,24 @@ proc pad_root {root_inst clock target step} {
     puts [format "%-9s %2d delay buffers, mean arrival %.1f ps for %.1f ps" $clock $added [domain_mean $clock] $target]
 }
 
+# Routed, clk_core and clk_div2 arrived about 35 ps after this estimate and
+# clk_div4, with its wide trunk, about 60 ps (runs r4 and x2), so the common
+# target is set on the routed arrivals that these lags foretell. clk_core
+# stands 16 ps ahead of it. Its ceiling is 70 ps under the divided trees'
+# and it reached 383 to 385 ps at the common target, while 16 ps stay well
+# inside the 60 ps allowed between crossing registers.
 set domain_roots [list clk_core $root_inst clk_div2 [lindex $clock_muxes 0] clk_div4 [lindex $clock_muxes 1]]
+set route_lag    [dict create clk_core 35.0 clk_div2 35.0 clk_div4 60.0]
+set domain_lead  [dict create clk_core 16.0 clk_div2 0.0 clk_div4 0.0]
 set target 0.0
 foreach {clock inst} $domain_roots {
-    set target [expr {max($target, [domain_mean $clock])}]
+    set target [expr {max($target, [domain_mean $clock] + [dict get $route_lag $clock])}]
 }
+puts [format "Common target %.1f ps, routed" $target]
 set ::pad_step 15.0
 foreach {clock inst} $domain_roots {
-    pad_root $inst $clock $target $::pad_step
+    set estimate_target [expr {$target - [dict get $route_lag $clock] - [dict get $domain_lead $clock]}]
+    pad_root $inst $clock $estimate_target $::pad_step
 }
 
 # Bypass tap to the divider path at the muxes
