@@ -58,7 +58,8 @@ FLOORPLAN_KEY := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,config.mk s
 PLACE_KEY     := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,pins.tcl scan_stitch.tcl place_repair.tcl save_place.tcl),$(FLOORPLAN_KEY))
 CTS_KEY       := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,cts_timing.tcl cts/clock_trees.tcl cts/clock_report.tcl),$(PLACE_KEY))
 ROUTE_KEY     := $(call content_key,$(PROJECT_DIR)/flow/config.mk,$(CTS_KEY))
-FINAL_KEY     := $(call content_key,$(PROJECT_DIR)/flow/config.mk,$(ROUTE_KEY))
+ECO_KEY       := $(call content_key,$(PROJECT_DIR)/flow/eco_hold.tcl $(SHIFT_SDC),$(ROUTE_KEY))
+FINAL_KEY     := $(call content_key,$(PROJECT_DIR)/flow/config.mk,$(ECO_KEY))
 
 SYNTH_DIR     := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).synth.v
@@ -70,7 +71,7 @@ LAYOUT_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
                  NUM_CORES=$(TOOL_THREADS) $(LAYOUT_FLOW_ARGS)
 
-.PHONY: all synth floorplan place cts route final audit audit-final check picture picture-final clean
+.PHONY: all synth floorplan place cts route eco final audit audit-final check picture picture-final clean
 
 all: place
 
@@ -128,8 +129,31 @@ $(STAMP_DIR)/cts.$(CTS_KEY): $(STAMP_DIR)/place.$(PLACE_KEY)
 route: $(STAMP_DIR)/route.$(ROUTE_KEY)
 
 $(STAMP_DIR)/route.$(ROUTE_KEY): $(STAMP_DIR)/cts.$(CTS_KEY)
-	rm -f $(STAMP_DIR)/route.* $(STAMP_DIR)/final.*
+	rm -f $(STAMP_DIR)/route.* $(STAMP_DIR)/eco.* $(STAMP_DIR)/final.*
 	$(LAYOUT_FLOW) do-route
+	touch $@
+
+# Hold repair of the shift mode at the fast corner on the routed database,
+# which the flow's functional-mode repair leaves out. The stock route copy is
+# replaced by the repaired database, and both stay in the results folder.
+FILL_CELL_LIST := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+                  DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+                  DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+ECO_DRC_REPORT := $(REPORTS_DIR)/5_4_eco_drc.rpt
+
+eco: $(STAMP_DIR)/eco.$(ECO_KEY)
+
+$(STAMP_DIR)/eco.$(ECO_KEY): $(STAMP_DIR)/route.$(ROUTE_KEY)
+	rm -f $(STAMP_DIR)/eco.* $(STAMP_DIR)/final.* $(ECO_DRC_REPORT)
+	ECO_LIB_FILES="$(FAST_LIB_FILES) $(SRAM_LIB_FILES)" ECO_SDC=$(SHIFT_SDC) ECO_HOLD_MARGIN=5 \
+	ECO_INPUT=$(RESULTS_DIR)/5_3_fillcell.odb ECO_OUTPUT=$(RESULTS_DIR)/5_4_eco.odb \
+	ECO_DRC_REPORT=$(ECO_DRC_REPORT) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	DONT_USE_CELLS="$(PLATFORM_DONT_USE) SDF* ICG* DFFHQx4* DFFLQ*" FILL_CELLS="$(FILL_CELL_LIST)" \
+	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
+	$(call run_layout_script,$(PROJECT_DIR)/flow/eco_hold.tcl,$(BUILD_DIR)/eco.log) \
+	|| { tail -20 $(BUILD_DIR)/eco.log; exit 1; }
+	grep -E '^ECO' $(BUILD_DIR)/eco.log
+	cp $(RESULTS_DIR)/5_4_eco.odb $(RESULTS_DIR)/5_route.odb
 	touch $@
 
 # Extraction, the final database, netlist and DEF, then the GDS merge. The
@@ -138,7 +162,7 @@ FINAL_DIR     := $(BUILD_DIR)/final
 
 final: $(STAMP_DIR)/final.$(FINAL_KEY)
 
-$(STAMP_DIR)/final.$(FINAL_KEY): $(STAMP_DIR)/route.$(ROUTE_KEY)
+$(STAMP_DIR)/final.$(FINAL_KEY): $(STAMP_DIR)/eco.$(ECO_KEY)
 	rm -f $(STAMP_DIR)/final.*
 	$(LAYOUT_FLOW) do-finish
 	$(LAYOUT_FLOW) do-gds
@@ -193,7 +217,7 @@ audit-final: final
 	        log=$(REPORTS_DIR)/final_audit.$$mode.$$corner.log; \
 	        LEF_FILES="$(TECH_LEF) $(CELL_LEF_FILES) $(SRAM_LEF_FILES)" \
 	        LIB_FILES="$$libs $(SRAM_LIB_FILES)" DEF_FILE=$(FINAL_DIR)/$(DESIGN).final.def \
-	        SPEF_FILE=$(FINAL_DIR)/$(DESIGN).final.spef ROUTE_DRC_REPORT=$(REPORTS_DIR)/5_route_drc.rpt \
+	        SPEF_FILE=$(FINAL_DIR)/$(DESIGN).final.spef ROUTE_DRC_REPORT="$(REPORTS_DIR)/5_route_drc.rpt $(ECO_DRC_REPORT)" \
 	        SDC_FILE=$(PROJECT_DIR)/constraints/$(DESIGN).$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	        PATH_DELAY=$$delay PENDING_FILE=$(PENDING_FILE) PENDING_KEY=route_slack \
 	        $(call run_layout_script,$(PROJECT_DIR)/flow/layout_audit.tcl,$$log) || failed=1; \

@@ -170,14 +170,15 @@ if {$routed} {
     }
     judge [expr {[llength $unrouted] == 0}] "[llength $unrouted] unrouted nets"
 
-    set report_file $::env(ROUTE_DRC_REPORT)
-    if {![file readable $report_file]} {
-        judge 0 "no router violation report at $report_file"
-    } else {
+    foreach report_file $::env(ROUTE_DRC_REPORT) {
+        if {![file readable $report_file]} {
+            judge 0 "no router violation report at $report_file"
+            continue
+        }
         set file [open $report_file]
         set violations [regexp -all -line {^violation type:} [read $file]]
         close $file
-        judge [expr {$violations == 0}] "$violations router violations"
+        judge [expr {$violations == 0}] "$violations router violations in [file tail $report_file]"
     }
 }
 

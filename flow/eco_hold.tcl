@@ -1,0 +1,105 @@
+# ============================================================================
+# eco_hold.tcl
+# Hold repair of one mode on the routed database
+# ============================================================================
+
+# The flow repairs timing in the functional mode only. This stage takes one
+# other mode at the fast corner on the routed layout, buffers its hold
+# misses, and routes the touched nets again.
+
+foreach lib $::env(ECO_LIB_FILES) {
+    read_liberty $lib
+}
+read_db $::env(ECO_INPUT)
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+proc extract {} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+}
+
+proc hold_slack {} {
+    sta::worst_slack -min
+}
+
+extract
+set start_slack [hold_slack]
+puts [format "ECO start: worst hold slack %.1f ps" $start_slack]
+# With nothing to repair the router does not run, and its report stays empty
+if {$start_slack >= $::env(ECO_HOLD_MARGIN)} {
+    puts "ECO: nothing to repair"
+    close [open $::env(ECO_DRC_REPORT) w]
+    write_db $::env(ECO_OUTPUT)
+    exit 0
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# Cells that stand keep their places, so that only new cells are legalized.
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+remove_fillers
+source $::env(PLATFORM_DIR)/fastroute.tcl
+global_route -start_incremental
+
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Nets on new, moved or resized cells lose their wires and are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] &&
+        [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "ECO: [dict size $touched] nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DRC_REPORT) -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+# ----------------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------------
+
+extract
+puts [format "ECO end: worst hold slack %.1f ps, from %.1f ps" [hold_slack] $start_slack]
+write_db $::env(ECO_OUTPUT)
