@@ -11,7 +11,8 @@ Sighnaghi-DDC Engine Integration
 ===========
 
 ``ddc_engine`` is delivered as one hardened partition in ASAP7 with the views
-listed below. The make targets that build them are given in the README.
+listed below. ``make final`` builds the GDS and ``make views`` the others, as
+the hand-off document describes (Sighnaghi-DDC Hand-off Views, section 1).
 
 ==========  ==================================================================
 View        Content
@@ -20,7 +21,7 @@ GDS         the routed partition, macros as the kit's abstracts
 LEF         the partition's abstract, supply pins on M7
 Liberty     one timing view per corner (SS, TT, FF), each written alone
 Netlist     the routed Verilog netlist, with scan
-SPEF        extracted parasitics per corner
+SPEF        one extraction of the routed layout, shared by the three corners
 SDC         the functional and scan-shift constraints
 ==========  ==================================================================
 

@@ -6,7 +6,7 @@
 CI_LOG_DIR        = $(BUILD_DIR)/ci
 CI_SIGNOFF_DIR   := build/signoff_ci
 CI_EARLY_DIR     := build/signoff_ci_early
-CI_STEPS         := ci-bench ci-model ci-flow ci-early ci-check ci-equivalence
+CI_STEPS         := ci-bench ci-model ci-flow ci-early ci-check ci-clocks ci-equivalence
 CI_PENDING       := signoff/pending
 
 # Own checks whose miss stands in the pending list, by the list's key
@@ -51,14 +51,16 @@ ci:
 # checks out on purpose; FAIL and ERROR exit non-zero.
 ci-bench:
 	@mkdir -p $(CI_LOG_DIR)
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(CI_SIGNOFF_DIR) | tee $(CI_LOG_DIR)/bench.out
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF_DIR) | tee $(CI_LOG_DIR)/bench.out
 	tail -n 1 $(CI_LOG_DIR)/bench.out | grep -Eq '^SIGNOFF (PARTIAL|OPEN)'
 
 ci-model:
 	python3 model/test_model.py
 
+# The flow at full size to the routed layout and its GDS, with the audits of
+# the placed and the routed layout
 ci-flow:
-	$(MAKE) --no-print-directory place audit
+	$(MAKE) --no-print-directory final audit audit-final
 
 ci-early:
 	@mkdir -p $(CI_LOG_DIR)
@@ -67,6 +69,9 @@ ci-early:
 
 ci-check:
 	$(MAKE) --no-print-directory check
+
+ci-clocks:
+	$(MAKE) --no-print-directory check-clocks
 
 ci-equivalence:
 	$(MAKE) --no-print-directory equivalence
