@@ -120,6 +120,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_timing.tcl
 export HOLD_SLACK_MARGIN      = 10
 
+# Sign-off read the CIC integrators' carry paths 2 ps from the clk_core
+# period on a layout that the flow had repaired to 0 ps, so each repair
+# aims 10 ps beyond it.
+export SETUP_SLACK_MARGIN     = 10
+
 # ----------------------------------------------------------------------------
 # Routing, fill and GDS
 # ----------------------------------------------------------------------------
