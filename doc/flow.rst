@@ -29,10 +29,17 @@ Target              Work                                             Result
 ``check``           floorplan and scan check on the placed DEF       pass or fail, with one line per rule
 ``equivalence``     placed, stitched netlist against the RTL         pass or fail
 ``picture``         picture of the placed DEF                        build/ddc_engine/place.png
-``cts``             stock clock tree, constraints read again on      build/ddc_engine/cts/ddc_engine.cts.def
+``cts``             planned clock trees, constraints read again on   build/ddc_engine/cts/ddc_engine.cts.def
                     the built tree, setup and hold repair
-``route``           routing with the stock steps                     build/ddc_engine/flow/results/
-``ci``              the continuous-integration steps of section 10   one line per step and a count
+``route``           global and detailed routing, filler cells        build/ddc_engine/flow/results/
+``eco``             hold repair of the shift mode on the routed      build/ddc_engine/flow/results/
+                    database
+``final``           extraction, final netlist and DEF, GDS merge     build/ddc_engine/final/
+``audit-final``     the audit of section 10 on the routed layout,    pass or fail, with one line per rule
+                    both modes, slow and fast corners
+``picture-final``   picture of the routed DEF                        build/ddc_engine/final.png
+``views``           hand-off views of the routed partition           build/ddc_engine/views/
+``ci``              the continuous-integration steps of section 15   one line per step and a count
 ==================  ===============================================  ==========================================
 
 Each stage is redone only when the content of its inputs changes. A stage's
@@ -248,13 +255,15 @@ Scan chains         18 chains from scan_in to scan_out, chains 0 to 15 on
                     synchronizer first stage, no scan flop left off a chain
 ==================  ==========================================================
 
-10 Placement Audit
-==================
+10 Layout Audit
+===============
 
-flow/place_audit.tcl reads the placed DEF with the slow-corner views and the
-constraints of one mode, and ``make audit`` runs it for func and shift. It
-prints one line per rule and exits 1 on any failure. The rules are listed
-below.
+flow/layout_audit.tcl reads a DEF with the constraints of one mode and the
+views of one corner, and exits 1 on any failure. ``make audit`` runs it on
+the placed DEF for func and shift at the slow corner. ``make audit-final``
+runs it on the routed DEF with the final SPEF and the constraints read on the
+built trees, for each mode at the slow corner for setup and at the fast
+corner for hold, each in a session of its own. The rules are listed below.
 
 ==================  ==========================================================
 Rule                Held to
@@ -265,11 +274,19 @@ Endpoints           no unconstrained endpoint, the forwarded clock ports
 Macros              fixed, inside the core, no two overlapping
 Cells               legal placement
 Supplies            every supply pin on its net, both grids connected
-Setup slack         no negative setup slack at clk_core, clk_div2, clk_div4
-                    or hclk, unless signoff/pending lists ``place_wns``
+Wires               every signal net with two or more pins has wires
+                    (routed layout only)
+Router              no violation in the router's reports of the route and of
+                    the ECO (routed layout only)
+Slack               no negative setup slack at the slow corner, or hold slack
+                    at the fast corner, at clk_core, clk_div2, clk_div4 or
+                    hclk, unless signoff/pending lists ``place_wns`` (placed)
+                    or ``route_slack`` (routed)
 ==================  ==========================================================
 
-Hold is not judged, since it is repaired with the clock tree.
+The placed layout is not judged on hold, which is repaired with the clock
+tree. The routed audit was seen to fail on a copy of the final DEF with the
+wires of one net taken out and a router report with one short (runs/route.rst).
 
 11 Equivalence
 ==============
@@ -284,7 +301,54 @@ paired by the search, not by name. Glitches and crossings between the clocks
 are not checked. The tool and its job file are described in
 tools/README.rst.
 
-12 Continuous Integration
+12 Clock Trees
+==============
+
+flow/cts/clock_trees.tcl builds the trees of specification section 9.4
+before the stock tree step, which then only keeps them. The divider
+flip-flops and their muxes sit in one row at the clock pin on a tap of their
+own, outside the clk_core balancing. The clock gates' trees are built first,
+then the trees of clk_core, clk_div2, clk_div4 and hclk below their roots.
+The clk_div4 trunk, from the mux down to the last buffers ahead of the sinks,
+takes a rule of double width and spacing.
+
+The three synchronous trees are then brought to one insertion target with
+delay buffers at their roots. On the routed layout clk_core and clk_div2
+arrived about 35 ps after the tree step's estimate and clk_div4 about 60 ps,
+so the target is set on the routed arrivals that these lags foretell.
+clk_core stands 16 ps ahead of the target. Its ceiling of 380 ps is 70 ps
+under that of the divided trees, and at the common target it reached 383 to
+385 ps. The forwarded clocks adc_clk and clk_div4_out are then matched to the
+mean clock arrival of their port registers. ``make check-clocks`` measures
+the result at each mode and corner (checks/timing/clock_tree.tcl).
+
+13 Routing and Final Stage
+==========================
+
+Global and detailed routing run with the stock steps on M2 to M7, clocks on
+M4 to M7, with antenna repair after global routing and after detailed
+routing. The kit's technology LEF holds no antenna rule, so the repair finds
+nothing. Filler and decap cells close every row. No metal fill is added,
+because the LEF gives no density rule and the kit's deck checks none. The
+final stage extracts the wires with the platform's rules, writes the final
+database, DEF, netlist and SPEF, and merges the GDS. The memories' layouts
+are abstracts with no shapes, so the merge leaves their cells empty. Sign-off
+reads the DEF and the GDS.
+
+14 Hold ECO
+===========
+
+The flow's repairs read the functional constraints only. flow/eco_hold.tcl
+therefore takes the routed database once more, with the shift-mode
+constraints and the fast corner alone, extracts it and buffers every hold
+miss to 5 ps. The standing cells are locked while the new ones are legalized,
+the nets on new and moved cells lose their wires, and the router takes them
+again before the rows are filled. The misses are the paths from the scan
+inputs into chains whose first flip-flop sits on a divided tree, which shifts
+on clk_core through the bypass tap. With nothing to repair the stage leaves
+the database as it is.
+
+15 Continuous Integration
 =========================
 
 ``make ci`` runs the steps below one after another, each also after a
@@ -296,11 +360,14 @@ fail.
 ==================  ==============================================================
 Step                Command
 ==================  ==============================================================
-ci-bench            ``signoff run signoff/ddc_engine.toml --only lock,design,bench``
+ci-bench            ``signoff run signoff/ddc_engine.toml --only
+                    lock,design,bench,mutants,coverage``
 ci-model            ``python3 model/test_model.py``
-ci-flow             ``make place audit``, from synthesis at full size
+ci-flow             ``make final audit audit-final``, from synthesis at full
+                    size to the GDS
 ci-early            ``signoff run signoff/ddc_engine.toml --early`` on the placed
                     DEF
 ci-check            ``make check``
+ci-clocks           ``make check-clocks``
 ci-equivalence      ``make equivalence``
 ==================  ==============================================================

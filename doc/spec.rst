@@ -613,7 +613,8 @@ the clk_core tree, so the divided trees start about 150 ps after the pin and
 not after a full clk_core insertion. All three synchronous trees are built to
 one insertion target of about 350 ps at their sinks, so that skew stays within
 60 ps in each domain and at every crossing pair while clk_core stays within
-380 ps and the divided clocks within 450 ps. The clk_div4 tree is the longest
+380 ps and the divided clocks within 450 ps. clk_core, whose ceiling is the
+lower, stands up to 16 ps ahead of the divided trees. The clk_div4 tree is the longest
 (to the northeast memories) and gets a trunk on upper metal with a
 non-default rule. Crossing pairs between clk_core and clk_div2 lie at the
 integrator to comb boundary, and between clk_div2 and clk_div4 at HB1 to HB2,
