@@ -1,0 +1,120 @@
+.. ============================================================================
+.. route.rst
+.. Routing, ECO and sign-off runs of the full-size design
+.. ============================================================================
+
+==============================
+Routing and Sign-off Runs
+==============================
+
+1 Runs
+======
+
+The runs below take the full-size design (CHANNELS = 3) from the clock trees
+through detailed routing, the hold ECO and the GDS merge, and judge the result
+with the sign-off command. The flow runs on 8 threads, and one run from
+synthesis to the GDS takes 2 to 4 minutes. Trials marked x ran in a build
+folder of their own from the working tree on top of the commit named (marked +), and were not signed off.
+Slack figures marked "flow" come from the flow's own final report or audit,
+on the platform's single extraction; those marked "sign-off" are the sign-off
+command's, at its corners.
+
+=====  ==========  =======================================  ==========================================
+Run    Commit      Change                                   Result
+=====  ==========  =======================================  ==========================================
+r1     deca447     first detailed route                     2 router violations, off grid, on the
+                                                            clk_core and rst_core_n pins, whose shapes
+                                                            were centred on the die edge
+r2     40c941f     pins half a pin length inside the die,   0 router violations, 70 overflowed tracks
+                   on M4 tracks; final stage and GDS        after global routing (all with free
+                                                            tracks); setup +12.2 ps (flow)
+s2     40c941f     whole sign-off run on r2                 every check passed but four: static drop
+                                                            3.79% on VDD and 3.61% on VSS (limit 3%),
+                                                            2,945 crossings with no entry, ahb_htrans[0]
+                                                            unread, no run record; setup +15.2 ps,
+                                                            hold +4.7 ps (sign-off)
+r3     72469d6     reset bypass selects as kit cells,       crossings: rst_core_n still reached the
+                   framer drains on valid_q (RTL)           framer's mode and rec_done registers
+                                                            (checked before the framer change)
+r4     25463ff     M7 pin pairs every 20 um                 setup -1.1 ps (flow); clk_core insertion
+                                                            385.0 ps against 380 (own clock check)
+s3     daa1966     whole sign-off run on r4                 25 checks passed; drop 1.61% and 1.50%;
+                                                            failed: setup +2.3 ps but hold -5.9 ps in
+                                                            the shift mode at FF (2 endpoints from
+                                                            scan_in), 7 pins of the inverted scan_mode
+                                                            net at 425 ps of slew against 320
+x1     daa1966+    clk_core one target step ahead           clk_core 352.2 ps, but 65.7 ps between
+                                                            clk_div4 and clk_core crossing registers
+                                                            against 60
+x2     daa1966+    10 ps ahead, test-control repair, ECO    clk_core 383.1 ps against 380; ECO
+                                                            -66.6 ps to +9.1 ps in the shift mode
+x3     daa1966+    target set on routed arrivals, clk_core  clk_core 366.0, clk_div2 388.7, clk_div4
+                   16 ps ahead                              394.8 ps; crossing pairs 33.7 ps at most;
+                                                            ECO -61.4 to +9.3 ps, 92 nets; setup
+                                                            +2.6 ps (flow)
+r5     63818e0     repairs aim 10 ps beyond setup           setup +3.9 ps (flow); ECO -53.3 to +9.3 ps,
+                                                            267 nets routed again; 0 router violations
+                                                            in either route
+s4     c33ff3a     whole sign-off run on r5                 SIGNOFF PASS, see section 2
+=====  ==========  =======================================  ==========================================
+
+During s2 the final files were replaced by those of r3 about 16 minutes into
+the run, so its routing and DRC checks, which started later, may have read
+r3's layout. Its figures stand for r2 only as far as the checks that ran
+before. Runs r3 and r4 were not signed off whole; r3's crossing figure comes
+from ``signoff run --only crossings``.
+
+2 Sign-off of Run r5
+====================
+
+Run s4 is the whole sign-off run, both modes at the slow, typical and fast
+corners, on the layout of r5, recorded with ``--record`` in runs/signoff.csv.
+Its verdict is SIGNOFF PASS, with setup +6.4 ps at SS in the functional mode
+(the CIC integrators' carry paths) and hold +8.3 ps at FF in the shift mode.
+Its report lines are quoted in runs/signoff_s4.rst.
+
+3 Clock Trees of Run r5
+=======================
+
+``make check-clocks`` on the routed layout of r5, with the final SPEF, gave
+the insertion delays below, in ps from the clock pin (maximum over each
+domain's sinks). Skew is the spread within a domain, and the pair figure is
+the largest skew between the launch and capture registers of any crossing
+pair between clk_core, clk_div2 and clk_div4, at that mode and corner.
+
+=====  =======  ========  ========  ========  =========  ==========
+Mode   Corner   clk_core  clk_div2  clk_div4  Skew       Pairs
+=====  =======  ========  ========  ========  =========  ==========
+func   slow     353.9     363.4     356.6     21.7       22.6
+func   typical  272.9     273.5     274.1     18.9       15.3
+func   fast     229.9     226.8     230.9     19.0       10.2
+shift  slow     353.9     376.0     387.9     21.7       41.4
+shift  typical  272.9     288.0     298.3     18.9       34.8
+shift  fast     229.9     240.9     250.4     19.0       32.4
+=====  =======  ========  ========  ========  =========  ==========
+
+The limits are 380 ps for clk_core, 450 ps for the divided clocks and 60 ps
+for skew and pairs. adc_clk stands 5.2 to 7.5 ps from the mean of its port
+registers and clk_div4_out 2.2 to 3.0 ps, against 30 ps. In the shift mode the
+divided trees shift on clk_core through the bypass tap, which the tree step
+pads to the divider path. The check was seen to fail on run r4, whose
+clk_core reached 385.0 ps.
+
+4 Routed Audit
+==============
+
+``make audit-final`` on r5 passed in both modes: no unmatched constraint
+query, no unconstrained endpoint, every macro fixed and apart, legal
+placement, both grids whole, every signal net with wires, no router
+violation in the route or the ECO, setup +3.9 ps at clk_core (slow corner,
+func), hold +9.4 ps or more at the fast corner in both modes. The audit was
+seen to fail on a copy of the final DEF with the wires of net _0002_ taken
+out and with a router report that holds one short:
+
+.. code-block:: text
+
+   FAIL  net _0002_ has no wires
+   FAIL  1 unrouted nets
+   pass  0 router violations in 5_route_drc.rpt
+   FAIL  1 router violations in violation.rpt
+   AUDIT FAIL  3 failures
