@@ -629,3 +629,25 @@ The grid uses M1 and M2 rails, M5 and M6 straps over the core and the macros
 supply pins, a pair every 20 um. Signals route on M1 to M7. Static IR
 drop is analysed with 1.2 mW per fakeram7_256x32 and 2.0 mW per
 fakeregfile_64x64, fed at the block's M7 pins, against 3% per rail.
+
+10 RTL Freeze
+=============
+
+The RTL is frozen at commit 72469d6. The last changes before the freeze came
+from the sign-off crossing search on the first routed layout: the scan bypass
+selects of the resets became kit cells, and the framer's drain condition reads
+its valid register instead of the pin-gated output. After the freeze an RTL
+change needs a reason from a report, a review finding or a failing test.
+
+The outline that the starting utilization of 63% gives at the freeze is fixed
+as follows.
+
+==================  ==============================
+Quantity            Value
+==================  ==============================
+Die                 280.80 x 140.40 um
+Die area            39,424 um2
+Core                276.48 x 136.08 um, 2.16 um in
+Core area           37,623 um2
+Macros              30, 9,831 um2
+==================  ==============================

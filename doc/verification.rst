@@ -202,6 +202,23 @@ mutants, control        18 of 20 caught (90%)     18 of 20 caught (90%)     70%
 
 The one branch not reached is the else arm at line 119 of the framer.
 
+The whole sign-off run s4 on the frozen RTL (commit 72469d6) drew its mutants
+again and gave the figures below (runs/signoff_s4.rst).
+
+======================  ========================  =====
+Item                    Run s4                    Bar
+======================  ========================  =====
+coverage, lines         100% (621 of 621)         90%
+coverage, branches      99.6% (279 of 280)        90%
+mutants, all            28 of 30 caught (93.3%)   85%
+mutants, control        18 of 20 caught (90%)     70%
+gate-level simulation   24 of 24 items passed     pass
+======================  ========================  =====
+
+The branch not reached is the same else arm, now at line 123 of the framer.
+The four survivors of s4, numbered 1, 18, 94 and 106 in that draw, are the
+same four changes as survivors 2, 17, 94 and 106 below.
+
 The twelve runs took 13.8 s of simulation together, against the limit of
 40 s.
 
