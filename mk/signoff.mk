@@ -1,0 +1,23 @@
+# ============================================================================
+# signoff.mk
+# Whole sign-off run with the project's own layout checks
+# ============================================================================
+
+SIGNOFF_OUT  := build/signoff/$(DESIGN)
+SIGNOFF_OWN  := check-clocks check-crossings check-slvt check-util check-scan
+
+.PHONY: signoff
+
+# The sign-off command judges the final files as they stand, so the layout is
+# brought up to date first. Its verdict PASS or OPEN passes; the project's
+# own checks follow, and any failure fails the target.
+signoff: final
+	@mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) | tee $(BUILD_DIR)/signoff.out
+	@tail -n 1 $(BUILD_DIR)/signoff.out | grep -Eq '^SIGNOFF (PASS|OPEN)'
+	@failed=0; \
+	for check in $(SIGNOFF_OWN); do \
+	    $(MAKE) --no-print-directory $$check > $(BUILD_DIR)/$$check.log 2>&1 || { echo "FAIL  $$check"; failed=1; continue; }; \
+	    echo "PASS  $$check"; \
+	done; \
+	exit $$failed
