@@ -29,8 +29,27 @@ proc hold_slack {} {
 extract
 set start_slack [hold_slack]
 puts [format "ECO start: worst hold slack %.1f ps" $start_slack]
+
+# The tree builder can leave a leaf buffer whose sinks all went to others
+set block [ord::get_db_block]
+set idle_buffers {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+                lappend idle_buffers $inst
+            }
+        }
+    }
+}
+puts "ECO start: [llength $idle_buffers] buffers drive nothing"
+
 # With nothing to repair the router does not run, and its report stays empty
-if {$start_slack >= $::env(ECO_HOLD_MARGIN)} {
+if {$start_slack >= $::env(ECO_HOLD_MARGIN) && [llength $idle_buffers] == 0} {
     puts "ECO: nothing to repair"
     close [open $::env(ECO_DRC_REPORT) w]
     write_db $::env(ECO_OUTPUT)
@@ -41,8 +60,6 @@ if {$start_slack >= $::env(ECO_HOLD_MARGIN)} {
 # Repair
 # ----------------------------------------------------------------------------
 
-set block [ord::get_db_block]
-
 # Cells that stand keep their places, so that only new cells are legalized.
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -52,6 +69,23 @@ foreach inst [$block getInsts] {
 remove_fillers
 source $::env(PLATFORM_DIR)/fastroute.tcl
 global_route -start_incremental
+
+# An idle buffer goes with its output net, and its input net is routed again
+set rerouted [dict create]
+foreach inst $idle_buffers {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            odb::dbNet_destroy $net
+        } else {
+            dict set rerouted [$net getName] $net
+        }
+    }
+    odb::dbInst_destroy $inst
+}
 
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
@@ -68,7 +102,7 @@ foreach inst $locked {
 }
 
 # Nets on new, moved or resized cells lose their wires and are routed again
-set touched [dict create]
+set touched $rerouted
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] &&
