@@ -345,8 +345,10 @@ miss to 5 ps. The standing cells are locked while the new ones are legalized,
 the nets on new and moved cells lose their wires, and the router takes them
 again before the rows are filled. The misses are the paths from the scan
 inputs into chains whose first flip-flop sits on a divided tree, which shifts
-on clk_core through the bypass tap. With nothing to repair the stage leaves
-the database as it is.
+on clk_core through the bypass tap. The stage also removes every buffer that
+drives nothing, as the tree builder left one leaf buffer of the clk_div4 tree
+whose sinks had all gone to other leaves, and routes its input net again.
+With nothing to repair the stage leaves the database as it is.
 
 15 Continuous Integration
 =========================

@@ -56,6 +56,10 @@ r5     63818e0     repairs aim 10 ps beyond setup           setup +3.9 ps (flow)
                                                             267 nets routed again; 0 router violations
                                                             in either route
 s4     c33ff3a     whole sign-off run on r5                 SIGNOFF PASS, see section 2
+r6     f1cfdcf     ECO removes buffers that drive nothing   one idle clk_div4 leaf buffer removed;
+                                                            ECO -53.3 to +9.3 ps, 268 nets; setup
+                                                            +3.9 ps (flow); 0 router violations
+s5     f1cfdcf     whole sign-off run on r6                 SIGNOFF PASS, runs/signoff_s5.rst
 =====  ==========  =======================================  ==========================================
 
 During s2 the final files were replaced by those of r3 about 16 minutes into
@@ -73,10 +77,10 @@ Its verdict is SIGNOFF PASS, with setup +6.4 ps at SS in the functional mode
 (the CIC integrators' carry paths) and hold +8.3 ps at FF in the shift mode.
 Its report lines are quoted in runs/signoff_s4.rst.
 
-3 Clock Trees of Run r5
-=======================
+3 Clock Trees of Runs r5 and r6
+===============================
 
-``make check-clocks`` on the routed layout of r5, with the final SPEF, gave
+``make check-clocks`` on the routed layouts of r5 and r6 (the same figures), with the final SPEF, gave
 the insertion delays below, in ps from the clock pin (maximum over each
 domain's sinks). Skew is the spread within a domain, and the pair figure is
 the largest skew between the launch and capture registers of any crossing
@@ -103,7 +107,7 @@ clk_core reached 385.0 ps.
 4 Routed Audit
 ==============
 
-``make audit-final`` on r5 passed in both modes: no unmatched constraint
+``make audit-final`` on r5 and on r6 passed in both modes: no unmatched constraint
 query, no unconstrained endpoint, every macro fixed and apart, legal
 placement, both grids whole, every signal net with wires, no router
 violation in the route or the ECO, setup +3.9 ps at clk_core (slow corner,

@@ -23,3 +23,5 @@ x2,work tree after daa1966,as r4; clk_core 10 ps ahead; test-control repair; ECO
 x3,work tree after daa1966,as r4; target on routed arrivals; ECO (trial),final,2.6,0.0,9.3,,0,,,route.rst
 r5,63818e0,as x3; repairs aim 10 ps beyond setup,final,3.9,0.0,9.3,,0,23979,63.7,route.rst
 s4,c33ff3a,sign-off of r5,signoff,6.4,0.0,8.3,,0,23979,63.7,signoff_s4.rst
+r6,f1cfdcf,as r5; ECO removes an idle clock buffer,final,3.9,0.0,9.3,,0,23979,63.7,route.rst
+s5,f1cfdcf,sign-off of r6,signoff,6.4,0.0,7.9,,0,23979,63.7,signoff_s5.rst
