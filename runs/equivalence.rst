@@ -1,0 +1,153 @@
+.. ============================================================================
+.. equivalence.rst
+.. Equivalence of the routed netlist against the RTL
+.. ============================================================================
+
+=======================================
+Equivalence of the Routed Netlist
+=======================================
+
+1 Design of the Check
+=====================
+
+``make equivalence`` proves the routed netlist equal to the RTL in links.
+Synthesis is run again in the check's folder, with the same script and
+inputs, so that it also writes its netlist with the kept units apart. Each
+unit of that netlist is proved against the RTL of its module, and its top
+level against the RTL with the units as boxes. The hierarchical netlist is
+then proved equal to the flat one of the same run, and the flat one, without
+scan outputs, to the routed netlist. Every link runs on 4 threads from any
+power-up of the candidate, with scan_en and scan_mode held low and no reset
+assumed. The routed netlist is written from build/ddc_engine/final/ without
+taps, fillers and decaps, and the scan outputs are taken off a copy of it.
+The check only reads that DEF, fails at once when it is missing, and passes
+only if every link passes.
+
+=====================  =======================================  =========================================
+Link                   Reference                                Netlist
+=====================  =======================================  =========================================
+unit (30)              RTL of the module with its parameters    the unit in the hierarchical netlist
+top                    RTL with the 35 units as boxes           top level of the hierarchical netlist
+hierarchy              hierarchical netlist                     flat netlist of the same synthesis run
+routed                 flat netlist without scan outputs        routed netlist without scan outputs
+=====================  =======================================  =========================================
+
+The framer is proved with the unknown values of its RTL taken as free
+choices. While idle it loads the record fields of the channel that its grant
+points at into the header registers, also past CHANNELS - 1, where the RTL
+leaves the value open, and it loads them again before a header leaves. With
+those values held to agree, no relation between the registers was found
+after 26 s; taken as free choices, the framer passes in 1 s.
+
+2 Why the Whole-Design Proof Stayed Open
+========================================
+
+The proof of the placed netlist ended with 25 open points in u_regs. The
+same job on the synthesized netlist, before any layout step, also ended
+without an answer, after 1,490 s on 4 threads, so the layout is not the
+cause. The synthesized netlist proves against the routed one register by
+register in 5 s, although the timing repair rebuilt 5,210 cones at
+placement, 1,062 at the clock tree and 10 at global routing.
+
+The 40 reset ticks of the job had no effect. With two clocks the checker
+counted no tick of either clock during the reset and applied the resets at
+once only, as its report states, so none of the synchronously reset
+registers was cleared. Counting a tick of both clocks in each of the 40
+rounds did not help. The routed netlist then ended after 1,108 s with 28
+open points, all in u_regs again: ``hrdata_q``, ``hreadyout_q`` and data
+bits of the staging banks. Each of them depends on ``write_word``, which has
+no reset.
+
+No difference was found. u_regs alone proves against its RTL in 1 s, from
+any power-up and with all its inputs free, and so does u_regs together with
+the configuration transfer on three clocks. At full size the search for a
+relation between the 15,940 reference registers and the netlist's did not
+converge. A register-by-register proof of the RTL was refused, since 12
+reference registers have no partner. These are bit 0 of the residual angle
+after CORDIC stages 13 and 14, which only later low bits read; synthesis
+removed them as unread.
+
+3 Runs
+======
+
+Times are wall clock on 4 threads, except for the first run, which had 8.
+
+=====================================  ============  ========  ==============================
+Run                                    Result        Time      Compare points
+=====================================  ============  ========  ==============================
+placed netlist, whole design           no answer     1,070 s   none decided
+synthesized netlist, whole design      no answer     1,490 s   none decided
+routed netlist, whole design, a tick   no answer     1,108 s   28 open in u_regs
+of both clocks in each reset round
+synthesized against routed, register   equivalent    5 s       33,892
+by register
+=====================================  ============  ========  ==============================
+
+The check was run on two routed designs. The snapshot is
+build/ddc_engine/eq_snapshot/ddc_engine.final.def, copied from
+build/ddc_engine/final/ at commit 58914e6 and checked against the RTL of
+that commit. Its runs were made while the check was built: the half-band
+rows come from jobs with the committed settings on each unit alone, the
+other rows from the check itself. The final design is
+build/ddc_engine/final/ddc_engine.final.def as it stood at commit a4903e2,
+routed from the RTL of commit 72469d6 (DEF sha256 4a7d0208...ba6a398bb24d),
+and was checked by ``make equivalence`` as committed. The links are listed
+below.
+
+=====================================  ==============  ====================  ====================
+Link                                   Compare points  Snapshot, 58914e6     Final, a4903e2
+=====================================  ==============  ====================  ====================
+24 units other than the half-band      up to 1,029     pass, 0 to 3 s each   pass, 0 to 3 s each
+filters
+half-band, TAPS = 11, ``u_hb1`` of     48 each         pass, 4 to 6 s each   pass in 3 and 4 s
+channels 0 to 2                                                              for channels 2 and 1,
+                                                                             open after 291 s for
+                                                                             channel 0
+half-band, TAPS = 15, ``u_hb2`` of     64 each         open after 300 s      open after 293 s
+channels 0 to 2                                        each                  each
+top                                    4,894           pass, 1 s             pass, 1 s
+hierarchy                              33,910          pass, 2 s             pass, 1 s
+routed                                 33,892          pass, 26 s            pass, 23 s
+=====================================  ==============  ====================  ====================
+
+On the final design the check took 1,246 s and ended with exit 2, so make
+failed. Of its 33 links 29 passed and the 4 half-band links above gave no
+answer. The largest link took 3.2 GB. The snapshot was not run through the
+committed check as a whole.
+
+4 Check on a Bad Input
+======================
+
+A copy of the final DEF had the inputs A1 and B1 of ``u_regs._5313_``
+swapped, the AO32 cell in front of ``u_regs.write_word[9]``. The check was
+run on it with
+
+::
+
+    make equivalence \
+        EQUIVALENCE_DEF=build/ddc_engine/eq_bad/ddc_engine.final.bad.def \
+        EQUIVALENCE_DIR=build/ddc_engine/eq_bad/check
+
+The routed link found a difference after 38 s, with a trace of 9 frames
+that parts the designs at ``ahb_hrdata[10]``, among its 33,892 compare
+points, and the check ended with exit 1 after 1,261 s; make failed. The
+other links gave what they give on the unchanged design: 28 passed and the
+4 half-band links gave no answer. On the unchanged DEF the routed link
+passes in 23 s.
+
+5 Open
+======
+
+The half-band filters are not proved within the budget of 300 s a unit, and
+which copies stay open moves with the netlist. On both designs the three
+TAPS = 15 copies (``channel[0..2].u_channel.u_hb2``) stayed open with 33 of
+their 64 points undecided. On the final design the channel 0 copy of
+TAPS = 11 stayed open as well, with 25 of its 48 points undecided. The open
+points are the filter sums, cones of 4,000 to 7,800 gates over about 300
+inputs and registers. The inner stages of a synthesis of ddc_halfband alone,
+given to the checker as guides, decided the channel 2 copy of TAPS = 15 in
+17 s on the snapshot, but neither the channel 1 copy nor the TAPS = 11
+copies within 300 s, so the check gives no guides.
+
+Crossings between the clocks and glitches on clocks and resets are not
+checked by any link.
