@@ -113,6 +113,7 @@ define run_equivalence
 	    job routed "'inputs/$(DESIGN).synth.noscan.v'" "'inputs/$(DESIGN).final.noscan.v'" $(DESIGN) $(DESIGN) \
 	        $$clocks $$held free 600; \
 	    exit $$worst ;; \
+	*) echo "run_equivalence: unknown step $(3)"; exit 2 ;; \
 	esac
 endef
 
