@@ -291,15 +291,17 @@ wires of one net taken out and a router report with one short (runs/route.rst).
 11 Equivalence
 ==============
 
-``make equivalence`` proves the placed netlist, with its scan flops and
-chains, equal to the RTL. The netlist is written from the placed DEF without
-taps. The reference is the RTL at its default CHANNELS, so the target stops
-when make was given another value. The scan outputs are taken off the
-reference and off a copy of the netlist, and scan_en and scan_mode are held
-low. Both resets are named and held for 40 clock ticks, and registers are
-paired by the search, not by name. Glitches and crossings between the clocks
-are not checked. The tool and its job file are described in
-tools/README.rst.
+``make equivalence`` proves the routed netlist equal to the RTL in links,
+and only reads the final DEF, failing at once when it is missing. Synthesis
+is run again in the check's folder to write its netlist with the kept units
+apart. Each unit is proved against the RTL of its module, the top level
+against the RTL with the units as boxes, the hierarchical netlist against the
+flat one, and the flat netlist against the routed one, each with scan_en and
+scan_mode held low and the scan outputs taken off both sides. The reference
+is the RTL at its default CHANNELS, so the target stops when make was given
+another value. Glitches and crossings between the clocks are not checked.
+The links, their results and a run on a bad input are recorded in
+runs/equivalence.rst, and the tool and its job file in tools/README.rst.
 
 12 Clock Trees
 ==============

@@ -10,7 +10,7 @@ CI_STEPS         := ci-bench ci-model ci-flow ci-early ci-check ci-clocks ci-equ
 CI_PENDING       := signoff/pending
 
 # Own checks whose miss stands in the pending list, by the list's key
-CI_LISTED_ci-equivalence := placed_equivalence
+CI_LISTED_ci-equivalence := routed_equivalence
 
 .PHONY: ci $(CI_STEPS)
 
