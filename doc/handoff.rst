@@ -224,7 +224,11 @@ the top link.
           -to [get_clocks clk_core] -through [get_pins ENGINE/frame_ready]
 
   FRAME_CLOCK is the SoC's divide-by-4 clock on the partition's
-  clk_div4_out pin and ENGINE the partition's instance.
+  clk_div4_out pin and ENGINE the partition's instance. The four cycles
+  follow from the clock relation of the specification (Sighnaghi-DDC Engine
+  Specification, section 2.3): every rising edge of clk_div4 falls on a
+  rising edge of clk_core, one in four, and the frame registers launch and
+  capture on clk_div4 alone.
 * The writer puts early times into the timing groups that hold an sdf_cond
   and late times into those without one. A timer that ignores sdf_cond sees
   two arcs between the same pins, and must be confirmed to take the late
