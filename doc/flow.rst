@@ -27,7 +27,7 @@ Target              Work                                             Result
 ``audit``           constraints, legality, supplies and setup        pass or fail, with one line per rule
                     slack of the placed design in both modes
 ``check``           floorplan and scan check on the placed DEF       pass or fail, with one line per rule
-``equivalence``     placed, stitched netlist against the RTL         pass or fail
+``equivalence``     routed netlist against the RTL, link by link     pass or fail, with one line per link
 ``picture``         picture of the placed DEF                        build/ddc_engine/place.png
 ``cts``             planned clock trees, constraints read again on   build/ddc_engine/cts/ddc_engine.cts.def
                     the built tree, setup and hold repair
@@ -373,5 +373,7 @@ ci-early            ``signoff run signoff/ddc_engine.toml --early`` on the place
                     DEF
 ci-check            ``make check``
 ci-clocks           ``make check-clocks``
+ci-own              ``make check-reset check-xprop check-slvt check-util
+                    check-scan check-crossings``, each run, failing if one fails
 ci-equivalence      ``make equivalence``
 ==================  ==============================================================

@@ -6,7 +6,7 @@
 CI_LOG_DIR        = $(BUILD_DIR)/ci
 CI_SIGNOFF_DIR   := build/signoff_ci
 CI_EARLY_DIR     := build/signoff_ci_early
-CI_STEPS         := ci-bench ci-model ci-flow ci-early ci-check ci-clocks ci-equivalence
+CI_STEPS         := ci-bench ci-model ci-flow ci-early ci-check ci-clocks ci-own ci-equivalence
 CI_PENDING       := signoff/pending
 
 # Own checks whose miss stands in the pending list, by the list's key
@@ -72,6 +72,19 @@ ci-check:
 
 ci-clocks:
 	$(MAKE) --no-print-directory check-clocks
+
+# The project's own checks of the reset, the four-state simulation, the
+# SLVT share, the utilization, the scan chains of the routed netlist and the
+# crossing table. Each runs, and the step fails if any of them fails.
+CI_OWN_CHECKS    := check-reset check-xprop check-slvt check-util check-scan check-crossings
+
+ci-own:
+	@failed=0; \
+	for check in $(CI_OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check"; \
+	    else echo "FAIL  $$check"; failed=1; fi; \
+	done; \
+	exit $$failed
 
 ci-equivalence:
 	$(MAKE) --no-print-directory equivalence
