@@ -151,3 +151,77 @@ copies within 300 s, so the check gives no guides.
 
 Crossings between the clocks and glitches on clocks and resets are not
 checked by any link.
+
+6 Further Runs on the Half-Band Links
+=====================================
+
+The runs below were made on the final design of section 3 (DEF of commit
+a4903e2, RTL of commit 72469d6), in the folder of its committed check, and
+read its inputs: the RTL references, the hierarchical and flat netlists of
+the check's own synthesis and its inner stages. None of them is part of
+``make equivalence``. Times are wall clock; each job had its own threads.
+
+==========================================  ===========  ========  ==========================================
+Run                                         Threads      Budget    Result
+==========================================  ===========  ========  ==========================================
+the four open links with twelve times       3 each       3,600 s   no answer; 25, 33, 32 and 32 points open
+the budget
+the four open links, guided by the inner    3 each       600 s     u_hb2 of channel 2 equivalent in 16 s;
+stages of a synthesis of ddc_halfband                              the other three no answer
+alone at its clock (clk_div2 for TAPS = 11,
+clk_div4 for TAPS = 15)
+the three left, guided by nine such         4 each       300 s     no answer
+syntheses (periods of 714, 1,428 and
+2,857 ps, three draws each)
+whole design: the flat netlist against      3            3,000 s   no answer, 444 points open; led by the
+the whole RTL, guided by the inner stages                          stages alone, 9 points stayed open: bits
+of the same synthesis run                                          30 to 32 of the sums of the three
+                                                                   TAPS = 15 filters
+the same with more threads and budget       6            7,200 s   no answer, 362 points open; the stages
+                                                                   alone left 12 open: the same 9 and the
+                                                                   top three bits of one TAPS = 11 sum
+top level with the six half-band copies     6            900 s     no answer, 174 points open, with the
+as logic and the other units as boxes,                             stages or without; the checker reads no
+with and without the stages                                        stage where a unit is a box
+whole design against the word-level         6            1,200 s   no answer at once: a difference at
+reference that synthesis writes with the                           u_framer.header_changed rests on a value
+netlist's flip-flops, registers paired                             that the RTL leaves open (a read past the
+                                                                   end), and this reference admits no
+                                                                   don't-care values
+the same on a second synthesis that fixes   8            1,200 s   stopped by hand after about 10 minutes,
+the values which the RTL leaves open (a                            no result
+netlist other than the routed one)
+the same kind of reference, on a            4            300 s     no answer, 33 points open
+synthesis of ddc_halfband alone
+(TAPS = 15)
+a synthesis of ddc_halfband alone in the    4            300 s     no answer, 33 points open
+mode that leaves out the rewrites hardest
+to prove (TAPS = 15), without guides
+syntheses of ddc_halfband alone against     3 or 4       150 to    TAPS = 11 at 1,428 ps equivalent in 8 s;
+the RTL, each guided by its own stages                   300 s     TAPS = 15 equivalent in 18 s in one of
+                                                                   five draws, no answer in four
+open tools: Yosys reads the RTL, the kit's  1            600 s     undecided by ABC's &cec; ABC's
+Liberty gives the cells, the 506                                   arithmetic checker &acec stopped on an
+registers of the TAPS = 11 copy of                                 internal assertion
+channel 0 are cut by name, and ABC
+compares the two logic networks
+==========================================  ===========  ========  ==========================================
+
+The cut for ABC paired each flip-flop of the netlist with the register bit
+of its name, element 0 of an unpacked array in the top bits; with a first
+guess of the reverse order ABC found the two unequal at once, with a
+counterexample. The script
+was a trial in the build folder and is not kept.
+
+Each open point is one bit of a filter sum, a cone of 4,000 to 8,000 gates
+over about 300 registers: the pre-added pairs of the delay line, shifted by
+the canonical signed digits of the weights and summed in one tree of full
+adders. Synthesis builds that tree anew in each copy, and the checker proved
+a copy only where guides led to a tree close to it. Led by the stages of its
+own synthesis run, the whole-design job left 9 or 12 points of its
+stage-by-stage search open, all of them top bits of filter sums; that is no
+proof of the other points, and twice the threads and budget did not shrink
+the set. No run decided the links of u_hb1 in channel 0 and of u_hb2 in
+channels 0 and 1, so the routed netlist stays unproved there, and the check
+keeps its budget of 300 s a unit.
+
