@@ -200,6 +200,10 @@ to prove (TAPS = 15), without guides
 syntheses of ddc_halfband alone against     3 or 4       150 to    TAPS = 11 at 1,428 ps equivalent in 8 s;
 the RTL, each guided by its own stages                   300 s     TAPS = 15 equivalent in 18 s in one of
                                                                    five draws, no answer in four
+u_hb2 of channel 1, guided by the stages   4 each       300 s     no answer, 33 points open
+of a synthesis that read the copy's own
+netlist back and built it anew, alone and
+beside those of ddc_halfband alone
 open tools: Yosys reads the RTL, the kit's  1            600 s     undecided by ABC's &cec; ABC's
 Liberty gives the cells, the 506                                   arithmetic checker &acec stopped on an
 registers of the TAPS = 11 copy of                                 internal assertion
