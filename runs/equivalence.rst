@@ -168,8 +168,8 @@ the four open links with twelve times       3 each       3,600 s   no answer; 25
 the budget
 the four open links, guided by the inner    3 each       600 s     u_hb2 of channel 2 equivalent in 16 s;
 stages of a synthesis of ddc_halfband                              the other three no answer
-alone at its clock (clk_div2 for TAPS = 11,
-clk_div4 for TAPS = 15)
+alone at its clock (clk_div2 for
+TAPS = 11, clk_div4 for TAPS = 15)
 the three left, guided by nine such         4 each       300 s     no answer
 syntheses (periods of 714, 1,428 and
 2,857 ps, three draws each)
@@ -200,7 +200,7 @@ to prove (TAPS = 15), without guides
 syntheses of ddc_halfband alone against     3 or 4       150 to    TAPS = 11 at 1,428 ps equivalent in 8 s;
 the RTL, each guided by its own stages                   300 s     TAPS = 15 equivalent in 18 s in one of
                                                                    five draws, no answer in four
-u_hb2 of channel 1, guided by the stages   4 each       300 s     no answer, 33 points open
+u_hb2 of channel 1, guided by the stages    4 each       300 s     no answer, 33 points open
 of a synthesis that read the copy's own
 netlist back and built it anew, alone and
 beside those of ddc_halfband alone
@@ -214,8 +214,7 @@ compares the two logic networks
 The cut for ABC paired each flip-flop of the netlist with the register bit
 of its name, element 0 of an unpacked array in the top bits; with a first
 guess of the reverse order ABC found the two unequal at once, with a
-counterexample. The script
-was a trial in the build folder and is not kept.
+counterexample. The script was a trial in the build folder and is not kept.
 
 Each open point is one bit of a filter sum, a cone of 4,000 to 8,000 gates
 over about 300 registers: the pre-added pairs of the delay line, shifted by
