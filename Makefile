@@ -53,7 +53,7 @@ SDC_FILES     := $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
 # folder outlives each checkout and file dates say nothing.
 content_key    = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
 
-SYNTH_KEY     := $(call content_key,$(RTL_FILES) $(SDC_FILES) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk $(PROJECT_DIR)/flow/unit_cells.tcl,$(CHANNELS) $(SYNTH_EFFORT) $(SYNTH_KEEP_MODULES))
+SYNTH_KEY     := $(call content_key,$(RTL_FILES) $(SDC_FILES) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk $(SYNTH_LIKE) $(PROJECT_DIR)/flow/unit_cells.tcl,$(CHANNELS) $(SYNTH_EFFORT) $(SYNTH_KEEP_MODULES))
 FLOORPLAN_KEY := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,config.mk scan_common.tcl macro_rows.tcl outline.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl save_floorplan.tcl),$(SYNTH_KEY))
 PLACE_KEY     := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,pins.tcl scan_stitch.tcl place_repair.tcl save_place.tcl),$(FLOORPLAN_KEY))
 CTS_KEY       := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,cts_timing.tcl cts/clock_trees.tcl cts/clock_report.tcl),$(PLACE_KEY))
@@ -71,7 +71,7 @@ LAYOUT_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
                  NUM_CORES=$(TOOL_THREADS) $(LAYOUT_FLOW_ARGS)
 
-.PHONY: all synth floorplan place cts route eco final audit audit-final check picture picture-final clean
+.PHONY: all synth synth-choices floorplan place cts route eco final audit audit-final check picture picture-final clean
 
 all: place
 
@@ -91,6 +91,16 @@ $(STAMP_DIR)/synth.$(SYNTH_KEY):
 	UNIT_REPORT=$(SYNTH_DIR)/unit_cells.rst \
 	$(call run_layout_script,$(PROJECT_DIR)/flow/unit_cells.tcl,$(SYNTH_DIR)/unit_cells.log)
 	touch $@
+
+# The operator choices that every synthesis reads (tools/synth_choices.txt):
+# those of a synthesis without the kept half-band sums and without choices,
+# which gives the netlist of run r6 byte for byte.
+synth-choices: SYNTH_KEEP_SUMS := 0
+synth-choices: SYNTH_LIKE :=
+synth-choices: SYNTH_CHOICES_OUT := $(SYNTH_CHOICES)
+synth-choices:
+	mkdir -p $(BUILD_DIR)/synth_choices
+	$(call run_synthesis,$(BUILD_DIR)/synth_choices,$(BUILD_DIR)/synth_choices,$(FUNC_SDC),$(RTL_FILES))
 
 # ----------------------------------------------------------------------------
 # Floorplan, placement, clock tree and routing
@@ -146,7 +156,7 @@ eco: $(STAMP_DIR)/eco.$(ECO_KEY)
 $(STAMP_DIR)/eco.$(ECO_KEY): $(STAMP_DIR)/route.$(ROUTE_KEY)
 	rm -f $(STAMP_DIR)/eco.* $(STAMP_DIR)/final.* $(ECO_DRC_REPORT)
 	ECO_LIB_FILES="$(FAST_LIB_FILES) $(SRAM_LIB_FILES)" ECO_SDC=$(SHIFT_SDC) ECO_HOLD_MARGIN=5 \
-	ECO_INPUT=$(RESULTS_DIR)/5_3_fillcell.odb ECO_OUTPUT=$(RESULTS_DIR)/5_4_eco.odb \
+	ECO_INPUT=$(RESULTS_DIR)/5_3_fillcell.odb ECO_OUTPUT=$(RESULTS_DIR)/5_4_eco.odb ECO_SPEF=$(RESULTS_DIR)/5_4_eco.spef \
 	ECO_DRC_REPORT=$(ECO_DRC_REPORT) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	DONT_USE_CELLS="$(PLATFORM_DONT_USE) SDF* ICG* DFFHQx4* DFFLQ*" FILL_CELLS="$(FILL_CELL_LIST)" \
 	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \

@@ -17,9 +17,13 @@ read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The extracted wires reach the timer through a SPEF of the session; the
+# extraction alone leaves the timer on its estimate.
 proc extract {} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(ECO_SPEF)
+    read_spef $::env(ECO_SPEF)
 }
 
 proc hold_slack {} {
