@@ -20,6 +20,8 @@ scan outputs, to the routed netlist. Every link runs on 4 threads from any
 power-up of the candidate, with scan_en and scan_mode held low and no reset
 assumed. The routed netlist is written from build/ddc_engine/final/ without
 taps, fillers and decaps, and the scan outputs are taken off a copy of it.
+From run r7 on, synthesis keeps the pre-added pairs and the full sum of each
+half-band filter as nets (section 7).
 The check only reads that DEF, fails at once when it is missing, and passes
 only if every link passes.
 
@@ -135,11 +137,13 @@ other links gave what they give on the unchanged design: 28 passed and the
 4 half-band links gave no answer. On the unchanged DEF the routed link
 passes in 23 s.
 
-5 Open
-======
+5 Open on the Earlier Designs
+=============================
 
-The half-band filters are not proved within the budget of 300 s a unit, and
-which copies stay open moves with the netlist. On both designs the three
+On the snapshot and on the design of commit a4903e2 the half-band filters
+are not proved within the budget of 300 s a unit, and which copies stay open
+moves with the netlist. Section 7 closes these links on the design of run
+r7. On both designs the three
 TAPS = 15 copies (``channel[0..2].u_channel.u_hb2``) stayed open with 33 of
 their 64 points undecided. On the final design the channel 0 copy of
 TAPS = 11 stayed open as well, with 25 of its 48 points undecided. The open
@@ -148,9 +152,6 @@ inputs and registers. The inner stages of a synthesis of ddc_halfband alone,
 given to the checker as guides, decided the channel 2 copy of TAPS = 15 in
 17 s on the snapshot, but neither the channel 1 copy nor the TAPS = 11
 copies within 300 s, so the check gives no guides.
-
-Crossings between the clocks and glitches on clocks and resets are not
-checked by any link.
 
 6 Further Runs on the Half-Band Links
 =====================================
@@ -228,3 +229,84 @@ the set. No run decided the links of u_hb1 in channel 0 and of u_hb2 in
 channels 0 and 1, so the routed netlist stays unproved there, and the check
 keeps its budget of 300 s a unit.
 
+7 Kept Half-Band Sums
+=====================
+
+Each open point of sections 5 and 6 was a bit of a filter sum, and
+synthesis built the pre-added pairs and the shift-add tree of a copy as one
+tree. tools/synth.tcl now keeps the words ``pair_sum`` and ``total`` of each
+half-band filter as nets, 777 nets in the six copies, so that a copy is
+built as pre-adders, a tree over the kept pairs and the kept sum. The RTL is
+unchanged (commit 72469d6). The trials below were run in a scratch folder,
+each link without guides, and led to that setting.
+
+Syntheses of ddc_halfband alone, at 1,428 ps for TAPS = 11 and 2,857 ps for
+TAPS = 15, each proved against the RTL of its module with 3 or 4 threads and
+a budget of 150 to 300 s:
+
+=============================  =======================  =========================
+Nets kept                      TAPS = 15                TAPS = 11
+=============================  =======================  =========================
+none                           no answer, 2 draws of 2  no answer, 3 draws of 3
+``pair_sum``                   equivalent in 3 to 4 s,  no answer, 7 draws of 7
+                               3 draws of 3             (1,428, 2,000 and
+                                                        2,857 ps, three seeds,
+                                                        with and without the
+                                                        provable mode)
+``total``                      not run                  no answer, 2 draws of 2
+``pair_sum`` and ``total``     equivalent in 4 s,       equivalent in 8 and
+                               1 draw of 1              11 s, 2 draws of 2
+=============================  =======================  =========================
+
+Guided by its own inner stages, the first TAPS = 15 draw with ``pair_sum``
+kept took 195 s instead of 3 s, so the check keeps its links unguided.
+
+Whole-design syntheses with both words kept, the six half-band links on 2
+threads each, with a budget of 300 to 400 s:
+
+==================================  ==========================================
+Synthesis                           Half-band links
+==================================  ==========================================
+seed 0, without operator choices    5 of 6 equivalent in 3 to 14 s; u_hb1 of
+                                    channel 0 no answer in 300 s, and none in a
+                                    run of 1,500 s stopped by hand after
+                                    1,200 s
+seeds 1 and 2, without choices      6 of 6 equivalent in 4 to 34 s, each
+seed 0 with the choices of run r6   6 of 6 equivalent in 8 to 12 s
+(tools/synth_choices.txt)
+==================================  ==========================================
+
+The seed stays at 0. Without the operator choices of run r6 the kept sums
+drew the cells of the other units anew, and after routing the CIC
+integrators of channel 2 missed setup by 41.0 ps at the slow corner (their
+adder chain took 706 ps where run r6's took 639 ps), which neither a repair
+of the routed database nor a higher price of period in the repairs mended.
+With the choices, 181 of 217 operators are built as in run r6, and the routed
+layout of run r7 meets setup by 7.6 ps at the layout audit
+(runs/route.rst).
+
+``make equivalence`` on the final design of run r7 (DEF sha256
+452d587a...41d0eb3b, flow of commit 22c1b6b) ended with exit 0 after 139 s:
+all 33 links equivalent, each on 4 threads.
+
+=====================================  ==============  ==================
+Link                                   Compare points  Result
+=====================================  ==============  ==================
+24 units other than the half-band      up to 1,029     equivalent, 0 to
+filters                                                1 s each
+half-band, TAPS = 11, ``u_hb1`` of     48 each         equivalent, 9, 9
+channels 2, 1 and 0                                    and 13 s
+half-band, TAPS = 15, ``u_hb2`` of     64 each         equivalent, 13, 13
+channels 2, 1 and 0                                    and 10 s
+top                                    4,894           equivalent, 1 s
+hierarchy                              33,910          equivalent, 2 s
+routed                                 33,892          equivalent, 27 s
+=====================================  ==============  ==================
+
+Every link's verdict names what it assumes: registers free with every
+power-up of the candidate acting as some power-up of the RTL, scan_en and
+scan_mode held at 0, and ``control_rule: off``. Crossings between the clocks
+and glitches on clocks and resets are therefore not checked by any link, and
+the framer's reads past CHANNELS - 1 count as don't cares (section 1). The
+check on a bad input of section 4 was run on the design of commit a4903e2
+and not repeated on run r7; the check's links and job settings are the same.

@@ -60,6 +60,20 @@ r6     f1cfdcf     ECO removes buffers that drive nothing   one idle clk_div4 le
                                                             ECO -53.3 to +9.3 ps, 268 nets; setup
                                                             +3.9 ps (flow); 0 router violations
 s5     f1cfdcf     whole sign-off run on r6                 SIGNOFF PASS, runs/signoff_s5.rst
+x4     8b1cf64+    synthesis keeps the half-band sums       setup -41.0 ps (flow), the CIC integrators
+                                                            of channel 2, whose adder chain synthesis
+                                                            drew anew (706 ps of data, 639 in r6); a
+                                                            repair of the routed database changed no
+                                                            cell
+x5     8b1cf64+    as x4; repairs from the clock tree on    setup -35.6 ps, hold -5.1 ps at clk_div4
+                   give 17.5% of area for 1% of period      (flow)
+                   (1.6% before)
+x6     8b1cf64+    as x4; other units built from the        setup +7.6 ps, hold +4.6 ps (flow); 0
+                   operator choices of r6's synthesis       router violations
+r7     22c1b6b     as x6; the hold ECO times extracted      ECO +4.6 to +10.1 ps, 302 nets routed
+                   wires through a SPEF                     again; setup +7.6 ps, hold +10.1 ps
+                                                            (flow); 0 router violations
+s6     22c1b6b     whole sign-off run on r7                 SIGNOFF PASS, runs/signoff_s6.rst
 =====  ==========  =======================================  ==========================================
 
 During s2 the final files were replaced by those of r3 about 16 minutes into
@@ -122,3 +136,46 @@ out and with a router report that holds one short:
    pass  0 router violations in 5_route_drc.rpt
    FAIL  1 router violations in violation.rpt
    AUDIT FAIL  3 failures
+
+5 Run r7
+========
+
+Run r7 is the layout of commit 22c1b6b, from a synthesis that keeps the
+half-band filters' sums as nets and builds the other units from the
+operator choices of r6's synthesis (tools/README.rst, section 3), and a hold
+ECO that times extracted wires. The trials x4 to x6 of section 1 led to it.
+Two runs of the flow from the same commit gave the same final DEF byte for
+byte (sha256 452d587a...41d0eb3b).
+
+``make audit-final`` passed in both modes: no unmatched constraint query, no
+unconstrained endpoint, legal placement, both grids whole, every signal net
+with wires, no router violation in the route or the ECO, setup +7.6 ps at
+clk_core (slow corner, func; channel 0's CIC integrators), hold +10.1 ps or
+more at the fast corner in both modes. The placed audit (``make audit``)
+read clk_core setup +16.7 ps and hclk setup -74.8 ps on the placement
+estimate, on the 1 ns bound from hresetn into u_regs.hrdata_q; the routed
+layout meets that bound with +433.2 ps (flow), and signoff/pending lists the
+placement figure as place_wns.
+
+``make check-clocks`` on r7, with the final SPEF, gave the figures below, in
+ps as in section 3.
+
+=====  =======  ========  ========  ========  =========  ==========
+Mode   Corner   clk_core  clk_div2  clk_div4  Skew       Pairs
+=====  =======  ========  ========  ========  =========  ==========
+func   slow     354.3     373.3     367.7     27.9       39.3
+func   typical  269.3     286.1     279.5     19.8       30.0
+func   fast     225.8     239.5     232.8     18.7       25.2
+shift  slow     354.3     368.3     364.5     27.9       34.3
+shift  typical  269.3     284.2     278.8     19.8       28.0
+shift  fast     225.8     238.8     233.0     18.7       24.5
+=====  =======  ========  ========  ========  =========  ==========
+
+adc_clk stands 3.4 to 4.7 ps from the mean of its port registers and
+clk_div4_out 0.1 to 0.4 ps. The crossing table of r7 is runs/crossings_r7.rst:
+its worst functional-mode setup slack at SS is +99.5 ps and its worst hold
+slack at FF +22.1 ps. ``make check-slvt`` read 12.1% SLVT cells of 91,494,
+``make check-util`` 63.7% utilization of the core at the final stage, and
+``make check-scan`` shifted every chain of the routed netlist, 15,735 flops
+on 18 chains. The whole sign-off run s6 on r7 is recorded in
+runs/signoff_s6.rst.

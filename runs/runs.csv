@@ -25,3 +25,8 @@ r5,63818e0,as x3; repairs aim 10 ps beyond setup,final,3.9,0.0,9.3,,0,23979,63.7
 s4,c33ff3a,sign-off of r5,signoff,6.4,0.0,8.3,,0,23979,63.7,signoff_s4.rst
 r6,f1cfdcf,as r5; ECO removes an idle clock buffer,final,3.9,0.0,9.3,,0,23979,63.7,route.rst
 s5,f1cfdcf,sign-off of r6,signoff,6.4,0.0,7.9,,0,23979,63.7,signoff_s5.rst
+x4,work tree after 8b1cf64,half-band sums kept,final,-41.0,,,,,,,route.rst
+x5,work tree after 8b1cf64,as x4; repairs from the clock tree give more area for period,final,-35.6,,-5.1,,,,,route.rst
+x6,work tree after 8b1cf64,as x4; other units from the operator choices of r6,final,7.6,0.0,4.6,,0,,,route.rst
+r7,22c1b6b,as x6; hold ECO on extracted wires,final,7.6,0.0,10.1,,0,23972,63.7,route.rst
+s6,22c1b6b,sign-off of r7,signoff,10.4,0.0,10.0,,0,23972,63.7,signoff_s6.rst
