@@ -17,23 +17,24 @@ reads the final DEF, netlist, SPEF and GDS of the layout flow, copies them
 into views/input/ and works on that copy, so no layout stage is run. The
 views are written again whenever the final files change.
 
-The table lists the files handed over. Sizes are those of the layout that
-the figures in section 3 were taken from, with 204,565 placed cells.
+The table lists the files handed over. Sizes are those of the routed layout
+of run r7 (flow of commit 22c1b6b), which the figures in section 3 were
+taken from, with 204,970 placed cells.
 
 =========================  ===============================================  ========
 File                       Content                                          Size
 =========================  ===============================================  ========
 ddc_engine.lef             abstract: die size, pins on their layers, every  42 kB
                            layer up to M7 blocked over the die
-ddc_engine_ss.lib          timing view at SS, 0.63 V, 100 C                 674 kB
-ddc_engine_tt.lib          timing view at TT, 0.70 V, 25 C                  680 kB
-ddc_engine_ff.lib          timing view at FF, 0.77 V, 0 C                   668 kB
+ddc_engine_ss.lib          timing view at SS, 0.63 V, 100 C                 666 kB
+ddc_engine_tt.lib          timing view at TT, 0.70 V, 25 C                  669 kB
+ddc_engine_ff.lib          timing view at FF, 0.77 V, 0 C                   664 kB
 ddc_engine.v               routed netlist without fill, decap and tap       24 MB
-                           cells (90,463 cells)
-ddc_engine.physical.v      routed netlist with every placed cell and the    34 MB
-                           supply connections (204,565 cells)
-ddc_engine.spef            parasitics of the routed layout                  92 MB
-ddc_engine.gds             the routed partition from the final stage        124 MB
+                           cells (91,524 cells)
+ddc_engine.physical.v      routed netlist with every placed cell and the    35 MB
+                           supply connections (204,970 cells)
+ddc_engine.spef            parasitics of the routed layout                  94 MB
+ddc_engine.gds             the routed partition from the final stage        125 MB
 ddc_engine.func.sdc        functional constraints, written out against      2.7 MB
                            the routed clock trees
 ddc_engine.shift.sdc       scan shift constraints, likewise                 2.7 MB
@@ -102,41 +103,44 @@ memory is an estimate.
 ==============  ===========================  ======  =======  ======
 Port            Figure (ps)                  SS      TT       FF
 ==============  ===========================  ======  =======  ======
-adc_i[0]        setup to clk_core            -209.8  -169.4   -145.5
-adc_i[0]        hold to clk_core             292.5   226.5    193.9
-frame_ready     setup to clk_core            259.8   148.0    85.2
-frame_ready     hold to clk_core             257.6   208.5    182.3
-ahb_hwdata[0]   setup to hclk                391.4   247.5    172.0
-ahb_hwdata[0]   hold to hclk                 17.4    28.9     38.7
-dac_i[0]        clk_core to output           546.7   397.2    314.5
-frame_data[0]   clk_core to output           598.6   433.2    342.9
-clk_div4_out    clk_core to output           400.6   303.7    251.3
-adc_clk         clk_core to output           396.1   295.7    241.6
-ahb_hrdata[0]   hclk to output               378.6   266.5    204.5
+adc_i[0]        setup to clk_core            -176.5  -142.5   -125.1
+adc_i[0]        hold to clk_core             252.6   196.1    168.7
+frame_ready     setup to clk_core            461.5   283.5    189.3
+frame_ready     hold to clk_core             193.3   159.6    142.6
+ahb_hwdata[0]   setup to hclk                402.2   262.0    184.9
+ahb_hwdata[0]   hold to hclk                 21.4    32.8     39.1
+dac_i[0]        clk_core to output           480.6   349.4    276.9
+frame_data[0]   clk_core to output           616.3   441.1    343.9
+clk_div4_out    clk_core to output           358.7   273.8    227.0
+adc_clk         clk_core to output           354.2   264.6    215.9
+ahb_hrdata[0]   hclk to output               313.1   221.8    171.0
 ==============  ===========================  ======  =======  ======
 
 The clock figures of each view are given below. Insertion is the clock
-tree path at an ideal edge, and the minimum period is the one that the view
-reports for the partition's own paths.
+tree path of the view's tables at a 20 ps clock edge, the later of rise and
+fall for the late path and the earlier for the early one, and the minimum
+period is the one that the view states for the partition's own paths.
 
 ==========================  =======  =======  =======
 Figure (ps)                 SS       TT       FF
 ==========================  =======  =======  =======
-clk_core insertion, late    395.3    302.2    252.8
-clk_core insertion, early   11.6     9.1      7.7
-hclk insertion, late        159.8    126.3    109.8
-clk_core minimum period     715.1    526.4    427.8
-hclk minimum period         1053.5   738.1    572.5
+clk_core insertion, late    392.6    298.2    249.0
+clk_core insertion, early   16.1     12.8     10.7
+hclk insertion, late        174.5    138.1    119.0
+clk_core minimum period     706.4    523.5    426.9
+hclk minimum period         899.7    656.1    518.8
 ==========================  =======  =======  =======
 
 The early clk_core insertion is the path to the divider registers beside
 the clock pin, and the late one is that to the latest register of the
 trees.
 
-On this layout the sessions read a worst setup slack of -1.1 ps at SS and
-a worst hold slack of -10.9 ps at FF. The views model the layout as it
-stands, so the SS view's clk_core period of 715.1 ps is 1.1 ps over the
-714 ps clock.
+On this layout the sessions read a worst setup slack of +7.6 ps at SS and
+a worst hold slack of +3.9 ps at FF, on the views' own constraints with
+ideal edges at the ports. The SS view's clk_core period of 706.4 ps lies
+7.6 ps inside the 714 ps clock. The figures before run r7 were taken on an
+earlier layout, and the views were written again from r7 with the same
+scripts; ``make check-views`` passed on them.
 
 4 Checks
 ========
