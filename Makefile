@@ -71,7 +71,7 @@ LAYOUT_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
                  NUM_CORES=$(TOOL_THREADS) $(LAYOUT_FLOW_ARGS)
 
-.PHONY: all synth synth-choices floorplan place cts route eco final audit audit-final check picture picture-final clean
+.PHONY: all synth synth-choices floorplan place cts route eco final audit audit-final check picture picture-final clean cases
 
 all: place
 
@@ -250,6 +250,11 @@ picture-final: final
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# The model writes the bench's cases into tests/cases, the same byte for byte
+# on every run.
+cases:
+	python3 $(PROJECT_DIR)/model/gen_cases.py --root $(PROJECT_DIR)/tests/cases
 
 # ----------------------------------------------------------------------------
 # Simulation, models and benches

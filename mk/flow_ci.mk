@@ -71,7 +71,7 @@ ci-check:
 	$(MAKE) --no-print-directory check
 
 ci-clocks:
-	$(MAKE) --no-print-directory check-clocks
+	$(MAKE) --no-print-directory check-clocks $(FINAL_CHECK_ARGS)
 
 # The project's own checks of the reset, the four-state simulation, the
 # SLVT share, the utilization, the scan chains of the routed netlist and the
@@ -81,7 +81,7 @@ CI_OWN_CHECKS    := check-reset check-xprop check-slvt check-util check-scan che
 ci-own:
 	@failed=0; \
 	for check in $(CI_OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check; then echo "PASS  $$check"; \
+	    if $(MAKE) --no-print-directory $$check $(FINAL_CHECK_ARGS); then echo "PASS  $$check"; \
 	    else echo "FAIL  $$check"; failed=1; fi; \
 	done; \
 	exit $$failed

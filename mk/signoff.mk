@@ -4,7 +4,10 @@
 # ============================================================================
 
 SIGNOFF_OUT  := build/signoff/$(DESIGN)
-SIGNOFF_OWN  := check-clocks check-crossings check-slvt check-util check-scan
+SIGNOFF_OWN  := check-clocks check-crossings check-slvt check-util check-scan check-reset check-xprop
+
+# The layout checks judge the routed layout only
+FINAL_CHECK_ARGS := CHECK_STAGE=final SCAN_DEF=$(BUILD_DIR)/final/$(DESIGN).final.def
 
 .PHONY: signoff
 
@@ -17,7 +20,7 @@ signoff: final
 	@tail -n 1 $(BUILD_DIR)/signoff.out | grep -Eq '^SIGNOFF (PASS|OPEN)'
 	@failed=0; \
 	for check in $(SIGNOFF_OWN); do \
-	    $(MAKE) --no-print-directory $$check > $(BUILD_DIR)/$$check.log 2>&1 || { echo "FAIL  $$check"; failed=1; continue; }; \
+	    $(MAKE) --no-print-directory $$check $(FINAL_CHECK_ARGS) > $(BUILD_DIR)/$$check.log 2>&1 || { echo "FAIL  $$check"; failed=1; continue; }; \
 	    echo "PASS  $$check"; \
 	done; \
 	exit $$failed

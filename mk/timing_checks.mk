@@ -17,7 +17,9 @@ CTS_DEF           ?= $(RESULTS_DIR)/4_cts.def
 FINAL_DEF         ?= $(BUILD_DIR)/final/$(DESIGN).final.def
 FINAL_SPEF        ?= $(BUILD_DIR)/final/$(DESIGN).final.spef
 
-# Latest stage with a layout
+# Latest stage with a layout, unless a stage is named. CI and sign-off name
+# the final stage, so that a missing routed layout fails instead of an older
+# stage being judged.
 CHECK_STAGE       ?= $(or $(if $(wildcard $(FINAL_DEF)),final),$(if $(wildcard $(CTS_DEF)),cts), \
                           $(if $(wildcard $(PLACE_DEF)),place),floorplan)
 stage_def          = $(strip $(if $(filter final,$(1)),$(FINAL_DEF),$(if $(filter cts,$(1)),$(CTS_DEF), \
@@ -38,7 +40,7 @@ check-slvt:
 	@mkdir -p $(CHECK_TIMING_DIR)
 	@log=$(CHECK_TIMING_DIR)/slvt.$(CHECK_STAGE).log; \
 	FLOW_HOME=$(FLOW_HOME) DEF_FILE=$(CHECK_DEF) \
-	openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CHECK_TIMING_TCL)/slvt_share.tcl \
+	$(LAYOUT_TOOL) -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CHECK_TIMING_TCL)/slvt_share.tcl \
 	    > $$log.run 2>&1; status=$$?; \
 	grep -v '^\[INFO' $$log.run > $$log; rm -f $$log.run; cat $$log; \
 	exit $$status
@@ -52,10 +54,13 @@ check-util:
 	        floorplan) def=$(FLOORPLAN_DEF) ;; place) def=$(PLACE_DEF) ;; \
 	        cts) def=$(CTS_DEF) ;; final) def=$(FINAL_DEF) ;; \
 	    esac; \
-	    if [ $$stage != floorplan ] && [ ! -f $$def ]; then continue; fi; \
+	    if [ $$stage != floorplan ] && [ ! -f $$def ]; then \
+	        if [ $$stage = $(CHECK_STAGE) ]; then echo "FAIL  utilization: no $$stage layout $$def"; failed=1; fi; \
+	        continue; \
+	    fi; \
 	    log=$(CHECK_TIMING_DIR)/util.$$stage.log; \
 	    FLOW_HOME=$(FLOW_HOME) DEF_FILE=$$def STAGE=$$stage \
-	    openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CHECK_TIMING_TCL)/utilization.tcl \
+	    $(LAYOUT_TOOL) -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CHECK_TIMING_TCL)/utilization.tcl \
 	        > $$log.run 2>&1 || failed=1; \
 	    grep -v '^\[INFO' $$log.run > $$log; rm -f $$log.run; cat $$log; echo; \
 	done; \
@@ -78,7 +83,7 @@ check-crossings:
 	        log=$(CHECK_TIMING_DIR)/crossings.$$mode.$$corner.log; \
 	        FLOW_HOME=$(FLOW_HOME) CHECK_DIR=$(CHECK_TIMING_DIR) SPEF_FILE=$(FINAL_SPEF) \
 	        DEF_FILE=$(CHECK_DEF) STAGE=$(CHECK_STAGE) MODE=$$mode CORNER=$$corner CROSSING_TABLE=$$table \
-	        openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CHECK_TIMING_TCL)/crossing_table.tcl \
+	        $(LAYOUT_TOOL) -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CHECK_TIMING_TCL)/crossing_table.tcl \
 	            > $$log.run 2>&1 || failed=1; \
 	        grep -v '^\[INFO' $$log.run > $$log; rm -f $$log.run; cat $$log; echo; \
 	    done; \
@@ -93,7 +98,7 @@ check-clocks:
 	        log=$(CHECK_TIMING_DIR)/clocks.$$mode.$$corner.log; \
 	        FLOW_HOME=$(FLOW_HOME) SPEF_FILE=$(FINAL_SPEF) \
 	        DEF_FILE=$(CHECK_DEF) STAGE=$(CHECK_STAGE) MODE=$$mode CORNER=$$corner \
-	        openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CHECK_TIMING_TCL)/clock_tree.tcl \
+	        $(LAYOUT_TOOL) -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CHECK_TIMING_TCL)/clock_tree.tcl \
 	            > $$log.run 2>&1 || failed=1; \
 	        grep -v '^\[INFO' $$log.run > $$log; rm -f $$log.run; cat $$log; echo; \
 	    done; \
