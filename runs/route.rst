@@ -157,8 +157,10 @@ estimate, on the 1 ns bound from hresetn into u_regs.hrdata_q; the routed
 layout meets that bound with +433.2 ps (flow), and signoff/pending lists the
 placement figure as place_wns.
 
-``make check-clocks`` on r7, with the final SPEF, gave the figures below, in
-ps as in section 3.
+``make check-clocks`` on r7, with the final SPEF and OpenROAD's timer, gave
+the figures below, in ps as in section 3. From commit 424465e the own timing
+checks run on the layout tool's timer, and runs/own_checks_r7.rst gives their
+figures on the same layout, within 0.6 ps of these.
 
 =====  =======  ========  ========  ========  =========  ==========
 Mode   Corner   clk_core  clk_div2  clk_div4  Skew       Pairs
@@ -172,9 +174,10 @@ shift  fast     225.8     238.8     233.0     18.7       24.5
 =====  =======  ========  ========  ========  =========  ==========
 
 adc_clk stands 3.4 to 4.7 ps from the mean of its port registers and
-clk_div4_out 0.1 to 0.4 ps. The crossing table of r7 is runs/crossings_r7.rst:
-its worst functional-mode setup slack at SS is +99.5 ps and its worst hold
-slack at FF +22.1 ps. ``make check-slvt`` read 12.1% SLVT cells of 91,494,
+clk_div4_out 0.1 to 0.4 ps. The crossing table of r7 read a worst
+functional-mode setup slack at SS of +99.5 ps and a worst hold slack at FF
+of +22.1 ps with OpenROAD's timer; runs/crossings_r7.rst now holds the table
+of the layout tool's timer (+101.5 and +22.5 ps). ``make check-slvt`` read 12.1% SLVT cells of 91,494,
 ``make check-util`` 63.7% utilization of the core at the final stage, and
 ``make check-scan`` shifted every chain of the routed netlist, 15,735 flops
 on 18 chains. The whole sign-off run s6 on r7 is recorded in

@@ -16,8 +16,10 @@ p13,ecf6375,as p10; frame_valid gated by the reset pin,place,14.0,0.0,,0.0996,,2
 c10,c1a9cba,as p12; planned trees in the flow's stage,cts,12.4,0.0,10.0,,,,,cts_in_flow.rst
 r1,deca447,as p13; first detailed route,route,8.6,0.0,,70,2,,,route.rst
 r2,40c941f,as r1; pins inside the die on M4 tracks,final,12.2,0.0,,70,0,23764,63,route.rst
+s2,40c941f,sign-off of r2,signoff,15.2,,4.7,,,,,route.rst
 r3,72469d6,as r2; reset bypass selects as kit cells,final,,,,,0,,,route.rst
 r4,25463ff,as r3; framer drain on valid_q; M7 pairs every 20 um,final,-1.1,,,,0,,,route.rst
+s3,daa1966,sign-off of r4,signoff,2.3,,-5.9,,,,,route.rst
 x1,work tree after daa1966,as r4; clk_core one step ahead (trial),final,,,,,,,,route.rst
 x2,work tree after daa1966,as r4; clk_core 10 ps ahead; test-control repair; ECO (trial),final,,,9.1,,0,,,route.rst
 x3,work tree after daa1966,as r4; target on routed arrivals; ECO (trial),final,2.6,0.0,9.3,,0,,,route.rst
