@@ -64,8 +64,8 @@ S4    After an enable or retune a record  Pre-trigger count 1,000, the channel d
       holds old samples                   for 1 ms and enabled: 950 old samples are sent.             includes the channel, after a holdoff of 32
                                                                                                       output samples for the filter refill.
 S5    Converter ports are signed off      With budgets from the register arrival, the DAC   high      adc_clk forwards clk_core beside the converter      skew script on adc_clk against the
-      against a clock phase the PHY does  needs 741 ps of 714, and ADC hold fails by about            pins, matched to the port registers, and both       converter registers (open until the
-      not receive                         350 ps if the PHY works from the pin clock.                 290 ps budgets count from it.                       clock tree is built)
+      against a clock phase the PHY does  needs 741 ps of 714, and ADC hold fails by about            pins, matched to the port registers, and both       converter registers, run r7: 3.4 to
+      not receive                         350 ps if the PHY works from the pin clock.                 290 ps budgets count from it.                       4.7 ps from their mean
 S6    A core reset in mid-record leaves   The receiver takes the next header as the rest    medium    frame_first marks each header. A receiver discards  bench ``test=core_reset``: core reset
       the frame receiver out of step      of the old record.                                          an unfinished record at frame_first.                mid-record, next record checked
 ====  ==================================  ================================================  ========  ==================================================  ===========================================

@@ -40,6 +40,15 @@ ddc_engine.func.sdc        functional constraints, written out against      2.7 
 ddc_engine.shift.sdc       scan shift constraints, likewise                 2.7 MB
 =========================  ===============================================  ========
 
+The routed database itself is the final DEF,
+build/ddc_engine/final/ddc_engine.final.def, which the sign-off command
+reads, with the layout tool's own database 6_final.odb among the flow's
+results. ``make final`` builds both from the committed files. The
+constraints of both modes as written by the project are
+constraints/ddc_engine.func.sdc and constraints/ddc_engine.shift.sdc, which
+read constraints/ddc_engine.common.sdc, and the crossing table of the three
+synchronous clocks is runs/crossings_r7.rst.
+
 2 How the Views Are Written
 ===========================
 
@@ -138,9 +147,9 @@ trees.
 On this layout the sessions read a worst setup slack of +7.6 ps at SS and
 a worst hold slack of +3.9 ps at FF, on the views' own constraints with
 ideal edges at the ports. The SS view's clk_core period of 706.4 ps lies
-7.6 ps inside the 714 ps clock. The figures before run r7 were taken on an
-earlier layout, and the views were written again from r7 with the same
-scripts; ``make check-views`` passed on them.
+7.6 ps inside the 714 ps clock. Every figure of this document is taken on
+the views of run r7, written with the scripts of commit 22c1b6b, and
+``make check-views`` passed on them again at commit 372c829.
 
 4 Checks
 ========
@@ -174,8 +183,8 @@ Check                                                  Result
 =====================================================  ======
 LEF size against the die                               pass
 263 DEF ports against the LEF pins                     pass
-physical netlist, 204,565 cells                        pass
-logical netlist, 90,463 cells                          pass
+physical netlist, 204,970 cells                        pass
+logical netlist, 91,524 cells                          pass
 ports and directions, each view                        pass
 102 clocked inputs with setup and hold, each view      pass
 152 clocked outputs with clock-to-output, each view    pass
@@ -188,8 +197,9 @@ passes only if the check ends with its failing verdict on each. A copy of
 the SS view without dac_i[3] failed the port check of the slow view and its
 clock-to-output check (dac_i[3] has no arc from clk_core). The FF view given
 as the slow one and the SS view as the fast one failed the corner order on
-all 620 tables. The first was the early rise of adc_clk, 352.0 ps in the
-view given as fast against 224.8 ps in the one given as slow. Two more copies were checked once by hand. A LEF with adc_clk moved
+all 620 tables. The first was the early rise of adc_clk, 317.6 ps in the
+view given as fast against 201.3 ps in the one given as slow. Both runs
+were repeated on the views of run r7. Two more copies were checked once by hand. A LEF with adc_clk moved
 to M5 and a taller SIZE failed the size and pin checks, and an SS view
 without the merged clk_div4_out arcs failed the clock-to-output check and
 the top link.
@@ -212,11 +222,14 @@ the top link.
   are handed over for the SoC's own test timing.
 * The frame ports are registered on clk_div4 inside the partition, but
   their arcs are related to clk_core, the only clock pin. At the SoC they
-  then look like single-cycle clk_core paths. With an input delay of 1.3 ns
-  on the frame clock, frame_ready failed there by 1.21 ns on the SS view.
-  The SoC times these ports with a multicycle of four clk_core cycles, and
-  three for hold, as in the lines below. With them frame_ready passed by
-  0.93 ns, and frame_data[0] with a 1.3 ns output delay by 1.28 ns::
+  then look like single-cycle clk_core paths. On a top that holds the SS
+  view of run r7, with 1.3 ns of input and output delay on the frame clock,
+  frame_ready failed by 1.39 ns and frame_data[0] by 0.90 ns. The SoC
+  times these ports with a multicycle of four clk_core cycles, and three
+  for hold, as in the lines below. With them frame_ready passed by 0.76 ns
+  and frame_data[0] by 1.24 ns, and their hold slacks of 1.43 and 1.57 ns
+  stayed as they were. These figures come from one OpenSTA session run by
+  hand, which no make target repeats::
 
       set_multicycle_path -setup -start 4 -from [get_clocks clk_core] \
           -to [get_clocks FRAME_CLOCK] -through [get_pins ENGINE/frame_*]

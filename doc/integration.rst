@@ -51,6 +51,15 @@ Each forwarded clock leaves the block with its arrival matched to the mean
 arrival at its port registers. The matching is measured by the project's skew
 script on the routed partition.
 
+hclk is asynchronous to clk_core and its divided clocks. Every crossing
+between them passes a two-stage synchronizer, or carries data held stable
+while a synchronized signal qualifies it, and is bounded inside the block to
+1.0 ns (Sighnaghi-DDC Engine Specification, section 2.1). The SoC declares
+the two clock groups asynchronous and needs no other constraint between
+them. The crossings between clk_core, clk_div2 and clk_div4 are ordinary
+single-cycle paths inside the block, listed with their slack in
+runs/crossings_r7.rst.
+
 3 Interfaces
 ============
 
@@ -71,13 +80,17 @@ Every input is driven by the equivalent of BUFx2_ASAP7_75t_R. frame_ready
 reaches the load enable of 66 output registers with no register of its own,
 and has about 1.4 ns of the clk_div4 period left after its 1.3 ns budget. The
 receiver must accept a record that pauses between words, and must discard an
-unfinished record when frame_first rises (interface document, section 4).
+unfinished record when frame_first rises (Sighnaghi-DDC Engine Interface, section 4).
 
 4 Resets and Modes
 ==================
 
 rst_core_n and hresetn are asynchronous, active low, and released through
-synchronizers inside the block. rst_core_n must stay low for at least 8
+synchronizers inside the block. The AHB-Lite bus must release hresetn on an
+hclk edge and drive HTRANS as IDLE while it is low, as AHB-Lite requires,
+because the register file also takes the pin as a synchronous input to its
+transfer accept, so that a transfer in the first cycle after the release is
+served. rst_core_n must stay low for at least 8
 clk_core cycles and hresetn for at least 32 hclk cycles. The two resets are
 independent: a core reset keeps the AHB-Lite registers, and an AHB reset keeps
 the core running on its active configuration.
@@ -88,7 +101,7 @@ In scan shift, scan_mode and scan_en are high and clk_core and hclk run at
 5 Power
 =======
 
-The grid's supply pins are the M7 straps, at most about 80 um apart, where
+The grid's supply pins are the M7 straps, a VDD and VSS pair every 20 um, where
 the SoC's upper grid drops onto them. The static IR-drop limit of 3% per rail
 is shared between the block and the SoC grid above it. The block's analysis
 assumes 1.2 mW per fakeram7_256x32 and 2.0 mW per fakeregfile_64x64.

@@ -85,6 +85,8 @@ IDLE or BUSY transfer                                    OKAY    none
 
 While hresetn is low, ahb_hreadyout is 1, ahb_hresp is 0 and no transfer is
 accepted. A transfer in the first cycle after the release is served normally.
+The bus releases hresetn on an hclk edge and drives ahb_htrans as IDLE while
+hresetn is low, as AHB-Lite requires of a master in reset.
 
 2.2 Register map
 ----------------

@@ -626,7 +626,8 @@ their arrival matched to the mean arrival at their port registers.
 
 The grid uses M1 and M2 rails, M5 and M6 straps over the core and the macros
 (the macros' M4 supply pins are reached from M5), and M7 straps as the block's
-supply pins, a pair every 20 um. Signals route on M1 to M7. Static IR
+supply pins, a pair every 20 um. Signals route on M2 to M7, within the M1
+to M7 that the partition may use. Static IR
 drop is analysed with 1.2 mW per fakeram7_256x32 and 2.0 mW per
 fakeregfile_64x64, fed at the block's M7 pins, against 3% per rail.
 

@@ -79,9 +79,10 @@ CORDIC does not read. The reference keeps them, unread.
 3 Not Checked
 =============
 
-The equivalence of the placed netlist is open. It stands in signoff/pending
-as placed_equivalence, and the CI run prints the step as a listed miss. Crossings and glitches between the clocks are never checked by the
-equivalence step, and hold is not judged before the clock tree.
+The equivalence of the placed netlist was open at this run. It stood in
+signoff/pending as placed_equivalence, and the CI run printed the step as a
+listed miss. Crossings and glitches between the clocks are never checked by
+the equivalence step, and hold is not judged before the clock tree.
 
 4 Run From the CI Entry Point
 =============================

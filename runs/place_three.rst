@@ -35,7 +35,7 @@ for 263.48 um, and the area rule set the core to 276.48 x 136.08 um (die
 
 The south row holds the capture banks of channels 0 and 1 and the FIR pair
 of channel 0, the north row the capture banks of channel 2 and the FIR pairs
-of channels 1 and 2 (doc/flow.rst, section 4). The north row leaves the pair
+of channels 1 and 2 (Sighnaghi-DDC Implementation Flow, section 4). The north row leaves the pair
 slot at 154.88 to 176.60 um free for the decimation band, and ends at
 220.04 um, so the framer and register region reaches the north edge.
 
