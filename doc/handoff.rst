@@ -193,16 +193,16 @@ top link and frame clock latency, each view            pass
 =====================================================  ======
 
 ``make check-views-bad`` shows the check refusing two broken inputs, and
-passes only if the check ends with its failing verdict on each. A copy of
-the SS view without dac_i[3] failed the port check of the slow view and its
+passes only if the check ends with its failing verdict on each. A copy of the
+SS view without dac_i[3] failed the port check of the slow view and its
 clock-to-output check (dac_i[3] has no arc from clk_core). The FF view given
-as the slow one and the SS view as the fast one failed the corner order on
-all 620 tables. The first was the early rise of adc_clk, 317.6 ps in the
-view given as fast against 201.3 ps in the one given as slow. Both runs
-were repeated on the views of run r7. Two more copies were checked once by hand. A LEF with adc_clk moved
-to M5 and a taller SIZE failed the size and pin checks, and an SS view
-without the merged clk_div4_out arcs failed the clock-to-output check and
-the top link.
+as the slow one and the SS view as the fast one failed the corner order on all
+620 tables. The first was the early rise of adc_clk, 317.6 ps in the view
+given as fast against 201.3 ps in the one given as slow. Both runs were
+repeated on the views of run r7. Two more copies were checked once by hand. A
+LEF with adc_clk moved to M5 and a taller SIZE failed the size and pin checks,
+and an SS view without the merged clk_div4_out arcs failed the clock-to-output
+check and the top link.
 
 5 Limits
 ========

@@ -60,17 +60,17 @@ synthesized netlist, x as don't care, resets 40    600 s     755 SRAM address pi
                                                              undecided
 =================================================  ========  ==========================
 
-With the x of the reference free and both resets named, the checker paired
-the registers and left 25 points open, all in u_regs: ``write_word`` and
-``hrdata_q``. In the CI run the 26 open points lay in other u_regs
-registers, ``channel_bank[2].ampl_q`` and ``coef_bank[4].coef_q`` among
-them, so the open set moves with the search rather than with one cone. The logic in front of ``u_regs.write_word[9]`` was traced by
-hand in the synthesized and the placed netlist. It differs only by input
-buffers, inverter pairs that the setup repair inserted and a swap of two
-AND inputs, so no fault was found there; the checker reported no trace that
-parts the designs either. The x that the reference gives for reads past the
-end of the channel arrays cannot reach the outputs, because ``is_channel``
-admits only channels below CHANNELS.
+With the x of the reference free and both resets named, the checker paired the
+registers and left 25 points open, all in u_regs: ``write_word`` and
+``hrdata_q``. In the CI run the 26 open points lay in other u_regs registers,
+``channel_bank[2].ampl_q`` and ``coef_bank[4].coef_q`` among them, so the open
+set moves with the search rather than with one cone. The logic in front of
+``u_regs.write_word[9]`` was traced by hand in the synthesized and the placed
+netlist. It differs only by input buffers, inverter pairs that the setup
+repair inserted and a swap of two AND inputs, so no fault was found there; the
+checker reported no trace that parts the designs either. The x that the
+reference gives for reads past the end of the channel arrays cannot reach the
+outputs, because ``is_channel`` admits only channels below CHANNELS.
 
 The floorplan stage removes 129 cells that drive nothing, among them the low
 twelve bits of ``mix_angle`` in each phase accumulator, which the mixer

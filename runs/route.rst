@@ -14,10 +14,10 @@ The runs below take the full-size design (CHANNELS = 3) from the clock trees
 through detailed routing, the hold ECO and the GDS merge, and judge the result
 with the sign-off command. The flow runs on 8 threads, and one run from
 synthesis to the GDS takes 2 to 4 minutes. Trials marked x ran in a build
-folder of their own from the working tree on top of the commit named (marked +), and were not signed off.
-Slack figures marked "flow" come from the flow's own final report or audit,
-on the platform's single extraction; those marked "sign-off" are the sign-off
-command's, at its corners.
+folder of their own from the working tree on top of the commit named
+(marked +), and were not signed off. Slack figures marked "flow" come from the flow's
+own final report or audit, on the platform's single extraction; those marked
+"sign-off" are the sign-off command's, at its corners.
 
 =====  ==========  =======================================  ==========================================
 Run    Commit      Change                                   Result
@@ -94,11 +94,12 @@ Its report lines are quoted in runs/signoff_s4.rst.
 3 Clock Trees of Runs r5 and r6
 ===============================
 
-``make check-clocks`` on the routed layouts of r5 and r6 (the same figures), with the final SPEF, gave
-the insertion delays below, in ps from the clock pin (maximum over each
-domain's sinks). Skew is the spread within a domain, and the pair figure is
-the largest skew between the launch and capture registers of any crossing
-pair between clk_core, clk_div2 and clk_div4, at that mode and corner.
+``make check-clocks`` on the routed layouts of r5 and r6 (the same figures),
+with the final SPEF, gave the insertion delays below, in ps from the clock pin
+(maximum over each domain's sinks). Skew is the spread within a domain, and
+the pair figure is the largest skew between the launch and capture registers
+of any crossing pair between clk_core, clk_div2 and clk_div4, at that mode and
+corner.
 
 =====  =======  ========  ========  ========  =========  ==========
 Mode   Corner   clk_core  clk_div2  clk_div4  Skew       Pairs
@@ -121,13 +122,13 @@ clk_core reached 385.0 ps.
 4 Routed Audit
 ==============
 
-``make audit-final`` on r5 and on r6 passed in both modes: no unmatched constraint
-query, no unconstrained endpoint, every macro fixed and apart, legal
-placement, both grids whole, every signal net with wires, no router
+``make audit-final`` on r5 and on r6 passed in both modes: no unmatched
+constraint query, no unconstrained endpoint, every macro fixed and apart,
+legal placement, both grids whole, every signal net with wires, no router
 violation in the route or the ECO, setup +3.9 ps at clk_core (slow corner,
 func), hold +9.4 ps or more at the fast corner in both modes. The audit was
-seen to fail on a copy of the final DEF with the wires of net _0002_ taken
-out and with a router report that holds one short:
+seen to fail on a copy of the final DEF with the wires of net _0002_ taken out
+and with a router report that holds one short:
 
 .. code-block:: text
 
@@ -175,10 +176,10 @@ shift  fast     225.8     238.8     233.0     18.7       24.5
 
 adc_clk stands 3.4 to 4.7 ps from the mean of its port registers and
 clk_div4_out 0.1 to 0.4 ps. The crossing table of r7 read a worst
-functional-mode setup slack at SS of +99.5 ps and a worst hold slack at FF
-of +22.1 ps with OpenROAD's timer; runs/crossings_r7.rst now holds the table
-of the layout tool's timer (+101.5 and +22.5 ps). ``make check-slvt`` read 12.1% SLVT cells of 91,494,
-``make check-util`` 63.7% utilization of the core at the final stage, and
-``make check-scan`` shifted every chain of the routed netlist, 15,735 flops
-on 18 chains. The whole sign-off run s6 on r7 is recorded in
-runs/signoff_s6.rst.
+functional-mode setup slack at SS of +99.5 ps and a worst hold slack at FF of
++22.1 ps with OpenROAD's timer; runs/crossings_r7.rst now holds the table of
+the layout tool's timer (+101.5 and +22.5 ps). ``make check-slvt`` read 12.1%
+SLVT cells of 91,494, ``make check-util`` 63.7% utilization of the core at the
+final stage, and ``make check-scan`` shifted every chain of the routed
+netlist, 15,735 flops on 18 chains. The whole sign-off run s6 on r7 is
+recorded in runs/signoff_s6.rst.
