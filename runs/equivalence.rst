@@ -137,6 +137,19 @@ other links gave what they give on the unchanged design: 28 passed and the
 4 half-band links gave no answer. On the unchanged DEF the routed link
 passes in 23 s.
 
+The check was repeated on the routed layout of run r7 at commit 1e9dbc2,
+with a copy of its final DEF whose inputs A1 and B1 of ``u_regs._3676_``
+(an AO32 cell of the register file) were swapped::
+
+    make equivalence \
+        EQUIVALENCE_DEF=build/eq_bad_r7/ddc_engine.final.bad.def \
+        EQUIVALENCE_DIR=build/eq_bad_r7/check
+
+The 32 links before the routed one passed, the routed link ended
+NOT-EQUIVALENT (exit 1) after 46 s, with 15,751 compare points apart, and
+make failed after 152 s. On the unchanged DEF the same check proved all 33
+links in 131 s, the routed link in 28 s.
+
 5 Open on the Earlier Designs
 =============================
 
@@ -309,4 +322,4 @@ scan_mode held at 0, and ``control_rule: off``. Crossings between the clocks
 and glitches on clocks and resets are therefore not checked by any link, and
 the framer's reads past CHANNELS - 1 count as don't cares (section 1). The
 check on a bad input of section 4 was run on the design of commit a4903e2
-and not repeated on run r7; the check's links and job settings are the same.
+and repeated on run r7.
