@@ -253,14 +253,19 @@ No.   Place                       Change                             Answer
                                   cycle
 ====  ==========================  =================================  ===============================================
 
-Mutant 17 changes only the clock of a stopped channel's combs and first
+The sign-off runs s4 to s6 drew the mutants again, and four of them survived.
+In that draw they are numbered 1, 18, 94 and 106, and they are the same
+changes as survivors 2, 17, 94 and 106 above. The rest of this section uses
+the numbers of that draw.
+
+Survivor 18 changes only the clock of a stopped channel's combs and first
 half-band filter. A stopped channel neither triggers nor writes its history,
 and its tone comes from the ungated clk_core path. When it starts again, the
 holdoff of 32 output samples (2,048 cycles) refills the CIC, half-band and
 FIR histories from new samples before any output is used, and the filters
 remember no more than about 1,400 cycles. The change is one of power only.
 
-Mutant 94 sets the idle count to 27 instead of 31 in a core reset. The
+Survivor 94 sets the idle count to 27 instead of 31 in a core reset. The
 clk_core gate is open while the count is below 24, so both values keep it
 shut. The mutant's count reaches 31 four cycles after the reset, or both
 restart from 0 when the channel is enabled. No clock edge changes. The drain
@@ -270,24 +275,110 @@ drain of 8 cycles failed the DAC check of the core reset run, whose 50
 disables are made with the threshold at its maximum, so that no record can
 leave a tone in doubt.
 
-Mutant 106 makes the output register reload the partial sum in the 15 of 16
-clk_div4 cycles in which y_valid is low. The trigger and the capture take the
-output only while y_valid is high, which is the cycle after the load at the
-end of the accumulation, where both versions hold the same value. The
-full-scale run now compares saturated FIR outputs of every channel in
-records (87 samples), as the survivor's note asked, but this does not reach
-the mutant.
+Survivor 106 makes the output register of y_i reload the partial sum in the
+15 of 16 clk_div4 cycles in which y_valid is low. In the mutated netlist of
+the sign-off command the change reaches the register of y_i alone, not that
+of y_q. The trigger and the capture take the output only while y_valid is
+high, which is the cycle after the load at the end of the accumulation, where
+both versions hold the same value. The full-scale run now compares saturated
+FIR outputs of every channel in records (87 samples), as the survivor's note
+asked, but this does not reach the mutant.
+
+Survivor 1 changes the mask of RECORD only where the register forward tests
+whether a written word has any writable bit. In the mutated netlist the
+changed case match feeds that test alone, and both masks are non-zero.
 
 The sign-off command does not try survivors of a design of this size for
-differences that no output uses, so two of the four were proved apart from
-it, with Yosys, in the build folder. Mutant 2 was proved by an equivalence
-check of ddc_regs (CHANNELS = 3) against a copy that carries the mutation,
-with all 2,289 points equal. A copy whose forward mask for RECORD is 0 failed
-at one point. Mutant 94 was proved by induction on a copy of the idle count
-and the clk_core gate enable, from a core reset, with the reset value 27
-against 31. A reset value of 19 failed in the base case. The reasons for
-mutants 17 and 106 were worked out from the mutated lines and the registers
-that read them, and no tool has proved them.
+differences that no output uses. ``make check-survivors`` therefore proves
+the four claims from committed files, and ``make check-survivors-bad`` runs
+each proof on a bad twin, a copy with a change that the design can show. For
+each survivor a script in checks/survivors/ writes its copy of the one
+changed RTL file into build/survivors/, by replacing one line, and stops if
+that line does not occur exactly once. A script exits with 0 for a proof, 1
+for a counterexample and 2 for anything else, such as a missing tool, an
+error or a time-out (300 s a proof). The first target passes only if every
+proof passes, and the second only if every bad twin gives a counterexample.
+With at most 4 threads the first target took 9 s and the second 20 s. The
+proofs are listed below.
+
+========  =====================================  ======  =======  ============================================
+Survivor  Proof                                  Time    Result   Bad twin
+========  =====================================  ======  =======  ============================================
+1         synthesized copy of ddc_regs, equal    1 s     proved   forward mask of RECORD 0, a difference at
+          to the original and to the mutated     and              ahb_hrdata[22] in a trace of 12 cycles,
+          RTL from reset, 1,029 points each      1 s              found in 12 s
+18        clk_div2 gate cell enables of two      1 s     proved   gate without the effective enable, a
+          copies of ddc_channel, differing               in part  counterexample 2 cycles after the reset
+          only while the channel is stopped
+94        clk_core idle count and gate enable    1 s     proved   reset value 19, a counterexample 1 cycle
+          of two copies of ddc_channel, from a                    after the reset
+          core reset
+106       ddc_fir with its mutated copy, y_i     1 s     proved   y_i loaded one cycle after the sum is
+          and y_q equal while y_valid is high                     complete, a counterexample after 1 cycle
+106       trigger and capture of two copies of   1 s     proved   sample register loaded in every cycle, a
+          ddc_channel under those FIR outputs                     counterexample after 1 cycle
+========  =====================================  ======  =======  ============================================
+
+Survivor 1 is proved with the equivalence checker. It takes only a netlist
+as the candidate, so synthesis builds the mutated ddc_regs at three channels,
+and the netlist is proved equal both to the original RTL and to the mutated
+RTL. Each link starts from a reset of four hclk cycles, holds scan_en and
+scan_mode low and compares all 1,029 points, the 915 output bits among them.
+A netlist that is equal to both copies from the same reset makes them equal
+to each other at every output from reset. The bad twin's netlist answers a
+read right behind a RECORD write with the old value, and the checker names
+forward_write as the net to mend.
+
+Survivors 18, 94 and 106 are proved by induction with SymbiYosys and Z3 on
+two copies of one module, the original and the mutant or the original twice,
+with the same inputs. ddc_channel and ddc_fir are each one module for every
+channel, so a proof of the module covers the instance that carries the
+mutant. Each proof keeps as logic only the registers that it needs, and every
+other unit below the module is a box. The proofs clock every register of both
+copies in every step, and the clock gate cells pass their clock. The
+relations proved hold over a single step of each register, and the copies'
+gate enables are proved equal, so they also hold in cycles where a gated or
+divided clock has no edge. Cover statements in each proof reach a cycle where
+the two copies do differ inside, so no assumption rules out the case that the
+survivor changes.
+
+Survivor 94 is proved from a core reset. In every later cycle enable_q and
+the clk_core gate enable are equal in both copies, and the idle counts are
+either equal or the original's stands at 31 while the mutant's lies between
+24 and 31. The capture's record_busy comes from a box in each copy and is
+taken as equal. It is a register of a capture whose inputs, its clock
+included, can differ only after the gate enables have differed, which the
+induction rules out.
+
+Survivor 106 takes two proofs. The first compares ddc_fir with its mutated
+copy from the same start state. Its two history macros are boxes whose read
+data are taken as equal in both copies. This is sound because a macro
+registers its read data, so its output at an edge depends only on its
+earlier inputs and its content at power-up, and the proof asserts that both
+copies' macros get the same write enable, addresses and data in every cycle.
+Every register but the output register is equal in every cycle, so y_valid
+and y_index are always equal, and y_i and y_q are equal whenever y_valid is
+high. The second proof takes two copies of ddc_channel as written, with the
+trigger and the capture as logic. Their FIRs are boxes whose outputs obey
+what the first proof showed, and the eight history banks are boxes like the
+FIR's macros. From the same start state every register of the channel, the
+trigger and the capture is equal in every cycle, and so are the bank inputs,
+the record outputs and the three gate enables. In the RTL only the trigger
+(ddc_trigger.sv, line 37) and the capture (ddc_capture.sv, line 152) read
+y_i and y_q, each under ``if (y_valid)``.
+
+Survivor 18 is proved only in part. From a core reset, with record_busy
+taken as equal, the channel's own registers and the clk_core and clk_div4
+gate enables are equal in every cycle, and the enables of the clk_div2 gate
+cells differ only in cycles where the effective enable is low and no apply
+window is open. A gate cell passes an edge only when its enable was high
+before it, so the gated clocks differ only at edges that follow such a
+cycle. The cover statements reach both kinds of difference, the mutant's gate
+shut during the drain and open after it. The proof does not show that the
+difference never reaches an output. That record_busy stays equal, and that
+the histories of the combs, both half-band filters and the FIR are refilled
+within the holdoff after the channel starts again, rest on the reasoning for
+survivor 18 above and are not proved.
 
 Each new check was seen to fail on a bad input, as listed below. The mutants
 ran in a bench built from the mutated netlist of the sign-off command's
