@@ -18,10 +18,11 @@ RELEASE_SPLIT_BAD := $(PROOFS_BUILD)/hresetn_release/split_bad
 # ----------------------------------------------------------------------------
 
 # The two copies of the register block stay equal when the synchronous uses
-# of hresetn see its release one edge early, and the assumptions still let a
-# write right after the release land.
+# of hresetn see its release one edge early, all together or each on its
+# own, and the assumptions still let a write right after the release land.
 check-hresetn-release:
 	$(RELEASE_RUN) prove PASS
+	$(RELEASE_RUN) partial PASS
 	$(RELEASE_RUN) reach PASS
 
 # Passes only if the split fails on a use that it does not know, and the

@@ -7,13 +7,15 @@
 # Tasks
 # ----------------------------------------------------------------------------
 
-# prove  k-induction of the equality of the two copies
-# pdr    the same property by property-directed reachability
-# reach  a release followed at once by a write that lands
-# bad    a transfer in the last reset cycle, which must fail
+# prove    k-induction of the equality of the two copies
+# partial  the same, with each split use missing hold or not on its own
+# pdr      the first by property-directed reachability
+# reach    a release followed at once by a write that lands
+# bad      a transfer in the last reset cycle, which must fail
 
 [tasks]
 prove
+partial
 pdr
 reach
 bad
@@ -21,6 +23,8 @@ bad
 [options]
 prove: mode prove
 prove: depth 12
+partial: mode prove
+partial: depth 12
 pdr: mode prove
 reach: mode cover
 reach: depth 80
@@ -31,6 +35,7 @@ timeout 300
 
 [engines]
 prove: smtbmc z3
+partial: smtbmc z3
 pdr: abc pdr
 reach: smtbmc z3
 bad: smtbmc z3
@@ -40,13 +45,15 @@ bad: smtbmc z3
 # ----------------------------------------------------------------------------
 
 [script]
-read_slang --threads 1 --top regs_copy -G EARLY_VIEW=0 -F sources.f
+~partial: read_slang --threads 1 --top regs_copy -G EARLY_VIEW=0 -F sources.f
+partial: read_slang --threads 1 --top regs_copy -G EARLY_VIEW=0 -G USE_BITS=4 -F sources.f
 hierarchy -top regs_copy
 flatten
 rename regs_copy regs_copy_pin
 design -stash pin_view
 
-read_slang --threads 1 --top regs_copy -G EARLY_VIEW=1 -F sources.f
+~partial: read_slang --threads 1 --top regs_copy -G EARLY_VIEW=1 -F sources.f
+partial: read_slang --threads 1 --top regs_copy -G EARLY_VIEW=1 -G USE_BITS=4 -F sources.f
 hierarchy -top regs_copy
 flatten
 rename regs_copy regs_copy_early
@@ -55,7 +62,10 @@ design -copy-from pin_view -as regs_copy_pin regs_copy_pin
 expose -dff regs_copy_pin regs_copy_early
 miter -equiv -flatten -make_assert -make_outputs regs_copy_pin regs_copy_early release_miter
 
-~bad: read_verilog -formal -sv release_env.sv
+prove: read_verilog -formal -sv release_env.sv
+partial: read_verilog -formal -sv -DPARTIAL_MISS release_env.sv
+pdr: read_verilog -formal -sv release_env.sv
+reach: read_verilog -formal -sv release_env.sv
 bad: read_verilog -formal -sv -DTRANSFER_AT_RELEASE release_env.sv
 prep -top release_env
 

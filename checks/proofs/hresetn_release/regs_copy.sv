@@ -5,11 +5,13 @@
 
 module regs_copy #(
     parameter int CHANNELS   = 3,
-    parameter bit EARLY_VIEW = 1'b0
+    parameter bit EARLY_VIEW = 1'b0,
+    parameter int USE_BITS   = 1
 ) (
     input  logic                          hclk,
     input  logic                          hresetn,
     input  logic                          hresetn_next,
+    input  logic [3:0]                    early_choice,
     input  logic                          scan_mode,
     input  logic                          scan_en,
 
@@ -44,14 +46,16 @@ module regs_copy #(
     output logic                          apply_coef
 );
 
-    logic hresetn_sync_use;
+    logic [USE_BITS-1:0] hresetn_sync_use;
 
     // The early view takes the pin's next value in the last reset cycle
-    // only, as a register with a hold miss on the release edge would.
+    // only, as a register with a hold miss on the release edge would. With
+    // a bit for each use, early_choice picks the uses that miss.
     if (EARLY_VIEW) begin : early_view
-        assign hresetn_sync_use = hresetn | hresetn_next;
+        assign hresetn_sync_use = {USE_BITS{hresetn}}
+                                | ({USE_BITS{hresetn_next}} & early_choice[USE_BITS-1:0]);
     end else begin : pin_view
-        assign hresetn_sync_use = hresetn;
+        assign hresetn_sync_use = {USE_BITS{hresetn}};
     end
 
     ddc_regs_split #(

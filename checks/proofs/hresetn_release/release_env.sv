@@ -5,6 +5,7 @@
 
 module release_env (
     input logic        hresetn_next,
+    input logic [3:0]  early_choice,
     input logic        ahb_hsel,
     input logic [11:0] ahb_haddr,
     input logic [1:0]  ahb_htrans,
@@ -61,9 +62,10 @@ module release_env (
     // Inputs held between rising edges
     // ------------------------------------------------------------------------
 
-    wire [86:0] inputs = {hresetn_next, ahb_hsel, ahb_haddr, ahb_htrans, ahb_hwrite, ahb_hsize,
-                          ahb_hwdata, ahb_hready, core_in_reset, apply_ack, apply_time};
-    reg  [86:0] inputs_past;
+    wire [90:0] inputs = {hresetn_next, early_choice, ahb_hsel, ahb_haddr, ahb_htrans,
+                          ahb_hwrite, ahb_hsize, ahb_hwdata, ahb_hready, core_in_reset,
+                          apply_ack, apply_time};
+    reg  [90:0] inputs_past;
     reg         past_valid = 1'b0;
 
     always @($global_clock) begin
@@ -103,6 +105,13 @@ module release_env (
     end
 `endif
 
+    // Every split use misses hold at once, unless each may miss on its own
+`ifndef PARTIAL_MISS
+    always @* begin
+        assume (early_choice == 4'hF);
+    end
+`endif
+
     // ------------------------------------------------------------------------
     // Two copies
     // ------------------------------------------------------------------------
@@ -116,6 +125,7 @@ module release_env (
         .in_hclk          (hclk),
         .in_hresetn       (hresetn),
         .in_hresetn_next  (hresetn_next),
+        .in_early_choice  (early_choice),
         .in_scan_mode     (1'b0),
         .in_scan_en       (1'b0),
         .in_ahb_hsel      (ahb_hsel),

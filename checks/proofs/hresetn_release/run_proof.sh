@@ -5,7 +5,7 @@
 # ============================================================================
 
 set -u
-task=${1:?task: prove, pdr, reach or bad}
+task=${1:?task: prove, partial, pdr, reach or bad}
 expect=${2:?expected status: PASS or FAIL}
 check_name=hresetn_release_$task
 
@@ -28,7 +28,9 @@ source_dir=$work_dir/src
 rm -rf "$work_dir"
 mkdir -p "$source_dir"
 
-python3 "$proof_dir/split_reset_uses.py" \
+split_option=
+[ "$task" != partial ] || split_option=--per-use
+python3 "$proof_dir/split_reset_uses.py" $split_option \
     --source "$project_dir/rtl/ddc_regs.sv" \
     --output "$source_dir/ddc_regs_split.sv" || fail "no split copy of ddc_regs"
 
@@ -37,8 +39,11 @@ for file in ddc_sync.sv ddc_reset_sync.sv ddc_clock_gate.sv ddc_bypass_mux.sv; d
 done
 cp "$proof_dir"/cell_icg.sv "$proof_dir"/cell_ao22.sv "$proof_dir"/regs_copy.sv \
    "$proof_dir"/release_env.sv "$proof_dir"/hresetn_release.sby "$source_dir/" || fail "proof files are missing"
+
+# Time-out of the solver from the caller
 grep -q '^timeout 300$' "$source_dir/hresetn_release.sby" || fail "no timeout option in hresetn_release.sby"
 sed -i "s/^timeout 300\$/timeout $proof_timeout/" "$source_dir/hresetn_release.sby"
+
 printf '%s\n' ddc_regs_split.sv ddc_sync.sv ddc_reset_sync.sv ddc_clock_gate.sv \
     ddc_bypass_mux.sv cell_icg.sv cell_ao22.sv regs_copy.sv > "$source_dir/sources.f"
 

@@ -10,32 +10,34 @@ import sys
 from pathlib import Path
 
 PORT_WIDTH = " " * 26
+PORT_SPLIT = "    input  logic" + PORT_WIDTH + "hresetn_sync_use,\n"
+PORT_PER_USE = "    input  logic [3:0]" + " " * 20 + "hresetn_sync_use,\n"
 
 # Each anchor must occur exactly once in the source. The reset synchronizer
-# input and the two outputs keep the pin, every other use reads the new port.
+# input and the two outputs keep the pin, every other use reads the new port,
+# or with --per-use a bit of it of its own, numbered as below.
 SPLITS = [
-    ("renamed", "module name",
+    ("renamed", "module name", None,
      "module ddc_regs #(\n",
      "module ddc_regs_split #(\n"),
-    ("added", "port hresetn_sync_use",
+    ("added", "port hresetn_sync_use", None,
      f"    input  logic{PORT_WIDTH}hresetn,\n",
-     f"    input  logic{PORT_WIDTH}hresetn,\n"
-     f"    input  logic{PORT_WIDTH}hresetn_sync_use,\n"),
-    ("split", "accept",
+     f"    input  logic{PORT_WIDTH}hresetn,\n" + "{port}"),
+    ("split", "accept", 0,
      "    assign accept     = ahb_hsel & ahb_htrans[1] & ahb_hready & hresetn;\n",
-     "    assign accept     = ahb_hsel & ahb_htrans[1] & ahb_hready & hresetn_sync_use;\n"),
-    ("split", "write_commit",
+     "    assign accept     = ahb_hsel & ahb_htrans[1] & ahb_hready & {use};\n"),
+    ("split", "write_commit", 1,
      "    assign write_commit = write_pending & hresetn;\n",
-     "    assign write_commit = write_pending & hresetn_sync_use;\n"),
-    ("split", "hreadyout_q and hresp_q",
+     "    assign write_commit = write_pending & {use};\n"),
+    ("split", "hreadyout_q and hresp_q", 2,
      "        if (!hresetn) begin\n"
      "            hreadyout_q <= 1'b1;\n",
-     "        if (!hresetn_sync_use) begin\n"
+     "        if (!{use}) begin\n"
      "            hreadyout_q <= 1'b1;\n"),
-    ("split", "hrdata_q",
+    ("split", "hrdata_q", 3,
      "        end else if (!hresetn) begin\n"
      "            hrdata_q <= 32'd0;\n",
-     "        end else if (!hresetn_sync_use) begin\n"
+     "        end else if (!{use}) begin\n"
      "            hrdata_q <= 32'd0;\n"),
 ]
 
@@ -66,6 +68,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--source", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--per-use", action="store_true",
+                        help="give each split use a bit of the port of its own")
     args = parser.parse_args()
 
     source = Path(args.source)
@@ -75,13 +79,16 @@ def main():
 
     # Anchors
     edited = text
-    for kind, name, anchor, replacement in SPLITS:
+    for kind, name, site, anchor, template in SPLITS:
         count = text.count(anchor)
         if count != 1:
             fail(f"anchor '{name}' found {count} times in {source}, expected once")
         line = line_of(text, text.index(anchor))
-        edited = edited.replace(anchor, replacement)
-        print(f"{kind:8s} line {line:4d}  {name}")
+        use = f"hresetn_sync_use[{site}]" if args.per_use else "hresetn_sync_use"
+        port = PORT_PER_USE if args.per_use else PORT_SPLIT
+        edited = edited.replace(anchor, template.format(use=use, port=port))
+        label = f"{name}, bit {site}" if args.per_use and site is not None else name
+        print(f"{kind:8s} line {line:4d}  {label}")
 
     # Remaining pin uses
     remaining = []

@@ -11,7 +11,7 @@ from pathlib import Path
 TOP = "release_env"
 GOLD = f"{TOP}.u_miter.gold."
 GATE = f"{TOP}.u_miter.gate."
-BUS = ["hresetn", "hresetn_next", "ahb_hsel", "ahb_htrans", "ahb_hready", "ahb_hwrite", "ahb_haddr"]
+BUS = ["hresetn", "hresetn_next", "early_choice", "ahb_hsel", "ahb_htrans", "ahb_hready", "ahb_hwrite", "ahb_haddr"]
 SHOWN = 12
 
 
