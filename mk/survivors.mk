@@ -25,7 +25,7 @@ check-survivors:
 	    $(SURVIVOR_ENV) $(SURVIVOR_CHECKS)/survivor_$$number.sh || failed="$$failed $$number"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL check-survivors: not proved:$$failed"; exit 1; fi; \
-	echo "PASS check-survivors: $(SURVIVORS) proved"
+	echo "PASS check-survivors: $(SURVIVORS) proved, 18 in part"
 
 check-survivors-bad:
 	@failed=""; \
