@@ -165,8 +165,9 @@ pin copy does not::
         u_regs.write_commit, u_regs.write_pending, u_regs.write_word
 
 The target fails unless the counterexample holds a transfer in the last reset
-cycle. Running this twin again gave the same counterexample. The second twin is a copy of ddc_regs with one more factor in
-``write_commit``. The copy split refuses it::
+cycle. Running this twin again gave the same counterexample. The second twin
+is a copy of ddc_regs with one more factor in ``write_commit``, which the
+copy split refuses::
 
     FAIL split_reset_uses: anchor 'write_commit' found 0 times in ..., expected once
 
