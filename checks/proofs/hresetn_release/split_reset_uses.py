@@ -9,8 +9,8 @@ import re
 import sys
 from pathlib import Path
 
-PORT_WIDTH = " " * 26
-PORT_SPLIT = "    input  logic" + PORT_WIDTH + "hresetn_sync_use,\n"
+PORT_WIDTH   = " " * 26
+PORT_SPLIT   = "    input  logic" + PORT_WIDTH + "hresetn_sync_use,\n"
 PORT_PER_USE = "    input  logic [3:0]" + " " * 20 + "hresetn_sync_use,\n"
 
 # Each anchor must occur exactly once in the source. The reset synchronizer

@@ -8,10 +8,10 @@ import argparse
 import sys
 from pathlib import Path
 
-TOP = "release_env"
-GOLD = f"{TOP}.u_miter.gold."
-GATE = f"{TOP}.u_miter.gate."
-BUS = ["hresetn", "hresetn_next", "early_choice", "ahb_hsel", "ahb_htrans", "ahb_hready", "ahb_hwrite", "ahb_haddr"]
+TOP   = "release_env"
+GOLD  = f"{TOP}.u_miter.gold."
+GATE  = f"{TOP}.u_miter.gate."
+BUS   = ["hresetn", "hresetn_next", "early_choice", "ahb_hsel", "ahb_htrans", "ahb_hready", "ahb_hwrite", "ahb_haddr"]
 SHOWN = 12
 
 
