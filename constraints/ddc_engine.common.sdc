@@ -119,7 +119,13 @@ set reset_ports [get_ports {rst_core_n hresetn}]
 # so the paths into registers need only a bound on their wire and buffer
 # delay. The paths that force outputs inactive during reset stay untimed.
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports -to [all_registers]
-# Hold is meaningless on an asynchronous assertion.
+
+# Hold is not timed from either pin. An assertion is asynchronous, and in
+# scan mode the tester holds rst_core_n steady. hresetn also feeds the AHB
+# transfer accept, write commit, response and read data registers directly,
+# but the bus releases it on an hclk edge while it drives IDLE transfers, so
+# a release seen one edge early loads the same state (make
+# check-hresetn-release proves it).
 set_false_path -hold -from $reset_ports -to [all_registers]
 
 # ----------------------------------------------------------------------------

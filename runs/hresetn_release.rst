@@ -102,10 +102,10 @@ modes            scan_mode and scan_en low
 The bus rule is the protocol's. The reset section of the AMBA 3 AHB-Lite
 Protocol Specification requires every master to drive HTRANS to IDLE while
 HRESETn is low, and the assumption is weaker, since it also admits BUSY and
-an unselected slave. The engine's interface document does not state the
-rule. Its section on transfers of the AHB-Lite slave says only that no
-transfer is accepted while hresetn is low and that a transfer in the first
-cycle after the release is served normally.
+an unselected slave. The Sighnaghi-DDC Engine Interface states the rule in
+its section 2.1, beside the statements that no transfer is accepted while
+hresetn is low and that a transfer in the first cycle after the release is
+served normally.
 
 5 Results
 =========
