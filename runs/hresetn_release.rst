@@ -11,8 +11,9 @@ Release of hresetn Seen One Edge Early
 ===============
 
 The Resets section of the common constraints bounds the paths from both
-reset ports into registers to 1,000 ns, without clock latency, and takes hold
-off them, because both resets assert asynchronously. In ddc_regs the pin
+reset ports into registers to 1 ns, without clock latency, and takes hold
+off them, because both resets assert asynchronously. From commit 90d4fe8 its
+comment also gives the reason below and names this proof. In ddc_regs the pin
 hresetn also reaches registers clocked by hclk without passing the reset
 synchronizer, and the bus releases hresetn on an hclk edge. If one of these
 paths misses hold, its register sees the pin already high at the release
