@@ -146,7 +146,9 @@ half-band filters' sums as nets and builds the other units from the
 operator choices of r6's synthesis (tools/README.rst, section 3), and a hold
 ECO that times extracted wires. The trials x4 to x6 of section 1 led to it.
 Two runs of the flow from the same commit gave the same final DEF byte for
-byte (sha256 452d587a...41d0eb3b).
+byte (sha256 452d587a...41d0eb3b). The flow of commit 90d4fe8, whose
+constraints differ from those of 22c1b6b in comments only, gave the same
+synthesized netlist and the same final DEF again.
 
 ``make audit-final`` passed in both modes: no unmatched constraint query, no
 unconstrained endpoint, legal placement, both grids whole, every signal net

@@ -32,3 +32,4 @@ x5,work tree after 8b1cf64,as x4; repairs from the clock tree give more area for
 x6,work tree after 8b1cf64,as x4; other units from the operator choices of r6,final,7.6,0.0,4.6,,0,,,route.rst
 r7,22c1b6b,as x6; hold ECO on extracted wires,final,7.6,0.0,10.1,,0,23972,63.7,route.rst
 s6,22c1b6b,sign-off of r7,signoff,10.4,0.0,10.0,,0,23972,63.7,signoff_s6.rst
+s7,90d4fe8,sign-off of r7 rebuilt by the flow of 90d4fe8,signoff,10.4,0.0,10.0,,0,23972,63.7,signoff_s7.rst
