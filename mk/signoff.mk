@@ -5,7 +5,7 @@
 
 SIGNOFF_OUT  := build/signoff/$(DESIGN)
 SIGNOFF_OWN  := check-clocks check-crossings check-slvt check-util check-scan check-reset check-xprop \
-                check-survivors check-hresetn-release
+                check-survivors check-hresetn-release check-views
 
 # The layout checks judge the routed layout only
 FINAL_CHECK_ARGS := CHECK_STAGE=final SCAN_DEF=$(BUILD_DIR)/final/$(DESIGN).final.def
