@@ -1,0 +1,46 @@
+.. ============================================================================
+.. ci_release.rst
+.. Release runs of the CI entry point from fresh clones
+.. ============================================================================
+
+==========================
+Release Runs of CI
+==========================
+
+1 Runs
+======
+
+``.ci/run`` was run from a fresh clone of the repository, with an empty
+build folder, an empty HOME and NUM_CORES = 8, before each hand-off. The
+runs are listed below.
+
+========  ======  ======  ======  ======  ===============================================
+Commit    Passed  Failed  Listed  Time    Note
+========  ======  ======  ======  ======  ===============================================
+3eb84b5   8       0       0       25 min  the flow wrote run r7's final DEF byte for byte
+6f42cbd   8       0       0       12 min  the same final DEF (sha256 452d587a...41d0eb3b);
+                                          the equivalence step proved all 33 links
+========  ======  ======  ======  ======  ===============================================
+
+The step lines of the run at commit 6f42cbd were:
+
+.. code-block:: text
+
+   pass  ci-bench           220 s
+   pass  ci-model             1 s
+   pass  ci-flow            174 s
+   pass  ci-early           139 s
+   pass  ci-check             0 s
+   pass  ci-clocks           21 s
+   pass  ci-own              21 s
+   pass  ci-equivalence     124 s
+   0 listed misses
+   8 passed, 0 failed
+
+2 Not Checked
+=============
+
+The clone stood in a folder of its own, where the sign-off command found no
+lock to compare, so its lock check read N/A in these runs. The lock check
+passed in the whole sign-off runs s6 and s7 of the project's checkout. The
+run at commit 3eb84b5 left no step lines in this record, only its counts.
