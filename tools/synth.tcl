@@ -62,8 +62,8 @@ set_layout_estimate -figures {derate 0.05 latency 0}
 # Each half-band filter keeps its pre-added pairs and its full sum as nets.
 # Built across them, the shift-add tree of a copy was not proved equal to the
 # RTL within hours; with both kept, each copy proves in seconds
-# (runs/equivalence.rst, section 7). SYNTH_KEEP_SUMS = 0 leaves them free, as
-# the synthesis of the signed-off layout of run r6 did.
+# (Equivalence of the Routed Netlist, section 7). SYNTH_KEEP_SUMS = 0 leaves
+# them free, as the synthesis of the signed-off layout of run r6 did.
 if {![info exists ::env(SYNTH_KEEP_SUMS)] || $::env(SYNTH_KEEP_SUMS) ne "0"} {
     set kept_nets {}
     set sum_bits [dict create]

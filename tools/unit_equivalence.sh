@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # unit_equivalence.sh
-# One unit against a changed copy, through gatesyn and eqcheck
+# One unit against a changed copy of it
 # ============================================================================
 
 set -u
