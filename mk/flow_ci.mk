@@ -51,7 +51,7 @@ ci:
 # checks out on purpose; FAIL and ERROR exit non-zero.
 ci-bench:
 	@mkdir -p $(CI_LOG_DIR)
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF_DIR) | tee $(CI_LOG_DIR)/bench.out
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF_DIR) | tee $(CI_LOG_DIR)/bench.out
 	tail -n 1 $(CI_LOG_DIR)/bench.out | grep -Eq '^SIGNOFF (PARTIAL|OPEN)'
 
 ci-model:
@@ -64,7 +64,7 @@ ci-flow:
 
 ci-early:
 	@mkdir -p $(CI_LOG_DIR)
-	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) --out $(CI_EARLY_DIR) | tee $(CI_LOG_DIR)/early.out
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(CI_EARLY_DIR) | tee $(CI_LOG_DIR)/early.out
 	tail -n 1 $(CI_LOG_DIR)/early.out | grep -Eq '^SIGNOFF (PARTIAL|OPEN)'
 
 ci-check:

@@ -4,6 +4,7 @@
 # ============================================================================
 
 SIGNOFF_OUT  := build/signoff/$(DESIGN)
+SIGNOFF_JOBS := 8
 SIGNOFF_OWN  := check-clocks check-crossings check-slvt check-util check-scan check-reset check-xprop \
                 check-survivors check-hresetn-release check-views
 
@@ -17,7 +18,7 @@ FINAL_CHECK_ARGS := CHECK_STAGE=final SCAN_DEF=$(BUILD_DIR)/final/$(DESIGN).fina
 # own checks follow, and any failure fails the target.
 signoff: final
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) | tee $(BUILD_DIR)/signoff.out
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) | tee $(BUILD_DIR)/signoff.out
 	@tail -n 1 $(BUILD_DIR)/signoff.out | grep -Eq '^SIGNOFF (PASS|OPEN)'
 	@failed=0; \
 	for check in $(SIGNOFF_OWN); do \

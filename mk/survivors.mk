@@ -1,6 +1,6 @@
 # ============================================================================
 # survivors.mk
-# Proofs of the surviving mutants and of their bad twins
+# Proofs of the surviving mutants and bad twins
 # ============================================================================
 
 SURVIVOR_CHECKS   := $(PROJECT_DIR)/checks/survivors

@@ -1,6 +1,6 @@
 // ============================================================================
 // channel_inputs.svh
-// Input ports of ddc_channel, shared by both copies of a proof
+// ddc_channel input ports shared by both copies
 // ============================================================================
 
     // Clocks and resets

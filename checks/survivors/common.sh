@@ -135,7 +135,7 @@ EOF
     for task in prove $search; do
         rm -rf "${job}_$task"
         start=$(date +%s)
-        (cd "$check_dir" && timeout $((proof_timeout + 60)) sby -f "$job.sby" "$task" > "${job}_$task.log" 2>&1)
+        (cd "$check_dir" && timeout $((proof_timeout + 60)) sby -f -j 1 "$job.sby" "$task" > "${job}_$task.log" 2>&1)
         status=$?
         printf '%s %-5s %4s s  %s\n' "$name" "$task" "$(( $(date +%s) - start ))" \
             "$(sed -n 's/.*DONE (\([A-Z]*\), rc=.*/\1/p' "${job}_$task.log" | tail -1)"

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # survivor_106.sh
-# FIR output register of channel 1, read only with y_valid
+# FIR output register, read only with y_valid
 # ============================================================================
 
 set -u

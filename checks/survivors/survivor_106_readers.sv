@@ -1,6 +1,6 @@
 // ============================================================================
 // survivor_106_readers.sv
-// Trigger and capture of a channel under the FIR's proved outputs
+// Trigger and capture under the proved FIR outputs
 // ============================================================================
 
 module survivor_106_readers (

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # survivor_18.sh
-# clk_div2 gate of channel 1, differing only while the channel is stopped
+# clk_div2 gate differing only while the channel stops
 # ============================================================================
 
 set -u

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ============================================================================
 # survivor_94.sh
-# Reset value of channel 0's clk_core idle count, by induction
+# Reset value of the clk_core idle count
 # ============================================================================
 
 set -u

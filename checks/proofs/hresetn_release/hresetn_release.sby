@@ -1,6 +1,6 @@
 # ============================================================================
 # hresetn_release.sby
-# Release of hresetn seen one edge early by its synchronous uses
+# hresetn release seen early by its direct uses
 # ============================================================================
 
 # ----------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 // ============================================================================
 // release_env.sv
-// Bus, clock and reset pin around the two register copies
+// Bus, clock and reset around two register copies
 // ============================================================================
 
 module release_env (

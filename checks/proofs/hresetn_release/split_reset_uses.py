@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # split_reset_uses.py
-# Copy of ddc_regs with its synchronous hresetn uses split off
+# ddc_regs copy with direct hresetn uses split off
 # ============================================================================
 
 import argparse
