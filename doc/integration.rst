@@ -80,20 +80,21 @@ Every input is driven by the equivalent of BUFx2_ASAP7_75t_R. frame_ready
 reaches the load enable of 66 output registers with no register of its own,
 and has about 1.4 ns of the clk_div4 period left after its 1.3 ns budget. The
 receiver must accept a record that pauses between words, and must discard an
-unfinished record when frame_first rises (Sighnaghi-DDC Engine Interface, section 4).
+unfinished record when frame_first rises (Sighnaghi-DDC Engine Interface,
+section 4).
 
 4 Resets and Modes
 ==================
 
-rst_core_n and hresetn are asynchronous, active low, and released through
-synchronizers inside the block. The AHB-Lite bus must release hresetn on an
-hclk edge and drive HTRANS as IDLE while it is low, as AHB-Lite requires,
-because the register file also takes the pin as a synchronous input to its
-transfer accept, so that a transfer in the first cycle after the release is
-served. rst_core_n must stay low for at least 8
-clk_core cycles and hresetn for at least 32 hclk cycles. The two resets are
-independent: a core reset keeps the AHB-Lite registers, and an AHB reset keeps
-the core running on its active configuration.
+rst_core_n and hresetn are asserted asynchronously, active low, and released
+through synchronizers inside the block. The AHB-Lite bus must release hresetn
+on an hclk edge and drive HTRANS as IDLE while it is low, as AHB-Lite
+requires, because the register file also takes the pin as a synchronous input
+to its transfer accept, so that a transfer in the first cycle after the
+release is served. rst_core_n must stay low for at least 8 clk_core cycles and
+hresetn for at least 32 hclk cycles. The two resets are independent: a core
+reset keeps the AHB-Lite registers, and an AHB reset keeps the core running on
+its active configuration.
 
 In scan shift, scan_mode and scan_en are high and clk_core and hclk run at
 100 MHz. Chains 0 to 15 shift on clk_core and chains 16 and 17 on hclk.

@@ -163,7 +163,11 @@ has dropped its acknowledge, so that a destination that is loading an apply
 never sees its data change. The minimum length of 32 hclk cycles covers the
 longest such wait (the wait for an output boundary plus both synchronizers),
 so every register reads its reset value in the first cycle after the release.
-The core keeps running on its active configuration.
+The core keeps running on its active configuration. The AHB-Lite bus
+releases hresetn on an hclk edge and drives IDLE transfers while it is low.
+The transfer accept takes the pin itself as a synchronous input, not the
+synchronized reset, so that a transfer in the first cycle after the release
+is served.
 
 2.5 Modes
 ---------
@@ -231,8 +235,8 @@ arithmetic shift to the right (rounding towards minus infinity).
 5. Output. x_out = (X\ :sub:`16` + 8) >>> 4 and y_out = (Y\ :sub:`16` + 8) >>> 4,
    each 18 bits.
 
-The arctangent table holds ATAN[i] = round(2\ :sup:`20` x atan(2\ :sup:`-i`) / 2π),
-as listed below.
+The arctangent table holds ATAN[i] = round(2\ :sup:`20` x atan(2\ :sup:`-i`) /
+2π), as listed below.
 
 ==  ========  ==  ======  ==  ====  ==  ====
 i   ATAN      i   ATAN    i   ATAN  i   ATAN
@@ -315,11 +319,11 @@ modular arithmetic. Its output is exactly
 
   c(m) = (v(8m + 7) + 32) >>> 6, as a signed 24-bit value
 
-where h\ :sub:`cic` are the coefficients of (1 + z\ :sup:`-1` + ... +
-z\ :sup:`-7`)\ :sup:`4` (1, 4, 10, 20, 35, 56, 84, 120, 161, 204, 246, 284, 315, 336, 344, then
-the same in reverse), whose
-sum is 4,096. The integrators may split their adders into registered halves,
-provided the decimated values are exactly these.
+where h\ :sub:`cic` are the coefficients of (1 + z\ :sup:`-1` + ... + z\
+:sup:`-7`)\ :sup:`4` (1, 4, 10, 20, 35, 56, 84, 120, 161, 204, 246, 284, 315,
+336, 344, then the same in reverse), whose sum is 4,096. The integrators may
+split their adders into registered halves, provided the decimated values are
+exactly these.
 
 4.3 Half-band filters
 ---------------------
@@ -614,8 +618,8 @@ not after a full clk_core insertion. All three synchronous trees are built to
 one insertion target of about 350 ps at their sinks, so that skew stays within
 60 ps in each domain and at every crossing pair while clk_core stays within
 380 ps and the divided clocks within 450 ps. clk_core, whose ceiling is the
-lower, stands up to 16 ps ahead of the divided trees. The clk_div4 tree is the longest
-(to the northeast memories) and gets a trunk on upper metal with a
+lower, stands up to 16 ps ahead of the divided trees. The clk_div4 tree is the
+longest (to the northeast memories) and gets a trunk on upper metal with a
 non-default rule. Crossing pairs between clk_core and clk_div2 lie at the
 integrator to comb boundary, and between clk_div2 and clk_div4 at HB1 to HB2,
 both in the decimation region. clk_div4_out and adc_clk leave the block with

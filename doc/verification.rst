@@ -253,7 +253,7 @@ No.   Place                       Change                             Answer
                                   cycle
 ====  ==========================  =================================  ===============================================
 
-The sign-off runs s4 to s6 drew the mutants again, and four of them survived.
+The sign-off runs s4 to s7 drew the mutants again, and four of them survived.
 In that draw they are numbered 1, 18, 94 and 106, and they are the same
 changes as survivors 2, 17, 94 and 106 above. The rest of this section uses
 the numbers of that draw.
@@ -290,13 +290,15 @@ changed case match feeds that test alone, and both masks are non-zero.
 
 The sign-off command does not try survivors of a design of this size for
 differences that no output uses. ``make check-survivors`` therefore proves
-the four claims from committed files, and ``make check-survivors-bad`` runs
+the claims for survivors 1, 94 and 106 from committed files, and that for
+survivor 18 in part, and ``make check-survivors-bad`` runs
 each proof on a bad twin, a copy with a change that the design can show. For
 each survivor a script in checks/survivors/ writes its copy of the one
 changed RTL file into build/survivors/, by replacing one line, and stops if
-that line does not occur exactly once. A script exits with 0 for a proof, 1
-for a counterexample and 2 for anything else, such as a missing tool, an
-error or a time-out (300 s a proof). The first target passes only if every
+that line does not occur exactly once. A script exits with 0 for a proof and 2
+for anything else, such as a failed proof, a missing tool, an error or a
+time-out (300 s a proof). Run on its bad twin, it exits with 1 for a
+counterexample. The first target passes only if every
 proof passes, and the second only if every bad twin gives a counterexample.
 With at most 4 threads the first target took 9 s and the second 20 s. The
 proofs are listed below.
@@ -364,7 +366,7 @@ what the first proof showed, and the eight history banks are boxes like the
 FIR's macros. From the same start state every register of the channel, the
 trigger and the capture is equal in every cycle, and so are the bank inputs,
 the record outputs and the three gate enables. In the RTL only the trigger
-(ddc_trigger.sv, line 37) and the capture (ddc_capture.sv, line 152) read
+(ddc_trigger.sv, line 37) and the capture (ddc_capture.sv, line 73) read
 y_i and y_q, each under ``if (y_valid)``.
 
 Survivor 18 is proved only in part. From a core reset, with record_busy

@@ -42,11 +42,11 @@ core-derived and hclk flops. The bad copy was not kept.
 3 Three Channels
 ================
 
-The check was changed for the rows of the Sighnaghi-DDC Implementation Flow, section 4: it expects
-10 macros per channel and puts each macro in its row by channel, so that it
-holds at any CHANNELS. The check of four channels failed on the p10
-placement with eight lines, as it should, since the FIR pair of channel 1 now
-stands in the north row.
+The check was changed for the rows of the Sighnaghi-DDC Implementation Flow,
+section 4: it expects 10 macros per channel and puts each macro in its row by
+channel, so that it holds at any CHANNELS. The check of four channels failed
+on the p10 placement with eight lines, as it should, since the FIR pair of
+channel 1 now stands in the north row.
 
 The new check was run on the placed DEF of p10 and on a copy of it with two
 faults: the FIR history A macro of channel 1 turned to FS, and capture bank 2

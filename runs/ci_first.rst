@@ -1,6 +1,6 @@
 .. ============================================================================
 .. ci_first.rst
-.. First CI run and the equivalence of the placed netlist
+.. First CI run, placed netlist equivalence
 .. ============================================================================
 
 ==================================
@@ -39,7 +39,7 @@ repeats on 8 threads.
 =============
 
 The placed, stitched netlist was checked against the RTL with the settings
-of tools/README.rst, section 5, in several attempts before this run. None
+of the Sighnaghi-DDC Flow Tools, section 5, in several attempts before this run. None
 came to a proof or to a difference. The attempts are compared below; their
 log lines are kept in tools/log_excerpts.rst.
 

@@ -1,6 +1,6 @@
 .. ============================================================================
 .. ci_release.rst
-.. Release runs of the CI entry point from fresh clones
+.. CI release runs from fresh clones
 .. ============================================================================
 
 ==========================

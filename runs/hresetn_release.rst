@@ -66,7 +66,8 @@ gives each split use a port bit of its own, and a free input chooses in
 every cycle which of the uses see the release early.
 
 Every flip-flop and every clock-gate latch of each copy is made an output,
-55 flip-flops and 38 latches per copy, and a miter compares them and all
+55 register cells of Yosys (words of one or more flip-flops) and 38 latches
+per copy, and a miter compares them and all
 outputs of the two copies at every solver step. Both copies start from the
 same state, any state. The synchronizer, reset synchronizer, clock gate and
 bypass mux are read from rtl/. The two kit cells behind them, the clock gate

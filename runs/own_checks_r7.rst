@@ -56,20 +56,26 @@ No clock-path pin was over its slew limit at any corner.
 2 Against the Earlier Timer
 ===========================
 
-The figures of runs/route.rst, section 5, came from the same layout and SPEF
-with OpenROAD's timer. The insertion delays read up to 0.6 ps lower here and
-the pair skew 0.5 ps lower. The crossing groups moved by up to 10 ps either
-way (channel 0's CIC comb samples from +322.7 to +312.8 ps of setup), and the
-worst functional setup and hold of the table from +99.5 and +22.1 ps to
-+101.5 and +22.5 ps. The sign-off command times the layout with its own
+The figures of Routing and Sign-off Runs, section 5, came from the same layout
+and SPEF with OpenROAD's timer. The insertion delays read up to 0.6 ps lower
+here and the pair skew 0.5 ps lower. Of the 223 crossing groups of both modes,
+166 moved by 3 ps or less and 207 by 10 ps or less (channel 0's CIC comb
+samples from +322.7 to +312.8 ps of setup). The four groups that end at the
+scan_out ports moved most, by 49 to 52 ps of setup and 32 to 35 ps of hold,
+all downward, to +206.5 ps of setup and +47.8 ps of hold at worst; the cause
+of that difference between the two timers was not traced. The worst functional
+setup and hold of the table moved from +99.5 and +22.1 ps to +101.5 and
++22.5 ps. The sign-off command times the layout with its own
 timer and is not affected.
 
 3 Bad Inputs
 ============
 
 Each check was run once on a bad input in a scratch folder outside the
-repository, with the make target and its variables as listed. Every one
-failed with the lines given.
+repository, through its make target. The bad layouts were given as
+FINAL_DEF with CHECK_STAGE=final, the RTL copies as SIM_RTL_LIST, the scan
+netlist as SCAN_VERILOG, and the constraints folder as SDC_DIR in the
+environment with CROSSING_MODES=func. Every one failed with the lines given.
 
 ===================  ======================================  ==========================================
 Check                Bad input                               Result
@@ -81,15 +87,15 @@ check-util           the final DEF with a die 200 um high    ``FAIL  die aspect 
 check-util           CHECK_STAGE=final with no final DEF     ``FAIL  utilization: no final layout``
 check-crossings      the functional constraints with         ``FAIL  1 exceptions cover crossing
                      ``set_multicycle_path -setup 2`` from   paths`` at both corners, ``FAIL  16
-                     clk_core to clk_div2 (SDC_DIR)          groups with negative hold slack``
+                     clk_core to clk_div2                    groups with negative hold slack``
 check-scan           the routed netlist with the scan input  ``FAIL scan_shift: chain 5 ends at net
                      of one flop on its own output           _0104_ after 512 flops``
 check-reset          ddc_clkgen with the clk_div4 divider    ``a divided clock is not low while
                      left out of the core reset              rst_core_n is held``, ``FAIL
-                     (RTL_LIST)                              reset_align: simulator exit 1``
+                                                             reset_align: simulator exit 1``
 check-xprop          ddc_framer with frame_first loaded      ``frame_first is unknown after clk_core
                      from read_first without its valid bit   edge 39``, ``FAIL xprop: simulator
-                     (RTL_LIST)                              exit 1``
+                                                             exit 1``
 check-clocks         the final DEF with the first two        ``FAIL  clk_core insertion 483.6 ps
                      clk_core tree buffers as BUFx2 (func,   within 380 ps``, skew 76.6 ps, pair skew
                      slow)                                   up to 125.1 ps, 6 failed

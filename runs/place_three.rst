@@ -11,12 +11,12 @@ Placement at Three Channels
 ======
 
 With CHANNELS = 3 the netlist holds 81,911 cells and 30 SRAMs
-(synth_cells.rst), so the macro rows and the outline were planned again.
-Run p10 took the RTL at 13eb04d through synthesis, the new floorplan and
-placement with the flow of p9 otherwise unchanged. Runs p11 and p12 repeat
-it on the RTL at c1a9cba, whose framer gates frame_valid with the core
-reset, and p13 on the RTL at ecf6375, which gates it with the reset pin. Slacks are setup slacks
-at the slow corner with ideal clocks, scan flops, clock gates, 5% OCV and the
+(synth_cells.rst), so the macro rows and the outline were planned again. Run
+p10 took the RTL at 13eb04d through synthesis, the new floorplan and placement
+with the flow of p9 otherwise unchanged. Runs p11 and p12 repeat it on the RTL
+at c1a9cba, whose framer gates frame_valid with the core reset, and p13 on the
+RTL at ecf6375, which gates it with the reset pin. Slacks are setup slacks at
+the slow corner with ideal clocks, scan flops, clock gates, 5% OCV and the
 specification's margins. Nothing was routed.
 
 2 Floorplan
@@ -33,11 +33,11 @@ for 263.48 um, and the area rule set the core to 276.48 x 136.08 um (die
     Macro row south   195.48 um from x = 68.0 um
     Macro row north   152.04 um from x = 68.0 um
 
-The south row holds the capture banks of channels 0 and 1 and the FIR pair
-of channel 0, the north row the capture banks of channel 2 and the FIR pairs
-of channels 1 and 2 (Sighnaghi-DDC Implementation Flow, section 4). The north row leaves the pair
-slot at 154.88 to 176.60 um free for the decimation band, and ends at
-220.04 um, so the framer and register region reaches the north edge.
+The south row holds the capture banks of channels 0 and 1 and the FIR pair of
+channel 0, the north row the capture banks of channel 2 and the FIR pairs of
+channels 1 and 2 (Sighnaghi-DDC Implementation Flow, section 4). The north row
+leaves the pair slot at 154.88 to 176.60 um free for the decimation band, and
+ends at 220.04 um, so the framer and register region reaches the north edge.
 
 3 Results
 =========
@@ -96,11 +96,11 @@ allows, would take half the carry chain out of the loop and give these
 endpoints a margin that placement does not decide. It is an RTL change and
 was not made here.
 
-The bound of 1 ns on the reset ports leaves 21.2 ps in p12 and 25.8 ps in p13. Its worst path
-runs from hresetn through ten buffers of about 380 ps and the write decode
-of u_regs into ``u_regs.write_word``, since the AHB slave uses the raw
-hresetn in its transfer qualifier. Using the synchronized hclk reset there
-would leave the port only the synchronizer to reach.
+The bound of 1 ns on the reset ports leaves 21.2 ps in p12 and 25.8 ps in p13.
+Its worst path runs from hresetn through ten buffers of about 380 ps and the
+write decode of u_regs into ``u_regs.write_word``, since the AHB slave uses
+the raw hresetn in its transfer qualifier. Using the synchronized hclk reset
+there would leave the port only the synchronizer to reach.
 
 The picture of the p13 placement is runs/ddc_engine_place.png. The logic
 fills the band and the free north slot evenly, and no region stands empty

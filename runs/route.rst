@@ -14,8 +14,8 @@ The runs below take the full-size design (CHANNELS = 3) from the clock trees
 through detailed routing, the hold ECO and the GDS merge, and judge the result
 with the sign-off command. The flow runs on 8 threads, and one run from
 synthesis to the GDS takes 2 to 4 minutes. Trials marked x ran in a build
-folder of their own from the working tree on top of the commit named
-(marked +), and were not signed off. Slack figures marked "flow" come from the flow's
+folder of their own from the working tree on top of the commit named (marked
++), and were not signed off. Slack figures marked "flow" come from the flow's
 own final report or audit, on the platform's single extraction; those marked
 "sign-off" are the sign-off command's, at its corners.
 
@@ -74,13 +74,16 @@ r7     22c1b6b     as x6; the hold ECO times extracted      ECO +4.6 to +10.1 ps
                    wires through a SPEF                     again; setup +7.6 ps, hold +10.1 ps
                                                             (flow); 0 router violations
 s6     22c1b6b     whole sign-off run on r7                 SIGNOFF PASS, runs/signoff_s6.rst
+s7     90d4fe8     whole sign-off run on r7, rebuilt by     SIGNOFF PASS with the figures of s6,
+                   the flow of the commit (comments of      runs/signoff_s7.rst
+                   the constraints changed)
 =====  ==========  =======================================  ==========================================
 
 During s2 the final files were replaced by those of r3 about 16 minutes into
 the run, so its routing and DRC checks, which started later, may have read
 r3's layout. Its figures stand for r2 only as far as the checks that ran
-before. Runs r3 and r4 were not signed off whole; r3's crossing figure comes
-from ``signoff run --only crossings``.
+before. Run r3 was not signed off whole, and its crossing figure comes from
+``signoff run --only crossings``; run r4 was signed off whole by s3.
 
 2 Sign-off of Run r5
 ====================
@@ -142,8 +145,8 @@ and with a router report that holds one short:
 ========
 
 Run r7 is the layout of commit 22c1b6b, from a synthesis that keeps the
-half-band filters' sums as nets and builds the other units from the
-operator choices of r6's synthesis (tools/README.rst, section 3), and a hold
+half-band filters' sums as nets and builds the other units from the operator
+choices of r6's synthesis (Sighnaghi-DDC Flow Tools, section 3), and a hold
 ECO that times extracted wires. The trials x4 to x6 of section 1 led to it.
 Two runs of the flow from the same commit gave the same final DEF byte for
 byte (sha256 452d587a...41d0eb3b). The flow of commit 90d4fe8, whose

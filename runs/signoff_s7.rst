@@ -12,7 +12,7 @@ build/signoff/ddc_engine`` ran at commit 90d4fe8 on the layout that the flow
 of that commit built, in 24.1 minutes. The commit changes the comment that
 gives the reason for the hold exception on the reset pins, so synthesis and
 every layout stage ran again. They gave the synthesized netlist and the
-final DEF of run r7 byte for byte (sha256 ed47ad28...18224 and
+final DEF of run r7 byte for byte (sha256 ed47ad28...8cb18224 and
 452d587a...41d0eb3b). The GDS differs from r7's only in the time stamps of
 its library and structure records (2,058 bytes of 125 MB, the same size).
 The verdict is SIGNOFF PASS, and every figure equals that of run s6
