@@ -115,17 +115,19 @@ set_output_delay {*}$hclk_outside -min 0    $ahb_outputs
 
 set reset_ports [get_ports {rst_core_n hresetn}]
 
-# Both resets assert asynchronously and are released through synchronizers,
-# so the paths into registers need only a bound on their wire and buffer
-# delay. The paths that force outputs inactive during reset stay untimed.
+# Both resets assert asynchronously and are released through synchronizers.
+# hresetn also feeds the AHB transfer accept, write commit, response and
+# read data registers directly. A bound on the wire and buffer delay into
+# registers serves both uses. The paths that force outputs inactive during
+# reset stay untimed.
 set_max_delay 1000 -ignore_clock_latency -from $reset_ports -to [all_registers]
 
 # Hold is not timed from either pin. An assertion is asynchronous, and in
-# scan mode the tester holds rst_core_n steady. hresetn also feeds the AHB
-# transfer accept, write commit, response and read data registers directly,
-# but the bus releases it on an hclk edge while it drives IDLE transfers, so
-# a release seen one edge early loads the same state (make
-# check-hresetn-release proves it).
+# scan mode the tester holds rst_core_n steady. The bus releases hresetn on
+# an hclk edge while it drives IDLE transfers, so a release that reaches the
+# direct uses one edge early loads the same state. make
+# check-hresetn-release proves it with each of the four uses early or not on
+# its own; the registers of one use are taken to see the pin alike.
 set_false_path -hold -from $reset_ports -to [all_registers]
 
 # ----------------------------------------------------------------------------
