@@ -25,8 +25,8 @@ check-hresetn-release:
 	$(RELEASE_RUN) partial PASS
 	$(RELEASE_RUN) reach PASS
 
-# Passes only if the split fails on a use that it does not know, and the
-# proof fails on a transfer in the last reset cycle.
+# Passes only if the split fails on a changed use and on a new use that it
+# does not know, and the proof fails on a transfer in the last reset cycle.
 check-hresetn-release-bad:
 	rm -rf $(RELEASE_SPLIT_BAD)
 	mkdir -p $(RELEASE_SPLIT_BAD)
@@ -37,4 +37,12 @@ check-hresetn-release-bad:
 	    --output $(RELEASE_SPLIT_BAD)/ddc_regs_split.sv > $(RELEASE_SPLIT_BAD)/split.log 2>&1; \
 	    test $$? -eq 1
 	grep "^FAIL split_reset_uses: anchor 'write_commit'" $(RELEASE_SPLIT_BAD)/split.log
+	sed 's/= req_q | ack_sync | apply_starting;/= (req_q | ack_sync | apply_starting) \& hresetn;/' \
+	    $(PROOFS_DIR)/rtl/ddc_regs.sv > $(RELEASE_SPLIT_BAD)/ddc_regs_new_use.sv
+	grep -q 'apply_starting) & hresetn;' $(RELEASE_SPLIT_BAD)/ddc_regs_new_use.sv
+	$(RELEASE_PROOF)/split_reset_uses.py --source $(RELEASE_SPLIT_BAD)/ddc_regs_new_use.sv \
+	    --output $(RELEASE_SPLIT_BAD)/ddc_regs_new_use_split.sv > $(RELEASE_SPLIT_BAD)/split_new_use.log 2>&1; \
+	    test $$? -eq 1
+	grep "^FAIL split_reset_uses: hresetn has a use that is neither split nor kept" \
+	    $(RELEASE_SPLIT_BAD)/split_new_use.log
 	$(RELEASE_RUN) bad FAIL

@@ -173,6 +173,11 @@ copy split refuses::
 
     FAIL split_reset_uses: anchor 'write_commit' found 0 times in ..., expected once
 
+The third twin is a copy whose busy term also takes hresetn directly, a use
+that the split neither splits nor keeps, and the split refuses it::
+
+    FAIL split_reset_uses: hresetn has a use that is neither split nor kept
+
 A twin in which the early copy's ``accept`` ignores the pin would not fail.
 Under the bus rule ``accept`` is low during the reset with or without its
 hresetn term.
