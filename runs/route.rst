@@ -77,6 +77,9 @@ s6     22c1b6b     whole sign-off run on r7                 SIGNOFF PASS, runs/s
 s7     90d4fe8     whole sign-off run on r7, rebuilt by     SIGNOFF PASS with the figures of s6,
                    the flow of the commit (comments of      runs/signoff_s7.rst
                    the constraints changed)
+s8     0569be0     make signoff: r7 rebuilt again, whole    SIGNOFF PASS with the figures of s6,
+                   sign-off run, own checks and proofs,     every own check passed,
+                   views                                    runs/signoff_s8.rst
 =====  ==========  =======================================  ==========================================
 
 During s2 the final files were replaced by those of r3 about 16 minutes into

@@ -33,3 +33,4 @@ x6,work tree after 8b1cf64,as x4; other units from the operator choices of r6,fi
 r7,22c1b6b,as x6; hold ECO on extracted wires,final,7.6,0.0,10.1,,0,23972,63.7,route.rst
 s6,22c1b6b,sign-off of r7,signoff,10.4,0.0,10.0,,0,23972,63.7,signoff_s6.rst
 s7,90d4fe8,sign-off of r7 rebuilt by the flow of 90d4fe8,signoff,10.4,0.0,10.0,,0,23972,63.7,signoff_s7.rst
+s8,0569be0,make signoff on r7 rebuilt by the flow of 0569be0,signoff,10.4,0.0,10.0,,0,23972,63.7,signoff_s8.rst
