@@ -20,22 +20,25 @@ Commit    Passed  Failed  Listed  Time    Note
 3eb84b5   8       0       0       25 min  the flow wrote run r7's final DEF byte for byte
 6f42cbd   8       0       0       12 min  the same final DEF (sha256 452d587a...41d0eb3b);
                                           the equivalence step proved all 33 links
+ca774a5   8       0       0       13 min  the same final DEF; the sign-off command on 8
+                                          cores; all 33 links proved
 ========  ======  ======  ======  ======  ===============================================
 
-The step lines of the run at commit 6f42cbd were:
+The step lines of the runs at commits 6f42cbd and ca774a5 were:
 
 .. code-block:: text
 
-   pass  ci-bench           220 s
-   pass  ci-model             1 s
-   pass  ci-flow            174 s
-   pass  ci-early           139 s
-   pass  ci-check             0 s
-   pass  ci-clocks           21 s
-   pass  ci-own              21 s
-   pass  ci-equivalence     124 s
-   0 listed misses
-   8 passed, 0 failed
+   6f42cbd                        ca774a5
+   pass  ci-bench           220 s  pass  ci-bench           291 s
+   pass  ci-model             1 s  pass  ci-model             0 s
+   pass  ci-flow            174 s  pass  ci-flow            181 s
+   pass  ci-early           139 s  pass  ci-early           158 s
+   pass  ci-check             0 s  pass  ci-check             1 s
+   pass  ci-clocks           21 s  pass  ci-clocks           22 s
+   pass  ci-own              21 s  pass  ci-own              20 s
+   pass  ci-equivalence     124 s  pass  ci-equivalence     131 s
+   0 listed misses                0 listed misses
+   8 passed, 0 failed             8 passed, 0 failed
 
 2 Not Checked
 =============
