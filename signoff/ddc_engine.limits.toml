@@ -121,3 +121,14 @@ max = 22
 [[goal]]
 figure = "bench_divider_align_cycles"
 max = 8
+
+# Outline frozen at RTL freeze: 280.80 x 140.40 um, 2:1, long east-west
+[[goal]]
+figure = "die_area_um2"
+max = 39425
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01
