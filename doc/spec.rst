@@ -34,7 +34,7 @@ DAC and ADC                    one complex 16-bit sample each per clk_core cycle
 Channel output                 one 16-bit I/Q sample per 64 clk_core cycles
                                (21.875 MS/s)
 Decimation                     CIC 8, half-band 2, half-band 2, FIR 2
-Tone latency                   19 clk_core cycles from accumulator to DAC pins
+Tone latency                   20 clk_core cycles from accumulator to DAC pins
                                (limit 22)
 Channels                       3 (CHANNELS, 2 to 5 accepted)
 Memories                       2 fakeregfile_64x64 and 8 fakeram7_256x32 per
@@ -264,14 +264,14 @@ AMPL = 19,897.
 The tone adder sums the channels whose tone is live and saturates the sum to
 16 bits:
 
-  dac(T + 19) = sat16( sum over c of E\ :sub:`c`\ (T) x tone\ :sub:`c`\ (T) )
+  dac(T + 20) = sat16( sum over c of E\ :sub:`c`\ (T) x tone\ :sub:`c`\ (T) )
 
 for I and Q separately, where sat16 clamps to -32,768 and 32,767 and
-dac(T + 19) is the value on dac_i and dac_q after edge T + 19. E\ :sub:`c`\ (T)
+dac(T + 20) is the value on dac_i and dac_q after edge T + 20. E\ :sub:`c`\ (T)
 is the channel's effective enable (section 6.1) as it applies to acc(T). The
 sum is exact (21 bits) before saturation.
 
-The latency from the accumulator to the DAC pins is 19 cycles, budgeted in the
+The latency from the accumulator to the DAC pins is 20 cycles, budgeted in the
 table below. Each row is one register stage on clk_core.
 
 =====================  ======  ==============================================
@@ -281,9 +281,11 @@ Accumulator            0       phase register, reference point
 Fold                   1       quadrant selection merged with iteration 0
 Iterations 1 to 15     15      one iteration each
 Output                 1       rounding to 18 bits
-Tone sum               1       enable mask, sum, saturation to 16 bits
+Tone mask              1       enable mask, masked tones registered beside
+                               the adder
+Tone sum               1       sum, saturation to 16 bits
 DAC register           1       drives dac_i and dac_q
-Total                  19      three spare stages against the limit of 22
+Total                  20      two spare stages against the limit of 22
 =====================  ======  ==============================================
 
 While no channel is live, dac_i and dac_q are 0.
@@ -302,10 +304,10 @@ channel c rotates it by the mixer angle of the same accumulator value:
 
 so r is an 18-bit complex sequence at the clk_core rate. The loop from the
 accumulator through the tone path, the PHY, the cable and back to the mixer is
-therefore fixed. A tone leaves the DAC pins 19 cycles after its accumulator
+therefore fixed. A tone leaves the DAC pins 20 cycles after its accumulator
 value, so for a loop of L cycles from the DAC pins to the ADC pin register the
-tone returns with the phase acc(T) - FREQ x (19 + L). Software cancels it with
-DELAY = -FREQ x (19 + L), modulo 2\ :sup:`32`, plus any phase offset of the
+tone returns with the phase acc(T) - FREQ x (20 + L). Software cancels it with
+DELAY = -FREQ x (20 + L), modulo 2\ :sup:`32`, plus any phase offset of the
 resonator that it wants removed.
 
 4.2 CIC decimator
@@ -321,9 +323,28 @@ modular arithmetic. Its output is exactly
 
 where h\ :sub:`cic` are the coefficients of (1 + z\ :sup:`-1` + ... + z\
 :sup:`-7`)\ :sup:`4` (1, 4, 10, 20, 35, 56, 84, 120, 161, 204, 246, 284, 315,
-336, 344, then the same in reverse), whose sum is 4,096. The integrators may
-split their adders into registered halves, provided the decimated values are
-exactly these.
+336, 344, then the same in reverse), whose sum is 4,096.
+
+Each 30-bit integrator is split into a lower and an upper 15-bit half, so that
+no carry loop is longer than 15 bits. The lower halves add at the sample rate
+and register their carries; every upper half adds one cycle later, with the
+registered carry of its own lower half and the upper half of the stage before
+it. The input's top three bits, 17 to 15, are registered once to match, and
+their sign is extended to the upper half's 15 bits after that register. After edge n the lower halves hold W(n) modulo 2\ :sup:`15` and the
+upper halves W(n - 1) divided by 2\ :sup:`15`, so the last integrator's
+whole value W\ :sub:`4`\ (n - 1) is its upper half beside its lower half
+delayed by one register. The decimation register takes that realigned value
+one edge later than an unsplit integrator would, at edge 8m + 31 for
+r(8m + 7), and the output register still takes it at edge 8m + 36, so the
+combs see the same values at the same edges and the receive path's latency is
+unchanged. The reset clears both halves, their carries and the registered
+input bits, and sits on no carry path. The realigning register has no reset
+and holds 0 from the second reset edge. Because the upper halves clear one
+edge after the lower halves would in an unsplit integrator, the first comb
+sample after a core reset whose first edge falls at T = 5 or 6 modulo 8
+differs from an unsplit integrator's. The combs are not reset, so c(m) is
+exact from m = 1 after a core reset in both, and the holdoff of section 5.3
+covers those samples.
 
 4.3 Half-band filters
 ---------------------
@@ -580,6 +601,13 @@ Framer and registers       band, east of 250 um  framer, AHB-Lite slave, staging
                                                  configuration transfer
 =========================  ====================  ==============================================
 
+The layout holds two of these places as regions: the AHB-Lite slave and its
+staging registers in the east band, and the core reset synchronizer and the
+clock dividers at the clock pin. The other units are placed by the
+timing-driven placer, which draws them away from this table (the tone path
+east of the decimation chain, for example), so the table gives the plan and
+not the layout.
+
 9.2 Macro rows
 --------------
 
@@ -643,6 +671,32 @@ from the sign-off crossing search on the first routed layout: the scan bypass
 selects of the resets became kit cells, and the framer's drain condition reads
 its valid register instead of the pin-gated output. After the freeze an RTL
 change needs a reason from a report, a review finding or a failing test.
+
+The changes after the freeze are listed below.
+
+=========================  ===================================================
+Unit                       Change and reason
+=========================  ===================================================
+CIC integrators            carries split into registered 15-bit halves, the
+                           upper halves one cycle late and realigned at the
+                           decimation register (section 4.2); receive path
+                           latency and decimated outputs from c(1) after a
+                           core reset unchanged. Reason: trials x4
+                           and x5 (Routing and Sign-off Runs,
+                           section 1), in which a synthesis that drew its
+                           operators afresh missed setup by 41 ps after
+                           routing on the integrators' 30-bit carry loops,
+                           so that the closure of run r7 rested on replaying
+                           the operator choices of run r6.
+Tone adder                 pipelined: the masked tones are registered beside
+                           the adder before the sum and saturation, so the
+                           wires from the three channels' regions end in a
+                           register of their own; tone latency 19 to 20
+                           cycles (section 3.3). Reason: the worst setup
+                           path of sign-off runs s6 to s8 at SS, +10.4 ps,
+                           ran from a tone CORDIC's output through the mask,
+                           the three-input sum and the saturation.
+=========================  ===================================================
 
 The outline that the starting utilization of 63% gives at the freeze is fixed
 as follows.

@@ -1,6 +1,6 @@
 // ============================================================================
 // ddc_tone_sum.sv
-// Tone adder with live mask and saturation
+// Tone adder with live mask and saturation, two register stages
 // ============================================================================
 
 module ddc_tone_sum #(
@@ -20,6 +20,8 @@ module ddc_tone_sum #(
 
   logic [CHANNELS-1:0] live_pipe [TONE_LATENCY];
   logic [CHANNELS-1:0] live_mask;
+  logic [CHANNELS-1:0][17:0] masked_i;
+  logic [CHANNELS-1:0][17:0] masked_q;
   logic [20:0]         total_i;
   logic [20:0]         total_q;
 
@@ -40,15 +42,22 @@ module ddc_tone_sum #(
   // Reset acts through the mask, which keeps it off the adder path
   assign live_mask = live_pipe[TONE_LATENCY-1] & ~{CHANNELS{rst}};
 
-  // Exact sum of the live tones
+  // Stage 1: the masked tones, registered beside the adder, so that the
+  // wires from the channels' regions end in a register of their own
+  always_ff @(posedge clk) begin
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      masked_i[channel] <= live_mask[channel] ? tone_i[channel] : 18'd0;
+      masked_q[channel] <= live_mask[channel] ? tone_q[channel] : 18'd0;
+    end
+  end
+
+  // Exact sum of the masked tones
   always_comb begin
     total_i = '0;
     total_q = '0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
-      if (live_mask[channel]) begin
-        total_i = total_i + 21'(signed'(tone_i[channel]));
-        total_q = total_q + 21'(signed'(tone_q[channel]));
-      end
+      total_i = total_i + 21'(signed'(masked_i[channel]));
+      total_q = total_q + 21'(signed'(masked_q[channel]));
     end
   end
 
@@ -60,6 +69,7 @@ module ddc_tone_sum #(
     return value[20] ? 16'h8000 : 16'h7fff;
   endfunction
 
+  // Stage 2: sum and saturation
   always_ff @(posedge clk) begin
     sum_i <= saturate(total_i);
     sum_q <= saturate(total_q);
