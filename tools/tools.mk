@@ -25,16 +25,11 @@ SYNTH_KEEP_MODULES ?= ddc_conv_if ddc_tone_sum ddc_regs ddc_cfg_xfer ddc_framer 
                       ddc_phase_acc ddc_cordic ddc_cic_integ ddc_cic_comb \
                       ddc_halfband ddc_fir ddc_trigger ddc_capture
 
-# Operator choices of the synthesis of run r6, written by synth-choices below
-# and read by every synthesis of the flow and of the equivalence check
-SYNTH_CHOICES     := $(TOOLS_DIR)synth_choices.txt
-SYNTH_LIKE        ?= $(SYNTH_CHOICES)
 SYNTH_KEEP_SUMS   ?= 1
-SYNTH_CHOICES_OUT ?=
 
 # Arguments: netlist folder, report folder, constraint file, RTL files
 define run_synthesis
-	SYNTH_LIKE=$(SYNTH_LIKE) SYNTH_KEEP_SUMS=$(SYNTH_KEEP_SUMS) SYNTH_CHOICES_OUT=$(SYNTH_CHOICES_OUT) \
+	SYNTH_KEEP_SUMS=$(SYNTH_KEEP_SUMS) \
 	DESIGN_NAME=$(DESIGN) SYNTH_DIR=$(1) SYNTH_REPORT_DIR=$(2) SYNTH_SDC=$(3) \
 	SYNTH_RTL_FILES="$(4)" CHANNELS=$(CHANNELS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	NUM_CORES=$(TOOL_THREADS) SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \
@@ -70,7 +65,7 @@ endef
 define run_equivalence
 	cd $(1) && case $(3) in \
 	inputs) \
-	    SYNTH_LIKE=$(SYNTH_LIKE) SYNTH_KEEP_SUMS=$(SYNTH_KEEP_SUMS) \
+	    SYNTH_KEEP_SUMS=$(SYNTH_KEEP_SUMS) \
 	    DESIGN_NAME=$(DESIGN) SYNTH_DIR=$(1)/inputs/synthesis SYNTH_REPORT_DIR=$(1)/synthesis \
 	    SYNTH_SDC=$(FUNC_SDC) SYNTH_RTL_FILES="$(2)" CHANNELS=$(CHANNELS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	    NUM_CORES=$(TOOL_THREADS) SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \
