@@ -53,8 +53,8 @@ SDC_FILES     := $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
 # folder outlives each checkout and file dates say nothing.
 content_key    = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
 
-SYNTH_KEY     := $(call content_key,$(RTL_FILES) $(SDC_FILES) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk $(SYNTH_LIKE) $(PROJECT_DIR)/flow/unit_cells.tcl,$(CHANNELS) $(SYNTH_EFFORT) $(SYNTH_KEEP_MODULES))
-FLOORPLAN_KEY := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,config.mk scan_common.tcl macro_rows.tcl outline.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl save_floorplan.tcl),$(SYNTH_KEY))
+SYNTH_KEY     := $(call content_key,$(RTL_FILES) $(SDC_FILES) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk $(PROJECT_DIR)/flow/unit_cells.tcl,$(CHANNELS) $(SYNTH_EFFORT) $(SYNTH_KEEP_MODULES))
+FLOORPLAN_KEY := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,config.mk scan_common.tcl macro_rows.tcl outline.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl save_floorplan.tcl regions.tcl),$(SYNTH_KEY))
 PLACE_KEY     := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,pins.tcl scan_stitch.tcl place_repair.tcl save_place.tcl),$(FLOORPLAN_KEY))
 CTS_KEY       := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,cts_timing.tcl cts/clock_trees.tcl cts/clock_report.tcl),$(PLACE_KEY))
 ROUTE_KEY     := $(call content_key,$(PROJECT_DIR)/flow/config.mk,$(CTS_KEY))
@@ -71,7 +71,7 @@ LAYOUT_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
                  NUM_CORES=$(TOOL_THREADS) $(LAYOUT_FLOW_ARGS)
 
-.PHONY: all synth synth-choices floorplan place cts route eco final audit audit-final check picture picture-final clean cases
+.PHONY: all synth floorplan place cts route eco final audit audit-final check picture picture-final picture-units clean cases
 
 all: place
 
@@ -91,16 +91,6 @@ $(STAMP_DIR)/synth.$(SYNTH_KEY):
 	UNIT_REPORT=$(SYNTH_DIR)/unit_cells.rst \
 	$(call run_layout_script,$(PROJECT_DIR)/flow/unit_cells.tcl,$(SYNTH_DIR)/unit_cells.log)
 	touch $@
-
-# The operator choices that every synthesis reads (tools/synth_choices.txt):
-# those of a synthesis without the kept half-band sums and without choices,
-# which gives the netlist of run r6 byte for byte.
-synth-choices: SYNTH_KEEP_SUMS := 0
-synth-choices: SYNTH_LIKE :=
-synth-choices: SYNTH_CHOICES_OUT := $(SYNTH_CHOICES)
-synth-choices:
-	mkdir -p $(BUILD_DIR)/synth_choices
-	$(call run_synthesis,$(BUILD_DIR)/synth_choices,$(BUILD_DIR)/synth_choices,$(FUNC_SDC),$(RTL_FILES))
 
 # ----------------------------------------------------------------------------
 # Floorplan, placement, clock tree and routing
@@ -247,6 +237,12 @@ picture-final: final
 	DEF_FILE=$(FINAL_DIR)/$(DESIGN).final.def IMAGE_FILE=$(BUILD_DIR)/final.png \
 	openroad -no_init -exit $(PROJECT_DIR)/flow/picture.tcl > $(BUILD_DIR)/picture_final.log 2>&1
 	convert $(BUILD_DIR)/final.png -colors 16 -strip $(BUILD_DIR)/final.small.png
+
+# Units in colour and the macros outlined, from the final DEF
+picture-units: final
+	python3 $(PROJECT_DIR)/flow/unit_picture.py $(FINAL_DIR)/$(DESIGN).final.def $(BUILD_DIR)/final_units.png \
+	    $(CELL_LEF_FILES) $(SRAM_LEF_FILES)
+	convert $(BUILD_DIR)/final_units.png -colors 16 -strip $(BUILD_DIR)/final_units.small.png
 
 clean:
 	rm -rf $(BUILD_DIR)

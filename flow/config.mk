@@ -56,6 +56,10 @@ export DDC_PIN_CHANNEL        = 5.0
 export DDC_FIR_WEST           = 176.0
 export DDC_FIR_EAST           = 220.0
 export DDC_TAP_DISTANCE       = 25
+export DDC_REGS_WEST          = 250.0
+export DDC_PORT_STRIP         = 4.0
+export DDC_CLKGEN_SIZE        = 30.0
+export DDC_CLKGEN_OFFSET      = 8.0
 
 export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_swap.tcl
@@ -79,6 +83,7 @@ export DDC_CLOCK_SOURCES      = clk_core clk_core hclk hclk \
 
 # Reset synchronizers and synchronizer first stages stay plain flops
 export DDC_SCAN_EXCLUDE       = *u_reset_sync.* *sync_stage1*
+export DDC_SCAN_LAST          = u_clkgen.divider2* u_clkgen.divider4*
 
 # ----------------------------------------------------------------------------
 # Pins and routing layers

@@ -1,6 +1,8 @@
 # ============================================================================
 # save_floorplan.tcl
-# Floorplan database as DEF
+# Register file region and floorplan database as DEF
 # ============================================================================
+
+source [file join [file dirname [info script]] regions.tcl]
 
 write_def $::env(RESULTS_DIR)/2_floorplan.def

@@ -82,19 +82,29 @@ foreach inst $cluster {
     replace_cell [get_cells [$inst getName]] $master
 }
 
-# Scan and other far loads of the divider outputs get their own buffer, so
-# that each divider drives only its own cluster.
-foreach flop $divider_flops {
+# Scan and other loads outside the cluster, of the dividers and of every
+# cell between them and the muxes, get their own buffer, so that the divider
+# path drives only its own cluster. With the clock generator in its region,
+# the time base stood beside the divider path and loaded the inverter ahead
+# of the clk_div4 mux with 16 fF, which made the divided trees 45 ps later.
+foreach inst $cluster {
+    if {$inst in $clock_muxes} {
+        continue
+    }
+    set net [output_net $inst]
+    if {$net eq "" || $net eq "NULL"} {
+        continue
+    }
     set far_pins {}
-    foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+    foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [$iterm getInst] ni $cluster} {
             lappend far_pins [sta_pin $iterm]
         }
     }
     if {[llength $far_pins]} {
-        lassign [$flop getLocation] flop_x flop_y
+        lassign [$inst getLocation] inst_x inst_y
         insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $far_pins \
-            -location [list [microns $flop_x] [expr {[microns $flop_y] + 0.3}]] \
+            -location [list [microns $inst_x] [expr {[microns $inst_y] + 0.3}]] \
             -buffer_name divider_fanout -net_name divider_fanout
     }
 }
