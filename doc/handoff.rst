@@ -204,6 +204,62 @@ LEF with adc_clk moved to M5 and a taller SIZE failed the size and pin checks,
 and an SS view without the merged clk_div4_out arcs failed the clock-to-output
 check and the top link.
 
+4.1 Integration Timing
+----------------------
+
+``make check-integration`` times the ports of each view as the SoC sees them.
+A test top holds the partition as instance ENGINE, with every pin wired to a
+top port, and reads the LEF and the Liberty view of one corner, in a session
+of its own per corner. clk_core and hclk are declared on the top ports, and
+the other clocks and the budgets are listed in the table below.
+
+=============  =========================================  ====================
+Ports          Clock of the budget                        Input and output
+                                                          delay
+=============  =========================================  ====================
+adc_*, dac_*   adc_clk, clk_core forwarded on             290 ps
+               ENGINE/adc_clk
+frame_*        FRAME_CLOCK, clk_core divided by 4 on      1.3 ns, with the
+               ENGINE/clk_div4_out                        lines of section 5
+ahb_*          hclk with the view's hclk insertion        2.0 ns
+=============  =========================================  ====================
+
+Every minimum delay is zero. The inputs are driven by BUFx2_ASAP7_75t_R of the
+view's corner, and the loads are those of the Sighnaghi-DDC Engine
+Integration, section 3. The setup uncertainties are the partition's, with 86 ps
+between clk_core and FRAME_CLOCK, and hclk is asynchronous to the others.
+hclk is not forwarded, so the AHB budgets count from a copy of hclk whose
+source latency is the insertion given by the view's clock tree arcs. In a
+trial session with the AHB budgets on hclk at the pin, the AHB inputs failed
+hold by 74.6 ps at SS, 67.2 ps at TT and 66.3 ps at FF, so the SoC must
+balance its hclk against that insertion or hold the AHB inputs that much
+longer. The check fails on a negative slack, on a port without a setup or a
+hold path, on a missing view and on any error or warning of the timer.
+ahb_htrans[0] has no arcs and is left out, and the reset, scan and clock
+ports are not timed.
+
+The worst slacks of each port group are given in the table below, run on the
+views of run r7, working tree on top of 98325d2. The hclk insertion read from
+the views was 142.7 to 178.5 ps at SS, 111.4 to 139.1 ps at TT and 94.3 to
+119.0 ps at FF.
+
+==============  =====  ======  ======  ======  ======  ======  ======
+Port group      Ports  Setup   Setup   Setup   Hold    Hold    Hold
+                       SS      TT      FF      SS      TT      FF
+==============  =====  ======  ======  ======  ======  ======  ======
+ADC inputs      32     184.9   258.6   298.6   56.4    37.4    22.6
+DAC outputs     32     237.3   294.7   326.2   106.2   69.5    48.2
+frame inputs    1      628.9   891.2   1034.0  152.2   101.5   72.5
+frame outputs   66     936.3   1125.3  1230.1  156.1   104.7   75.9
+AHB inputs      51     860.6   1193.6  1381.2  68.2    44.2    28.0
+AHB outputs     34     1519.7  1636.3  1702.8  137.8   92.5    65.9
+==============  =====  ======  ======  ======  ======  ======  ======
+
+``make check-integration-bad`` runs the same sessions without the multicycle
+lines, and passes only if the check then fails on the frame ports. On the
+views of run r7 frame_ready and the frame outputs failed setup at every
+corner, with the figures of section 5, and every other group passed.
+
 5 Limits
 ========
 
@@ -222,14 +278,9 @@ check and the top link.
   are handed over for the SoC's own test timing.
 * The frame ports are registered on clk_div4 inside the partition, but
   their arcs are related to clk_core, the only clock pin. At the SoC they
-  then look like single-cycle clk_core paths. On a top that holds the SS
-  view of run r7, with 1.3 ns of input and output delay on the frame clock,
-  frame_ready failed by 1.39 ns and frame_data[0] by 0.90 ns. The SoC
-  times these ports with a multicycle of four clk_core cycles, and three
-  for hold, as in the lines below. With them frame_ready passed by 0.76 ns
-  and frame_data[0] by 1.24 ns, and their hold slacks of 1.43 and 1.57 ns
-  stayed as they were. These figures come from one OpenSTA session run by
-  hand, which no make target repeats::
+  then look like single-cycle clk_core paths, so the SoC times them with a
+  multicycle of four clk_core cycles, and three for hold, as in the lines
+  below::
 
       set_multicycle_path -setup -start 4 -from [get_clocks clk_core] \
           -to [get_clocks FRAME_CLOCK] -through [get_pins ENGINE/frame_*]
@@ -245,7 +296,22 @@ check and the top link.
   follow from the clock relation of the specification (Sighnaghi-DDC Engine
   Specification, section 2.3): every rising edge of clk_div4 falls on a
   rising edge of clk_core, one in four, and the frame registers launch and
-  capture on clk_div4 alone.
+  capture on clk_div4 alone. ``make check-integration`` applies these lines
+  with 1.3 ns of input and output delay on FRAME_CLOCK (section 4.1). Run on
+  the views of run r7, working tree on top of 98325d2, it gave frame_ready
+  628.9 ps of setup slack at SS and the frame outputs 936.3 ps, with hold
+  slacks of 152.2 and 156.1 ps. Without the lines frame_ready failed setup
+  by 1,513.1, 1,250.8 and 1,108.0 ps at SS, TT and FF, and the frame outputs
+  by 1,205.7, 1,016.7 and 911.9 ps.
+
+  The views could carry the divided clock instead. Copies of the r7 views
+  whose frame-port arcs were related to clk_div4_out, each shifted by that
+  pin's delay at a 20 ps edge and a 10 fF load, passed the same check at
+  every corner without the multicycle lines, with frame slacks within a few
+  tens of ps of those above. The views keep the clk_core arcs and the lines,
+  because an arc related to an output pin is not standard Liberty (OpenSTA
+  warns once per arc, 134 a view) and the shifted arcs hold only at the load
+  on clk_div4_out that they assume.
 * The writer puts early times into the timing groups that hold an sdf_cond
   and late times into those without one. A timer that ignores sdf_cond sees
   two arcs between the same pins, and must be confirmed to take the late
