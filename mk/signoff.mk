@@ -6,7 +6,7 @@
 SIGNOFF_OUT  := build/signoff/$(DESIGN)
 SIGNOFF_JOBS := 8
 SIGNOFF_OWN  := check-clocks check-crossings check-slvt check-util check-scan check-reset check-xprop \
-                check-survivors check-hresetn-release check-views
+                check-survivors check-hresetn-release equivalence check-views check-integration
 
 # The layout checks judge the routed layout only
 FINAL_CHECK_ARGS := CHECK_STAGE=final SCAN_DEF=$(BUILD_DIR)/final/$(DESIGN).final.def
