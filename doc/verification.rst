@@ -73,10 +73,20 @@ from this reference are listed below.
 =====================  ======================================================
 Check                  Rule
 =====================  ======================================================
-DAC                    Every cycle after the core reset, dac(T + 19) is the
+DAC                    Every cycle after the core reset, dac(T + 20) is the
                        saturated sum of the live tones. A channel whose
                        effective enable the bench cannot know is allowed
-                       either way (section 6 below).
+                       either way (section 6 below). The tone latency of 20
+                       cycles is one constant of the bench, and the measured
+                       figure must equal it, within the limit of 22.
+Tone mask              Where a tone enters or leaves the sum at an apply
+                       edge and no channel is in doubt, the DAC changes at
+                       exactly dac(T\ :sub:`a` + 21). The full-scale run
+                       must see at least CHANNELS + 3 such changes.
+Holdoff end            With THRESH 0 and the baseline far off, every armed
+                       sample hits, so the first record after a restart or a
+                       core reset must trigger at k\ :sub:`0` + PRE and
+                       holds the samples from k\ :sub:`0` on.
 Record header          The channel, PRE_PAIRS and WORDS agree with RECORD,
                        the trigger sample hits and is the first armed hit,
                        and CHANGED agrees with the applies of the channel.
@@ -91,6 +101,7 @@ AHB-Lite answers       Each transfer is answered OKAY or ERROR as the
 Reset sequence         clk_div4_out stays low in reset, its first edge comes
                        within 8 cycles of the release, the release falls on
                        its 8th edge, its phase follows T, and the DAC is 0
+                       from the first clk_core edge after rst_core_n falls
                        until then.
 adc_clk                adc_clk follows clk_core in every cycle.
 =====================  ======================================================
@@ -125,17 +136,21 @@ Run                                                 Content                     
                                                     at their minimum lengths, random AHB-Lite traffic
                                                     during reset
 ``test=enable +seed=8``                             disable during readout and post-trigger capture,     R5, S3, S4
-                                                    apply during capture (CHANGED) and while frozen
+                                                    apply during capture (CHANGED) and while frozen,
+                                                    channel 1 stopped for 3,000 cycles and restarted,
+                                                    its first record checked from k\ :sub:`0`
 ``test=ahb_reset_apply +seed=9``                    hresetn in each of 24 cycles of an apply             R6, S2
-``test=core_reset +seed=10``                        core reset in mid-record with the next record        S6
-                                                    checked, apply pending through a reset, a reset in
-                                                    each cycle of a handshake, a core reset in scan
-                                                    mode
+``test=core_reset +seed=10``                        core reset in mid-record with the DAC live and the   S6
+                                                    first record of channel 0 checked from k\ :sub:`0`,
+                                                    apply pending through a reset, a reset in each
+                                                    cycle of a handshake, a core reset in scan mode
 ``test=ahb +seed=11``                               reset values, named bits, ERROR answers, busy        S1
                                                     refusal, back-to-back transfers, hresetn in
                                                     mid-traffic
-``test=fullscale +seed=12``                         sums clipped at both rails, every FIR saturated      R9
-                                                    inside records, saturated distances
+``test=fullscale +seed=12``                         tones entering and leaving the sum one at a time     R9
+                                                    and together at apply edges, sums clipped at both
+                                                    rails, every FIR saturated inside records,
+                                                    saturated distances
 ==================================================  ===================================================  ==============
 
 Findings R3, R4, R8 and S5 concern the clock trees, the floorplan and the
@@ -145,7 +160,7 @@ clk_div4_out follow their clocks.
 
 In the core reset run, the scan-mode part holds a word of channel 0 on the
 frame port, switches scan_mode at an instant at which every clock is low, and
-pulses rst_core_n. From the second clk_core edge after the pin falls,
+pulses rst_core_n. From the first clk_core edge after the pin falls,
 frame_valid and the DAC must stay 0, through the reset and for 200 cycles
 after it, since the reset disables every channel and abandons every record.
 The run then leaves scan mode with the reset held and goes through the
@@ -155,72 +170,60 @@ ordinary reset sequence.
 =========
 
 The bench prints the three figures of the specification (section 8). The
-sign-off command takes them from the workload run. On commit 8a52654 every run
-that prints a figure gave the same value, as listed below.
+sign-off command takes them from the workload run. In bench run b1 (the
+working tree on top of commit 98325d2) every run that prints a figure gave the
+same value, as listed below.
 
 =========================  =====  =====  ==========================================
 Figure                     Value  Limit  Runs that print it
 =========================  =====  =====  ==========================================
 output_interval_cycles     64     64     all but the case fullscale and
                                          ahb_reset_apply runs, which take no record
-tone_latency_cycles        19     22     all twelve
+tone_latency_cycles        20     22     all twelve
 divider_align_cycles       2      8      all twelve
 =========================  =====  =====  ==========================================
 
 4 Coverage and Mutants
 ======================
 
-The sign-off command ran the bench, coverage and mutant checks on commit
-8a52654, one after the other, with 4 cores. Its report lines are given
-below.
+Bench run b1 is the sign-off command's design, bench, coverage and mutant
+checks on the working tree on top of commit 98325d2, which holds the split
+CIC integrators and the pipelined tone adder, run one after the other with 4
+cores. Its report lines are given below.
 
 ::
 
-    PASS  bench        16 of 16 items passed, 36 s
-    figures: bench_divider_align_cycles=2 bench_tone_latency_cycles=19 bench_output_interval_cycles=64
-    PASS  coverage     3 of 3 items passed, 59 s
+    PASS  design       14 of 14 items passed, 27 s
+    PASS  bench        16 of 16 items passed, 122 s
+    PASS  coverage     3 of 3 items passed, 123 s
             note: 22 points in constant functions, or in code that constants switch off, are not counted
-    PASS  mutants      2 of 2 items passed, 451 s
+    PASS  mutants      2 of 2 items passed, 481 s
             note: survivors were not tried for differences that no output uses: the design is too large
             note: survivor 2 (all): rtl/ddc_regs.sv:103: ...
-            note: survivor 17 (all): rtl/ddc_channel.sv:136: ...
+            note: survivor 18 (all): rtl/ddc_channel.sv:136: ...
             note: survivor 94 (control): rtl/ddc_channel.sv:104: ...
             note: survivor 106 (control): rtl/ddc_fir.sv:131: ...
+    figures: bench_divider_align_cycles=2 bench_tone_latency_cycles=20 bench_output_interval_cycles=64
 
-The items behind these lines are listed below, together with the mutant check
-of the bench before commit 8a52654. Both mutant checks drew the same 50
-mutants.
+The items behind these lines are listed below, beside those of the whole
+sign-off run s4 on the frozen RTL (commit 72469d6, runs/signoff_s4.rst).
 
 ======================  ========================  ========================  =====
-Item                    Before commit 8a52654     Commit 8a52654            Bar
+Item                    Run s4                    Bench run b1              Bar
 ======================  ========================  ========================  =====
-coverage, lines         not run                   100% (625 of 625)         90%
-coverage, branches      not run                   99.7% (287 of 288)        90%
-mutants, all            26 of 30 caught (86.7%)   28 of 30 caught (93.3%)   85%
+coverage, lines         100% (621 of 621)         100% (640 of 640)         90%
+coverage, branches      99.6% (279 of 280)        99.6% (281 of 282)        90%
+mutants, all            28 of 30 caught (93.3%)   28 of 30 caught (93.3%)   85%
 mutants, control        18 of 20 caught (90%)     18 of 20 caught (90%)     70%
+gate-level simulation   24 of 24 items passed     not run                   pass
 ======================  ========================  ========================  =====
 
-The one branch not reached is the else arm at line 119 of the framer.
+The branch not reached in both runs is the else arm at line 123 of the
+framer. The mutant check of the bench before commit 8a52654 had caught 26 of
+30 and 18 of 20 mutants of that commit's draw.
 
-The whole sign-off run s4 on the frozen RTL (commit 72469d6) drew its mutants
-again and gave the figures below (runs/signoff_s4.rst).
-
-======================  ========================  =====
-Item                    Run s4                    Bar
-======================  ========================  =====
-coverage, lines         100% (621 of 621)         90%
-coverage, branches      99.6% (279 of 280)        90%
-mutants, all            28 of 30 caught (93.3%)   85%
-mutants, control        18 of 20 caught (90%)     70%
-gate-level simulation   24 of 24 items passed     pass
-======================  ========================  =====
-
-The branch not reached is the same else arm, now at line 123 of the framer.
-The four survivors of s4, numbered 1, 18, 94 and 106 in that draw, are the
-same four changes as survivors 2, 17, 94 and 106 below.
-
-The twelve runs took 13.8 s of simulation together, against the limit of
-40 s.
+The twelve runs of b1 took 17.5 s of simulation together, against the limit
+of 40 s.
 
 5 Surviving Mutants
 ===================
@@ -255,8 +258,29 @@ No.   Place                       Change                             Answer
 
 The sign-off runs s4 to s7 drew the mutants again, and four of them survived.
 In that draw they are numbered 1, 18, 94 and 106, and they are the same
-changes as survivors 2, 17, 94 and 106 above. The rest of this section uses
-the numbers of that draw.
+changes as survivors 2, 17, 94 and 106 above.
+
+Bench run b1, on the split CIC integrators and the pipelined tone adder, drew
+again, and the draw moved in the integrators. The changes are listed below.
+The four survivors are the same changes as in s4, now numbered 2, 18, 94 and
+106. The rest of this section uses the numbers of b1.
+
+==================  ======================================================  ==========
+Mutant              Change                                                  Verdict
+==================  ======================================================  ==========
+0 of b1 (new)       ddc_cic_integ.sv line 77, bit 8 of the lower-half sum   caught
+                    inverted in the carry register of channel 0
+29 of b1 (new)      ddc_cic_integ.sv line 60, the sign bit of channel 0's   caught
+                    mixer output inverted where it enters the register of
+                    the input's upper half
+16 of s4            ddc_cic_integ.sv line 31, hold_load inverted, no        caught in
+                    longer drawn                                            s4
+29 of s4            ddc_cordic.sv line 156, bit 12 of the tone rotator      caught in
+                    output of channel 0 stuck at 1, no longer drawn         s4
+0 to 15 of s4       the same changes, numbered 1 to 16 in b1                as in s4
+104                 the same change, the hold load of the integrators now   caught
+                    at line 100
+==================  ======================================================  ==========
 
 Survivor 18 changes only the clock of a stopped channel's combs and first
 half-band filter. A stopped channel neither triggers nor writes its history,
@@ -264,6 +288,10 @@ and its tone comes from the ungated clk_core path. When it starts again, the
 holdoff of 32 output samples (2,048 cycles) refills the CIC, half-band and
 FIR histories from new samples before any output is used, and the filters
 remember no more than about 1,400 cycles. The change is one of power only.
+The enable run stops channel 1, the channel of the mutant, for 3,000 cycles
+and restarts it with THRESH 0 and the baseline far off, so that its first
+record holds the samples from k\ :sub:`0` on and compares them with the
+reference. The mutant passes that run, as the argument above expects.
 
 Survivor 94 sets the idle count to 27 instead of 31 in a core reset. The
 clk_core gate is open while the count is below 24, so both values keep it
@@ -284,13 +312,13 @@ both versions hold the same value. The full-scale run now compares saturated
 FIR outputs of every channel in records (87 samples), as the survivor's note
 asked, but this does not reach the mutant.
 
-Survivor 1 changes the mask of RECORD only where the register forward tests
+Survivor 2 changes the mask of RECORD only where the register forward tests
 whether a written word has any writable bit. In the mutated netlist the
 changed case match feeds that test alone, and both masks are non-zero.
 
 The sign-off command does not try survivors of a design of this size for
 differences that no output uses. ``make check-survivors`` therefore proves
-the claims for survivors 1, 94 and 106 from committed files, and that for
+the claims for survivors 2, 94 and 106 from committed files, and that for
 survivor 18 in part, and ``make check-survivors-bad`` runs
 each proof on a bad twin, a copy with a change that the design can show. For
 each survivor a script in checks/survivors/ writes its copy of the one
@@ -300,15 +328,15 @@ for anything else, such as a failed proof, a missing tool, an error or a
 time-out (300 s a proof). Run on its bad twin, it exits with 1 for a
 counterexample. The first target passes only if every
 proof passes, and the second only if every bad twin gives a counterexample.
-With at most 4 threads the first target took 9 s and the second 20 s. The
-proofs are listed below.
+With at most 4 threads the first target took 10 s and the second 21 s on the
+RTL of bench run b1. The proofs are listed below.
 
 ========  =====================================  ======  =======  ============================================
 Survivor  Proof                                  Time    Result   Bad twin
 ========  =====================================  ======  =======  ============================================
-1         synthesized copy of ddc_regs, equal    1 s     proved   forward mask of RECORD 0, a difference at
+2         synthesized copy of ddc_regs, equal    2 s     proved   forward mask of RECORD 0, a difference at
           to the original and to the mutated     and              ahb_hrdata[22] in a trace of 12 cycles,
-          RTL from reset, 1,029 points each      1 s              found in 12 s
+          RTL from reset, 1,029 points each      1 s              found in 13 s
 18        clk_div2 gate cell enables of two      1 s     proved   gate without the effective enable, a
           copies of ddc_channel, differing               in part  counterexample 2 cycles after the reset
           only while the channel is stopped
@@ -321,7 +349,7 @@ Survivor  Proof                                  Time    Result   Bad twin
           ddc_channel under those FIR outputs                     counterexample after 1 cycle
 ========  =====================================  ======  =======  ============================================
 
-Survivor 1 is proved with the equivalence checker. It takes only a netlist
+Survivor 2 is proved with the equivalence checker. It takes only a netlist
 as the candidate, so synthesis builds the mutated ddc_regs at three channels,
 and the netlist is proved equal both to the original RTL and to the mutated
 RTL. Each link starts from a reset of four hclk cycles, holds scan_en and
@@ -384,8 +412,8 @@ survivor 18 above and are not proved.
 
 Each new check was seen to fail on a bad input, as listed below. The mutants
 ran in a bench built from the mutated netlist of the sign-off command's
-mutant check. Each broken copy replaced one file of the RTL or of the bench
-in a build of its own, outside the repository.
+mutant check. Each broken copy replaced files of the RTL or of the bench, or
+wrapped the engine, in a build of its own, outside the repository.
 
 =====================================  ======================================  ===========================================
 Check                                  Bad input                               Result
@@ -401,6 +429,17 @@ saturated FIR outputs in records       FIR output truncated, not saturated     `
 next record after a core reset         pulses stopped after the mid-record     ``test=core_reset`` fails, no record
                                        reset, in a copy of the bench           checked after the reset
 DAC with a short clk_core drain        drain of 8 cycles                       ``test=core_reset`` fails on the DAC
+tone latency of 20 cycles              RTL of commit 98325d2, whose tone       ``test=workload`` and ``test=fullscale``
+                                       latency is 19                           fail on the DAC and with "tone latency 19
+                                                                               cycles, not 20 (limit 22)"
+DAC 0 from the first edge of a core    the engine in a wrapper whose DAC pins  ``test=core_reset`` fails, "DAC ffbd 0d74
+reset                                  clear only at the second edge           not 0 during core reset"
+tone mask at apply edges               mutant 14 of b1, a bit of the tone      ``test=fullscale`` fails on the DAC in the
+                                       adder's live mask inverted              sequence of enables and disables
+tones entering and leaving the sum     a copy of the bench without the         ``test=fullscale`` fails, 2 changes seen
+                                       enables one at a time                   where 6 are expected
+first record from the end of a         a copy of the bench that expects        ``test=enable`` fails, "triggered at
+holdoff                                k\ :sub:`0` one sample later            sample 788, not 789"
 =====================================  ======================================  ===========================================
 
 6 Checks Made Loosely or Not at All

@@ -6,9 +6,9 @@
 SURVIVOR_CHECKS   := $(PROJECT_DIR)/checks/survivors
 SURVIVOR_BUILD    ?= $(PROJECT_DIR)/build/survivors
 SURVIVOR_TIMEOUT  ?= 300
-SURVIVORS         := 1 18 94 106
+SURVIVORS         := 2 18 94 106
 
-# Survivor 1 takes the commands of synthesis and of the equivalence checker
+# Survivor 2 takes the commands of synthesis and of the equivalence checker
 # from the tools folder, with the slow-corner cell libraries.
 SURVIVOR_ENV       = SURVIVOR_BUILD=$(SURVIVOR_BUILD) SURVIVOR_TIMEOUT=$(SURVIVOR_TIMEOUT) \
                      UNIT_EQUIVALENCE=$(PROJECT_DIR)/tools/unit_equivalence.sh \

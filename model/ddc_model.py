@@ -12,6 +12,7 @@ import numpy as np
 # ############################################################################
 
 CYCLES_PER_OUTPUT = 64
+TONE_LATENCY      = 20
 HISTORY_SAMPLES   = 2048
 HOLDOFF_SAMPLES   = 32
 COEFFICIENTS      = 16
@@ -381,7 +382,7 @@ def tone(timeline):
 
 
 def dac_output(tones_i, tones_q, live):
-    """dac(T + 19) from the tones and E_c(T); row c of each array is channel c."""
+    """dac(T + TONE_LATENCY), at index T, from the tones and E_c(T); row c of each array is channel c."""
     live = np.asarray(live, dtype=np.int64)
     sum_i = (np.asarray(tones_i, dtype=np.int64) * live).sum(axis=0)
     sum_q = (np.asarray(tones_q, dtype=np.int64) * live).sum(axis=0)

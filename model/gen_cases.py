@@ -24,9 +24,8 @@ import ddc_model as model
 CASE_ROOT      = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 CHANNELS       = 3
 CLOCK_MHZ      = 1400.0
-DAC_LATENCY    = 19
 LOOP_DELAY     = 40
-ACC_TO_ADC     = DAC_LATENCY + LOOP_DELAY
+ACC_TO_ADC     = model.TONE_LATENCY + LOOP_DELAY
 LOOP_GAIN      = 0.5
 WRITE_SPACING  = 24
 APPLY_SETTLE   = 192

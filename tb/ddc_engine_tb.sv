@@ -12,6 +12,8 @@ module ddc_engine_tb;
   localparam int CASE_SAMPLES = 4096;
   localparam int CASE_WRITES  = 4096;
   localparam int LOOP_DELAY   = 40;
+  localparam int TONE_LATENCY = 20;
+  localparam int TONE_LIMIT   = 22;
   localparam int MAX_ERRORS   = 40;
 
   // ==========================================================================
@@ -368,6 +370,8 @@ module ddc_engine_tb;
   int          expect_uncertain_i [32][MAX_CHANNELS];
   int          expect_uncertain_q [32][MAX_CHANNELS];
   bit          expect_alternate_valid [32];
+  bit          expect_mask_change [32];
+  logic [MAX_CHANNELS-1:0] live_previous = '0;
   int          expect_alternate_i [32];
   int          expect_alternate_q [32];
   int          dac_model_i [64];
@@ -388,6 +392,8 @@ module ddc_engine_tb;
   int          dac_checked = 0;
   int          tone_file_checked = 0;
   int          saturated_checked = 0;
+  int          mask_changes_checked = 0;
+  int          holdoff_records_checked = 0;
 
   task automatic reference_clear();
     for (int c = 0; c < MAX_CHANNELS; c++) begin
@@ -414,7 +420,9 @@ module ddc_engine_tb;
     for (int j = 0; j < 32; j++) begin
       expect_valid[j] = 1'b0;
       expect_alternate_valid[j] = 1'b0;
+      expect_mask_change[j] = 1'b0;
     end
+    live_previous = '0;
     for (int j = 0; j < 64; j++) begin
       dac_model_i[j] = 0;
       dac_model_q[j] = 0;
@@ -636,8 +644,8 @@ module ddc_engine_tb;
           if (rise) begin
             start_time_base();
           end
-        end else if (core_edges > reset_assert_edge + 1) begin
-          if (div4_level !== 1'b0) begin
+        end else if (core_edges > reset_assert_edge) begin
+          if (core_edges > reset_assert_edge + 1 && div4_level !== 1'b0) begin
             fail("clk_div4_out not low during core reset");
           end
           check_dac_idle("core reset");
@@ -830,7 +838,7 @@ module ddc_engine_tb;
   endtask
 
   // Scan mode: the divided clocks are clk_core, and every domain reset
-  // follows rst_core_n at once. From the second edge after the pin falls,
+  // follows rst_core_n at once. From the first edge after the pin falls,
   // frame_valid and the DAC stay 0, during the reset and after it, since a
   // reset disables every channel and abandons every record.
   task automatic check_scan();
@@ -838,7 +846,7 @@ module ddc_engine_tb;
     if (clk_div4_out !== 1'b1) begin
       fail("clk_div4_out does not follow clk_core high in scan mode");
     end
-    if (scan_reset_edge >= 0 && core_edges >= scan_reset_edge + 2) begin
+    if (scan_reset_edge >= 0 && core_edges > scan_reset_edge) begin
       if (frame_valid !== 1'b0) begin
         fail($sformatf("frame_valid high %0d cycles after a core reset in scan mode", core_edges - scan_reset_edge));
       end
@@ -857,6 +865,9 @@ module ddc_engine_tb;
     longint          sum_q;
     longint          alternate_i;
     longint          alternate_q;
+    longint          previous_i;
+    longint          previous_q;
+    logic [MAX_CHANNELS-1:0] live_now;
     int              uncertain;
     int              mixer_i;
     int              mixer_q;
@@ -877,8 +888,11 @@ module ddc_engine_tb;
     sum_q = 0;
     alternate_i = 0;
     alternate_q = 0;
+    previous_i = 0;
+    previous_q = 0;
+    live_now = '0;
     uncertain = 0;
-    slot = int'((t + 19) % 32);
+    slot = int'((t + TONE_LATENCY) % 32);
     for (int c = 0; c < channels; c++) begin
       if (t > 0) begin
         if (applies && apply_mask[c]) begin
@@ -903,10 +917,15 @@ module ddc_engine_tb;
       if (case_loaded && c < case_channels && t < case_cycles && !fork_active) begin
         check_tone_file(c, t);
       end
+      if (live_previous[c]) begin
+        previous_i += tone_i[c];
+        previous_q += tone_q[c];
+      end
       case (live_state(c))
         2: begin
           sum_i += tone_i[c];
           sum_q += tone_q[c];
+          live_now[c] = 1'b1;
         end
         1: begin
           expect_uncertain_i[slot][uncertain] = tone_i[c];
@@ -987,6 +1006,12 @@ module ddc_engine_tb;
     expect_q[slot] = int'(sum_q);
     expect_uncertain_count[slot] = uncertain;
     expect_alternate_valid[slot] = fork_active;
+
+    // A tone entering or leaving the sum, where the DAC shows it
+    expect_mask_change[slot] = (live_now != live_previous) && uncertain == 0 && !fork_active &&
+                               (saturate(sum_i, 16) != saturate(previous_i, 16) ||
+                                saturate(sum_q, 16) != saturate(previous_q, 16));
+    live_previous = live_now;
     expect_alternate_i[slot] = int'(alternate_i);
     expect_alternate_q[slot] = int'(alternate_q);
   endtask
@@ -1084,7 +1109,7 @@ module ddc_engine_tb;
       fork_main_ok = 1'b1;
       fork_alternate_ok = 1'b1;
       fork_outcome = 0;
-      fork_resolve_time = apply_edge + 19 + 48;
+      fork_resolve_time = apply_edge + TONE_LATENCY + 48;
       for (int c = 0; c < MAX_CHANNELS; c++) begin
         alternate[c] = active[c];
         alternate_acc[c] = acc[c];
@@ -1180,10 +1205,13 @@ module ddc_engine_tb;
                          16'(saturate(longint'(expect_alternate_q[slot]), 16)) == dac_q);
       fork_main_ok = fork_main_ok && main_match;
       fork_alternate_ok = fork_alternate_ok && alternate_match;
+    end else if (main_match && expect_mask_change[slot]) begin
+      mask_changes_checked++;
     end else if (!main_match) begin
-      fail($sformatf("DAC %0d %0d, expected %0d %0d with %0d channels in doubt", signed'(dac_i),
+      fail($sformatf("DAC %0d %0d, expected %0d %0d with %0d channels in doubt%s", signed'(dac_i),
                      signed'(dac_q), saturate(longint'(expect_i[slot]), 16),
-                     saturate(longint'(expect_q[slot]), 16), expect_uncertain_count[slot]));
+                     saturate(longint'(expect_q[slot]), 16), expect_uncertain_count[slot],
+                     expect_mask_change[slot] ? string'(", where a tone enters or leaves the sum") : string'("")));
     end
 
     if (fork_active && core_time >= fork_resolve_time) begin
@@ -1191,8 +1219,8 @@ module ddc_engine_tb;
     end
   endtask
 
-  // The expectations already queued for the next 19 samples carry both
-  // hypotheses, so the losing one is dropped from them as well.
+  // The expectations already queued for the next TONE_LATENCY samples
+  // carry both hypotheses, so the losing one is dropped from them as well.
   task automatic resolve_fork();
     fork_active = 1'b0;
     if (fork_main_ok) begin
@@ -2130,8 +2158,46 @@ module ddc_engine_tb;
 
   // Sums that clip at both rails, then saturated distances
   task automatic test_fullscale();
+    int last;
     power_on();
     write_coefficients();
+    last = channels - 1;
+
+    // Tones entering and leaving the sum at apply edges, with no record open
+    for (int c = 0; c < channels; c++) begin
+      write_channel(c, REG_FREQ, 32'h0234_5678 + 32'(c) * 32'h0111_0000);
+      write_channel(c, REG_PHASE, 32'(c) * 32'h2000_0000);
+      write_channel(c, REG_AMPL, 32'(2500 + 700 * c));
+      write_channel(c, REG_DELAY, 32'd0);
+      write_channel(c, REG_THRESH, 32'hFFFF_FFFF);
+      write_channel(c, REG_RECORD, 32'h0003_0002);
+      write_channel(c, REG_CTRL, 32'h2);
+    end
+    apply(9'((1 << channels) - 1));
+    wait_core(100);
+    for (int c = 0; c < channels; c++) begin
+      write_channel(c, REG_CTRL, 32'h1);
+      apply(9'(1 << c));
+      wait_core(100);
+    end
+    write_channel(0, REG_CTRL, 32'h0);
+    apply(9'h1);
+    wait_core(100);
+    write_channel(0, REG_CTRL, 32'h1);
+    write_channel(last, REG_CTRL, 32'h0);
+    apply(9'h1 | 9'(1 << last));
+    wait_core(100);
+    for (int c = 0; c < channels; c++) begin
+      write_channel(c, REG_CTRL, 32'h0);
+    end
+    apply(9'((1 << channels) - 1));
+    wait_core(100);
+    if (mask_changes_checked < channels + 3) begin
+      fail($sformatf("%0d tones entered or left the DAC sum where the DAC shows it, %0d expected",
+                     mask_changes_checked, channels + 3));
+    end
+
+    // Full-scale sums
     for (int c = 0; c < channels; c++) begin
       write_channel(c, REG_FREQ, 32'h0123_4567);
       write_channel(c, REG_PHASE, 32'd0);
@@ -2168,7 +2234,7 @@ module ddc_engine_tb;
       write_channel(c, REG_BASELINE, 32'h8000_8000);
       write_channel(c, REG_FREQ, 32'h0123_4567);
       write_channel(c, REG_PHASE, 32'd0);
-      write_channel(c, REG_DELAY, 32'(-59 * 32'h0123_4567) - 32'h2000_0000);
+      write_channel(c, REG_DELAY, 32'(-(TONE_LATENCY + LOOP_DELAY) * 32'h0123_4567) - 32'h2000_0000);
       write_channel(c, REG_CTRL, 32'h3);
     end
     adc_mode = ADC_LOOPBACK;
@@ -2250,6 +2316,24 @@ module ddc_engine_tb;
     if (records_changed == 0) begin
       fail("no record with CHANGED set");
     end
+
+    // Restart of a stopped channel without RELOAD, checked from its first
+    // counted sample. Channel 1 carries a surviving mutant of its clk_div2
+    // gate, which acts only while the channel is stopped.
+    write_channel(1, REG_CTRL, 32'h0);
+    apply(9'h2);
+    wait_core(3000);
+    set_hit_always(1);
+    write_channel(1, REG_CTRL, 32'h1);
+    apply(9'h2);
+    expect_record_from(1, longint'(apply_time_register) / 64 + 32, "a restart");
+    wait_record(1);
+    write_channel(1, REG_CTRL, 32'h0);
+    apply(9'h2);
+    drain();
+    if (holdoff_records_checked == 0) begin
+      fail("no record checked from the end of a holdoff");
+    end
   endtask
 
   task automatic wait_record(input int c);
@@ -2263,6 +2347,26 @@ module ddc_engine_tb;
         return;
       end
     end
+  endtask
+
+  // With THRESH 0 and the baseline far off every sample hits, so the first
+  // record after a holdoff starts at its first counted sample.
+  task automatic expect_record_from(input int c, input longint first, input string after);
+    wait_record(c);
+    if (record_channel != c) begin
+      return;
+    end
+    if (record_trigger != first + record_pre) begin
+      fail($sformatf("channel %0d: first record after %s triggered at sample %0d, not %0d", c, after,
+                     record_trigger, first + record_pre));
+    end else begin
+      holdoff_records_checked++;
+    end
+  endtask
+
+  task automatic set_hit_always(input int c);
+    write_channel(c, REG_THRESH, 32'h0);
+    write_channel(c, REG_BASELINE, 32'h4000_4000);
   endtask
 
   // A trigger that the design must take, from the reference
@@ -2367,9 +2471,17 @@ module ddc_engine_tb;
     end
     core_reset(8);
     wait_running();
+    set_hit_always(0);
     apply(9'h100 | 9'((1 << channels) - 1));
     check_staging_kept();
+    expect_record_from(0, longint'(apply_time_register) / 64 + 32, "a core reset");
     wait_next_record("the core reset in mid-record");
+    write_channel(0, REG_THRESH, 32'd40000);
+    write_channel(0, REG_BASELINE, 32'h0);
+    apply(9'h1);
+    if (holdoff_records_checked == 0) begin
+      fail("no record checked from the end of the holdoff after a core reset");
+    end
 
     // Apply written while the core is in reset
     fork
@@ -2413,7 +2525,7 @@ module ddc_engine_tb;
       wait_core(offset);
       core_reset(8);
       wait_running();
-      wait_time(64 + 19 + 60);
+      wait_time(64 + TONE_LATENCY + 60);
       wait_idle_bus();
       ahb_read(ADDR_APPLY_TIME, value);
       if (fork_outcome == 2 && value != 32'(first_edge)) begin
@@ -2722,8 +2834,15 @@ module ddc_engine_tb;
     drain();
   endtask
 
+  // The latency checks report here without fail(), which would end the run
+  // through this task again.
   task automatic finish_run();
     int total;
+    if (tone_latency >= 0 && (tone_latency != TONE_LATENCY || tone_latency > TONE_LIMIT)) begin
+      errors++;
+      $display("BENCH ERROR %t T=%0d: tone latency %0d cycles, not %0d (limit %0d)", $realtime, core_time,
+               tone_latency, TONE_LATENCY, TONE_LIMIT);
+    end
     total = errors + ahb_monitor_errors + frame_monitor_errors;
     if (align_cycles_max >= 0) begin
       $display("FIGURE divider_align_cycles %0d", align_cycles_max);
@@ -2743,6 +2862,8 @@ module ddc_engine_tb;
              test_name, reads_checked, writes_refused, ahb_monitor_refused, frame_records_abandoned);
     $display("BENCH NOTE test %s: %0d saturated samples in records, %0d scan-mode cycles", test_name,
              saturated_checked, scan_cycles);
+    $display("BENCH NOTE test %s: %0d tones entered or left the DAC sum, %0d records from a holdoff end",
+             test_name, mask_changes_checked, holdoff_records_checked);
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin

@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # ============================================================================
-# survivor_1.sh
+# survivor_2.sh
 # Register forward mask of RECORD, equal from reset
 # ============================================================================
 
 set -u
-check_name=survivor_1
+check_name=survivor_2
 source "$(dirname "$0")/common.sh"
 
 [ -n "${UNIT_EQUIVALENCE:-}" ] || give_up "UNIT_EQUIVALENCE is not set, run the check through make"
