@@ -91,3 +91,49 @@ the plan's structure are listed below.
   80,000, so the partition is built with CHANNELS = 3 (about 82,000 cells and
   30 memories). The macro rows hold 18 and 12 memories (specification,
   section 9), and the core stays at least 68 um plus the longer row.
+
+4 Review of the Loop Restructuring
+==================================
+
+The split CIC integrators and the pipelined tone adder (Sighnaghi-DDC Engine
+Specification, section 10) changed the microarchitecture of two units after
+the RTL freeze, so they were reviewed again by working concrete cases. The
+review took the requirements, the changed sections of the specification, the
+two units' RTL and their neighbours, and the reference model. It compared the
+old and the new units cycle by cycle in a scratch bench of each module and
+against the specification's formulas: about 102,000 edges in each of three
+runs with 30-bit wrap-around forced, a core reset at each of the 64 phases of
+core_count, 192 gate stops of 1 to 300 cycles reopening at any phase, and
+70,000 edges of the tone adder at 2, 3 and 5 channels with resets and
+saturation. No output at the ports was found wrong. The findings are listed
+in the table below.
+
+====  ==================================  ================================================  ========  ==================================================  ===========================================
+No.   Finding                             Failing case                                      Severity  Fix                                                 Covered by
+====  ==================================  ================================================  ========  ==================================================  ===========================================
+C1    The first comb sample after some    A core reset whose first edge falls at T = 6      low       The specification states the difference and that    holdoff of 32 output samples; bench
+      core resets differs from an         modulo 8: the integrator output after edge 4      (text)    c(m) is exact from m = 1 after a core reset         ``test=core_reset``, first record after the
+      unsplit integrator's                holds 580,812,922 in the unsplit design and its             (section 4.2).                                      reset checked from k0
+                                          value modulo 2^15 in the split one. The combs
+                                          are not reset, so c(-4) to c(-1) are unknown in
+                                          both, and c(0) lies inside the holdoff.
+C2    The tone sum register's reset has   Its reset removed, every bench run still          low       The reset is left out. The DAC register's           bench ``test=core_reset``: DAC 0 from the
+      no function                         passed; the DAC register's asynchronous clear                asynchronous clear and the live mask give 0 during  first clk_core edge after rst_core_n falls
+                                          and the masked live bits already give 0.                    reset, as before the change.
+C3    The input's upper half held 13      For any input, bits 14 to 2 of the registered     low       Only the sample's bits 17 to 15 are registered,     bench runs against the model; synthesis
+      copies of one bit                   upper half equal bit 17; with registers kept,               and their sign is extended after the register.      cell count
+                                          synthesis builds 72 duplicate flip-flops.
+C4    The specification's text on the     It called the registered input bits the sign      low       The text names bits 17 to 15 and the realigning     none needed
+      split was inexact                   extension and said every register is reset; the   (text)    register without reset (section 4.2).
+                                          realigning register has no reset and holds 0
+                                          from the second reset edge.
+C5    The bench releases rst_core_n in    The scan-mode core reset sets the pin high in     low       The release is driven a quarter period after the    bench ``test=core_reset`` in both simulators
+      the time step of a clk_core edge    the time step of an edge. The four-state                    edge, as every other bench input.
+                                          simulator then let the gated active bank see
+                                          the release early and reload ENABLE = 1 (40
+                                          errors); Verilator passed.
+====  ==================================  ================================================  ========  ==================================================  ===========================================
+
+C2 and C3 were fixed in the RTL, and C1 and C4 in the specification, before
+the layout trials from x14 on (Routing and Sign-off Runs, section 6). C5
+concerns the bench alone and was present before the change.

@@ -191,3 +191,85 @@ SLVT cells of 91,494, ``make check-util`` 63.7% utilization of the core at the
 final stage, and ``make check-scan`` shifted every chain of the routed
 netlist, 15,735 flops on 18 chains. The whole sign-off run s6 on r7 is
 recorded in runs/signoff_s6.rst.
+
+6 Closure Trials x7 to x18
+==========================
+
+Run r7 closed only because synthesis replayed the operator choices of run
+r6. The trials below first drew the operators of r7's RTL afresh, then built
+the split CIC integrators and the pipelined tone adder (Sighnaghi-DDC Engine
+Specification, section 10) with fresh draws, and then mended at placement
+what each layout showed. Each ran from synthesis to the GDS in a build folder
+of its own, on 8 threads, from the working tree on top of commit 98325d2
+(x7 to x13) or 01ff5ab (x14 to x18). Slack figures are the flow's, on the
+platform's single extraction; the placement audit is ``make audit`` on the
+placement estimate with ideal clocks, and the target is the clock tree
+stage's common insertion target. x8 to x13 hold the first form of the
+changed RTL, and x14 to x18 the form after the design review (Design Review
+of the Plan, section 4).
+
+=====  =============================  ============================  =============================================
+Run    Change                         Placement audit               Result after routing
+=====  =============================  ============================  =============================================
+x7     r7's RTL, fresh draw, sums     not read                      setup -41.0 ps at channel 2's CIC integrators
+       kept                                                         (integral_q[1][29]), tone sum -6.6 ps
+x8     split integrators, two-stage   pass, hclk +164.1 ps          setup +37.2 ps (mixer CORDIC), CIC +44.0,
+       tone adder, fresh draw                                       tone sum +54.0; 83,526 cells
+x9     as x8, sums not kept           not read                      setup +23.8 ps (tone CORDIC), CIC +28.0;
+                                                                    80,437 cells
+x10    x8 and the register file in    hclk +296.0 ps; shift mode    setup +20.0 ps; the placer moved the tone
+       the east band                  clk_core -38.6 ps, clk_div4   CORDICs east of the decimation chain
+                                      -31.1 ps (rst_core_n through
+                                      the synchronizer, 220 um
+                                      from its pin)
+x11    x10 and the clock generator    pass in both modes            setup +14.3 ps: divider4 to
+       at the southwest pin                                         dividers_started's scan input through 24
+                                                                    hold buffers
+x12    x11 and the dividers last in   pass in both modes            setup +39.4 ps, hold +9.6 ps; target 441.9
+       their chain                                                  ps, clk_core insertion 422.1 ps against 380
+x13    x12, sums not kept             pass, clk_core +14.2 ps       setup +16.7 ps; target 475.8 ps
+x14    x12 with the reviewed RTL,     clk_core -576.1 ps (a mixer   after the clock trees: target 591.0
+       the divider path isolated,     CORDIC stage on nets of 8     ps; stopped in detailed routing
+       tone and mixer bank in the     to 10 fF)
+       west band
+x15    x14 without the west band      not read                      after the clock trees: target 418.0 ps,
+                                                                    divider path 168 ps to the mux output (105
+                                                                    ps in x8); stopped in routing
+x16    x15, the clock generator's     clk_div4 -2.0 ps (time base   after the clock trees: target 391.9 ps;
+       region 8 um from the corner    from the corner to channel    stopped in routing
+                                      2's FIR)
+x17    x16 with only the reset        pass, clk_core +70.7 ps,      setup +22.5 ps (mixer CORDIC), hold +9.3 ps;
+       synchronizer and dividers in   shift +401.5 ps, hclk +300.1  target 364.7 ps; check-clocks passed, clk_core
+       the region                     ps                            351.8 ps at SS; 0 router violations
+x18    x17, sums not kept             pass, clk_core +16.4 ps       setup +24.9 ps (phase accumulator), hold +9.8
+                                                                    ps; check-clocks passed, clk_core 362.4 ps;
+                                                                    80,309 cells; 0 router violations
+=====  =============================  ============================  =============================================
+
+The restructured loops closed in every fresh draw: x8 and x9, the two
+synthesis draws with and without the kept half-band sums, routed with +37.2
+and +23.8 ps, against -41.0 ps for r7's RTL in x7. The later trials mended the
+placement estimates and the clock trees. The register file region (x10)
+removed the estimate's miss on hresetn, whose loads had stood 100 to 140 um
+from the east pin in r7, x8 and x9. The synchronizer region (x11) removed the
+shift-mode miss on rst_core_n. Putting the whole clock generator into that
+region crowded the rows where the clock tree stage puts the divider path, so
+the divider path's wires grew to 5 to 7 fF each and its time base loaded the
+inverter ahead of the clk_div4 mux with 16 fF (x12, x15). Isolating the
+divider path and holding only the synchronizer and the dividers in the region,
+clear of those rows, brought the common target back to r7's (x17). A region
+for the tone and mixer bank, as the specification's table places it, left a
+mixer CORDIC stage 576 ps short at placement (x14) and was left out; its cause
+was not read further.
+
+After x17 the worst setup paths are spread over the mixer CORDIC (+22.5 ps),
+the tone CORDIC (+26.0), the tone adder (+27.9), the CIC integrators (+29.3)
+and the phase accumulator (+32.4); in the second draw x18 the phase
+accumulator's own loop leads with +24.9 ps, 1.3 ps ahead of the tone CORDIC.
+The phase accumulator was not split: its slack lies within the spread of the
+pipelined CORDIC stages, which no loop change would improve, and a split would
+add a cycle to both the tone and the mixer angle. The global-route overflow,
+tracks over the adjusted capacity with free tracks, read 38 (x8), 29 (x9), 19
+(x10), 40 (x11), 70 (x12), 71 (x13), 21 (x17) and 35 (x18); r7's, from the log
+of its byte-identical rebuild in s8, read 24. Those of r3 to r6 were not
+recorded, since later runs overwrote their logs.

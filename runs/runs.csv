@@ -17,20 +17,32 @@ c10,c1a9cba,as p12; planned trees in the flow's stage,cts,12.4,0.0,10.0,,,,,cts_
 r1,deca447,as p13; first detailed route,route,8.6,0.0,,70,2,,,route.rst
 r2,40c941f,as r1; pins inside the die on M4 tracks,final,12.2,0.0,,70,0,23764,63,route.rst
 s2,40c941f,sign-off of r2,signoff,15.2,,4.7,,,,,route.rst
-r3,72469d6,as r2; reset bypass selects as kit cells,final,,,,,0,,,route.rst
-r4,25463ff,as r3; framer drain on valid_q; M7 pairs every 20 um,final,-1.1,,,,0,,,route.rst
+r3,72469d6,as r2; reset bypass selects as kit cells,final,,,,not recorded,0,,,route.rst
+r4,25463ff,as r3; framer drain on valid_q; M7 pairs every 20 um,final,-1.1,,,not recorded,0,,,route.rst
 s3,daa1966,sign-off of r4,signoff,2.3,,-5.9,,,,,route.rst
 x1,work tree after daa1966,as r4; clk_core one step ahead (trial),final,,,,,,,,route.rst
 x2,work tree after daa1966,as r4; clk_core 10 ps ahead; test-control repair; ECO (trial),final,,,9.1,,0,,,route.rst
 x3,work tree after daa1966,as r4; target on routed arrivals; ECO (trial),final,2.6,0.0,9.3,,0,,,route.rst
-r5,63818e0,as x3; repairs aim 10 ps beyond setup,final,3.9,0.0,9.3,,0,23979,63.7,route.rst
+r5,63818e0,as x3; repairs aim 10 ps beyond setup,final,3.9,0.0,9.3,not recorded,0,23979,63.7,route.rst
 s4,c33ff3a,sign-off of r5,signoff,6.4,0.0,8.3,,0,23979,63.7,signoff_s4.rst
-r6,f1cfdcf,as r5; ECO removes an idle clock buffer,final,3.9,0.0,9.3,,0,23979,63.7,route.rst
+r6,f1cfdcf,as r5; ECO removes an idle clock buffer,final,3.9,0.0,9.3,not recorded,0,23979,63.7,route.rst
 s5,f1cfdcf,sign-off of r6,signoff,6.4,0.0,7.9,,0,23979,63.7,signoff_s5.rst
 x4,work tree after 8b1cf64,half-band sums kept,final,-41.0,,,,,,,route.rst
 x5,work tree after 8b1cf64,as x4; repairs from the clock tree give more area for period,final,-35.6,,-5.1,,,,,route.rst
 x6,work tree after 8b1cf64,as x4; other units from the operator choices of r6,final,7.6,0.0,4.6,,0,,,route.rst
-r7,22c1b6b,as x6; hold ECO on extracted wires,final,7.6,0.0,10.1,,0,23972,63.7,route.rst
+r7,22c1b6b,as x6; hold ECO on extracted wires,final,7.6,0.0,10.1,24,0,23972,63.7,route.rst
 s6,22c1b6b,sign-off of r7,signoff,10.4,0.0,10.0,,0,23972,63.7,signoff_s6.rst
 s7,90d4fe8,sign-off of r7 rebuilt by the flow of 90d4fe8,signoff,10.4,0.0,10.0,,0,23972,63.7,signoff_s7.rst
 s8,0569be0,make signoff on r7 rebuilt by the flow of 0569be0,signoff,10.4,0.0,10.0,,0,23972,63.7,signoff_s8.rst
+x7,work tree after 98325d2,r7's RTL; fresh operator draw; sums kept,final,-41.0,-544.9,9.4,71,0,23918,,route.rst
+x8,work tree after 98325d2,split integrators and two-stage tone adder; fresh draw; sums kept,final,37.2,0.0,10.0,38,0,24290,,route.rst
+x9,work tree after 98325d2,as x8; sums not kept,final,23.8,0.0,,29,0,23868,,route.rst
+x10,work tree after 98325d2,as x8; register file region,final,20.0,0.0,,19,0,23967,,route.rst
+x11,work tree after 98325d2,as x10; clock generator region,final,14.3,0.0,8.5,40,0,23986,,route.rst
+x12,work tree after 98325d2,as x11; dividers last in their chain,final,39.4,0.0,9.6,70,0,23959,,route.rst
+x13,work tree after 98325d2,as x12; sums not kept,final,16.7,0.0,9.1,71,0,24067,,route.rst
+x14,work tree after 01ff5ab,reviewed RTL; divider path isolated; tone and mixer bank region,place,-576.1,,,,,,,route.rst
+x15,work tree after 01ff5ab,as x14 without the bank region,cts,,,,,,,,route.rst
+x16,work tree after 01ff5ab,as x15; clock generator region 8 um from the corner,place,-2.0,,,,,,,route.rst
+x17,work tree after 01ff5ab,as x16; only the reset synchronizer and dividers in the region,final,22.5,0.0,9.3,21,0,23989,,route.rst
+x18,work tree after 01ff5ab,as x17; sums not kept,final,24.9,0.0,9.8,35,0,23978,,route.rst
