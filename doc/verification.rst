@@ -39,6 +39,12 @@ start of the data phase and the data itself at 7/10 of the hclk period, after
 the falling edge. The interface allows this, because write data needs only
 its setup time to the edge that ends the phase.
 
+No output is judged before the first core reset. In every run rst_core_n
+falls only after three clk_core edges with the pin high, so the output of its
+two-flop synchronizer falls with it. Where the pin falls before the first
+edge, a synchronizer that starts low sees no edge, and the simulator leaves
+the registers that it clears at their start values.
+
 1.2 Monitors
 ------------
 

@@ -190,13 +190,14 @@ module ddc_engine_tb;
   // ==========================================================================
 
   typedef enum int {
+    CORE_START,
     CORE_RESET,
     CORE_SEQUENCE,
     CORE_RUN,
     CORE_SCAN
   } core_state_t;
 
-  core_state_t core_state = CORE_RESET;
+  core_state_t core_state = CORE_START;
   logic        core_reset_monitor;
   int          ahb_monitor_errors;
   int          ahb_monitor_completed;
@@ -620,6 +621,11 @@ module ddc_engine_tb;
     logic div4_level;
     bit   rise;
     core_edges++;
+
+    // Nothing is judged before the first core reset
+    if (core_state == CORE_START) begin
+      return;
+    end
     check_known();
     if (time_valid) begin
       core_time++;
@@ -814,6 +820,9 @@ module ddc_engine_tb;
 
   task automatic core_pre();
     rst_core_before_edge = rst_core_n;
+    if (core_state == CORE_START) begin
+      return;
+    end
     if (adc_clk !== 1'b0 && core_edges > 4) begin
       fail("adc_clk does not follow clk_core low");
     end
@@ -1954,17 +1963,23 @@ module ddc_engine_tb;
     join
   endtask
 
-  // Both resets fall after time 0, so every simulator sees an edge on them
-  // and the asynchronous resets act from any start state.
+  // hresetn falls after time 0, so every simulator sees an edge on it.
+  // rst_core_n falls after three clk_core edges with the pin high, so the
+  // output of its synchronizer falls too, from any start state.
   task automatic power_on();
     logic [31:0] value;
     rst_core_n = 1'b1;
     hresetn = 1'b1;
     #(1.0);
-    rst_core_n = 1'b0;
     hresetn = 1'b0;
-    reset_assert_edge = 0;
-    wait_hclk(34);
+    fork
+      begin
+        wait_core(3);
+        #(0.25 * core_period_ns);
+        core_reset_assert();
+      end
+      wait_hclk(34);
+    join
     #(0.3 * hclk_period_ns);
     hresetn = 1'b1;
     wait_core(12);
@@ -2596,9 +2611,11 @@ module ddc_engine_tb;
     rst_core_n = 1'b0;
     scan_reset_edge = core_edges;
     wait_core(12);
-    rst_core_n = 1'b1;
     ready_mode = READY_ALWAYS;
+    #(0.25 * core_period_ns);
+    rst_core_n = 1'b1;
     wait_core(200);
+    #(0.25 * core_period_ns);
     rst_core_n = 1'b0;
     wait_core(12);
 
@@ -2802,10 +2819,18 @@ module ddc_engine_tb;
     ready_percent = 50;
     ahb_junk = 1'b1;
     #(real'(random_range(200, 1800)) / 1000.0);
-    core_reset_assert();
     ahb_reset_assert();
     fork
+
+      // The pin is held high for three clk_core edges before it falls, so
+      // the two-flop release synchronizer is high and its output falls with
+      // the pin. A fall before the first edge leaves a synchronizer that
+      // starts low with no edge, and the registers it clears keep their
+      // random start values.
       begin
+        wait_core(3);
+        #(real'(random_range(250, 700)) / 1000.0 * core_period_ns);
+        core_reset_assert();
         #(8.0 * core_period_ns);
         release_core_reset();
       end
