@@ -136,4 +136,5 @@ C5    The bench releases rst_core_n in    The scan-mode core reset sets the pin 
 
 C2 and C3 were fixed in the RTL, and C1 and C4 in the specification, before
 the layout trials from x14 on (Routing and Sign-off Runs, section 6). C5
-concerns the bench alone and was present before the change.
+concerns the bench alone, was present before the change, and is fixed in the
+bench, which now passes test=core_reset in both simulators.
