@@ -207,8 +207,15 @@ spacing rule. Taps stand every 25 um in each row, with tap cells as end caps.
 After the floorplan every DFFHQN flop is replaced by its SDFH twin of the
 same drive and threshold. Both have only QN, so the swap keeps the polarity,
 and each chain inverts at every flop. The flops of ddc_reset_sync, which
-have asynchronous resets, and the first stage of every synchronizer
-(``sync_stage1``) stay plain.
+have asynchronous resets, the first stage of every synchronizer
+(``sync_stage1``) and the two divider flip-flops stay plain. The dividers are
+clocked from the root tap, about 340 ps ahead of the balanced tree at the
+slow corner. Linked to a later flop, a divider's scan output took a chain of
+hold buffers that left the functional mode 14 ps of setup (trial x11), and at
+the end of its chain the divider became a scan_out port register 310 ps off
+its clock's mean, which the sign-off command's port skew check refused (run
+s9). Their function is covered by the testbench's divider alignment and the
+reset simulation, not by scan.
 
 After a first global placement the chains are stitched by location. The
 flops are sorted by clock domain, traced from each clock pin through buffers
@@ -217,13 +224,8 @@ shared out between clk_core, clk_div2 and clk_div4, each further chain going
 to the domain whose chains are longest, so that no chain mixes functional
 clocks. The hclk flops form chains 16 and 17. Each chain takes a vertical
 slice of its domain, runs south along the slice's west half and back north
-along its east half, and so starts and ends near the north edge. The two
-divider flip-flops end their chain, so that only the scan output follows
-them. They are clocked from the root tap, about 340 ps ahead of the balanced
-tree at the slow corner, and linked to a later flop their scan output took
-a chain of hold buffers that left the functional mode 14 ps of setup in
-trial x11 (Routing and Sign-off Runs, section 6). The chain lengths of the
-current netlist are listed below.
+along its east half, and so starts and ends near the north edge. The chain
+lengths of the current netlist are listed below.
 
 ===========  ========  ============
 Chains       Domain    Flops each

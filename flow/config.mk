@@ -81,9 +81,13 @@ export DDC_CLOCK_SOURCES      = clk_core clk_core hclk hclk \
                                 u_clkgen.u_mux_div2.u_cell clk_div2 \
                                 u_clkgen.u_mux_div4.u_cell clk_div4
 
-# Reset synchronizers and synchronizer first stages stay plain flops
-export DDC_SCAN_EXCLUDE       = *u_reset_sync.* *sync_stage1*
-export DDC_SCAN_LAST          = u_clkgen.divider2* u_clkgen.divider4*
+# Reset synchronizers, synchronizer first stages and the dividers stay plain
+# flops. The dividers hang on the root tap, 340 ps ahead of the balanced tree
+# at the slow corner: a scan link to a later flop took a chain of hold buffers
+# that left 14 ps of functional setup (trial x11), and at a chain's end the
+# divider became a scan_out port register 310 ps off its clock's mean, which
+# sign-off's port skew check refuses (run s9).
+export DDC_SCAN_EXCLUDE       = *u_reset_sync.* *sync_stage1* u_clkgen.divider2* u_clkgen.divider4*
 
 # ----------------------------------------------------------------------------
 # Pins and routing layers

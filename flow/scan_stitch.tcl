@@ -60,30 +60,6 @@ proc slice_order {members} {
     return [concat $west $east]
 }
 
-# The dividers are clocked from the root tap, about 340 ps ahead of the
-# balanced tree at the slow corner. Linked to a later flop, their scan output
-# took a chain of hold buffers that left the functional mode's setup 14 ps.
-# They end their chains instead, so that only a scan output follows them.
-proc tap_flops_last {members} {
-    set ordered {}
-    set last {}
-    foreach member $members {
-        set name [[lindex $member 2] getName]
-        set tap 0
-        foreach pattern $::env(DDC_SCAN_LAST) {
-            if {[string match $pattern $name]} {
-                set tap 1
-            }
-        }
-        if {$tap} {
-            lappend last $member
-        } else {
-            lappend ordered $member
-        }
-    }
-    return [concat $ordered $last]
-}
-
 proc stitch {chain members} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
@@ -125,7 +101,7 @@ foreach domain {clk_core clk_div2 clk_div4 hclk} {
     for {set slice 0} {$slice < $chains($domain)} {incr slice} {
         set first [expr {$slice * $count / $chains($domain)}]
         set last  [expr {($slice + 1) * $count / $chains($domain) - 1}]
-        set length [stitch $chain [tap_flops_last [slice_order [lrange $members $first $last]]]]
+        set length [stitch $chain [slice_order [lrange $members $first $last]]]
         puts [format "Scan chain %2d  %-8s  %5d flops" $chain $domain $length]
         incr chain
     }

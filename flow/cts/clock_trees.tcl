@@ -78,6 +78,7 @@ foreach inst $cluster {
     set master [[$inst getMaster] getName]
     regsub {^INVxp33} $master INVx3 master
     regsub {^SDFHx1} $master SDFHx2 master
+    regsub {^DFFHQNx1} $master DFFHQNx2 master
     regsub {_[A-Z]+$} $master _SL master
     replace_cell [get_cells [$inst getName]] $master
 }
