@@ -93,7 +93,12 @@ if {![info exists ::env(SYNTH_KEEP_SUMS)] || $::env(SYNTH_KEEP_SUMS) ne "0"} {
 # ----------------------------------------------------------------------------
 
 # The inner stages guide the equivalence check and leave the netlist as it is
-synthesize -effort $::env(SYNTH_EFFORT) -stages $output_dir/stages
+# The seed sets the draw. Timing closed in every draw tried, but which copies
+# of the TAPS = 11 half-band filter eqcheck decides within its budget moves
+# with it: seeds 0 and 1 and seed 0 with -provable each left one copy open
+# after 300 s (seed 0 also after 2,400 s), and seed 2 proved all six in 3 to
+# 16 s (Equivalence of the Routed Netlist, section 8).
+synthesize -effort $::env(SYNTH_EFFORT) -stages $output_dir/stages -seed $::env(SYNTH_SEED)
 
 report_results                   > $report_dir/synth_results.txt
 report_estimate -path_count 4    > $report_dir/synth_estimate.txt

@@ -26,10 +26,11 @@ SYNTH_KEEP_MODULES ?= ddc_conv_if ddc_tone_sum ddc_regs ddc_cfg_xfer ddc_framer 
                       ddc_halfband ddc_fir ddc_trigger ddc_capture
 
 SYNTH_KEEP_SUMS   ?= 1
+SYNTH_SEED        ?= 2
 
 # Arguments: netlist folder, report folder, constraint file, RTL files
 define run_synthesis
-	SYNTH_KEEP_SUMS=$(SYNTH_KEEP_SUMS) \
+	SYNTH_KEEP_SUMS=$(SYNTH_KEEP_SUMS) SYNTH_SEED=$(SYNTH_SEED) \
 	DESIGN_NAME=$(DESIGN) SYNTH_DIR=$(1) SYNTH_REPORT_DIR=$(2) SYNTH_SDC=$(3) \
 	SYNTH_RTL_FILES="$(4)" CHANNELS=$(CHANNELS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	NUM_CORES=$(TOOL_THREADS) SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \
@@ -65,7 +66,7 @@ endef
 define run_equivalence
 	cd $(1) && case $(3) in \
 	inputs) \
-	    SYNTH_KEEP_SUMS=$(SYNTH_KEEP_SUMS) \
+	    SYNTH_KEEP_SUMS=$(SYNTH_KEEP_SUMS) SYNTH_SEED=$(SYNTH_SEED) \
 	    DESIGN_NAME=$(DESIGN) SYNTH_DIR=$(1)/inputs/synthesis SYNTH_REPORT_DIR=$(1)/synthesis \
 	    SYNTH_SDC=$(FUNC_SDC) SYNTH_RTL_FILES="$(2)" CHANNELS=$(CHANNELS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	    NUM_CORES=$(TOOL_THREADS) SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \
