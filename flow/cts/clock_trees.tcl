@@ -243,12 +243,13 @@ proc pad_root {root_inst clock target step} {
 # Routed, clk_core and clk_div2 arrived about 35 ps after this estimate and
 # clk_div4, with its wide trunk, about 60 ps (runs r4 and x2), so the common
 # target is set on the routed arrivals that these lags foretell. clk_core
-# stands 16 ps ahead of it. Its ceiling is 70 ps under the divided trees'
-# and it reached 383 to 385 ps at the common target, while 16 ps stay well
-# inside the 60 ps allowed between crossing registers.
+# stands 8 ps ahead of it, for its ceiling is 70 ps under the divided trees'.
+# With 16 ps the routed clk_core stayed at 345 to 348 ps, but the crossing
+# pairs between clk_core and clk_div2 reached 57.9 ps in func and 67.4 ps in
+# shift against 60 (trial x22).
 set domain_roots [list clk_core $root_inst clk_div2 [lindex $clock_muxes 0] clk_div4 [lindex $clock_muxes 1]]
 set route_lag    [dict create clk_core 35.0 clk_div2 35.0 clk_div4 60.0]
-set domain_lead  [dict create clk_core 16.0 clk_div2 0.0 clk_div4 0.0]
+set domain_lead  [dict create clk_core 8.0 clk_div2 0.0 clk_div4 0.0]
 set target 0.0
 foreach {clock inst} $domain_roots {
     set target [expr {max($target, [domain_mean $clock] + [dict get $route_lag $clock])}]
@@ -260,11 +261,12 @@ foreach {clock inst} $domain_roots {
     pad_root $inst $clock $estimate_target $::pad_step
 }
 
-# Bypass tap to the divider path at the muxes
+# Bypass tap to the divider path at the muxes, never later than it, so that
+# the divided trees do not shift later in the shift mode than they run in func
 set added 0
 set bypass_root $bypass_inst
 set divider_time [get_property [get_pins [[lindex $clock_muxes 0] getName]/B1] arrival_max_rise]
-while {$divider_time - [get_property [get_pins [[lindex $clock_muxes 0] getName]/A1] arrival_max_rise] > $::pad_step / 2.0
+while {$divider_time - [get_property [get_pins [[lindex $clock_muxes 0] getName]/A1] arrival_max_rise] > $::pad_step
        && $added < 12} {
     lassign [$bypass_root getLocation] bypass_x bypass_y
     set pad [insert_buffer -buffer_cell $::delay_buffer -net [get_nets [[output_net $bypass_root] getName]] \
