@@ -230,7 +230,7 @@ lengths of the current netlist are listed below.
 ===========  ========  ============
 Chains       Domain    Flops each
 ===========  ========  ============
-0 to 7       clk_core  919 to 920
+0 to 7       clk_core  948 to 949
 8 to 10      clk_div2  920
 11 to 15     clk_div4  932 to 933
 16, 17       hclk      480

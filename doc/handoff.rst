@@ -17,27 +17,28 @@ reads the final DEF, netlist, SPEF and GDS of the layout flow, copies them
 into views/input/ and works on that copy, so no layout stage is run. The
 views are written again whenever the final files change.
 
-The table lists the files handed over. Sizes are those of the routed layout
-of run r7 (flow of commit 22c1b6b), which the figures in section 3 were
-taken from, with 204,970 placed cells.
+The table lists the files handed over. Sizes are those of the views of run
+r9, written from the routed layout of the flow of commit 2aca7f0 (final DEF
+SHA-256 2e313aac) with the scripts of the same commit. The layout holds
+211,864 placed cells.
 
 =========================  ===============================================  ========
 File                       Content                                          Size
 =========================  ===============================================  ========
 ddc_engine.lef             abstract: die size, pins on their layers, every  42 kB
                            layer up to M7 blocked over the die
-ddc_engine_ss.lib          timing view at SS, 0.63 V, 100 C                 666 kB
-ddc_engine_tt.lib          timing view at TT, 0.70 V, 25 C                  669 kB
-ddc_engine_ff.lib          timing view at FF, 0.77 V, 0 C                   664 kB
-ddc_engine.v               routed netlist without fill, decap and tap       24 MB
-                           cells (91,524 cells)
+ddc_engine_ss.lib          timing view at SS, 0.63 V, 100 C                 655 kB
+ddc_engine_tt.lib          timing view at TT, 0.70 V, 25 C                  663 kB
+ddc_engine_ff.lib          timing view at FF, 0.77 V, 0 C                   660 kB
+ddc_engine.v               routed netlist without fill, decap and tap       25 MB
+                           cells (95,891 cells)
 ddc_engine.physical.v      routed netlist with every placed cell and the    35 MB
-                           supply connections (204,970 cells)
-ddc_engine.spef            parasitics of the routed layout                  94 MB
-ddc_engine.gds             the routed partition from the final stage        125 MB
-ddc_engine.func.sdc        functional constraints, written out against      2.7 MB
+                           supply connections (211,864 cells)
+ddc_engine.spef            parasitics of the routed layout                  98 MB
+ddc_engine.gds             the routed partition from the final stage        129 MB
+ddc_engine.func.sdc        functional constraints, written out against      2.8 MB
                            the routed clock trees
-ddc_engine.shift.sdc       scan shift constraints, likewise                 2.7 MB
+ddc_engine.shift.sdc       scan shift constraints, likewise                 2.8 MB
 =========================  ===============================================  ========
 
 The routed database itself is the final DEF,
@@ -47,7 +48,7 @@ results. ``make final`` builds both from the committed files. The
 constraints of both modes as written by the project are
 constraints/ddc_engine.func.sdc and constraints/ddc_engine.shift.sdc, which
 read constraints/ddc_engine.common.sdc, and the crossing table of the three
-synchronous clocks is runs/crossings_r7.rst.
+synchronous clocks is runs/crossings_r9.rst.
 
 2 How the Views Are Written
 ===========================
@@ -102,54 +103,68 @@ constraints read.
 3 Figures
 =========
 
-The table gives the views' figures on a few named ports. Delays are read
-from the late tables at a 20 ps clock edge and a 5 fF load, so they include
-the partition's clock insertion. A negative setup lets data arrive after the
-clock edge at the pin. The memories have a typical view only, which every
-corner reads with a derate of 10%, so every figure on a path through a
-memory is an estimate.
+The table gives the figures of the r9 views on a few named ports, as
+``make check-views`` prints them. Delays are read from the late tables at a
+20 ps clock edge and a 5 fF load, so they include the partition's clock
+insertion. A negative setup lets data arrive after the clock edge at the
+pin. The memories have a typical view only, which every corner reads with a
+derate of 10%, so every figure on a path through a memory is an estimate.
 
 ==============  ===========================  ======  =======  ======
 Port            Figure (ps)                  SS      TT       FF
 ==============  ===========================  ======  =======  ======
-adc_i[0]        setup to clk_core            -176.5  -142.5   -125.1
-adc_i[0]        hold to clk_core             252.6   196.1    168.7
-frame_ready     setup to clk_core            461.5   283.5    189.3
-frame_ready     hold to clk_core             193.3   159.6    142.6
-ahb_hwdata[0]   setup to hclk                402.2   262.0    184.9
-ahb_hwdata[0]   hold to hclk                 21.4    32.8     39.1
-dac_i[0]        clk_core to output           480.6   349.4    276.9
-frame_data[0]   clk_core to output           616.3   441.1    343.9
-clk_div4_out    clk_core to output           358.7   273.8    227.0
-adc_clk         clk_core to output           354.2   264.6    215.9
-ahb_hrdata[0]   hclk to output               313.1   221.8    171.0
+adc_i[0]        setup to clk_core            -176.4  -151.1   -137.2
+adc_i[0]        hold to clk_core             251.6   204.7    182.6
+frame_ready     setup to clk_core            281.1   165.5    98.7
+frame_ready     hold to clk_core             142.8   129.1    126.1
+ahb_hwdata[0]   setup to hclk                346.6   213.0    141.1
+ahb_hwdata[0]   hold to hclk                 25.0    33.5     40.6
+dac_i[0]        clk_core to output           453.3   343.1    281.4
+frame_data[0]   clk_core to output           557.3   395.8    306.8
+clk_div4_out    clk_core to output           364.6   281.6    235.4
+adc_clk         clk_core to output           362.4   280.7    236.5
+ahb_hrdata[0]   hclk to output               304.5   215.4    166.5
 ==============  ===========================  ======  =======  ======
 
-The clock figures of each view are given below. Insertion is the clock
+The clock figures of each r9 view are given below. Insertion is the clock
 tree path of the view's tables at a 20 ps clock edge, the later of rise and
 fall for the late path and the earlier for the early one, and the minimum
-period is the one that the view states for the partition's own paths.
+period is the one that the view states for the partition's own paths. No
+make target prints these figures. They were read from the clock pins of the
+views with the table reader of the views check, at the same evaluation point.
 
 ==========================  =======  =======  =======
 Figure (ps)                 SS       TT       FF
 ==========================  =======  =======  =======
-clk_core insertion, late    392.6    298.2    249.0
-clk_core insertion, early   16.1     12.8     10.7
-hclk insertion, late        174.5    138.1    119.0
-clk_core minimum period     706.4    523.5    426.9
-hclk minimum period         899.7    656.1    518.8
+clk_core insertion, late    412.7    303.1    253.8
+clk_core insertion, early   17.1     13.7     11.5
+hclk insertion, late        148.4    112.0    94.7
+clk_core minimum period     691.8    492.9    393.7
+hclk minimum period         842.6    610.2    478.8
 ==========================  =======  =======  =======
 
 The early clk_core insertion is the path to the divider registers beside
 the clock pin, and the late one is that to the latest register of the
 trees.
 
-On this layout the sessions read a worst setup slack of +7.6 ps at SS and
-a worst hold slack of +3.9 ps at FF, on the views' own constraints with
-ideal edges at the ports. The SS view's clk_core period of 706.4 ps lies
-7.6 ps inside the 714 ps clock. Every figure of this document is taken on
-the views of run r7, written with the scripts of commit 22c1b6b, and
-``make check-views`` passed on them again at commit 372c829.
+On the layout of run r9 the sessions read a worst setup slack of +22.2 ps
+at SS, on the views' own constraints with ideal edges at the ports. The SS
+view's clk_core period of 691.8 ps lies 22.2 ps inside the 714 ps clock, and
+the worst setup path is a clk_core register path, from the ADC broadcast
+register u_conv.adc_bcast_q[2] into channel 0's mixer CORDIC (fold_x[15]).
+The worst hold slacks read were -13.4 ps at SS, -8.9 ps at TT and -5.9 ps at
+FF. At SS and FF they lie on the inputs adc_i[4] and adc_q[8], and at SS
+also on scan_in[13] (-1.5 ps), where the budget's zero minimum delay is timed
+from an ideal edge without the SoC's driver. Every register-to-register path
+meets hold, the worst by +26.5 ps at SS and +9.8 ps at FF. With the SoC's
+drivers and the forwarded adc_clk, the ADC inputs meet hold at every corner
+(section 4.1). The paths were reported by separate SS and FF sessions on the
+same files and constraints, which no make target repeats.
+
+The figures of sections 1 to 5 are taken on the views of run r9, written
+with the scripts of commit 2aca7f0, and ``make check-views`` passed on them
+at that commit. The trials of section 2 and the shifted-arc copies of
+section 5 were made on earlier views.
 
 4 Checks
 ========
@@ -176,15 +191,16 @@ functional constraints and the three views, and judges the following.
 An input that no cell reads has no arcs and is reported instead of judged.
 That holds for ahb_htrans[0], which the AHB slave does not decode.
 
-The results on the views of section 1 are summarized in the table below.
+The results on the r9 views of section 1, at commit 2aca7f0, are summarized
+in the table below.
 
 =====================================================  ======
 Check                                                  Result
 =====================================================  ======
 LEF size against the die                               pass
 263 DEF ports against the LEF pins                     pass
-physical netlist, 204,970 cells                        pass
-logical netlist, 91,524 cells                          pass
+physical netlist, 211,864 cells                        pass
+logical netlist, 95,891 cells                          pass
 ports and directions, each view                        pass
 102 clocked inputs with setup and hold, each view      pass
 152 clocked outputs with clock-to-output, each view    pass
@@ -197,12 +213,13 @@ passes only if the check ends with its failing verdict on each. A copy of the
 SS view without dac_i[3] failed the port check of the slow view and its
 clock-to-output check (dac_i[3] has no arc from clk_core). The FF view given
 as the slow one and the SS view as the fast one failed the corner order on all
-620 tables. The first was the early rise of adc_clk, 317.6 ps in the view
-given as fast against 201.3 ps in the one given as slow. Both runs were
-repeated on the views of run r7. Two more copies were checked once by hand. A
-LEF with adc_clk moved to M5 and a taller SIZE failed the size and pin checks,
-and an SS view without the merged clk_div4_out arcs failed the clock-to-output
-check and the top link.
+620 tables. The first was the early rise of adc_clk, 326.4 ps in the view
+given as fast against 220.0 ps in the one given as slow. Both runs were made
+on a copy of the views of run r9 at commit 2aca7f0, and the target passed.
+Two more copies of the r9 views were checked by hand with the same script.
+A LEF with adc_clk on M5 and a SIZE of 280.8 by 140.94 um failed the size and
+pin checks, and an SS view without the merged clk_div4_out arcs failed the
+clock-to-output check and the top link of the slow view.
 
 4.1 Integration Timing
 ----------------------
@@ -230,35 +247,35 @@ Integration, section 3. The setup uncertainties are the partition's, with 86 ps
 between clk_core and FRAME_CLOCK, and hclk is asynchronous to the others.
 hclk is not forwarded, so the AHB budgets count from a copy of hclk whose
 source latency is the insertion given by the view's clock tree arcs. In a
-trial session with the AHB budgets on hclk at the pin, the AHB inputs failed
-hold by 74.6 ps at SS, 67.2 ps at TT and 66.3 ps at FF, so the SoC must
-balance its hclk against that insertion or hold the AHB inputs that much
-longer. The check fails on a negative slack, on a port without a setup or a
-hold path, on a missing view and on any error or warning of the timer.
-ahb_htrans[0] has no arcs and is left out, and the reset, scan and clock
-ports are not timed.
+trial session on the r9 views with the AHB budgets on hclk at the pin, the
+AHB inputs failed hold by 80.5 ps at SS, 71.6 ps at TT and 68.1 ps at FF, so
+the SoC must balance its hclk against that insertion or hold the AHB inputs
+that much longer. The check fails on a negative slack, on a port without a
+setup or a hold path, on a missing view and on any error or warning of the
+timer. ahb_htrans[0] has no arcs and is left out, and the reset, scan and
+clock ports are not timed.
 
 The worst slacks of each port group are given in the table below, run on the
-views of run r7, working tree on top of 98325d2. The hclk insertion read from
-the views was 142.7 to 178.5 ps at SS, 111.4 to 139.1 ps at TT and 94.3 to
-119.0 ps at FF.
+views of run r9 at commit 2aca7f0. The hclk insertion read from the views was
+126.3 to 155.0 ps at SS, 97.2 to 114.7 ps at TT and 81.4 to 95.8 ps at FF.
 
 ==============  =====  ======  ======  ======  ======  ======  ======
 Port group      Ports  Setup   Setup   Setup   Hold    Hold    Hold
                        SS      TT      FF      SS      TT      FF
 ==============  =====  ======  ======  ======  ======  ======  ======
-ADC inputs      32     184.9   258.6   298.6   56.4    37.4    22.6
-DAC outputs     32     237.3   294.7   326.2   106.2   69.5    48.2
-frame inputs    1      628.9   891.2   1034.0  152.2   101.5   72.5
-frame outputs   66     936.3   1125.3  1230.1  156.1   104.7   75.9
-AHB inputs      51     860.6   1193.6  1381.2  68.2    44.2    28.0
-AHB outputs     34     1519.7  1636.3  1702.8  137.8   92.5    65.9
+ADC inputs      32     181.5   253.3   289.2   64.7    38.9    24.3
+DAC outputs     32     190.6   257.4   288.8   126.8   84.9    60.6
+frame inputs    1      812.0   1015.8  1129.3  189.9   125.6   85.6
+frame outputs   66     965.6   1143.6  1243.0  192.2   131.0   97.6
+AHB inputs      51     746.2   1134.4  1351.2  45.8    25.6    13.3
+AHB outputs     34     1657.4  1732.9  1774.3  126.7   83.9    57.3
 ==============  =====  ======  ======  ======  ======  ======  ======
 
 ``make check-integration-bad`` runs the same sessions without the multicycle
-lines, and passes only if the check then fails on the frame ports. On the
-views of run r7 frame_ready and the frame outputs failed setup at every
-corner, with the figures of section 5, and every other group passed.
+lines, and passes only if the check then fails on the frame ports. On a
+copy of the views of run r9 at commit 2aca7f0 frame_ready and the frame
+outputs failed setup at every corner, with the figures of section 5, every
+other group passed, and the target passed.
 
 5 Limits
 ========
@@ -298,20 +315,20 @@ corner, with the figures of section 5, and every other group passed.
   rising edge of clk_core, one in four, and the frame registers launch and
   capture on clk_div4 alone. ``make check-integration`` applies these lines
   with 1.3 ns of input and output delay on FRAME_CLOCK (section 4.1). Run on
-  the views of run r7, working tree on top of 98325d2, it gave frame_ready
-  628.9 ps of setup slack at SS and the frame outputs 936.3 ps, with hold
-  slacks of 152.2 and 156.1 ps. Without the lines frame_ready failed setup
-  by 1,513.1, 1,250.8 and 1,108.0 ps at SS, TT and FF, and the frame outputs
-  by 1,205.7, 1,016.7 and 911.9 ps.
+  the views of run r9 at commit 2aca7f0, it gave frame_ready 812.0 ps of
+  setup slack at SS and the frame outputs 965.6 ps, with hold slacks of
+  189.9 and 192.2 ps. Without the lines frame_ready failed setup by
+  1,330.0, 1,126.2 and 1,012.7 ps at SS, TT and FF, and the frame outputs
+  by 1,176.4, 998.4 and 899.0 ps.
 
   The views could carry the divided clock instead. Copies of the r7 views
   whose frame-port arcs were related to clk_div4_out, each shifted by that
   pin's delay at a 20 ps edge and a 10 fF load, passed the same check at
   every corner without the multicycle lines, with frame slacks within a few
-  tens of ps of those above. The views keep the clk_core arcs and the lines,
-  because an arc related to an output pin is not standard Liberty (OpenSTA
-  warns once per arc, 134 a view) and the shifted arcs hold only at the load
-  on clk_div4_out that they assume.
+  tens of ps of those that the r7 views gave with the lines. The views keep
+  the clk_core arcs and the lines, because an arc related to an output pin is
+  not standard Liberty (OpenSTA warns once per arc, 134 a view of r7) and the
+  shifted arcs hold only at the load on clk_div4_out that they assume.
 * The writer puts early times into the timing groups that hold an sdf_cond
   and late times into those without one. A timer that ignores sdf_cond sees
   two arcs between the same pins, and must be confirmed to take the late

@@ -28,7 +28,30 @@ SDC         the functional and scan-shift constraints
 The SoC places 16 engines, one per feedline. Each engine abuts its converter
 PHY on the west edge.
 
-2 Clocks
+2 Pins
+======
+
+The signal pins lie on the die edges, on M4 and M6 on the west and east
+edges and on M5 on the north edge, as the table below gives them on the
+final layout of run r9. Each is a small shape placed half a pin length inside
+the die on its layer's track, which the SoC reaches on its own track. The
+supply pins are the M7 straps (section 6).
+
+=========  ========  ===============================================  ==================
+Edge       Layers    Pins                                             Span (um from the
+                                                                      south edge)
+=========  ========  ===============================================  ==================
+West       M4        clk_core, rst_core_n                             3.2 to 4.2
+West       M4        adc_clk                                          37.6
+West       M4, M6    adc_i, adc_q, dac_i, dac_q                       66.7 to 70.2
+East       M4, M6    frame_data, frame_valid, frame_first,            45.2 to 48.9
+                     frame_ready, clk_div4_out
+East       M4, M6    hclk, hresetn, ahb_*                             61.2 to 93.5
+North      M5        scan_in, scan_out, scan_en, scan_mode            at 12 to 68 um from
+                                                                      the west edge
+=========  ========  ===============================================  ==================
+
+3 Clocks
 ========
 
 clk_core enters at the southwest corner. The engine divides it into clk_div2
@@ -48,8 +71,24 @@ clk_div4_out  clk_div4, forwarded       the frame receiver clocks frame_data,
 ============  ========================  =====================================
 
 Each forwarded clock leaves the block with its arrival matched to the mean
-arrival at its port registers. The matching is measured by the project's skew
-script on the routed partition.
+arrival at its port registers. On the routed layout of run r9 (``make
+check-clocks``, functional mode) the forwarded clocks reach their pins at the
+times below after the rising edge of clk_core at its pin, with the offset from
+their port registers' mean, against the 30 ps that the budgets allow.
+
+=============  ======================  ======================  ======================
+Clock          SS                      TT                      FF
+=============  ======================  ======================  ======================
+adc_clk        340.3 ps, +1.5 ps       265.6 ps, +1.7 ps       225.5 ps, +1.5 ps
+clk_div4_out   360.1 ps, -2.4 ps       275.3 ps, -1.0 ps       228.9 ps, -0.7 ps
+=============  ======================  ======================  ======================
+
+clk_div4_out rises on every fourth rising edge of clk_core, the first one 2
+clk_core cycles after the reset release is sampled (runs/reset_align.rst), and
+stays low while rst_core_n is low. Inside the block clk_core reaches its
+registers in 345.1 ps at SS, clk_div2 in 389.3 ps and clk_div4 in 370.3 ps
+at most, and hclk its registers in 134.0 ps on average (run r9, sign-off run
+s11).
 
 hclk is asynchronous to clk_core and its divided clocks. Every crossing
 between them passes a two-stage synchronizer, or carries data held stable
@@ -58,9 +97,9 @@ while a synchronized signal qualifies it, and is bounded inside the block to
 the two clock groups asynchronous and needs no other constraint between
 them. The crossings between clk_core, clk_div2 and clk_div4 are ordinary
 single-cycle paths inside the block, listed with their slack in
-runs/crossings_r7.rst.
+runs/crossings_r9.rst.
 
-3 Interfaces
+4 Interfaces
 ============
 
 The port budgets below hold at the SS corner with 5% on-chip variation. Input
@@ -83,26 +122,93 @@ receiver must accept a record that pauses between words, and must discard an
 unfinished record when frame_first rises (Sighnaghi-DDC Engine Interface,
 section 4).
 
-4 Resets and Modes
+``make check-integration`` times these budgets on the hand-off views in a test
+top, one corner a session (Sighnaghi-DDC Hand-off Views, section 4.1). On the
+views of run r9, written at commit 2aca7f0, every port group passed at SS, TT
+and FF, with the worst slacks below.
+
+==============  =====  ============  ==========  ==========
+Port group      Ports  Setup, SS     Hold, SS    Hold, FF
+==============  =====  ============  ==========  ==========
+ADC inputs      32     +181.5 ps     +64.7 ps    +24.3 ps
+DAC outputs     32     +190.6 ps     +126.8 ps   +60.6 ps
+frame_ready     1      +812.0 ps     +189.9 ps   +85.6 ps
+frame outputs   66     +965.6 ps     +192.2 ps   +97.6 ps
+AHB inputs      51     +746.2 ps     +45.8 ps    +13.3 ps
+AHB outputs     34     +1,657.4 ps   +126.7 ps   +57.3 ps
+==============  =====  ============  ==========  ==========
+
+5 Resets and Modes
 ==================
 
 rst_core_n and hresetn are asserted asynchronously, active low, and released
-through synchronizers inside the block. The AHB-Lite bus must release hresetn
+through synchronizers inside the block. The two need no order between them. The AHB-Lite bus must release hresetn
 on an hclk edge and drive HTRANS as IDLE while it is low, as AHB-Lite
 requires, because the register file also takes the pin as a synchronous input
 to its transfer accept, so that a transfer in the first cycle after the
 release is served. rst_core_n must stay low for at least 8 clk_core cycles and
 hresetn for at least 32 hclk cycles. The two resets are independent: a core
 reset keeps the AHB-Lite registers, and an AHB reset keeps the core running on
-its active configuration.
+its active configuration. After rst_core_n is released, clk_div2, clk_div4 and
+clk_div4_out rise first together, 2 clk_core cycles after the pin is sampled
+high (runs/reset_align.rst, limit 8), and the core's domains leave reset at
+the 8th clk_div4 edge, 30 clk_core cycles after the release is sampled. An
+apply written while the core is in reset waits for it (Sighnaghi-DDC Engine
+Specification, section 2.2).
 
-In scan shift, scan_mode and scan_en are high and clk_core and hclk run at
-100 MHz. Chains 0 to 15 shift on clk_core and chains 16 and 17 on hclk.
+The test controls are listed below. In the functional mode both are held low.
 
-5 Power
+==========  =====================================================================
+Pin         Use
+==========  =====================================================================
+scan_mode   static test mode: selects clk_core into the divided clock trees and
+            takes the domain resets from rst_core_n, past the synchronizers
+scan_en     shift enable of the 18 chains, from scan_in[17:0] to scan_out[17:0]
+==========  =====================================================================
+
+In scan shift, scan_mode and scan_en are high, clk_core and hclk run at
+100 MHz, and the tester holds rst_core_n and hresetn steady. Chains 0 to 15
+shift on clk_core and chains 16 and 17 on hclk, 15,973 flip-flops in all, 920
+to 949 a chain on clk_core and 480 on hclk, each inverting at every flop. The
+reset synchronizers, the first stage of every synchronizer and the two divider
+flip-flops are not on the chains (Sighnaghi-DDC Implementation Flow, section 7).
+
+6 Power
 =======
 
-The grid's supply pins are the M7 straps, a VDD and VSS pair every 20 um, where
-the SoC's upper grid drops onto them. The static IR-drop limit of 3% per rail
-is shared between the block and the SoC grid above it. The block's analysis
-assumes 1.2 mW per fakeram7_256x32 and 2.0 mW per fakeregfile_64x64.
+The grid's supply pins are the M7 straps, a VDD and VSS pair every 20 um, 14
+of each, where the SoC's upper grid drops onto them. The static IR-drop limit
+of 3% per rail is shared between the block and the SoC grid above it. With
+ideal supplies at the M7 pin shapes, the block's own drop on run r9 is
+1.62% (11.3 mV of 700 mV, sign-off run s11), so 1.38% remains for
+the SoC's grid down to the pins. The analysis takes the workload's activity
+at TT, 131.3 mW in all, and assumes 1.2 mW per fakeram7_256x32 and 2.0 mW
+per fakeregfile_64x64, since the memories' views state no power.
+
+7 Constraints at the SoC
+========================
+
+The SoC's constraints must hold the lines below, besides its own clocks and
+budgets.
+
+* hclk is asynchronous to clk_core and the clocks derived from it:
+  ``set_clock_groups -asynchronous`` between hclk and {clk_core, adc_clk,
+  the frame clock}. The partition bounds every crossing inside itself.
+* The frame clock is the SoC's divide-by-4 clock of clk_core on the
+  partition's clk_div4_out pin, and the frame ports take the multicycle
+  lines of the hand-off document (Sighnaghi-DDC Hand-off Views, section 5),
+  four clk_core cycles for setup and three for hold, because the views relate
+  these ports to clk_core.
+* adc_clk is clk_core forwarded (a generated clock of divide-by 1 on the
+  partition's adc_clk pin), and the PHY's budgets count from it.
+* hclk reaches the partition's registers 126.3 to 155.0 ps after its pin at
+  SS (81.4 to 95.8 ps at FF) in the views of run r9. The SoC must balance its
+  hclk tree against that insertion or hold the AHB inputs longer: counted from
+  hclk at the pin with a minimum delay of 0, the AHB inputs failed hold by
+  80.5, 71.6 and 68.1 ps at SS, TT and FF (Sighnaghi-DDC Hand-off Views,
+  section 4.1).
+* In the functional mode scan_mode and scan_en are held at 0 by case analysis;
+  the shift mode's constraints are constraints/ddc_engine.shift.sdc.
+* The reset pins have no hold requirement and need no timing from the SoC
+  beyond their minimum lengths and, for hresetn, the release on an hclk edge
+  with IDLE transfers (section 5).

@@ -323,3 +323,35 @@ and glitches on clocks and resets are therefore not checked by any link, and
 the framer's reads past CHANNELS - 1 count as don't cares (section 1). The
 check on a bad input of section 4 was run on the design of commit a4903e2
 and repeated on run r7.
+
+8 Half-Band Links of the Restructured Loops
+===========================================
+
+The split CIC integrators and the pipelined tone adder (Sighnaghi-DDC Engine
+Specification, section 10) changed the RTL, and synthesis no longer replays
+the operator choices of run r6, so every draw builds the half-band trees
+anew. ``make equivalence`` was run on four draws of the same RTL (commit
+01ff5ab with the reviewed units), each synthesized with the half-band sums
+kept and routed by the flow of its trial (Routing and Sign-off Runs, section
+6). Every unit other than the half-band filters, the top, the hierarchy and
+the routed link proved in every draw; the half-band links gave the results
+below, each with 4 threads and the budget of 300 s a unit.
+
+======================================  ===================================================
+Draw                                    Half-band links
+======================================  ===================================================
+seed 0 (run r8, trial x19)              5 of 6 equivalent in 3 to 20 s; the third TAPS = 11
+                                        copy (ddc_halfband__820de9c9_v2) no answer, 25 of
+                                        its 48 points open, and none in a run of 2,400 s
+seed 0 with ``-provable`` (trial x20)   5 of 6; the second TAPS = 11 copy no answer
+seed 1 (trial x21)                      5 of 6; the third TAPS = 11 copy no answer
+seed 2 (trial x22)                      6 of 6 equivalent in 3 to 16 s
+======================================  ===================================================
+
+Each open point is a bit of a TAPS = 11 filter sum, a cone of 7,000 to 8,300
+gates over about 290 registers, as in section 6: the kept pairs and sums fix
+the ends of the shift-add tree, but the tree between them is drawn anew and
+the checker decides some trees and not others. Synthesis takes seed 2
+(Sighnaghi-DDC Flow Tools, section 3), so the proof of the released netlist
+rests on a draw that the checker decides, and an RTL change may need another
+seed.

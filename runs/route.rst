@@ -201,7 +201,8 @@ the split CIC integrators and the pipelined tone adder (Sighnaghi-DDC Engine
 Specification, section 10) with fresh draws, and then mended at placement
 what each layout showed. Each ran from synthesis to the GDS in a build folder
 of its own, on 8 threads, from the working tree on top of commit 98325d2
-(x7 to x13) or 01ff5ab (x14 to x18). Slack figures are the flow's, on the
+(x7 to x18, from x14 on with the RTL that commit 01ff5ab holds), 9ff7575
+(x19) or 9bde7bf (x20 to x23). Slack figures are the flow's, on the
 platform's single extraction; the placement audit is ``make audit`` on the
 placement estimate with ideal clocks, and the target is the clock tree
 stage's common insertion target. x8 to x13 hold the first form of the
@@ -244,6 +245,18 @@ x17    x16 with only the reset        pass, clk_core +70.7 ps,      setup +22.5 
 x18    x17, sums not kept             pass, clk_core +16.4 ps       setup +24.9 ps (phase accumulator), hold +9.8
                                                                     ps; check-clocks passed, clk_core 362.4 ps;
                                                                     80,309 cells; 0 router violations
+x19    x17 with the dividers off the  pass, clk_core +90.0 ps       setup +57.6 ps, hold +9.5 ps; clk_core 345.1
+       scan chains                                                  ps; built again as run r8
+x20    x19, synthesis -provable,      not read                      setup +26.1 ps; clk_core 380.0 ps against 380;
+       region 8 um square                                           one TAPS = 11 half-band link undecided
+x21    x19, synthesis seed 1          not read                      setup +42.0 ps; one TAPS = 11 half-band link
+                                                                    undecided
+x22    x19, synthesis seed 2          pass, clk_core +32.4 ps       setup +23.6 ps, hold +9.3 ps; all 33
+                                                                    equivalence links proved; shift-mode pair
+                                                                    skew clk_core to clk_div2 67.4 ps against 60
+x23    x22, clk_core 8 ps ahead of    pass, clk_core +32.4 ps       setup +22.2 ps, hold +9.8 ps; check-clocks
+       the target, bypass tap no                                    passed, pairs 56.0 ps (func) and 51.1 ps
+       later than the dividers                                      (shift); built again as run r9
 =====  =============================  ============================  =============================================
 
 The restructured loops closed in every fresh draw: x8 and x9, the two
@@ -266,10 +279,64 @@ After x17 the worst setup paths are spread over the mixer CORDIC (+22.5 ps),
 the tone CORDIC (+26.0), the tone adder (+27.9), the CIC integrators (+29.3)
 and the phase accumulator (+32.4); in the second draw x18 the phase
 accumulator's own loop leads with +24.9 ps, 1.3 ps ahead of the tone CORDIC.
+Run s9, the whole sign-off run on the layout of x17, failed the sign-off
+command's port skew check: divider4, last in scan chain 0 and clocked from
+the root tap 310 ps ahead of clk_core's mean, had become a scan_out port
+register. The dividers then left the chains (x19, rebuilt as run r8, signed
+off by run s10). The equivalence check of r8 left one TAPS = 11 half-band
+link undecided (Equivalence of the Routed Netlist, section 8), as did the
+draws of x20 and x21; the draw of seed 2 proved every link (x22). Its routed
+trees put the crossing pairs between clk_core and clk_div2 at 57.9 ps in func
+and 67.4 ps in shift against 60, which clk_core's smaller lead on the common
+target and a bypass tap never later than the divider path brought to 56.0 and
+51.1 ps (x23, rebuilt as run r9).
+
 The phase accumulator was not split: its slack lies within the spread of the
 pipelined CORDIC stages, which no loop change would improve, and a split would
 add a cycle to both the tone and the mixer angle. The global-route overflow,
 tracks over the adjusted capacity with free tracks, read 38 (x8), 29 (x9), 19
-(x10), 40 (x11), 70 (x12), 71 (x13), 21 (x17) and 35 (x18); r7's, from the log
+(x10), 40 (x11), 70 (x12), 71 (x13), 21 (x17), 35 (x18), 19 (x19, r8) and 11
+(x23, r9); r7's, from the log
 of its byte-identical rebuild in s8, read 24. Those of r3 to r6 were not
 recorded, since later runs overwrote their logs.
+
+7 Run r9 Against Run r7
+=======================
+
+Run r9 is the layout of commit 2aca7f0, built like trial x23: the split CIC
+integrators and the pipelined tone adder, synthesis with seed 2 and no
+recorded choices, the register file and the reset synchronizer with the
+dividers in regions, the dividers off the scan chains, and the clock tree
+targets of section 6. Sign-off run s11 passed on it (runs/signoff_s11.rst).
+The table sets its figures beside those of run r7 (sign-off runs s6 to s8 and
+runs/own_checks_r7.rst).
+
+=======================================  ====================================  ====================================
+Figure                                   r7                                    r9
+=======================================  ====================================  ====================================
+Worst setup, func, SS (sign-off)         +10.4 ps, channel 0 tone CORDIC       +28.1 ps
+                                         output to the tone sum
+Worst setup, flow's timer                +7.6 ps, CIC integrator carry         +22.2 ps, ADC broadcast register to
+                                                                               channel 0's mixer CORDIC fold stage
+Worst hold, FF (sign-off)                +10.0 ps                              +9.8 ps
+Worst hold, flow, func / shift           +10.1 ps                              +9.8 ps
+Placement audit, hclk / clk_core         -74.8 ps (listed) / +16.7 ps          +271.7 / +32.4 ps
+clk_core / clk_div2 / clk_div4           354.2 / 372.7 / 367.1 ps              345.1 / 389.3 / 370.3 ps
+insertion, SS
+Skew in a domain / crossing pairs        27.9 / 38.8 ps                        27.2 / 56.0 ps
+Crossing table, setup SS / hold FF       +101.5 / +22.5 ps                     +76.0 / +22.8 ps
+Utilization, routed                      63.7%                                 64.5%
+Cells at synthesis                       82,792                                84,004
+SLVT share                               12.1%                                 11.6%
+Static IR drop                           1.62% / 1.50%                         1.62%
+Power, workload, TT                      130.0 mW                              131.3 mW
+Scan flops                               15,735                                15,973
+Operator choices replayed                181 of 217 from run r6                none
+=======================================  ====================================  ====================================
+
+The worst setup paths of r9 spread over the CORDIC stages, the CIC
+integrators and the phase accumulator within about 10 ps of each other
+(section 6), and none of them is the tone sum or an integrator carry loop of
+the full width. The crossing pairs between clk_core and clk_div2 stand at
+56.0 ps of the 60 allowed, against 38.8 ps in r7, since the divided trees of
+this draw reach their sinks later.

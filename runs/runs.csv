@@ -41,8 +41,18 @@ x10,work tree after 98325d2,as x8; register file region,final,20.0,0.0,,19,0,239
 x11,work tree after 98325d2,as x10; clock generator region,final,14.3,0.0,8.5,40,0,23986,,route.rst
 x12,work tree after 98325d2,as x11; dividers last in their chain,final,39.4,0.0,9.6,70,0,23959,,route.rst
 x13,work tree after 98325d2,as x12; sums not kept,final,16.7,0.0,9.1,71,0,24067,,route.rst
-x14,work tree after 01ff5ab,reviewed RTL; divider path isolated; tone and mixer bank region,place,-576.1,,,,,,,route.rst
-x15,work tree after 01ff5ab,as x14 without the bank region,cts,,,,,,,,route.rst
-x16,work tree after 01ff5ab,as x15; clock generator region 8 um from the corner,place,-2.0,,,,,,,route.rst
-x17,work tree after 01ff5ab,as x16; only the reset synchronizer and dividers in the region,final,22.5,0.0,9.3,21,0,23989,,route.rst
-x18,work tree after 01ff5ab,as x17; sums not kept,final,24.9,0.0,9.8,35,0,23978,,route.rst
+x14,work tree after 98325d2,reviewed RTL; divider path isolated; tone and mixer bank region,place,-576.1,,,,,,,route.rst
+x15,work tree after 98325d2,as x14 without the bank region,cts,,,,,,,,route.rst
+x16,work tree after 98325d2,as x15; clock generator region 8 um from the corner,place,-2.0,,,,,,,route.rst
+x17,work tree after 98325d2,as x16; only the reset synchronizer and dividers in the region,final,22.5,0.0,9.3,21,0,23989,,route.rst
+x18,work tree after 98325d2,as x17; sums not kept,final,24.9,0.0,9.8,35,0,23978,,route.rst
+x19,work tree after 9ff7575,as x17; dividers off the scan chains,final,57.6,0.0,9.5,19,0,23910,,route.rst
+r8,9bde7bf,as x19,final,57.6,0.0,9.5,19,0,23910,,route.rst
+x20,work tree after 9bde7bf,as x19; synthesis -provable; region 8 um,final,26.1,0.0,,,0,,,route.rst
+x21,work tree after 9bde7bf,as x19; synthesis seed 1,final,42.0,0.0,,,0,,,route.rst
+x22,work tree after 9bde7bf,as x19; synthesis seed 2,final,23.6,0.0,9.3,,0,,,route.rst
+x23,work tree after 9bde7bf,as x22; clk_core lead 8 ps; bypass tap never late,final,22.2,0.0,9.8,11,0,24281,,route.rst
+r9,2aca7f0,as x23,final,22.2,0.0,9.8,11,0,24281,,route.rst
+s9,949ce2e,make signoff on x17; failed port skew and record,signoff,27.2,,9.1,,0,,,signoff_s9.rst
+s10,9bde7bf,sign-off of r8 with --record,signoff,63.2,0.0,9.0,,0,,,signoff_s9.rst
+s11,2aca7f0,sign-off of r9 with --record,signoff,28.1,0.0,9.8,,0,,64.5,signoff_s11.rst

@@ -1,17 +1,18 @@
 name,figure,value
 ddc_engine,bench_divider_align_cycles,2
 ddc_engine,bench_output_interval_cycles,64
-ddc_engine,bench_tone_latency_cycles,19
-ddc_engine,cell_area_um2,13932.6
+ddc_engine,bench_tone_latency_cycles,20
+ddc_engine,cell_area_um2,14242.1
 ddc_engine,core_area_um2,37623.4
 ddc_engine,die_area_um2,39424.3
-ddc_engine,excepted_endpoints,11718
+ddc_engine,die_aspect,2
+ddc_engine,excepted_endpoints,11954
 ddc_engine,exceptions,10
-ddc_engine,hold_slack_ns,0.010008
+ddc_engine,hold_slack_ns,0.009803
 ddc_engine,max_delays_ns,1
 ddc_engine,period_ns,0.714
-ddc_engine,power_mw,130.008
-ddc_engine,setup_slack_ns,0.010384
-ddc_engine,synth_cells,82792
-ddc_engine,timed_endpoints,66438
-ddc_engine,wire_length_um,497010
+ddc_engine,power_mw,131.342
+ddc_engine,setup_slack_ns,0.028081
+ddc_engine,synth_cells,84004
+ddc_engine,timed_endpoints,67394
+ddc_engine,wire_length_um,522579
