@@ -65,7 +65,8 @@ S4    After an enable or retune a record  Pre-trigger count 1,000, the channel d
                                                                                                       output samples for the filter refill.
 S5    Converter ports are signed off      With budgets from the register arrival, the DAC   high      adc_clk forwards clk_core beside the converter      skew script on adc_clk against the
       against a clock phase the PHY does  needs 741 ps of 714, and ADC hold fails by about            pins, matched to the port registers, and both       converter registers, run r7: 3.4 to
-      not receive                         350 ps if the PHY works from the pin clock.                 290 ps budgets count from it.                       4.7 ps from their mean
+      not receive                         350 ps if the PHY works from the pin clock.                 290 ps budgets count from it.                       4.7 ps from their mean; run r9:
+                                                                                                                                                          +1.5 to +1.7 ps
 S6    A core reset in mid-record leaves   The receiver takes the next header as the rest    medium    frame_first marks each header. A receiver discards  bench ``test=core_reset``: core reset
       the frame receiver out of step      of the old record.                                          an unfinished record at frame_first.                mid-record, next record checked
 ====  ==================================  ================================================  ========  ==================================================  ===========================================
@@ -89,8 +90,9 @@ the plan's structure are listed below.
   falls, so the last live tones leave the CORDIC pipeline.
 * The first synthesis at CHANNELS = 4 gave 106,533 cells against the planned
   80,000, so the partition is built with CHANNELS = 3 (about 82,000 cells and
-  30 memories). The macro rows hold 18 and 12 memories (specification,
-  section 9), and the core stays at least 68 um plus the longer row.
+  30 memories at the time, 84,004 in run r9). The macro rows hold 18 and 12
+  memories (Sighnaghi-DDC Engine Specification, section 9), and the core stays
+  at least 68 um plus the longer row.
 
 4 Review of the Loop Restructuring
 ==================================
@@ -118,8 +120,8 @@ C1    The first comb sample after some    A core reset whose first edge falls at
                                           are not reset, so c(-4) to c(-1) are unknown in
                                           both, and c(0) lies inside the holdoff.
 C2    The tone sum register's reset has   Its reset removed, every bench run still          low       The reset is left out. The DAC register's           bench ``test=core_reset``: DAC 0 from the
-      no function                         passed; the DAC register's asynchronous clear                asynchronous clear and the live mask give 0 during  first clk_core edge after rst_core_n falls
-                                          and the masked live bits already give 0.                    reset, as before the change.
+      no function                         passed; the DAC register's asynchronous clear                asynchronous clear and the live mask give 0         first clk_core edge after rst_core_n falls
+                                          and the masked live bits already give 0.                    during reset, as before the change.
 C3    The input's upper half held 13      For any input, bits 14 to 2 of the registered     low       Only the sample's bits 17 to 15 are registered,     bench runs against the model; synthesis
       copies of one bit                   upper half equal bit 17; with registers kept,               and their sign is extended after the register.      cell count
                                           synthesis builds 72 duplicate flip-flops.

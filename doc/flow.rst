@@ -51,7 +51,9 @@ Each stage is redone only when the content of its inputs changes. A stage's
 key is a hash over its scripts and settings and the key of the stage before,
 so a changed RTL file redoes everything, and a changed pin script redoes only
 the placement. File dates are not used, because the build folder outlives
-each checkout. All tools run on 8 threads.
+each checkout. Synthesis and the layout stages run on 8 threads, the own
+timing checks, the views and the equivalence links on 4, and the simulation
+checks on one.
 
 The layout tool writes databases that other tools cannot read. Every stage
 therefore also writes a DEF, which the check, the picture and sign-off read.
@@ -98,21 +100,21 @@ The outline is a 2:1 rectangle. Its core is sized from the synthesized
 netlist at 63% utilization, counting the cells, the area that the scan swap
 adds, the taps and the macros, and it must be at least 68 um plus the longest
 macro row long. The hook flow/outline.tcl derives it before the floorplan is
-made, and the figures that it derived for the netlist of run r7 (CHANNELS = 3)
+made, and the figures that it derived for the netlist of run r9 (CHANNELS = 3)
 are given below.
 
 ======================================  ==============
 Item                                    Value
 ======================================  ==============
-Standard cells                          11,979 um2
-Scan swap, DFFHQN to SDFH               1,150 um2
+Standard cells                          12,095 um2
+Scan swap, DFFHQN to SDFH               1,167 um2
 Taps                                    206 um2
 Macros, 24 + 6                          9,831 um2
-Core needed at 63%                      36,743 um2
+Core needed at 63%                      36,983 um2
 Longest macro row, 18 macros            195.48 um
 Core                                    276.48 x 136.08 um
 Die, 2.16 um margin                     280.80 x 140.40 um
-Utilization at the floorplan            61.6%
+Utilization at the floorplan            61.9%
 ======================================  ==============
 
 A row of n macros in n/2 back-to-back pairs with a 5 um pin channel per pair
@@ -355,9 +357,14 @@ The three synchronous trees are then brought to one insertion target with
 delay buffers at their roots. On the routed layout clk_core and clk_div2
 arrived about 35 ps after the tree step's estimate and clk_div4 about 60 ps,
 so the target is set on the routed arrivals that these lags foretell.
-clk_core stands 16 ps ahead of the target. Its ceiling of 380 ps is 70 ps
-under that of the divided trees, and at the common target it reached 383 to
-385 ps. The forwarded clocks adc_clk and clk_div4_out are then matched to the
+clk_core stands 8 ps ahead of the target, since its ceiling of 380 ps is 70
+ps under that of the divided trees; level with the target, in run r4, it
+reached 383 to 385 ps. The bypass tap of the clock muxes, through which the
+divided trees shift on clk_core in the shift mode, is padded to no later than
+the divider path. With a 16 ps lead and a bypass tap up to half a delay step
+late, the crossing pairs between clk_core and clk_div2 read 57.9 ps in func
+and 67.4 ps in shift (trial x22); with both changes 56.0 and 51.1 ps (run r9,
+common target 373.8 ps, clk_core 345.1 ps at SS). The forwarded clocks adc_clk and clk_div4_out are then matched to the
 mean clock arrival of their port registers. ``make check-clocks`` measures
 the result at each mode and corner (checks/timing/clock_tree.tcl).
 

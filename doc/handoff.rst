@@ -243,7 +243,7 @@ ahb_*          hclk with the view's hclk insertion        2.0 ns
 
 Every minimum delay is zero. The inputs are driven by BUFx2_ASAP7_75t_R of the
 view's corner, and the loads are those of the Sighnaghi-DDC Engine
-Integration, section 3. The setup uncertainties are the partition's, with 86 ps
+Integration, section 4. The setup uncertainties are the partition's, with 86 ps
 between clk_core and FRAME_CLOCK, and hclk is asynchronous to the others.
 hclk is not forwarded, so the AHB budgets count from a copy of hclk whose
 source latency is the insertion given by the view's clock tree arcs. In a

@@ -87,8 +87,9 @@ clk_div4_out rises on every fourth rising edge of clk_core, the first one 2
 clk_core cycles after the reset release is sampled (runs/reset_align.rst), and
 stays low while rst_core_n is low. Inside the block clk_core reaches its
 registers in 345.1 ps at SS, clk_div2 in 389.3 ps and clk_div4 in 370.3 ps
-at most, and hclk its registers in 134.0 ps on average (run r9, sign-off run
-s11).
+at most (``make check-clocks`` on run r9), and hclk its registers in 134.0 ps
+on average (sign-off run s11's figure clock_arrival_hclk_func_SS_ns); the
+views give hclk insertions of 126.3 to 155.0 ps at SS.
 
 hclk is asynchronous to clk_core and its divided clocks. Every crossing
 between them passes a two-stage synchronizer, or carries data held stable

@@ -21,7 +21,8 @@ partition, implemented flat in ASAP7 as the level ``ddc_engine`` (top module
 The parameter ``CHANNELS`` sets the number of channels, and the RTL accepts 2
 to 5. Memories, MACs and CORDICs scale with it. The first synthesis at 4
 channels gave 106,533 cells against the planned 80,000, and 3 channels give
-about 82,000, so the implemented partition has CHANNELS = 3, with 30 memories.
+about 84,000 (84,004 in run r9), so the implemented partition has CHANNELS =
+3, with 30 memories.
 Section 9 gives the floorplan that follows.
 
 The main figures are given in the table below.
@@ -643,10 +644,10 @@ scan ports lie on the north edge, west of the north row.
 The dividers sit at the clock pin and are clocked from a tap at the root of
 the clk_core tree, so the divided trees start about 150 ps after the pin and
 not after a full clk_core insertion. All three synchronous trees are built to
-one insertion target of about 350 ps at their sinks, so that skew stays within
+one insertion target of about 350 to 380 ps at their sinks, so that skew stays within
 60 ps in each domain and at every crossing pair while clk_core stays within
 380 ps and the divided clocks within 450 ps. clk_core, whose ceiling is the
-lower, stands up to 16 ps ahead of the divided trees. The clk_div4 tree is the
+lower, stands about 8 ps ahead of the divided trees. The clk_div4 tree is the
 longest (to the northeast memories) and gets a trunk on upper metal with a
 non-default rule. Crossing pairs between clk_core and clk_div2 lie at the
 integrator to comb boundary, and between clk_div2 and clk_div4 at HB1 to HB2,

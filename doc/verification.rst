@@ -473,9 +473,10 @@ Coefficient apply during a record        Not exercised. No run loads coefficient
 Missed triggers                          Checked every 256 cycles, with a slack of 2,048 cycles plus 4 cycles (16
                                          with stalls) for each word of one record of every channel.
 Clock gate drains                        Not visible at the ports beyond the DAC's last live tones (section 5).
-Gate-level runs                          Untimed. The sign-off run s6 ran all twelve runs on the synthesized and
-                                         on the routed netlist of run r7, each from three random starts and from
-                                         all ones, and every run passed (96 runs). Before the last RTL fix, four
+Gate-level runs                          Untimed. The sign-off runs s11 and s12 ran all twelve runs on the
+                                         synthesized and on the routed netlist of run r9, each from three random
+                                         starts and from all ones, and every run passed (96 runs each), as s6 had
+                                         on run r7. Before the last RTL fix, four
                                          core reset runs of the synthesized netlist had failed on APPLY_TIME, the
                                          fault that the fix removed.
 =======================================  =========================================================================

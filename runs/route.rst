@@ -149,7 +149,7 @@ and with a router report that holds one short:
 
 Run r7 is the layout of commit 22c1b6b, from a synthesis that keeps the
 half-band filters' sums as nets and builds the other units from the operator
-choices of r6's synthesis (Sighnaghi-DDC Flow Tools, section 3), and a hold
+choices of r6's synthesis (a replay that the flow no longer has), and a hold
 ECO that times extracted wires. The trials x4 to x6 of section 1 led to it.
 Two runs of the flow from the same commit gave the same final DEF byte for
 byte (sha256 452d587a...41d0eb3b). The flow of commit 90d4fe8, whose
@@ -163,8 +163,8 @@ clk_core (slow corner, func; channel 0's CIC integrators), hold +10.1 ps or
 more at the fast corner in both modes. The placed audit (``make audit``)
 read clk_core setup +16.7 ps and hclk setup -74.8 ps on the placement
 estimate, on the 1 ns bound from hresetn into u_regs.hrdata_q; the routed
-layout meets that bound with +433.2 ps (flow), and signoff/pending lists the
-placement figure as place_wns.
+layout meets that bound with +433.2 ps (flow), and signoff/pending listed the
+placement figure as place_wns until run r9.
 
 ``make check-clocks`` on r7, with the final SPEF and OpenROAD's timer, gave
 the figures below, in ps as in section 3. From commit 424465e the own timing
@@ -192,7 +192,7 @@ final stage, and ``make check-scan`` shifted every chain of the routed
 netlist, 15,735 flops on 18 chains. The whole sign-off run s6 on r7 is
 recorded in runs/signoff_s6.rst.
 
-6 Closure Trials x7 to x18
+6 Closure Trials x7 to x23
 ==========================
 
 Run r7 closed only because synthesis replayed the operator choices of run

@@ -18,7 +18,10 @@ DEF of trial x23 byte for byte (sha256 6f3108d6...187fd0ba and
 figures to runs/signoff.csv, which the later runs compare. The worst slacks
 are setup +28.1 ps in the functional mode at SS and hold +9.8 ps at FF; the
 static IR drop is 1.62% (11.3 mV), the workload's power at TT 131.3 mW, and
-synthesis gave 84,004 cells. The run's lines are below.
+synthesis gave 84,004 cells. From its report, coverage reached 100% of lines
+and 99.6% of branches, the mutant check caught 93.3% of all mutants and 90% of
+control mutants, and hclk reached its registers in 134.0 ps on average at SS.
+The run's lines are below.
 
 .. code-block:: text
 
