@@ -56,3 +56,5 @@ r9,2aca7f0,as x23,final,22.2,0.0,9.8,11,0,24281,,route.rst
 s9,949ce2e,make signoff on x17; failed port skew and record,signoff,27.2,,9.1,,0,,,signoff_s9.rst
 s10,9bde7bf,sign-off of r8 with --record,signoff,63.2,0.0,9.0,,0,,,signoff_s9.rst
 s11,2aca7f0,sign-off of r9 with --record,signoff,28.1,0.0,9.8,,0,,64.5,signoff_s11.rst
+s12,04df510,release sign-off of r9 (--release),signoff,28.1,0.0,9.8,,0,,64.5,signoff_s12.rst
+s13,04df510,make signoff from a fresh clone of the release,signoff,28.1,0.0,9.8,,0,,64.5,signoff_s13.rst
