@@ -22,6 +22,9 @@ Commit    Passed  Failed  Listed  Time    Note
                                           the equivalence step proved all 33 links
 ca774a5   8       0       0       13 min  the same final DEF; the sign-off command on 8
                                           cores; all 33 links proved
+1e53d45   8       0       0       14 min  release 1.0 with its records: the flow wrote run
+                                          r9's final DEF byte for byte (sha256
+                                          2e313aac...79f4345a); all 33 links proved
 ========  ======  ======  ======  ======  ===============================================
 
 The step lines of the runs at commits 6f42cbd and ca774a5 were:
