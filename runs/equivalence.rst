@@ -343,7 +343,7 @@ Draw                                    Half-band links
 seed 0 (run r8, trial x19)              5 of 6 equivalent in 3 to 20 s; the third TAPS = 11
                                         copy (ddc_halfband__820de9c9_v2) no answer, 25 of
                                         its 48 points open, and none in a run of 2,400 s
-seed 0 with ``-provable`` (trial x20)   5 of 6; the second TAPS = 11 copy no answer
+seed 0, provable mode (trial x20)       5 of 6; the second TAPS = 11 copy no answer
 seed 1 (trial x21)                      5 of 6; the third TAPS = 11 copy no answer
 seed 2 (trial x22)                      6 of 6 equivalent in 3 to 16 s
 ======================================  ===================================================

@@ -247,7 +247,7 @@ x18    x17, sums not kept             pass, clk_core +16.4 ps       setup +24.9 
                                                                     80,309 cells; 0 router violations
 x19    x17 with the dividers off the  pass, clk_core +90.0 ps       setup +57.6 ps, hold +9.5 ps; clk_core 345.1
        scan chains                                                  ps; built again as run r8
-x20    x19, synthesis -provable,      not read                      setup +26.1 ps; clk_core 380.0 ps against 380;
+x20    x19, provable synthesis,       not read                      setup +26.1 ps; clk_core 380.0 ps against 380;
        region 8 um square                                           one TAPS = 11 half-band link undecided
 x21    x19, synthesis seed 1          not read                      setup +42.0 ps; one TAPS = 11 half-band link
                                                                     undecided

@@ -48,7 +48,7 @@ x17,work tree after 98325d2,as x16; only the reset synchronizer and dividers in 
 x18,work tree after 98325d2,as x17; sums not kept,final,24.9,0.0,9.8,35,0,23978,,route.rst
 x19,work tree after 9ff7575,as x17; dividers off the scan chains,final,57.6,0.0,9.5,19,0,23910,,route.rst
 r8,9bde7bf,as x19,final,57.6,0.0,9.5,19,0,23910,,route.rst
-x20,work tree after 9bde7bf,as x19; synthesis -provable; region 8 um,final,26.1,0.0,,,0,,,route.rst
+x20,work tree after 9bde7bf,as x19; provable synthesis mode; region 8 um,final,26.1,0.0,,,0,,,route.rst
 x21,work tree after 9bde7bf,as x19; synthesis seed 1,final,42.0,0.0,,,0,,,route.rst
 x22,work tree after 9bde7bf,as x19; synthesis seed 2,final,23.6,0.0,9.3,,0,,,route.rst
 x23,work tree after 9bde7bf,as x22; clk_core lead 8 ps; bypass tap never late,final,22.2,0.0,9.8,11,0,24281,,route.rst
