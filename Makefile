@@ -1,11 +1,21 @@
 # ============================================================================
 # Makefile
-# Build targets for ddc_engine
+# Build targets for the engine levels
 # ============================================================================
 
 PROJECT_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-DESIGN        := ddc_engine
-RTL_CHANNELS  := $(shell sed -n 's/^ *parameter int CHANNELS *= *\([0-9]*\).*/\1/p' $(PROJECT_DIR)/rtl/ddc_engine.sv)
+
+# Every target builds one level, ddc_engine unless LEVEL names another. Each
+# level is a top module of its own in rtl/, with its own constraints, layout
+# settings and sign-off configuration.
+LEVELS        := ddc_engine ddc_engine_c4
+LEVEL         ?= ddc_engine
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+DESIGN        := $(LEVEL)
+TOP_FILE      := $(PROJECT_DIR)/rtl/$(DESIGN).sv
+RTL_CHANNELS  := $(shell sed -n 's/^ *parameter int CHANNELS *= *\([0-9]*\).*/\1/p' $(TOP_FILE))
 CHANNELS      ?= $(RTL_CHANNELS)
 BUILD_DIR     ?= $(PROJECT_DIR)/build/$(DESIGN)
 STAMP_DIR     := $(BUILD_DIR)/stamps
@@ -44,7 +54,9 @@ PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7*
 # Sources and stage keys
 # ----------------------------------------------------------------------------
 
-RTL_FILES     ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+OTHER_TOPS    := $(foreach level,$(filter-out $(DESIGN),$(LEVELS)),$(PROJECT_DIR)/rtl/$(level).sv)
+RTL_FILES     ?= $(filter-out $(OTHER_TOPS),$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+RTL_HEADERS   := $(sort $(wildcard $(PROJECT_DIR)/rtl/*.svh))
 FUNC_SDC      := $(PROJECT_DIR)/constraints/$(DESIGN).func.sdc
 SHIFT_SDC     := $(PROJECT_DIR)/constraints/$(DESIGN).shift.sdc
 SDC_FILES     := $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
@@ -53,13 +65,14 @@ SDC_FILES     := $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
 # folder outlives each checkout and file dates say nothing.
 content_key    = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
 
-SYNTH_KEY     := $(call content_key,$(RTL_FILES) $(SDC_FILES) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk $(PROJECT_DIR)/flow/unit_cells.tcl,$(CHANNELS) $(SYNTH_EFFORT) $(SYNTH_KEEP_MODULES) $(SYNTH_KEEP_SUMS) $(SYNTH_SEED))
-FLOORPLAN_KEY := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,config.mk scan_common.tcl macro_rows.tcl outline.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl save_floorplan.tcl regions.tcl),$(SYNTH_KEY))
+SYNTH_KEY     := $(call content_key,$(RTL_FILES) $(RTL_HEADERS) $(SDC_FILES) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk $(PROJECT_DIR)/flow/unit_cells.tcl,$(CHANNELS) $(SYNTH_EFFORT) $(SYNTH_KEEP_MODULES) $(SYNTH_KEEP_SUMS) $(SYNTH_SEED))
+LEVEL_CONFIG  := $(PROJECT_DIR)/flow/$(DESIGN).mk
+FLOORPLAN_KEY := $(call content_key,$(LEVEL_CONFIG) $(addprefix $(PROJECT_DIR)/flow/,config.mk scan_common.tcl macro_rows.tcl outline.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl save_floorplan.tcl regions.tcl),$(SYNTH_KEY))
 PLACE_KEY     := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,pins.tcl scan_stitch.tcl place_repair.tcl save_place.tcl),$(FLOORPLAN_KEY))
 CTS_KEY       := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,cts_timing.tcl cts/clock_trees.tcl cts/clock_report.tcl),$(PLACE_KEY))
-ROUTE_KEY     := $(call content_key,$(PROJECT_DIR)/flow/config.mk,$(CTS_KEY))
+ROUTE_KEY     := $(call content_key,$(PROJECT_DIR)/flow/config.mk $(LEVEL_CONFIG),$(CTS_KEY))
 ECO_KEY       := $(call content_key,$(PROJECT_DIR)/flow/eco_hold.tcl $(SHIFT_SDC),$(ROUTE_KEY))
-FINAL_KEY     := $(call content_key,$(PROJECT_DIR)/flow/config.mk,$(ECO_KEY))
+FINAL_KEY     := $(call content_key,$(PROJECT_DIR)/flow/config.mk $(LEVEL_CONFIG),$(ECO_KEY))
 
 SYNTH_DIR     := $(BUILD_DIR)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).synth.v
@@ -68,7 +81,7 @@ RESULTS_DIR   := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
 REPORTS_DIR   := $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
 
 LAYOUT_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                 DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+                 DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk DDC_LEVEL=$(DESIGN) WORK_HOME=$(FLOW_WORK) \
                  NUM_CORES=$(TOOL_THREADS) $(LAYOUT_FLOW_ARGS)
 
 .PHONY: all synth floorplan place cts route eco final audit audit-final check picture picture-final picture-units clean cases
@@ -183,7 +196,7 @@ AUDIT_MODES   := func shift
 
 check: place
 	LEF_FILES="$(TECH_LEF) $(CELL_LEF_FILES) $(SRAM_LEF_FILES)" DEF_FILE=$(PLACED_DEF) \
-	CONFIG_FILE=$(PROJECT_DIR)/flow/config.mk CHANNELS=$(CHANNELS) \
+	CONFIG_FILE="$(PROJECT_DIR)/flow/config.mk $(LEVEL_CONFIG)" CHANNELS=$(CHANNELS) \
 	$(call run_layout_script,$(PROJECT_DIR)/flow/check_floorplan.tcl,$(REPORTS_DIR)/check_floorplan.log) \
 	|| { cat $(REPORTS_DIR)/check_floorplan.log; exit 1; }
 	cat $(REPORTS_DIR)/check_floorplan.log

@@ -27,7 +27,9 @@
     "rtl/ddc_channel.sv",
     "rtl/ddc_engine.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk_core",

@@ -9,13 +9,16 @@ source [file join [file dirname [info script]] scan_common.tcl]
 # Flow settings and layout
 # ----------------------------------------------------------------------------
 
-set config [open $::env(CONFIG_FILE)]
-set text [string map [list "\\\n" " "] [read $config]]
-close $config
+# The common settings, then the level's, which may override them
 set settings {}
-foreach line [split $text "\n"] {
-    if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\+?=\s*(.*?)\s*$} $line -> name value]} {
-        dict set settings $name [regsub -all {\s+} $value " "]
+foreach file $::env(CONFIG_FILE) {
+    set config [open $file]
+    set text [string map [list "\\\n" " "] [read $config]]
+    close $config
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(?:override\s+)?export\s+(\w+)\s*\+?=\s*(.*?)\s*$} $line -> name value]} {
+            dict set settings $name [regsub -all {\s+} $value " "]
+        }
     }
 }
 foreach name {DDC_CLOCK_SOURCES DDC_SCAN_EXCLUDE} {

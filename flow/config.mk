@@ -1,14 +1,17 @@
 # ============================================================================
 # config.mk
-# Layout flow settings for ddc_engine on ASAP7
+# Layout flow settings of the engine levels on ASAP7
 # ============================================================================
 
 FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 
+# The level's own settings stand in flow/LEVEL.mk, read at the end
+DDC_LEVEL                    ?= ddc_engine
+
 export PLATFORM               = asap7
-export DESIGN_NAME            = ddc_engine
-export DESIGN_NICKNAME        = ddc_engine
+export DESIGN_NAME            = $(DDC_LEVEL)
+export DESIGN_NICKNAME        = $(DDC_LEVEL)
 export FLOW_VARIANT           = base
 
 # ----------------------------------------------------------------------------
@@ -41,25 +44,15 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 # Constraints
 # ----------------------------------------------------------------------------
 
-export SDC_FILE               = $(PROJECT_DIR)/constraints/ddc_engine.func.sdc
+export SDC_FILE               = $(PROJECT_DIR)/constraints/$(DDC_LEVEL).func.sdc
 export DDC_SDC_FILE           = $(SDC_FILE)
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# Outline, macro row and region sizes are the level's
 export PLACE_SITE             = asap7sc7p5t
-export DDC_UTILIZATION        = 0.63
-export DDC_DIE_MARGIN         = 2.16
-export DDC_LOGIC_WEST_WIDTH   = 68.0
-export DDC_PIN_CHANNEL        = 5.0
-export DDC_FIR_WEST           = 176.0
-export DDC_FIR_EAST           = 220.0
-export DDC_TAP_DISTANCE       = 25
-export DDC_REGS_WEST          = 250.0
-export DDC_PORT_STRIP         = 4.0
-export DDC_CLKGEN_SIZE        = 30.0
-export DDC_CLKGEN_OFFSET      = 8.0
 
 export PRE_FLOORPLAN_TCL      = $(FLOW_DIR)/outline.tcl
 export POST_FLOORPLAN_TCL     = $(FLOW_DIR)/scan_swap.tcl
@@ -141,3 +134,9 @@ export SETUP_SLACK_MARGIN     = 10
 # The kit's technology LEF gives no density rule, so fill is the filler cells
 # that close every row; the memories' layouts are abstracts with no shapes.
 export GDS_ALLOW_EMPTY        = fake.*
+
+# ----------------------------------------------------------------------------
+# Level
+# ----------------------------------------------------------------------------
+
+include $(FLOW_DIR)/$(DDC_LEVEL).mk
