@@ -1,6 +1,6 @@
 .. ============================================================================
 .. interface.rst
-.. Ports, registers and frame format of ddc_engine
+.. Ports, registers and frame format of both engine levels
 .. ============================================================================
 
 ==================================
@@ -10,8 +10,10 @@ Sighnaghi-DDC Engine Interface
 1 Ports
 =======
 
-The engine has the ports below. Every port of an interface starts with the
-interface's prefix. Buses are two's complement where they carry samples.
+The engine is built as two levels from one RTL, ``ddc_engine`` with
+CHANNELS = 3 and ``ddc_engine_c4`` with CHANNELS = 4. Both have the ports
+below. Every port of an interface starts with the interface's prefix. Buses
+are two's complement where they carry samples.
 
 ==================  ====  ========  ========  ===============================================
 Port                Dir   Width     Clock     Function
@@ -102,8 +104,8 @@ Offset   Register            Access  Fields
 0x004    STATUS              RO      [0] BUSY: apply in progress, [1] CORE_RESET: the core
                                      domains are in reset
 0x008    APPLY               RW      [CHANNELS-1:0] channel mask, [8] COEF: load coefficients.
-                                     A write with any bit set starts an apply. Reads the last
-                                     accepted value.
+                                     A write with any of these bits set starts an apply. Reads
+                                     the last accepted value.
 0x00C    APPLY_TIME          RO      [31:0] T\ :sub:`a` of the last apply, modulo 2\ :sup:`32`
 0x040    COEF[j], j = 0..15  RW      [17:0] FIR coefficient j, signed, staged. At 0x040 + 4j.
 0x100    FREQ (channel c)    RW      [31:0] phase increment per clk_core cycle
@@ -119,6 +121,23 @@ Offset   Register            Access  Fields
 Bits that the table does not name read 0 and ignore writes. The functions of
 the fields are given in the specification (Sighnaghi-DDC Engine
 Specification, sections 3 to 6).
+
+The facts that depend on the level are listed in the table below.
+
+========================  ======================  ======================
+Item                      ddc_engine              ddc_engine_c4
+========================  ======================  ======================
+CHANNELS                  3                       4
+ID value                  0x5DDC0103              0x5DDC0104
+APPLY channel mask        [2:0]                   [3:0]
+Channel blocks            0x100 to 0x15F          0x100 to 0x17F
+Unmapped channel space    0x160 to 0x1FF          0x180 to 0x1FF
+Header CHANNEL values     0 to 2                  0 to 3
+========================  ======================  ======================
+
+In ``ddc_engine_c4`` channel 3 occupies 0x160 (FREQ) to 0x17C (RECORD). In
+``ddc_engine`` these addresses are unmapped, so they read 0 and ignore
+writes, and an APPLY write with only bit 3 set starts no apply.
 
 3 Apply Handshake
 =================
@@ -169,12 +188,15 @@ Bits      Field        Content
 [63:60]   MARKER       0xA
 [59]      CHANGED      an apply included the channel during post-trigger
                        capture
-[58:56]   CHANNEL      channel number
+[58:56]   CHANNEL      channel number, 0 to CHANNELS - 1
 [55:51]   .            0
 [50:41]   WORDS        data words that follow, PRE_PAIRS + POST_PAIRS + 1
 [40:32]   PRE_PAIRS    pre-trigger sample pairs of this record
 [31:0]    TIMESTAMP    index k of the trigger sample, modulo 2\ :sup:`32`
 ========  ===========  =====================================================
+
+The header of channel 3 in ``ddc_engine_c4`` therefore starts with the byte
+0xA3, or 0xAB with CHANGED set.
 
 Data word i (0 to WORDS - 1) holds samples s = t - PRE + 2i and s + 1 of the
 record, where t is the trigger sample. Bits [31:0] hold sample s and bits
@@ -203,6 +225,9 @@ hresetn during an apply                                        request cleared a
 Trigger during readout of the same channel                     impossible: the channel is frozen and neither
                                                                writes nor triggers
 Triggers of several channels in one cycle                      each record is sent whole, in round-robin order
+                                                               over the 3 or 4 channels from the channel after
+                                                               the one served last, channel 0 first after a
+                                                               core reset
 Apply including a channel during post-trigger capture          record completes, CHANGED set, holdoff after
                                                                the record is sent
 Apply including a channel while it is frozen                   record sent unchanged, CHANGED clear, holdoff

@@ -23,7 +23,9 @@ to 5. Memories, MACs and CORDICs scale with it. The first synthesis at 4
 channels gave 106,533 cells against the planned 80,000, and 3 channels give
 about 84,000 (84,004 in run r9), so the implemented partition has CHANNELS =
 3, with 30 memories.
-Section 9 gives the floorplan that follows.
+Section 9 gives the floorplan that follows. A second level,
+``ddc_engine_c4``, builds the same RTL with CHANNELS = 4 and 40 memories
+(section 11).
 
 The main figures are given in the table below.
 
@@ -711,3 +713,302 @@ Core                276.48 x 136.08 um, 2.16 um in
 Core area           37,623 um2
 Macros              30, 9,831 um2
 ==================  ==============================
+
+11 Four-Channel Level ddc_engine_c4
+===================================
+
+11.1 Level
+----------
+
+The level ``ddc_engine_c4`` is the engine with all four tones of a
+feedline. Its top module ``ddc_engine_c4`` sets CHANNELS = 4 and shares the
+port list and the body of ``ddc_engine``, so both levels have the same ports,
+port prefixes and hierarchical names. Sections 2 to 8 apply to it unchanged,
+with four channels wherever they say CHANNELS. Its clocks, modes, port budgets,
+timing targets, SLVT share and IR-drop limit are those of ``ddc_engine``.
+``ddc_engine`` stays as released, three channels with 30 memories, and its
+netlist and layout are not changed by the second level.
+
+The figures that differ between the levels are listed in the table below.
+
+==========================  ======================  ==========================
+Item                        ddc_engine              ddc_engine_c4
+==========================  ======================  ==========================
+CHANNELS                    3                       4
+Memories                    30                      40
+Cells at synthesis          84,004 (run r9)         108,669 (first synthesis)
+ID register                 0x5DDC0103              0x5DDC0104
+APPLY channel mask          [2:0]                   [3:0]
+Header CHANNEL values       0 to 2                  0 to 3
+Die                         280.80 x 140.40 um      319.68 x 159.84 um
+                                                    (planned)
+Die area limit              39,425 um2              53,000 um2
+==========================  ======================  ==========================
+
+11.2 Channels and memories
+--------------------------
+
+Each of the four channels has its own accumulator, two CORDICs, decimation
+chain, FIR, trigger and capture, and two FIR history memories and eight
+capture banks. The 40 macros are listed below, with c from 0 to 3 and b from
+0 to 7.
+
+==================  =====  ==================================================
+Macro               Count  Instance
+==================  =====  ==================================================
+fakeram7_256x32     32     ``channel[c].u_channel.u_capture.bank[b].u_bank.u_macro``
+fakeregfile_64x64   8      ``channel[c].u_channel.u_fir.u_history_a.u_macro``,
+                           ``channel[c].u_channel.u_fir.u_history_b.u_macro``
+==================  =====  ==================================================
+
+The macros cover 13,108.5 um2: 32 x 8.36 x 42.00 um plus 8 x 8.36 x 28.00 um.
+
+11.3 Tone sum
+-------------
+
+The tone adder of section 3.3 takes four 18-bit tones and forms their exact
+sum in 21 bits before the saturation to 16 bits. The largest tone is
+53,961 in magnitude (AMPL = -32,768), so four tones reach 215,844, well
+inside the 21-bit range of -1,048,576 to 1,048,575. The worst case at full
+scale is listed below for four tones in phase at acc = 0.
+
+==============  ================  ==================  =========================
+AMPL, each      Tone (I, Q)       Sum (I, Q)          DAC (dac_i, dac_q)
+==============  ================  ==================  =========================
+32,767          (53,959, -1)      (215,836, -4)       (32,767, -4), I saturated
+-32,768         (-53,961, 1)      (-215,844, 4)       (-32,768, 4), I saturated
+4,974           (8,191, 0)        (32,764, 0)         (32,764, 0), largest
+                                                      unsaturated
+==============  ================  ==================  =========================
+
+Four tones in phase therefore stay below saturation up to AMPL = 4,974 each. The tone
+latency is 20 clk_core cycles as in section 3.3, because the tone adder keeps
+its two register stages at any CHANNELS.
+
+11.4 Registers and frames
+-------------------------
+
+The register map of the interface document (Sighnaghi-DDC Engine Interface,
+section 2.2) applies with CHANNELS = 4.
+Channel 3 occupies 0x160 to 0x17F (FREQ at 0x160 to RECORD at 0x17C), and
+0x180 to 0x1FF are unmapped. ID reads 0x5DDC0104, its bits [7:0] holding the
+channel count. APPLY takes a four-bit channel mask in bits [3:0] beside COEF
+in bit 8.
+
+The header's CHANNEL field [58:56] holds the channel number, so channel 3 is
+coded 3'b011 and its header starts with the byte 0xA3, or 0xAB with CHANGED
+set. The framer serves the frozen channels among the four in round-robin
+order from the channel after the one served last, and channel 0 comes first
+after a core reset.
+
+11.5 Scan chains
+----------------
+
+The level has the 18 chains of ``ddc_engine``: chains 0 to 15 on
+clk_core-derived flip-flops and chains 16 and 17 on hclk flip-flops, balanced
+within each domain and stitched by placement. Each core-derived chain holds
+one clock domain. clk_core, clk_div2 and clk_div4 start with one chain each,
+and each further chain goes to the domain whose chains are longest.
+
+The first synthesis has 21,007 registers. The chains hold 20,915 of them,
+as follows:
+
+* 21,007 less the 37 flip-flops with an asynchronous clear (32 DAC register
+  bits, the frame valid register and the 4 reset synchronizer stages), which
+  have no scan twin;
+* less the 3 first stages of the apply request, acknowledge and core reset
+  status synchronizers, and the 2 dividers;
+* less 50 registers that drive nothing and that the floorplan step removes:
+  bits [11:0] of each channel's mixer angle register, which the CORDIC never
+  reads, and bits [4:3] of the clk_div2 time-base counter.
+
+The expected chains are listed below.
+
+========  ========  ======  ======================
+Chains    Domain    Flops   Flops per chain
+========  ========  ======  ======================
+0 to 7    clk_core  10,085  1,260 (0, 2, 5), 1,261
+8 to 10   clk_div2  3,679   1,226 (8, 9), 1,227
+11 to 15  clk_div4  5,994   1,198 (11), 1,199
+16, 17    hclk      1,157   578, 579
+========  ========  ======  ======================
+
+The longest chain is 1,261 flip-flops. The spare flip-flops of section 11.9
+stay off the chains.
+
+11.6 Outline
+------------
+
+The outline is sized as in section 9.1 from the first synthesis. The areas
+are listed below.
+
+========================  ===============  =====================================
+Quantity                  Value            Source
+========================  ===============  =====================================
+Cells                     15,716.4 um2     108,669 cells, macros not counted
+Scan growth               1,528.3 um2      20,965 flops x 0.0729 um2, the 50
+                                           unloaded flops included
+Taps                      251.9 um2        576 rows x 15 taps
+Macros                    13,108.5 um2     40 macros
+Core needed at 63%        48,579.7 um2     sum over 0.63
+Core                      315.36 x         height from the area, rounded up to
+                          155.52 um        2.16 um, width 2 x height + 4.32 um
+Core area                 49,044.8 um2     62.4% utilization
+Die                       319.68 x         2.16 um around the core, 2:1
+                          159.84 um
+Die area                  51,097.6 um2     limit 53,000 um2
+========================  ===============  =====================================
+
+A scan flop (SDFHx1) is 0.27 um wider than the DFFHQNx1 that it replaces,
+hence the 0.0729 um2 per flop. The core is longer than the macro rows need (68 + 217.2 = 285.2 um), so the
+area sets the size and about 30 um (30.16 um) stay free east of the rows
+before the east pins. The outline is fixed once the spare cells' area is
+added. Up to 293.0 um2 of spare cells (0.63 x (49,044.8 - 48,579.7)) the core
+keeps its size. The next core height, 157.68 um, gives a die of
+324.00 x 162.00 um (52,488 um2), still within the limit.
+
+11.7 Macro rows and regions
+---------------------------
+
+The macros stand in two rows of 20, flush with the south and north core
+edges, in back-to-back pairs (R0 and MY) with a 5 um pin channel after each
+pair. The pair pitch is 2 x 8.36 + 5 = 21.72 um, so each row is 10 x 21.72 =
+217.2 um long from x = 68 um. The pair slots are listed below, with x
+measured from the west core edge. In each pair the lower bank or memory a
+stands in R0 at the slot's x and the other in MY 8.36 um east of it.
+
+=====  ===========  =========================  =========================
+Slot   x (um)       South row                  North row
+=====  ===========  =========================  =========================
+0      68.00        channel 0, banks 0 and 1   channel 2, banks 0 and 1
+1      89.72        channel 0, banks 2 and 3   channel 2, banks 2 and 3
+2      111.44       channel 0, banks 4 and 5   channel 2, banks 4 and 5
+3      133.16       channel 0, banks 6 and 7   channel 2, banks 6 and 7
+4      154.88       channel 1, banks 0 and 1   channel 3, banks 0 and 1
+5      176.60       channel 0 FIR, a and b     channel 2 FIR, a and b
+6      198.32       channel 1 FIR, a and b     channel 3 FIR, a and b
+7      220.04       channel 1, banks 2 and 3   channel 3, banks 2 and 3
+8      241.76       channel 1, banks 4 and 5   channel 3, banks 4 and 5
+9      263.48       channel 1, banks 6 and 7   channel 3, banks 6 and 7
+=====  ===========  =========================  =========================
+
+The FIR pairs thus stand at x = 176.6 to 220.0 um. The south row holds the
+memories of channels 0 and 1 and the north row those of channels 2 and 3.
+The capture banks are 42 um tall, so the band between the rows runs from
+y = 42.00 to 113.52 um (71.52 um). Beside the 28 um FIR memories it runs from
+y = 28.00 to 127.49 um, since the north FIR memories stand on the M4 pin
+pitch 0.03 um below the edge.
+
+The pins are placed as in section 9.3. The units are placed by the data flow
+in the regions listed below. A region's cell area is the units' area at the
+first synthesis plus 0.0729 um2 per swapped flop, and its density is that
+area over the region's area.
+
+====================  ============================  ======================================  ===========  =======
+Region                Place                         Units                                   Cell area    Density
+====================  ============================  ======================================  ===========  =======
+Tone and mixer bank   x 0 to 68 um, full height     phase accumulators, tone CORDICs, tone  6,571.3 um2  62.1%
+                      (10,575.4 um2)                adder and mixer CORDICs, one row per
+                                                    channel with channel 0 southmost,
+                                                    converter registers beside their pins,
+                                                    channel gates, clock generator
+Clock corner          x 8 to 38 um, y 8 to 38 um,   core reset synchronizer, dividers and   2.2 um2      0.2%
+                      inside the bank               their start flags (7 cells)
+Decimation            band, x 68 to 176.6 um        CIC integrators at the west end, then   6,121.6 um2  78.8%
+                      (7,767.1 um2)                 combs and HB1, then HB2
+FIR                   x 176.6 to 220.0 um,          pre-adders, MACs and coefficient        1,800.5 um2  41.7%
+                      y 28.0 to 127.5 um            selection, beside the FIR memories
+                      (4,321.8 um2)
+Trigger and capture   band, x 220.0 to 250 um       trigger, capture control                1,201.8 um2  56.1%
+                      (2,142.7 um2)
+Framer and registers  band, x 250 um to the east    framer, AHB-Lite slave, staging         1,508.2 um2  32.3%
+                      edge (4,674.5 um2)            registers, configuration transfer
+====================  ============================  ======================================  ===========  =======
+
+The 522 top-level cells (41.3 um2) belong to no unit and stand by their
+loads. The cells and scan growth come to 17,244.7 um2 in 35,936.3 um2 of core
+outside the macros, 48.0% on average.
+
+Note that the decimation region is denser than the 65% to which regions are
+planned. The four channels' decimation chain needs 9,417.8 um2 at 65%, and
+the band west of the FIR memories gives 7,767.1 um2. Taken together, the
+decimation and FIR regions come to 65.5%, and the regions west of x = 250 um
+to 63.3%, so the decimation cells are expected to spread into the FIR region
+and the east edge of the tone bank. The first placement's density map
+decides whether the region plan holds.
+
+11.8 Clock trees
+----------------
+
+The trees follow section 9.4. clk_core enters at the southwest corner, and
+the dividers sit in the clock corner on a tap at the root, outside the
+clk_core balancing. All three synchronous trees aim at one insertion target,
+with clk_core at 380 ps or less and clk_div2 and clk_div4 at 450 ps or less,
+and skew at most 60 ps within each domain and between clk_core and divided
+sinks at the crossing pairs. The trees are planned with margin against these
+limits, not at them, because release 1.0 reached 56.0 ps on the crossing
+pairs (Routing and Sign-off Runs, section 7).
+
+The farthest sinks lie in the northeast. The east capture banks of the north
+row end at x = 280.2 um, about 435 um Manhattan from the corner pin, and
+flops of the free east strip can stand up to the northeast core corner, at
+most 315 + 155 = 470 um away. Every crossing between clk_core, clk_div2 and
+clk_div4 is an ordinary single-cycle path, and none is multicycle or false.
+
+11.9 Spare cells
+----------------
+
+The layout carries spare cells for metal-only changes, in groups on a regular
+grid over the core, clear of the macro rows. Every instance is named
+``spare_*``. The inputs of a group's cells, the flip-flop's clock and data
+included, are tied low by the group's own TIELOx1, and their outputs are left
+open. The kit has no multiplexer cell, so an AO22x1 with one of the spare
+inverters serves as a 2:1 multiplexer. One group holds the cells listed
+below.
+
+=============  =====  ===========
+Cell           Count  Area (um2)
+=============  =====  ===========
+INVx2          2      0.1166
+BUFx2          2      0.1458
+NAND2x1        2      0.1750
+NOR2x1         2      0.1750
+AOI22x1        1      0.1458
+OAI22x1        1      0.1458
+AO22x1         2      0.2624
+DFFHQNx1       1      0.2916
+TIELOx1        1      0.0437
+Group          14     1.5017
+=============  =====  ===========
+
+The grid and the counts are planned, as listed below. They will be replaced
+by the figures of the layout.
+
+==============================  ==============================
+Quantity                        Value (planned)
+==============================  ==============================
+Grid pitch                      about 26 um each way
+Grid points over the core       72
+Groups clear of the macro rows  about 44
+Spare cells                     about 620
+Area counted in the outline     108.1 um2 (all 72 points)
+Outline                         319.68 x 159.84 um, unchanged
+==============================  ==============================
+
+11.10 Build and sign-off
+------------------------
+
+Every make target builds this level when given ``LEVEL=ddc_engine_c4``
+(``make synth LEVEL=ddc_engine_c4`` to ``make signoff LEVEL=ddc_engine_c4``),
+and ``ddc_engine`` remains the default. The flow takes the level's sizes
+from its own settings file beside the common ones. The sign-off
+configuration signoff/ddc_engine_c4.toml names designs/ddc_engine_c4.json
+and includes the locked signoff/ddc_engine_c4.limits.toml, which holds the
+limits of ``ddc_engine`` with the level's own outline: a die of at most
+53,000 um2 and an aspect of 1.99 to 2.01. The testbench figures of section 8
+and the project's own checks apply to the level as they do to
+``ddc_engine``.
+
+The layout figures of this section (die, regions, trees, spare cells) are
+planned. They will be replaced by the results of the first layout of the
+level.
