@@ -67,7 +67,7 @@ content_key    = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
 
 SYNTH_KEY     := $(call content_key,$(RTL_FILES) $(RTL_HEADERS) $(SDC_FILES) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk $(PROJECT_DIR)/flow/unit_cells.tcl,$(CHANNELS) $(SYNTH_EFFORT) $(SYNTH_KEEP_MODULES) $(SYNTH_KEEP_SUMS) $(SYNTH_SEED))
 LEVEL_CONFIG  := $(PROJECT_DIR)/flow/$(DESIGN).mk
-FLOORPLAN_KEY := $(call content_key,$(LEVEL_CONFIG) $(addprefix $(PROJECT_DIR)/flow/,config.mk scan_common.tcl macro_rows.tcl outline.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl save_floorplan.tcl regions.tcl),$(SYNTH_KEY))
+FLOORPLAN_KEY := $(call content_key,$(LEVEL_CONFIG) $(addprefix $(PROJECT_DIR)/flow/,config.mk scan_common.tcl macro_rows.tcl outline.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl save_floorplan.tcl regions.tcl spares.tcl spare_plan.tcl),$(SYNTH_KEY))
 PLACE_KEY     := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,pins.tcl scan_stitch.tcl place_repair.tcl save_place.tcl),$(FLOORPLAN_KEY))
 CTS_KEY       := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,cts_timing.tcl cts/clock_trees.tcl cts/clock_report.tcl),$(PLACE_KEY))
 ROUTE_KEY     := $(call content_key,$(PROJECT_DIR)/flow/config.mk $(LEVEL_CONFIG),$(CTS_KEY))

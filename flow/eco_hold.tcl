@@ -34,11 +34,12 @@ extract
 set start_slack [hold_slack]
 puts [format "ECO start: worst hold slack %.1f ps" $start_slack]
 
-# The tree builder can leave a leaf buffer whose sinks all went to others
+# The tree builder can leave a leaf buffer whose sinks all went to others.
+# Spare buffers drive nothing by design and may not be touched.
 set block [ord::get_db_block]
 set idle_buffers {}
 foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
     }
     foreach iterm [$inst getITerms] {

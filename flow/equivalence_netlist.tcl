@@ -8,7 +8,7 @@ foreach lef $::env(LEF_FILES) {
 }
 
 # ----------------------------------------------------------------------------
-# Design without scan outputs
+# Design
 # ----------------------------------------------------------------------------
 
 # The routed design comes from its DEF, a synthesized one from Verilog
@@ -43,9 +43,78 @@ if {[info exists ::env(NETLIST_FILE)]} {
     write_verilog -remove_cells $physical $::env(NETLIST_FILE)
 }
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Spare gates and flops stand in the layout only, with tied inputs and open
+# outputs, so the copy for the equivalence check leaves them out. A spare
+# cell whose output has a load was taken into the logic by a metal change
+# and stays. Ties go in a later pass, once the cells they feed are gone.
+set block [ord::get_db_block]
+set spares {}
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        lappend spares $inst
+    }
+}
+
+proc drives_load {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        if {[llength [$net getBTerms]] > 0} {
+            return 1
+        }
+        foreach other [$net getITerms] {
+            if {[[$other getInst] getId] != [$inst getId]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+set removed 0
+set touched {}
+set changed 1
+while {$changed} {
+    set changed 0
+    set kept {}
+    foreach inst $spares {
+        if {[drives_load $inst]} {
+            lappend kept $inst
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL"} {
+                dict set touched [$net getName] 1
+            }
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+        set changed 1
+    }
+    set spares $kept
+}
+
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        odb::dbNet_destroy $net
+    }
+}
+puts "spare cells: $removed left out, [llength $spares] kept as logic"
+
+# ----------------------------------------------------------------------------
+# Scan outputs
+# ----------------------------------------------------------------------------
+
 # The RTL ties scan_out low and the layout drives it from the chains, so the
 # copy for the equivalence check leaves these ports out; their nets stay.
-set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
     if {[string match scan_out* [$bterm getName]]} {
         odb::dbBTerm_destroy $bterm

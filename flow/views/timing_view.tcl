@@ -33,9 +33,10 @@ report_worst_slack -min
 # Timing model
 # ----------------------------------------------------------------------------
 
-set library_name ddc_engine_$::env(CORNER_TAG)
+set cell_name    $::env(DESIGN_NAME)
+set library_name ${cell_name}_$::env(CORNER_TAG)
 
-write_timing_model -library_name $library_name -cell_name ddc_engine $::env(LIBERTY_FILE)
+write_timing_model -library_name $library_name -cell_name $cell_name $::env(LIBERTY_FILE)
 
 # ----------------------------------------------------------------------------
 # Forwarded divided clock
@@ -50,4 +51,4 @@ set_output_delay 0 -clock clk_core [get_ports clk_div4_out]
 
 report_checks -to [get_ports clk_div4_out] -path_delay min_max -format full_clock_expanded
 
-write_timing_model -library_name $library_name -cell_name ddc_engine $::env(CLOCK_OUT_FILE)
+write_timing_model -library_name $library_name -cell_name $cell_name $::env(CLOCK_OUT_FILE)
