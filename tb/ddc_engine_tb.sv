@@ -55,7 +55,11 @@ module ddc_engine_tb;
   // except where the bench plays a stalled transfer of another slave.
   assign ahb_hready = other_slave_wait ? 1'b0 : ahb_hreadyout;
 
+`ifdef DDC_LEVEL_C4
+  ddc_engine_c4 dut (
+`else
   ddc_engine dut (
+`endif
     .clk_core      (clk_core),
     .rst_core_n    (rst_core_n),
     .adc_i         (adc_i),
@@ -99,8 +103,6 @@ module ddc_engine_tb;
   bit          clocks_ready = 1'b0;
   int          errors = 0;
   longint      core_time = 0;
-  int          channels = MAX_CHANNELS;
-  bit          channels_known = 1'b0;
   longint      core_reset_change_ns = 0;
   logic [31:0] random_state = 32'h1234_5678;
 
@@ -261,9 +263,9 @@ module ddc_engine_tb;
     logic [8:0]  post_pairs;
   } channel_config_t;
 
-  channel_config_t staged [MAX_CHANNELS];
-  channel_config_t active [MAX_CHANNELS];
-  channel_config_t alternate [MAX_CHANNELS];
+  channel_config_t staged [CHANNELS];
+  channel_config_t active [CHANNELS];
+  channel_config_t alternate [CHANNELS];
   logic [17:0]     staged_coef [16];
   logic [17:0]     active_coef [16];
   logic [31:0]     apply_register = '0;
@@ -273,7 +275,7 @@ module ddc_engine_tb;
   bit              apply_pending = 1'b0;
   longint          apply_edge = 0;
   logic [8:0]      apply_mask = '0;
-  channel_config_t apply_snapshot [MAX_CHANNELS];
+  channel_config_t apply_snapshot [CHANNELS];
   logic [17:0]     apply_coef_snapshot [16];
   bit              apply_waits_reset = 1'b0;
   bit              apply_may_skip = 1'b0;
@@ -288,7 +290,7 @@ module ddc_engine_tb;
   bit              fork_alternate_ok = 1'b1;
   longint          fork_resolve_time = 0;
   int              fork_outcome = 0;
-  logic [31:0]     alternate_acc [MAX_CHANNELS];
+  logic [31:0]     alternate_acc [CHANNELS];
 
   function automatic channel_config_t decode_register(input channel_config_t current, input int register,
                                                       input logic [31:0] data);
@@ -336,7 +338,7 @@ module ddc_engine_tb;
     if (address >= ADDR_COEF && address < ADDR_COEF + 12'd64) begin
       return 1'b1;
     end
-    if (address >= ADDR_CHANNEL && address < ADDR_CHANNEL + 12'(channels * 32)) begin
+    if (address >= ADDR_CHANNEL && address < ADDR_CHANNEL + 12'(CHANNELS * 32)) begin
       return 1'b1;
     end
     return 1'b0;
@@ -346,33 +348,33 @@ module ddc_engine_tb;
   // Reference of the tone and receive paths
   // ==========================================================================
 
-  logic [31:0] acc [MAX_CHANNELS];
-  int          tone_i [MAX_CHANNELS];
-  int          tone_q [MAX_CHANNELS];
-  int          r_i [MAX_CHANNELS][32];
-  int          r_q [MAX_CHANNELS][32];
-  int          c_i [MAX_CHANNELS][16];
-  int          c_q [MAX_CHANNELS][16];
-  int          b_i [MAX_CHANNELS][16];
-  int          b_q [MAX_CHANNELS][16];
-  int          a_i [MAX_CHANNELS][32];
-  int          a_q [MAX_CHANNELS][32];
-  int          y_i [MAX_CHANNELS][HISTORY];
-  int          y_q [MAX_CHANNELS][HISTORY];
-  bit          y_hit [MAX_CHANNELS][HISTORY];
-  bit          y_clipped [MAX_CHANNELS][HISTORY];
-  longint      y_latest [MAX_CHANNELS];
+  logic [31:0] acc [CHANNELS];
+  int          tone_i [CHANNELS];
+  int          tone_q [CHANNELS];
+  int          r_i [CHANNELS][32];
+  int          r_q [CHANNELS][32];
+  int          c_i [CHANNELS][16];
+  int          c_q [CHANNELS][16];
+  int          b_i [CHANNELS][16];
+  int          b_q [CHANNELS][16];
+  int          a_i [CHANNELS][32];
+  int          a_q [CHANNELS][32];
+  int          y_i [CHANNELS][HISTORY];
+  int          y_q [CHANNELS][HISTORY];
+  bit          y_hit [CHANNELS][HISTORY];
+  bit          y_clipped [CHANNELS][HISTORY];
+  longint      y_latest [CHANNELS];
 
   // Expected DAC values by slot (T modulo 32)
   bit          expect_valid [32];
   int          expect_i [32];
   int          expect_q [32];
   int          expect_uncertain_count [32];
-  int          expect_uncertain_i [32][MAX_CHANNELS];
-  int          expect_uncertain_q [32][MAX_CHANNELS];
+  int          expect_uncertain_i [32][CHANNELS];
+  int          expect_uncertain_q [32][CHANNELS];
   bit          expect_alternate_valid [32];
   bit          expect_mask_change [32];
-  logic [MAX_CHANNELS-1:0] live_previous = '0;
+  logic [CHANNELS-1:0] live_previous = '0;
   int          expect_alternate_i [32];
   int          expect_alternate_q [32];
   int          dac_model_i [64];
@@ -393,11 +395,13 @@ module ddc_engine_tb;
   int          dac_checked = 0;
   int          tone_file_checked = 0;
   int          saturated_checked = 0;
+  int          dac_clipped_checked = 0;
+  int          records_by_channel [CHANNELS];
   int          mask_changes_checked = 0;
   int          holdoff_records_checked = 0;
 
   task automatic reference_clear();
-    for (int c = 0; c < MAX_CHANNELS; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       active[c] = '0;
       acc[c] = '0;
       tone_i[c] = 0;
@@ -439,18 +443,18 @@ module ddc_engine_tb;
     RECORD_OPEN
   } record_phase_t;
 
-  record_phase_t record_phase [MAX_CHANNELS];
-  longint        arm_low [MAX_CHANNELS];
-  longint        arm_high [MAX_CHANNELS];
-  longint        previous_arm_low [MAX_CHANNELS];
-  longint        previous_arm_high [MAX_CHANNELS];
-  longint        arm_event_time [MAX_CHANNELS];
-  longint        pending_holdoff [MAX_CHANNELS];
-  longint        record_end_time [MAX_CHANNELS];
-  longint        missed_reported [MAX_CHANNELS];
-  longint        apply_times [MAX_CHANNELS][4];
-  logic [8:0]    previous_pre_pairs [MAX_CHANNELS];
-  logic [8:0]    previous_post_pairs [MAX_CHANNELS];
+  record_phase_t record_phase [CHANNELS];
+  longint        arm_low [CHANNELS];
+  longint        arm_high [CHANNELS];
+  longint        previous_arm_low [CHANNELS];
+  longint        previous_arm_high [CHANNELS];
+  longint        arm_event_time [CHANNELS];
+  longint        pending_holdoff [CHANNELS];
+  longint        record_end_time [CHANNELS];
+  longint        missed_reported [CHANNELS];
+  longint        apply_times [CHANNELS][4];
+  logic [8:0]    previous_pre_pairs [CHANNELS];
+  logic [8:0]    previous_post_pairs [CHANNELS];
   longint        latency_high = 1024;
   int            record_channel = -1;
   longint        record_trigger = 0;
@@ -466,7 +470,7 @@ module ddc_engine_tb;
   int            round_robin_checked = 0;
 
   task automatic record_clear();
-    for (int c = 0; c < MAX_CHANNELS; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       record_phase[c] = RECORD_ARMING;
       arm_low[c] = 32;
       arm_high[c] = 32;
@@ -500,8 +504,8 @@ module ddc_engine_tb;
   bit          case_header_seen [512];
   int          case_headers = 0;
   logic [31:0] case_adc [CASE_CYCLES];
-  logic [35:0] case_tone [MAX_CHANNELS * CASE_CYCLES];
-  logic [31:0] case_out [MAX_CHANNELS * CASE_SAMPLES];
+  logic [35:0] case_tone [CHANNELS * CASE_CYCLES];
+  logic [31:0] case_out [CHANNELS * CASE_SAMPLES];
   logic [79:0] case_writes [CASE_WRITES];
   int          case_mismatch_reported = 0;
 
@@ -518,7 +522,7 @@ module ddc_engine_tb;
   task automatic load_case(input string name);
     string folder;
     string file;
-    folder = {"tests/cases/", name, "/"};
+    folder = {CASE_ROOT, name, "/"};
     for (int j = 0; j < 512; j++) begin
       case_params[j] = '0;
       case_header_seen[j] = 1'b0;
@@ -537,7 +541,7 @@ module ddc_engine_tb;
     case_channels = int'(case_params[2]);
     case_records = int'(case_params[3]);
     case_headers = int'(case_params[4]);
-    if (case_channels > MAX_CHANNELS || case_cycles > CASE_CYCLES || case_samples > CASE_SAMPLES) begin
+    if (case_channels > CHANNELS || case_cycles > CASE_CYCLES || case_samples > CASE_SAMPLES) begin
       fail($sformatf("case %s does not fit the bench: N %0d K %0d CHANNELS %0d", name, case_cycles,
                      case_samples, case_channels));
       return;
@@ -876,7 +880,7 @@ module ddc_engine_tb;
     longint          alternate_q;
     longint          previous_i;
     longint          previous_q;
-    logic [MAX_CHANNELS-1:0] live_now;
+    logic [CHANNELS-1:0] live_now;
     int              uncertain;
     int              mixer_i;
     int              mixer_q;
@@ -902,7 +906,7 @@ module ddc_engine_tb;
     live_now = '0;
     uncertain = 0;
     slot = int'((t + TONE_LATENCY) % 32);
-    for (int c = 0; c < channels; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       if (t > 0) begin
         if (applies && apply_mask[c]) begin
           previous_config = active[c];
@@ -1119,7 +1123,7 @@ module ddc_engine_tb;
       fork_alternate_ok = 1'b1;
       fork_outcome = 0;
       fork_resolve_time = apply_edge + TONE_LATENCY + 48;
-      for (int c = 0; c < MAX_CHANNELS; c++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
         alternate[c] = active[c];
         alternate_acc[c] = acc[c];
       end
@@ -1129,7 +1133,7 @@ module ddc_engine_tb;
         active_coef[j] = apply_coef_snapshot[j];
       end
     end
-    for (int c = 0; c < channels; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       if (apply_mask[c]) begin
         previous_pre_pairs[c] = active[c].pre_pairs;
         previous_post_pairs[c] = active[c].post_pairs;
@@ -1153,7 +1157,7 @@ module ddc_engine_tb;
       busy_state = 2;
     end
     if (!tone_latency_armed && tone_latency < 0) begin
-      for (int c = 0; c < channels; c++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
         if (apply_mask[c] && apply_snapshot[c].enable && apply_snapshot[c].ampl != 0) begin
           tone_latency_armed = 1'b1;
           tone_latency_origin = apply_edge + 1;
@@ -1201,6 +1205,11 @@ module ddc_engine_tb;
       end
       dac_model_i[core_time & 63] = int'(saturate(longint'(expect_i[slot]), 16));
       dac_model_q[core_time & 63] = int'(saturate(longint'(expect_q[slot]), 16));
+      if (main_match && count == 0 && !expect_alternate_valid[slot] &&
+          (saturate(longint'(expect_i[slot]), 16) != expect_i[slot] ||
+           saturate(longint'(expect_q[slot]), 16) != expect_q[slot])) begin
+        dac_clipped_checked++;
+      end
     end
 
     // Tone latency figure
@@ -1237,7 +1246,7 @@ module ddc_engine_tb;
     end else if (fork_alternate_ok) begin
       fork_outcome = 2;
       apply_time_register = apply_time_kept;
-      for (int c = 0; c < MAX_CHANNELS; c++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
         active[c] = alternate[c];
         acc[c] = alternate_acc[c];
       end
@@ -1264,7 +1273,7 @@ module ddc_engine_tb;
     if ((core_time % 256) != 0) begin
       return;
     end
-    for (int c = 0; c < channels; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       longint first;
       if (!active[c].enable || record_phase[c] != RECORD_ARMING) begin
         continue;
@@ -1290,7 +1299,7 @@ module ddc_engine_tb;
   function automatic longint record_slack();
     longint words;
     words = 0;
-    for (int c = 0; c < channels; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       words += longint'(active[c].pre_pairs) + longint'(active[c].post_pairs) + 2;
     end
     if (ready_mode == READY_ALWAYS) begin
@@ -1336,7 +1345,7 @@ module ddc_engine_tb;
     pre_pairs = int'(word[40:32]);
     t = longint'(word[31:0]);
     note_case_header(word);
-    if (c >= channels || words <= pre_pairs) begin
+    if (c >= CHANNELS || words <= pre_pairs) begin
       fail($sformatf("header %h names channel %0d with %0d words", word, c, words));
       record_channel = -1;
       return;
@@ -1420,7 +1429,7 @@ module ddc_engine_tb;
     // Round robin among records frozen at one sample
     if (t + post == record_last_freeze) begin
       int distance_now;
-      distance_now = (c - record_group_first + channels) % channels;
+      distance_now = (c - record_group_first + CHANNELS) % CHANNELS;
       round_robin_checked++;
       if (distance_now <= record_group_distance) begin
         fail($sformatf("channel %0d served out of round-robin order", c));
@@ -1520,6 +1529,7 @@ module ddc_engine_tb;
     longint first_low;
     longint first_high;
     records_checked++;
+    records_by_channel[c]++;
     if (64 * record_step_max > interval_max) begin
       interval_max = 64 * record_step_max;
     end
@@ -1694,13 +1704,13 @@ module ddc_engine_tb;
       busy_state = 0;
     end
     if (address == ADDR_APPLY) begin
-      apply_register = data & (32'h100 | 32'((1 << channels) - 1));
+      apply_register = data & (32'h100 | 32'((1 << CHANNELS) - 1));
       if (apply_register != 0) begin
         start_apply(apply_register[8:0]);
       end
     end else if (address >= ADDR_COEF && address < ADDR_COEF + 12'd64) begin
       staged_coef[(address - ADDR_COEF) / 4] = data[17:0];
-    end else if (address >= ADDR_CHANNEL && address < ADDR_CHANNEL + 12'(channels * 32)) begin
+    end else if (address >= ADDR_CHANNEL && address < ADDR_CHANNEL + 12'(CHANNELS * 32)) begin
       c = int'(address - ADDR_CHANNEL) / 32;
       register = (int'(address - ADDR_CHANNEL) % 32) / 4;
       staged[c] = decode_register(staged[c], register, data);
@@ -1713,7 +1723,7 @@ module ddc_engine_tb;
     apply_mask = mask;
     apply_pending = 1'b1;
     apply_may_skip = 1'b0;
-    for (int c = 0; c < MAX_CHANNELS; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       apply_snapshot[c] = staged[c];
     end
     for (int j = 0; j < 16; j++) begin
@@ -1741,11 +1751,7 @@ module ddc_engine_tb;
     expected = 32'd0;
     reads_checked++;
     if (address == ADDR_ID) begin
-      if (!channels_known && data[7:0] >= 8'd2 && data[7:0] <= 8'(MAX_CHANNELS)) begin
-        channels = int'(data[7:0]);
-        channels_known = 1'b1;
-      end
-      expected = {16'h5DDC, 8'h01, 8'(channels)};
+      expected = {16'h5DDC, 8'h01, 8'(CHANNELS)};
     end else if (address == ADDR_STATUS) begin
       care = 32'hFFFF_FFFC;
       if (data[0] == 1'b0) begin
@@ -1770,7 +1776,7 @@ module ddc_engine_tb;
       expected = apply_time_register;
     end else if (address >= ADDR_COEF && address < ADDR_COEF + 12'd64) begin
       expected = 32'(signed'(staged_coef[(address - ADDR_COEF) / 4])) & 32'h0003_FFFF;
-    end else if (address >= ADDR_CHANNEL && address < ADDR_CHANNEL + 12'(channels * 32)) begin
+    end else if (address >= ADDR_CHANNEL && address < ADDR_CHANNEL + 12'(CHANNELS * 32)) begin
       c = int'(address - ADDR_CHANNEL) / 32;
       register = (int'(address - ADDR_CHANNEL) % 32) / 4;
       expected = encode_register(staged[c], register);
@@ -1896,7 +1902,7 @@ module ddc_engine_tb;
     apply_register = '0;
     apply_time_register = '0;
     apply_time_kept = '0;
-    for (int c = 0; c < MAX_CHANNELS; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       staged[c] = '0;
     end
     for (int j = 0; j < 16; j++) begin
@@ -2046,16 +2052,13 @@ module ddc_engine_tb;
   endtask
 
   task automatic start_traffic(input int pre_pairs, input int post_pairs);
-    if (!channels_known) begin
-      fail("the channel count was not read from ID");
-    end
     write_coefficients();
-    for (int c = 0; c < channels; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       write_traffic(c, 4000, pre_pairs, post_pairs, 32'd40000);
     end
     adc_mode = ADC_LOOPBACK;
     pulse_enable = 1'b1;
-    apply(9'h100 | 9'((1 << channels) - 1));
+    apply(9'h100 | 9'((1 << CHANNELS) - 1));
   endtask
 
   // Run until every record has been sent
@@ -2096,8 +2099,8 @@ module ddc_engine_tb;
     end
     adc_mode = ADC_CASE;
     power_on();
-    if (case_channels != channels) begin
-      fail($sformatf("case %s has %0d channels, the design %0d", case_name, case_channels, channels));
+    if (case_channels != CHANNELS) begin
+      fail($sformatf("case %s has %0d channels, the design %0d", case_name, case_channels, CHANNELS));
       return;
     end
     for (int line = 0; line < CASE_WRITES; line++) begin
@@ -2176,10 +2179,10 @@ module ddc_engine_tb;
     int last;
     power_on();
     write_coefficients();
-    last = channels - 1;
+    last = CHANNELS - 1;
 
     // Tones entering and leaving the sum at apply edges, with no record open
-    for (int c = 0; c < channels; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       write_channel(c, REG_FREQ, 32'h0234_5678 + 32'(c) * 32'h0111_0000);
       write_channel(c, REG_PHASE, 32'(c) * 32'h2000_0000);
       write_channel(c, REG_AMPL, 32'(2500 + 700 * c));
@@ -2188,9 +2191,9 @@ module ddc_engine_tb;
       write_channel(c, REG_RECORD, 32'h0003_0002);
       write_channel(c, REG_CTRL, 32'h2);
     end
-    apply(9'((1 << channels) - 1));
+    apply(9'((1 << CHANNELS) - 1));
     wait_core(100);
-    for (int c = 0; c < channels; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       write_channel(c, REG_CTRL, 32'h1);
       apply(9'(1 << c));
       wait_core(100);
@@ -2202,18 +2205,18 @@ module ddc_engine_tb;
     write_channel(last, REG_CTRL, 32'h0);
     apply(9'h1 | 9'(1 << last));
     wait_core(100);
-    for (int c = 0; c < channels; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       write_channel(c, REG_CTRL, 32'h0);
     end
-    apply(9'((1 << channels) - 1));
+    apply(9'((1 << CHANNELS) - 1));
     wait_core(100);
-    if (mask_changes_checked < channels + 3) begin
+    if (mask_changes_checked < CHANNELS + 3) begin
       fail($sformatf("%0d tones entered or left the DAC sum where the DAC shows it, %0d expected",
-                     mask_changes_checked, channels + 3));
+                     mask_changes_checked, CHANNELS + 3));
     end
 
     // Full-scale sums
-    for (int c = 0; c < channels; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       write_channel(c, REG_FREQ, 32'h0123_4567);
       write_channel(c, REG_PHASE, 32'd0);
       write_channel(c, REG_AMPL, 32'd19897);
@@ -2222,20 +2225,23 @@ module ddc_engine_tb;
       write_channel(c, REG_RECORD, 32'h0003_0002);
       write_channel(c, REG_CTRL, 32'h3);
     end
-    apply(9'h100 | 9'((1 << channels) - 1));
+    apply(9'h100 | 9'((1 << CHANNELS) - 1));
     wait_core(2500);
-    for (int c = 0; c < channels; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       write_channel(c, REG_AMPL, 32'h0000_8000);
     end
-    apply(9'((1 << channels) - 1));
+    apply(9'((1 << CHANNELS) - 1));
     wait_core(2500);
-    for (int c = 0; c < channels; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       write_channel(c, REG_AMPL, (c % 2 == 0) ? 32'h0000_7FFF : 32'h0000_8000);
       write_channel(c, REG_PHASE, 32'(c) * 32'h1000_0000);
       write_channel(c, REG_FREQ, 32'h0123_4567 + 32'(c) * 32'h0080_0000);
     end
-    apply(9'((1 << channels) - 1));
+    apply(9'((1 << CHANNELS) - 1));
     wait_core(2500);
+    if (dac_clipped_checked == 0) begin
+      fail("no DAC sample of a clipped tone sum checked");
+    end
 
     // Every channel on one tone, summed to full scale and looped back at
     // unit gain. Taps of twice the gain make every FIR saturate inside the
@@ -2243,8 +2249,8 @@ module ddc_engine_tb;
     for (int j = 0; j < 16; j++) begin
       ahb_write(ADDR_COEF + 12'(4 * j), 32'(964 * (j + 1)));
     end
-    for (int c = 0; c < channels; c++) begin
-      write_channel(c, REG_AMPL, 32'(19897 / channels));
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_channel(c, REG_AMPL, 32'(19897 / CHANNELS));
       write_channel(c, REG_THRESH, 32'hFFFF_FFFE);
       write_channel(c, REG_BASELINE, 32'h8000_8000);
       write_channel(c, REG_FREQ, 32'h0123_4567);
@@ -2257,7 +2263,7 @@ module ddc_engine_tb;
     pulse_enable = 1'b1;
     pulse_period = 2048;
     pulse_width = 1024;
-    apply(9'h100 | 9'((1 << channels) - 1));
+    apply(9'h100 | 9'((1 << CHANNELS) - 1));
     wait_core(10000);
     drain();
     if (saturated_checked == 0) begin
@@ -2270,7 +2276,7 @@ module ddc_engine_tb;
     longint trigger;
     int     last;
     power_on();
-    last = channels - 1;
+    last = CHANNELS - 1;
     pulse_period = 2048;
     pulse_width = 512;
     start_traffic(4, 15);
@@ -2410,16 +2416,16 @@ module ddc_engine_tb;
     end
     power_on();
     write_coefficients();
-    for (int c = 0; c < channels; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       write_channel(c, REG_THRESH, 32'hFFFF_FFFF);
     end
     write_channel(0, REG_FREQ, 32'h0200_0000);
     write_channel(0, REG_AMPL, 32'd3000);
     write_channel(0, REG_CTRL, 32'h3);
-    apply(9'h100 | 9'((1 << channels) - 1));
+    apply(9'h100 | 9'((1 << CHANNELS) - 1));
     wait_core(200);
     for (int offset = 0; offset < 24; offset++) begin
-      for (int c = 0; c < channels; c++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
         write_channel(c, REG_THRESH, 32'hFFFF_FFFF);
       end
       write_channel(0, REG_FREQ, 32'h0200_0000 + 32'(offset) * 32'h0011_0000);
@@ -2487,7 +2493,7 @@ module ddc_engine_tb;
     core_reset(8);
     wait_running();
     set_hit_always(0);
-    apply(9'h100 | 9'((1 << channels) - 1));
+    apply(9'h100 | 9'((1 << CHANNELS) - 1));
     check_staging_kept();
     expect_record_from(0, longint'(apply_time_register) / 64 + 32, "a core reset");
     wait_next_record("the core reset in mid-record");
@@ -2507,7 +2513,7 @@ module ddc_engine_tb;
         if (value[1] !== 1'b1) begin
           fail("STATUS.CORE_RESET low during a core reset");
         end
-        ahb_write(ADDR_APPLY, 32'h100 | 32'((1 << channels) - 1));
+        ahb_write(ADDR_APPLY, 32'h100 | 32'((1 << CHANNELS) - 1));
       end
     join
     wait_running();
@@ -2522,11 +2528,11 @@ module ddc_engine_tb;
     ready_mode = READY_ALWAYS;
     pulse_enable = 1'b0;
     adc_mode = ADC_ZERO;
-    for (int c = 0; c < channels; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       write_channel(c, REG_THRESH, 32'hFFFF_FFFF);
       write_channel(c, REG_CTRL, 32'h0);
     end
-    apply(9'((1 << channels) - 1));
+    apply(9'((1 << CHANNELS) - 1));
     drain();
     for (int offset = 0; offset < 100; offset += 2) begin
       write_channel(0, REG_FREQ, 32'h0300_0000 + 32'(offset) * 32'h0001_0000);
@@ -2632,7 +2638,7 @@ module ddc_engine_tb;
 
   task automatic check_staging_kept();
     logic [31:0] value;
-    for (int c = 0; c < channels; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       for (int register = 0; register < 8; register++) begin
         ahb_read(channel_address(c, register), value);
       end
@@ -2654,8 +2660,8 @@ module ddc_engine_tb;
     unmapped[1] = 12'h03C;
     unmapped[2] = 12'h080;
     unmapped[3] = 12'h0FC;
-    unmapped[4] = ADDR_CHANNEL + 12'(channels * 32);
-    unmapped[5] = ADDR_CHANNEL + 12'(channels * 32) + 12'h01C;
+    unmapped[4] = ADDR_CHANNEL + 12'(CHANNELS * 32);
+    unmapped[5] = ADDR_CHANNEL + 12'(CHANNELS * 32) + 12'h01C;
     unmapped[6] = 12'h800;
     unmapped[7] = 12'hFFC;
     ahb_read(ADDR_ID, value);
@@ -2668,7 +2674,7 @@ module ddc_engine_tb;
     end
 
     // Every named field, and no other bit
-    for (int c = 0; c < channels; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       for (int register = 0; register < 8; register++) begin
         ahb_write(channel_address(c, register), random32());
       end
@@ -2692,6 +2698,11 @@ module ddc_engine_tb;
       ahb_read(unmapped[j], value);
     end
 
+    // APPLY bits outside the channel mask and COEF start no apply
+    ahb_write(ADDR_APPLY, ~(32'h100 | 32'((1 << CHANNELS) - 1)));
+    ahb_read(ADDR_STATUS, value);
+    ahb_read(ADDR_APPLY, value);
+
     // Sizes other than a word, and unaligned addresses
     for (int size = 0; size < 8; size++) begin
       if (size != 2) begin
@@ -2709,35 +2720,35 @@ module ddc_engine_tb;
     ahb_read(channel_address(1, REG_PHASE), value);
 
     // IDLE, BUSY and unselected transfers do nothing
-    ahb_issue(1'b1, channel_address(channels - 1, REG_DELAY), random32(), 3'd2, 2'b00, 1'b1, tags[0]);
-    ahb_issue(1'b1, channel_address(channels - 1, REG_DELAY), random32(), 3'd2, 2'b01, 1'b1, tags[1]);
-    ahb_issue(1'b1, channel_address(channels - 1, REG_DELAY), random32(), 3'd2, 2'b10, 1'b0, tags[2]);
-    ahb_issue(1'b0, channel_address(channels - 1, REG_DELAY), 32'd0, 3'd2, 2'b10, 1'b1, tags[3]);
+    ahb_issue(1'b1, channel_address(CHANNELS - 1, REG_DELAY), random32(), 3'd2, 2'b00, 1'b1, tags[0]);
+    ahb_issue(1'b1, channel_address(CHANNELS - 1, REG_DELAY), random32(), 3'd2, 2'b01, 1'b1, tags[1]);
+    ahb_issue(1'b1, channel_address(CHANNELS - 1, REG_DELAY), random32(), 3'd2, 2'b10, 1'b0, tags[2]);
+    ahb_issue(1'b0, channel_address(CHANNELS - 1, REG_DELAY), 32'd0, 3'd2, 2'b10, 1'b1, tags[3]);
     ahb_wait(tags[3]);
 
     // A transfer held by another slave's wait state
     @(posedge hclk);
     other_slave_wait = 1'b1;
-    ahb_issue(1'b1, channel_address(channels - 1, REG_THRESH), 32'h1234_5678, 3'd2, 2'b10, 1'b1, tags[0]);
+    ahb_issue(1'b1, channel_address(CHANNELS - 1, REG_THRESH), 32'h1234_5678, 3'd2, 2'b10, 1'b1, tags[0]);
     wait_hclk(3);
     other_slave_wait = 1'b0;
     ahb_wait(tags[0]);
-    ahb_read(channel_address(channels - 1, REG_THRESH), value);
+    ahb_read(channel_address(CHANNELS - 1, REG_THRESH), value);
 
     // Back to back: the second write stands, a read after a write sees it
-    ahb_issue(1'b1, channel_address(channels - 1, REG_FREQ), 32'hAAAA_5555, 3'd2, 2'b10, 1'b1, tags[0]);
-    ahb_issue(1'b1, channel_address(channels - 1, REG_FREQ), 32'h1357_9BDF, 3'd2, 2'b11, 1'b1, tags[1]);
-    ahb_issue(1'b0, channel_address(channels - 1, REG_FREQ), 32'd0, 3'd2, 2'b10, 1'b1, tags[2]);
-    ahb_issue(1'b1, channel_address(channels - 1, REG_THRESH), 32'h0BAD_F00D, 3'd2, 2'b10, 1'b1, tags[3]);
-    ahb_issue(1'b0, channel_address(channels - 1, REG_THRESH), 32'd0, 3'd2, 2'b11, 1'b1, tags[4]);
+    ahb_issue(1'b1, channel_address(CHANNELS - 1, REG_FREQ), 32'hAAAA_5555, 3'd2, 2'b10, 1'b1, tags[0]);
+    ahb_issue(1'b1, channel_address(CHANNELS - 1, REG_FREQ), 32'h1357_9BDF, 3'd2, 2'b11, 1'b1, tags[1]);
+    ahb_issue(1'b0, channel_address(CHANNELS - 1, REG_FREQ), 32'd0, 3'd2, 2'b10, 1'b1, tags[2]);
+    ahb_issue(1'b1, channel_address(CHANNELS - 1, REG_THRESH), 32'h0BAD_F00D, 3'd2, 2'b10, 1'b1, tags[3]);
+    ahb_issue(1'b0, channel_address(CHANNELS - 1, REG_THRESH), 32'd0, 3'd2, 2'b11, 1'b1, tags[4]);
     ahb_issue(1'b1, ADDR_COEF + 12'd8, 32'h0001_2345, 3'd2, 2'b10, 1'b1, tags[5]);
     ahb_issue(1'b0, ADDR_COEF + 12'd8, 32'd0, 3'd2, 2'b10, 1'b1, tags[6]);
     ahb_wait(tags[6]);
 
     // Read right behind a write of all ones: only the named bits come back
     for (int register = 0; register < 8; register++) begin
-      ahb_issue(1'b1, channel_address(channels - 1, register), 32'hFFFF_FFFF, 3'd2, 2'b10, 1'b1, tags[0]);
-      ahb_issue(1'b0, channel_address(channels - 1, register), 32'd0, 3'd2, 2'b10, 1'b1, tags[1]);
+      ahb_issue(1'b1, channel_address(CHANNELS - 1, register), 32'hFFFF_FFFF, 3'd2, 2'b10, 1'b1, tags[0]);
+      ahb_issue(1'b0, channel_address(CHANNELS - 1, register), 32'd0, 3'd2, 2'b10, 1'b1, tags[1]);
     end
     ahb_issue(1'b1, ADDR_COEF + 12'd60, 32'hFFFF_FFFF, 3'd2, 2'b10, 1'b1, tags[0]);
     ahb_issue(1'b0, ADDR_COEF + 12'd60, 32'd0, 3'd2, 2'b10, 1'b1, tags[1]);
@@ -2748,7 +2759,7 @@ module ddc_engine_tb;
     ahb_wait(tags[1]);
 
     // Busy refusal: staging, COEF and APPLY answer ERROR and keep their values
-    for (int c = 0; c < channels; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       write_traffic(c, 3000, 2, 3, 32'hFFFF_FFFF);
     end
     while (core_state != CORE_RUN || (core_time % 64) >= 8) begin
@@ -2759,7 +2770,7 @@ module ddc_engine_tb;
     ahb_issue(1'b1, channel_address(0, REG_AMPL), 32'd100, 3'd2, 2'b10, 1'b1, tags[2]);
     ahb_issue(1'b1, ADDR_COEF + 12'd12, 32'h0000_0001, 3'd2, 2'b10, 1'b1, tags[3]);
     ahb_issue(1'b1, ADDR_APPLY, 32'h002, 3'd2, 2'b10, 1'b1, tags[4]);
-    ahb_issue(1'b1, channel_address(channels - 1, REG_RECORD), 32'h0001_0001, 3'd2, 2'b10, 1'b1, tags[5]);
+    ahb_issue(1'b1, channel_address(CHANNELS - 1, REG_RECORD), 32'h0001_0001, 3'd2, 2'b10, 1'b1, tags[5]);
     ahb_issue(1'b1, ADDR_ID, 32'h0, 3'd2, 2'b10, 1'b1, tags[6]);
     ahb_issue(1'b0, channel_address(0, REG_FREQ), 32'd0, 3'd2, 2'b10, 1'b1, tags[7]);
     ahb_issue(1'b0, ADDR_STATUS, 32'd0, 3'd2, 2'b10, 1'b1, tags[8]);
@@ -2797,8 +2808,8 @@ module ddc_engine_tb;
       end
     join
     first_cycle_reads();
-    ahb_write(channel_address(channels - 1, REG_PHASE), 32'h2468_ACE0);
-    ahb_read(channel_address(channels - 1, REG_PHASE), value);
+    ahb_write(channel_address(CHANNELS - 1, REG_PHASE), 32'h2468_ACE0);
+    ahb_read(channel_address(CHANNELS - 1, REG_PHASE), value);
     check_staging_kept();
     wait_core(4000);
 
@@ -2862,7 +2873,8 @@ module ddc_engine_tb;
   // The latency checks report here without fail(), which would end the run
   // through this task again.
   task automatic finish_run();
-    int total;
+    int    total;
+    string by_channel;
     if (tone_latency >= 0 && (tone_latency != TONE_LATENCY || tone_latency > TONE_LIMIT)) begin
       errors++;
       $display("BENCH ERROR %t T=%0d: tone latency %0d cycles, not %0d (limit %0d)", $realtime, core_time,
@@ -2885,8 +2897,13 @@ module ddc_engine_tb;
              test_name, dac_checked, records_checked, records_changed, round_robin_checked, frame_stalled_count);
     $display("BENCH NOTE test %s: %0d reads, %0d refused (%0d seen by the monitor), %0d records abandoned",
              test_name, reads_checked, writes_refused, ahb_monitor_refused, frame_records_abandoned);
-    $display("BENCH NOTE test %s: %0d saturated samples in records, %0d scan-mode cycles", test_name,
-             saturated_checked, scan_cycles);
+    $display("BENCH NOTE test %s: %0d saturated samples in records, %0d clipped DAC sums, %0d scan-mode cycles",
+             test_name, saturated_checked, dac_clipped_checked, scan_cycles);
+    by_channel = "";
+    for (int c = 0; c < CHANNELS; c++) begin
+      by_channel = {by_channel, $sformatf(" %0d", records_by_channel[c])};
+    end
+    $display("BENCH NOTE test %s: records by channel%s", test_name, by_channel);
     $display("BENCH NOTE test %s: %0d tones entered or left the DAC sum, %0d records from a holdoff end",
              test_name, mask_changes_checked, holdoff_records_checked);
     if (total == 0) begin
@@ -2913,8 +2930,9 @@ module ddc_engine_tb;
     end
     hclk_phase_ns = 0.37 + real'(random_range(0, 3000)) / 1000.0;
     clocks_ready = 1'b1;
-    for (int c = 0; c < MAX_CHANNELS; c++) begin
+    for (int c = 0; c < CHANNELS; c++) begin
       staged[c] = '0;
+      records_by_channel[c] = 0;
     end
     for (int j = 0; j < 16; j++) begin
       staged_coef[j] = '0;

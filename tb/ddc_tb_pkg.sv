@@ -5,7 +5,14 @@
 
 package ddc_tb_pkg;
 
-  localparam int MAX_CHANNELS = 5;
+  // Channel count and case folder of the level under test
+`ifdef DDC_LEVEL_C4
+  localparam int    CHANNELS  = 4;
+  localparam string CASE_ROOT = "tests/cases/c4/";
+`else
+  localparam int    CHANNELS  = 3;
+  localparam string CASE_ROOT = "tests/cases/";
+`endif
 
   // Register map
   localparam logic [11:0] ADDR_ID         = 12'h000;
