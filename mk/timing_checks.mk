@@ -3,7 +3,7 @@
 # SLVT, utilization, crossing and clock tree checks
 # ============================================================================
 
-CHECK_TIMING_DIR   = $(PROJECT_DIR)/build/checks_timing
+CHECK_TIMING_DIR   = $(PROJECT_DIR)/build/checks_timing/$(DESIGN)
 CHECK_TIMING_TCL   = $(PROJECT_DIR)/checks/timing
 CHECK_THREADS      = 4
 
@@ -39,7 +39,7 @@ CLOCK_CORNERS     ?= slow fast typical
 check-slvt:
 	@mkdir -p $(CHECK_TIMING_DIR)
 	@log=$(CHECK_TIMING_DIR)/slvt.$(CHECK_STAGE).log; \
-	FLOW_HOME=$(FLOW_HOME) DEF_FILE=$(CHECK_DEF) \
+	FLOW_HOME=$(FLOW_HOME) DESIGN_NAME=$(DESIGN) DEF_FILE=$(CHECK_DEF) \
 	$(LAYOUT_TOOL) -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CHECK_TIMING_TCL)/slvt_share.tcl \
 	    > $$log.run 2>&1; status=$$?; \
 	grep -v '^\[INFO' $$log.run > $$log; rm -f $$log.run; cat $$log; \
@@ -59,7 +59,7 @@ check-util:
 	        continue; \
 	    fi; \
 	    log=$(CHECK_TIMING_DIR)/util.$$stage.log; \
-	    FLOW_HOME=$(FLOW_HOME) DEF_FILE=$$def STAGE=$$stage \
+	    FLOW_HOME=$(FLOW_HOME) DESIGN_NAME=$(DESIGN) DEF_FILE=$$def STAGE=$$stage \
 	    $(LAYOUT_TOOL) -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CHECK_TIMING_TCL)/utilization.tcl \
 	        > $$log.run 2>&1 || failed=1; \
 	    grep -v '^\[INFO' $$log.run > $$log; rm -f $$log.run; cat $$log; echo; \
@@ -81,7 +81,7 @@ check-crossings:
 	        table=none; \
 	        if [ $$corner = fast ]; then table=$(CHECK_TIMING_DIR)/crossings.$$mode.rst; fi; \
 	        log=$(CHECK_TIMING_DIR)/crossings.$$mode.$$corner.log; \
-	        FLOW_HOME=$(FLOW_HOME) CHECK_DIR=$(CHECK_TIMING_DIR) SPEF_FILE=$(FINAL_SPEF) \
+	        FLOW_HOME=$(FLOW_HOME) DESIGN_NAME=$(DESIGN) CHECK_DIR=$(CHECK_TIMING_DIR) SPEF_FILE=$(FINAL_SPEF) \
 	        DEF_FILE=$(CHECK_DEF) STAGE=$(CHECK_STAGE) MODE=$$mode CORNER=$$corner CROSSING_TABLE=$$table \
 	        $(LAYOUT_TOOL) -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CHECK_TIMING_TCL)/crossing_table.tcl \
 	            > $$log.run 2>&1 || failed=1; \
@@ -96,7 +96,7 @@ check-clocks:
 	for mode in $(CLOCK_MODES); do \
 	    for corner in $(CLOCK_CORNERS); do \
 	        log=$(CHECK_TIMING_DIR)/clocks.$$mode.$$corner.log; \
-	        FLOW_HOME=$(FLOW_HOME) SPEF_FILE=$(FINAL_SPEF) \
+	        FLOW_HOME=$(FLOW_HOME) DESIGN_NAME=$(DESIGN) SPEF_FILE=$(FINAL_SPEF) \
 	        DEF_FILE=$(CHECK_DEF) STAGE=$(CHECK_STAGE) MODE=$$mode CORNER=$$corner \
 	        $(LAYOUT_TOOL) -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CHECK_TIMING_TCL)/clock_tree.tcl \
 	            > $$log.run 2>&1 || failed=1; \

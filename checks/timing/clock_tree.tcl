@@ -80,12 +80,20 @@ foreach clock {clk_div2 clk_div4} {
     }
 }
 
+# Spare flops have their clock pin tied low until a metal change uses them,
+# so an unclocked spare_* flop is counted apart and not as a fault.
 set sink_clocks {}
 set unclocked 0
+set idle_spares 0
 foreach pin [all_registers -clock_pins] {
     set pin_clocks [lmap item [get_property $pin clocks] {get_name $item}]
     if {![llength $pin_clocks]} {
-        incr unclocked
+        if {[string match spare_* [plain_name $pin]]} {
+            incr idle_spares
+        } else {
+            incr unclocked
+        }
+        continue
     }
     foreach clock $clocks {
         if {$clock in $pin_clocks} {
@@ -125,6 +133,7 @@ foreach clock $clocks {
 
 puts "Clock tree of [file tail $def_file] at $stage, $mode mode, $corner corner"
 puts "Parasitics $parasitics; arrivals are the mean of early and late"
+puts "Spare flops with a tied clock pin, left out: $idle_spares"
 puts ""
 puts [format "%-20s  %7s  %8s  %8s  %8s  %8s" domain sinks "min" "mean" "max" "skew"]
 puts [string repeat - 70]

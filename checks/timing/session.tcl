@@ -16,6 +16,7 @@ proc setting {name {default ""}} {
 
 set project_dir  [file normalize [file join [file dirname [info script]] .. ..]]
 set sdc_dir      [setting SDC_DIR $project_dir/constraints]
+set design_name  [setting DESIGN_NAME]
 if {[info exists ::env(PLATFORM_DIR)]} {
     set platform_dir $::env(PLATFORM_DIR)
 } else {
@@ -58,6 +59,11 @@ proc read_layout {def_file} {
         exit 2
     }
     read_def $def_file
+    set block_name [[ord::get_db_block] getName]
+    if {$block_name ne $::design_name} {
+        puts "FAIL  $def_file holds $block_name, not $::design_name"
+        exit 2
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -123,7 +129,12 @@ proc record_commands {} {
 proc read_mode {mode stage} {
     set ::clock_tree_built [tree_built $stage]
     record_commands
-    read_sdc $::sdc_dir/ddc_engine.$mode.sdc
+    set sdc_file $::sdc_dir/$::design_name.$mode.sdc
+    if {![file readable $sdc_file]} {
+        puts "FAIL  no constraints at $sdc_file"
+        exit 2
+    }
+    read_sdc $sdc_file
 
     # OpenSTA passes no rising edge through an ICG whose SE is held at 1, so
     # in shift mode every gated register would lose its clock. The gates are
