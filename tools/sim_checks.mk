@@ -15,7 +15,11 @@ SIM_CHECK_TOP     := --top
 # Kit cell models run untimed
 SIM_CHECK_UNTIMED := -nospecify
 
-export SIM_CHECK SIM_CHECK_TOP SIM_CHECK_UNTIMED
+# Followed by a folder, and by NAME=VALUE, without a space
+SIM_CHECK_INCLUDE := +incdir+
+SIM_CHECK_DEFINE  := +define+
+
+export SIM_CHECK SIM_CHECK_TOP SIM_CHECK_UNTIMED SIM_CHECK_INCLUDE SIM_CHECK_DEFINE
 
 # Netlist of the stitched layout for the scan shift check, on one thread
 # Arguments: script, log
