@@ -4,8 +4,18 @@
 # ============================================================================
 
 SIM_CHECKS_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-SIM_CHECKS_BUILD ?= $(SIM_CHECKS_DIR)/build/checks_sim
-SIM_RTL_LIST     ?= $(SIM_CHECKS_DIR)/rtl/files.f
+SIM_CHECKS_BUILD ?= $(SIM_CHECKS_DIR)/build/checks_sim/$(DESIGN)
+
+# The level's own sources, as synthesis reads them, with the SRAM models.
+# A list named on the command line is taken as it stands.
+SIM_LEVEL_LIST   := $(SIM_CHECKS_BUILD)/$(DESIGN).rtl.f
+SIM_RTL_LIST     ?= $(SIM_LEVEL_LIST)
+SIM_MODEL_FILES  := $(sort $(wildcard $(SIM_CHECKS_DIR)/rtl/models/*.sv))
+SIM_INCLUDE_DIRS := $(sort $(patsubst %/,%,$(dir $(RTL_HEADERS))))
+SIM_LEVEL        := DUT_TOP=$(DESIGN) RTL_INCLUDE="$(SIM_INCLUDE_DIRS)"
+
+write_sim_list    = $(if $(filter $(SIM_LEVEL_LIST),$(SIM_RTL_LIST)),mkdir -p $(SIM_CHECKS_BUILD) && \
+                    printf '%s\n' $(SIM_MODEL_FILES) $(RTL_FILES) > $(SIM_LEVEL_LIST))
 
 include $(SIM_CHECKS_DIR)/tools/sim_checks.mk
 
@@ -18,11 +28,13 @@ check-sim: check-reset check-xprop check-scan
 # ----------------------------------------------------------------------------
 
 check-reset:
-	RTL_LIST=$(SIM_RTL_LIST) CHECK_DIR=$(SIM_CHECKS_BUILD)/reset \
+	$(write_sim_list)
+	$(SIM_LEVEL) RTL_LIST=$(SIM_RTL_LIST) CHECK_DIR=$(SIM_CHECKS_BUILD)/reset \
 	$(SIM_CHECKS_DIR)/checks/sim/reset_align.sh
 
 check-xprop:
-	RTL_LIST=$(SIM_RTL_LIST) CHECK_DIR=$(SIM_CHECKS_BUILD)/xprop \
+	$(write_sim_list)
+	$(SIM_LEVEL) RTL_LIST=$(SIM_RTL_LIST) CHECK_DIR=$(SIM_CHECKS_BUILD)/xprop \
 	$(SIM_CHECKS_DIR)/checks/sim/xprop.sh
 
 # ----------------------------------------------------------------------------
@@ -31,11 +43,11 @@ check-xprop:
 
 # The routed layout when there is one, else the placed one, which already
 # holds the stitched chains. SCAN_VERILOG names a netlist to shift instead.
-SCAN_DEF        ?= $(or $(wildcard $(FINAL_DIR)/$(DESIGN).final.def),$(PLACED_DEF),$(SIM_CHECKS_DIR)/build/ddc_engine/flow/results/asap7/ddc_engine/base/3_place.def)
+SCAN_DEF        ?= $(or $(wildcard $(FINAL_DIR)/$(DESIGN).final.def),$(PLACED_DEF))
 SCAN_LEF_FILES  ?= $(TECH_LEF) $(CELL_LEF_FILES) $(SRAM_LEF_FILES)
 SCAN_CHECK_DIR  := $(SIM_CHECKS_BUILD)/scan
 SCAN_VERILOG    ?=
-SCAN_NETLIST    := $(or $(SCAN_VERILOG),$(SCAN_CHECK_DIR)/ddc_engine.scan.v)
+SCAN_NETLIST    := $(or $(SCAN_VERILOG),$(SCAN_CHECK_DIR)/$(DESIGN).scan.v)
 
 check-scan:
 	mkdir -p $(SCAN_CHECK_DIR)
@@ -46,4 +58,4 @@ ifeq ($(SCAN_VERILOG),)
 	$(call write_scan_netlist,$(SIM_CHECKS_DIR)/checks/sim/scan_netlist.tcl,$(SCAN_CHECK_DIR)/netlist.log) \
 	|| { echo "FAIL scan_shift: no netlist from $(SCAN_DEF), see $(SCAN_CHECK_DIR)/netlist.log"; exit 1; }
 endif
-	$(SIM_CHECKS_DIR)/checks/sim/scan_shift.py --netlist $(SCAN_NETLIST) --out $(SCAN_CHECK_DIR)
+	$(SIM_CHECKS_DIR)/checks/sim/scan_shift.py --netlist $(SCAN_NETLIST) --top $(DESIGN) --out $(SCAN_CHECK_DIR)

@@ -40,7 +40,8 @@ module reset_align_tb;
     logic        ahb_hresp;
     logic [17:0] scan_out;
 
-    ddc_engine dut (
+    // Top module of the level, named by the check script
+    `DDC_TOP dut (
         .clk_core      (clk_core),
         .rst_core_n    (rst_core_n),
         .adc_i         (16'd0),

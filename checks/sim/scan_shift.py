@@ -266,21 +266,22 @@ def write_package(path, chains):
         "endpackage\n")
 
 
-def simulator_command():
+def simulator_command(top):
     words = {}
-    for variable in ("SIM_CHECK", "SIM_CHECK_TOP", "SIM_CHECK_UNTIMED"):
+    for variable in ("SIM_CHECK", "SIM_CHECK_TOP", "SIM_CHECK_UNTIMED", "SIM_CHECK_DEFINE"):
         value = os.environ.get(variable, "")
         if not value:
             fail(f"{variable} is not set, run the check through make")
         words[variable] = shlex.split(value)
-    return words["SIM_CHECK"] + words["SIM_CHECK_UNTIMED"] + words["SIM_CHECK_TOP"]
+    define = words["SIM_CHECK_DEFINE"][0] + f"DDC_TOP={top}"
+    return words["SIM_CHECK"] + words["SIM_CHECK_UNTIMED"] + [define] + words["SIM_CHECK_TOP"]
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--top", default="ddc_engine")
+    parser.add_argument("--top", required=True)
     parser.add_argument("--timeout", type=int, default=int(os.environ.get("SIM_CHECK_TIMEOUT", "60")))
     options = parser.parse_args()
 
@@ -325,7 +326,7 @@ def main():
 
     # Shift
     log_path = out_dir / "scan_shift.log"
-    command = simulator_command() + ["scan_shift_tb", "-f", str(file_list)]
+    command = simulator_command(options.top) + ["scan_shift_tb", "-f", str(file_list)]
     with log_path.open("w") as log:
         try:
             status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT,

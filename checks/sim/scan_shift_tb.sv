@@ -42,8 +42,9 @@ module scan_shift_tb;
     wire                ahb_hresp;
 
     // Resets stay inactive, so the scan bypass of the synchronizers keeps
-    // every asynchronous clear released during the shift
-    ddc_engine dut (
+    // every asynchronous clear released during the shift. DDC_TOP is the
+    // level's top module, named by the check script.
+    `DDC_TOP dut (
         .clk_core      (clk_core),
         .rst_core_n    (1'b1),
         .adc_i         (16'd0),

@@ -12,22 +12,33 @@ fail() {
     exit 1
 }
 
-# The simulator command comes from the make include of the tools
+# The simulator command comes from the make include of the tools, and the
+# level's top module from make
 require_simulator() {
-    [ -n "${SIM_CHECK:-}" ] && [ -n "${SIM_CHECK_TOP:-}" ] || fail "SIM_CHECK and SIM_CHECK_TOP are not set, run the check through make"
+    local name
+    for name in SIM_CHECK SIM_CHECK_TOP SIM_CHECK_INCLUDE SIM_CHECK_DEFINE DUT_TOP; do
+        [ -n "${!name:-}" ] || fail "$name is not set, run the check through make"
+    done
 }
 
-# RTL list as absolute paths, the kit cells behind the wrappers, the bench.
-# Relative entries start at the project folder, as in rtl/files.f.
+# Include folders and the bench's top define, the RTL list as absolute
+# paths, the kit cells behind the wrappers, the bench. Relative entries
+# start at the project folder, as in rtl/files.f.
 write_file_list() {
     local rtl_list=$1
     local bench=$2
     local list=$3
     local line
     local cells
+    local folder
 
     [ -f "$rtl_list" ] || fail "no RTL file list $rtl_list"
     : > "$list"
+    for folder in ${RTL_INCLUDE:-$project_dir/rtl}; do
+        [ -d "$folder" ] || fail "include folder $folder is missing"
+        echo "${SIM_CHECK_INCLUDE}$folder" >> "$list"
+    done
+    echo "${SIM_CHECK_DEFINE}DDC_TOP=$DUT_TOP" >> "$list"
     while read -r line; do
         line=${line%%#*}
         line=${line//[[:space:]]/}

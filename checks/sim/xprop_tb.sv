@@ -45,7 +45,8 @@ module xprop_tb;
     logic        ahb_hresp;
     logic [17:0] scan_out;
 
-    ddc_engine dut (
+    // Top module of the level, named by the check script
+    `DDC_TOP dut (
         .clk_core      (clk_core),
         .rst_core_n    (rst_core_n),
         .adc_i         (adc_i),
