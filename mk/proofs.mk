@@ -4,11 +4,13 @@
 # ============================================================================
 
 PROOFS_DIR       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-PROOFS_BUILD     ?= $(PROOFS_DIR)/build/proofs
+PROOFS_BUILD     ?= $(PROOFS_DIR)/build/proofs/$(DESIGN)
 PROOF_TIMEOUT    ?= 300
 
+# The register block is built at the level's channel count
 RELEASE_PROOF     := $(PROOFS_DIR)/checks/proofs/hresetn_release
-RELEASE_RUN       := PROOF_BUILD=$(PROOFS_BUILD) PROOF_TIMEOUT=$(PROOF_TIMEOUT) $(RELEASE_PROOF)/run_proof.sh
+RELEASE_RUN       := PROOF_BUILD=$(PROOFS_BUILD) PROOF_TIMEOUT=$(PROOF_TIMEOUT) PROOF_CHANNELS=$(CHANNELS) \
+                     $(RELEASE_PROOF)/run_proof.sh
 RELEASE_SPLIT_BAD := $(PROOFS_BUILD)/hresetn_release/split_bad
 
 .PHONY: check-hresetn-release check-hresetn-release-bad

@@ -45,15 +45,15 @@ bad: smtbmc z3
 # ----------------------------------------------------------------------------
 
 [script]
-~partial: read_slang --threads 1 --top regs_copy -G EARLY_VIEW=0 -F sources.f
-partial: read_slang --threads 1 --top regs_copy -G EARLY_VIEW=0 -G USE_BITS=4 -F sources.f
+~partial: read_slang --threads 1 --top regs_copy -G CHANNELS=3 -G EARLY_VIEW=0 -F sources.f
+partial: read_slang --threads 1 --top regs_copy -G CHANNELS=3 -G EARLY_VIEW=0 -G USE_BITS=4 -F sources.f
 hierarchy -top regs_copy
 flatten
 rename regs_copy regs_copy_pin
 design -stash pin_view
 
-~partial: read_slang --threads 1 --top regs_copy -G EARLY_VIEW=1 -F sources.f
-partial: read_slang --threads 1 --top regs_copy -G EARLY_VIEW=1 -G USE_BITS=4 -F sources.f
+~partial: read_slang --threads 1 --top regs_copy -G CHANNELS=3 -G EARLY_VIEW=1 -F sources.f
+partial: read_slang --threads 1 --top regs_copy -G CHANNELS=3 -G EARLY_VIEW=1 -G USE_BITS=4 -F sources.f
 hierarchy -top regs_copy
 flatten
 rename regs_copy regs_copy_early
@@ -67,6 +67,7 @@ partial: read_verilog -formal -sv -DPARTIAL_MISS release_env.sv
 pdr: read_verilog -formal -sv release_env.sv
 reach: read_verilog -formal -sv release_env.sv
 bad: read_verilog -formal -sv -DTRANSFER_AT_RELEASE release_env.sv
+chparam -set CHANNELS 3 release_env
 prep -top release_env
 
 [files]

@@ -3,7 +3,9 @@
 // Bus, clock and reset around two register copies
 // ============================================================================
 
-module release_env (
+module release_env #(
+    parameter int CHANNELS = 3
+) (
     input logic        hresetn_next,
     input logic [3:0]  early_choice,
     input logic        ahb_hsel,
@@ -117,7 +119,7 @@ module release_env (
     // ------------------------------------------------------------------------
 
     wire        trigger;
-    wire [95:0] gold_stage_freq;
+    wire [CHANNELS*32-1:0] gold_stage_freq;
 
     // Both copies start from the same state. The miter asserts at every
     // step that no output and no register of the two differs.

@@ -13,6 +13,7 @@ proof_dir=$(cd "$(dirname "$0")" && pwd)
 project_dir=$(cd "$proof_dir/../../.." && pwd)
 build_dir=${PROOF_BUILD:-$project_dir/build/proofs}/hresetn_release
 proof_timeout=${PROOF_TIMEOUT:-300}
+channels=${PROOF_CHANNELS:-}
 
 fail() {
     echo "FAIL $check_name: $*"
@@ -21,6 +22,7 @@ fail() {
 
 command -v sby > /dev/null || fail "sby is not installed"
 command -v yosys > /dev/null || fail "yosys is not installed"
+[ -n "$channels" ] || fail "PROOF_CHANNELS is not set, run the proof through make"
 
 # Sources in the task's folder
 work_dir=$build_dir/$task
@@ -40,9 +42,16 @@ done
 cp "$proof_dir"/cell_icg.sv "$proof_dir"/cell_ao22.sv "$proof_dir"/regs_copy.sv \
    "$proof_dir"/release_env.sv "$proof_dir"/hresetn_release.sby "$source_dir/" || fail "proof files are missing"
 
-# Time-out of the solver from the caller
-grep -q '^timeout 300$' "$source_dir/hresetn_release.sby" || fail "no timeout option in hresetn_release.sby"
-sed -i "s/^timeout 300\$/timeout $proof_timeout/" "$source_dir/hresetn_release.sby"
+# Time-out of the solver and channel count of the register block from the
+# caller. The job names the count once for each read of the copies and once
+# for the bus around them.
+job=$source_dir/hresetn_release.sby
+grep -q '^timeout 300$' "$job" || fail "no timeout option in hresetn_release.sby"
+sed -i "s/^timeout 300\$/timeout $proof_timeout/" "$job"
+[ "$(grep -c -- '-G CHANNELS=3 ' "$job")" -eq 4 ] && [ "$(grep -c '^chparam -set CHANNELS 3 release_env$' "$job")" -eq 1 ] \
+    || fail "hresetn_release.sby does not name the channel count where expected"
+sed -i -e "s/-G CHANNELS=3 /-G CHANNELS=$channels /" \
+    -e "s/^chparam -set CHANNELS 3 release_env\$/chparam -set CHANNELS $channels release_env/" "$job"
 
 printf '%s\n' ddc_regs_split.sv ddc_sync.sv ddc_reset_sync.sv ddc_clock_gate.sv \
     ddc_bypass_mux.sv cell_icg.sv cell_ao22.sv regs_copy.sv > "$source_dir/sources.f"
@@ -58,7 +67,7 @@ grep -E 'summary: (engine|successful|counterexample|cover|  (failed|reached))' "
 [ $status -ne 124 ] || fail "the solver did not stop within $((proof_timeout + 60)) s, see $log"
 [ -f "$work_dir/run/status" ] || fail "no status from the solver (exit $status), see $log"
 result=$(cut -d' ' -f1 "$work_dir/run/status")
-echo "$task: $result in $seconds s"
+echo "$task: $result in $seconds s at CHANNELS = $channels"
 
 [ "$result" = "$expect" ] || fail "$result where $expect was expected, see $log"
 
