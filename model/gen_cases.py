@@ -179,22 +179,37 @@ def loopback(results, gain):
     return adc_i, adc_q
 
 
-def tones_only(adc_cycles, applies):
+def dac_loopback(results, gain):
+    """ADC as the delayed, saturated DAC stream times one gain per cycle."""
+    cycles = results[0].tone_i.size
+    tones_i = np.array([result.tone_i for result in results])
+    tones_q = np.array([result.tone_q for result in results])
+    live = np.array([result.timeline.enable for result in results])
+    dac_i, dac_q = model.dac_output(tones_i, tones_q, live)
+    adc = []
+    for dac in (dac_i, dac_q):
+        delayed = np.zeros(cycles)
+        delayed[ACC_TO_ADC:] = dac[:cycles - ACC_TO_ADC]
+        adc.append(model.saturate(np.floor(gain * delayed).astype(np.int64), 16))
+    return adc[0], adc[1]
+
+
+def tones_only(adc_cycles, applies, channels):
     zero = np.zeros(adc_cycles, dtype=np.int64)
-    return model.run_engine(zero, zero, applies, CHANNELS)
+    return model.run_engine(zero, zero, applies, channels)
 
 
-def shared_pulses(cycles, first, period):
+def shared_pulses(cycles, first, period, channels):
     """Gain rows with a pulse of PULSE_CYCLES at PULSE_GAIN every period."""
     gain = np.full(cycles, LOOP_GAIN)
     for start in range(first, cycles, period):
         gain[start:start + PULSE_CYCLES] *= PULSE_GAIN
-    return np.tile(gain, (CHANNELS, 1))
+    return np.tile(gain, (channels, 1))
 
 
-def resonator_dips(cycles, dips):
+def resonator_dips(cycles, dips, channels):
     """Gain rows with a dip of one resonator at each (channel, sample)."""
-    gain = np.full((CHANNELS, cycles), LOOP_GAIN, dtype=np.complex128)
+    gain = np.full((channels, cycles), LOOP_GAIN, dtype=np.complex128)
     time = np.arange(cycles, dtype=np.float64)
     for channel, sample in dips:
         age = np.maximum(time - model.CYCLES_PER_OUTPUT * sample, 0)
@@ -210,6 +225,7 @@ def resonator_dips(cycles, dips):
 @dataclass
 class Case:
     name:     str
+    channels: int
     cycles:   int
     schedule: Schedule
     adc_i:    np.ndarray
@@ -228,31 +244,31 @@ def thresholds_from(results, applies, swing_share):
     return levels
 
 
-def build(name, cycles, compose, gain_of, swing_share):
+def build(name, channels, cycles, compose, gain_of, swing_share):
     """Two passes: a quiet run sets the baselines, then the pulsed run.
 
     compose(levels) returns the schedule for the per-channel (BASE_I,
     BASE_Q, THRESH). gain_of(applies) gives the gain rows of the loopback.
     """
-    unset = {c: (0, 0, model.MASK32) for c in range(CHANNELS)}
+    unset = {c: (0, 0, model.MASK32) for c in range(channels)}
     schedule = compose(unset)
-    applies = model.applies_from_writes(schedule.writes, CHANNELS)
-    tones = tones_only(cycles, applies)
-    quiet_gain = np.full((CHANNELS, cycles), LOOP_GAIN)
+    applies = model.applies_from_writes(schedule.writes, channels)
+    tones = tones_only(cycles, applies, channels)
+    quiet_gain = np.full((channels, cycles), LOOP_GAIN)
     quiet_i, quiet_q = loopback(tones, quiet_gain)
-    quiet = model.run_engine(quiet_i, quiet_q, applies, CHANNELS)
+    quiet = model.run_engine(quiet_i, quiet_q, applies, channels)
     levels = thresholds_from(quiet, applies, swing_share)
 
     schedule = compose(levels)
-    applies = model.applies_from_writes(schedule.writes, CHANNELS)
-    adc_i, adc_q = loopback(tones_only(cycles, applies), gain_of(applies))
-    return Case(name=name, cycles=cycles, schedule=schedule, adc_i=adc_i, adc_q=adc_q)
+    applies = model.applies_from_writes(schedule.writes, channels)
+    adc_i, adc_q = loopback(tones_only(cycles, applies, channels), gain_of(applies))
+    return Case(name=name, channels=channels, cycles=cycles, schedule=schedule, adc_i=adc_i, adc_q=adc_q)
 
 
-def program_all(schedule, levels, record, channels=range(CHANNELS)):
+def program_all(schedule, levels, record):
     schedule.coefficients(FIR_COEF)
     mask = 0
-    for channel in channels:
+    for channel in range(len(record)):
         base_i, base_q, thresh = levels[channel]
         schedule.channel(channel, base_settings(channel,
                                                 base_i=base_i,
@@ -267,9 +283,9 @@ def program_all(schedule, levels, record, channels=range(CHANNELS)):
 # Cases
 # ############################################################################
 
-def case_workload():
+def case_workload(channels):
     cycles = 768 * 64
-    record = [(4, 7)] * CHANNELS
+    record = [(4, 7)] * channels
 
     def compose(levels):
         schedule = Schedule()
@@ -279,15 +295,15 @@ def case_workload():
 
     def gain_of(applies):
         first = model.CYCLES_PER_OUTPUT * (applies[0].holdoff_end + 16)
-        return shared_pulses(cycles, first, 2048)
+        return shared_pulses(cycles, first, 2048, channels)
 
-    return build("workload", cycles, compose, gain_of, 1 - PULSE_GAIN)
+    return build("workload", channels, cycles, compose, gain_of, 1 - PULSE_GAIN)
 
 
-def case_laps():
+def case_laps(channels):
     # the last channel takes the longest record, 2,046 of the 2,048 samples
     cycles = 2304 * 64
-    record = [(4, 7)] * (CHANNELS - 1) + [(511, 511)]
+    record = [(4, 7)] * (channels - 1) + [(511, 511)]
 
     def compose(levels):
         schedule = Schedule()
@@ -297,16 +313,16 @@ def case_laps():
 
     def gain_of(applies):
         first = model.CYCLES_PER_OUTPUT * (applies[0].holdoff_end + 16)
-        return shared_pulses(cycles, first, 4096)
+        return shared_pulses(cycles, first, 4096, channels)
 
-    return build("laps", cycles, compose, gain_of, 1 - PULSE_GAIN)
+    return build("laps", channels, cycles, compose, gain_of, 1 - PULSE_GAIN)
 
 
-def case_backtoback():
+def case_backtoback(channels):
     # a triggering dip, one while frozen, one before the count reaches PRE,
     # then the next triggering dip once armed
     cycles = 640 * 64
-    record = [(32, 31)] * CHANNELS
+    record = [(32, 31)] * channels
     offsets = (0, 3, 0, 68)
 
     def compose(levels):
@@ -317,21 +333,21 @@ def case_backtoback():
 
     def gain_of(applies):
         dips = []
-        for channel in range(CHANNELS):
+        for channel in range(channels):
             first = applies[0].holdoff_end + 74 + offsets[channel]
             for n in range(3):
                 k = first + 200 * n
                 dips += [(channel, k), (channel, k + 68), (channel, k + 120)]
-        return resonator_dips(cycles, dips)
+        return resonator_dips(cycles, dips, channels)
 
-    return build("backtoback", cycles, compose, gain_of, DIP_DEPTH)
+    return build("backtoback", channels, cycles, compose, gain_of, DIP_DEPTH)
 
 
-def case_disable():
+def case_disable(channels):
     # channel 1 stops between records and restarts with RELOAD, channel 2
     # stops during post-trigger capture and restarts without RELOAD
     cycles = 704 * 64
-    record = [(16, 39)] * CHANNELS
+    record = [(16, 39)] * channels
     offsets = (0, 37, 0, 80, 19)
     first = {}
 
@@ -364,52 +380,128 @@ def case_disable():
         return schedule
 
     def gain_of(applies):
-        dips = [(c, dip_sample(c, n)) for c in range(CHANNELS) for n in range(4)]
-        return resonator_dips(cycles, dips)
+        dips = [(c, dip_sample(c, n)) for c in range(channels) for n in range(4)]
+        return resonator_dips(cycles, dips, channels)
 
-    return build("disable", cycles, compose, gain_of, DIP_DEPTH)
+    return build("disable", channels, cycles, compose, gain_of, DIP_DEPTH)
 
 
-def case_fullscale():
-    # in-phase channels at AMPL 19,897, then -32,768, then channel 0 alone
-    cycles = 128 * 64
+def fullscale_steps(schedule, channels):
+    """In-phase channels at AMPL 19,897, then -32,768, then channel 0 alone."""
     freq = freq_word(BASE_FREQ)
     closed = dict(thresh=model.MASK32, base_i=-32768, base_q=-32768, pre_pairs=4, post_pairs=7)
-    schedule = Schedule()
     schedule.coefficients(FIR_COEF)
-    for channel in range(CHANNELS):
+    for channel in range(channels):
         schedule.channel(channel, base_settings(channel, freq=freq, phase=0, ampl=19897,
                                                 delay=(-freq * ACC_TO_ADC) & model.MASK32,
                                                 **closed))
-    schedule.apply((1 << CHANNELS) - 1, coef=True)
+    schedule.apply((1 << channels) - 1, coef=True)
 
     schedule.at(3200)
-    for channel in range(CHANNELS):
+    for channel in range(channels):
         schedule.channel_register(channel, model.CH_AMPL, 0x8000)
-    schedule.apply((1 << CHANNELS) - 1)
+    schedule.apply((1 << channels) - 1)
 
     schedule.at(5248)
     schedule.channel_register(0, model.CH_AMPL, 19897)
-    for channel in range(1, CHANNELS):
+    for channel in range(1, channels):
         schedule.channel_register(channel, model.CH_CTRL, 0)
-    schedule.apply((1 << CHANNELS) - 1)
+    schedule.apply((1 << channels) - 1)
+
+
+def rails_on_adc(adc_i, adc_q, last):
+    """Both rails on the ADC pins every 97 cycles from T = 192 to last."""
+    corners = np.arange(3 * 64, last, 97)
+    adc_i[corners] = np.where(np.arange(corners.size) % 3 == 0, 32767, -32768)
+    adc_q[corners] = np.where(np.arange(corners.size) % 2 == 0, 32767, -32768)
+
+
+def case_fullscale(channels):
+    cycles = 128 * 64
+    schedule = Schedule()
+    fullscale_steps(schedule, channels)
     schedule.finish(cycles)
 
     # full-scale loopback and both rails on the ADC pins
-    applies = model.applies_from_writes(schedule.writes, CHANNELS)
-    tones = tones_only(cycles, applies)
-    adc_i, adc_q = loopback(tones, np.ones((CHANNELS, cycles)))
-    corners = np.arange(3 * 64, cycles, 97)
-    adc_i[corners] = np.where(np.arange(corners.size) % 3 == 0, 32767, -32768)
-    adc_q[corners] = np.where(np.arange(corners.size) % 2 == 0, 32767, -32768)
-    return Case(name="fullscale", cycles=cycles, schedule=schedule, adc_i=adc_i, adc_q=adc_q)
+    applies = model.applies_from_writes(schedule.writes, channels)
+    tones = tones_only(cycles, applies, channels)
+    adc_i, adc_q = loopback(tones, np.ones((channels, cycles)))
+    rails_on_adc(adc_i, adc_q, cycles)
+    return Case(name="fullscale", channels=channels, cycles=cycles, schedule=schedule,
+                adc_i=adc_i, adc_q=adc_q)
+
+
+def case_saturation(channels):
+    # the full-scale steps, every channel in phase at AMPL 4,974, the largest
+    # at which four tones do not clip, then at 32,767, so that the sum stays
+    # clipped, and one pulse in the loopback that triggers the last channel
+    # alone
+    cycles = 224 * 64
+    rails_end = 128 * 64
+    last = channels - 1
+    record = dict(pre_pairs=4, post_pairs=7)
+
+    def compose(base_i, base_q, thresh):
+        schedule = Schedule()
+        fullscale_steps(schedule, channels)
+        schedule.at(6272)
+        for channel in range(channels):
+            schedule.channel_register(channel, model.CH_AMPL, 4974)
+            schedule.channel_register(channel, model.CH_CTRL, 3)
+        schedule.apply((1 << channels) - 1)
+
+        schedule.at(7168)
+        for channel in range(channels):
+            schedule.channel_register(channel, model.CH_AMPL, 32767)
+        schedule.channel_register(last, model.CH_BASELINE, (base_q & 0xFFFF) << 16 | base_i & 0xFFFF)
+        schedule.channel_register(last, model.CH_THRESH, thresh)
+        schedule.channel_register(last, model.CH_RECORD, record["post_pairs"] << 16 | record["pre_pairs"])
+        for channel in range(channels):
+            schedule.channel_register(channel, model.CH_CTRL, 3)
+        schedule.apply((1 << channels) - 1)
+        schedule.finish(cycles)
+        return schedule
+
+    def adc(schedule, pulse):
+        applies = model.applies_from_writes(schedule.writes, channels)
+        gain = np.ones(cycles)
+        if pulse:
+            first = model.CYCLES_PER_OUTPUT * (applies[-1].holdoff_end + 16)
+            gain[first:first + PULSE_CYCLES] *= PULSE_GAIN
+        tones = tones_only(cycles, applies, channels)
+        adc_i, adc_q = loopback(tones, np.ones((channels, cycles)))
+        clipped_i, clipped_q = dac_loopback(tones, gain)
+        adc_i[rails_end:] = clipped_i[rails_end:]
+        adc_q[rails_end:] = clipped_q[rails_end:]
+        rails_on_adc(adc_i, adc_q, rails_end)
+        return applies, adc_i, adc_q
+
+    # a quiet pass sets the last channel's baseline, the pulse its threshold
+    schedule = compose(0, 0, model.MASK32)
+    applies, adc_i, adc_q = adc(schedule, pulse=False)
+    quiet = model.run_engine(adc_i, adc_q, applies, channels)[last]
+    settled = slice(applies[-1].holdoff_end, None)
+    base_i = int(np.median(quiet.y_i[settled]))
+    base_q = int(np.median(quiet.y_q[settled]))
+    swing = (1 - PULSE_GAIN) * math.hypot(base_i, base_q)
+    schedule = compose(base_i, base_q, int((SWING_SHARE * swing) ** 2))
+    applies, adc_i, adc_q = adc(schedule, pulse=True)
+    return Case(name="saturation", channels=channels, cycles=cycles, schedule=schedule,
+                adc_i=adc_i, adc_q=adc_q)
 
 
 CASES = {"workload":   case_workload,
          "fullscale":  case_fullscale,
          "laps":       case_laps,
          "backtoback": case_backtoback,
-         "disable":    case_disable}
+         "disable":    case_disable,
+         "saturation": case_saturation}
+
+# The cases that each channel count writes unless others are named. At four
+# channels the saturation case takes the place of fullscale, whose steps it
+# repeats, to keep the bench within its twelve runs.
+CASE_SETS = {3: ("workload", "fullscale", "laps", "backtoback", "disable"),
+             4: ("workload", "saturation", "laps", "backtoback", "disable")}
 
 # ############################################################################
 # Output
@@ -427,13 +519,13 @@ def hex_lines(values, digits):
 
 
 def evaluate(case):
-    applies = model.applies_from_writes(case.schedule.writes, CHANNELS)
-    results = model.run_engine(case.adc_i, case.adc_q, applies, CHANNELS)
+    applies = model.applies_from_writes(case.schedule.writes, case.channels)
+    results = model.run_engine(case.adc_i, case.adc_q, applies, case.channels)
     records = {}
     for label, settings in PORTS.items():
         for delay in WRITE_DELAYS:
-            port = model.FramePort(CHANNELS, **settings)
-            sent = model.simulate_records(results, applies, CHANNELS, port, delay)
+            port = model.FramePort(case.channels, **settings)
+            sent = model.simulate_records(results, applies, case.channels, port, delay)
             records[label, delay] = model.records_sent_by(sent, case.cycles)
     return applies, results, records
 
@@ -469,26 +561,39 @@ def emit(case, directory):
     # Line 3 holds while frame_ready is high a quarter of the clk_div4 cycles
     # or more. Line 4 counts the header words that follow, one for each
     # record that every port model sends, ordered by timestamp and channel.
-    params = [cycles, samples, CHANNELS, least, len(agreed)] + [r.header() for r in agreed]
+    params = [cycles, samples, case.channels, least, len(agreed)] + [r.header() for r in agreed]
     write_mem(os.path.join(directory, "params.mem"),
               "N, K, CHANNELS, least records, header count, headers",
               [f"{v:x}" for v in params])
 
-    per_channel = [sum(r.channel == c for r in reference) for c in range(CHANNELS)]
+    per_channel = [sum(r.channel == c for r in reference) for c in range(case.channels)]
     changed = sum(r.changed for r in reference)
     return (f"{case.name:<11} N {cycles:>7}  K {samples:>5}  applies {len(applies):>2}  "
             f"records {len(reference):>3} {per_channel}  least {least:>3}  "
             f"agreed {len(agreed):>3}  changed {changed}")
 
 
+def case_root(channels):
+    """tests/cases at the released three channels, tests/cases/c<N> otherwise."""
+    if channels == CHANNELS:
+        return CASE_ROOT
+    return os.path.join(CASE_ROOT, f"c{channels}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the testbench cases")
-    parser.add_argument("cases", nargs="*", default=list(CASES))
-    parser.add_argument("--root", default=CASE_ROOT)
+    parser.add_argument("cases", nargs="*")
+    parser.add_argument("--channels", type=int, default=CHANNELS, choices=sorted(CASE_SETS))
+    parser.add_argument("--root")
     arguments = parser.parse_args()
-    for name in arguments.cases:
-        case = CASES[name]()
-        print(emit(case, os.path.join(arguments.root, name)))
+    unknown = sorted(set(arguments.cases) - set(CASES))
+    if unknown:
+        parser.error(f"unknown cases {', '.join(unknown)}, known: {', '.join(CASES)}")
+    names = arguments.cases or CASE_SETS[arguments.channels]
+    root = arguments.root or case_root(arguments.channels)
+    for name in names:
+        case = CASES[name](arguments.channels)
+        print(emit(case, os.path.join(root, name)))
 
 
 if __name__ == "__main__":

@@ -284,6 +284,34 @@ def test_saturation_edges():
     dac_i, dac_q = model.dac_output(tones, tones, np.ones((4, 3), dtype=bool))
     assert list(dac_i) == [32767, -32768, 9], f"DAC sum {list(dac_i)}"
 
+
+def test_four_tone_sum():
+    # four channels in phase at AMPL 19,897 and at -32,768, then one of them
+    # masked, and four tones that cancel exactly
+    tone_i, tone_q = model.cordic(np.full((4, 1), 19897), 0, 0)
+    assert tone_i.sum() == 4 * 32766 and tone_q.sum() == 0, f"tone sum {tone_i.sum()}"
+    low_i, _ = model.cordic(np.full((4, 1), -32768), 0, 0)
+    assert low_i.sum() == 4 * -53961, f"tone sum {low_i.sum()}"
+    tones_i = np.hstack([tone_i, low_i, tone_i, [[53960], [-53961], [1], [0]]])
+    tones_q = np.zeros_like(tones_i)
+    live = np.ones((4, 4), dtype=bool)
+    live[3, 2] = False
+    dac_i, dac_q = model.dac_output(tones_i, tones_q, live)
+    assert list(dac_i) == [32767, -32768, 32767, 0], f"DAC sum {list(dac_i)}"
+    assert not dac_q.any()
+    live[:3, 2] = False
+    dac_i, _ = model.dac_output(tones_i, tones_q, live)
+    assert dac_i[2] == 0, "masked tones reach the sum"
+
+    # worst cases of four tones in phase at acc = 0, from the specification
+    for ampl, tone, dac in ((32767, (53959, -1), (32767, -4)),
+                            (-32768, (-53961, 1), (-32768, 4)),
+                            (4974, (8191, 0), (32764, 0))):
+        tone_i, tone_q = model.cordic(np.full((4, 1), ampl), 0, 0)
+        assert (tone_i[0, 0], tone_q[0, 0]) == tone, f"AMPL {ampl}: tone {tone_i[0, 0]}, {tone_q[0, 0]}"
+        dac_i, dac_q = model.dac_output(tone_i, tone_q, np.ones((4, 1), dtype=bool))
+        assert (dac_i[0], dac_q[0]) == dac, f"AMPL {ampl}: DAC {dac_i[0]}, {dac_q[0]}"
+
 # ############################################################################
 # Phase accumulator and applies
 # ############################################################################
@@ -317,6 +345,27 @@ def test_phase_accumulator():
     assert timeline.enable[1536] and not timeline.enable[1537], "ENABLE pairs with acc(T_a + 1)"
     angle = model.mixer_angle(timeline)
     assert angle[1025] == (-(0xFFFF_FFF0 + 9)) & model.MASK32, "mixer angle"
+
+
+def test_four_channel_applies():
+    # channel 3 exists at four channels only, and bit 4 of APPLY selects none
+    for channels, mask in ((3, 0x0), (4, 0x8)):
+        staging = model.Staging(channels)
+        staging.write(model.channel_address(3, model.CH_FREQ), 0x1234_5678)
+        staging.write(model.channel_address(3, model.CH_CTRL), 0x1)
+        apply = staging.snapshot(128, 0x1F8)
+        assert apply.mask == mask, f"{channels} channels: mask {apply.mask:x}"
+        assert len(apply.settings) == channels
+        if channels == 4:
+            assert apply.settings[3].freq == 0x1234_5678 and apply.settings[3].enable
+    writes = [model.Write(0, model.WRITE_REGISTER, model.channel_address(3, model.CH_CTRL), 1),
+              model.Write(640, model.WRITE_APPLY, model.REG_APPLY, 0x10),
+              model.Write(704, model.WRITE_APPLY, model.REG_APPLY, 0x08),
+              model.Write(800, model.WRITE_END)]
+    applies = model.applies_from_writes(writes, 4)
+    assert [a.time for a in applies] == [768] and applies[0].loads_channel(3), "APPLY bit 4 at four channels"
+    timeline = model.channel_timeline(applies, 3, 1000)
+    assert not timeline.enable[768] and timeline.enable[769], "channel 3 enable at acc(T_a + 1)"
 
 
 def test_staging_decode():
@@ -390,19 +439,72 @@ def test_record_sequence():
     assert times[3] == max(holdoff_end, records[2].last_sample + 1) + 10, f"trigger after holdoff {times}"
 
 
-def test_case_readback():
+def test_four_channel_round_robin():
+    # records of all four channels frozen at one time after channel 1 was
+    # served go out as 2, 3, 0, 1, each whole
+    port = model.FramePort(4, word_cycles=4.0, gap_cycles=32, last_served=1)
+    records = [model.Record(channel=c, timestamp=100, pre_pairs=2, post_pairs=3, frozen_at=1000)
+               for c in range(4)]
+    for record in records:
+        port.request(record)
+    port.advance(float("inf"))
+    order = sorted(records, key=lambda r: r.sent_at)
+    assert [r.channel for r in order] == [2, 3, 0, 1], f"order {[r.channel for r in order]}"
+    length = 32 + 4.0 * (records[0].words + 1)
+    assert all(b.sent_at - a.sent_at == length for a, b in zip(order, order[1:])), "records overlap"
+
+
+def test_case_sets():
+    assert gen_cases.case_root(3) == gen_cases.CASE_ROOT
+    assert os.path.relpath(gen_cases.case_root(4), gen_cases.CASE_ROOT) == "c4"
+    for channels, names in gen_cases.CASE_SETS.items():
+        assert set(names) <= set(gen_cases.CASES), f"{channels} channels: {names}"
+        assert "workload" in names
+
+
+def read_case(folder):
+    writes = model.read_writes(os.path.join(folder, "writes.mem"))
+    adc = np.array([int(v, 16) for v in model.read_mem(os.path.join(folder, "adc.mem"))], dtype=np.int64)
+    params = [int(v, 16) for v in model.read_mem(os.path.join(folder, "params.mem"))]
+    return writes, model.wrap(adc >> 16, 16), model.wrap(adc, 16), params
+
+
+def test_saturation_case():
+    # four tones clipped at the DAC, and one record, of channel 3
     with tempfile.TemporaryDirectory() as folder:
-        case = gen_cases.CASES["fullscale"]()
+        gen_cases.emit(gen_cases.CASES["saturation"](4), folder)
+        writes, adc_i, adc_q, params = read_case(folder)
+        assert params[2] == 4 and params[4] == 1, f"params {params[:5]}"
+        header = model.unpack_header(params[5])
+        assert header["channel"] == 3 and header["marker"] == model.FRAME_MARKER, f"header {params[5]:x}"
+        applies = model.applies_from_writes(writes, 4)
+        results = model.run_engine(adc_i, adc_q, applies, 4)
+        tones_i = np.array([r.tone_i for r in results])
+        live = np.array([r.timeline.enable for r in results])
+        total = (tones_i * live).sum(axis=0)
+        assert total.max() > 3 * 32767 and total.min() < -3 * 32768, "tone sum does not clip at both rails"
+        record = results[3]
+        first = header["timestamp"] - 2 * header["pre_pairs"]
+        samples = record.y_i[first:first + 2 * header["words"]]
+        assert (samples == 32767).any(), "no saturated output in the record"
+        settings = applies[-1].settings[3]
+        assert model.hits(record.y_i, record.y_q, settings)[header["timestamp"]], "trigger sample misses"
+
+
+def test_case_readback():
+    for channels in (3, 4):
+        check_case_readback(channels)
+
+
+def check_case_readback(channels):
+    with tempfile.TemporaryDirectory() as folder:
+        case = gen_cases.CASES["fullscale"](channels)
         gen_cases.emit(case, folder)
-        writes = model.read_writes(os.path.join(folder, "writes.mem"))
-        adc = np.array([int(v, 16) for v in model.read_mem(os.path.join(folder, "adc.mem"))], dtype=np.int64)
-        adc_i = model.wrap(adc >> 16, 16)
-        adc_q = model.wrap(adc, 16)
-        params = [int(v, 16) for v in model.read_mem(os.path.join(folder, "params.mem"))]
-        channels = params[2]
+        writes, adc_i, adc_q, params = read_case(folder)
+        assert params[2] == channels, f"CHANNELS {params[2]} in params.mem"
         applies = model.applies_from_writes(writes, channels)
         results = model.run_engine(adc_i, adc_q, applies, channels)
-        assert params[0] == len(adc) and params[1] == len(adc) // 64
+        assert params[0] == len(adc_i) and params[1] == len(adc_i) // 64
         with open(os.path.join(folder, "adc.mem")) as handle:
             assert handle.readline().startswith("// generated by model/gen_cases.py")
         for channel, result in enumerate(results):
