@@ -64,7 +64,7 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/c4"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -74,7 +74,7 @@
       "+test=case +case=disable +ready=random +seed=3",
       "+test=case +case=backtoback +seed=4",
       "+test=case +case=laps +seed=5",
-      "+test=case +case=fullscale +seed=6",
+      "+test=case +case=saturation +seed=6",
       "+test=reset_random +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=enable +seed=8",
       "+test=ahb_reset_apply +seed=9",
