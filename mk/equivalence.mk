@@ -20,20 +20,22 @@ EQUIVALENCE_X_OPEN  := ddc_framer
 
 equivalence: TOOL_THREADS := $(EQUIVALENCE_THREADS)
 
-# The reference is built at the RTL's own CHANNELS, so the check is refused
-# for a netlist built at another value. The routed DEF is read as it stands;
-# no layout stage is run for it.
+# The reference is built at the CHANNELS of the level's top module, so the
+# check is refused for a netlist built at another value. The routed DEF is
+# read as it stands; no layout stage is run for it.
 equivalence:
-	@test "$(CHANNELS)" = "$(RTL_CHANNELS)" || { echo "equivalence needs CHANNELS = $(RTL_CHANNELS)"; exit 1; }
-	@test -f $(EQUIVALENCE_DEF) || { echo "equivalence needs the routed DEF $(EQUIVALENCE_DEF), which is missing"; exit 1; }
+	@test "$(CHANNELS)" = "$(RTL_CHANNELS)" || \
+	    { echo "FAIL  equivalence of $(DESIGN) needs CHANNELS = $(RTL_CHANNELS), the value in $(notdir $(TOP_FILE))"; exit 1; }
+	@test -f $(EQUIVALENCE_DEF) || { echo "FAIL  equivalence needs the routed DEF $(EQUIVALENCE_DEF), which is missing"; exit 1; }
 	rm -rf $(EQUIVALENCE_DIR)
 	mkdir -p $(EQUIVALENCE_DIR)/inputs/units $(EQUIVALENCE_DIR)/synthesis
 
-# Routed netlist
+# Routed netlist, without its spare cells
 	LEF_FILES="$(TECH_LEF) $(CELL_LEF_FILES) $(SRAM_LEF_FILES)" DEF_FILE=$(abspath $(EQUIVALENCE_DEF)) \
 	NETLIST_FILE=$(EQUIVALENCE_DIR)/$(DESIGN).final.v \
 	NETLIST_NO_SCAN_FILE=$(EQUIVALENCE_DIR)/inputs/$(DESIGN).final.noscan.v \
 	$(call run_layout_script,$(PROJECT_DIR)/flow/equivalence_netlist.tcl,$(EQUIVALENCE_DIR)/routed_netlist.log)
+	@grep '^spare cells: ' $(EQUIVALENCE_DIR)/routed_netlist.log | sed 's/^/routed netlist of $(DESIGN), /'
 
 # Synthesis with units apart and the references
 	$(call run_equivalence,$(EQUIVALENCE_DIR),$(RTL_FILES),inputs)
