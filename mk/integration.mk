@@ -37,7 +37,7 @@ define integration_sessions
 	    if [ -n "$$missing" ]; then \
 	        echo "FAIL  no view$$missing" > $$stem.log; echo 2 > $$stem.status; continue; \
 	    fi; \
-	    LEF_FILES="$(INTEGRATION_LEF_FILES)" LIB_FILES="$$view $$driver" SDC_FILES="$(2)" \
+	    DESIGN_NAME=$(DESIGN) LEF_FILES="$(INTEGRATION_LEF_FILES)" LIB_FILES="$$view $$driver" SDC_FILES="$(2)" \
 	    TOP_FILE=$$stem.v RESULT_FILE=$$stem.results REPORT_FILE=$$stem.paths \
 	    $(LAYOUT_TOOL) -no_init -no_splash -threads $(INTEGRATION_THREADS) -exit $(INTEGRATION_SCRIPTS)/soc_top.tcl \
 	        > $$stem.log 2>&1; \

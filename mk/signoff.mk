@@ -3,10 +3,15 @@
 # Whole sign-off run with the project's own layout checks
 # ============================================================================
 
-SIGNOFF_OUT  := build/signoff/$(DESIGN)
-SIGNOFF_JOBS := 8
-SIGNOFF_OWN  := check-clocks check-crossings check-slvt check-util check-scan check-reset check-xprop \
-                check-survivors check-hresetn-release equivalence check-views check-integration
+SIGNOFF_OUT                := build/signoff/$(DESIGN)
+SIGNOFF_OWN                := check-clocks check-crossings check-slvt check-util check-scan check-reset \
+                              check-xprop check-survivors check-hresetn-release equivalence check-views \
+                              check-integration
+
+# ddc_engine_c4, at about 109,000 cells, fits in memory on four jobs only
+SIGNOFF_JOBS_ddc_engine    := 8
+SIGNOFF_JOBS_ddc_engine_c4 := 4
+SIGNOFF_JOBS               := $(SIGNOFF_JOBS_$(DESIGN))
 
 # The layout checks judge the routed layout only
 FINAL_CHECK_ARGS := CHECK_STAGE=final SCAN_DEF=$(BUILD_DIR)/final/$(DESIGN).final.def

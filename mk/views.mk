@@ -74,11 +74,14 @@ $(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_INPUT_DIR)/$(DESIGN).final.gds
 # Liberty views, one session a corner
 # ----------------------------------------------------------------------------
 
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DEF) $(VIEWS_SPEF) $(VIEWS_SDC) $(FUNC_SDC) \
+# A level's views constraints may source those of another level, so every
+# constraint file is a prerequisite.
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DEF) $(VIEWS_SPEF) $(SDC_FILES) \
                               $(VIEWS_SCRIPTS)/timing_view.tcl $(VIEWS_SCRIPTS)/merge_clock_arc.tcl
 	@mkdir -p $(VIEWS_LOG_DIR)
+	@test -f $(VIEWS_SDC) || { echo "FAIL  no views constraints $(VIEWS_SDC)"; exit 1; }
 	LEF_FILES="$(VIEWS_LEF_FILES)" LIB_FILES="$(VIEWS_LIBS_$*)" DEF_FILE=$(VIEWS_DEF) \
-	SPEF_FILE=$(VIEWS_SPEF) SDC_FILE=$(VIEWS_SDC) CORNER_TAG=$* \
+	SPEF_FILE=$(VIEWS_SPEF) SDC_FILE=$(VIEWS_SDC) DESIGN_NAME=$(DESIGN) CORNER_TAG=$* \
 	LIBERTY_FILE=$(VIEWS_DIR)/$(DESIGN)_$*.model.lib CLOCK_OUT_FILE=$(VIEWS_DIR)/$(DESIGN)_$*.clock_out.lib \
 	$(LAYOUT_TOOL) -no_init -threads $(VIEWS_THREADS) -exit $(VIEWS_SCRIPTS)/timing_view.tcl \
 	    > $(VIEWS_LOG_DIR)/timing_view.$*.log 2>&1 \
@@ -107,6 +110,7 @@ $(VIEWS_ABSTRACT) $(VIEWS_NETLIST) $(VIEWS_PHYSICAL) &: $(VIEWS_DEF) $(VIEWS_SCR
 # written out against the layout at the slow corner.
 $(VIEWS_DIR)/$(DESIGN).%.sdc: $(VIEWS_DEF) $(VIEWS_SPEF) $(SDC_FILES) $(VIEWS_SCRIPTS)/mode_constraints.tcl
 	@mkdir -p $(VIEWS_LOG_DIR)
+	@test -f $(PROJECT_DIR)/constraints/$(DESIGN).$*.sdc || { echo "FAIL  no constraints $(DESIGN).$*.sdc"; exit 1; }
 	LEF_FILES="$(VIEWS_LEF_FILES)" LIB_FILES="$(VIEWS_LIBS_ss)" DEF_FILE=$(VIEWS_DEF) \
 	SPEF_FILE=$(VIEWS_SPEF) SDC_FILE=$(PROJECT_DIR)/constraints/$(DESIGN).$*.sdc MODE_SDC_FILE=$@ \
 	$(LAYOUT_TOOL) -no_init -threads $(VIEWS_THREADS) -exit $(VIEWS_SCRIPTS)/mode_constraints.tcl \
@@ -117,7 +121,7 @@ $(VIEWS_DIR)/$(DESIGN).%.sdc: $(VIEWS_DEF) $(VIEWS_SPEF) $(SDC_FILES) $(VIEWS_SC
 # Checks
 # ----------------------------------------------------------------------------
 
-VIEWS_CHECK_ARGS    = --def $(VIEWS_DEF) --lef $(VIEWS_ABSTRACT) --sdc $(VIEWS_DIR)/$(DESIGN).func.sdc \
+VIEWS_CHECK_ARGS    = --design $(DESIGN) --def $(VIEWS_DEF) --lef $(VIEWS_ABSTRACT) --sdc $(VIEWS_DIR)/$(DESIGN).func.sdc \
                       --netlist $(VIEWS_NETLIST) --physical-netlist $(VIEWS_PHYSICAL)
 
 check-views: $(VIEWS_SNAPSHOT) $(VIEWS_ALL)

@@ -3,7 +3,7 @@
 # Port timing of one view in an SoC test top
 # ============================================================================
 
-foreach name {LEF_FILES LIB_FILES SDC_FILES TOP_FILE RESULT_FILE REPORT_FILE} {
+foreach name {DESIGN_NAME LEF_FILES LIB_FILES SDC_FILES TOP_FILE RESULT_FILE REPORT_FILE} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL  $name is not set"
         exit 2
@@ -22,9 +22,10 @@ foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
 
-set partition [get_lib_cells */ddc_engine]
+set design    $::env(DESIGN_NAME)
+set partition [get_lib_cells */$design]
 if {[llength $partition] != 1} {
-    puts "FAIL  expected one ddc_engine cell in the libraries, found [llength $partition]"
+    puts "FAIL  expected one $design cell in the libraries, found [llength $partition]"
     exit 2
 }
 
@@ -60,7 +61,7 @@ set connections {}
 foreach name [dict keys $ports] {
     lappend connections ".$name\($name\)"
 }
-puts $top "  ddc_engine ENGINE ([join $connections {, }]);"
+puts $top "  $design ENGINE ([join $connections {, }]);"
 puts $top "endmodule"
 close $top
 

@@ -513,17 +513,18 @@ set_output_delay 0 -clock frame_clock [get_ports {{frame_data[0]}}]
 report_checks -to [get_ports {{frame_data[0]}}] -path_delay max -format full_clock_expanded
 """
 
-FORWARDED_LATENCY = re.compile(r"^\s*([-\d.]+)\s+[-\d.]+ [\^v] u_engine/clk_div4_out \(ddc_engine\)", re.M)
+def forwarded_latency(design):
+    return re.compile(r"^\s*([-\d.]+)\s+[-\d.]+ [\^v] u_engine/clk_div4_out \(" + re.escape(design) + r"\)", re.M)
 
 
-def top_wrapper(netlist_path, folder):
+def top_wrapper(design, netlist_path, folder):
     """A top of one partition instance, its ports wired straight out."""
     with open(netlist_path) as handle:
         text = handle.read(4_000_000)
     declarations = re.findall(r"^ (input|output) (\[\d+:\d+\] )?(\S+);", text, re.M)
     lines = ["module top (" + ", ".join(name for _, _, name in declarations) + ");"]
     lines += [f"  {direction} {width or ''}{name};" for direction, width, name in declarations]
-    lines.append("  ddc_engine u_engine (" + ", ".join(f".{name}({name})" for _, _, name in declarations) + ");")
+    lines.append(f"  {design} u_engine (" + ", ".join(f".{name}({name})" for _, _, name in declarations) + ");")
     lines.append("endmodule")
     path = os.path.join(folder, "top.v")
     with open(path, "w") as handle:
@@ -531,13 +532,13 @@ def top_wrapper(netlist_path, folder):
     return path
 
 
-def check_top(verdicts, corner, view_path, netlist_path):
+def check_top(verdicts, design, corner, view_path, netlist_path):
     reader = shutil.which("sta")
     if reader is None:
         verdicts.report(False, f"{corner}: no timer (sta) on PATH to read the view")
         return
     with tempfile.TemporaryDirectory() as folder:
-        top = top_wrapper(netlist_path, folder)
+        top = top_wrapper(design, netlist_path, folder)
         script = os.path.join(folder, "top.tcl")
         with open(script, "w") as handle:
             handle.write(TOP_SCRIPT.format(view=view_path, top=top))
@@ -545,7 +546,7 @@ def check_top(verdicts, corner, view_path, netlist_path):
                              capture_output=True, text=True, timeout=300)
     output = run.stdout + run.stderr
     errors = [line for line in output.splitlines() if "Error" in line or "ERROR" in line]
-    latency = FORWARDED_LATENCY.search(output)
+    latency = forwarded_latency(design).search(output)
     if latency is None:
         errors.append("no latency of the frame clock through clk_div4_out")
     elif float(latency.group(1)) <= 0:
@@ -620,6 +621,7 @@ def remove_pin(pin_name, source, target):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design")
     parser.add_argument("--def", dest="def_file")
     parser.add_argument("--lef")
     parser.add_argument("--sdc")
@@ -635,6 +637,10 @@ def main():
         remove_pin(*arguments.remove_pin)
         return 0
 
+    if not arguments.design:
+        print("FAIL  hand-off views, no --design given")
+        return 2
+
     verdicts = Verdicts()
     die, def_pins, unread, def_masters = read_def(arguments.def_file)
     size, lef_pins = read_lef(arguments.lef)
@@ -649,11 +655,13 @@ def main():
     views = {}
     for corner in ("slow", "typical", "fast"):
         views[corner] = View(getattr(arguments, corner))
+        verdicts.report(views[corner].cell.name == arguments.design,
+                        f"{corner}: the view's cell {views[corner].cell.name} is {arguments.design}")
         check_view_ports(verdicts, corner, views[corner], def_pins)
         check_view_arcs(verdicts, corner, views[corner], input_roots, output_roots, unread)
     check_corner_order(verdicts, views, output_roots)
     for corner, view in views.items():
-        check_top(verdicts, corner, view.path, arguments.netlist)
+        check_top(verdicts, arguments.design, corner, view.path, arguments.netlist)
 
     print_figures(views, FIGURE_PORTS)
     print()
