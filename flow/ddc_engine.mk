@@ -7,7 +7,6 @@
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export PLACE_SITE             = asap7sc7p5t
 export DDC_UTILIZATION        = 0.63
 export DDC_DIE_MARGIN         = 2.16
 export DDC_LOGIC_WEST_WIDTH   = 68.0

@@ -83,6 +83,15 @@ for {set pass 0} {$pass < 2} {incr pass} {
     }
 }
 
+# A level whose outline is fixed keeps it, and the derivation is only shown
+# beside it
+set derived [format "%.3f x %.3f um" [expr {$core_width + 2.0 * $margin}] [expr {$core_height + 2.0 * $margin}]]
+if {[info exists ::env(DDC_DIE_SIZE)]} {
+    lassign $::env(DDC_DIE_SIZE) fixed_width fixed_height
+    set core_width  [expr {$fixed_width - 2.0 * $margin}]
+    set core_height [expr {$fixed_height - 2.0 * $margin}]
+}
+
 set die_width  [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 set core_area  [expr {$core_width * $core_height}]
@@ -100,6 +109,9 @@ puts [format "  core needed      %10.1f um2  at %.0f%%" $need [expr {100.0 * $ut
 puts [format "  longest row      %10.2f um   from x = %.1f um" $row_length $west_width]
 puts [format "  core             %10.3f x %.3f um" $core_width $core_height]
 puts [format "  die              %10.3f x %.3f um" $die_width $die_height]
+if {[info exists ::env(DDC_DIE_SIZE)]} {
+    puts "  derived die      $derived, the fixed outline stands"
+}
 puts [format "  utilization      %10.1f %%" [expr {100.0 * $used / $core_area}]]
 
 set ::env(DIE_AREA)  [format "0 0 %.3f %.3f" $die_width $die_height]

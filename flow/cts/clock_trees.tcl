@@ -11,6 +11,17 @@ set tap_buffer   BUFx6f_ASAP7_75t_SL
 set ::delay_buffer BUFx6f_ASAP7_75t_L
 set tree_buffers [list BUFx8_ASAP7_75t_SL $clock_buffer BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL]
 set tree_skew    30
+if {[info exists ::env(DDC_TREE_SKEW)]} {
+    set tree_skew $::env(DDC_TREE_SKEW)
+}
+
+# Sink clusters of the level, where it sets them; the tree builder's own
+# choice otherwise
+set cluster_args {}
+if {[info exists ::env(DDC_SINK_CLUSTER_SIZE)]} {
+    set cluster_args [list -sink_clustering_size $::env(DDC_SINK_CLUSTER_SIZE) \
+        -sink_clustering_max_diameter $::env(DDC_SINK_CLUSTER_DIAMETER)]
+}
 
 proc driving_inst {iterm} {
     [[$iterm getNet] getFirstOutput] getInst
@@ -157,7 +168,7 @@ foreach inst [$block getInsts] {
     }
 }
 clock_tree_synthesis -clk_nets $gated_nets -buf_list $tree_buffers -root_buf $clock_buffer \
-    -max_skew $tree_skew -apply_ndr none
+    -max_skew $tree_skew -apply_ndr none {*}$cluster_args
 
 set root_nets [list [[output_net $root_inst] getName]]
 foreach mux $clock_muxes {
@@ -165,7 +176,7 @@ foreach mux $clock_muxes {
 }
 lappend root_nets hclk
 clock_tree_synthesis -clk_nets $root_nets -buf_list $tree_buffers -root_buf $clock_buffer \
-    -max_skew $tree_skew -apply_ndr none
+    -max_skew $tree_skew -apply_ndr none {*}$cluster_args
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -205,11 +216,18 @@ proc trunk_nets {root_inst} {
 }
 
 create_ndr -name clock_trunk -width *2 -spacing *2
-set div4_trunk [trunk_nets [lindex $clock_muxes 1]]
-foreach net $div4_trunk {
-    assign_ndr -ndr clock_trunk -net [$net getName]
+set trunk_roots [dict create clk_core $root_inst clk_div2 [lindex $clock_muxes 0] clk_div4 [lindex $clock_muxes 1]]
+set trunk_clocks clk_div4
+if {[info exists ::env(DDC_TRUNK_CLOCKS)]} {
+    set trunk_clocks $::env(DDC_TRUNK_CLOCKS)
 }
-puts "clk_div4 trunk: [llength $div4_trunk] nets with rule clock_trunk"
+foreach clock $trunk_clocks {
+    set trunk [trunk_nets [dict get $trunk_roots $clock]]
+    foreach net $trunk {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
+    puts "$clock trunk: [llength $trunk] nets with rule clock_trunk"
+}
 
 estimate_parasitics -placement
 
@@ -248,8 +266,19 @@ proc pad_root {root_inst clock target step} {
 # pairs between clk_core and clk_div2 reached 57.9 ps in func and 67.4 ps in
 # shift against 60 (trial x22).
 set domain_roots [list clk_core $root_inst clk_div2 [lindex $clock_muxes 0] clk_div4 [lindex $clock_muxes 1]]
-set route_lag    [dict create clk_core 35.0 clk_div2 35.0 clk_div4 60.0]
+set route_lag    [dict create clk_core 35.0 clk_div2 35.0 clk_div4 35.0]
+foreach clock $trunk_clocks {
+    dict set route_lag $clock 60.0
+}
 set domain_lead  [dict create clk_core 8.0 clk_div2 0.0 clk_div4 0.0]
+
+# A level may set both from its own routed runs
+if {[info exists ::env(DDC_ROUTE_LAG)]} {
+    set route_lag [dict merge $route_lag $::env(DDC_ROUTE_LAG)]
+}
+if {[info exists ::env(DDC_DOMAIN_LEAD)]} {
+    set domain_lead [dict merge $domain_lead $::env(DDC_DOMAIN_LEAD)]
+}
 set target 0.0
 foreach {clock inst} $domain_roots {
     set target [expr {max($target, [domain_mean $clock] + [dict get $route_lag $clock])}]
