@@ -16,6 +16,10 @@ module ddc_engine_tb;
   localparam int TONE_LIMIT   = 22;
   localparam int MAX_ERRORS   = 40;
 
+  // FIR taps of gain 16 at 0.4 of the FIR input rate
+  localparam int EDGE_TAPS [16] = '{40503, 40503, -106039, 131071, -106039, 40503, 40503, -106039,
+                                    131071, -106039, 40503, 40503, -106039, 131071, -106039, 40503};
+
   // ==========================================================================
   // Ports of the design
   // ==========================================================================
@@ -396,6 +400,7 @@ module ddc_engine_tb;
   int          tone_file_checked = 0;
   int          saturated_checked = 0;
   int          dac_clipped_checked = 0;
+  int          samples_by_channel [CHANNELS];
   int          records_by_channel [CHANNELS];
   int          mask_changes_checked = 0;
   int          holdoff_records_checked = 0;
@@ -1492,6 +1497,7 @@ module ddc_engine_tb;
       fail($sformatf("channel %0d sample %0d outside the reference history", c, sample));
       return;
     end
+    samples_by_channel[c]++;
     expected = {16'(y_i[c][sample % HISTORY]), 16'(y_q[c][sample % HISTORY])};
     found = -1;
     if (value === expected) begin
@@ -2174,9 +2180,13 @@ module ddc_engine_tb;
     end
   endtask
 
-  // Sums that clip at both rails, then saturated distances
+  // Sums that clip at both rails, saturated distances, then noise through
+  // taps of high gain
   task automatic test_fullscale();
     int last;
+    int samples_before [CHANNELS];
+    int waited;
+    int long_records;
     power_on();
     write_coefficients();
     last = CHANNELS - 1;
@@ -2269,6 +2279,41 @@ module ddc_engine_tb;
     if (saturated_checked == 0) begin
       fail("no saturated output sample reached a record");
     end
+
+    // Noise of a few LSB through taps of high gain near the band edge, in
+    // records of 1,022 samples on every channel. An error in the low bits
+    // of the decimation chain, which the other runs round away, then shows
+    // in some tens of output samples of each record.
+    for (int j = 0; j < 16; j++) begin
+      ahb_write(ADDR_COEF + 12'(4 * j), 32'(EDGE_TAPS[j]));
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      set_hit_always(c);
+      write_channel(c, REG_RECORD, 32'h00FF_00FF);
+      samples_before[c] = samples_by_channel[c];
+    end
+    pulse_enable = 1'b0;
+    apply(9'h100 | 9'((1 << CHANNELS) - 1));
+    waited = 0;
+    do begin
+      wait_core(64);
+      waited += 64;
+      long_records = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (samples_by_channel[c] - samples_before[c] >= 1022) begin
+          long_records++;
+        end
+      end
+    end while (long_records < CHANNELS && waited < 100000);
+    if (long_records < CHANNELS) begin
+      fail($sformatf("%0d of %0d channels sent a record of 1,022 samples under the edge taps", long_records,
+                     CHANNELS));
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      write_channel(c, REG_CTRL, 32'h0);
+    end
+    apply(9'((1 << CHANNELS) - 1));
+    drain();
   endtask
 
   // Disable and enable mid-traffic, mid-readout and during capture
@@ -2933,6 +2978,7 @@ module ddc_engine_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       staged[c] = '0;
       records_by_channel[c] = 0;
+      samples_by_channel[c] = 0;
     end
     for (int j = 0; j < 16; j++) begin
       staged_coef[j] = '0;
