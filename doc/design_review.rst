@@ -140,3 +140,54 @@ C2 and C3 were fixed in the RTL, and C1 and C4 in the specification, before
 the layout trials from x14 on (Routing and Sign-off Runs, section 6). C5
 concerns the bench alone, was present before the change, and is fixed in the
 bench, which now passes test=core_reset in both simulators.
+
+5 Review of the Four-Channel Level
+==================================
+
+The plan of the four-channel level ddc_engine_c4 (Sighnaghi-DDC Engine
+Specification, section 11) was reviewed before its first routed layout
+against the requirements alone. The review worked the tone sum at full scale
+on four channels, a trigger on channel 3, the longest clock path from the
+corner pin, scan shift across the level's chains, the outline, the macro rows
+and pin channels, the region densities, the spare grid and the memories'
+power. The tone sum, channel 3, the scan chains, the outline arithmetic and
+the pin counts held. The placement trials of the level (Unit Placement of the
+Four-Channel Level, section 1) ran while the review was open. The findings
+are listed in the table below.
+
+====  ==================================  ================================================  ========  ==================================================  ===========================================
+No.   Finding                             Failing case                                      Severity  Fix                                                 Covered by
+====  ==================================  ================================================  ========  ==================================================  ===========================================
+D1    The clk_core tree was planned at    The reach from the corner pin grows by 58.3 um    high      Sink clusters of up to 40 within 50 um, no wide     ``make check-clocks LEVEL=ddc_engine_c4``
+      its 380 ps limit, not with margin   over release 1.0; at 1.0's clk_core rate of 0.83            trunk, clk_core 28 ps and clk_div4 12 ps ahead of   on the routed layout, every mode and
+                                          to 0.92 ps/um that gives 393 to 399 ps. The                 the clk_div2 target (section 11.8). The first       corner; routing record of the level
+                                          first routed layout (run r10) read 414.1 ps.                layout read 414.1 ps, the fixed trees 371.2 ps at
+                                                                                                      SS with pairs of 34.3 ps or less.
+D2    Crossing pairs stand outside the    The core reset release (clk_div4 sequencer to     medium    The three trees are balanced to one common target   ``make check-clocks`` pair skew over all
+      decimation region                   every clk_core flop), the apply load (clk_core              over all their sinks, and the own clock check       3,564 crossing pairs; crossing table
+                                          load window to the clk_div4 bank gates) and the             measures every crossing flop pair that it finds;    ``make check-crossings``
+                                          effective enable (clk_div4 capture to the                   the crossing table lists every endpoint group.
+                                          clk_core gates and tone mask) cross the whole
+                                          die, so balancing only the decimation pairs
+                                          leaves them unplanned.
+D3    The decimation region breaks the    6,121.6 um2 of cells in the 7,767.1 um2 band      medium    No region holds the decimation units: the level is  placement trials t1 to t5, placement audit,
+      65% rule                            west of the FIR memories is 78.8%; with the FIR             placed by the timing-driven placer with regions     routed layout with no overflow
+                                          region 65.5%.                                               only for the register file and the reset corner,
+                                                                                                      which met timing where every guided trial failed.
+D4    The outline was not fixed           Section 11 marked the die as planned and named    medium    The die is fixed at 319.68 x 159.84 um in the       floorplan check, ``make check-util``,
+                                          a fallback of 324 x 162 um, against a freeze at             level's flow settings, and the derivation is only   sign-off goals die_area_um2 and die_aspect
+                                          the RTL freeze.                                             shown beside it.
+D5    Slot 0 pin edges face no pin        The R0 memories at x = 68 um face west, into      low       No change: the west band in front of them is open   routed layout with no router violation
+      channel                             the placeable band.                                         core, wider than a pin channel, so their wires and
+                                                                                                      hold buffers have room there.
+D6    The spare count assumed no          Of a 12 x 6 grid, 44 points are clear only with   low       Each group keeps 3 um from every macro and stays    floorplan log of the level, placement
+      keep-out                            no halo; two lie in FIR pin channels and four               out of the reset corner region; 36 groups of 14     legality check
+                                          2.3 um from slot 0's pins.                                  cells are placed (section 11.9).
+D7    Capture banks stand beyond 150 um   Bank 0 of channels 0 and 2 at x = 68 um lies      low       No change: the banks run on clk_div4 with a write   routed setup at SS in sign-off
+      from the capture control            157 um from the trigger and capture band and                every 16 cycles, and their paths meet timing in
+                                          216 um from the framer.                                     the routed layout.
+====  ==================================  ================================================  ========  ==================================================  ===========================================
+
+The review's proposal for D1, moving the clk_core banks of the configuration
+transfer beside the tone bank, was tried at placement as trial t5 and missed
+setup by 565.7 ps, so it was not taken.

@@ -741,7 +741,6 @@ ID register                 0x5DDC0103              0x5DDC0104
 APPLY channel mask          [2:0]                   [3:0]
 Header CHANNEL values       0 to 2                  0 to 3
 Die                         280.80 x 140.40 um      319.68 x 159.84 um
-                                                    (planned)
 Die area limit              39,425 um2              53,000 um2
 ==========================  ======================  ==========================
 
@@ -850,22 +849,23 @@ Scan growth               1,528.3 um2      20,965 flops x 0.0729 um2, the 50
                                            unloaded flops included
 Taps                      251.9 um2        576 rows x 15 taps
 Macros                    13,108.5 um2     40 macros
-Core needed at 63%        48,579.7 um2     sum over 0.63
+Spare groups              108.1 um2        72 grid points x 1.5017 um2
+Core needed at 63%        48,751.3 um2     sum over 0.63
 Core                      315.36 x         height from the area, rounded up to
                           155.52 um        2.16 um, width 2 x height + 4.32 um
-Core area                 49,044.8 um2     62.4% utilization
+Core area                 49,044.8 um2     62.6% utilization
 Die                       319.68 x         2.16 um around the core, 2:1
                           159.84 um
 Die area                  51,097.6 um2     limit 53,000 um2
 ========================  ===============  =====================================
 
 A scan flop (SDFHx1) is 0.27 um wider than the DFFHQNx1 that it replaces,
-hence the 0.0729 um2 per flop. The core is longer than the macro rows need (68 + 217.2 = 285.2 um), so the
-area sets the size and about 30 um (30.16 um) stay free east of the rows
-before the east pins. The outline is fixed once the spare cells' area is
-added. Up to 293.0 um2 of spare cells (0.63 x (49,044.8 - 48,579.7)) the core
-keeps its size. The next core height, 157.68 um, gives a die of
-324.00 x 162.00 um (52,488 um2), still within the limit.
+hence the 0.0729 um2 per flop. The spare groups count at every point of their
+grid, also those that the macros displace (section 11.9). The core is longer
+than the macro rows need (68 + 217.2 = 285.2 um), so the area sets the size,
+and 30.16 um stay free east of the rows before the east pins. The outline is
+fixed at 319.68 x 159.84 um in the level's flow settings, and the flow shows
+the derivation beside it.
 
 11.7 Macro rows and regions
 ---------------------------
@@ -899,61 +899,80 @@ y = 42.00 to 113.52 um (71.52 um). Beside the 28 um FIR memories it runs from
 y = 28.00 to 127.49 um, since the north FIR memories stand on the M4 pin
 pitch 0.03 um below the edge.
 
-The pins are placed as in section 9.3. The units are placed by the data flow
-in the regions listed below. A region's cell area is the units' area at the
-first synthesis plus 0.0729 um2 per swapped flop, and its density is that
-area over the region's area.
+The pins are placed as in section 9.3. Two units are held in regions, and
+every other unit is left to the timing-driven placer, as listed below.
 
-====================  ============================  ======================================  ===========  =======
-Region                Place                         Units                                   Cell area    Density
-====================  ============================  ======================================  ===========  =======
-Tone and mixer bank   x 0 to 68 um, full height     phase accumulators, tone CORDICs, tone  6,571.3 um2  62.1%
-                      (10,575.4 um2)                adder and mixer CORDICs, one row per
-                                                    channel with channel 0 southmost,
-                                                    converter registers beside their pins,
-                                                    channel gates, clock generator
-Clock corner          x 8 to 38 um, y 8 to 38 um,   core reset synchronizer, dividers and   2.2 um2      0.2%
-                      inside the bank               their start flags (7 cells)
-Decimation            band, x 68 to 176.6 um        CIC integrators at the west end, then   6,121.6 um2  78.8%
-                      (7,767.1 um2)                 combs and HB1, then HB2
-FIR                   x 176.6 to 220.0 um,          pre-adders, MACs and coefficient        1,800.5 um2  41.7%
-                      y 28.0 to 127.5 um            selection, beside the FIR memories
-                      (4,321.8 um2)
-Trigger and capture   band, x 220.0 to 250 um       trigger, capture control                1,201.8 um2  56.1%
-                      (2,142.7 um2)
-Framer and registers  band, x 250 um to the east    framer, AHB-Lite slave, staging         1,508.2 um2  32.3%
-                      edge (4,674.5 um2)            registers, configuration transfer
-====================  ============================  ======================================  ===========  =======
+====================  ==========================================  ======================================
+Region                Place (um, core coordinates plus 2.16)      Units
+====================  ==========================================  ======================================
+Register file         x 272.16 to 313.52, y 46.16 to 113.68,      AHB-Lite slave and staging registers
+                      the band at the east pins
+Clock corner          x 10.16 to 22.16, y 10.16 to 22.16,         core reset synchronizer, dividers and
+                      beside the clock pin                        their start flags (7 cells)
+====================  ==========================================  ======================================
 
-The 522 top-level cells (41.3 um2) belong to no unit and stand by their
-loads. The cells and scan growth come to 17,244.7 um2 in 35,936.3 um2 of core
-outside the macros, 48.0% on average.
-
-Note that the decimation region is denser than the 65% to which regions are
-planned. The four channels' decimation chain needs 9,417.8 um2 at 65%, and
-the band west of the FIR memories gives 7,767.1 um2. Taken together, the
-decimation and FIR regions come to 65.5%, and the regions west of x = 250 um
-to 63.3%, so the decimation cells are expected to spread into the FIR region
-and the east edge of the tone bank. The first placement's density map
-decides whether the region plan holds.
+The plan placed the tone path and the mixers in the west band beside the
+converter pins, one row per channel, and the decimation chain, FIR, trigger
+and capture, framer and registers from west to east. Four placements that
+held the tone path in the west band by regions (one row per channel, one
+region for the bank with and without the mixers, and one that also held the
+active clk_core banks and the tone adder) missed setup by 109 to 981 ps,
+where the free placement met it by 28.6 ps with the shortest wires (Unit
+Placement of the Four-Channel Level, section 1). The tone path is tied to
+the active configuration banks, the mixers to the ADC registers and the tone
+adder to the DAC registers by single-cycle clk_core paths, and a region that
+holds one side leaves the other behind. In the free placement the tone
+CORDICs and the active banks stand east of the decimation chain beside the
+register file, and the mixers and CIC integrators in the west beside the ADC
+registers, so the tone path runs 150 to 250 um from the DAC pins. Its latency
+is set by its registers (20 cycles) and not by that distance. The FIR stands
+beside the FIR memories, trigger and capture control between them and the
+east capture banks. The cells come to 17,244.7 um2 with scan growth in
+35,936.3 um2 of core outside the macros, 48.0% on average, so no band needs
+the 78.8% that a decimation region west of the FIR memories would have held.
 
 11.8 Clock trees
 ----------------
 
 The trees follow section 9.4. clk_core enters at the southwest corner, and
 the dividers sit in the clock corner on a tap at the root, outside the
-clk_core balancing. All three synchronous trees aim at one insertion target,
-with clk_core at 380 ps or less and clk_div2 and clk_div4 at 450 ps or less,
-and skew at most 60 ps within each domain and between clk_core and divided
-sinks at the crossing pairs. The trees are planned with margin against these
-limits, not at them, because release 1.0 reached 56.0 ps on the crossing
-pairs (Routing and Sign-off Runs, section 7).
+clk_core balancing. The divided trees start about 130 ps after the pin, and
+at four channels they set the insertion: the farthest sinks lie about 440 um
+Manhattan from the pin, in the northeast capture banks, and the core's
+northeast corner is 475 um away. The level's trees differ from those of
+``ddc_engine`` in four settings, listed below with their reasons.
 
-The farthest sinks lie in the northeast. The east capture banks of the north
-row end at x = 280.2 um, about 435 um Manhattan from the corner pin, and
-flops of the free east strip can stand up to the northeast core corner, at
-most 315 + 155 = 470 um away. Every crossing between clk_core, clk_div2 and
-clk_div4 is an ordinary single-cycle path, and none is multicycle or false.
+==========================  =========================  ==================================================
+Setting                     Value                      Reason
+==========================  =========================  ==================================================
+Sink clusters               up to 40 sinks within      one buffer level less in the gated trees, 8 to
+                            50 um                      23 ps earlier on every domain
+Wide trunk rule             none                       the clk_div4 trunk with the rule arrived 31 ps
+                                                       later routed
+Lead before the target      clk_core 28 ps,            clk_div2 sets the common target, and clk_core
+                            clk_div4 12 ps             must stay under its 380 ps ceiling
+Lag from estimate to route  clk_core 32 ps, clk_div2   measured on a routed trial of the level
+                            30 ps, clk_div4 45 ps
+==========================  =========================  ==================================================
+
+Every crossing between clk_core, clk_div2 and clk_div4 is an ordinary
+single-cycle path, and none is multicycle or false. Crossing pairs stand
+wherever the data crosses, at the integrator to comb and HB1 to HB2
+boundaries and also on the core reset release, the apply load and the
+effective enable, so the three trees are balanced to one target over all
+their sinks. The routed figures of the level at SS in the functional mode
+are listed below (Routing Runs of the Four-Channel Level, section 3).
+
+=============================  ===========  ========
+Figure                         Value        Limit
+=============================  ===========  ========
+clk_core insertion             371.2 ps     380 ps
+clk_div2 insertion             392.1 ps     450 ps
+clk_div4 insertion             376.7 ps     450 ps
+Skew within a domain           26.1 ps or   60 ps
+                               less
+Worst crossing pair skew       34.3 ps      60 ps
+=============================  ===========  ========
 
 11.9 Spare cells
 ----------------
@@ -981,18 +1000,27 @@ TIELOx1        1      0.0437
 Group          14     1.5017
 =============  =====  ===========
 
-The grid and the counts are planned, as listed below. They will be replaced
-by the figures of the layout.
+The grid points stand every 26 um in x and y, half a pitch from the core's
+west and south edges, 12 columns by 6 rows. A group is placed on the row of
+its point, centred on it, stepping past the well taps, and only where it
+keeps 3 um from every macro and stays out of the clock corner region, so no
+group stands in a pin channel. The gates are kept through every later stage
+(dont_touch); the flip-flop is left free, because the clock tree builder
+stops on a flip-flop that may not be touched. The layout figures are listed
+below.
 
 ==============================  ==============================
-Quantity                        Value (planned)
+Quantity                        Value
 ==============================  ==============================
-Grid pitch                      about 26 um each way
 Grid points over the core       72
-Groups clear of the macro rows  about 44
-Spare cells                     about 620
+Groups placed                   36
+Spare cells                     504
+Area placed                     54.1 um2
 Area counted in the outline     108.1 um2 (all 72 points)
-Outline                         319.68 x 159.84 um, unchanged
+Names                           ``spare_X_Y_KIND_N``, tie cell
+                                ``spare_X_Y_tie``, tie net
+                                ``spare_X_Y_low`` (X column,
+                                Y row)
 ==============================  ==============================
 
 11.10 Build and sign-off
@@ -1009,6 +1037,4 @@ limits of ``ddc_engine`` with the level's own outline: a die of at most
 and the project's own checks apply to the level as they do to
 ``ddc_engine``.
 
-The layout figures of this section (die, regions, trees, spare cells) are
-planned. They will be replaced by the results of the first layout of the
-level.
+The layout figures of this section come from run r12.

@@ -36,7 +36,7 @@ export DDC_TRUNK_CLOCKS          =
 # clk_div2 sets the common target here. clk_core stands 28 ps and clk_div4
 # 12 ps ahead of it, so that clk_core stays under its 380 ps ceiling and
 # every crossing pair keeps at least 20 ps of the 60 ps skew limit. The lags
-# from the estimate to the routed arrivals are those of run x5.
+# from the estimate to the routed arrivals are those of trial x28.
 export DDC_DOMAIN_LEAD           = clk_core 28.0 clk_div4 12.0
 export DDC_ROUTE_LAG             = clk_core 32.0 clk_div2 30.0 clk_div4 45.0
 

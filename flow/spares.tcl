@@ -100,7 +100,7 @@ foreach site $sites {
 
     set name_base [format "spare_%d_%d" [expr {($center_x - [$core xMin]) / $pitch_x}] \
         [expr {($center_y - [$core yMin]) / $pitch_y}]]
-    set tie_net [odb::dbNet_create $block ${name_base}_tie]
+    set tie_net [odb::dbNet_create $block ${name_base}_low]
 
     set members [list tie $tie_master]
     foreach {master_name count} $mix {
