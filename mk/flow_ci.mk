@@ -3,41 +3,61 @@
 # Continuous-integration steps, counted pass or fail
 # ============================================================================
 
-CI_LOG_DIR        = $(BUILD_DIR)/ci
-CI_SIGNOFF_DIR   := build/signoff_ci
-CI_EARLY_DIR     := build/signoff_ci_early
-CI_STEPS         := ci-bench ci-model ci-flow ci-early ci-check ci-clocks ci-own ci-equivalence
-CI_PENDING       := signoff/pending
+CI_LEVELS         := ddc_engine ddc_engine_c4
+CI_STEPS          := ci-bench ci-model ci-flow ci-early ci-check ci-clocks ci-own ci-equivalence
+CI_PENDING        := signoff/pending
+CI_BUDGET_MINUTES := 180
 
-# Own checks whose miss stands in the pending list, by the list's key
-CI_LISTED_ci-equivalence := routed_equivalence
+CI_LOG_ROOT       ?= $(PROJECT_DIR)/build
+CI_LOG_DIR         = $(BUILD_DIR)/ci
+CI_SIGNOFF_DIR     = build/signoff_ci/$(DESIGN)
+CI_EARLY_DIR       = build/signoff_ci_early/$(DESIGN)
+
+# Own checks whose miss stands in the pending list, as level/step=key
+CI_LISTED         := ddc_engine/ci-equivalence=routed_equivalence \
+                     ddc_engine_c4/ci-equivalence=routed_equivalence_c4
 
 .PHONY: ci $(CI_STEPS)
 
-# Every step runs, also after a failure, and its log is kept in the CI log
-# folder. A failed step whose key stands in the pending list is printed as a
-# listed miss and does not fail the run, as an open sign-off item does not.
-# The last line is the count, and make fails after it.
+# Every step of every level runs, also after a failure, and its log is kept
+# in the level's CI log folder. A failed step whose key stands in the pending
+# list is printed as a listed miss and does not fail the run, as an open
+# sign-off item does not. A step that is still running when the budget is
+# spent is stopped and fails, and the steps after it fail unrun, so that the
+# count is always printed. The last line is the count, and make fails after
+# it.
 ci:
-	@mkdir -p $(CI_LOG_DIR); \
-	passed=0; failed=0; listed=0; \
-	for step in $(CI_STEPS); do \
-	    start=$$(date +%s); \
-	    case $$step in \
-	        ci-equivalence) key="$(CI_LISTED_ci-equivalence)" ;; \
-	        *) key="" ;; \
-	    esac; \
-	    if $(MAKE) --no-print-directory $$step > $(CI_LOG_DIR)/$$step.log 2>&1; then \
-	        passed=$$((passed + 1)); verdict=pass; \
-	    elif [ -n "$$key" ] && grep -q "^$$key " $(CI_PENDING); then \
-	        listed=$$((listed + 1)); verdict=miss; \
-	        tail -n 10 $(CI_LOG_DIR)/$$step.log; \
-	        echo "listed miss: $$step, pending row $$key"; \
-	    else \
-	        failed=$$((failed + 1)); verdict=FAIL; \
-	        tail -n 25 $(CI_LOG_DIR)/$$step.log; \
-	    fi; \
-	    printf '%-5s %-16s %5d s\n' $$verdict $$step $$(( $$(date +%s) - start )); \
+	@passed=0; failed=0; listed=0; \
+	deadline=$$(( $$(date +%s) + $(CI_BUDGET_MINUTES) * 60 )); \
+	for level in $(CI_LEVELS); do \
+	    log_dir=$(CI_LOG_ROOT)/$$level/ci; \
+	    mkdir -p $$log_dir; \
+	    for step in $(CI_STEPS); do \
+	        name=$$level/$$step; log=$$log_dir/$$step.log; \
+	        start=$$(date +%s); \
+	        key=""; \
+	        for entry in $(CI_LISTED); do \
+	            if [ "$${entry%%=*}" = "$$name" ]; then key=$${entry#*=}; fi; \
+	        done; \
+	        remaining=$$(( deadline - start )); \
+	        if [ $$remaining -le 0 ]; then \
+	            echo "not run, the CI budget of $(CI_BUDGET_MINUTES) minutes is spent" > $$log; status=124; \
+	        else \
+	            timeout $$remaining $(MAKE) --no-print-directory LEVEL=$$level $$step > $$log 2>&1; status=$$?; \
+	            if [ $$status -eq 124 ]; then echo "stopped, the CI budget of $(CI_BUDGET_MINUTES) minutes is spent" >> $$log; fi; \
+	        fi; \
+	        if [ $$status -eq 0 ]; then \
+	            passed=$$((passed + 1)); verdict=pass; \
+	        elif [ -n "$$key" ] && grep -q "^$$key " $(CI_PENDING); then \
+	            listed=$$((listed + 1)); verdict=miss; \
+	            tail -n 10 $$log; \
+	            echo "listed miss: $$name, pending row $$key"; \
+	        else \
+	            failed=$$((failed + 1)); verdict=FAIL; \
+	            tail -n 25 $$log; \
+	        fi; \
+	        printf '%-5s %-30s %5d s\n' $$verdict $$name $$(( $$(date +%s) - start )); \
+	    done; \
 	done; \
 	echo "$$listed listed misses"; \
 	echo "$$passed passed, $$failed failed"; \
@@ -57,8 +77,8 @@ ci-bench:
 ci-model:
 	python3 model/test_model.py
 
-# The flow at full size to the routed layout and its GDS, with the audits of
-# the placed and the routed layout
+# Synthesis and the flow at full size to the routed layout and its GDS,
+# with the audits of the placed and the routed layout
 ci-flow:
 	$(MAKE) --no-print-directory final audit audit-final
 
