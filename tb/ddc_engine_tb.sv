@@ -400,7 +400,7 @@ module ddc_engine_tb;
   int          tone_file_checked = 0;
   int          saturated_checked = 0;
   int          dac_clipped_checked = 0;
-  int          samples_by_channel [CHANNELS];
+  int          longest_record [CHANNELS];
   int          records_by_channel [CHANNELS];
   int          mask_changes_checked = 0;
   int          holdoff_records_checked = 0;
@@ -1497,7 +1497,6 @@ module ddc_engine_tb;
       fail($sformatf("channel %0d sample %0d outside the reference history", c, sample));
       return;
     end
-    samples_by_channel[c]++;
     expected = {16'(y_i[c][sample % HISTORY]), 16'(y_q[c][sample % HISTORY])};
     found = -1;
     if (value === expected) begin
@@ -1536,6 +1535,9 @@ module ddc_engine_tb;
     longint first_high;
     records_checked++;
     records_by_channel[c]++;
+    if (record_words > longest_record[c]) begin
+      longest_record[c] = record_words;
+    end
     if (64 * record_step_max > interval_max) begin
       interval_max = 64 * record_step_max;
     end
@@ -2184,7 +2186,6 @@ module ddc_engine_tb;
   // taps of high gain
   task automatic test_fullscale();
     int last;
-    int samples_before [CHANNELS];
     int waited;
     int long_records;
     power_on();
@@ -2290,7 +2291,7 @@ module ddc_engine_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       set_hit_always(c);
       write_channel(c, REG_RECORD, 32'h00FF_00FF);
-      samples_before[c] = samples_by_channel[c];
+      longest_record[c] = 0;
     end
     pulse_enable = 1'b0;
     apply(9'h100 | 9'((1 << CHANNELS) - 1));
@@ -2300,7 +2301,7 @@ module ddc_engine_tb;
       waited += 64;
       long_records = 0;
       for (int c = 0; c < CHANNELS; c++) begin
-        if (samples_by_channel[c] - samples_before[c] >= 1022) begin
+        if (longest_record[c] >= 511) begin
           long_records++;
         end
       end
@@ -2978,7 +2979,7 @@ module ddc_engine_tb;
     for (int c = 0; c < CHANNELS; c++) begin
       staged[c] = '0;
       records_by_channel[c] = 0;
-      samples_by_channel[c] = 0;
+      longest_record[c] = 0;
     end
     for (int j = 0; j < 16; j++) begin
       staged_coef[j] = '0;
