@@ -202,14 +202,16 @@ check: place
 	cat $(REPORTS_DIR)/check_floorplan.log
 
 # Constraints, legality, supplies and setup slack of the placed design, in
-# each mode; a setup miss passes while signoff/pending lists place_wns.
+# each mode; a setup miss passes while signoff/pending lists place_wns (with
+# the level's tag, place_wns_c4 for ddc_engine_c4).
+PENDING_TAG   := $(patsubst ddc_engine%,%,$(DESIGN))
 audit: place
 	@for mode in $(AUDIT_MODES); do \
 	    log=$(REPORTS_DIR)/place_audit.$$mode.log; \
 	    LEF_FILES="$(TECH_LEF) $(CELL_LEF_FILES) $(SRAM_LEF_FILES)" \
 	    LIB_FILES="$(SYNTH_LIB_FILES) $(SRAM_LIB_FILES)" DEF_FILE=$(PLACED_DEF) \
 	    SDC_FILE=$(PROJECT_DIR)/constraints/$(DESIGN).$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	    PENDING_FILE=$(PENDING_FILE) PENDING_KEY=place_wns \
+	    PENDING_FILE=$(PENDING_FILE) PENDING_KEY=place_wns$(PENDING_TAG) \
 	    $(call run_layout_script,$(PROJECT_DIR)/flow/layout_audit.tcl,$$log); status=$$?; \
 	    echo "Mode $$mode"; grep -E '^(pass|FAIL|AUDIT)' $$log | grep -v 'u_macro'; \
 	    test $$status -eq 0 || { grep -E '^FAIL' $$log; exit 1; }; \
@@ -232,7 +234,7 @@ audit-final: final
 	        LIB_FILES="$$libs $(SRAM_LIB_FILES)" DEF_FILE=$(FINAL_DIR)/$(DESIGN).final.def \
 	        SPEF_FILE=$(FINAL_DIR)/$(DESIGN).final.spef ROUTE_DRC_REPORT="$(REPORTS_DIR)/5_route_drc.rpt $(ECO_DRC_REPORT)" \
 	        SDC_FILE=$(PROJECT_DIR)/constraints/$(DESIGN).$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
-	        PATH_DELAY=$$delay PENDING_FILE=$(PENDING_FILE) PENDING_KEY=route_slack \
+	        PATH_DELAY=$$delay PENDING_FILE=$(PENDING_FILE) PENDING_KEY=route_slack$(PENDING_TAG) \
 	        $(call run_layout_script,$(PROJECT_DIR)/flow/layout_audit.tcl,$$log) || failed=1; \
 	        echo "Mode $$mode, $$corner corner"; grep -E '^(pass|FAIL|AUDIT)' $$log | grep -v 'u_macro'; \
 	    done; \
@@ -260,10 +262,11 @@ picture-units: final
 clean:
 	rm -rf $(BUILD_DIR)
 
-# The model writes the bench's cases into tests/cases, the same byte for byte
-# on every run.
+# The model writes the bench's cases of the level's channel count into
+# tests/cases (three channels) or tests/cases/cN, the same byte for byte on
+# every run.
 cases:
-	python3 $(PROJECT_DIR)/model/gen_cases.py --root $(PROJECT_DIR)/tests/cases
+	python3 $(PROJECT_DIR)/model/gen_cases.py --channels $(CHANNELS)
 
 # ----------------------------------------------------------------------------
 # Simulation, models and benches

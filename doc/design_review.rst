@@ -181,7 +181,7 @@ D5    Slot 0 pin edges face no pin        The R0 memories at x = 68 um face west
       channel                             the placeable band.                                         core, wider than a pin channel, so their wires and
                                                                                                       hold buffers have room there.
 D6    The spare count assumed no          Of a 12 x 6 grid, 44 points are clear only with   low       Each group keeps 3 um from every macro and stays    floorplan log of the level, placement
-      keep-out                            no halo; two lie in FIR pin channels and four               out of the reset corner region; 36 groups of 14     legality check
+      keep-out                            no halo; two lie in FIR pin channels and four               out of the reset corner region; 37 groups of 14     legality check
                                           2.3 um from slot 0's pins.                                  cells are placed (section 11.9).
 D7    Capture banks stand beyond 150 um   Bank 0 of channels 0 and 2 at x = 68 um lies      low       No change: the banks run on clk_div4 with a write   routed setup at SS in sign-off
       from the capture control            157 um from the trigger and capture band and                every 16 cycles, and their paths meet timing in

@@ -1013,9 +1013,9 @@ below.
 Quantity                        Value
 ==============================  ==============================
 Grid points over the core       72
-Groups placed                   36
-Spare cells                     504
-Area placed                     54.1 um2
+Groups placed                   37
+Spare cells                     518
+Area placed                     55.6 um2
 Area counted in the outline     108.1 um2 (all 72 points)
 Names                           ``spare_X_Y_KIND_N``, tie cell
                                 ``spare_X_Y_tie``, tie net

@@ -13,7 +13,7 @@ Unit Placement of the Four-Channel Level
 The four-channel level (Sighnaghi-DDC Engine Specification, section 11) was
 placed five times from the same synthesized netlist (108,669 cells, sha256
 e64eb7a2...) and floorplan: die 319.68 x 159.84 um, 40 macros in two rows of
-20, 36 spare groups, the register file region at the east pins and a 12 um
+20, 37 spare groups, the register file region at the east pins and a 12 um
 square region for the core reset synchronizer and the dividers at the clock
 pin. Trial t1 leaves every other unit to the timing-driven placer, as the
 three-channel level does. Trials t2 to t5 hold the tone path in the west band

@@ -12,7 +12,7 @@ Routing Runs of the Four-Channel Level
 
 Run r10 took the four-channel level from synthesis to the GDS with the flow
 of ddc_engine, its outline and macro rows sized by the level's settings, the
-36 spare groups and the unguided placement of trial t1 (Unit Placement of the
+37 spare groups and the unguided placement of trial t1 (Unit Placement of the
 Four-Channel Level, section 3). It routed with no overflow and no router
 violation, and the layout audit passed in both modes at both corners (setup
 +41.9 ps on clk_core at SS, hold +9.6 ps at FF). The own clock check failed
