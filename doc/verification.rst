@@ -156,7 +156,9 @@ Run                                                 Content                     
 ``test=fullscale +seed=12``                         tones entering and leaving the sum one at a time     R9
                                                     and together at apply edges, sums clipped at both
                                                     rails, every FIR saturated inside records,
-                                                    saturated distances
+                                                    saturated distances, then noise of a few LSB
+                                                    through FIR taps of gain 16 in records of 1,022
+                                                    samples on every channel
 ==================================================  ===================================================  ==============
 
 Findings R3, R4, R8 and S5 concern the clock trees, the floorplan and the
@@ -480,3 +482,190 @@ Gate-level runs                          Untimed. The sign-off runs s11 and s12 
                                          core reset runs of the synthesized netlist had failed on APPLY_TIME, the
                                          fault that the fix removed.
 =======================================  =========================================================================
+
+7 Four-Channel Level ddc_engine_c4
+==================================
+
+7.1 Testbench
+-------------
+
+The same testbench verifies the level ``ddc_engine_c4``. The design
+description of that level gives the bench the define DDC_LEVEL_C4, which
+selects ddc_engine_c4 as dut, sets the channel count of tb/ddc_tb_pkg.sv to
+4 and makes the bench read its cases from tests/cases/c4. Without the define
+the bench builds ddc_engine with three channels and the cases of
+tests/cases. The bench overrides no parameter, so every expectation at four
+channels is its own computation from the specification (Sighnaghi-DDC Engine
+Specification, section 11). The checks that depend on the channel count are
+listed below.
+
+=========================  ====================================================
+Check                      Rule at four channels
+=========================  ====================================================
+ID                         ID reads 0x5DDC0104. The bench takes its channel
+                           count from the level and not from ID, so a design
+                           with another count fails every ID read.
+Channel registers          Channel 3 (0x160 to 0x17C) is written and read back
+                           field by field, and 0x180 and 0x19C read 0 and
+                           ignore writes.
+APPLY                      Bits [3:0] and 8 start an apply. A write of all
+                           other bits starts none, so STATUS.BUSY and APPLY
+                           read 0 after it.
+Tone sum                   The DAC is the sum of the four live tones, exact
+                           before the saturation to 16 bits. The full-scale
+                           run fails unless it has checked DAC samples of a
+                           clipped sum.
+Records                    A header names channel 0 to 3, round robin runs over
+                           four channels, and every sample of every record of
+                           channel 3 equals the reference.
+Low bits of the receive    Noise of a few LSB passes FIR taps of gain 16 at 0.4
+path                       of the FIR input rate, and every channel sends one
+                           record of 1,022 samples, which is checked sample by
+                           sample. The full-scale run fails unless each
+                           channel has sent one.
+=========================  ====================================================
+
+The APPLY check and the last three rows also run at three channels.
+
+7.2 Runs and cases
+------------------
+
+The level keeps the twelve runs of ``ddc_engine`` and their names, except
+the sixth, which plays the case saturation (``test=case +case=saturation
++seed=6``) in place of fullscale. The cases in tests/cases/c4 are written by
+``make cases LEVEL=ddc_engine_c4`` (Test Cases), and ``make cases`` writes
+those of tests/cases, both byte for byte as committed. Saturation repeats
+the steps of fullscale and adds four tones in phase at AMPL 4,974, whose sum
+of 32,764 is the largest that does not clip, and at 32,767, whose sum of
+215,836 does. The clipped DAC stream is looped back at unit gain, and one
+pulse at half gain triggers channel 3 alone. Its record holds 19 saturated
+output samples.
+
+Bench run b2 is ``signoff run signoff/ddc_engine_c4.toml --only
+lock,design,bench -j 4`` on commit 1f9e431. It ended SIGNOFF PARTIAL with
+lock, design and bench passed. Its twelve runs are listed below with the
+records of each channel, the stalled frame words, the clipped DAC sums
+checked and the wall time of each run.
+
+=================================================  ===============  =======  ========  ========
+Run                                                Records of       Stalled  Clipped   Wall
+                                                   channels 0 to 3  words    DAC sums  time (s)
+=================================================  ===============  =======  ========  ========
+``test=workload``                                  21 21 21 21      0        0         2.0
+``test=stalls +seed=2``                            21 21 21 21      388      0         2.0
+``test=case +case=disable +ready=random +seed=3``  4 3 3 3          690      0         2.1
+``test=case +case=backtoback +seed=4``             3 3 3 2          0        0         1.7
+``test=case +case=laps +seed=5``                   34 34 34 1       0        0         6.0
+``test=case +case=saturation +seed=6``             0 0 0 1          0        10,923    0.6
+``test=reset_random +seed=7``                      7 7 7 7          305      0         0.9
+``test=enable +seed=8``                            12 11 12 9       105      0         2.5
+``test=ahb_reset_apply +seed=9``                   0 0 0 0          0        0         0.7
+``test=core_reset +seed=10``                       2 2 1 1          36       0         2.0
+``test=ahb +seed=11``                              4 4 4 4          0        0         0.9
+``test=fullscale +seed=12``                        10 10 10 10      0        7,711     4.1
+=================================================  ===============  =======  ========  ========
+
+The twelve runs took 25.5 s of simulation together (rtl_simulation_s),
+against the limit of 40 s. Earlier bench runs of the level, before the
+edge-tap part, took 21.3 s and 25.1 s. The edge-tap part adds about 3 s to
+the full-scale run, and the machine was shared with layout runs, so the
+figure varies by a few seconds from run to run.
+
+Bench run b4 is the same command for ``ddc_engine`` (signoff/ddc_engine.toml)
+on commit 1f9e431. It also ended SIGNOFF PARTIAL with its twelve runs
+passed, in 18.4 s of simulation, and gave the figures of section 3.
+
+7.3 Figures
+-----------
+
+Run b2 gave the figures listed below. Every run that prints a figure printed
+the same value, and the sign-off command took them from ``test=workload``.
+
+=========================  =====  =====  ======================================
+Figure                     Value  Limit  Runs that print it
+=========================  =====  =====  ======================================
+output_interval_cycles     64     64     all but ``test=ahb_reset_apply``, which
+                                         takes no record
+tone_latency_cycles        20     22     all twelve
+divider_align_cycles       2      8      all twelve
+=========================  =====  =====  ======================================
+
+7.4 Coverage and mutants
+------------------------
+
+Run b3 is ``signoff run signoff/ddc_engine_c4.toml --only coverage,mutants
+-j 4`` on commit 1f9e431. Its items are listed below.
+
+======================  =========================  =====
+Item                    Run b3                     Bar
+======================  =========================  =====
+coverage, lines         100% (640 of 640)          90%
+coverage, branches      99.6% (281 of 282)         90%
+mutants, all            29 of 30 caught (96.7%)    85%
+mutants, control        19 of 20 caught (95%)      70%
+======================  =========================  =====
+
+The branch not reached is the else arm at line 123 of the framer, as at
+three channels. The first mutant check of the level, on commit 71ef851,
+drew the same mutants and caught 28 of 30 and 19 of 20. Its survivors and
+their answers are listed below, with the numbers of that draw.
+
+====  ==========================  ==================================  ==============================================
+No.   Place                       Change                              Answer
+====  ==========================  ==================================  ==============================================
+0     ddc_cic_integ.sv line 77    bit 8 of the lower-half sum of the  caught in b3 by ``test=fullscale``, whose
+                                  last integrator of channel 0's Q    edge-tap records show it in 31 samples of
+                                  path inverted                       channel 0, each off by one LSB
+2     ddc_regs.sv line 103        RECORD takes the default mask in    none possible, survivor 2 of section 5
+                                  the read-after-write forward
+93    ddc_channel.sv line 104     the reset value of channel 0's      none possible, survivor 94 of section 5
+                                  clk_core idle count, 27 instead
+                                  of 31
+====  ==========================  ==================================  ==============================================
+
+Survivor 0 adds 256 to the last integrator's value or takes 256 from it in
+every cycle, a random walk that the four combs turn into noise near the CIC
+output rate. The half-band filters remove most of it, so at the output it is
+a fraction of an LSB. A Python model of the split integrators with the
+change, run outside the repository on full-scale noise, changed the rounding
+of one output sample in about 250 with the coefficients of the cases, and of
+20 to 60 samples in 1,022 under the edge taps. No other run compares more than about 800 samples of
+channel 0, and none of them met a changed sample.
+
+Survivor 93 is the change of survivor 94 at three channels, and the proof of
+``make check-survivors`` covers it, because ddc_channel has no channel
+count. Survivor 2 is the change of survivor 2 at three channels, but its
+proof synthesizes ddc_regs at CHANNELS = 3 and has not been run at 4. The
+argument of section 5 holds at any channel count, because the mask feeds
+only the test whether a written word has a writable bit.
+
+Each new check was seen to fail on a bad input, as listed below. Each
+broken copy was built outside the repository.
+
+=====================================  ======================================  ===========================================
+Check                                  Bad input                               Result
+=====================================  ======================================  ===========================================
+ID at the level                        the four-channel bench around           ``test=ahb`` fails, "read of 0x000 gave
+                                       ddc_engine                              5ddc0103, expected 5ddc0104"
+APPLY bits outside the mask            ddc_regs with bit 4 added to its APPLY  ``test=ahb`` fails, "STATUS.BUSY high with
+                                       bits                                    no apply", and APPLY_TIME reads 0x800
+clipped DAC sums checked               a copy of the bench with the full-      ``test=fullscale`` fails, "no DAC sample of
+                                       scale amplitudes 2,000, 0x0800 and      a clipped tone sum checked"
+                                       0x07FF
+record of 1,022 samples                a copy of the bench with records of 4   ``test=fullscale`` fails, "0 of 4 channels
+                                       and 3 pairs under the edge taps         sent a record of 1,022 samples under the
+                                                                               edge taps"
+edge-tap samples                       survivor 0 of the first draw, in the    ``test=fullscale`` fails on 31 samples of
+                                       mutated netlist of the mutant check     channel 0
+=====================================  ======================================  ===========================================
+
+7.5 Misses and points left open
+-------------------------------
+
+The points below are open at four channels.
+
+* The bench was not run on a netlist of the level (gate-level simulation),
+  and the whole sign-off run of the level was not made.
+* The proof of survivor 2 has not been run at four channels.
+* The case saturation sends one record, and no run has a case of four
+  channels in phase at full scale without the later steps of saturation.
