@@ -13,6 +13,9 @@ SIGNOFF_JOBS_ddc_engine    := 8
 SIGNOFF_JOBS_ddc_engine_c4 := 4
 SIGNOFF_JOBS               := $(SIGNOFF_JOBS_$(DESIGN))
 
+# Further words for the sign-off command, such as --release or --record
+SIGNOFF_FLAGS              ?=
+
 # The layout checks judge the routed layout only
 FINAL_CHECK_ARGS := CHECK_STAGE=final SCAN_DEF=$(BUILD_DIR)/final/$(DESIGN).final.def
 
@@ -23,7 +26,7 @@ FINAL_CHECK_ARGS := CHECK_STAGE=final SCAN_DEF=$(BUILD_DIR)/final/$(DESIGN).fina
 # own checks follow, and any failure fails the target.
 signoff: final
 	@mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) | tee $(BUILD_DIR)/signoff.out
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) | tee $(BUILD_DIR)/signoff.out
 	@tail -n 1 $(BUILD_DIR)/signoff.out | grep -Eq '^SIGNOFF (PASS|OPEN)'
 	@failed=0; \
 	for check in $(SIGNOFF_OWN); do \
