@@ -7,17 +7,24 @@ SURVIVOR_CHECKS   := $(PROJECT_DIR)/checks/survivors
 SURVIVOR_BUILD    ?= $(PROJECT_DIR)/build/survivors/$(DESIGN)
 SURVIVOR_TIMEOUT  ?= 300
 
-# Survivors by level. Those of ddc_engine are mutants of its own draw and
-# prove nothing about another level, which has no list until its draw has
-# been answered, so both targets fail there.
-SURVIVORS_ddc_engine := 2 18 94 106
-SURVIVORS         := $(SURVIVORS_$(DESIGN))
-SURVIVOR_NO_LIST   = survivors $(SURVIVORS_ddc_engine) are mutants of ddc_engine's draw, \
-                     not of $(DESIGN)'s, and $(DESIGN) has no survivor list of its own
+# Survivors by level, numbered as in the level's own mutant draw. Survivor
+# 93 of ddc_engine_c4 is the change of ddc_engine's 94 and is proved by the
+# same files. A level without a list fails both targets.
+SURVIVORS_ddc_engine         := 2 18 94 106
+SURVIVORS_ddc_engine_c4      := 2 93
+SURVIVORS                    := $(SURVIVORS_$(DESIGN))
+
+# Proofs that leave part of the claim open
+SURVIVORS_IN_PART_ddc_engine := 18
+SURVIVORS_IN_PART            := $(SURVIVORS_IN_PART_$(DESIGN))
+comma                        := ,
+SURVIVOR_PROVED               = $(SURVIVORS) proved$(if $(SURVIVORS_IN_PART),$(comma) $(SURVIVORS_IN_PART) in part)
 
 # Survivor 2 takes the commands of synthesis and of the equivalence checker
-# from the tools folder, with the slow-corner cell libraries.
+# from the tools folder, with the slow-corner cell libraries, and builds
+# ddc_regs at the channel count of the level's RTL.
 SURVIVOR_ENV       = SURVIVOR_BUILD=$(SURVIVOR_BUILD) SURVIVOR_TIMEOUT=$(SURVIVOR_TIMEOUT) \
+                     SURVIVOR_CHANNELS=$(RTL_CHANNELS) \
                      UNIT_EQUIVALENCE=$(PROJECT_DIR)/tools/unit_equivalence.sh \
                      SYNTHESIS_TOOL=$(SYNTHESIS_TOOL) EQUIVALENCE_TOOL=$(EQUIVALENCE_TOOL) \
                      UNIT_LIB_FILES="$(SYNTH_LIB_FILES)" UNIT_DONT_USE="$(PLATFORM_DONT_USE)"
@@ -27,16 +34,16 @@ SURVIVOR_ENV       = SURVIVOR_BUILD=$(SURVIVOR_BUILD) SURVIVOR_TIMEOUT=$(SURVIVO
 # Each script exits 0 on a proof, 1 on a counterexample and 2 without an
 # answer, so a missing tool, an error or a time-out fails both targets.
 check-survivors:
-	@test -n "$(SURVIVORS)" || { echo "FAIL check-survivors: $(SURVIVOR_NO_LIST)"; exit 1; }
+	@test -n "$(SURVIVORS)" || { echo "FAIL check-survivors: $(DESIGN) has no survivor list"; exit 1; }
 	@failed=""; \
 	for number in $(SURVIVORS); do \
 	    $(SURVIVOR_ENV) $(SURVIVOR_CHECKS)/survivor_$$number.sh || failed="$$failed $$number"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL check-survivors: not proved:$$failed"; exit 1; fi; \
-	echo "PASS check-survivors: $(SURVIVORS) proved, 18 in part"
+	echo "PASS check-survivors: $(SURVIVOR_PROVED)"
 
 check-survivors-bad:
-	@test -n "$(SURVIVORS)" || { echo "FAIL check-survivors-bad: $(SURVIVOR_NO_LIST)"; exit 1; }
+	@test -n "$(SURVIVORS)" || { echo "FAIL check-survivors-bad: $(DESIGN) has no survivor list"; exit 1; }
 	@failed=""; \
 	for number in $(SURVIVORS); do \
 	    $(SURVIVOR_ENV) $(SURVIVOR_CHECKS)/survivor_$$number.sh --bad; \

@@ -9,6 +9,7 @@ check_name=survivor_2
 source "$(dirname "$0")/common.sh"
 
 [ -n "${UNIT_EQUIVALENCE:-}" ] || give_up "UNIT_EQUIVALENCE is not set, run the check through make"
+[[ "${SURVIVOR_CHANNELS:-}" =~ ^[1-9][0-9]*$ ]] || give_up "SURVIVOR_CHANNELS is not a channel count, run the check through make"
 rm -rf "$check_dir"
 mkdir -p "$check_dir"
 
@@ -34,8 +35,8 @@ write_copy "$rtl_dir/ddc_regs.sv" "$check_dir/rtl/ddc_regs.sv" "$forward_line" \
 # Proof
 # ----------------------------------------------------------------------------
 
-# ddc_regs at three channels and the units it instantiates. The clock gate
-# cell comes from the libraries.
+# ddc_regs at the level's channel count and the units it instantiates. The
+# clock gate cell comes from the libraries.
 units="ddc_bypass_mux.sv ddc_reset_sync.sv ddc_sync.sv ddc_clock_gate.sv"
 : > "$check_dir/golden.f"
 : > "$check_dir/candidate.f"
@@ -46,7 +47,7 @@ for unit in $units; do
     echo "$rtl_dir/$unit" >> "$check_dir/candidate.f"
 done
 
-"$UNIT_EQUIVALENCE" "$check_dir/equivalence" ddc_regs CHANNELS=3 hclk 4000 hresetn scan_en,scan_mode \
+"$UNIT_EQUIVALENCE" "$check_dir/equivalence" ddc_regs CHANNELS=$SURVIVOR_CHANNELS hclk 4000 hresetn scan_en,scan_mode \
     "$check_dir/golden.f" "$check_dir/candidate.f"
 result=$?
 [ $result -le 2 ] || result=$UNDECIDED

@@ -5,7 +5,7 @@
 # ============================================================================
 
 set -u
-check_name=survivor_94
+check_name=${check_name:-survivor_94}
 source "$(dirname "$0")/common.sh"
 
 require_tools sby yosys z3
