@@ -1,6 +1,6 @@
 .. ============================================================================
 .. flow.rst
-.. Implementation flow and floorplan of ddc_engine
+.. Implementation flow and floorplan of the engine levels
 .. ============================================================================
 
 ==================================
@@ -12,8 +12,13 @@ Sighnaghi-DDC Implementation Flow
 
 The engine is synthesized to one flat netlist and laid out with the stock
 OpenROAD-flow-scripts stages, which read the project's settings and hooks
-from flow/. The tools that run each step are named in tools/README.rst. The
-make targets are listed below, each with the files it writes.
+from flow/. The tools that run each step are named in tools/README.rst. Two
+levels are built from the same RTL and scripts: ``ddc_engine`` (three
+channels, the released partition) and ``ddc_engine_c4`` (four channels,
+section 16). Every target builds the level named by ``LEVEL``, ``ddc_engine``
+unless make is given another (``make final LEVEL=ddc_engine_c4``), and writes
+into the level's own folder build/LEVEL. The make targets are listed below,
+each with the files it writes for LEVEL = ddc_engine.
 
 ==================  ===============================================  ==========================================
 Target              Work                                             Result
@@ -50,10 +55,13 @@ constraints. No recorded choice of an earlier synthesis is read.
 Each stage is redone only when the content of its inputs changes. A stage's
 key is a hash over its scripts and settings and the key of the stage before,
 so a changed RTL file redoes everything, and a changed pin script redoes only
-the placement. File dates are not used, because the build folder outlives
-each checkout. Synthesis and the layout stages run on 8 threads, the own
-timing checks, the views and the equivalence links on 4, and the simulation
-checks on one.
+the placement. The settings are split into flow/config.mk, common to both
+levels, and the level's own file flow/LEVEL.mk, which config.mk includes at
+its end. Both files enter the keys from the floorplan on, so a change to
+flow/ddc_engine_c4.mk leaves the stages of ``ddc_engine`` as they are. File
+dates are not used, because the build folder outlives each checkout.
+Synthesis and the layout stages run on 8 threads, the own timing checks, the
+views and the equivalence links on 4, and the simulation checks on one.
 
 The layout tool writes databases that other tools cannot read. Every stage
 therefore also writes a DEF, which the check, the picture and sign-off read.
@@ -65,7 +73,9 @@ The constraints are written per mode. constraints/ddc_engine.func.sdc and
 constraints/ddc_engine.shift.sdc create the clocks and set the test
 controls, and both source constraints/ddc_engine.common.sdc for margins,
 derates, drivers and loads, port budgets and the bounded crossings. Times are
-in ps and loads in fF.
+in ps and loads in fF. The files of ``ddc_engine_c4`` only source those of
+``ddc_engine`` of the same mode, so both levels have the same clocks, margins
+and budgets.
 
 =============  ==========  ==============  ===========================================
 Clock          Period      Setup margin    Defined at
@@ -101,7 +111,8 @@ netlist at 63% utilization, counting the cells, the area that the scan swap
 adds, the taps and the macros, and it must be at least 68 um plus the longest
 macro row long. The hook flow/outline.tcl derives it before the floorplan is
 made, and the figures that it derived for the netlist of run r9 (CHANNELS = 3)
-are given below.
+are given below. A level may instead fix its outline with DDC_DIE_SIZE, and
+the hook then prints the derivation beside the fixed size (section 16.2).
 
 ======================================  ==============
 Item                                    Value
@@ -127,7 +138,7 @@ the die is exactly twice as long as it is high.
 4 Macro Rows
 ============
 
-The 30 SRAMs stand in two rows flush with the south and north core edges,
+The SRAMs stand in two rows flush with the south and north core edges,
 from 68 um east of the west core edge. Each row is a run of pair slots one
 pitch (21.72 um) apart. A slot holds an R0 macro (pins on the west edge) and
 an MY macro (pins on the east edge) whose backs abut, followed by a 5 um pin
@@ -138,7 +149,8 @@ follow east of the FIR pairs.
 The channels are shared out so that the rows differ by one pair at most at
 any CHANNELS. The south row holds the capture banks of the first half of the
 channels, rounded up, and the FIR pairs of the first half, rounded down. The
-north row holds the rest. The rows at CHANNELS = 3 are listed below.
+north row holds the rest. The rows of ``ddc_engine`` (CHANNELS = 3, 30 SRAMs)
+are listed below, and those of ``ddc_engine_c4`` in section 16.3.
 
 =====  ==========  =====================  ====================================
 Row    Slots       x from core edge       Content
@@ -227,7 +239,8 @@ to the domain whose chains are longest, so that no chain mixes functional
 clocks. The hclk flops form chains 16 and 17. Each chain takes a vertical
 slice of its domain, runs south along the slice's west half and back north
 along its east half, and so starts and ends near the north edge. The chain
-lengths of the current netlist are listed below.
+lengths of ``ddc_engine`` (run r9) are listed below, and those of
+``ddc_engine_c4`` in section 16.8.
 
 ===========  ========  ============
 Chains       Domain    Flops each
@@ -247,18 +260,20 @@ and the setup margins in place. After the stock slew and load repair, setup
 is repaired on the placed netlist and the result is legalized. Hold is left
 for the clock tree stage.
 
-Two units are held in inclusive regions, which other cells may also enter.
-The register file stands in the east band, from 250 um east of the west core
-edge to 4 um short of the east core edge and between the macro rows with 2 um
-to spare, as the floorplan of the Sighnaghi-DDC Engine Specification (section
-9.1) places it. hresetn reaches the register file's transfer accept, whose
+Two units are held in inclusive regions, which other cells may also enter
+(flow/regions.tcl). The register file stands in the east band, from
+DDC_REGS_WEST east of the west core edge (250 um at ``ddc_engine``) to 4 um
+short of the east core edge and between the macro rows with 2 um to spare,
+as the floorplan of the Sighnaghi-DDC Engine Specification (section 9.1)
+places it. hresetn reaches the register file's transfer accept, whose
 logic fans out into the read data and the write enables under the pin's 1 ns
 bound. Left free, the placer drew the register file 100 to 140 um west of the
 east pins in runs r7, x8 and x9, the pin's buffer chain alone then took 190 to
 235 ps, and the placement estimate of r7 missed the bound by 74.8 ps. The core
-reset synchronizer and the divider flip-flops stand in a 30 um square 8 um in
-from the southwest core corner, beside the rst_core_n pin and clear of the
-rows where the clock tree stage puts the divider path. In the shift mode
+reset synchronizer and the divider flip-flops stand in a square of
+DDC_CLKGEN_SIZE (30 um at ``ddc_engine``) 8 um in from the southwest core
+corner, beside the rst_core_n pin and clear of the rows where the clock tree
+stage puts the divider path. In the shift mode
 rst_core_n reaches registers through the synchronizer's scan bypass, and
 with the synchronizer drawn 220 um east of the pin the placement estimate
 missed the 1 ns bound by 38.6 ps (trial x10). The time base of the clock
@@ -269,8 +284,9 @@ from the specification's table (Routing and Sign-off Runs, section 6).
 9 Floorplan Check
 =================
 
-flow/check_floorplan.tcl holds the placed DEF and flow/config.mk to the
-rules listed below, prints one line per rule and exits 1 on any failure.
+flow/check_floorplan.tcl holds the placed DEF to flow/config.mk and the
+level's own settings file by the rules listed below, prints one line per
+rule and exits 1 on any failure.
 
 ==================  ==========================================================
 Rule                Held to
@@ -316,7 +332,9 @@ Router              no violation in the router's reports of the route and of
 Slack               no negative setup slack at the slow corner, or hold slack
                     at the fast corner, at clk_core, clk_div2, clk_div4 or
                     hclk, unless signoff/pending lists ``place_wns`` (placed)
-                    or ``route_slack`` (routed)
+                    or ``route_slack`` (routed), with the level's tag
+                    (``place_wns_c4`` and ``route_slack_c4`` at
+                    ``ddc_engine_c4``)
 ==================  ==========================================================
 
 The placed layout is not judged on hold, which is repaired with the clock
@@ -332,10 +350,14 @@ is run again in the check's folder to write its netlist with the kept units
 apart. Each unit is proved against the RTL of its module, the top level
 against the RTL with the units as boxes, the hierarchical netlist against the
 flat one, and the flat netlist against the routed one, each with scan_en and
-scan_mode held low and the scan outputs taken off both sides. The reference
-is the RTL at its default CHANNELS, so the target stops when make was given
-another value. Glitches and crossings between the clocks are not checked.
-The links, their results and a run on a bad input are recorded in
+scan_mode held low and the scan outputs taken off both sides. The routed
+netlist is written from the final DEF without the spare cells
+(flow/equivalence_netlist.tcl). A spare cell with no load on its outputs is
+left out, and its tie cell once nothing else is tied to it, while a spare cell
+that drives a load was taken into the logic by a metal change and stays. The
+reference is the RTL at the CHANNELS of the level's top file, so the target
+stops when make was given another value. Glitches and crossings between the
+clocks are not checked. The links, their results and a run on a bad input are recorded in
 runs/equivalence.rst, and the tool and its job file in tools/README.rst.
 
 12 Clock Trees
@@ -353,12 +375,19 @@ inverter ahead of the clk_div4 mux with 16 fF in trial x12, and the divided
 trees started 45 ps later. The clk_div4 trunk, from the mux down to the last buffers ahead
 of the sinks, takes a rule of double width and spacing.
 
+At ``ddc_engine`` the clock gates' trees take the tree builder's own sink
+clusters, and the clk_div4 trunk its rule (DDC_SINK_CLUSTER_SIZE and
+DDC_TRUNK_CLOCKS left unset). A level may set both, as ``ddc_engine_c4`` does
+(section 16.6).
+
 The three synchronous trees are then brought to one insertion target with
 delay buffers at their roots. On the routed layout clk_core and clk_div2
 arrived about 35 ps after the tree step's estimate and clk_div4 about 60 ps,
-so the target is set on the routed arrivals that these lags foretell.
-clk_core stands 8 ps ahead of the target, since its ceiling of 380 ps is 70
-ps under that of the divided trees; level with the target, in run r4, it
+so the target is set on the routed arrivals that these lags foretell. A level
+may give its own lags (DDC_ROUTE_LAG) and leads (DDC_DOMAIN_LEAD), and the
+figures in the rest of this section are those of ``ddc_engine``. clk_core
+stands 8 ps ahead of the target, since its ceiling of 380 ps is 70 ps under
+that of the divided trees; level with the target, in run r4, it
 reached 383 to 385 ps. The bypass tap of the clock muxes, through which the
 divided trees shift on clk_core in the shift mode, is padded to no later than
 the divider path. With a 16 ps lead and a bypass tap up to half a delay step
@@ -396,33 +425,284 @@ The misses are the paths from the scan inputs into chains whose first
 flip-flop sits on a divided tree, which shifts on clk_core through the bypass
 tap. The stage also removes every buffer that drives nothing, as the tree
 builder left one leaf buffer of the clk_div4 tree whose sinks had all gone to
-other leaves, and routes its input net again. With nothing to repair the stage
-leaves the database as it is.
+other leaves, and routes its input net again. Cells marked dont_touch are
+never removed, because the spare buffers of section 16.5 drive nothing by
+design. With nothing to repair the stage leaves the database as it is.
 
 15 Continuous Integration
 =========================
 
-``make ci`` runs the steps below one after another, each also after a
-failure, and keeps each step's log in build/ddc_engine/ci. It prints one line
-per step and ends with the count of steps passed and failed, and fails if any
-step failed. A sign-off verdict of PARTIAL or OPEN passes, FAIL and ERROR
-fail. The sign-off command runs on 8 cores. ci-clocks and ci-own name the
-final stage and its DEF, so that they fail when the routed layout is
+``make ci`` runs the steps below for ``ddc_engine`` and then for
+``ddc_engine_c4``, one after another, each also after a failure, and keeps
+each step's log in the level's folder build/LEVEL/ci. It prints one line per
+step, named by level and step (``ddc_engine_c4/ci-flow``), and ends with the
+count of listed misses and of steps passed and failed, and fails if any step
+failed. A failed step whose key stands in signoff/pending (``ci-equivalence``
+under ``routed_equivalence`` or ``routed_equivalence_c4``) is printed as a
+listed miss and does not fail the run. A sign-off verdict of PARTIAL or OPEN
+passes, FAIL and ERROR fail. The sign-off command runs on 8 jobs at
+``ddc_engine`` and on 4 at ``ddc_engine_c4``, which fits in memory only so
+(mk/signoff.mk). The whole run has a budget of 180 minutes. A step still
+running when it is spent is stopped and fails, and the steps after it fail
+unrun, so that the count line always ends the run. ci-clocks and ci-own name
+the final stage and its DEF, so that they fail when the routed layout is
 missing instead of judging an older stage.
 
 ==================  ==============================================================
 Step                Command
 ==================  ==============================================================
-ci-bench            ``signoff run signoff/ddc_engine.toml -j 8 --only
+ci-bench            ``signoff run signoff/LEVEL.toml --only
                     lock,design,bench,mutants,coverage``
 ci-model            ``python3 model/test_model.py``
 ci-flow             ``make final audit audit-final``, from synthesis at full
                     size to the GDS
-ci-early            ``signoff run signoff/ddc_engine.toml -j 8 --early`` on the
-                    placed DEF
+ci-early            ``signoff run signoff/LEVEL.toml --early`` on the placed
+                    DEF
 ci-check            ``make check``
 ci-clocks           ``make check-clocks CHECK_STAGE=final``
 ci-own              ``make check-reset check-xprop check-slvt check-util
                     check-scan check-crossings``, each run, failing if one fails
 ci-equivalence      ``make equivalence``
 ==================  ==============================================================
+
+16 Four-Channel Level
+=====================
+
+16.1 Settings
+-------------
+
+``ddc_engine_c4`` is the engine at CHANNELS = 4 with 40 SRAMs
+(Sighnaghi-DDC Engine Specification, section 11). It runs the stages and
+hooks of sections 1 to 15 unchanged, and its own settings file
+flow/ddc_engine_c4.mk gives the values below where they differ from
+flow/ddc_engine.mk or from the defaults of the scripts. Every other setting
+of the level files (utilization 0.63, die margin 2.16 um, macro rows from
+68 um, 5 um pin channels, FIR SRAMs at 176 to 220 um, taps every 25 um, 4 um
+port strip, clock corner 8 um in from the core corner) is the same at both
+levels.
+
+========================================  ==================  =======================  ============
+Setting                                   ddc_engine          ddc_engine_c4            Stage
+========================================  ==================  =======================  ============
+DDC_DIE_SIZE                              unset, derived      319.68 x 159.84 um       floorplan
+DDC_REGS_WEST                             250 um              270 um                   floorplan
+DDC_CLKGEN_SIZE                           30 um               12 um                    floorplan
+DDC_SPARE_PITCH_X, DDC_SPARE_PITCH_Y      unset, no spares    26 um, 26 um             floorplan
+DDC_SINK_CLUSTER_SIZE, _DIAMETER          unset, the tree     40 sinks, 50 um          clock tree
+                                          builder's own
+DDC_TRUNK_CLOCKS                          unset, clk_div4     empty, no trunk rule     clock tree
+DDC_DOMAIN_LEAD                           unset, clk_core 8   clk_core 28 ps,          clock tree
+                                          ps                  clk_div4 12 ps
+DDC_ROUTE_LAG                             unset, 35 ps, 60    clk_core 32, clk_div2    clock tree
+                                          ps on a trunk       30, clk_div4 45 ps
+========================================  ==================  =======================  ============
+
+The figures of this section come from run r12, the current layout of the
+level, unless another run is named. r12 is r11 with the spare groups' tie
+nets renamed, and its trees and slacks equal those of r11 (Routing Runs of
+the Four-Channel Level, section 3). Its floorplan figures are those that the
+hooks printed in its make log, and its checks are those of ``make
+check-clocks``, ``check-util``, ``check-scan``, ``check-slvt``,
+``check-crossings``, ``check-reset``, ``check-xprop`` and ``equivalence``
+with LEVEL=ddc_engine_c4 on its final DEF.
+
+16.2 Outline
+------------
+
+The outline was fixed from the first synthesis of the level and stands in
+its settings as DDC_DIE_SIZE, so that a later netlist cannot move it.
+flow/outline.tcl still derives the size as in section 3, counts the spare
+groups at every point of their grid, and prints the derived die beside the
+fixed one. The derivation that it printed for the netlist of run r12 is
+listed below.
+
+======================================  ==============================
+Item                                    Value
+======================================  ==============================
+Standard cells                          15,716.4 um2
+Scan swap, DFFHQN to SDFH               1,528.3 um2
+Taps                                    251.9 um2
+Spare groups, 72 grid points            108.1 um2
+Macros, 32 + 8                          13,108.5 um2
+Core needed at 63%                      48,751.3 um2
+Longest macro row, 20 macros            217.20 um
+Core                                    315.36 x 155.52 um
+Die, 2.16 um margin                     319.68 x 159.84 um, as derived
+Utilization at the floorplan            62.6%
+======================================  ==============================
+
+The area rule sets the size, since the rows need only 68 + 217.2 = 285.2 um
+of the 315.36 um core. The die area is 51,097.6 um2 against the
+specification's 53,000 um2. ``make check-util`` read 62.5% at the
+floorplan, 63.2% after placement, 64.7% after the clock tree and 65.1% on
+the routed layout of r12. It counts the 37 placed spare groups, where the
+derivation counts all 72 points.
+
+16.3 Macro Rows
+---------------
+
+flow/macro_rows.tcl gives each row 20 SRAMs at four channels: the south row
+takes the capture banks of channels 0 and 1 and the FIR pairs of channels 0
+and 1, the north row those of channels 2 and 3. A pair slot is 2 x 8.36 +
+5 = 21.72 um, so each row runs 10 slots, 217.2 um from x = 68 um. The FIR
+pairs take slots 5 and 6 (176.60 to 220.04 um), ten capture banks fill slots
+0 to 4 and the other six slots 7 to 9, as the slot table of the
+specification gives them (Sighnaghi-DDC Engine Specification, section
+11.7). Both rows end at 285.2 um, 30.16 um short of the east core edge.
+
+16.4 Regions
+------------
+
+The level keeps the two regions of section 8 and no other. The register
+file region runs from 270 um east of the west core edge to the port strip,
+between the macro rows with 2 um to spare, and the clock corner region is a
+12 um square, sized to its seven cells, since the 30 um square of
+``ddc_engine`` stood empty around them (Unit Placement of the Four-Channel
+Level, section 3). The floorplan of r12 placed them as listed below, in die
+coordinates.
+
+==============  =========================  =========================  =====
+Region          x (um)                     y (um)                     Cells
+==============  =========================  =========================  =====
+regs_east       272.16 to 313.52           46.16 to 113.68            4,419
+clkgen_corner   10.16 to 22.16             10.16 to 22.16             7
+==============  =========================  =========================  =====
+
+flow/regions.tcl also holds tone bank regions in the west band, one row a
+channel (DDC_TONE_BANK_WIDTH with DDC_TONE_BANK_ROWS) or one region of the
+cells named by DDC_TONE_BANK_CELLS. The level sets none of them. In trials
+t2 to t5 they missed setup by 109.5 to 980.8 ps, where the free placement of
+t1 met it by 28.6 ps with the shortest wires. The accumulators, tone CORDICs
+and mixers are tied by single-cycle clk_core paths to the active
+configuration banks, the ADC registers and the tone adder, and a region that
+holds one side leaves the other behind (Unit Placement of the Four-Channel
+Level, sections 1 and 2). The tone path therefore stands where the placer
+puts it, east of the decimation chain.
+
+16.5 Spare Cells
+----------------
+
+The spare cells are added at the end of the floorplan stage, after the power
+grid (flow/save_floorplan.tcl), and only at a level that sets
+DDC_SPARE_PITCH_X. flow/spare_plan.tcl gives the group's mix and the grid,
+and flow/spares.tcl places the groups. A group holds 2 INVx2, 2 BUFx2, 2
+NAND2x1, 2 NOR2x1, 1 AOI22x1, 1 OAI22x1, 2 AO22x1 and 1 DFFHQNx1, all RVT,
+and the TIELOx1 that ties them. An AO22x1 with a spare inverter serves as the
+2:1 multiplexer that the kit lacks.
+
+The grid points stand every 26 um each way, starting half a pitch from the
+core's west and south edges, 12 columns by 6 rows over the core. In the band
+between the macro rows a metal change then finds a group within about 18 um,
+half the diagonal of a grid square. A group is placed on the row that holds
+its point, centred on it and snapped to the sites, with a site between
+cells, and steps east past the well taps already in the row. It is left out
+where it would come within 3 um of a macro, which keeps the pin channels free
+for the SRAM inputs' hold buffers, or enter the clock corner region. The
+placed cells are fixed.
+
+Every input of a group's cells, the flip-flop's clock and data included, is
+tied to the group's TIELOx1, and every output is left open. The tied clock
+makes the spare flip-flop no clock sink, and since the scan swap has run by
+then it stays a plain DFFHQNx1 off the chains. The gates, the tie cell and
+the tie net are marked dont_touch, so that the later stages keep them as
+they are. The flip-flop stays free, because the tree
+builder stops on a flip-flop that may not be touched. The names are
+spare_X_Y_KIND_N for the cells (X column, Y row, KIND the master's stem in
+lower case, N the count within the group), spare_X_Y_tie for the tie cell
+and spare_X_Y_low for its net. Run r11 named the net as its tie cell, which
+the sign-off command's netlist reader refused (run s14), and r12 renamed it.
+
+The floorplan of r12 placed 37 groups of 14 cells, 518 cells in 55.6 um2.
+The other 35 grid points fall within 3 um of a macro or, for column 0 of
+row 0, in the clock corner. The group positions are tabled in the hand-off
+document (Sighnaghi-DDC Hand-off Views, section 7). The clock check counts
+the 37 spare flip-flops with a tied clock pin apart from the registers, and
+the scan check of r12 found them among the 79 flip-flops off the chains.
+
+16.6 Clock Trees
+----------------
+
+The trees are built as in section 12, with the level's four tree settings.
+Their reasons come from the first layout r10 and the trials x24 to x29 on
+its placement (Routing Runs of the Four-Channel Level, sections 1 to 3),
+and are summarized below.
+
+* Sink clusters of up to 40 sinks within 50 um took about one buffer level
+  off the gated trees, 8 to 23 ps on every domain (x25).
+* The wide trunk rule made the clk_div4 tree 31 ps later routed (x26
+  against r10). Its routed arrival lagged the estimate by 60 ps with the rule
+  and by 36 ps without, so no trunk takes it.
+* At four channels the divided trees set the insertion, and clk_div2 sets
+  the common target. clk_core stands 28 ps ahead of it to stay under its
+  380 ps ceiling. With that lead alone clk_div4, padded up to the target
+  with the old lag, reached 409.6 ps and its pairs with clk_core 50.8 ps
+  (x28), so clk_div4 stands 12 ps ahead too.
+* The lags from the estimate to the routed arrival, 32, 30 and 45 ps for
+  clk_core, clk_div2 and clk_div4, were measured in x28.
+
+The tree stage of r12 set the common target at 386.3 ps routed and padded
+clk_core with 4 delay buffers and the bypass tap with 4. The routed trees of
+r12 in the functional mode, as ``make check-clocks`` measured them, are
+listed below, with the latest sink arrival, the skew within each domain and
+the worst skew between crossing pairs.
+
+==========================  ========  ========  ========  ========
+Figure (ps)                 SS        TT        FF        Limit
+==========================  ========  ========  ========  ========
+clk_core insertion          371.2     287.1     246.3     380
+clk_div2 insertion          392.1     304.4     259.2     450
+clk_div4 insertion          376.7     290.5     244.8     450
+clk_core skew               25.6      21.7      26.1      60
+clk_div2 skew               13.9      9.4       9.5       60
+clk_div4 skew               25.9      20.1      17.4      60
+Worst crossing pair skew    34.3      30.0      28.0      60
+adc_clk from its registers  -5.3      -3.9      -3.4      30
+clk_div4_out from its       +0.2      +0.7      +0.4      30
+registers
+==========================  ========  ========  ========  ========
+
+In the shift mode the divided trees arrive up to 8.6 ps earlier at SS and
+the worst pair reads 25.7 ps. The worst clock-path slew at SS was 92.1 ps.
+
+16.7 Hold ECO and Equivalence
+-----------------------------
+
+The hold ECO of section 14 skips every cell marked dont_touch when it looks
+for buffers that drive nothing, so the 74 spare buffers stay. On r12 it
+started at 9.3 ps of shift-mode hold slack at FF with one other buffer
+that drove nothing, routed 351 nets again and ended at 9.8 ps.
+
+``make equivalence`` leaves the spare cells out of the routed netlist as
+section 11 describes. On r12 it left out all 518 and kept none as logic.
+
+16.8 Scan and Results
+---------------------
+
+The level has the 18 chains of section 7. ``make check-scan`` shifted
+through every chain of the routed netlist of r12, with the lengths listed
+below, 20,915 flip-flops in all.
+
+===========  ========  ============
+Chains       Domain    Flops each
+===========  ========  ============
+0 to 7       clk_core  1,260 to 1,261
+8 to 10      clk_div2  1,226 to 1,227
+11 to 15     clk_div4  1,198 to 1,199
+16, 17       hclk      578, 579
+===========  ========  ============
+
+The other results of r12 are listed below. Setup and hold come from its
+routed layout audit, the rest from the checks named.
+
+==================================  ==============================  ==================
+Figure                              r12                             Source
+==================================  ==============================  ==================
+Setup slack, func, SS               +29.4 ps clk_core, +29.9 ps     ``audit-final``
+                                    clk_div2
+Hold slack, both modes, FF          +9.8 ps                         ``audit-final``
+Crossing groups, worst, func        +86.3 ps setup at SS, +29.7     ``check-crossings``
+                                    ps hold at FF
+SLVT share                          15.1% of 125,327 cells          ``check-slvt``
+Reset alignment, four-state reset   pass, pass                      ``check-reset``,
+                                                                    ``check-xprop``
+==================================  ==============================  ==================
