@@ -1,6 +1,6 @@
 .. ============================================================================
 .. handoff.rst
-.. Hand-off views of the routed ddc_engine partition
+.. Hand-off views of the routed engine partitions
 .. ============================================================================
 
 ===============================
@@ -15,7 +15,10 @@ Sighnaghi-DDC Hand-off Views
 build/ddc_engine/views/, and ``make check-views`` checks them. The target
 reads the final DEF, netlist, SPEF and GDS of the layout flow, copies them
 into views/input/ and works on that copy, so no layout stage is run. The
-views are written again whenever the final files change.
+views are written again whenever the final files change. The four-channel
+level ``ddc_engine_c4`` is handed over in the same way from
+build/ddc_engine_c4 (``make views LEVEL=ddc_engine_c4``), and its views are
+given in section 6.
 
 The table lists the files handed over. Sizes are those of the views of run
 r9, written from the routed layout of the flow of commit 2aca7f0 (final DEF
@@ -89,7 +92,8 @@ that again on the partition's pin.
 The abstract is written once. Every routing layer that the partition uses
 (M1 to M7) is blocked over the whole die, so the SoC reaches the pins at the
 edge and routes across the partition only on M8 and M9. The supply pins VDD
-and VSS are the M7 stripes of the power grid, 15 of each.
+and VSS are the M7 stripes of the power grid, 14 of each at ``ddc_engine``
+and 16 at ``ddc_engine_c4``.
 
 The logical netlist leaves out the fill, decap and tap cells, which the LEF
 marks as spacers and well taps. The physical netlist keeps them and writes
@@ -338,3 +342,238 @@ other group passed, and the target passed.
   small shapes at the die edge (84 by 24 nm on M4, for example), which the
   SoC must reach on their own tracks.
 * The views hold no power figures.
+
+6 Views of ddc_engine_c4
+========================
+
+6.1 Files
+---------
+
+``ddc_engine_c4`` is handed to the SoC as a hardened partition of 319.68 by
+159.84 um with the ports, pin sides, clocks and budgets of ``ddc_engine``
+(Sighnaghi-DDC Engine Specification, section 11). ``make views
+LEVEL=ddc_engine_c4`` writes its views into build/ddc_engine_c4/views/ by
+the scripts of section 2, and ``make check-views LEVEL=ddc_engine_c4``
+checks them as section 4 describes. The views were written from the routed
+layout of run r12 (final DEF SHA-256 e188aba2) with the scripts of commit
+ded0a54. The files and their sizes on disk are listed below.
+
+===========================  ===============================================  ========
+File                         Content                                          Size
+===========================  ===============================================  ========
+ddc_engine_c4.lef            abstract: die size, pins on their layers, every  43 kB
+                             layer up to M7 blocked over the die
+ddc_engine_c4_ss.lib         timing view at SS, 0.63 V, 100 C                 661 kB
+ddc_engine_c4_tt.lib         timing view at TT, 0.70 V, 25 C                  666 kB
+ddc_engine_c4_ff.lib         timing view at FF, 0.77 V, 0 C                   664 kB
+ddc_engine_c4.v              routed netlist without fill, decap and tap       33 MB
+                             cells (125,367 cells)
+ddc_engine_c4.physical.v     routed netlist with every placed cell and the    46 MB
+                             supply connections (276,987 cells)
+ddc_engine_c4.spef           parasitics of the routed layout                  136 MB
+ddc_engine_c4.gds            the routed partition from the final stage        168 MB
+ddc_engine_c4.func.sdc       functional constraints, written out against      3.6 MB
+                             the routed clock trees
+ddc_engine_c4.shift.sdc      scan shift constraints, likewise                 3.6 MB
+===========================  ===============================================  ========
+
+The routed database is build/ddc_engine_c4/final/ddc_engine_c4.final.def.
+The level's constraints, constraints/ddc_engine_c4.func.sdc and
+constraints/ddc_engine_c4.shift.sdc, source those of ``ddc_engine``. Both
+netlists hold the 518 spare cells of section 7 with their tie nets. The
+limits of section 5 apply to these views too.
+
+6.2 Figures
+-----------
+
+The figures of the r12 views on the ports of section 3, as ``make
+check-views LEVEL=ddc_engine_c4`` printed them, are given below, at a 20 ps
+clock edge and a 5 fF load on the late tables.
+
+==============  ===========================  ======  =======  ======
+Port            Figure (ps)                  SS      TT       FF
+==============  ===========================  ======  =======  ======
+adc_i[0]        setup to clk_core            -161.5  -140.2   -126.6
+adc_i[0]        hold to clk_core             244.2   196.6    174.3
+frame_ready     setup to clk_core            309.7   183.1    114.7
+frame_ready     hold to clk_core             177.2   153.7    141.4
+ahb_hwdata[0]   setup to hclk                258.8   164.4    113.2
+ahb_hwdata[0]   hold to hclk                 67.4    62.2     62.0
+dac_i[0]        clk_core to output           574.9   433.4    357.1
+frame_data[0]   clk_core to output           607.8   437.6    341.3
+clk_div4_out    clk_core to output           375.6   289.7    241.9
+adc_clk         clk_core to output           374.4   284.7    235.7
+ahb_hrdata[0]   hclk to output               350.8   245.5    186.9
+==============  ===========================  ======  =======  ======
+
+The clock figures of the r12 views, read from their clock pins as in
+section 3 with the table reader of the views check, are given below. No
+make target prints them.
+
+==========================  =======  =======  =======
+Figure (ps)                 SS       TT       FF
+==========================  =======  =======  =======
+clk_core insertion, late    413.8    319.6    271.2
+clk_core insertion, early   17.2     13.7     11.5
+hclk insertion, late        169.9    134.5    116.0
+clk_core minimum period     684.6    499.3    407.8
+hclk minimum period         963.2    694.9    548.6
+==========================  =======  =======  =======
+
+As at ``ddc_engine``, the early clk_core insertion is the path to the divider
+registers at the clock pin and the late one that to the latest register of
+the trees. The SS
+view's clk_core period lies 29.4 ps inside the 714 ps clock, which equals
+the clk_core setup slack of the routed layout audit of r12.
+
+6.3 Checks
+----------
+
+The checks of section 4 were run on the r12 views with LEVEL=ddc_engine_c4,
+and their results are summarized below.
+
+=====================================================  ======
+Check                                                  Result
+=====================================================  ======
+LEF size against the die, 319.68 by 159.84 um          pass
+263 DEF ports against the LEF pins                     pass
+physical netlist, 276,987 cells                        pass
+logical netlist, 125,367 cells                         pass
+ports and directions, each view                        pass
+102 clocked inputs with setup and hold, each view      pass
+152 clocked outputs with clock-to-output, each view    pass
+corner order on 620 tables of 152 outputs              pass
+top link and frame clock latency (330.2, 255.8 and     pass
+215.2 ps at SS, TT and FF)
+=====================================================  ======
+
+``make check-views-bad LEVEL=ddc_engine_c4`` passed: the copy without
+dac_i[3] failed the slow view's port and clock-to-output checks, and the
+swapped views failed the corner order. ahb_htrans[0] has no arcs, as at
+``ddc_engine``.
+
+``make check-integration LEVEL=ddc_engine_c4`` passed at every corner on the
+r12 views, with the worst slacks of each port group below. The hclk
+insertion read from the views was 130.8 to 178.1 ps at SS, 100.3 to 138.4 ps
+at TT and 84.3 to 117.9 ps at FF.
+
+==============  =====  ======  ======  ======  ======  ======  ======
+Port group      Ports  Setup   Setup   Setup   Hold    Hold    Hold
+                       SS      TT      FF      SS      TT      FF
+==============  =====  ======  ======  ======  ======  ======  ======
+ADC inputs      32     159.7   242.8   285.7   51.7    32.8    21.5
+DAC outputs     32     100.5   193.0   241.6   155.9   116.7   91.0
+frame inputs    1      778.1   993.3   1112.0  171.1   113.1   80.0
+frame outputs   66     940.0   1129.4  1233.4  181.0   122.8   91.1
+AHB inputs      51     887.6   1215.9  1394.9  27.8    11.2    4.2
+AHB outputs     34     1609.9  1706.1  1759.1  118.2   71.7    44.2
+==============  =====  ======  ======  ======  ======  ======  ======
+
+``make check-integration-bad LEVEL=ddc_engine_c4`` passed: without the
+multicycle lines frame_ready failed setup by 1,363.9, 1,148.7 and
+1,030.0 ps at SS, TT and FF, and the frame outputs by 1,202.0, 1,012.6 and
+908.6 ps. In a trial session on the r12 views with the AHB budgets on hclk
+at the pin, as in section 4.1, the AHB inputs failed hold by 103.0 ps at
+SS, 89.1 ps at TT and 80.1 ps at FF. The same session on the r9 views of
+``ddc_engine`` repeated that section's 80.5, 71.6 and 68.1 ps. No make target
+runs that trial.
+
+7 Spare Cells
+=============
+
+``ddc_engine_c4`` carries spare cells for metal-only changes, in groups on
+a grid over the core (Sighnaghi-DDC Implementation Flow, section 16.5).
+``ddc_engine`` has none. One group holds the cells listed below, all of the
+kit's RVT library.
+
+=============  =====  ===========
+Cell           Count  Area (um2)
+=============  =====  ===========
+INVx2          2      0.1166
+BUFx2          2      0.1458
+NAND2x1        2      0.1750
+NOR2x1         2      0.1750
+AOI22x1        1      0.1458
+OAI22x1        1      0.1458
+AO22x1         2      0.2624
+DFFHQNx1       1      0.2916
+TIELOx1        1      0.0437
+Group          14     1.5017
+=============  =====  ===========
+
+Every input of a group's cells, the flip-flop's clock and data included, is
+tied low by its TIELOx1, and every output is open. An AO22x1 with one of
+the inverters makes a 2:1 multiplexer. The gates and the tie cell are kept
+through every stage (dont_touch), and the flip-flop is on no scan chain and
+no clock tree. A metal change connects a spare cell's inputs to the logic in
+place of the tie net and its output to a load.
+
+The grid points stand every 26 um in x and y, from half a pitch inside the
+core's west and south edges, 12 columns by 6 rows, 72 points. A group stands
+on the row of its point, centred on it, and only where it keeps 3 um from
+every macro and stays out of the clock corner region, so no group stands in
+a pin channel, beside a macro edge or in the clock corner. On the layout of
+run r12 37 groups were placed, 518 cells in 55.6 um2. The names are listed
+below, with X the column and Y the row of the group's grid point.
+
+==============================  ==============================
+Object                          Name
+==============================  ==============================
+Spare cell                      ``spare_X_Y_KIND_N``, KIND the
+                                master's stem in lower case
+                                (``inv``, ``buf``, ``nand2``,
+                                ``nor2``, ``aoi22``, ``oai22``,
+                                ``ao22``, ``dffhqn``), N from 0
+Tie cell                        ``spare_X_Y_tie``
+Tie net                         ``spare_X_Y_low``
+==============================  ==============================
+
+The positions are generated by flow/spare_table.py from the final DEF of
+run r12 (``python3 flow/spare_table.py
+build/ddc_engine_c4/final/ddc_engine_c4.final.def``), whose output
+follows unchanged. The other cells of a group stand east of its tie cell on
+the same row.
+
+The 37 groups (518 cells) of build/ddc_engine_c4/final/ddc_engine_c4.final.def (SHA-256 e188aba2) are listed below, as flow/spare_table.py writes them, with x and y the origin of each group's tie cell in die coordinates.
+
+======  ===  =========  =========  =====
+Column  Row  x (um)     y (um)     Cells
+======  ===  =========  =========  =====
+1       0    37.584     15.120     14
+11      0    297.594    15.120     14
+0       1    11.610     41.040     14
+1       1    37.584     41.040     14
+7       1    193.590    41.040     14
+11      1    297.594    41.040     14
+0       2    11.610     66.960     14
+1       2    37.584     66.960     14
+2       2    63.612     66.960     14
+3       2    89.586     66.960     14
+4       2    115.614    66.960     14
+5       2    141.588    66.960     14
+6       2    167.616    66.960     14
+7       2    193.590    66.960     14
+8       2    219.618    66.960     14
+9       2    245.592    66.960     14
+10      2    271.620    66.960     14
+11      2    297.594    66.960     14
+0       3    11.610     93.150     14
+1       3    37.584     93.150     14
+2       3    63.612     93.150     14
+3       3    89.586     93.150     14
+4       3    115.614    93.150     14
+5       3    141.588    93.150     14
+6       3    167.616    93.150     14
+7       3    193.590    93.150     14
+8       3    219.618    93.150     14
+9       3    245.592    93.150     14
+10      3    271.620    93.150     14
+11      3    297.594    93.150     14
+0       4    11.610     119.070    14
+1       4    37.584     119.070    14
+7       4    193.590    119.070    14
+11      4    297.594    119.070    14
+0       5    11.610     144.990    14
+1       5    37.584     144.990    14
+11      5    297.594    144.990    14
+======  ===  =========  =========  =====
