@@ -491,8 +491,8 @@ DDC_SPARE_PITCH_X, DDC_SPARE_PITCH_Y      unset, no spares    26 um, 26 um      
 DDC_SINK_CLUSTER_SIZE, _DIAMETER          unset, the tree     40 sinks, 50 um          clock tree
                                           builder's own
 DDC_TRUNK_CLOCKS                          unset, clk_div4     empty, no trunk rule     clock tree
-DDC_DOMAIN_LEAD                           unset, clk_core 8   clk_core 28 ps,          clock tree
-                                          ps                  clk_div4 12 ps
+DDC_DOMAIN_LEAD                           unset, clk_core     clk_core 28 ps,          clock tree
+                                          8 ps                clk_div4 12 ps
 DDC_ROUTE_LAG                             unset, 35 ps, 60    clk_core 32, clk_div2    clock tree
                                           ps on a trunk       30, clk_div4 45 ps
 ========================================  ==================  =======================  ============
@@ -502,9 +502,9 @@ level, unless another run is named. r12 is r11 with the spare groups' tie
 nets renamed, and its trees and slacks equal those of r11 (Routing Runs of
 the Four-Channel Level, section 3). Its floorplan figures are those that the
 hooks printed in its make log, and its checks are those of ``make
-check-clocks``, ``check-util``, ``check-scan``, ``check-slvt``,
-``check-crossings``, ``check-reset``, ``check-xprop`` and ``equivalence``
-with LEVEL=ddc_engine_c4 on its final DEF.
+audit-final``, ``check-clocks``, ``check-util``, ``check-scan``,
+``check-slvt``, ``check-crossings``, ``check-reset``, ``check-xprop`` and
+``equivalence`` with LEVEL=ddc_engine_c4 on its final DEF.
 
 16.2 Outline
 ------------
@@ -673,7 +673,9 @@ started at 9.3 ps of shift-mode hold slack at FF with one other buffer
 that drove nothing, routed 351 nets again and ended at 9.8 ps.
 
 ``make equivalence`` leaves the spare cells out of the routed netlist as
-section 11 describes. On r12 it left out all 518 and kept none as logic.
+section 11 describes. On r12 it left out all 518, kept none as logic, and
+proved all 41 links (38 units, the top level, the hierarchy and the routed
+netlist).
 
 16.8 Scan and Results
 ---------------------
