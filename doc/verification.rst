@@ -632,12 +632,31 @@ of one output sample in about 250 with the coefficients of the cases, and of
 20 to 60 samples in 1,022 under the edge taps. No other run compares more than about 800 samples of
 channel 0, and none of them met a changed sample.
 
-Survivor 93 is the change of survivor 94 at three channels, and the proof of
-``make check-survivors`` covers it, because ddc_channel has no channel
-count. Survivor 2 is the change of survivor 2 at three channels, but its
-proof synthesizes ddc_regs at CHANNELS = 3 and has not been run at 4. The
-argument of section 5 holds at any channel count, because the mask feeds
-only the test whether a written word has a writable bit.
+``make check-survivors LEVEL=ddc_engine_c4`` proves that survivors 2 and 93
+of b3 cannot show at the ports, from the files of section 5 at commit
+01bae53, and ``make check-survivors-bad LEVEL=ddc_engine_c4`` finds a
+counterexample for each bad twin. Survivor 2 synthesizes ddc_regs at the
+level's four channels, and each link compares 1,247 points, the 1,112 output
+bits among them. Survivor 93 runs the proof of survivor 94 unchanged, because
+ddc_channel has no channel count and every channel is an instance of it.
+With at most 4 threads the first target took 6 s and the second 20 s. The
+proofs are listed below.
+
+========  =====================================  ======  =======  ============================================
+Survivor  Proof                                  Time    Result   Bad twin
+========  =====================================  ======  =======  ============================================
+2         synthesized copy of ddc_regs at four   2 s     proved   forward mask of RECORD 0, a difference at
+          channels, equal to the original and    and              ahb_hrdata[2] in a trace of 12 cycles,
+          to the mutated RTL from reset, 1,247   1 s              found in 15 s
+          points each
+93        clk_core idle count and gate enable    1 s     proved   reset value 19, a counterexample 1 cycle
+          of two copies of ddc_channel, from a                    after the reset
+          core reset, as for survivor 94
+========  =====================================  ======  =======  ============================================
+
+As at three channels, both proofs are of a hand-made RTL edit that
+reproduces the mutant, not of the sign-off command's mutated netlist, and
+the proof of survivor 93 takes record_busy as equal in both copies.
 
 Each new check was seen to fail on a bad input, as listed below. Each
 broken copy was built outside the repository.
@@ -666,6 +685,5 @@ The points below are open at four channels.
 
 * The bench was not run on a netlist of the level (gate-level simulation),
   and the whole sign-off run of the level was not made.
-* The proof of survivor 2 has not been run at four channels.
 * The case saturation sends one record, and no run has a case of four
   channels in phase at full scale without the later steps of saturation.
