@@ -1,6 +1,6 @@
 .. ============================================================================
 .. integration.rst
-.. Notes for the SoC integration of ddc_engine
+.. Notes for the SoC integration of the engine levels
 .. ============================================================================
 
 ===================================
@@ -26,7 +26,10 @@ SDC         the functional and scan-shift constraints
 ==========  ==================================================================
 
 The SoC places 16 engines, one per feedline. Each engine abuts its converter
-PHY on the west edge.
+PHY on the west edge. The four-channel level ``ddc_engine_c4`` is delivered
+with the same views and ports, and sections 1 to 7 apply to it except where
+section 8 gives its own figures. The figures of sections 2 to 7 are those of
+``ddc_engine``.
 
 2 Pins
 ======
@@ -213,3 +216,139 @@ budgets.
 * The reset pins have no hold requirement and need no timing from the SoC
   beyond their minimum lengths and, for hresetn, the release on an hclk edge
   with IDLE transfers (section 5).
+
+8 Four-Channel Level ddc_engine_c4
+==================================
+
+8.1 Partition
+-------------
+
+``ddc_engine_c4`` covers the four tones of a feedline with 40 SRAMs
+(Sighnaghi-DDC Engine Specification, section 11). Its figures in this
+section come from the routed layout of run r12, its own checks and its
+views (Sighnaghi-DDC Hand-off Views, section 6), and from its sign-off run
+s15 where named. The outline is fixed at the size below.
+
+==============  ======================  ===================================
+Item            ddc_engine, run r9      ddc_engine_c4, run r12
+==============  ======================  ===================================
+Die             280.80 x 140.40 um      319.68 x 159.84 um (51,097.6 um2)
+Core            276.48 x 136.08 um      315.36 x 155.52 um (49,044.8 um2)
+Margin          2.16 um                 2.16 um
+Utilization     64.5%, routed           65.1%, routed
+==============  ======================  ===================================
+
+8.2 Pins
+--------
+
+The level has the pin names and edges of section 2, with its signal pins on
+M4 and M6 along the west and east edges and on M5 along the north edge, and
+no pin on the south edge. The pin counts per edge of its final DEF, equal to
+those of ``ddc_engine``, are listed below.
+
+=========  ============================================  =====
+Edge       Pins                                          Count
+=========  ============================================  =====
+West       clk_core, rst_core_n, adc_clk, adc_*, dac_*   67
+East       frame_*, clk_div4_out, hclk, hresetn, ahb_*   156
+North      scan_in, scan_out, scan_en, scan_mode         38
+South      none                                          0
+=========  ============================================  =====
+
+The places along the edges differ from those of section 2, because the pin
+placer picks each pin's place within the range of its edge (flow/pins.tcl)
+for the level's own placement. They are listed below as the final DEF of
+r12 gives them.
+
+=========  ========  ===============================================  ==================
+Edge       Layers    Pins                                             Span (um from the
+                                                                      south edge)
+=========  ========  ===============================================  ==================
+West       M4        clk_core, rst_core_n                             3.2 to 4.2
+West       M6        adc_clk                                          7.4
+West       M4, M6    dac_i, dac_q                                     6.3 to 13.5
+West       M4, M6    adc_i, adc_q                                     78.2 to 79.9
+East       M4, M6    frame_data, frame_valid, frame_first,            45.2 to 50.6
+                     frame_ready, clk_div4_out
+East       M4, M6    hclk, hresetn, ahb_*                             65.5 to 114.6
+North      M5        scan_in, scan_out, scan_en, scan_mode            at 5.6 to 68.1 um
+                                                                      from the west edge
+=========  ========  ===============================================  ==================
+
+The ADC and DAC pins stay in the south half of the west edge (below
+79.92 um). The supply pins are 16 VDD and 16 VSS straps on M7, one pair
+every 20 um.
+
+8.3 Scan
+--------
+
+The scan ports and modes are those of section 5: 18 chains from
+scan_in[17:0] to scan_out[17:0], chains 0 to 15 on clk_core and chains 16
+and 17 on hclk, each inverting at every flop. The routed netlist of r12
+holds 20,915 flip-flops on the chains (``make check-scan``), 1,260 to 1,261
+a chain on clk_core, 1,226 to 1,227 on clk_div2, 1,198 to 1,199 on clk_div4
+and 578 to 579 on hclk. The spare flip-flops are on no chain.
+
+8.4 Clocks
+----------
+
+The forwarded clocks are matched to their port registers as in section 3.
+On the routed layout of r12 (``make check-clocks LEVEL=ddc_engine_c4``,
+functional mode) they reach their pins at the times below after the rising
+edge of clk_core at its pin, with the offset from their port registers'
+mean, against the 30 ps that the budgets allow.
+
+=============  ======================  ======================  ======================
+Clock          SS                      TT                      FF
+=============  ======================  ======================  ======================
+adc_clk        354.0 ps, -5.3 ps       269.9 ps, -3.9 ps       224.3 ps, -3.4 ps
+clk_div4_out   370.6 ps, +0.2 ps       283.9 ps, +0.7 ps       236.2 ps, +0.4 ps
+=============  ======================  ======================  ======================
+
+Inside the block clk_core reaches its registers in 371.2 ps at SS, clk_div2
+in 392.1 ps and clk_div4 in 376.7 ps at most, with the worst crossing pair
+at 34.3 ps. The SoC plans its clk_core delivery against the clock tree arcs
+of the views, 17.2 to 413.8 ps at SS, 13.7 to 319.6 ps at TT and 11.5 to
+271.2 ps at FF from the pin, the early path being that to the dividers at
+the pin. hclk reaches the partition's registers 130.8 to 178.1 ps after its
+pin at SS, 100.3 to 138.4 ps at TT and 84.3 to 117.9 ps at FF in the views
+of r12, about 4 to 23 ps later at SS than at ``ddc_engine``, and 152.7 ps on
+average at SS (sign-off run s15's figure clock_arrival_hclk_func_SS_ns).
+
+8.5 Interfaces
+--------------
+
+The budgets of section 4 apply. ``make check-integration
+LEVEL=ddc_engine_c4`` passed on the views of r12 at SS, TT and FF with the
+worst slacks below.
+
+==============  =====  ============  ==========  ==========
+Port group      Ports  Setup, SS     Hold, SS    Hold, FF
+==============  =====  ============  ==========  ==========
+ADC inputs      32     +159.7 ps     +51.7 ps    +21.5 ps
+DAC outputs     32     +100.5 ps     +155.9 ps   +91.0 ps
+frame_ready     1      +778.1 ps     +171.1 ps   +80.0 ps
+frame outputs   66     +940.0 ps     +181.0 ps   +91.1 ps
+AHB inputs      51     +887.6 ps     +27.8 ps    +4.2 ps
+AHB outputs     34     +1,609.9 ps   +118.2 ps   +44.2 ps
+==============  =====  ============  ==========  ==========
+
+The frame ports take the multicycle lines of section 7 at this level too.
+Counted from hclk at the pin with a minimum delay of 0, instead of from hclk
+at the registers, the AHB inputs failed hold by 103.0, 89.1 and 80.1 ps at
+SS, TT and FF (Sighnaghi-DDC Hand-off Views, section 6.3). The SoC must
+therefore balance its hclk tree against the insertion of section 8.4 or hold
+the AHB inputs that much longer, which is 22.5 ps more at SS than
+``ddc_engine`` needs.
+
+8.6 Power
+---------
+
+The supply pins are the 16 VDD and 16 VSS straps on M7 of section 8.2. The
+static IR-drop limit of 3% per rail is shared with the SoC grid as in
+section 6. With ideal supplies at the M7 pin shapes, the block's own drop on
+run r12 is 1.73% (12.1 mV of 700 mV, sign-off run s15), so 1.27% remains for
+the SoC's grid down to the pins, 0.11% less than at ``ddc_engine``. The
+analysis takes the workload's activity at TT, 175.3 mW in all (figure
+power_mw), with the memory power assumed in section 6. Run s15 gave SIGNOFF
+PASS on the layout of r12 with 28 checks passed.
