@@ -693,8 +693,8 @@ Chains       Domain    Flops each
 16, 17       hclk      578, 579
 ===========  ========  ============
 
-The other results of r12 are listed below. Setup and hold come from its
-routed layout audit, the rest from the checks named.
+The other results of r12 are listed below, each with the check or run that
+gave it.
 
 ==================================  ==============================  ==================
 Figure                              r12                             Source
@@ -707,4 +707,10 @@ Crossing groups, worst, func        +86.3 ps setup at SS, +29.7     ``check-cros
 SLVT share                          15.1% of 125,327 cells          ``check-slvt``
 Reset alignment, four-state reset   pass, pass                      ``check-reset``,
                                                                     ``check-xprop``
+Sign-off verdict                    SIGNOFF PASS, 28 checks         run s15
+Setup and hold, worst of modes      +34.4 ps at SS, +9.3 ps at FF   run s15
 ==================================  ==============================  ==================
+
+Sign-off run s15 judged the final DEF of r12 with the level's configuration
+on 4 jobs. It extracts the parasitics afresh, and its setup reads 5.0 ps
+more and its hold 0.5 ps less than the routed audit.
