@@ -736,7 +736,7 @@ Item                        ddc_engine              ddc_engine_c4
 ==========================  ======================  ==========================
 CHANNELS                    3                       4
 Memories                    30                      40
-Cells at synthesis          84,004 (run r9)         108,669 (first synthesis)
+Cells at synthesis          84,004 (run r9)         108,629 (run s15)
 ID register                 0x5DDC0103              0x5DDC0104
 APPLY channel mask          [2:0]                   [3:0]
 Header CHANNEL values       0 to 2                  0 to 3
@@ -924,7 +924,7 @@ adder to the DAC registers by single-cycle clk_core paths, and a region that
 holds one side leaves the other behind. In the free placement the tone
 CORDICs and the active banks stand east of the decimation chain beside the
 register file, and the mixers and CIC integrators in the west beside the ADC
-registers, so the tone path runs 150 to 250 um from the DAC pins. Its latency
+registers, so the tone path runs 150 to 300 um from the DAC pins. Its latency
 is set by its registers (20 cycles) and not by that distance. The FIR stands
 beside the FIR memories, trigger and capture control between them and the
 east capture banks. The cells come to 17,244.7 um2 with scan growth in

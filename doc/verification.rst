@@ -683,7 +683,8 @@ edge-tap samples                       survivor 0 of the first draw, in the    `
 
 The points below are open at four channels.
 
-* The bench was not run on a netlist of the level (gate-level simulation),
-  and the whole sign-off run of the level was not made.
+* The gate-level runs of the level are those of the sign-off command's
+  whole run s15, on the synthesized and the routed netlists (24 of 24
+  items passed); no other gate-level run was made.
 * The case saturation sends one record, and no run has a case of four
   channels in phase at full scale without the later steps of saturation.

@@ -91,7 +91,7 @@ The level keeps the placement of t1: regions only for the register file and
 for the core reset synchronizer with the dividers, the latter sized to its
 seven cells (12 x 12 um instead of the three-channel level's 30 x 30 um,
 which stood empty around them). The tone path therefore stands east of the
-decimation chain, 150 to 250 um from the DAC pins. Its latency is set by its
+decimation chain, 150 to 300 um from the DAC pins. Its latency is set by its
 registers (20 cycles), not by the distance. Section 11.7 of the
 specification states the placement that the layout has. The regions of t2
 to t5 stay in flow/regions.tcl as settings for later trials and are not used

@@ -58,3 +58,19 @@ s10,9bde7bf,sign-off of r8 with --record,signoff,63.2,0.0,9.0,,0,,,signoff_s9.rs
 s11,2aca7f0,sign-off of r9 with --record,signoff,28.1,0.0,9.8,,0,,64.5,signoff_s11.rst
 s12,04df510,release sign-off of r9 (--release),signoff,28.1,0.0,9.8,,0,,64.5,signoff_s12.rst
 s13,04df510,make signoff from a fresh clone of the release,signoff,28.1,0.0,9.8,,0,,64.5,signoff_s13.rst
+t1,8c401e54 netlist of ddc_engine_c4 at 5571ed0,four channels; units free; regions for the register file and the reset corner,place,28.6,0.0,,0.094,,,62.6,place_c4.rst
+t2,as t1,tone bank in one row per channel,place,-109.5,-1726.4,,0.097,,,62.6,place_c4.rst
+t3,as t1,tone bank in one region with the mixers,place,-303.3,-16456.7,,0.096,,,62.6,place_c4.rst
+t4,as t1,tone bank in one region without the mixers,place,-980.8,-1086.3,,0.098,,,62.6,place_c4.rst
+t5,as t1,as t3 with the active clk_core banks and the tone adder,place,-565.7,-13470.5,,0.096,,,62.6,place_c4.rst
+r10,working tree before 5571ed0,first four-channel layout; clk_core 414.1 ps at SS,final,41.9,0.0,9.6,0,0,,,route_c4.rst
+x24,working tree before 5571ed0,trees of r10 with a skew bound of 45 ps; not routed,cts,,,,,,,,route_c4.rst
+x25,working tree before 5571ed0,sink clusters 40/50 um; clk_core 399.5 ps,final,,,,0,0,,,route_c4.rst
+x26,working tree before 5571ed0,no trunk rule and clk_core lead 20 ps; clk_core 395.0 ps,final,,,,0,0,,,route_c4.rst
+x27,working tree before 5571ed0,trunk rule on all trees and lead 20 ps; clk_core 384.1 ps,final,,,,0,0,,,route_c4.rst
+x28,working tree before 5571ed0,clusters and no trunk rule and lead 28 ps; clk_core 369.4 ps and pairs 50.8 ps,final,,,,0,0,,,route_c4.rst
+x29,working tree before 5571ed0,clusters 56/60 um and lead 25 ps; clk_core 378.6 ps,final,,,,0,0,,,route_c4.rst
+r11,5571ed0,four-channel trees of the level's settings; clk_core 371.2 ps and pairs 34.3 ps,final,29.4,0.0,9.8,0,0,,65.1,route_c4.rst
+r12,4f78cb1,r11 with the spare tie nets renamed,final,29.4,0.0,9.8,0,0,,65.1,route_c4.rst
+s14,5571ed0,sign-off of r11 with --record; stopped after the netlist reader refused the spare tie net names,signoff,,,,,,,,route_c4.rst
+s15,1f9e431,sign-off of r12 with --record; SIGNOFF PASS,signoff,34.4,0.0,9.3,,0,,65.1,signoff_s15.rst
