@@ -25,6 +25,9 @@ ca774a5   8       0       0       13 min  the same final DEF; the sign-off comma
 1e53d45   8       0       0       14 min  release 1.0 with its records: the flow wrote run
                                           r9's final DEF byte for byte (sha256
                                           2e313aac...79f4345a); all 33 links proved
+129d72e   16      0       0       36 min  release 1.1, both levels: the flow wrote r9's
+                                          final DEF and r12's (e188aba2...) byte for
+                                          byte; all 33 and all 41 links proved
 ========  ======  ======  ======  ======  ===============================================
 
 The step lines of the runs at commits 6f42cbd and ca774a5 were:
@@ -42,6 +45,32 @@ The step lines of the runs at commits 6f42cbd and ca774a5 were:
    pass  ci-equivalence     124 s  pass  ci-equivalence     131 s
    0 listed misses                0 listed misses
    8 passed, 0 failed             8 passed, 0 failed
+
+The step lines of the run at commit 129d72e, release 1.1, were:
+
+.. code-block:: text
+
+   pass  ddc_engine/ci-bench              358 s
+   pass  ddc_engine/ci-model                1 s
+   pass  ddc_engine/ci-flow               179 s
+   pass  ddc_engine/ci-early              191 s
+   pass  ddc_engine/ci-check                1 s
+   pass  ddc_engine/ci-clocks              25 s
+   pass  ddc_engine/ci-own                 27 s
+   pass  ddc_engine/ci-equivalence        130 s
+   pass  ddc_engine_c4/ci-bench           516 s
+   pass  ddc_engine_c4/ci-model             1 s
+   pass  ddc_engine_c4/ci-flow            215 s
+   pass  ddc_engine_c4/ci-early           273 s
+   pass  ddc_engine_c4/ci-check             1 s
+   pass  ddc_engine_c4/ci-clocks           32 s
+   pass  ddc_engine_c4/ci-own              53 s
+   pass  ddc_engine_c4/ci-equivalence     170 s
+   0 listed misses
+   16 passed, 0 failed
+
+That run stood beside the lock, which its sign-off steps compared; it ran
+beside the release run s17, so its times are longer than on an idle machine.
 
 2 Not Checked
 =============

@@ -74,3 +74,5 @@ r11,5571ed0,four-channel trees of the level's settings; clk_core 371.2 ps and pa
 r12,4f78cb1,r11 with the spare tie nets renamed,final,29.4,0.0,9.8,0,0,,65.1,route_c4.rst
 s14,5571ed0,sign-off of r11 with --record; stopped after the netlist reader refused the spare tie net names,signoff,,,,,,,,route_c4.rst
 s15,1f9e431,sign-off of r12 with --record; SIGNOFF PASS,signoff,34.4,0.0,9.3,,0,,65.1,signoff_s15.rst
+s16,129d72e,make signoff --release of ddc_engine from a fresh clone of release 1.1; netlist and DEF of r9 byte for byte,signoff,28.1,0.0,9.8,,0,,64.5,release_1_1.rst
+s17,129d72e,make signoff --release of ddc_engine_c4 from a fresh clone of release 1.1; netlist and DEF of r12 byte for byte,signoff,34.4,0.0,9.3,,0,,65.1,release_1_1.rst
