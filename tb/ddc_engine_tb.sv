@@ -296,6 +296,14 @@ module ddc_engine_tb;
   int              fork_outcome = 0;
   logic [31:0]     alternate_acc [CHANNELS];
 
+  // Tones of each channel under both hypotheses, and which mixes of the
+  // two still match the DAC, to name the channels of a split outcome
+  int              fork_applied_i [32][CHANNELS];
+  int              fork_applied_q [32][CHANNELS];
+  int              fork_previous_i [32][CHANNELS];
+  int              fork_previous_q [32][CHANNELS];
+  bit              fork_mix_ok [1 << CHANNELS];
+
   function automatic channel_config_t decode_register(input channel_config_t current, input int register,
                                                       input logic [31:0] data);
     channel_config_t result;
@@ -939,11 +947,21 @@ module ddc_engine_tb;
         previous_i += tone_i[c];
         previous_q += tone_q[c];
       end
+      if (fork_active) begin
+        fork_applied_i[slot][c] = 0;
+        fork_applied_q[slot][c] = 0;
+        fork_previous_i[slot][c] = 0;
+        fork_previous_q[slot][c] = 0;
+      end
       case (live_state(c))
         2: begin
           sum_i += tone_i[c];
           sum_q += tone_q[c];
           live_now[c] = 1'b1;
+          if (fork_active) begin
+            fork_applied_i[slot][c] = tone_i[c];
+            fork_applied_q[slot][c] = tone_q[c];
+          end
         end
         1: begin
           expect_uncertain_i[slot][uncertain] = tone_i[c];
@@ -959,6 +977,8 @@ module ddc_engine_tb;
         cordic(int'(signed'(alternate[c].ampl)), 0, alternate_acc[c], alternate_tone_i, alternate_tone_q);
         alternate_i += alternate_tone_i;
         alternate_q += alternate_tone_q;
+        fork_previous_i[slot][c] = alternate_tone_i;
+        fork_previous_q[slot][c] = alternate_tone_q;
       end
 
       // Mixer and decimation
@@ -1128,6 +1148,9 @@ module ddc_engine_tb;
       fork_alternate_ok = 1'b1;
       fork_outcome = 0;
       fork_resolve_time = apply_edge + TONE_LATENCY + 48;
+      for (int mix = 0; mix < (1 << CHANNELS); mix++) begin
+        fork_mix_ok[mix] = 1'b1;
+      end
       for (int c = 0; c < CHANNELS; c++) begin
         alternate[c] = active[c];
         alternate_acc[c] = acc[c];
@@ -1228,6 +1251,7 @@ module ddc_engine_tb;
                          16'(saturate(longint'(expect_alternate_q[slot]), 16)) == dac_q);
       fork_main_ok = fork_main_ok && main_match;
       fork_alternate_ok = fork_alternate_ok && alternate_match;
+      check_fork_mixes(slot);
     end else if (main_match && expect_mask_change[slot]) begin
       mask_changes_checked++;
     end else if (!main_match) begin
@@ -1241,6 +1265,47 @@ module ddc_engine_tb;
       resolve_fork();
     end
   endtask
+
+  // Bit c of a mix takes channel c's applied tone, else its previous one
+  task automatic check_fork_mixes(input int slot);
+    for (int mix = 0; mix < (1 << CHANNELS); mix++) begin
+      longint sum_i;
+      longint sum_q;
+      sum_i = 0;
+      sum_q = 0;
+      for (int c = 0; c < CHANNELS; c++) begin
+        sum_i += mix[c] ? fork_applied_i[slot][c] : fork_previous_i[slot][c];
+        sum_q += mix[c] ? fork_applied_q[slot][c] : fork_previous_q[slot][c];
+      end
+      if (16'(saturate(sum_i, 16)) != dac_i || 16'(saturate(sum_q, 16)) != dac_q) begin
+        fork_mix_ok[mix] = 1'b0;
+      end
+    end
+  endtask
+
+  function automatic string fork_mix_text();
+    string text;
+    string applied;
+    string previous;
+    text = "";
+    for (int mix = 1; mix < (1 << CHANNELS) - 1; mix++) begin
+      if (!fork_mix_ok[mix]) begin
+        continue;
+      end
+      applied = "";
+      previous = "";
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (mix[c]) begin
+          applied = {applied, $sformatf(" %0d", c)};
+        end else begin
+          previous = {previous, $sformatf(" %0d", c)};
+        end
+      end
+      text = {text, $sformatf("; it matches the applied one on channels%s and the previous one on channels%s",
+                              applied, previous)};
+    end
+    return text;
+  endfunction
 
   // The expectations already queued for the next TONE_LATENCY samples
   // carry both hypotheses, so the losing one is dropped from them as well.
@@ -1257,7 +1322,11 @@ module ddc_engine_tb;
       end
     end else begin
       fork_outcome = 3;
-      fail("DAC matches neither the applied nor the previous configuration");
+      fail({"DAC matches neither the applied nor the previous configuration", fork_mix_text()});
+
+      // The reference no longer knows the active configuration, and every
+      // later DAC sample would fail on that alone
+      finish_run();
     end
     for (int j = 0; j < 32; j++) begin
       if (expect_alternate_valid[j] && fork_outcome == 2) begin
@@ -2455,40 +2524,47 @@ module ddc_engine_tb;
   endtask
 
   // hresetn asserted in each cycle of an apply
+  // Every channel gets a new tone at each step. The sum of the tones stays
+  // below full scale, so a channel that loads apart from the others shows
+  // at the DAC.
   task automatic test_ahb_reset_apply();
-    int outcomes [4];
+    int          outcomes [4];
+    logic [31:0] value;
     for (int j = 0; j < 4; j++) begin
       outcomes[j] = 0;
     end
     power_on();
     write_coefficients();
     for (int c = 0; c < CHANNELS; c++) begin
-      write_channel(c, REG_THRESH, 32'hFFFF_FFFF);
+      write_reset_apply_tone(c, 0);
     end
-    write_channel(0, REG_FREQ, 32'h0200_0000);
-    write_channel(0, REG_AMPL, 32'd3000);
-    write_channel(0, REG_CTRL, 32'h3);
     apply(9'h100 | 9'((1 << CHANNELS) - 1));
     wait_core(200);
     for (int offset = 0; offset < 24; offset++) begin
       for (int c = 0; c < CHANNELS; c++) begin
-        write_channel(c, REG_THRESH, 32'hFFFF_FFFF);
+        write_reset_apply_tone(c, offset);
       end
-      write_channel(0, REG_FREQ, 32'h0200_0000 + 32'(offset) * 32'h0011_0000);
-      write_channel(0, REG_PHASE, random32());
-      write_channel(0, REG_AMPL, 32'(2000 + 300 * offset));
-      write_channel(0, REG_CTRL, 32'h3);
       while ((core_time % 64) >= 8) begin
         @(posedge hclk);
       end
-      ahb_write(ADDR_APPLY, 32'h1);
+      ahb_write(ADDR_APPLY, 32'((1 << CHANNELS) - 1));
       apply_may_skip = 1'b1;
+      fork_outcome = 0;
       wait_hclk(offset);
       ahb_reset(32);
       first_cycle_reads();
+      for (int c = 0; c < CHANNELS; c++) begin
+        ahb_read(channel_address(c, REG_FREQ), value);
+        ahb_read(channel_address(c, REG_PHASE), value);
+        ahb_read(channel_address(c, REG_AMPL), value);
+        ahb_read(channel_address(c, REG_CTRL), value);
+      end
       wait_time(apply_edge + 80);
       if (fork_active || apply_pending) begin
         wait_core(100);
+      end
+      if (fork_outcome == 0) begin
+        fail($sformatf("apply with hresetn %0d hclk cycles after APPLY was never resolved", offset));
       end
       outcomes[fork_outcome]++;
       apply_pending = 1'b0;
@@ -2498,6 +2574,16 @@ module ddc_engine_tb;
     if (outcomes[1] == 0 || outcomes[2] == 0) begin
       fail("the sweep did not reach both outcomes of an hresetn during an apply");
     end
+  endtask
+
+  // Distinct frequency, random phase and an amplitude that keeps the sum
+  // of every channel's tone below full scale
+  task automatic write_reset_apply_tone(input int c, input int step);
+    write_channel(c, REG_THRESH, 32'hFFFF_FFFF);
+    write_channel(c, REG_FREQ, 32'h0200_0000 + 32'(step) * 32'h0011_0000 + 32'(c) * 32'h0530_0000);
+    write_channel(c, REG_PHASE, random32());
+    write_channel(c, REG_AMPL, 32'((2000 + 300 * step + 400 * c) * 2 / CHANNELS));
+    write_channel(c, REG_CTRL, 32'h3);
   endtask
 
   // Every register reads its reset value in the first served cycle
