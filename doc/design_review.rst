@@ -120,7 +120,7 @@ C1    The first comb sample after some    A core reset whose first edge falls at
                                           are not reset, so c(-4) to c(-1) are unknown in
                                           both, and c(0) lies inside the holdoff.
 C2    The tone sum register's reset has   Its reset removed, every bench run still          low       The reset is left out. The DAC register's           bench ``test=core_reset``: DAC 0 from the
-      no function                         passed; the DAC register's asynchronous clear                asynchronous clear and the live mask give 0         first clk_core edge after rst_core_n falls
+      no function                         passed; the DAC register's asynchronous clear               asynchronous clear and the live mask give 0          first clk_core edge after rst_core_n falls
                                           and the masked live bits already give 0.                    during reset, as before the change.
 C3    The input's upper half held 13      For any input, bits 14 to 2 of the registered     low       Only the sample's bits 17 to 15 are registered,     bench runs against the model; synthesis
       copies of one bit                   upper half equal bit 17; with registers kept,               and their sign is extended after the register.      cell count
@@ -191,3 +191,49 @@ D7    Capture banks stand beyond 150 um   Bank 0 of channels 0 and 2 at x = 68 u
 The review's proposal for D1, moving the clk_core banks of the configuration
 transfer beside the tone bank, was tried at placement as trial t5 and missed
 setup by 565.7 ps, so it was not taken.
+
+6 Review of Engineering Change 1
+================================
+
+The plan of engineering change 1 on ddc_engine_c4 (Sighnaghi-DDC Engine
+Specification, section 12) was reviewed against the requirements and the
+change request before the ECO stage was committed, with the first trial of
+the stage (run e1) and the r12 netlist and layout at hand. The review worked
+the most negative and most positive ADC samples through the inverted sign
+bit into the pin and broadcast registers, a full-scale four-tone DAC sum in
+both signs and the DAC pins during and after rst_core_n, scan shift and
+capture through the converter registers, the tone adder's last clk_core
+stage with the inverter at the nearest spare group, an ID read in the first
+hclk cycle after hresetn, a read of word 0 behind a write, reads with an
+ERROR response and reads of every other word, the bound on rerouted nets,
+and equivalence, frozen checks and the build. The lane arithmetic, the DAC
+reset value with the reset on SETN (recovery +274.2 ps at SS, removal
++150.8 ps at FF), the chains, the ID patch equations on the two nets that
+the query found (traced by hand to NOT read accept and NOT word 0) and the
+register matching of the equivalence held. The findings are listed in the
+table below.
+
+====  ==================================  ================================================  ========  ==================================================  ===========================================
+No.   Finding                             Failing case                                      Severity  Fix                                                 Covered by
+====  ==================================  ================================================  ========  ==================================================  ===========================================
+E1    The DAC inverters at the nearest    Run e1 at SS: the INVxp33 ahead of the spare      high      No spare on the DAC lanes. Each DAC register takes  ``make eco-paths LEVEL=ddc_engine_c4_eco1``
+      spare groups break the slew limit   inverter of dac_i drives about 100 um of wire to            the input net of the one inverter that feeds it     (slew and capacitance counts at SS and FF);
+                                          the group at y = 67 um and back, 403.5 ps                   from the tone sum register, which already carries   sign-off electrical check
+                                          against the kit's 320 ps. Setup still met                   the inverted bit (run e2: setup +528.2 and
+                                          (+218.2 ps).                                                +460.6 ps, no slew violation).
+E2    The interface document kept the     Section 1 said every sample bus is two's          medium    Interface section 1.1 gives the lane format, the    patched bench, written to the interface
+      released lane format and ID         complement and section 2.2 gave version 0x01;               zero code and the DAC value in reset of each        values; it must fail on r12 and pass on the
+                                          a bench written from it expects the wrong                   build, and the build table gives each ID value.     ECO netlist
+                                          values on the changed build.
+E3    Two statements of the plan were     The DAC pin registers stand in the south row's    low       Both statements corrected in specification          reading of the specification
+      wrong                               pin channels, 200 to 240 um from their pins,                sections 12.3 and 12.4.
+                                          not between the row and the die edge; the
+                                          timing table is with the constraints' derates.
+E4    The patches and the build's design  ``make final LEVEL=ddc_engine_c4_eco1`` stopped  low       The patches, designs/ddc_engine_c4_eco1.json and    ``make final LEVEL=ddc_engine_c4_eco1``
+      file were missing at review         at "no patches"; section 11.5 counted every DAC             the note on the two set flip-flops (section 12.2)   from a clean checkout, CI
+                                          bit as a clear flip-flop.                                   were added.
+====  ==================================  ================================================  ========  ==================================================  ===========================================
+
+The review also found that doubling the count of nets with changed pins for
+the router's neighbours is an allowance, not a derivation; it held in both
+runs (26 nets in e1, 21 in e2).

@@ -13,7 +13,8 @@ Sighnaghi-DDC Engine Interface
 The engine is built as two levels from one RTL, ``ddc_engine`` with
 CHANNELS = 3 and ``ddc_engine_c4`` with CHANNELS = 4. Both have the ports
 below. Every port of an interface starts with the interface's prefix. Buses
-are two's complement where they carry samples.
+are two's complement where they carry samples, except at the converter pins
+of the build of section 1.1.
 
 ==================  ====  ========  ========  ===============================================
 Port                Dir   Width     Clock     Function
@@ -60,6 +61,28 @@ registered ready would lose or repeat words. The AHB-Lite ports have 2.0 ns of
 input and output delay on hclk, and every AHB-Lite output comes from a
 register.
 
+1.1 Converter Lane Format
+-------------------------
+
+The engine computes in two's complement. The build ``ddc_engine_c4_eco1``
+(engineering change 1, Sighnaghi-DDC Engine Specification, section 12) meets
+a converter PHY whose lanes carry offset binary, so bit 15 of adc_i, adc_q,
+dac_i and dac_q is inverted at its pins and every other bit is unchanged.
+A sample x in two's complement appears at the pins as x + 32,768. The
+format of each build is listed below.
+
+===================  ================  ===========================  ================
+Build                Lane format       Sample -32,768 / 0 / 32,767  DAC pins in reset
+===================  ================  ===========================  ================
+ddc_engine           two's complement  0x8000 / 0x0000 / 0x7FFF     0x0000
+ddc_engine_c4        two's complement  0x8000 / 0x0000 / 0x7FFF     0x0000
+ddc_engine_c4_eco1   offset binary     0x0000 / 0x8000 / 0xFFFF     0x8000
+===================  ================  ===========================  ================
+
+The DAC pins show the code of zero from the moment rst_core_n falls, in
+either format. Timing, budgets and the pin places are the same in every
+build.
+
 2 AHB-Lite Slave
 ================
 
@@ -100,7 +123,7 @@ staged value, not the active one. All registers reset to 0 except ID.
 =======  ==================  ======  =========================================================
 Offset   Register            Access  Fields
 =======  ==================  ======  =========================================================
-0x000    ID                  RO      [31:16] 0x5DDC, [15:8] version 0x01, [7:0] CHANNELS
+0x000    ID                  RO      [31:16] 0x5DDC, [15:8] version, [7:0] CHANNELS
 0x004    STATUS              RO      [0] BUSY: apply in progress, [1] CORE_RESET: the core
                                      domains are in reset
 0x008    APPLY               RW      [CHANNELS-1:0] channel mask, [8] COEF: load coefficients.
@@ -122,18 +145,19 @@ Bits that the table does not name read 0 and ignore writes. The functions of
 the fields are given in the specification (Sighnaghi-DDC Engine
 Specification, sections 3 to 6).
 
-The facts that depend on the level are listed in the table below.
+The facts that depend on the build are listed in the table below.
 
-========================  ======================  ======================
-Item                      ddc_engine              ddc_engine_c4
-========================  ======================  ======================
-CHANNELS                  3                       4
-ID value                  0x5DDC0103              0x5DDC0104
-APPLY channel mask        [2:0]                   [3:0]
-Channel blocks            0x100 to 0x15F          0x100 to 0x17F
-Unmapped channel space    0x160 to 0x1FF          0x180 to 0x1FF
-Header CHANNEL values     0 to 2                  0 to 3
-========================  ======================  ======================
+========================  ==============  ==============  ==================
+Item                      ddc_engine      ddc_engine_c4   ddc_engine_c4_eco1
+========================  ==============  ==============  ==================
+CHANNELS                  3               4               4
+ID version                0x01            0x01            0x02
+ID value                  0x5DDC0103      0x5DDC0104      0x5DDC0204
+APPLY channel mask        [2:0]           [3:0]           [3:0]
+Channel blocks            0x100 to 0x15F  0x100 to 0x17F  0x100 to 0x17F
+Unmapped channel space    0x160 to 0x1FF  0x180 to 0x1FF  0x180 to 0x1FF
+Header CHANNEL values     0 to 2          0 to 3          0 to 3
+========================  ==============  ==============  ==================
 
 In ``ddc_engine_c4`` channel 3 occupies 0x160 (FREQ) to 0x17C (RECORD). In
 ``ddc_engine`` these addresses are unmapped, so they read 0 and ignore

@@ -1038,3 +1038,175 @@ and the project's own checks apply to the level as they do to
 ``ddc_engine``.
 
 The layout figures of this section come from run r12.
+
+12 Engineering Change 1 on ddc_engine_c4
+========================================
+
+12.1 Change
+-----------
+
+The converter PHY's data lanes carry offset binary. On each of adc_i,
+adc_q, dac_i and dac_q the sign bit (bit 15) is inverted at the pins, while
+the engine's arithmetic stays two's complement. The changed build reads
+version 0x02 in the ID register, so that software can tell it from release
+1.1. Ports, pins, clocks, modes, budgets, scan chains, frames and the
+register map are those of release 1.1.
+
+The change is made only on ``ddc_engine_c4``, as a metal-only ECO on the
+routed database of its layout r12. No cell is added, removed, moved or
+resized, and the base layers stay as r12 has them, so only spare cells and
+cells already in the logic can be connected anew. ``ddc_engine`` has no
+spares and keeps release 1.0. The changed build is called
+``ddc_engine_c4_eco1``, and its top module is the same ``ddc_engine_c4``.
+The three builds are listed below.
+
+===================  ========  ==============  ==========================
+Build                Channels  ID              Converter lanes at the pins
+===================  ========  ==============  ==========================
+ddc_engine           3         0x5DDC0103      two's complement
+ddc_engine_c4        4         0x5DDC0104      two's complement
+ddc_engine_c4_eco1   4         0x5DDC0204      offset binary
+===================  ========  ==============  ==========================
+
+12.2 Logic
+----------
+
+The ADC inversion stands between the pin and the first register, so the
+pin registers and the broadcast registers behind them hold two's
+complement. The DAC inversion stands ahead of the D input of the DAC pin
+register, so the register holds the pin value and the output path to the
+pin keeps its released cells and budget. The DAC pin registers are cleared
+asynchronously by the synchronized core reset, and a cleared sign bit would
+show 0x0000 at the pins, the most negative code. The sign-bit register
+therefore moves its reset from the clear pin (RESETN) to the set pin (SETN)
+of its DFFASRHQNx1, and the tie-high net from SETN to RESETN, so that the
+pins show 0x8000, offset-binary zero, from the moment rst_core_n falls.
+These two of the 32 DAC pin registers are the only set flip-flops among the
+converter registers.
+
+The version field moves from 0x01 to 0x02, so bit 8 of an ID read goes
+from 1 to 0 and bit 9 from 0 to 1. Synthesis folded the ID constant into
+the read data logic, so the two bits are patched at the D pins of the read
+data register (hrdata_q), which loads on a read accepted in the address
+phase. Let A be the read accept and W the decode of word 0 (address bits
+11 to 2 all zero). The patch is listed below.
+
+================  ======================================  ==================================
+Register          New D input                             Cells
+================  ======================================  ==================================
+adc_pin_i[15]     NOT pin                                 spare INVx2
+adc_pin_q[15]     NOT pin                                 spare INVx2
+dac_i[15]         NOT dac_sum_i[15], set in reset         input of the inverter ahead of D,
+                                                          reset moved to SETN
+dac_q[15]         NOT dac_sum_q[15], set in reset         input of the inverter ahead of D,
+                                                          reset moved to SETN
+hrdata_q[8]       D AND (NOT A OR NOT W)                  spare AO22x1
+hrdata_q[9]       D OR (A AND W)                          spare NOR2x1 and AO22x1
+================  ======================================  ==================================
+
+In r12 each tone sum register (SDFHx1, output QN only) reaches its DAC pin
+register through one inverter, so the net ahead of that inverter already
+carries the inverted sum bit. The DAC register's D input moves to that
+net, and the inverter is left in place without a load.
+
+A and W exist in the r12 netlist under names that synthesis chose. The
+ECO stage finds them by function: every net in the fan-in of the two D pins
+is simulated on 4,096 random address-phase inputs, weighted so that an
+accepted read of word 0 is common, and compared with A and W in either
+polarity. Of the nets that match, the one with the fewest pins is taken.
+The bit 8 patch is one AO22x1, (D AND NOT A) OR (D AND NOT W), on the
+inverted nets. The bit 9 patch is a NOR2x1 of the two inverted nets, which
+gives A AND W, into an AO22x1 with both halves of each AND joined.
+
+12.3 Spare Cells and Metal
+--------------------------
+
+The ECO stage takes, for each new cell, the free spare of the needed kind
+nearest to the centre of the cells it connects. A used spare leaves its
+group's tie net, and its dont_touch is set again afterwards. Every net
+whose pins change loses its wires and is routed again by the incremental
+global route and the detailed router. The spares of run e2 are listed
+below.
+
+==================  ========  ================  =============================
+Spare               Cell      Distance (um)     Serves
+==================  ========  ================  =============================
+spare_1_3_inv_1     INVx2     15.6              adc_pin_i[15] D
+spare_1_3_inv_0     INVx2     15.1              adc_pin_q[15] D
+spare_11_2_ao22_1   AO22x1    8.9               hrdata_q[8] D
+spare_11_2_nor2_1   NOR2x1    8.6               word 0 read
+spare_11_2_ao22_0   AO22x1    6.9               hrdata_q[9] D
+==================  ========  ================  =============================
+
+The DAC pin registers of r12 stand in the pin channels of the south macro
+row, 200 to 240 um east of their pins, where no spare group fits. In the
+first trial (run e1) their inverters came from the nearest groups, 54 and
+64 um away in the next row. The weak inverter ahead of each spare then
+drove about 100 um of wire, with a slew of 403.5 ps against the kit's
+limit of 320 ps, so run e2 uses no spare on the DAC lanes.
+
+The bound on rerouted nets follows from the patch. Each ADC lane splits one
+net in two (4 nets), each DAC register moves its D input from one net to
+another (4) and swaps two nets on its set and clear pins (4), the ID patch
+changes two D nets, loads two nets and adds three (7), and each spare group
+used loses pins of its tie net (at most 5 groups for 5 spares). That is 24
+nets at most with changed pins. The bound allows the detailed router to
+move one neighbour's wire for each of them, so it is 48 nets. Run e2
+changed the pins of 21 nets and moved no other wire.
+
+12.4 Timing
+-----------
+
+The inverters of the ADC lanes sit on the pin-to-register path with the
+290 ps input budget. The DAC change sits in the tone adder's last clk_core
+stage, from the tone sum register to the DAC pin register, and takes an
+inverter out of it. The ID patch sits in the hclk read path. The slacks of
+run e2 against r12 are listed below, in functional mode with the
+constraints' 5% derates, setup at the slow corner and hold at the fast one,
+on the extracted wires (``make eco-paths LEVEL=ddc_engine_c4_eco1``).
+Neither layout has a slew or capacitance violation.
+
+======================  ==============  ==============  ============  ============
+Path                    Setup r12 (ps)  Setup e2 (ps)   Hold r12      Hold e2
+======================  ==============  ==============  ============  ============
+ADC i input stage       180.0           150.0           24.2          39.7
+ADC q input stage       180.6           154.3           24.8          37.9
+DAC i output stage      481.8           528.2           50.9          31.3
+DAC q output stage      468.7           460.6           49.8          48.1
+DAC i pin               175.7           175.6           69.9          69.9
+DAC q pin               160.7           160.7           69.5          69.5
+read data bit 8         546.2           452.4           27.3          48.0
+read data bit 9         458.7           359.8           29.3          46.6
+======================  ==============  ==============  ============  ============
+
+12.5 Scan, Equivalence and Verification
+---------------------------------------
+
+The ADC pin registers and the read data registers are scan flip-flops
+whose functional D input alone changes, so the chains and their order stay
+as in section 11.5. The DAC pin registers are on no chain. The inverter
+that the DAC q lane leaves keeps its other load, a scan link to the next
+flip-flop of its chain. The ECO netlist is proved equal to the synthesized
+changed RTL, with the unused spares left out.
+
+The testbench of the changed build drives the ADC pins and reads the DAC
+pins in offset binary, converting at the pins, and expects ID 0x5DDC0204
+and 0x8000 on the DAC pins in reset. It must fail on the RTL of release 1.1
+and on the netlist of r12, and pass on the changed RTL and the ECO netlist
+with the figures of section 8.
+
+12.6 Build
+----------
+
+The RTL and the flow of both levels stay as released, so that make
+rebuilds r9 and r12 byte for byte. The changes to the RTL and to the
+testbench, model and checks are patches (eco/eco1_rtl.patch and
+eco/eco1_test.patch) that make applies to a copy in the build's folder.
+``make final LEVEL=ddc_engine_c4_eco1`` builds r12 if needed, runs the ECO
+stage on its routed database and writes the build's own database, DEF,
+GDS, netlist and SPEF. The sign-off configuration
+signoff/ddc_engine_c4_eco1.toml includes the level's locked limits, names
+the changed RTL as its design and its synthesis as the netlist to compare,
+and freezes the ports, pins, pin order, outline, placement, base layers and
+clock tree against r12. Its own targets are no cell added, removed, moved or
+resized, and at most 48 rerouted nets.
