@@ -7,17 +7,23 @@ PROJECT_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 # Every target builds one level, ddc_engine unless LEVEL names another. Each
 # level is a top module of its own in rtl/, with its own constraints, layout
-# settings and sign-off configuration.
+# settings and sign-off configuration. An ECO build is a level changed by a
+# metal-only ECO on the routed database of the level it names: its RTL and
+# test changes are patches in eco/, applied to a copy in its build folder.
 LEVELS        := ddc_engine ddc_engine_c4
+ECO_LEVELS    := ddc_engine_c4_eco1
+ECO_BASE_ddc_engine_c4_eco1 := ddc_engine_c4
 LEVEL         ?= ddc_engine
-ifeq ($(filter $(LEVEL),$(LEVELS)),)
-$(error LEVEL must be one of $(LEVELS))
+ifeq ($(filter $(LEVEL),$(LEVELS) $(ECO_LEVELS)),)
+$(error LEVEL must be one of $(LEVELS) $(ECO_LEVELS))
 endif
-DESIGN        := $(LEVEL)
+ECO_BASE      := $(ECO_BASE_$(LEVEL))
+DESIGN        := $(or $(ECO_BASE),$(LEVEL))
 TOP_FILE      := $(PROJECT_DIR)/rtl/$(DESIGN).sv
 RTL_CHANNELS  := $(shell sed -n 's/^ *parameter int CHANNELS *= *\([0-9]*\).*/\1/p' $(TOP_FILE))
 CHANNELS      ?= $(RTL_CHANNELS)
-BUILD_DIR     ?= $(PROJECT_DIR)/build/$(DESIGN)
+BUILD_DIR     ?= $(PROJECT_DIR)/build/$(LEVEL)
+SOURCE_DIR    := $(if $(ECO_BASE),$(BUILD_DIR)/src,$(PROJECT_DIR))
 STAMP_DIR     := $(BUILD_DIR)/stamps
 
 include $(PROJECT_DIR)/tools/tools.mk
@@ -55,8 +61,12 @@ PLATFORM_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7*
 # ----------------------------------------------------------------------------
 
 OTHER_TOPS    := $(foreach level,$(filter-out $(DESIGN),$(LEVELS)),$(PROJECT_DIR)/rtl/$(level).sv)
-RTL_FILES     ?= $(filter-out $(OTHER_TOPS),$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
-RTL_HEADERS   := $(sort $(wildcard $(PROJECT_DIR)/rtl/*.svh))
+COMMITTED_RTL := $(filter-out $(OTHER_TOPS),$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+COMMITTED_HEADERS := $(sort $(wildcard $(PROJECT_DIR)/rtl/*.svh))
+RTL_FILES     ?= $(patsubst $(PROJECT_DIR)/%,$(SOURCE_DIR)/%,$(COMMITTED_RTL))
+RTL_HEADERS   := $(patsubst $(PROJECT_DIR)/%,$(SOURCE_DIR)/%,$(COMMITTED_HEADERS))
+ECO_TAG       := $(patsubst $(ECO_BASE)_%,%,$(LEVEL))
+ECO_PATCHES   := $(if $(ECO_BASE),$(sort $(wildcard $(PROJECT_DIR)/eco/$(ECO_TAG)_*.patch)))
 FUNC_SDC      := $(PROJECT_DIR)/constraints/$(DESIGN).func.sdc
 SHIFT_SDC     := $(PROJECT_DIR)/constraints/$(DESIGN).shift.sdc
 SDC_FILES     := $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
@@ -65,7 +75,7 @@ SDC_FILES     := $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
 # folder outlives each checkout and file dates say nothing.
 content_key    = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
 
-SYNTH_KEY     := $(call content_key,$(RTL_FILES) $(RTL_HEADERS) $(SDC_FILES) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk $(PROJECT_DIR)/flow/unit_cells.tcl,$(CHANNELS) $(SYNTH_EFFORT) $(SYNTH_KEEP_MODULES) $(SYNTH_KEEP_SUMS) $(SYNTH_SEED))
+SYNTH_KEY     := $(call content_key,$(COMMITTED_RTL) $(COMMITTED_HEADERS) $(ECO_PATCHES) $(SDC_FILES) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk $(PROJECT_DIR)/flow/unit_cells.tcl,$(CHANNELS) $(SYNTH_EFFORT) $(SYNTH_KEEP_MODULES) $(SYNTH_KEEP_SUMS) $(SYNTH_SEED))
 LEVEL_CONFIG  := $(PROJECT_DIR)/flow/$(DESIGN).mk
 FLOORPLAN_KEY := $(call content_key,$(LEVEL_CONFIG) $(addprefix $(PROJECT_DIR)/flow/,config.mk scan_common.tcl macro_rows.tcl outline.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl save_floorplan.tcl regions.tcl spares.tcl spare_plan.tcl),$(SYNTH_KEY))
 PLACE_KEY     := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,pins.tcl scan_stitch.tcl place_repair.tcl save_place.tcl),$(FLOORPLAN_KEY))
@@ -74,7 +84,13 @@ ROUTE_KEY     := $(call content_key,$(PROJECT_DIR)/flow/config.mk $(LEVEL_CONFIG
 ECO_KEY       := $(call content_key,$(PROJECT_DIR)/flow/eco_hold.tcl $(SHIFT_SDC),$(ROUTE_KEY))
 FINAL_KEY     := $(call content_key,$(PROJECT_DIR)/flow/config.mk $(LEVEL_CONFIG),$(ECO_KEY))
 
+# An ECO build synthesizes and checks its patched copy of the sources
+ECO_SOURCE_DIRS := rtl tb model tests checks
+SOURCE_KEY    := $(if $(ECO_BASE),$(call content_key,$(addprefix $(PROJECT_DIR)/,$(sort $(shell cd $(PROJECT_DIR) && find $(ECO_SOURCE_DIRS) -type f))) $(ECO_PATCHES),$(ECO_SOURCE_DIRS)))
+SOURCE_STAMP  := $(if $(ECO_BASE),$(STAMP_DIR)/source.$(SOURCE_KEY))
+
 SYNTH_DIR     := $(BUILD_DIR)/synth
+FINAL_DIR     := $(BUILD_DIR)/final
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).synth.v
 FLOW_WORK     := $(BUILD_DIR)/flow
 RESULTS_DIR   := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
@@ -94,7 +110,7 @@ all: place
 
 synth: $(STAMP_DIR)/synth.$(SYNTH_KEY)
 
-$(STAMP_DIR)/synth.$(SYNTH_KEY):
+$(STAMP_DIR)/synth.$(SYNTH_KEY): $(SOURCE_STAMP)
 	@test -n "$(RTL_FILES)" || { echo "no RTL in rtl/"; exit 1; }
 	mkdir -p $(SYNTH_DIR) $(STAMP_DIR)
 	rm -f $(STAMP_DIR)/synth.*
@@ -108,6 +124,10 @@ $(STAMP_DIR)/synth.$(SYNTH_KEY):
 # ----------------------------------------------------------------------------
 # Floorplan, placement, clock tree and routing
 # ----------------------------------------------------------------------------
+
+# An ECO build has no stages of its own up to routing: its final stage is
+# the ECO on the routed database of its base level (mk/eco.mk).
+ifeq ($(ECO_BASE),)
 
 floorplan: $(STAMP_DIR)/floorplan.$(FLOORPLAN_KEY)
 
@@ -171,8 +191,6 @@ $(STAMP_DIR)/eco.$(ECO_KEY): $(STAMP_DIR)/route.$(ROUTE_KEY)
 
 # Extraction, the final database, netlist and DEF, then the GDS merge. The
 # files that sign-off reads are copied out of the flow's folder.
-FINAL_DIR     := $(BUILD_DIR)/final
-
 final: $(STAMP_DIR)/final.$(FINAL_KEY)
 
 $(STAMP_DIR)/final.$(FINAL_KEY): $(STAMP_DIR)/eco.$(ECO_KEY)
@@ -186,12 +204,15 @@ $(STAMP_DIR)/final.$(FINAL_KEY): $(STAMP_DIR)/eco.$(ECO_KEY)
 	cp $(RESULTS_DIR)/6_final.spef $(FINAL_DIR)/$(DESIGN).final.spef
 	touch $@
 
+endif
+
 # ----------------------------------------------------------------------------
 # Checks and pictures
 # ----------------------------------------------------------------------------
 
 PLACED_DEF    ?= $(BUILD_DIR)/place/$(DESIGN).place.def
 PENDING_FILE  := $(PROJECT_DIR)/signoff/pending
+ROUTE_DRC_REPORTS := $(REPORTS_DIR)/5_route_drc.rpt $(REPORTS_DIR)/5_4_eco_drc.rpt
 AUDIT_MODES   := func shift
 
 check: place
@@ -204,7 +225,7 @@ check: place
 # Constraints, legality, supplies and setup slack of the placed design, in
 # each mode; a setup miss passes while signoff/pending lists place_wns (with
 # the level's tag, place_wns_c4 for ddc_engine_c4).
-PENDING_TAG   := $(patsubst ddc_engine%,%,$(DESIGN))
+PENDING_TAG   := $(patsubst ddc_engine%,%,$(LEVEL))
 audit: place
 	@for mode in $(AUDIT_MODES); do \
 	    log=$(REPORTS_DIR)/place_audit.$$mode.log; \
@@ -232,7 +253,7 @@ audit-final: final
 	        log=$(REPORTS_DIR)/final_audit.$$mode.$$corner.log; \
 	        LEF_FILES="$(TECH_LEF) $(CELL_LEF_FILES) $(SRAM_LEF_FILES)" \
 	        LIB_FILES="$$libs $(SRAM_LIB_FILES)" DEF_FILE=$(FINAL_DIR)/$(DESIGN).final.def \
-	        SPEF_FILE=$(FINAL_DIR)/$(DESIGN).final.spef ROUTE_DRC_REPORT="$(REPORTS_DIR)/5_route_drc.rpt $(ECO_DRC_REPORT)" \
+	        SPEF_FILE=$(FINAL_DIR)/$(DESIGN).final.spef ROUTE_DRC_REPORT="$(ROUTE_DRC_REPORTS)" \
 	        SDC_FILE=$(PROJECT_DIR)/constraints/$(DESIGN).$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
 	        PATH_DELAY=$$delay PENDING_FILE=$(PENDING_FILE) PENDING_KEY=route_slack$(PENDING_TAG) \
 	        $(call run_layout_script,$(PROJECT_DIR)/flow/layout_audit.tcl,$$log) || failed=1; \

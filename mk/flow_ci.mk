@@ -3,21 +3,28 @@
 # Continuous-integration steps, counted pass or fail
 # ============================================================================
 
-CI_LEVELS         := ddc_engine ddc_engine_c4
+CI_LEVELS         := ddc_engine ddc_engine_c4 ddc_engine_c4_eco1
 CI_STEPS          := ci-bench ci-model ci-flow ci-early ci-check ci-clocks ci-own ci-equivalence
+
+# An ECO build has no placement of its own: its steps apply the patches, run
+# the patched bench, the ECO stage with the routed audits, the own checks and
+# the equivalence of its netlist.
+CI_STEPS_ddc_engine_c4_eco1 := ci-source ci-bench ci-flow ci-clocks ci-own ci-equivalence
+ci_steps           = $(or $(CI_STEPS_$(1)),$(CI_STEPS))
+ci_paren          := )
 CI_PENDING        := signoff/pending
 CI_BUDGET_MINUTES := 180
 
 CI_LOG_ROOT       ?= $(PROJECT_DIR)/build
 CI_LOG_DIR         = $(BUILD_DIR)/ci
-CI_SIGNOFF_DIR     = build/signoff_ci/$(DESIGN)
-CI_EARLY_DIR       = build/signoff_ci_early/$(DESIGN)
+CI_SIGNOFF_DIR     = build/signoff_ci/$(LEVEL)
+CI_EARLY_DIR       = build/signoff_ci_early/$(LEVEL)
 
 # Own checks whose miss stands in the pending list, as level/step=key
 CI_LISTED         := ddc_engine/ci-equivalence=routed_equivalence \
                      ddc_engine_c4/ci-equivalence=routed_equivalence_c4
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci $(CI_STEPS) ci-source
 
 # Every step of every level runs, also after a failure, and its log is kept
 # in the level's CI log folder. A failed step whose key stands in the pending
@@ -32,7 +39,10 @@ ci:
 	for level in $(CI_LEVELS); do \
 	    log_dir=$(CI_LOG_ROOT)/$$level/ci; \
 	    mkdir -p $$log_dir; \
-	    for step in $(CI_STEPS); do \
+	    case $$level in \
+	    $(foreach level,$(CI_LEVELS),$(level)$(ci_paren) steps="$(call ci_steps,$(level))" ;;) \
+	    esac; \
+	    for step in $$steps; do \
 	        name=$$level/$$step; log=$$log_dir/$$step.log; \
 	        start=$$(date +%s); \
 	        key=""; \
@@ -71,20 +81,27 @@ ci:
 # checks out on purpose; FAIL and ERROR exit non-zero.
 ci-bench:
 	@mkdir -p $(CI_LOG_DIR)
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF_DIR) | tee $(CI_LOG_DIR)/bench.out
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(CI_SIGNOFF_DIR) | tee $(CI_LOG_DIR)/bench.out
 	tail -n 1 $(CI_LOG_DIR)/bench.out | grep -Eq '^SIGNOFF (PARTIAL|OPEN)'
 
 ci-model:
 	python3 model/test_model.py
 
 # Synthesis and the flow at full size to the routed layout and its GDS,
-# with the audits of the placed and the routed layout
+# with the audits of the placed and the routed layout; an ECO build has no
+# placed layout of its own, and its changed paths are reported too.
+CI_FLOW_TARGETS   := $(if $(ECO_BASE),final audit-final eco-paths,final audit audit-final)
+
 ci-flow:
-	$(MAKE) --no-print-directory final audit audit-final
+	$(MAKE) --no-print-directory $(CI_FLOW_TARGETS)
+
+# The patched copy of the sources of an ECO build
+ci-source:
+	$(MAKE) --no-print-directory source
 
 ci-early:
 	@mkdir -p $(CI_LOG_DIR)
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(CI_EARLY_DIR) | tee $(CI_LOG_DIR)/early.out
+	signoff run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --early $(PLACED_DEF) --out $(CI_EARLY_DIR) | tee $(CI_LOG_DIR)/early.out
 	tail -n 1 $(CI_LOG_DIR)/early.out | grep -Eq '^SIGNOFF (PARTIAL|OPEN)'
 
 ci-check:

@@ -3,8 +3,8 @@
 # Formal proofs of the reset timing exceptions
 # ============================================================================
 
-PROOFS_DIR       := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-PROOFS_BUILD     ?= $(PROOFS_DIR)/build/proofs/$(DESIGN)
+PROOFS_DIR       := $(SOURCE_DIR)
+PROOFS_BUILD     ?= $(PROJECT_DIR)/build/proofs/$(LEVEL)
 PROOF_TIMEOUT    ?= 300
 
 # The register block is built at the level's channel count

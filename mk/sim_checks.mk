@@ -3,21 +3,22 @@
 # Reset, four-state and scan shift simulation checks
 # ============================================================================
 
-SIM_CHECKS_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-SIM_CHECKS_BUILD ?= $(SIM_CHECKS_DIR)/build/checks_sim/$(DESIGN)
+# An ECO build runs the checks of its patched copy
+SIM_CHECKS_DIR   := $(SOURCE_DIR)
+SIM_CHECKS_BUILD ?= $(PROJECT_DIR)/build/checks_sim/$(LEVEL)
 
 # The level's own sources, as synthesis reads them, with the SRAM models.
 # A list named on the command line is taken as it stands.
 SIM_LEVEL_LIST   := $(SIM_CHECKS_BUILD)/$(DESIGN).rtl.f
 SIM_RTL_LIST     ?= $(SIM_LEVEL_LIST)
-SIM_MODEL_FILES  := $(sort $(wildcard $(SIM_CHECKS_DIR)/rtl/models/*.sv))
+SIM_MODEL_FILES  := $(patsubst $(PROJECT_DIR)/%,$(SIM_CHECKS_DIR)/%,$(sort $(wildcard $(PROJECT_DIR)/rtl/models/*.sv)))
 SIM_INCLUDE_DIRS := $(sort $(patsubst %/,%,$(dir $(RTL_HEADERS))))
 SIM_LEVEL        := DUT_TOP=$(DESIGN) RTL_INCLUDE="$(SIM_INCLUDE_DIRS)"
 
 write_sim_list    = $(if $(filter $(SIM_LEVEL_LIST),$(SIM_RTL_LIST)),mkdir -p $(SIM_CHECKS_BUILD) && \
                     printf '%s\n' $(SIM_MODEL_FILES) $(RTL_FILES) > $(SIM_LEVEL_LIST))
 
-include $(SIM_CHECKS_DIR)/tools/sim_checks.mk
+include $(PROJECT_DIR)/tools/sim_checks.mk
 
 .PHONY: check-sim check-reset check-xprop check-scan
 

@@ -3,8 +3,8 @@
 # Proofs of the surviving mutants and bad twins
 # ============================================================================
 
-SURVIVOR_CHECKS   := $(PROJECT_DIR)/checks/survivors
-SURVIVOR_BUILD    ?= $(PROJECT_DIR)/build/survivors/$(DESIGN)
+SURVIVOR_CHECKS   := $(SOURCE_DIR)/checks/survivors
+SURVIVOR_BUILD    ?= $(PROJECT_DIR)/build/survivors/$(LEVEL)
 SURVIVOR_TIMEOUT  ?= 300
 
 # Survivors by level, numbered as in the level's own mutant draw. Survivor
@@ -12,11 +12,11 @@ SURVIVOR_TIMEOUT  ?= 300
 # same files. A level without a list fails both targets.
 SURVIVORS_ddc_engine         := 2 18 94 106
 SURVIVORS_ddc_engine_c4      := 2 93
-SURVIVORS                    := $(SURVIVORS_$(DESIGN))
+SURVIVORS                    := $(SURVIVORS_$(LEVEL))
 
 # Proofs that leave part of the claim open
 SURVIVORS_IN_PART_ddc_engine := 18
-SURVIVORS_IN_PART            := $(SURVIVORS_IN_PART_$(DESIGN))
+SURVIVORS_IN_PART            := $(SURVIVORS_IN_PART_$(LEVEL))
 comma                        := ,
 SURVIVOR_PROVED               = $(SURVIVORS) proved$(if $(SURVIVORS_IN_PART),$(comma) $(SURVIVORS_IN_PART) in part)
 

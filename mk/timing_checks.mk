@@ -3,7 +3,7 @@
 # SLVT, utilization, crossing and clock tree checks
 # ============================================================================
 
-CHECK_TIMING_DIR   = $(PROJECT_DIR)/build/checks_timing/$(DESIGN)
+CHECK_TIMING_DIR   = $(PROJECT_DIR)/build/checks_timing/$(LEVEL)
 CHECK_TIMING_TCL   = $(PROJECT_DIR)/checks/timing
 CHECK_THREADS      = 4
 
