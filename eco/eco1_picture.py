@@ -38,6 +38,11 @@ def read_wires(def_file, names):
         name = block.split(None, 1)[0].replace("\\", "")
         if name not in names:
             continue
+        # A net left with its driver alone has nothing to route
+        header = re.split(r"\+ ROUTED|\+ USE", block)[0]
+        if len(re.findall(r"\(\s*\S+\s+\S+\s*\)", header)) < 2:
+            wires[name] = None
+            continue
         segments = []
         for statement in re.split(r"\+ ROUTED|NEW", block)[1:]:
             points = re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", statement)
@@ -88,10 +93,12 @@ def main():
         image[top:bottom + 1, left:right + 1] = MACROS if master.startswith("fake") else CELLS
 
     wires = read_wires(def_file, set(nets))
-    missing = [name for name in nets if name not in wires or not wires[name]]
+    missing = [name for name in nets if name not in wires or wires[name] == []]
     if missing:
         raise SystemExit("eco1_picture.py: no routed wires for " + " ".join(missing))
     for name, segments in wires.items():
+        if segments is None:
+            continue
         colour = COLOURS[purposes[name]]
         for (x0, y0), (x1, y1) in segments:
             r0, c0 = pixel(x0, y0)
@@ -106,7 +113,9 @@ def main():
     image[[0, -1], :] = SPARE
     image[:, [0, -1]] = SPARE
     write_png(png_file, image)
-    print("wrote %s: %d nets, %d spares" % (png_file, len(wires), len(spares)))
+    drawn = sum(1 for segments in wires.values() if segments)
+    print("wrote %s: %d nets drawn, %d without a load, %d spares" % (
+        png_file, drawn, len(wires) - drawn, len(spares)))
 
 
 if __name__ == "__main__":

@@ -13,6 +13,13 @@ ECO_SCRIPT        := $(PROJECT_DIR)/eco/$(ECO_TAG).tcl
 ECO_QUERY_SCRIPT  := $(PROJECT_DIR)/eco/$(ECO_TAG)_query.py
 ECO_PATHS_SCRIPT  := $(PROJECT_DIR)/eco/$(ECO_TAG)_paths.tcl
 
+# The stages up to routing are the base level's, which the checks of the
+# earlier stages read
+FLOORPLAN_DEF     := $(ECO_BASE_RESULTS)/2_floorplan.def
+PLACE_DEF         := $(ECO_BASE_RESULTS)/3_place.def
+CTS_DEF           := $(ECO_BASE_RESULTS)/4_cts.def
+PLACED_DEF        := $(ECO_BASE_DIR)/place/$(DESIGN).place.def
+
 # The router's report of the ECO pass is the only one of this build
 ECO_CHANGE_DRC    := $(ECO_DIR)/$(ECO_TAG)_drc.rpt
 ROUTE_DRC_REPORTS := $(ECO_CHANGE_DRC)
@@ -130,7 +137,19 @@ ECO_BENCH_DIR     := $(PROJECT_DIR)/build/checks_sim/$(LEVEL)/eco_bench
 ECO_BENCH         := ECO_DESIGN=designs/$(LEVEL).json DUT_TOP=$(DESIGN) $(PROJECT_DIR)/checks/sim/eco_bench.sh
 ECO_MODELS        := $(sort $(wildcard $(PROJECT_DIR)/rtl/models/*.sv))
 
-.PHONY: check-eco-bench check-eco-lef
+.PHONY: check-eco-bench check-eco-lef eco-layers eco-picture
+
+# GDS layers that differ from the base level's, the masks that the change
+# makes anew, and a picture of the changed nets
+eco-layers:
+	python3 $(PROJECT_DIR)/eco/$(ECO_TAG)_layers.py $(ECO_BASE_FINAL).gds $(FINAL_DIR)/$(DESIGN).final.gds \
+	    > $(ECO_DIR)/$(ECO_TAG)_layers.txt
+	cat $(ECO_DIR)/$(ECO_TAG)_layers.txt
+
+eco-picture:
+	python3 $(PROJECT_DIR)/eco/$(ECO_TAG)_picture.py $(FINAL_DIR)/$(DESIGN).final.def $(ECO_DIR)/$(ECO_TAG).log \
+	    $(BUILD_DIR)/$(ECO_TAG)_change.png $(CELL_LEF_FILES) $(SRAM_LEF_FILES)
+	convert $(BUILD_DIR)/$(ECO_TAG)_change.png -colors 16 -strip $(BUILD_DIR)/$(ECO_TAG)_change.small.png
 
 check-eco-bench: $(SOURCE_STAMP)
 	@failed=0; \
