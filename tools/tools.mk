@@ -61,8 +61,15 @@ endef
 # units as boxes. The hierarchical netlist is then proved equal to the flat
 # one, and that, without scan outputs, to the routed netlist. The checker
 # refuses inputs in its working folder, so they go one folder below.
+#
+# An ECO build's synthesis of its patched RTL can come out differently in
+# units that the patch leaves alone, and one half-band copy was then not
+# decided in 1,800 s. So with the base level's RTL given, its synthesis is
+# run too, and each unit that no patch changes is proved against the RTL in
+# the base netlist and from there to the build's own netlist (twin link),
+# which is decided at once.
 # Arguments: folder, RTL files, phase (inputs or proof), clock ports, held
-# ports, modules whose x is a don't care
+# ports, modules whose x is a don't care, base RTL files, changed modules
 define run_equivalence
 	cd $(1) && case $(3) in \
 	inputs) \
@@ -86,7 +93,19 @@ define run_equivalence
 	        $(SYNTHESIS_TOOL) ref --top $$module $$parameters $(addprefix --lib ,$(SYNTH_LIB_FILES) $(SRAM_LIB_FILES)) \
 	            --findings inputs/units/$$box.ref.findings -o inputs/units/$$box.ref.v $(2) \
 	            >> reference.log 2>&1 || { echo "reference of $$box failed, see $(1)/reference.log"; exit 1; }; \
-	    done ;; \
+	    done; \
+	    if [ -n "$(strip $(7))" ]; then \
+	        mkdir -p inputs/base/synthesis base_synthesis; \
+	        SYNTH_KEEP_SUMS=$(SYNTH_KEEP_SUMS) SYNTH_SEED=$(SYNTH_SEED) \
+	        DESIGN_NAME=$(DESIGN) SYNTH_DIR=$(1)/inputs/base/synthesis SYNTH_REPORT_DIR=$(1)/base_synthesis \
+	        SYNTH_SDC=$(FUNC_SDC) SYNTH_RTL_FILES="$(7)" CHANNELS=$(CHANNELS) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	        NUM_CORES=$(TOOL_THREADS) SYNTH_KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \
+	        SYNTH_LIB_FILES="$(SYNTH_LIB_FILES)" SYNTH_MACRO_LIB_FILES="$(SRAM_LIB_FILES)" \
+	        TECH_LEF=$(TECH_LEF) SC_LEF="$(CELL_LEF_FILES)" SYNTH_LEFS="$(SRAM_LEF_FILES)" \
+	        DONT_USE_CELLS="$(PLATFORM_DONT_USE)" \
+	        $(SYNTHESIS_TOOL) -e 'source $(TOOLS_DIR)synth.tcl' 'write_netlist $(1)/inputs/base/$(DESIGN).hier.v' \
+	            > base_synthesis/synthesis.log 2>&1 || { echo "base synthesis failed, see $(1)/base_synthesis/synthesis.log"; exit 1; }; \
+	    fi ;; \
 	proof) \
 	    job() { \
 	        sed -e "s|@GOLDEN@|$$2|" -e "s|@CANDIDATE@|$$3|" -e "s|@GOLDEN_TOP@|$$4|" -e "s|@CANDIDATE_TOP@|$$5|" \
@@ -107,9 +126,18 @@ define run_equivalence
 	    clocks=$$(echo $(4) | tr ' ' ,); held=$$(echo $(5) | tr ' ' ,); \
 	    while read file variant box module unit_clocks unit_held; do \
 	        x=free; case " $(6) " in *" $$module "*) x=dont_care;; esac; \
+	        unit_netlist=inputs/$(DESIGN).hier.v; \
+	        if [ -f inputs/base/$(DESIGN).hier.v ] && ! echo " $(8) " | grep -q " $$module "; then \
+	            unit_netlist=inputs/base/$(DESIGN).hier.v; \
+	        fi; \
 	        job unit.$$file "'inputs/units/$$box.ref.v', 'inputs/units/$$box.ref.v.boxes'" \
-	            "'inputs/$(DESIGN).hier.v', 'inputs/units/$$box.ref.v.boxes'" $$module "$$variant" \
+	            "'$$unit_netlist', 'inputs/units/$$box.ref.v.boxes'" $$module "$$variant" \
 	            $$unit_clocks $$unit_held $$x 300; \
+	        if [ $$unit_netlist != inputs/$(DESIGN).hier.v ]; then \
+	            job twin.$$file "'$$unit_netlist', 'inputs/units/$$box.ref.v.boxes'" \
+	                "'inputs/$(DESIGN).hier.v', 'inputs/units/$$box.ref.v.boxes'" "$$variant" "$$variant" \
+	                $$unit_clocks $$unit_held free 300; \
+	        fi; \
 	    done < inputs/units.txt; \
 	    job top "'inputs/$(DESIGN).ref.v', 'inputs/$(DESIGN).ref.v.boxes'" \
 	        "'inputs/$(DESIGN).top.v', 'inputs/$(DESIGN).ref.v.boxes'" $(DESIGN) $(DESIGN) $$clocks $$held free 600; \
