@@ -714,3 +714,76 @@ Setup and hold, worst of modes      +34.4 ps at SS, +9.3 ps at FF   run s15
 Sign-off run s15 judged the final DEF of r12 with the level's configuration
 on 4 jobs. It extracts the parasitics afresh, and its setup reads 5.0 ps
 more and its hold 0.5 ps less than the routed audit.
+
+17 Engineering Change 1
+=======================
+
+17.1 Build and Stage
+--------------------
+
+The change of the specification's section 12 is built as
+``ddc_engine_c4_eco1``, an ECO build of ``ddc_engine_c4``. Every make target
+takes it as ``LEVEL=ddc_engine_c4_eco1``. Its top module, constraints and
+flow settings are the base level's, and its build folder is its own. The
+steps of the build are listed below.
+
+==========================  ===============================================  =======================================
+Step                        What it does                                     Files
+==========================  ===============================================  =======================================
+``make source``             copies rtl, tb, model, tests and checks into     eco/eco1_rtl.patch, eco/eco1_test.patch
+                            build/ddc_engine_c4_eco1/src and applies the
+                            patches there
+``make synth``              synthesizes the patched RTL, which sign-off      tools/synth.tcl
+                            compares with the ECO netlist
+``make final``              brings r12 up to date in its own make, then      eco/eco1.tcl, eco/eco1_query.py
+                            runs the ECO stage on r12's routed database
+                            and the flow's final stage on the result
+``make audit-final``        the routed audits of section 13 on the ECO       flow/layout_audit.tcl
+                            layout, with the ECO router's report
+``make eco-paths``          the changed paths on r12 and on the ECO          eco/eco1_paths.tcl
+                            layout, each mode and corner in a session
+``make eco-layers``         the GDS layers that differ from r12's            eco/eco1_layers.py
+``make eco-picture``        the changed nets and used spares on the layout   eco/eco1_picture.py
+``make check-eco-bench``    the patched bench on r12's RTL and netlist       checks/sim/eco_bench.sh
+                            (must fail) and on the patched RTL and the ECO
+                            netlist (must pass)
+``make check-eco-lef``      the ECO abstract against r12's                   mk/eco.mk
+==========================  ===============================================  =======================================
+
+The stage is keyed on the content of r12's final DEF, the ECO scripts and
+the patches, so it runs again only when one of them changes. Every other
+own check runs on the ECO build as on its base level, the simulation checks
+and proofs on the patched copy, and the layout checks on the ECO layout.
+The stages up to routing are r12's, and the checks of those stages read
+them.
+
+The ECO stage reads r12's database as the flow wrote it and starts an
+incremental global route. It finds the registers by their RTL names and the
+read accept and word 0 nets of the ID patch by function (specification,
+section 12.2), takes each spare as section 12.3 describes, and reconnects
+pins with the database's own calls. It then destroys the wires of every net
+whose pins changed, ends the incremental global route, and runs the
+detailed router from M2 to M7 on the whole design, which routes those nets
+and leaves the rest. The stage compares every instance's master, place and
+orientation with r12's and stops on any difference. The fillers stay, and
+no placement step runs.
+
+17.2 Runs
+---------
+
+The runs of the stage are listed below.
+
+=====  =================================================  ==============================================
+Run    Change                                             Result
+=====  =================================================  ==============================================
+e1     spare inverters on all four lanes, nearest group   0 router violations, 26 nets rerouted, setup
+                                                          met, two slew violations on the DAC lanes
+                                                          (403.5 ps against 320 ps at SS)
+e2     DAC lanes on the inverted net ahead of the         0 router violations, 21 nets rerouted, no other
+       existing inverter, no spare                        wire moved, no slew or capacitance violation
+=====  =================================================  ==============================================
+
+A trial of e2 with the ECO's global and detailed routing held to M2 to M5,
+which would leave M6 and M7 as r12 has them, ended the detailed router with
+11,957 violations and was not taken; its cause was not traced. Run e2 changes V1 and M2 to M7 (specification, section 12.3, and
+the run record of the change).

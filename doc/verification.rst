@@ -688,3 +688,103 @@ The points below are open at four channels.
   items passed); no other gate-level run was made.
 * The case saturation sends one record, and no run has a case of four
   channels in phase at full scale without the later steps of saturation.
+
+8 Engineering Change 1 (ddc_engine_c4_eco1)
+===========================================
+
+8.1 Patched testbench and checks
+--------------------------------
+
+The build ``ddc_engine_c4_eco1`` is verified by the testbench of
+``ddc_engine_c4`` as eco/eco1_test.patch changes it in the build's copy. The
+committed bench, model, cases and checks stay as released. The changes are
+listed below.
+
+=========================  ====================================================
+Check                      Rule on the changed build
+=========================  ====================================================
+Converter pins             The bench keeps the model's two's complement values
+                           and inverts bit 15 once at the ADC ports and once at
+                           the DAC ports, so every expectation is unchanged
+                           behind the pins.
+DAC in reset               The DAC pins read 0x8000, the offset-binary zero,
+                           while rst_core_n is low and until the first tone
+                           reaches them.
+ID                         ID reads 0x5DDC0204.
+Full scale                 The run fails unless the DAC has been checked at
+                           both rails (0x0000 and 0xFFFF at the pins). The
+                           saturation case drives the ADC pins at 0x0000 and
+                           0xFFFF (-32,768 and 32,767) in 9,516 and 9,489
+                           samples.
+Four-state reset check     The ID is compared in full with the value that make
+                           gives the check for the build (DDC_EXPECT_ID), and
+                           the check fails without it. The DAC pins must read
+                           0x8000 after reset.
+=========================  ====================================================
+
+No case and no part of the model changed, because the conversion sits at
+the pins.
+
+8.2 Fails on release 1.1, passes on the change
+----------------------------------------------
+
+``make check-eco-bench LEVEL=ddc_engine_c4_eco1`` runs all twelve runs of
+the patched bench on the RTL of release 1.1, on r12's routed netlist, on
+the patched RTL and on the ECO netlist (run e2), and fails unless the first
+two fail and the last two pass. The outcome is listed below.
+
+==================  ==============  ===========================================
+Design              Verdict         First lines of each failing run
+==================  ==============  ===========================================
+RTL of release 1.1  12 of 12 fail   ``DAC pins 0000 0000, not the
+                                    offset-binary zero 8000, during core
+                                    reset``; ``DAC -32768 -32768, expected 0
+                                    0``; ``read of 0x000 gave 5ddc0104,
+                                    expected 5ddc0204``
+r12 netlist         12 of 12 fail   the same three lines
+patched RTL         12 of 12 pass   tone latency 20, output interval 64,
+                                    divider alignment 2
+ECO netlist (e2)    12 of 12 pass   tone latency 20, output interval 64,
+                                    divider alignment 2
+==================  ==============  ===========================================
+
+Each fault of the change was also planted alone in the patched RTL (the ADC
+lane, the DAC reset value, the ID, and one DAC lane), and the patched bench
+caught each. The patched four-state check passed on the patched RTL (ID
+0x5DDC0204), failed on the RTL of release 1.1 with the DAC pins at 0x0000
+and the ID at 0x5DDC0104, and failed without DDC_EXPECT_ID.
+
+8.3 Every channel in the hresetn run
+------------------------------------
+
+The bench run ``test=ahb_reset_apply`` of both levels now programs every
+channel with a new frequency, phase and amplitude before each apply that
+hresetn meets, with amplitudes scaled by 2/CHANNELS so that the sum stays
+below full scale, and reads every channel's staging registers back after
+each reset. A split outcome, some channels on the new values and others on
+the old, fails and names the channels. With the APPLY mask bits of channels
+1 and up gated by hresetn in the RTL, the released run passed at both
+levels, and the new run failed with ``it matches the applied one on
+channels 0 and the previous one on channels 1 2 3``. A narrower fault,
+channels 1 and up losing their staging registers at once, is caught at four
+channels but not at three with seed 9, because the one-cycle sweep does not
+always meet it.
+
+8.4 Coverage, mutants and sign-off
+----------------------------------
+
+The mutant draw of the changed build is that of ``ddc_engine_c4``: 29 of 30
+mutants and 19 of 20 control mutants killed, line coverage 100% and branch
+coverage 99.6%. Survivors 2 and 93 are proved as at the base level, on the
+patched copy (``make check-survivors LEVEL=ddc_engine_c4_eco1``).
+
+``make equivalence LEVEL=ddc_engine_c4_eco1`` proves the ECO netlist equal
+to the patched RTL. The patched RTL's synthesis came out differently from
+r12's in units that the patches leave alone, and the second copy of one
+half-band filter was not decided against its RTL, in 300 s, with the
+synthesis stages as hints, with r12's netlist of that unit as a hint, or in
+1,800 s. The check therefore also synthesizes the released RTL, proves each
+unit that no patch changes against the RTL in that netlist, and proves that
+netlist's unit equal to the changed build's own (a twin link, decided in
+about a second). The units of the changed files, ddc_conv_if and ddc_regs,
+are proved against the patched RTL directly.

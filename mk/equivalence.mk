@@ -20,6 +20,13 @@ EQUIVALENCE_X_OPEN  := ddc_framer
 
 equivalence: TOOL_THREADS := $(EQUIVALENCE_THREADS)
 
+# An ECO build proves the units that its patches leave alone through the
+# base level's synthesis of the released RTL; the modules whose file a patch
+# changes are proved against the patched RTL directly.
+EQUIVALENCE_BASE_RTL = $(if $(ECO_BASE),$(COMMITTED_RTL))
+EQUIVALENCE_CHANGED  = $(strip $(if $(ECO_BASE),$(foreach file,$(COMMITTED_RTL),$(if $(shell cmp -s $(file) \
+                       $(patsubst $(PROJECT_DIR)/%,$(SOURCE_DIR)/%,$(file)) || echo changed),$(basename $(notdir $(file)))))))
+
 # The reference is built at the CHANNELS of the level's top module, so the
 # check is refused for a netlist built at another value. The routed DEF is
 # read as it stands; no layout stage is run for it.
@@ -38,7 +45,7 @@ equivalence:
 	@grep '^spare cells: ' $(EQUIVALENCE_DIR)/routed_netlist.log | sed 's/^/routed netlist of $(DESIGN), /'
 
 # Synthesis with units apart and the references
-	$(call run_equivalence,$(EQUIVALENCE_DIR),$(RTL_FILES),inputs)
+	$(call run_equivalence,$(EQUIVALENCE_DIR),$(RTL_FILES),inputs,,,,$(EQUIVALENCE_BASE_RTL))
 
 # Units, top level and synthesized netlist without scan outputs
 	LEF_FILES="$(TECH_LEF) $(CELL_LEF_FILES) $(SRAM_LEF_FILES)" LIB_FILES="$(SYNTH_LIB_FILES) $(SRAM_LIB_FILES)" \
@@ -50,4 +57,6 @@ equivalence:
 	$(call run_layout_script,$(PROJECT_DIR)/flow/equivalence_netlist.tcl,$(EQUIVALENCE_DIR)/synthesis_netlist.log)
 
 # Proof, link by link
-	$(call run_equivalence,$(EQUIVALENCE_DIR),$(RTL_FILES),proof,$(EQUIVALENCE_CLOCKS),$(EQUIVALENCE_HELD),$(EQUIVALENCE_X_OPEN))
+	@test -z "$(ECO_BASE)" -o -n "$(EQUIVALENCE_CHANGED)" || { echo "FAIL  equivalence: no RTL file of $(LEVEL) differs from $(ECO_BASE)'s"; exit 1; }
+	@test -z "$(ECO_BASE)" || echo "modules changed by the patches: $(EQUIVALENCE_CHANGED)"
+	$(call run_equivalence,$(EQUIVALENCE_DIR),$(RTL_FILES),proof,$(EQUIVALENCE_CLOCKS),$(EQUIVALENCE_HELD),$(EQUIVALENCE_X_OPEN),$(EQUIVALENCE_BASE_RTL),$(EQUIVALENCE_CHANGED))
