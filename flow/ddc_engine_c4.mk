@@ -26,9 +26,10 @@ export DDC_CLKGEN_OFFSET      = 8.0
 # Clock trees
 # ----------------------------------------------------------------------------
 
-# Sink clusters of up to 40 within 50 um take a level off the gated trees,
-# about 10 ps on every domain. The wide clk_div4 trunk of the three-channel
-# level arrived 31 ps later routed than without it, so no trunk gets the rule.
+# Sink clusters of up to 40 within 50 um take a buffer level off the gated
+# trees, 8 to 23 ps on every domain in the routing trials. The wide clk_div4
+# trunk of the three-channel level arrived 31 ps later routed than without
+# it, so no trunk gets the rule.
 export DDC_SINK_CLUSTER_SIZE     = 40
 export DDC_SINK_CLUSTER_DIAMETER = 50
 export DDC_TRUNK_CLOCKS          =
