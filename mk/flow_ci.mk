@@ -112,8 +112,10 @@ ci-clocks:
 
 # The project's own checks of the reset, the four-state simulation, the
 # SLVT share, the utilization, the scan chains of the routed netlist and the
-# crossing table. Each runs, and the step fails if any of them fails.
-CI_OWN_CHECKS    := check-reset check-xprop check-slvt check-util check-scan check-crossings
+# crossing table, and at an ECO build the patched bench on the base level and
+# on the change. Each runs, and the step fails if any of them fails.
+CI_OWN_CHECKS    := check-reset check-xprop check-slvt check-util check-scan check-crossings \
+                    $(if $(ECO_BASE),check-eco-bench)
 
 ci-own:
 	@failed=0; \
