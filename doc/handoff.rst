@@ -577,3 +577,23 @@ Column  Row  x (um)     y (um)     Cells
 1       5    37.584     144.990    14
 11      5    297.594    144.990    14
 ======  ===  =========  =========  =====
+
+8 Views of ddc_engine_c4_eco1
+=============================
+
+The build ``ddc_engine_c4_eco1`` (engineering change 1, Sighnaghi-DDC Engine
+Specification, section 12) is handed over with the same set of views as
+section 6, written by ``make views LEVEL=ddc_engine_c4_eco1`` into
+build/ddc_engine_c4_eco1/views/ from the ECO layout of run e2. Its abstract
+is r12's byte for byte, since no pin, blockage or outline changes. The
+netlists hold the same 125,367 and 276,987 cells as r12's; five spare cells
+now drive logic, and 513 keep their tie nets. The timing views differ from
+r12's only at the ports that the change touches (Sighnaghi-DDC Engine
+Integration Notes, section 9.3).
+
+``make check-views LEVEL=ddc_engine_c4_eco1`` passed every check of section
+6.3 on these views with the same counts, and the figures of the ports of
+section 6.2 came out within 0.1 ps of r12's. ``make check-integration
+LEVEL=ddc_engine_c4_eco1`` passed at SS, TT and FF with the worst slacks of
+section 6.3. ``make check-eco-lef LEVEL=ddc_engine_c4_eco1`` compares the
+abstract with r12's.

@@ -352,3 +352,66 @@ the SoC's grid down to the pins, 0.11% less than at ``ddc_engine``. The
 analysis takes the workload's activity at TT, 175.3 mW in all (figure
 power_mw), with the memory power assumed in section 6. Run s15 gave SIGNOFF
 PASS on the layout of r12 with 28 checks passed.
+
+9 Engineering Change 1 (ddc_engine_c4_eco1)
+===========================================
+
+9.1 What Changes at the Pins
+----------------------------
+
+The build ``ddc_engine_c4_eco1`` is ``ddc_engine_c4`` with engineering
+change 1 (Sighnaghi-DDC Engine Specification, section 12). Its outline,
+pins, pin order, supply straps, scan chains, clocks and budgets are those of
+section 8, and its abstract equals r12's byte for byte (``make check-eco-lef
+LEVEL=ddc_engine_c4_eco1``). The differences that the SoC sees are listed
+below.
+
+=====================  ==========================  ==========================
+Item                   ddc_engine_c4 (r12)         ddc_engine_c4_eco1 (e2)
+=====================  ==========================  ==========================
+adc_i, adc_q           two's complement            offset binary (bit 15
+                                                   inverted)
+dac_i, dac_q           two's complement            offset binary (bit 15
+                                                   inverted)
+DAC pins in reset      0x0000                      0x8000
+ID register            0x5DDC0104                  0x5DDC0204
+=====================  ==========================  ==========================
+
+9.2 Masks
+---------
+
+The change is made in metal. The layers below M1 and M1 itself are those of
+r12, and the GDS differs from r12's on the twelve layers from V1 to M7, as a
+layer-by-layer comparison of the two files shows (``make eco-layers
+LEVEL=ddc_engine_c4_eco1``, run e2). A re-spin from r12 therefore makes new
+masks for V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7, and reuses all
+others.
+
+9.3 Timing at the Converter Ports
+---------------------------------
+
+The figures of the views at the ports that the change touches are listed
+below, read with the table reader of the views check at a 20 ps clock edge
+and a 5 fF load, for the views of r12 and of e2. No make target prints
+them.
+
+==============  =========================  ======  ======  ======  ======
+Port            Figure (ps)                r12 SS  e2 SS   r12 FF  e2 FF
+==============  =========================  ======  ======  ======  ======
+adc_i[15]       setup to clk_core          -189.2  -162.3  -142.1  -130.6
+adc_i[15]       hold to clk_core           268.8   252.0   187.5   179.9
+adc_q[15]       setup to clk_core          -190.1  -168.7  -140.6  -131.6
+adc_q[15]       hold to clk_core           269.7   257.7   186.2   180.9
+dac_i[15]       clk_core to output         541.1   541.2   345.2   345.3
+dac_q[15]       clk_core to output         554.8   554.8   342.2   342.2
+ahb_hrdata[8]   hclk to output             335.0   334.9   180.6   180.5
+ahb_haddr[2]    setup to hclk              699.7   751.7   336.1   352.1
+==============  =========================  ======  ======  ======  ======
+
+The ADC sign bits need 27 and 21 ps more setup at SS, because the inverter
+stands between the pin and the first register. ahb_haddr[2], which feeds the word 0
+decode of the ID patch, needs 52 ps more. The DAC and read data outputs stay within 0.1 ps, as do the
+figures of the other ports that the views check prints. ``make check-integration
+LEVEL=ddc_engine_c4_eco1`` passed at SS, TT and FF with the worst slack of
+every port group equal to r12's in section 8.5, because the ADC sign bits
+are not the worst ADC inputs.

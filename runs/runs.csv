@@ -76,3 +76,6 @@ s14,5571ed0,sign-off of r11 with --record; stopped after the netlist reader refu
 s15,1f9e431,sign-off of r12 with --record; SIGNOFF PASS,signoff,34.4,0.0,9.3,,0,,65.1,signoff_s15.rst
 s16,129d72e,make signoff --release of ddc_engine from a fresh clone of release 1.1; netlist and DEF of r9 byte for byte,signoff,28.1,0.0,9.8,,0,,64.5,release_1_1.rst
 s17,129d72e,make signoff --release of ddc_engine_c4 from a fresh clone of release 1.1; netlist and DEF of r12 byte for byte,signoff,34.4,0.0,9.3,,0,,65.1,release_1_1.rst
+e1,working tree after 1e56198,ECO on r12 with spare inverters on all four lanes; 26 nets routed; two slew violations on the DAC lanes,eco,29.4,0.0,9.8,,0,,65.1,eco1.rst
+e2,fdf9a1a,ECO on r12: spares on the ADC lanes and the ID bits; DAC lanes on the inverted net; 21 nets routed; no slew violation,eco,29.4,0.0,9.8,,0,,65.1,eco1.rst
+s18,d6ba53f,sign-off of e2 with --record; SIGNOFF PASS; frozen against r12: 0 cells changed; 21 nets rerouted,signoff,34.4,0.0,9.3,,0,,65.1,eco1.rst

@@ -33,3 +33,20 @@ ddc_engine_c4,setup_slack_ns,0.034413
 ddc_engine_c4,synth_cells,108629
 ddc_engine_c4,timed_endpoints,88166
 ddc_engine_c4,wire_length_um,742698
+ddc_engine_c4_eco1,bench_divider_align_cycles,2
+ddc_engine_c4_eco1,bench_output_interval_cycles,64
+ddc_engine_c4_eco1,bench_tone_latency_cycles,20
+ddc_engine_c4_eco1,cell_area_um2,18558.3
+ddc_engine_c4_eco1,core_area_um2,49044.8
+ddc_engine_c4_eco1,die_area_um2,51097.7
+ddc_engine_c4_eco1,die_aspect,2
+ddc_engine_c4_eco1,excepted_endpoints,14774
+ddc_engine_c4_eco1,exceptions,10
+ddc_engine_c4_eco1,hold_slack_ns,0.009277
+ddc_engine_c4_eco1,max_delays_ns,1
+ddc_engine_c4_eco1,period_ns,0.714
+ddc_engine_c4_eco1,power_mw,175.342
+ddc_engine_c4_eco1,setup_slack_ns,0.034413
+ddc_engine_c4_eco1,synth_cells,107758
+ddc_engine_c4_eco1,timed_endpoints,88166
+ddc_engine_c4_eco1,wire_length_um,742814
