@@ -58,8 +58,10 @@ check-reset check-xprop check-scan check-survivors check-hresetn-release equival
 
 # The base level is brought up to date first, in a make of its own; the
 # stage is then keyed on the content of its routed layout and of the
-# change, since file dates say nothing across checkouts.
-final: eco-base
+# change, since file dates say nothing across checkouts. The synthesis of the
+# patched RTL is the netlist that sign-off compares with the ECO's, so the
+# final files include it.
+final: eco-base synth
 	$(MAKE) --no-print-directory LEVEL=$(LEVEL) eco-stage
 
 eco-base:
