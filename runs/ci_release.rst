@@ -28,6 +28,10 @@ ca774a5   8       0       0       13 min  the same final DEF; the sign-off comma
 129d72e   16      0       0       36 min  release 1.1, both levels: the flow wrote r9's
                                           final DEF and r12's (e188aba2...) byte for
                                           byte; all 33 and all 41 links proved
+b91e106   22      0       0       55 min  release 1.2, both levels and the ECO build: the
+                                          flow wrote the final DEFs of r9, r12 and e2
+                                          (8c66a5a0...) byte for byte; all 33, 41 and 77
+                                          links proved
 ========  ======  ======  ======  ======  ===============================================
 
 The step lines of the runs at commits 6f42cbd and ca774a5 were:
@@ -71,6 +75,38 @@ The step lines of the run at commit 129d72e, release 1.1, were:
 
 That run stood beside the lock, which its sign-off steps compared; it ran
 beside the release run s17, so its times are longer than on an idle machine.
+
+The step lines of the run at commit b91e106, release 1.2, were:
+
+.. code-block:: text
+
+   pass  ddc_engine/ci-bench              321 s
+   pass  ddc_engine/ci-model                1 s
+   pass  ddc_engine/ci-flow               187 s
+   pass  ddc_engine/ci-early              175 s
+   pass  ddc_engine/ci-check                1 s
+   pass  ddc_engine/ci-clocks              25 s
+   pass  ddc_engine/ci-own                 21 s
+   pass  ddc_engine/ci-equivalence        133 s
+   pass  ddc_engine_c4/ci-bench           533 s
+   pass  ddc_engine_c4/ci-model             1 s
+   pass  ddc_engine_c4/ci-flow            231 s
+   pass  ddc_engine_c4/ci-early           291 s
+   pass  ddc_engine_c4/ci-check             2 s
+   pass  ddc_engine_c4/ci-clocks           40 s
+   pass  ddc_engine_c4/ci-own              57 s
+   pass  ddc_engine_c4/ci-equivalence     194 s
+   pass  ddc_engine_c4_eco1/ci-source       1 s
+   pass  ddc_engine_c4_eco1/ci-bench      538 s
+   pass  ddc_engine_c4_eco1/ci-flow        95 s
+   pass  ddc_engine_c4_eco1/ci-clocks      39 s
+   pass  ddc_engine_c4_eco1/ci-own        113 s
+   pass  ddc_engine_c4_eco1/ci-equivalence   273 s
+   0 listed misses
+   22 passed, 0 failed
+
+It also stood beside the lock and ran beside the release run s19, with the
+CI budget of 180 minutes.
 
 2 Not Checked
 =============

@@ -240,6 +240,20 @@ check-eco-bench            fails on r12's RTL and netlist, passes on the
 check-eco-lef              the abstract equals r12's byte for byte
 =========================  ===================================================
 
+The patched bench's lines on the four designs of check-eco-bench are below,
+the first run of each and the first error of each kind.
+
+.. code-block:: text
+
+   base_rtl      FAIL run +test=workload, 1 s: BENCH FAIL 267 errors
+                 BENCH ERROR 4216 T=0: DAC pins 0000 0000, not the offset-binary zero 8000, during core reset
+                 BENCH ERROR 167951 T=0: DAC -32768 -32768, expected 0 0 with 0 channels in doubt
+                 BENCH ERROR 192051 T=33: read of 0x000 gave 5ddc0104, expected 5ddc0204
+   base_netlist  FAIL run +test=workload, 1 s: BENCH FAIL 267 errors (the same three errors)
+   rtl           PASS run +test=workload, 1 s (12 of 12 runs; FIGURE tone_latency_cycles 20,
+                 output_interval_cycles 64, divider_align_cycles 2)
+   netlist       PASS run +test=workload, 8 s (12 of 12 runs; the same figures)
+
 The twin link was seen to fail once on a bad input: with one NAND2x1 of the
 second half-band copy turned into a NOR2x1 in the build's netlist, it gave
 NOT-EQUIVALENT.

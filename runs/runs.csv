@@ -79,3 +79,5 @@ s17,129d72e,make signoff --release of ddc_engine_c4 from a fresh clone of releas
 e1,working tree after 1e56198,ECO on r12 with spare inverters on all four lanes; 26 nets routed; two slew violations on the DAC lanes,eco,29.4,0.0,9.8,,0,,65.1,eco1.rst
 e2,fdf9a1a,ECO on r12: spares on the ADC lanes and the ID bits; DAC lanes on the inverted net; 21 nets routed; no slew violation,eco,29.4,0.0,9.8,,0,,65.1,eco1.rst
 s18,d6ba53f,sign-off of e2 with --record; SIGNOFF PASS; frozen against r12: 0 cells changed; 21 nets rerouted,signoff,34.4,0.0,9.3,,0,,65.1,eco1.rst
+s19,b91e106,make signoff --release of ddc_engine_c4 from a fresh clone of release 1.2's first commit; r12 byte for byte; its ECO part stopped without the patched synthesis,signoff,34.4,0.0,9.3,,0,,65.1,release_1_2.rst
+s20,f0fe049,make signoff --release of ddc_engine_c4_eco1 from a fresh clone of release 1.2; r12 and e2 byte for byte; SIGNOFF PASS,signoff,34.4,0.0,9.3,,0,,65.1,release_1_2.rst
