@@ -1210,3 +1210,150 @@ the changed RTL as its design and its synthesis as the netlist to compare,
 and freezes the ports, pins, pin order, outline, placement, base layers and
 clock tree against r12. Its own targets are no cell added, removed, moved or
 resized, and at most 48 rerouted nets.
+
+13 Power-Recovered Level ddc_engine_c4_lp
+=========================================
+
+13.1 Level
+----------
+
+The level ``ddc_engine_c4_lp`` is the four-channel engine laid out anew for
+lower power. It carries the function of engineering change 1 (section 12.1)
+in its RTL: offset-binary converter lanes, DAC pins at 0x8000 in reset and
+ID 0x5DDC0204. It keeps the ports, pins, pin order and outline of
+``ddc_engine_c4`` layout r12, so it takes the same place in the SoC with the
+same abstract. Its top module is ``ddc_engine_c4``, as in the other
+four-channel builds. Clocks, modes, port budgets, timing targets, the SLVT
+share and the IR-drop limit are those of ``ddc_engine_c4``, and the level
+has one more target: at most 140 mW on the workload at TT.
+
+===================  ========  ==============  ===========================  ======================
+Build                Channels  ID              Converter lanes at the pins  Memory clocks
+===================  ========  ==============  ===========================  ======================
+ddc_engine           3         0x5DDC0103      two's complement             channel gate
+ddc_engine_c4        4         0x5DDC0104      two's complement             channel gate
+ddc_engine_c4_eco1   4         0x5DDC0204      offset binary                channel gate
+ddc_engine_c4_lp     4         0x5DDC0204      offset binary                gated to each access
+===================  ========  ==============  ===========================  ======================
+
+The level's RTL is the released RTL with the units that it changes
+replaced by its own versions, kept in rtl/c4_lp. These are the converter
+interface and the register file (engineering change 1), the two memory
+wrappers (clock gates), and the FIR, capture and channel units that connect
+the gates. Every other unit is shared with the released levels.
+
+13.2 Power of r12
+-----------------
+
+Run s15 measured r12 at 175.3 mW on the workload at TT. The memories take
+103.4 mW. Of these, 54.4 mW are the figures that the requirements state for
+IR analysis (1.2 mW per 256x32 and 2.0 mW per 64x64), which do not depend
+on the design. The kit's memory views charge 1.345 pJ on each edge of a
+memory clock pin, whether the memory is enabled or not, so a clock pin at
+350 MHz costs about 0.94 mW. Before this level every memory clock pin ran
+on the channel's gated clk_div4, which runs whenever the channel is
+enabled, while a capture bank is written once in 128 clk_div4 cycles and
+read only while its channel's record goes out, and a FIR history's write
+port takes one write in 8 cycles. The read ports of the histories are read
+in every cycle.
+
+13.3 Memory clock gates
+-----------------------
+
+Each memory clock pin that is idle most of the time has its own clock gate,
+an instance of ``ddc_clock_gate`` inside the memory wrapper. The gated
+clocks are listed below for channel c and bank b.
+
+===================================================  ===================  ==========================================
+Gate                                                 Clock pin            Enable
+===================================================  ===================  ==========================================
+``channel[c].u_channel.u_capture.bank[b].u_bank.``   fakeram7_256x32 clk  the bank's ce_in: a write of its sample,
+``u_gate``                                                                or a record read that selects the bank
+``channel[c].u_channel.u_fir.u_history_a.``          fakeregfile_64x64    the history write strobe (wen_in)
+``u_write_gate``                                     wclk
+``channel[c].u_channel.u_fir.u_history_b.``          fakeregfile_64x64    the history write strobe (wen_in)
+``u_write_gate``                                     wclk
+===================================================  ===================  ==========================================
+
+The input of each gate is the channel's gated clk_div4, so a memory clock
+passes two gates in series. The read clocks (rclk) of the histories stay
+on the channel's gated clk_div4.
+
+The enable of each gate is the memory port's own enable, computed in the
+cycle before the edge that performs the access. The gate's latch holds it
+while the clock is high, so the gate passes exactly the rising edges at
+which the port's enable is high, and no edge at which the memory would do
+nothing. Because the memories act only at enabled edges and hold their read
+data otherwise (section 7), the memory contents and the read data are those
+of the ungated level at every clock edge, and every cycle-level figure of
+sections 5 and 8 is unchanged. In particular:
+
+1. A capture write in the first cycle after a channel enable or after a
+   trigger reaches its bank, because the gate's enable is the write itself,
+   whatever the state of the gate in the cycle before.
+2. A record read is never due in a cycle with a write, since writes stop
+   while the channel is frozen and the framer reads only frozen channels
+   (section 5.2). Each read edge opens the two banks that it selects.
+3. The history write at the end of a fold (write strobe at div4_count 7)
+   opens the write clock for that single edge, and the reads in the same and
+   the next cycles use the read clock, which is not gated.
+4. The read data registers of the framer and of the FIR take the memory
+   output one edge after the read. At that edge the gate is closed unless
+   the next access is due, and the output holds, as it does in the models
+   between enabled edges.
+
+The gates keep the behaviour of every ``ddc_clock_gate``. While the
+channel's synchronized clk_div4 reset (rst_div4) is held the gate is open,
+as the channel gate ahead of it is. While scan_en is high the gate is open,
+so in scan shift every memory clock pin sees the shift clock as before,
+and the memory ports see the values that the chains shift through their
+input registers. The memories are on no chain, and the ATPG view of the
+level treats them as in release 1.1. In the capture cycles of a scan test
+(scan_mode high, scan_en low) the gates follow their enables. An apply over
+hclk changes the active registers of the channel (section 6.2) and never a
+memory, so it needs no memory edge.
+
+13.4 Layout and clock trees
+---------------------------
+
+The outline, the macro rows, the unit regions and the spare grid are those
+of r12. The pins are placed by reading each pin's layer, place and size from
+r12's final DEF, so they cannot drift from r12. Each memory clock gate is
+placed beside its memory's clock pin and drives only that pin. Its input is a
+sink of the channel's gated clk_div4 tree, balanced with the flip-flops of
+that tree, so the memory clock pin arrives one gate delay after the
+flip-flops of its channel.
+
+13.5 Power budget
+-----------------
+
+The budget by part is listed below. The figures of r12 are those of run
+s15. The memory figures rest on the kit's memory views and on the stated
+figures, so the saving in the memories is an estimate, and the targets are
+estimates until the level's own sign-off run measures them.
+
+===================================  ============  ============  ==============================================
+Part                                 r12 (mW)      Target (mW)   Means
+===================================  ============  ============  ==============================================
+Memories, stated figures             54.4          54.4          none, fixed by the requirements
+Capture memories, views              33.3          4             gates open only at an access
+FIR histories, views                 15.7          9             write clocks gated, read clocks free
+Flip-flops                           34.8          34            unchanged function
+Clock trees                          13.1          12            fewer levels where skew allows
+Combinational logic and buffers      24.0          23            fewer hold buffers
+Leakage, included above              5.4           4             threshold recovery on cells with slack
+Total                                175.3         136.4
+===================================  ============  ============  ==============================================
+
+13.6 Build and sign-off
+-----------------------
+
+``make final LEVEL=ddc_engine_c4_lp`` builds r12 first, since the level
+reads r12's final DEF for its pins, and then the level from its own
+synthesis to GDS with its own settings file. The testbench is the one of
+engineering change 1: tb/ with eco/eco1_test.patch applied to a copy in the
+level's build folder, the same twelve runs with the same seeds, and the
+four-channel cases. The sign-off configuration
+signoff/ddc_engine_c4_lp.toml includes the locked
+signoff/ddc_engine_c4_lp.limits.toml and freezes ports, pins, pin order
+and outline against r12.
