@@ -229,11 +229,117 @@ E3    Two statements of the plan were     The DAC pin registers stand in the sou
       wrong                               pin channels, 200 to 240 um from their pins,                sections 12.3 and 12.4.
                                           not between the row and the die edge; the
                                           timing table is with the constraints' derates.
-E4    The patches and the build's design  ``make final LEVEL=ddc_engine_c4_eco1`` stopped  low       The patches, designs/ddc_engine_c4_eco1.json and    ``make final LEVEL=ddc_engine_c4_eco1``
-      file were missing at review         at "no patches"; section 11.5 counted every DAC             the note on the two set flip-flops (section 12.2)   from a clean checkout, CI
-                                          bit as a clear flip-flop.                                   were added.
+E4    The patches and the build's design  ``make final LEVEL=ddc_engine_c4_eco1``           low       The patches, designs/ddc_engine_c4_eco1.json and    ``make final LEVEL=ddc_engine_c4_eco1``
+      file were missing at review         stopped at "no patches"; section 11.5 counted               the note on the two set flip-flops (section 12.2)   from a clean checkout, CI
+                                          every DAC bit as a clear flip-flop.                         were added.
 ====  ==================================  ================================================  ========  ==================================================  ===========================================
 
 The review also found that doubling the count of nets with changed pins for
 the router's neighbours is an allowance, not a derivation; it held in both
 runs (26 nets in e1, 21 in e2).
+
+7 Review of the Power-Recovered Level
+=====================================
+
+The plan of the power-recovered level ``ddc_engine_c4_lp`` (Sighnaghi-DDC
+Engine Specification, section 13) was reviewed against the requirements,
+the released RTL of the channel, FIR, capture, framer, clock generator,
+clock gate and memory wrappers, the released constraints, and the reports of
+sign-off run s15 on layout r12: the hold slack at every memory input pin in
+both modes, the clock tree check of r12, the workload's activity and the
+power of each instance. The review worked a capture write in the first
+clk_div4 cycle after an enable and after a trigger, a record read against a
+due write, the history write at the end of a fold, an apply of coefficients
+and of an enable while the write clocks are gated, scan shift and capture,
+rst_core_n asserted during a readout and during a history write and its
+release, the output hold of the memories ahead of their read data registers,
+the timing of each gate and of the memory pin behind it, and the power
+budget of section 13.5. Gate delays and slews were taken from the kit's
+Liberty in the timing analyser with a 25 fF clock pin and a 40 ps input
+slew, and the memory power rests on the kit's typical-only memory views, so
+the figures below are estimates. No RTL or layout of the level was run. The
+findings are listed in the table below.
+
+====  ==================================  ================================================  ========  ==================================================  ===========================================
+No.   Finding                             Failing case                                      Severity  Fix                                                 Covered by
+====  ==================================  ================================================  ========  ==================================================  ===========================================
+P1    The memory clock one gate delay     Section 13.4 balances each gate's input with the  high      The tree is balanced at the memory clock pins, not  sign-off slack check, hold at SS and FF in
+      behind its channel's flip-flops     channel's flip-flops. The wrapper's ICGx1 drives            at the gate inputs. Each gate takes its clock one   both modes, on the level's layout; a count
+      fails hold at the memory inputs     the 25 fF memory clock pin in 79 ps at FF and               gate delay ahead of the channel's flip-flops, so    of hold buffers on memory input nets after
+                                          184 ps at SS. Taken off the hold slacks of run              that the pins arrive as in r12 (worst memory input  the tree and after global route
+                                          s15 at the 1,912 memory input pins behind a                 hold +14.9 ps at FF). The gate is sized for the 25
+                                          gated clock (capture wd_in median +42.4 ps, FIR             fF pin, because ICGx1 also gives 249 ps of slew at
+                                          wdata_in median +26.5 ps at FF), 1,811 pins fail            SS against the macro's 227 ps limit.
+                                          at FF (worst -67.5 ps) and 1,694 at SS (worst
+                                          -112.1 ps), in both modes. About 75 ns of hold
+                                          deficit would have to be buffered in the 5 um
+                                          pin channels.
+P2    The same delay breaks the clk_div4  The project's clock tree check counts the 40      high      As for P1. With the gate input one gate delay       the project's clock tree check (``make
+      insertion and skew limits           memory clock pins among the 6,035 clk_div4 sinks            early, the reset term of the gate enable, launched  check-clocks``) after the tree and on the
+                                          (r12 at SS: 350.8 to 376.7 ps, skew 25.9 ps).               by dividers_running on clk_core, travels about 196  final layout; the crossing table with the
+                                          With ICGx1 behind a balanced input (193 ps with             um further than to the channel gates (+113 ps       40 gate enables as clk_core to clk_div4
+                                          the 5% derate) the memory pins arrive at up to              setup at SS in s15) and meets an earlier clock. A   endpoints
+                                          about 570 ps against the 450 ps limit, and the              fast gate is therefore used (ICGx8DC class, 31 ps
+                                          skew grows to about 219 ps against 60 ps. ICGx3             at SS), or the memory gates leave rst out of their
+                                          (90 ps) still gives about 467 ps and 116 ps.                enable, which a memory without a reset does not
+                                                                                                      need.
+P3    The memory targets of section 13.5  Every memory view carries 128.9 uW of leakage     medium    The table gives 4.5 and 9.3 mW and a total of       sign-off power check on the workload at TT
+      lie below what the gates can reach  that no gate removes (4.13 mW for the 32 capture            137.2 mW with the logic targets. The documents      (power_mw, macro_power_mw and the instance
+                                          banks, 1.03 mW for the 8 histories). At the                 state that the goal rests on the logic, which must  table)
+                                          access rates of the workload in s15 (a capture              save at least 0.1 mW plus whatever the gates and
+                                          bank enabled once in 82.3 cycles, a history                 their hold repair add.
+                                          write once in 8.25) the capture banks come to
+                                          4.49 mW against 4 mW and the histories to 9.28
+                                          mW against 9 mW. The gates save 35.2 mW, not 36
+                                          mW, so with the logic as in r12 the level draws
+                                          140.1 mW, over the 140 mW goal.
+P4    Threshold recovery cannot meet the  Of the 5.44 mW of leakage in s15, 5.16 mW are     medium    The row gives 5.2 mW at best. The 1.4 mW that it    sign-off power check (leakage_power_mw)
+      leakage row                         the 40 memory views (128.9 uW each in the kit's             assumed inside the logic rows comes from dynamic
+                                          Liberty) and 0.28 mW are the cells. The target              power instead, or the means is dropped from the
+                                          of 4 mW is below the memories alone, and                    budget.
+                                          swapping thresholds recovers at most 0.28 mW at
+                                          TT.
+P5    Item 4 of section 13.3 is wrong     The FIR read clock is not gated and its read      low       Item 4 speaks of the framer only. The FIR pre-add   reading of the specification
+      for the FIR                         enable is tied high, so the history output                  registers stay ordinary register to register paths
+                                          changes at every edge. No gate closes and the               from the ungated read clock.
+                                          output does not hold, although the item says so
+                                          of both read data registers.
+====  ==================================  ================================================  ========  ==================================================  ===========================================
+
+The cases below were worked through and held.
+
+* A capture write in the first clk_div4 cycle after an enable or a trigger
+  reaches its bank: the stopped channel clock leaves the gate latch
+  transparent, so the first edge passes exactly when ce_in is high.
+* A record read never meets a due write: writes need a channel that is not
+  frozen, rec_read comes only for a frozen channel and ends before rec_done,
+  and both reset at one rst_div4 edge.
+* The history write strobe is registered from div4_count[2:0] = 6, so its
+  gate passes one edge in 8, and the reads stay on the ungated read clock
+  at addresses that never meet the write address.
+* An apply of coefficients or of an enable loads ungated active registers at
+  T\ :sub:`a` and needs no memory edge. The channel gate opens through the
+  apply window.
+* The functional and shift constraints hold scan_en at 0 and 1, the test
+  enable opens every memory gate in shift, and the bench's scan-mode run
+  (scan_mode 1, scan_en 0) gives the memories the same edges as r12.
+* rst_core_n stops clk_div4 low, so no enable change reaches a memory clock,
+  and rst_div4 opens the gates for the 8 held edges as it opens the channel
+  gate. A stale ce_in at the first held edge acts as in r12.
+* A capture bank holds rd_out between enabled edges and is never read on two
+  consecutive edges, and the framer read data has +1,408 ps setup at SS in
+  s15, which covers a launch 193 ps later.
+* Every gate enable is a register or a short decode of registers, with
+  about 2.8 ns against an ICG setup of about 30 ps, as long as the gate
+  input stays at the balanced sinks.
+* After a reset in a four-state simulation every gate enable is 0, because
+  hit_valid, rec_read and write_enable are reset and mask the unreset
+  sample_index and read_index.
+* The ID 0x5DDC0204 is the one that the locked bench expects with the test
+  patch of engineering change 1. No port is added, and the pins come from
+  r12's final DEF.
+* The RTL instantiates the kit's gate itself, so equivalence matches the
+  gates one to one and compares the macros at their pins.
+* The 40 gates draw about 0.24 uW each at TT. The stated 1.345 pJ per edge
+  gives 0.94 mW per pin at 350 MHz, and s15 gives 29.2 mW of internal power
+  for the capture banks and 14.6 mW for the histories.

@@ -1297,10 +1297,12 @@ sections 5 and 8 is unchanged. In particular:
 3. The history write at the end of a fold (write strobe at div4_count 7)
    opens the write clock for that single edge, and the reads in the same and
    the next cycles use the read clock, which is not gated.
-4. The read data registers of the framer and of the FIR take the memory
-   output one edge after the read. At that edge the gate is closed unless
-   the next access is due, and the output holds, as it does in the models
-   between enabled edges.
+4. The framer's read data registers take a capture bank's output one edge
+   after the read. A bank is never read on two consecutive edges, so at
+   that edge its gate is closed and the output holds, as it does in the
+   models between enabled edges. The FIR histories are read at every edge
+   on their ungated read clock, so their read data registers see the
+   released timing.
 
 The gates keep the behaviour of every ``ddc_clock_gate``. While the
 channel's synchronized clk_div4 reset (rst_div4) is held the gate is open,
@@ -1319,10 +1321,18 @@ memory, so it needs no memory edge.
 The outline, the macro rows, the unit regions and the spare grid are those
 of r12. The pins are placed by reading each pin's layer, place and size from
 r12's final DEF, so they cannot drift from r12. Each memory clock gate is
-placed beside its memory's clock pin and drives only that pin. Its input is a
-sink of the channel's gated clk_div4 tree, balanced with the flip-flops of
-that tree, so the memory clock pin arrives one gate delay after the
-flip-flops of its channel.
+placed beside its memory's clock pin and drives only that pin.
+
+The tree is balanced at the memory clock pins, not at the gate inputs. A
+gate input balanced with the channel's flip-flops would put the memory clock
+pin one gate delay behind them, and every memory input pin, which needs
+about 50 ps of hold, would then need that much more delay ahead of it. The
+trees are therefore built with the memory gates left out, and each gate
+then takes its clock from the net of its channel's gated clk_div4 tree whose
+arrival, plus the gate's own delay, puts the memory clock pin just ahead of
+the flip-flops of its channel, within the domain's skew limit of 60 ps. The
+gate is the kit's ICG cell sized for the 25 fF memory clock pin, because an
+ICGx1 gives a slow edge there.
 
 13.5 Power budget
 -----------------
