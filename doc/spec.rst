@@ -1304,16 +1304,21 @@ sections 5 and 8 is unchanged. In particular:
    on their ungated read clock, so their read data registers see the
    released timing.
 
-The gates keep the behaviour of every ``ddc_clock_gate``. While the
-channel's synchronized clk_div4 reset (rst_div4) is held the gate is open,
-as the channel gate ahead of it is. While scan_en is high the gate is open,
-so in scan shift every memory clock pin sees the shift clock as before,
-and the memory ports see the values that the chains shift through their
-input registers. The memories are on no chain, and the ATPG view of the
-level treats them as in release 1.1. In the capture cycles of a scan test
-(scan_mode high, scan_en low) the gates follow their enables. An apply over
-hclk changes the active registers of the channel (section 6.2) and never a
-memory, so it needs no memory edge.
+The memory gates use ``ddc_clock_gate`` with its reset input tied low. A
+memory has no reset, and every enable above is a register that the
+channel's reset clears, or a decode of such registers, so from the first
+edge of rst_div4 on no memory gate opens. With the reset in the enable, the
+reset's path from the clk_core time base reached the 40 gates along the
+macro rows 24.5 ps too late at SS (run p4), because the memory clocks stand
+ahead of the channel's flip-flops (section 13.4). While scan_en is high
+every gate is open, as every ``ddc_clock_gate`` is, so in scan shift every
+memory clock pin sees the shift clock as before, and the memory ports see
+the values that the chains shift through their input registers. The
+memories are on no chain, and the ATPG view of the level treats them as in
+release 1.1. In the capture cycles of a scan test (scan_mode high, scan_en
+low) the gates follow their enables. An apply over hclk changes the active
+registers of the channel (section 6.2) and never a memory, so it needs no
+memory edge.
 
 13.4 Layout and clock trees
 ---------------------------
@@ -1324,15 +1329,29 @@ r12's final DEF, so they cannot drift from r12. Each memory clock gate is
 placed beside its memory's clock pin and drives only that pin.
 
 The tree is balanced at the memory clock pins, not at the gate inputs. A
-gate input balanced with the channel's flip-flops would put the memory clock
-pin one gate delay behind them, and every memory input pin, which needs
-about 50 ps of hold, would then need that much more delay ahead of it. The
-trees are therefore built with the memory gates left out, and each gate
-then takes its clock from the net of its channel's gated clk_div4 tree whose
-arrival, plus the gate's own delay, puts the memory clock pin just ahead of
-the flip-flops of its channel, within the domain's skew limit of 60 ps. The
-gate is the kit's ICG cell sized for the 25 fF memory clock pin, because an
-ICGx1 gives a slow edge there.
+gate input balanced with the channel's flip-flops puts the memory clock pin
+one gate delay behind them, and every memory input pin, which needs 50 ps
+of hold, would then need that much more delay ahead of it. The channel's
+gated tree is built with the memory gates left out. Each channel's ten
+gates then take their clock from one root buffer at their centre, fed from
+the channel gate's output, with delay buffers after it until the mean of
+their memory clock pins stands 25 ps ahead of the mean of the channel's
+flip-flops (flow setting DDC_MEMORY_CLOCK_LEAD). Each gate drives its
+memory clock pin directly and is the kit's ICGx3 for that pin's 25 fF. The
+memory pins then sit inside the clk_div4 skew limit of 60 ps.
+
+Two further layout steps serve power and hold. The scan chains of r12 ran
+in vertical slices across the channels, so most links joined flip-flops
+whose clocks part at the root of their tree, and the 5% derate on that
+separate clock path cost about 4,300 hold buffers. In this level each
+chain is cut from one clock branch, and after the trees are built each
+chain is reordered so that the flip-flops of one leaf buffer follow each
+other. The chains keep their number and lengths and stand in section
+13.6. On the routed layout, every cell outside the clock network and the
+scan enable tree whose setup slack at SS exceeds a floor (150, 80, then 40
+ps) moves one threshold up (SLVT to LVT, LVT to RVT) while the worst setup
+slack stays at 15 ps or more. The cells keep their footprints and pins, so
+no wire changes.
 
 13.5 Power budget
 -----------------

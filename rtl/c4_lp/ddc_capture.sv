@@ -203,7 +203,6 @@ module ddc_capture (
 
         ddc_sram_256x32 u_bank (
             .clk        (clk),
-            .rst        (rst),
             .scan_en    (scan_en),
             .enable     (bank_enable[b]),
             .write      (write_sample),

@@ -54,7 +54,6 @@ module ddc_fir (
 
   ddc_sram_2p64x64 u_history_a (
     .clk           (clk),
-    .rst           (rst),
     .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),
@@ -66,7 +65,6 @@ module ddc_fir (
 
   ddc_sram_2p64x64 u_history_b (
     .clk           (clk),
-    .rst           (rst),
     .scan_en       (scan_en),
     .write_enable  (write_enable),
     .write_address (write_address),

@@ -5,7 +5,6 @@
 
 module ddc_sram_256x32 (
     input  logic        clk,
-    input  logic        rst,
     input  logic        scan_en,
     input  logic        enable,
     input  logic        write,
@@ -17,10 +16,13 @@ module ddc_sram_256x32 (
     logic clk_bank;
 
     // The macro's clock pin takes energy at every edge, enabled or not, so
-    // its clock passes only the edges at which the bank is accessed.
+    // its clock passes only the edges at which the bank is accessed. The
+    // macro has no reset and its enable is low from the first reset edge, so
+    // the gate leaves the reset out; the clk_core reset path would otherwise
+    // reach each macro row's gates late (run p4).
     ddc_clock_gate u_gate (
         .clk       (clk),
-        .rst       (rst),
+        .rst       (1'b0),
         .enable    (enable),
         .scan_en   (scan_en),
         .clk_gated (clk_bank)

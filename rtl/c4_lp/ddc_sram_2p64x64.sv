@@ -5,7 +5,6 @@
 
 module ddc_sram_2p64x64 (
   input  logic        clk,
-  input  logic        rst,
   input  logic        scan_en,
   input  logic        write_enable,
   input  logic [5:0]  write_address,
@@ -19,10 +18,11 @@ module ddc_sram_2p64x64 (
 
   // The write port takes one write in eight cycles, and its clock pin takes
   // energy at every edge, so its clock passes only the write edges. The
-  // read port is read in every cycle and keeps the clock.
+  // read port is read in every cycle and keeps the clock. The macro has no
+  // reset, so the gate leaves the reset out, as in the capture banks.
   ddc_clock_gate u_write_gate (
     .clk       (clk),
-    .rst       (rst),
+    .rst       (1'b0),
     .enable    (write_enable),
     .scan_en   (scan_en),
     .clk_gated (write_clk)
