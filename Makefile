@@ -13,17 +13,31 @@ PROJECT_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 LEVELS        := ddc_engine ddc_engine_c4
 ECO_LEVELS    := ddc_engine_c4_eco1
 ECO_BASE_ddc_engine_c4_eco1 := ddc_engine_c4
+
+# A derived level is laid out anew from a released level's RTL, with the
+# units that it changes replaced by its own versions in rtl/TAG (TAG is the
+# level's name after ddc_engine_). Its bench is that of the ECO builds whose
+# test patches it names, applied to a copy as for an ECO build.
+DERIVED_LEVELS := ddc_engine_c4_lp
+DERIVED_BASE_ddc_engine_c4_lp  := ddc_engine_c4
+DERIVED_TESTS_ddc_engine_c4_lp := eco1
+DERIVED_PLACE_SCRIPTS_ddc_engine_c4_lp := pins_from_def.tcl
+DERIVED_CTS_SCRIPTS_ddc_engine_c4_lp   := cts/memory_gates.tcl cts/scan_reorder.tcl
+DERIVED_ECO_SCRIPTS_ddc_engine_c4_lp   := vt_recovery.tcl
+
 LEVEL         ?= ddc_engine
-ifeq ($(filter $(LEVEL),$(LEVELS) $(ECO_LEVELS)),)
-$(error LEVEL must be one of $(LEVELS) $(ECO_LEVELS))
+ifeq ($(filter $(LEVEL),$(LEVELS) $(ECO_LEVELS) $(DERIVED_LEVELS)),)
+$(error LEVEL must be one of $(LEVELS) $(ECO_LEVELS) $(DERIVED_LEVELS))
 endif
 ECO_BASE      := $(ECO_BASE_$(LEVEL))
-DESIGN        := $(or $(ECO_BASE),$(LEVEL))
+DERIVED_BASE  := $(DERIVED_BASE_$(LEVEL))
+RTL_BASE      := $(or $(ECO_BASE),$(DERIVED_BASE))
+DESIGN        := $(or $(RTL_BASE),$(LEVEL))
 TOP_FILE      := $(PROJECT_DIR)/rtl/$(DESIGN).sv
 RTL_CHANNELS  := $(shell sed -n 's/^ *parameter int CHANNELS *= *\([0-9]*\).*/\1/p' $(TOP_FILE))
 CHANNELS      ?= $(RTL_CHANNELS)
 BUILD_DIR     ?= $(PROJECT_DIR)/build/$(LEVEL)
-SOURCE_DIR    := $(if $(ECO_BASE),$(BUILD_DIR)/src,$(PROJECT_DIR))
+SOURCE_DIR    := $(if $(RTL_BASE),$(BUILD_DIR)/src,$(PROJECT_DIR))
 STAMP_DIR     := $(BUILD_DIR)/stamps
 
 include $(PROJECT_DIR)/tools/tools.mk
@@ -67,6 +81,10 @@ RTL_FILES     ?= $(patsubst $(PROJECT_DIR)/%,$(SOURCE_DIR)/%,$(COMMITTED_RTL))
 RTL_HEADERS   := $(patsubst $(PROJECT_DIR)/%,$(SOURCE_DIR)/%,$(COMMITTED_HEADERS))
 ECO_TAG       := $(patsubst $(ECO_BASE)_%,%,$(LEVEL))
 ECO_PATCHES   := $(if $(ECO_BASE),$(sort $(wildcard $(PROJECT_DIR)/eco/$(ECO_TAG)_*.patch)))
+LEVEL_RTL_DIR := $(PROJECT_DIR)/rtl/$(patsubst ddc_engine_%,%,$(LEVEL))
+LEVEL_RTL     := $(if $(DERIVED_BASE),$(sort $(wildcard $(LEVEL_RTL_DIR)/*.sv)))
+TEST_PATCHES  := $(foreach change,$(DERIVED_TESTS_$(LEVEL)),$(PROJECT_DIR)/eco/$(change)_test.patch)
+SOURCE_PATCHES := $(or $(ECO_PATCHES),$(TEST_PATCHES))
 FUNC_SDC      := $(PROJECT_DIR)/constraints/$(DESIGN).func.sdc
 SHIFT_SDC     := $(PROJECT_DIR)/constraints/$(DESIGN).shift.sdc
 SDC_FILES     := $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
@@ -75,19 +93,20 @@ SDC_FILES     := $(wildcard $(PROJECT_DIR)/constraints/*.sdc)
 # folder outlives each checkout and file dates say nothing.
 content_key    = $(shell (cat $(1); echo '$(2)') | sha256sum | cut -c1-16)
 
-SYNTH_KEY     := $(call content_key,$(COMMITTED_RTL) $(COMMITTED_HEADERS) $(ECO_PATCHES) $(SDC_FILES) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk $(PROJECT_DIR)/flow/unit_cells.tcl,$(CHANNELS) $(SYNTH_EFFORT) $(SYNTH_KEEP_MODULES) $(SYNTH_KEEP_SUMS) $(SYNTH_SEED))
-LEVEL_CONFIG  := $(PROJECT_DIR)/flow/$(DESIGN).mk
+SYNTH_KEY     := $(call content_key,$(COMMITTED_RTL) $(COMMITTED_HEADERS) $(ECO_PATCHES) $(LEVEL_RTL) $(SDC_FILES) $(PROJECT_DIR)/tools/synth.tcl $(PROJECT_DIR)/tools/tools.mk $(PROJECT_DIR)/flow/unit_cells.tcl,$(CHANNELS) $(SYNTH_EFFORT) $(SYNTH_KEEP_MODULES) $(SYNTH_KEEP_SUMS) $(SYNTH_SEED))
+LEVEL_CONFIG  := $(PROJECT_DIR)/flow/$(DESIGN).mk $(if $(DERIVED_BASE),$(PROJECT_DIR)/flow/$(LEVEL).mk)
+FLOW_CONFIG   := $(PROJECT_DIR)/flow/$(if $(DERIVED_BASE),$(LEVEL),config).mk
 FLOORPLAN_KEY := $(call content_key,$(LEVEL_CONFIG) $(addprefix $(PROJECT_DIR)/flow/,config.mk scan_common.tcl macro_rows.tcl outline.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl save_floorplan.tcl regions.tcl spares.tcl spare_plan.tcl),$(SYNTH_KEY))
-PLACE_KEY     := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,pins.tcl scan_stitch.tcl place_repair.tcl save_place.tcl),$(FLOORPLAN_KEY))
-CTS_KEY       := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,cts_timing.tcl cts/clock_trees.tcl cts/clock_report.tcl),$(PLACE_KEY))
+PLACE_KEY     := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,pins.tcl scan_stitch.tcl place_repair.tcl save_place.tcl $(DERIVED_PLACE_SCRIPTS_$(LEVEL))),$(FLOORPLAN_KEY))
+CTS_KEY       := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,cts_timing.tcl cts/clock_trees.tcl cts/clock_report.tcl $(DERIVED_CTS_SCRIPTS_$(LEVEL))),$(PLACE_KEY))
 ROUTE_KEY     := $(call content_key,$(PROJECT_DIR)/flow/config.mk $(LEVEL_CONFIG),$(CTS_KEY))
-ECO_KEY       := $(call content_key,$(PROJECT_DIR)/flow/eco_hold.tcl $(SHIFT_SDC),$(ROUTE_KEY))
+ECO_KEY       := $(call content_key,$(PROJECT_DIR)/flow/eco_hold.tcl $(SHIFT_SDC) $(addprefix $(PROJECT_DIR)/flow/,$(DERIVED_ECO_SCRIPTS_$(LEVEL))),$(ROUTE_KEY))
 FINAL_KEY     := $(call content_key,$(PROJECT_DIR)/flow/config.mk $(LEVEL_CONFIG),$(ECO_KEY))
 
 # An ECO build synthesizes and checks its patched copy of the sources
 ECO_SOURCE_DIRS := rtl tb model tests checks
-SOURCE_KEY    := $(if $(ECO_BASE),$(call content_key,$(addprefix $(PROJECT_DIR)/,$(sort $(shell cd $(PROJECT_DIR) && find $(ECO_SOURCE_DIRS) -type f))) $(ECO_PATCHES),$(ECO_SOURCE_DIRS)))
-SOURCE_STAMP  := $(if $(ECO_BASE),$(STAMP_DIR)/source.$(SOURCE_KEY))
+SOURCE_KEY    := $(if $(RTL_BASE),$(call content_key,$(addprefix $(PROJECT_DIR)/,$(sort $(shell cd $(PROJECT_DIR) && find $(ECO_SOURCE_DIRS) -type f))) $(SOURCE_PATCHES),$(ECO_SOURCE_DIRS)))
+SOURCE_STAMP  := $(if $(RTL_BASE),$(STAMP_DIR)/source.$(SOURCE_KEY))
 
 SYNTH_DIR     := $(BUILD_DIR)/synth
 FINAL_DIR     := $(BUILD_DIR)/final
@@ -97,8 +116,8 @@ RESULTS_DIR   := $(FLOW_WORK)/results/asap7/$(DESIGN)/base
 REPORTS_DIR   := $(FLOW_WORK)/reports/asap7/$(DESIGN)/base
 
 LAYOUT_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                 DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk DDC_LEVEL=$(DESIGN) WORK_HOME=$(FLOW_WORK) \
-                 NUM_CORES=$(TOOL_THREADS) $(LAYOUT_FLOW_ARGS)
+                 DESIGN_CONFIG=$(FLOW_CONFIG) DDC_LEVEL=$(DESIGN) WORK_HOME=$(FLOW_WORK) \
+                 NUM_CORES=$(TOOL_THREADS) $(LAYOUT_FLOW_ARGS) $(LEVEL_FLOW_ARGS)
 
 .PHONY: all synth floorplan place cts route eco final audit audit-final check picture picture-final picture-units clean cases
 
@@ -110,7 +129,9 @@ all: place
 
 synth: $(STAMP_DIR)/synth.$(SYNTH_KEY)
 
-$(STAMP_DIR)/synth.$(SYNTH_KEY): $(SOURCE_STAMP)
+# The copy of an ECO build or a derived level must exist, but its date says
+# nothing: the key holds the content that it is made from.
+$(STAMP_DIR)/synth.$(SYNTH_KEY): | $(SOURCE_STAMP)
 	@test -n "$(RTL_FILES)" || { echo "no RTL in rtl/"; exit 1; }
 	mkdir -p $(SYNTH_DIR) $(STAMP_DIR)
 	rm -f $(STAMP_DIR)/synth.*
@@ -174,12 +195,19 @@ FILL_CELL_LIST := $(foreach vt,$(VT_TAGS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7
                   DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 ECO_DRC_REPORT := $(REPORTS_DIR)/5_4_eco_drc.rpt
 
+# A level may move cells with setup slack to a higher threshold on the
+# routed database first (mk/derived.mk), and the hold repair then starts
+# from that database.
+ECO_HOLD_INPUT  ?= $(RESULTS_DIR)/5_3_fillcell.odb
+ECO_VT_RECOVERY ?=
+
 eco: $(STAMP_DIR)/eco.$(ECO_KEY)
 
 $(STAMP_DIR)/eco.$(ECO_KEY): $(STAMP_DIR)/route.$(ROUTE_KEY)
 	rm -f $(STAMP_DIR)/eco.* $(STAMP_DIR)/final.* $(ECO_DRC_REPORT)
+	$(ECO_VT_RECOVERY)
 	ECO_LIB_FILES="$(FAST_LIB_FILES) $(SRAM_LIB_FILES)" ECO_SDC=$(SHIFT_SDC) ECO_HOLD_MARGIN=5 \
-	ECO_INPUT=$(RESULTS_DIR)/5_3_fillcell.odb ECO_OUTPUT=$(RESULTS_DIR)/5_4_eco.odb ECO_SPEF=$(RESULTS_DIR)/5_4_eco.spef \
+	ECO_INPUT=$(ECO_HOLD_INPUT) ECO_OUTPUT=$(RESULTS_DIR)/5_4_eco.odb ECO_SPEF=$(RESULTS_DIR)/5_4_eco.spef \
 	ECO_DRC_REPORT=$(ECO_DRC_REPORT) PLATFORM_DIR=$(PLATFORM_DIR) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
 	DONT_USE_CELLS="$(PLATFORM_DONT_USE) SDF* ICG* DFFHQx4* DFFLQ*" FILL_CELLS="$(FILL_CELL_LIST)" \
 	MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \

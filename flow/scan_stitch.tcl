@@ -25,7 +25,7 @@ foreach inst [$block getInsts] {
         error "scan flop [$inst getName] has no known clock source"
     }
     lassign [$inst getLocation] x y
-    lappend flops($domain) [list $x $y $inst]
+    lappend flops($domain) [list $x $y $inst [[[$inst findITerm CLK] getNet] getName]]
 }
 
 # ----------------------------------------------------------------------------
@@ -97,6 +97,14 @@ foreach domain {clk_core clk_div2 clk_div4 hclk} {
         set chain 16
     }
     set members [lsort -integer -index 0 $flops($domain)]
+
+    # A level may keep each chain within one clock branch: the flops are
+    # grouped by the net at their clock pin before they are sliced, so that
+    # a link crosses from one gate's or root's tree to another only where a
+    # chain changes group.
+    if {[info exists ::env(DDC_SCAN_ORDER)] && $::env(DDC_SCAN_ORDER) eq "branch"} {
+        set members [lsort -index 3 $members]
+    }
     set count [llength $members]
     for {set slice 0} {$slice < $chains($domain)} {incr slice} {
         set first [expr {$slice * $count / $chains($domain)}]

@@ -20,11 +20,11 @@ EQUIVALENCE_X_OPEN  := ddc_framer
 
 equivalence: TOOL_THREADS := $(EQUIVALENCE_THREADS)
 
-# An ECO build proves the units that its patches leave alone through the
-# base level's synthesis of the released RTL; the modules whose file a patch
-# changes are proved against the patched RTL directly.
-EQUIVALENCE_BASE_RTL = $(if $(ECO_BASE),$(COMMITTED_RTL))
-EQUIVALENCE_CHANGED  = $(strip $(if $(ECO_BASE),$(foreach file,$(COMMITTED_RTL),$(if $(shell cmp -s $(file) \
+# An ECO build or a derived level proves the units that it leaves alone
+# through the base level's synthesis of the released RTL; the modules whose
+# file it changes are proved against its own RTL directly.
+EQUIVALENCE_BASE_RTL = $(if $(RTL_BASE),$(COMMITTED_RTL))
+EQUIVALENCE_CHANGED  = $(strip $(if $(RTL_BASE),$(foreach file,$(COMMITTED_RTL),$(if $(shell cmp -s $(file) \
                        $(patsubst $(PROJECT_DIR)/%,$(SOURCE_DIR)/%,$(file)) || echo changed),$(basename $(notdir $(file)))))))
 
 # The reference is built at the CHANNELS of the level's top module, so the
@@ -57,6 +57,6 @@ equivalence:
 	$(call run_layout_script,$(PROJECT_DIR)/flow/equivalence_netlist.tcl,$(EQUIVALENCE_DIR)/synthesis_netlist.log)
 
 # Proof, link by link
-	@test -z "$(ECO_BASE)" -o -n "$(EQUIVALENCE_CHANGED)" || { echo "FAIL  equivalence: no RTL file of $(LEVEL) differs from $(ECO_BASE)'s"; exit 1; }
-	@test -z "$(ECO_BASE)" || echo "modules changed by the patches: $(EQUIVALENCE_CHANGED)"
+	@test -z "$(RTL_BASE)" -o -n "$(EQUIVALENCE_CHANGED)" || { echo "FAIL  equivalence: no RTL file of $(LEVEL) differs from $(RTL_BASE)'s"; exit 1; }
+	@test -z "$(RTL_BASE)" || echo "modules changed from $(RTL_BASE): $(EQUIVALENCE_CHANGED)"
 	$(call run_equivalence,$(EQUIVALENCE_DIR),$(RTL_FILES),proof,$(EQUIVALENCE_CLOCKS),$(EQUIVALENCE_HELD),$(EQUIVALENCE_X_OPEN),$(EQUIVALENCE_BASE_RTL),$(EQUIVALENCE_CHANGED))

@@ -3,13 +3,17 @@
 # Continuous-integration steps, counted pass or fail
 # ============================================================================
 
-CI_LEVELS         := ddc_engine ddc_engine_c4 ddc_engine_c4_eco1
+CI_LEVELS         := ddc_engine ddc_engine_c4 ddc_engine_c4_eco1 ddc_engine_c4_lp
 CI_STEPS          := ci-bench ci-model ci-flow ci-early ci-check ci-clocks ci-own ci-equivalence
 
 # An ECO build has no placement of its own: its steps apply the patches, run
 # the patched bench, the ECO stage with the routed audits, the own checks and
 # the equivalence of its netlist.
 CI_STEPS_ddc_engine_c4_eco1 := ci-source ci-bench ci-flow ci-clocks ci-own ci-equivalence
+
+# A derived level builds its own copy of the sources first and then runs
+# every step of a level
+CI_STEPS_ddc_engine_c4_lp   := ci-source $(CI_STEPS)
 ci_steps           = $(or $(CI_STEPS_$(1)),$(CI_STEPS))
 ci_paren          := )
 CI_PENDING        := signoff/pending
@@ -95,7 +99,7 @@ CI_FLOW_TARGETS   := $(if $(ECO_BASE),final audit-final eco-paths,final audit au
 ci-flow:
 	$(MAKE) --no-print-directory $(CI_FLOW_TARGETS)
 
-# The patched copy of the sources of an ECO build
+# The patched copy of the sources of an ECO build or a derived level
 ci-source:
 	$(MAKE) --no-print-directory source
 
@@ -112,10 +116,13 @@ ci-clocks:
 
 # The project's own checks of the reset, the four-state simulation, the
 # SLVT share, the utilization, the scan chains of the routed netlist and the
-# crossing table, and at an ECO build the patched bench on the base level and
-# on the change. Each runs, and the step fails if any of them fails.
-CI_OWN_CHECKS    := check-reset check-xprop check-slvt check-util check-scan check-crossings \
-                    $(if $(ECO_BASE),check-eco-bench)
+# crossing table, at an ECO build the patched bench on the base level and
+# on the change, and at a level with gated memory clocks the memory clock
+# check and its tied-open mutant. Each runs, and the step fails if any of
+# them fails.
+CI_OWN_CHECKS     = check-reset check-xprop check-slvt check-util check-scan check-crossings \
+                    $(if $(ECO_BASE),check-eco-bench) \
+                    $(if $(filter $(LEVEL),$(MEMORY_CLOCK_LEVELS)),check-memory-clocks check-memory-clocks-mutant)
 
 ci-own:
 	@failed=0; \

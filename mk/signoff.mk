@@ -6,7 +6,9 @@
 SIGNOFF_OUT                := build/signoff/$(LEVEL)
 SIGNOFF_OWN                := check-clocks check-crossings check-slvt check-util check-scan check-reset \
                               check-xprop check-survivors check-hresetn-release equivalence check-views \
-                              check-integration $(SIGNOFF_OWN_ECO)
+                              check-integration $(SIGNOFF_OWN_ECO) \
+                              $(if $(filter $(LEVEL),$(MEMORY_CLOCK_LEVELS)),check-memory-clocks check-memory-clocks-mutant) \
+                              $(if $(DERIVED_BASE),check-level-lef check-level-lef-bad)
 
 # ddc_engine_c4, at about 109,000 cells, fits in memory on four jobs only
 SIGNOFF_JOBS_ddc_engine    := 8

@@ -1,0 +1,107 @@
+{
+  "top": "ddc_engine_c4",
+  "files": [
+    "build/ddc_engine_c4_lp/src/rtl/models/fakeram7_256x32.sv",
+    "build/ddc_engine_c4_lp/src/rtl/models/fakeregfile_64x64.sv",
+    "build/ddc_engine_c4_lp/src/rtl/ddc_clock_gate.sv",
+    "build/ddc_engine_c4_lp/src/rtl/ddc_clock_mux.sv",
+    "build/ddc_engine_c4_lp/src/rtl/ddc_bypass_mux.sv",
+    "build/ddc_engine_c4_lp/src/rtl/ddc_sync.sv",
+    "build/ddc_engine_c4_lp/src/rtl/ddc_reset_sync.sv",
+    "build/ddc_engine_c4_lp/src/rtl/ddc_sram_2p64x64.sv",
+    "build/ddc_engine_c4_lp/src/rtl/ddc_sram_256x32.sv",
+    "build/ddc_engine_c4_lp/src/rtl/ddc_clkgen.sv",
+    "build/ddc_engine_c4_lp/src/rtl/ddc_regs.sv",
+    "build/ddc_engine_c4_lp/src/rtl/ddc_cfg_xfer.sv",
+    "build/ddc_engine_c4_lp/src/rtl/ddc_conv_if.sv",
+    "build/ddc_engine_c4_lp/src/rtl/ddc_tone_sum.sv",
+    "build/ddc_engine_c4_lp/src/rtl/ddc_phase_acc.sv",
+    "build/ddc_engine_c4_lp/src/rtl/ddc_cordic.sv",
+    "build/ddc_engine_c4_lp/src/rtl/ddc_cic_integ.sv",
+    "build/ddc_engine_c4_lp/src/rtl/ddc_cic_comb.sv",
+    "build/ddc_engine_c4_lp/src/rtl/ddc_halfband.sv",
+    "build/ddc_engine_c4_lp/src/rtl/ddc_fir.sv",
+    "build/ddc_engine_c4_lp/src/rtl/ddc_trigger.sv",
+    "build/ddc_engine_c4_lp/src/rtl/ddc_capture.sv",
+    "build/ddc_engine_c4_lp/src/rtl/ddc_framer.sv",
+    "build/ddc_engine_c4_lp/src/rtl/ddc_channel.sv",
+    "build/ddc_engine_c4_lp/src/rtl/ddc_engine_c4.sv"
+  ],
+  "inc": [
+    "build/ddc_engine_c4_lp/src/rtl"
+  ],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.714,
+      "target_ns": 0.714
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ddc_engine_tb",
+    "files": [
+      "build/ddc_engine_c4_lp/src/tb/ddc_tb_pkg.sv",
+      "build/ddc_engine_c4_lp/src/tb/ahb_lite_monitor.sv",
+      "build/ddc_engine_c4_lp/src/tb/frame_monitor.sv",
+      "build/ddc_engine_c4_lp/src/tb/ddc_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/ddc_engine_c4_lp/src/tests/cases/c4"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=2",
+      "+test=case +case=disable +ready=random +seed=3",
+      "+test=case +case=backtoback +seed=4",
+      "+test=case +case=laps +seed=5",
+      "+test=case +case=saturation +seed=6",
+      "+test=reset_random +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=enable +seed=8",
+      "+test=ahb_reset_apply +seed=9",
+      "+test=core_reset +seed=10",
+      "+test=ahb +seed=11",
+      "+test=fullscale +seed=12"
+    ],
+    "defines": [
+      "DDC_LEVEL_C4"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "build/ddc_engine_c4_lp/src/model/ddc_model.py",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/ddc_engine_c4.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
