@@ -13,6 +13,7 @@ module memory_clock_monitor #(
     input  logic   clk_in,
     input  logic   clk_memory,
     input  logic   access,
+    input  logic   unit_reset,
     input  logic   gate_reset,
     input  logic   scan_en,
     input  logic   clk_read,
@@ -26,6 +27,7 @@ module memory_clock_monitor #(
 );
 
     bit     edge_due;
+    bit     reset_seen;
     longint edge_time;
     logic   edge_access;
     logic   edge_reset;
@@ -61,11 +63,16 @@ module memory_clock_monitor #(
 
     // Values are taken as they stood just before the edge, as the gate's
     // latch and the macro see them, whichever process runs first in the
-    // time step. The check starts at the first edge with the gate's reset
-    // high, since the registers start unknown.
+    // time step. The registers start unknown and the unit's reset clears
+    // them at its first edge, so the check starts at the edge after that.
+    // The gate's own reset input may be tied low, as the memory gates' is,
+    // and then the first edge in reset can pass an unknown enable.
     always @(posedge clk_in) begin
-        if (!started && $sampled(gate_reset) === 1'b1) begin
+        if (!started && reset_seen) begin
             started = 1'b1;
+        end
+        if ($sampled(unit_reset) === 1'b1) begin
+            reset_seen = 1'b1;
         end
         if (started) begin
             if (edge_due) begin

@@ -38,6 +38,7 @@ module memory_clocks_tb;
                 .clk_in       (ddc_engine_tb.dut.channel[c].u_channel.u_capture.bank[b].u_bank.clk),
                 .clk_memory   (ddc_engine_tb.dut.channel[c].u_channel.u_capture.bank[b].u_bank.u_macro.clk),
                 .access       (ddc_engine_tb.dut.channel[c].u_channel.u_capture.bank[b].u_bank.u_macro.ce_in),
+                .unit_reset   (ddc_engine_tb.dut.channel[c].u_channel.u_capture.rst),
                 .gate_reset   (ddc_engine_tb.dut.channel[c].u_channel.u_capture.bank[b].u_bank.u_gate.rst),
                 .scan_en      (ddc_engine_tb.dut.channel[c].u_channel.u_capture.bank[b].u_bank.u_gate.scan_en),
                 .clk_read     (1'b0),
@@ -66,6 +67,7 @@ module memory_clocks_tb;
             .clk_in       (ddc_engine_tb.dut.channel[c].u_channel.u_fir.u_history_a.clk),
             .clk_memory   (ddc_engine_tb.dut.channel[c].u_channel.u_fir.u_history_a.u_macro.wclk),
             .access       (ddc_engine_tb.dut.channel[c].u_channel.u_fir.u_history_a.u_macro.wen_in),
+            .unit_reset   (ddc_engine_tb.dut.channel[c].u_channel.u_fir.rst),
             .gate_reset   (ddc_engine_tb.dut.channel[c].u_channel.u_fir.u_history_a.u_write_gate.rst),
             .scan_en      (ddc_engine_tb.dut.channel[c].u_channel.u_fir.u_history_a.u_write_gate.scan_en),
             .clk_read     (ddc_engine_tb.dut.channel[c].u_channel.u_fir.u_history_a.u_macro.rclk),
@@ -83,6 +85,7 @@ module memory_clocks_tb;
             .clk_in       (ddc_engine_tb.dut.channel[c].u_channel.u_fir.u_history_b.clk),
             .clk_memory   (ddc_engine_tb.dut.channel[c].u_channel.u_fir.u_history_b.u_macro.wclk),
             .access       (ddc_engine_tb.dut.channel[c].u_channel.u_fir.u_history_b.u_macro.wen_in),
+            .unit_reset   (ddc_engine_tb.dut.channel[c].u_channel.u_fir.rst),
             .gate_reset   (ddc_engine_tb.dut.channel[c].u_channel.u_fir.u_history_b.u_write_gate.rst),
             .scan_en      (ddc_engine_tb.dut.channel[c].u_channel.u_fir.u_history_b.u_write_gate.scan_en),
             .clk_read     (ddc_engine_tb.dut.channel[c].u_channel.u_fir.u_history_b.u_macro.rclk),
@@ -142,7 +145,7 @@ module memory_clocks_tb;
             kind = m < CAPTURES ? 0 : 1;
             idle = !started[m] || input_edges[m] == 0 || accesses[m] == 0;
             if (idle) begin
-                $error("memory_clocks: %s never left reset or was never accessed", names[m]);
+                $error("memory_clocks: %s never saw its unit's reset or was never accessed", names[m]);
             end
             if (idle || errors[m] != 0) begin
                 failed++;
