@@ -65,8 +65,55 @@ proc scan_tree_cells {} {
     return $found
 }
 
+# Cells that carry a clock, and the divider paths ahead of the clock muxes,
+# which set how late the divided trees start; a register's own clock pin
+# does not count
+proc clock_path_cells {} {
+    set block [ord::get_db_block]
+    set found [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(TAP|FILL|DECAP)} $master] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        set register [regexp {^(SDF|DFF)} $master]
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+            if {$register && [get_property $pin is_clock]} {
+                continue
+            }
+            if {[llength [get_property $pin clocks]]} {
+                dict set found [$inst getName] 1
+                break
+            }
+        }
+    }
+    foreach {source clock} $::env(VT_CLOCK_MUXES) {
+        set queue [list [$block findInst $source]]
+        while {[llength $queue]} {
+            set queue [lassign $queue inst]
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                    continue
+                }
+                set driver [[$iterm getNet] getFirstOutput]
+                if {$driver eq "NULL"} {
+                    continue
+                }
+                set upper [$driver getInst]
+                if {![dict exists $found [$upper getName]]} {
+                    dict set found [$upper getName] 1
+                    if {![regexp {^(SDF|DFF)} [[$upper getMaster] getName]]} {
+                        lappend queue $upper
+                    }
+                }
+            }
+        }
+    }
+    return $found
+}
+
 proc candidate {inst} {
-    if {[dict exists $::scan_tree [$inst getName]]} {
+    if {[dict exists $::scan_tree [$inst getName]] || [dict exists $::clock_path [$inst getName]]} {
         return 0
     }
     set master [$inst getMaster]
@@ -200,7 +247,9 @@ extract
 # Threshold rounds
 # ----------------------------------------------------------------------------
 
-set ::scan_tree [scan_tree_cells]
+set ::scan_tree  [scan_tree_cells]
+set ::clock_path [clock_path_cells]
+puts "VT: [dict size $::scan_tree] cells on the scan enable and mode trees and [dict size $::clock_path] on clock paths keep their thresholds"
 
 set start_slack [setup_slack]
 puts [format "VT start: worst setup slack %.1f ps" $start_slack]

@@ -105,6 +105,7 @@ ECO_VT_RECOVERY   = VT_LIB_FILES="$(SYNTH_LIB_FILES) $(SRAM_LIB_FILES)" VT_SDC=$
                     VT_INPUT=$(RESULTS_DIR)/5_3_fillcell.odb VT_OUTPUT=$(RESULTS_DIR)/5_3_vt.odb \
                     VT_SPEF=$(RESULTS_DIR)/5_3_vt.spef PLATFORM_DIR=$(PLATFORM_DIR) \
                     RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VT_BATCH=400 VT_LEAST_BATCH=12 VT_SLEW_CEILING=200 \
+                    VT_CLOCK_MUXES="u_clkgen.u_mux_div2.u_cell clk_div2 u_clkgen.u_mux_div4.u_cell clk_div4" \
                     VT_REPAIR_MARGIN=10 VT_DRC_REPORT=$(REPORTS_DIR)/5_3_vt_drc.rpt FILL_CELLS="$(FILL_CELL_LIST)" \
                     DONT_USE_CELLS="$(PLATFORM_DONT_USE) SDF* ICG* DFFHQx4* DFFLQ*" \
                     MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 \
