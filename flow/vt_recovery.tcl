@@ -184,7 +184,7 @@ proc higher_master {inst} {
 
 # The repairs before routing judge slews on estimated wires, and in the
 # level's trials a few long routed nets of the scan enable broke the kit's
-# 320 ps at SS (27 pins, up to 333 ps in runs p2 and p4). The design repair
+# 320 ps at SS (27 pins, up to 333 ps in runs l2 and l4). The design repair
 # runs again on the extracted wires, with a margin, before any threshold
 # moves; cells that stand keep their places, and the nets of new or
 # resized cells are routed again.

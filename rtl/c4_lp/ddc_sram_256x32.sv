@@ -19,7 +19,7 @@ module ddc_sram_256x32 (
     // its clock passes only the edges at which the bank is accessed. The
     // macro has no reset and its enable is low from the first reset edge, so
     // the gate leaves the reset out; the clk_core reset path would otherwise
-    // reach each macro row's gates late (run p4).
+    // reach each macro row's gates late (run l4).
     ddc_clock_gate u_gate (
         .clk       (clk),
         .rst       (1'b0),
