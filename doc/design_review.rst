@@ -343,3 +343,24 @@ The cases below were worked through and held.
 * The 40 gates draw about 0.24 uW each at TT. The stated 1.345 pJ per edge
   gives 0.94 mW per pin at 350 MHz, and s15 gives 29.2 mW of internal power
   for the capture banks and 14.6 mW for the histories.
+
+The findings were closed as follows in the level's layout (Power Runs of
+the Four-Channel Level, and the flow document, section 18.3).
+
+* P1 and P2. The memory gates leave the channel's tree while it is built
+  and take a tree of their own from the channel gate's output, padded until
+  the memory clock pins stand 25 ps ahead of the channel's flip-flops. Each
+  gate is an ICGx3 and drives its pin directly. In run l1, with the gates as
+  plain sinks of the tree, the memory pins arrived 35 to 45 ps behind the
+  flip-flops and the repair still closed hold; from run l2 on they stand
+  ahead, and in the final layout no clk_div4 insertion or skew target is
+  missed (``make check-clocks``). The reset term of the enable did break
+  setup once the gates stood early: the path from the clk_core time base
+  into the gates missed by 24.5 ps at SS in run l4. The memory gates
+  therefore leave the reset out, as the finding proposed, since a memory
+  has no reset and its enables are cleared registers (specification,
+  section 13.3).
+* P3 and P4. The budget of the specification's section 13.5 was revised
+  from the run record of r12 and from the level's own sign-off: the
+  memories' leakage stays, and the leakage row is no means of the level.
+* P5. Item 4 of section 13.3 now speaks of the framer only.

@@ -787,3 +787,93 @@ A trial of e2 with the ECO's global and detailed routing held to M2 to M5,
 which would leave M6 and M7 as r12 has them, ended the detailed router with
 11,957 violations and was not taken; its cause was not traced. Run e2 changes V1 and M2 to M7 (specification, section 12.3, and
 the run record of the change).
+
+18 Power-Recovered Level
+========================
+
+18.1 Build
+----------
+
+The level of the specification's section 13 is built as
+``ddc_engine_c4_lp``, a derived level of ``ddc_engine_c4``. Every make
+target takes it as ``LEVEL=ddc_engine_c4_lp``. Its top module and
+constraints are those of ``ddc_engine_c4``, and its settings file,
+flow/ddc_engine_c4_lp.mk, reads the common settings and the four-channel
+level's before its own. The steps that differ from ``ddc_engine_c4`` are
+listed below.
+
+===========================  ================================================  ==================================
+Step                         What it does                                      Files
+===========================  ================================================  ==================================
+``make source``              copies rtl, tb, model, tests and checks into      rtl/c4_lp, eco/eco1_test.patch,
+                             build/ddc_engine_c4_lp/src, puts the level's      mk/derived.mk
+                             units of rtl/c4_lp in place of the released
+                             ones and applies the test patch of
+                             engineering change 1
+``make synth``               synthesizes the level's copy of the RTL           tools/synth.tcl
+``make floorplan``           brings r12 up to date in its own make first,      flow/ddc_engine_c4_lp.mk
+                             since the pins are read from its final DEF
+place, IO placement hook     fixes every signal pin where r12's final DEF      flow/pins_from_def.tcl
+                             has it, by name, and checks after the pin
+                             placer that none moved
+place, scan stitch           cuts each chain from one clock branch             flow/scan_stitch.tcl
+                             (DDC_SCAN_ORDER = branch)
+clock tree, before           moves each memory clock gate beside its pin,      flow/cts/memory_gates.tcl
+                             builds the trees without the memory gates, then
+                             gives each channel's gates one root buffer,
+                             drives each memory pin from its ICGx3 and pads
+                             the root until the pins stand 25 ps ahead of
+                             the channel's flip-flops
+clock tree, after            reorders each scan chain by clock leaf, then      flow/cts/scan_reorder.tcl,
+                             the repair of section 12                          flow/cts_timing.tcl
+routed, before the hold ECO  slew repair on the extracted wires with the       flow/vt_recovery.tcl
+                             scan controls' case analysis lifted, then the
+                             threshold rounds
+===========================  ================================================  ==================================
+
+18.2 Threshold Recovery
+-----------------------
+
+The stage reads the routed database with the slow corner's libraries of
+all three thresholds and the functional constraints, and extracts its own
+parasitics. The slew repair runs first with a 10% margin, and the nets of
+new or resized cells are routed again by the incremental global route and
+the detailed router, as in the hold ECO. Each round then times every cell
+outside the clock network, the divider paths and the scan control trees,
+and moves the cells whose worst setup slack exceeds the round's floor one
+threshold up, most slack first, in batches of 400. A batch that takes the
+worst setup slack below 15 ps goes back and is tried again in halves down
+to 12 cells. A cell whose output edge then exceeds 200 ps at SS goes back
+too. The cells keep their footprints, so no wire changes in the rounds.
+
+18.3 Runs
+---------
+
+The trials of the level were built in build folders of their own, each from
+the committed state of its step, and judged by the sign-off command's
+slack, electrical, power and clocks checks (``--only``). They are listed
+below, with the power on the workload at TT and the hold buffers of the
+final layout.
+
+=====  ==============================================  ========  =========  ==========================================
+Run    Change                                          Power mW  Hold bufs  Result
+=====  ==============================================  ========  =========  ==========================================
+l1     memory clock gates (ICGx1) as sinks of the      141.14    6,412      all four checks pass, memory pins 35 to 45
+       channel's tree; pins from r12                                        ps behind the flip-flops
+l2     gates on a tree of their own, 25 ps ahead;      140.33    4,118      27 scan-enable pins at 332 ps slew at SS
+       scan chains cut by clock branch                                      against 320 ps
+l3     scan chains reordered by clock leaf             140.42    2,392      as l2, 35 pins
+l4     threshold recovery, clock cells not yet kept    138.37    2,462      setup -24.5 ps at SS from the reset into
+                                                                            the memory gates' enable, clk_div2 at 443
+                                                                            ps
+l5     reset out of the memory gates' enable; clock    138.09    2,704      94 scan-enable pins over 320 ps
+       nets kept; slew repair on the extracted wires
+l6     case analysis lifted for that slew repair       138.09    2,704      all four checks pass
+l7     registers in the threshold recovery             137.57    2,704      all four checks pass
+l8     divider paths kept as well                      137.57    2,704      final DEF equal to l7's byte for byte
+=====  ==============================================  ========  =========  ==========================================
+
+Run l8 is the committed flow, and ``make final LEVEL=ddc_engine_c4_lp``
+rebuilt it in the level's own folder with the same final DEF, byte for
+byte. Its sign-off and the figures by part stand in the run record of the
+level (Power Runs of the Four-Channel Level).

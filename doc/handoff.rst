@@ -597,3 +597,23 @@ section 6.2 came out within 0.1 ps of r12's. ``make check-integration
 LEVEL=ddc_engine_c4_eco1`` passed at SS, TT and FF with the worst slacks of
 section 6.3. ``make check-eco-lef LEVEL=ddc_engine_c4_eco1`` compares the
 abstract with r12's.
+
+9 Views of ddc_engine_c4_lp
+===========================
+
+The power-recovered level ``ddc_engine_c4_lp`` (Sighnaghi-DDC Engine
+Specification, section 13) is handed over with the same set of views as
+section 6, written by ``make views LEVEL=ddc_engine_c4_lp`` into
+build/ddc_engine_c4_lp/views/ from its final layout (run l8), each timing
+view in a session of its own. Its abstract equals r12's byte for byte, since
+the pins and the outline are r12's and the abstract blocks every layer up
+to M7 over the die. The logical netlist holds 120,074 cells and the physical
+one 272,622. The timing views are the level's own (Sighnaghi-DDC Engine
+Integration Notes, section 10.3).
+
+``make check-views LEVEL=ddc_engine_c4_lp`` passed every check of section
+6.3 on these views, and ``make check-integration LEVEL=ddc_engine_c4_lp``
+passed at SS, TT and FF. ``make check-level-lef LEVEL=ddc_engine_c4_lp``
+compares the abstract's outline and pins with r12's, and ``make
+check-level-lef-bad`` shows that comparison failing on a copy of r12's
+abstract with one pin moved by 0.1 um.

@@ -415,3 +415,100 @@ figures of the other ports that the views check prints. ``make check-integration
 LEVEL=ddc_engine_c4_eco1`` passed at SS, TT and FF with the worst slack of
 every port group equal to r12's in section 8.5, because the ADC sign bits
 are not the worst ADC inputs.
+
+10 Power-Recovered Level (ddc_engine_c4_lp)
+===========================================
+
+10.1 What Changes for the SoC
+-----------------------------
+
+The level ``ddc_engine_c4_lp`` (Sighnaghi-DDC Engine Specification, section
+13) takes the slot of ``ddc_engine_c4``. Its outline, pins, pin order and
+pin shapes are r12's. Its abstract, which blocks every layer up to M7 over
+the die, equals r12's byte for byte, and ``make check-level-lef
+LEVEL=ddc_engine_c4_lp`` compares the outline and all 263 pins, shapes
+included. Its
+function at the pins is that of ``ddc_engine_c4_eco1`` (section 9.1):
+offset-binary converter lanes, DAC pins at 0x8000 in reset and ID
+0x5DDC0204. The scan chains keep their ports, domains and lengths and have
+a new order of flip-flops, so the ATPG patterns of r12 do not apply; the
+SoC's test program takes the level's own scan view.
+
+10.2 Power
+----------
+
+The level has one supply pair, VDD and VSS, on the 16 and 16 M7 straps of
+section 8.2. On the workload at TT sign-off run s21 gives 137.6 mW in all,
+196.5 mA from the 0.7 V supply. Its parts are listed below. The memory
+figures rest on the kit's memory views and on the stated figures of the
+requirements, so they are estimates.
+
+=================================  ==========  ==========
+Part                               r12 (s15)   Level (s21)
+=================================  ==========  ==========
+Memories, stated figures           54.4 mW     54.4 mW
+Memories, views                    49.0 mW     13.8 mW
+Flip-flops                         34.8 mW     33.9 mW
+Clock trees and gates              13.1 mW     12.8 mW
+Other cells                        24.0 mW     22.7 mW
+Total                              175.3 mW    137.6 mW
+Internal                           88.9 mW     51.4 mW
+Switching                          26.6 mW     26.5 mW
+Leakage                            5.4 mW      5.3 mW
+=================================  ==========  ==========
+
+The 40 memory clock gates open only at their memory's accesses, so the
+memory clocks no longer run at 350 MHz: a capture bank's clock pin sees
+1.3% of the clk_div4 edges on the workload and a history's write clock
+12.5%, and a record readout or a burst of triggers raises the capture
+banks' share for its length. The SoC's power plan should take the
+workload figure above with the memories' stated figures as the level's
+average, and the ungated figure of r12 as its bound. With ideal supplies at
+the M7 pin shapes, the block's own static drop is 1.38% on VDD and 1.31% on
+VSS at the workload's power (s21), so 1.62% of the 3% limit remains for the
+SoC's grid, 0.35% more than at r12.
+
+10.3 Clocks and Timing at the Ports
+-----------------------------------
+
+The clock trees of the level arrive later than r12's: clk_core reaches its
+registers in 379.3 ps at SS, 8.1 ps later and 0.7 ps under its ceiling,
+clk_div2 in 415.6 ps and clk_div4 in 419.3 ps, with the worst crossing
+pair at 55.1 ps (``make check-clocks LEVEL=ddc_engine_c4_lp``). The
+forwarded clocks stand within the 30 ps that the budgets allow, adc_clk at
+375.6 ps (-7.1 ps from its registers' mean) and clk_div4_out at 397.2 ps
+(-13.2 ps) at SS. The threshold recovery slowed the port paths that had
+slack. ``make check-integration LEVEL=ddc_engine_c4_lp`` passed on the
+level's views at SS, TT and FF with the worst slacks below, against r12's
+of section 8.5.
+
+==============  =====  ============  ============  ==========  ==========
+Port group      Ports  Setup, SS     r12           Hold, FF    r12
+==============  =====  ============  ============  ==========  ==========
+ADC inputs      32     +153.2 ps     +159.7 ps     +21.0 ps    +21.5 ps
+DAC outputs     32     +52.2 ps      +100.5 ps     +67.4 ps    +91.0 ps
+frame_ready     1      +744.4 ps     +778.1 ps     +69.7 ps    +80.0 ps
+frame outputs   66     +1,031.0 ps   +940.0 ps     +82.9 ps    +91.1 ps
+AHB inputs      51     +732.7 ps     +887.6 ps     +6.5 ps     +4.2 ps
+AHB outputs     34     +1,578.9 ps   +1,609.9 ps   +51.8 ps    +44.2 ps
+==============  =====  ============  ============  ==========  ==========
+
+Some port figures of the views, in ps at SS, TT and FF, are listed below
+for r12 and the level, as the views check prints them.
+
+==============  ==================  ======================  ======================
+Port            Figure              r12                     Level
+==============  ==================  ======================  ======================
+adc_i[0]        setup to clk_core   -161.5, -140.2, -126.6  -199.8, -172.5, -156.5
+ahb_hwdata[0]   setup to hclk       258.8, 164.4, 113.2     492.7, 302.6, 201.3
+ahb_hwdata[0]   hold to hclk        67.4, 62.2, 62.0        40.6, 46.4, 53.4
+dac_i[0]        clk_core to output  574.9, 433.4, 357.1     552.4, 402.9, 319.8
+adc_clk         clk_core to output  374.4, 284.7, 235.7     391.5, 299.4, 249.9
+ahb_hrdata[0]   hclk to output      350.8, 245.5, 186.9     387.8, 272.1, 207.8
+==============  ==================  ======================  ======================
+
+hclk reaches the level's registers 138.6 to 183.1 ps after its pin at SS,
+105.9 to 141.3 ps at TT and 88.2 to 121.0 ps at FF in its views, up to 8 ps
+later than at r12. Counted from hclk at the registers, the AHB inputs hold
+by 6.5 ps at FF against r12's 4.2 ps; counted from hclk at the pin they
+need the balancing or the longer hold of section 8.5, as at r12.

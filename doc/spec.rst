@@ -1309,7 +1309,7 @@ memory has no reset, and every enable above is a register that the
 channel's reset clears, or a decode of such registers, so from the first
 edge of rst_div4 on no memory gate opens. With the reset in the enable, the
 reset's path from the clk_core time base reached the 40 gates along the
-macro rows 24.5 ps too late at SS (run p4), because the memory clocks stand
+macro rows 24.5 ps too late at SS (run l4), because the memory clocks stand
 ahead of the channel's flip-flops (section 13.4). While scan_en is high
 every gate is open, as every ``ddc_clock_gate`` is, so in scan shift every
 memory clock pin sees the shift clock as before, and the memory ports see
@@ -1356,33 +1356,64 @@ no wire changes.
 13.5 Power budget
 -----------------
 
-The budget by part is listed below. The figures of r12 are those of run
-s15. The memory figures rest on the kit's memory views and on the stated
-figures, so the saving in the memories is an estimate, and the targets are
-estimates until the level's own sign-off run measures them.
+The budget by part is listed below: the figures of r12 (run s15), the
+targets as revised from the split of r12 (Power and Hold Buffers of Layout
+r12, section 7) and the level's own sign-off run s21. The memory figures
+rest on the kit's memory views and on the stated figures, so the saving in
+the memories is an estimate. The memories' 5.16 mW of leakage in their
+views, and the 54.4 mW of stated figures, are not changed by any means of
+the level, and the cells' own leakage is 0.3 mW, so leakage is no means of
+the level.
 
-===================================  ============  ============  ==============================================
-Part                                 r12 (mW)      Target (mW)   Means
-===================================  ============  ============  ==============================================
-Memories, stated figures             54.4          54.4          none, fixed by the requirements
-Capture memories, views              33.3          4             gates open only at an access
-FIR histories, views                 15.7          9             write clocks gated, read clocks free
-Flip-flops                           34.8          34            unchanged function
-Clock trees                          13.1          12            fewer levels where skew allows
-Combinational logic and buffers      24.0          23            fewer hold buffers
-Leakage, included above              5.4           4             threshold recovery on cells with slack
-Total                                175.3         136.4
-===================================  ============  ============  ==============================================
+=================================  ==========  ==========  ==========  ==============================================
+Part                               r12 (mW)    Target      s21 (mW)    Means
+=================================  ==========  ==========  ==========  ==============================================
+Memories, stated figures           54.40       54.40       54.40       none, fixed by the requirements
+Memories, views                    49.02       13.8        13.79       gates open only at an access
+Flip-flops                         34.83       34.8        33.86       higher threshold where slack allows
+Clock-tree buffers and gates       13.11       13.2        12.81       memory gates' own trees
+Hold buffers                       1.01        0.4         0.18        scan order, memory clocks ahead
+Other repair buffers               2.83        2.8         3.10        none
+Combinational logic                20.15       20.2        19.43       higher threshold where slack allows
+Total                              175.34      139.6       137.57
+=================================  ==========  ==========  ==========  ==============================================
 
-13.6 Build and sign-off
+13.6 Scan chains
+----------------
+
+The level has the 18 chains of section 11.5, with the same domains and
+lengths. Each chain is cut from the flip-flops of one domain grouped by the
+net at their clock pin, so that a chain stays within one clock gate's or
+root's branch where the branch is long enough, and after the clock trees
+are built each chain is ordered so that the flip-flops of one leaf buffer
+follow each other. In the final layout 906 links of 20,897 join flip-flops
+on different leaf buffers, against 9,012 in the order of placement. The
+chains are listed below.
+
+============  =========  ==================
+Chains        Domain     Flip-flops each
+============  =========  ==================
+0 to 7        clk_core   1,260 to 1,261
+8 to 10       clk_div2   1,226 to 1,227
+11 to 15      clk_div4   1,198 to 1,199
+16 and 17     hclk       578 and 579
+============  =========  ==================
+
+13.7 Build and sign-off
 -----------------------
 
-``make final LEVEL=ddc_engine_c4_lp`` builds r12 first, since the level
-reads r12's final DEF for its pins, and then the level from its own
-synthesis to GDS with its own settings file. The testbench is the one of
-engineering change 1: tb/ with eco/eco1_test.patch applied to a copy in the
-level's build folder, the same twelve runs with the same seeds, and the
-four-channel cases. The sign-off configuration
+``make final LEVEL=ddc_engine_c4_lp`` copies the sources into the level's
+build folder with the units of rtl/c4_lp in place of the released ones and
+the test patch of engineering change 1 applied, builds r12 first, since the
+level reads r12's final DEF for its pins, and then the level from its own
+synthesis to GDS with its own settings file. The released RTL, flow and
+layouts stay as they are, so make rebuilds r9, r12 and e2 byte for byte.
+The testbench is the one of engineering change 1: tb/ with
+eco/eco1_test.patch applied to the copy, the same twelve runs with the same
+seeds, and the four-channel cases. The sign-off configuration
 signoff/ddc_engine_c4_lp.toml includes the locked
-signoff/ddc_engine_c4_lp.limits.toml and freezes ports, pins, pin order
-and outline against r12.
+signoff/ddc_engine_c4_lp.limits.toml, names the level's copy of the RTL as
+its design and its synthesis as the netlist to compare, and freezes ports,
+pins, pin order and outline against r12. The level's own checks are those
+of ``ddc_engine_c4``, with the memory clock check of section 13.3 and the
+comparison of its abstract with r12's.

@@ -788,3 +788,63 @@ unit that no patch changes against the RTL in that netlist, and proves that
 netlist's unit equal to the changed build's own (a twin link, decided in
 about a second). The units of the changed files, ddc_conv_if and ddc_regs,
 are proved against the patched RTL directly.
+
+9 Power-Recovered Level (ddc_engine_c4_lp)
+==========================================
+
+9.1 Testbench
+-------------
+
+The level runs the testbench of engineering change 1 unchanged: tb/ with
+eco/eco1_test.patch applied to the level's copy, the same twelve runs with
+the same seeds, and the four-channel cases. The memory clock gates change
+no cycle at the ports (specification, section 13.3), so every expectation of
+the bench holds as it does for ``ddc_engine_c4_eco1``. The sign-off's bench,
+mutant and coverage checks on the level's RTL passed in run s21, with the
+mutant draw of ``ddc_engine_c4`` (29 of 30 and 19 of 20 control mutants
+killed, lines 100% and branches 99.3%), and survivors 2 and 93 are proved
+on the level's copy (``make check-survivors LEVEL=ddc_engine_c4_lp``). Two
+branches stay uncovered: the framer's, as at ``ddc_engine_c4``, and the
+else branch of the history model's write process, which the gated write
+clock now reaches only at a write.
+
+9.2 Memory clock check
+----------------------
+
+``make check-memory-clocks LEVEL=ddc_engine_c4_lp`` runs the bench's
+workload on the level's RTL in the simulator, with a monitor beside each of
+the 40 memories (checks/sim/memory_clocks_tb.sv). At each rising edge of
+the memory wrapper's input clock the monitor takes the port's enable (ce_in
+of a capture bank, wen_in of a history's write port) and the gate's reset
+and scan enable as they stood before the edge, and at the following falling
+edge it judges what reached the macro's clock pin. It fails on a memory
+clock edge without an access while neither the gate's reset nor scan_en
+holds the gate open, on an access without a memory clock edge, on an
+unknown memory clock, and on a history read clock that misses an input
+edge. It starts at the edge after the unit's first reset edge, since the
+registers start unknown. The figures of the level's RTL are listed below.
+
+==========================  ==============  ===========  ========  ===========
+Clock pins                  Input edges     Pin edges    Accesses  Share passed
+==========================  ==============  ===========  ========  ===========
+32 capture banks            383,200         4,798        4,798     1.3%
+8 history write ports       95,800          11,960       11,960    12.5%
+8 history read ports        95,800          95,800       .         100%
+==========================  ==============  ===========  ========  ===========
+
+``make check-memory-clocks-mutant`` runs the same check on a copy of the
+RTL in which the capture banks' gate enable is tied high, and passes only
+where the check fails on it for a memory clock edge without an access. It
+failed on all 32 capture banks, as it must.
+
+9.3 Equivalence
+---------------
+
+``make equivalence LEVEL=ddc_engine_c4_lp`` proves the level's routed
+netlist equal to its RTL in 69 links, of which the units that the level
+leaves alone go through the released RTL's synthesis and a twin link, as
+for the changed build (section 8.4). The modules whose files the level
+replaces, ddc_capture, ddc_channel, ddc_conv_if, ddc_fir, ddc_regs and the
+two memory wrappers, are proved against the level's RTL directly. The
+memory gates of the routed netlist are ICGx3 cells where the RTL names
+ICGx1, and the proof takes them by their Liberty function.

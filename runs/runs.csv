@@ -81,3 +81,12 @@ e2,fdf9a1a,ECO on r12: spares on the ADC lanes and the ID bits; DAC lanes on the
 s18,d6ba53f,sign-off of e2 with --record; SIGNOFF PASS; frozen against r12: 0 cells changed; 21 nets rerouted,signoff,34.4,0.0,9.3,,0,,65.1,eco1.rst
 s19,b91e106,make signoff --release of ddc_engine_c4 from a fresh clone of release 1.2's first commit; r12 byte for byte; its ECO part stopped without the patched synthesis,signoff,34.4,0.0,9.3,,0,,65.1,release_1_2.rst
 s20,f0fe049,make signoff --release of ddc_engine_c4_eco1 from a fresh clone of release 1.2; r12 and e2 byte for byte; SIGNOFF PASS,signoff,34.4,0.0,9.3,,0,,65.1,release_1_2.rst
+l1,working tree after ab7b5e1,level RTL; memory clock gates (ICGx1) as sinks of the channel tree; pins from r12,signoff,40.6,0.0,9.5,,,,,power_c4_lp.rst
+l2,working tree after b5bec42,as l1; memory gates on a tree of their own 25 ps ahead; chains cut by clock branch; 27 scan-enable slew misses,signoff,33.4,0.0,9.5,,0,,,power_c4_lp.rst
+l3,working tree after b5bec42,as l2; chains reordered by clock leaf after the tree; 35 scan-enable slew misses,signoff,38.5,0.0,9.3,,0,,,power_c4_lp.rst
+l4,working tree after 9f8bc38,as l3; threshold recovery on the routed layout with clock cells not yet kept; reset path into the memory gates missed,signoff,-24.5,,9.5,,0,,,power_c4_lp.rst
+l5,working tree after 1e344c4,reset out of the memory gates' enable; clock nets kept; slew repair on extracted wires; 94 scan-enable slew misses,signoff,14.1,0.0,9.1,,0,,,power_c4_lp.rst
+l6,working tree after 1e344c4,as l5 with the scan controls' case analysis lifted for the slew repair,signoff,11.9,0.0,9.1,,0,,,power_c4_lp.rst
+l7,working tree after f7fcabd,as l6 with registers in the threshold recovery,signoff,11.7,0.0,9.2,,0,,,power_c4_lp.rst
+l8,3d97064,as l7 with the divider paths kept; final DEF equal to l7's,final,,,,,0,,64.2,power_c4_lp.rst
+s21,3d97064,sign-off of l8 with --record; SIGNOFF PASS; 29 passed; power 137.57 mW on the workload at TT; frozen against r12 in ports pins pin order outline,signoff,11.7,0.0,9.2,,0,,64.2,power_c4_lp.rst
