@@ -90,3 +90,4 @@ l6,working tree after 1e344c4,as l5 with the scan controls' case analysis lifted
 l7,working tree after f7fcabd,as l6 with registers in the threshold recovery,signoff,11.7,0.0,9.2,,0,,,power_c4_lp.rst
 l8,3d97064,as l7 with the divider paths kept; final DEF equal to l7's,final,,,,,0,,64.2,power_c4_lp.rst
 s21,3d97064,sign-off of l8 with --record; SIGNOFF PASS; 29 passed; power 137.57 mW on the workload at TT; frozen against r12 in ports pins pin order outline,signoff,11.7,0.0,9.2,,0,,64.2,power_c4_lp.rst
+s22,4bad9e2,make signoff --release of ddc_engine_c4_lp from a fresh clone of release 1.3; r12 and l8 byte for byte; SIGNOFF PASS; 30 passed; 16 of 16 own checks,signoff,11.7,0.0,9.2,,0,,64.2,release_1_3.rst
