@@ -104,3 +104,19 @@ check-clocks:
 	    done; \
 	done; \
 	exit $$failed
+
+# ----------------------------------------------------------------------------
+# Clock spread (a record)
+# ----------------------------------------------------------------------------
+
+# Distance of each clock's pins from its root and the clock's arrival at
+# them, on the routed layout
+.PHONY: clock-spread
+clock-spread:
+	@mkdir -p $(CHECK_TIMING_DIR)
+	@log=$(CHECK_TIMING_DIR)/clock_spread.log; \
+	FLOW_HOME=$(FLOW_HOME) DESIGN_NAME=$(DESIGN) SPEF_FILE=$(FINAL_SPEF) DEF_FILE=$(FINAL_DEF) STAGE=final \
+	$(LAYOUT_TOOL) -no_init -no_splash -threads $(CHECK_THREADS) -exit $(CHECK_TIMING_TCL)/clock_spread.tcl \
+	    > $$log.run 2>&1; status=$$?; \
+	grep -v '^\[INFO' $$log.run > $$log; rm -f $$log.run; grep -E '^(Clock|clock|clk_|FAIL)' $$log; \
+	exit $$status

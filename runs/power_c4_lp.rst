@@ -218,8 +218,14 @@ and pins, and the placer put the units in other places than in r12.
 =============================
 
 * clk_core reaches its registers in 379.3 ps at SS against its ceiling of
-  380 ps. The level's trees arrive 8 to 43 ps later than r12's, and the
-  cause was not traced.
+  380 ps. The level's trees arrive 8 to 43 ps later than r12's. The cause,
+  read after the release from the clock tree stage's log and from
+  ``make clock-spread`` on both routed layouts (section 9): the placer put
+  the clk_div2 registers farther from their clock mux, so that tree came
+  out of the tree builder 21.7 ps later than r12's and set the common
+  insertion target, to which the other trees are padded. A placement that
+  holds the decimation chain near the clock root would address it; no
+  layout was run for it.
 * The histories' write clocks stand only 3.9 ps ahead at FF, and their
   inputs keep 468 hold buffers.
 * The memory power rests on the kit's typical-only memory views and on the
@@ -227,3 +233,56 @@ and pins, and the placer put the units in other places than in r12.
 * The threshold recovery times setup at SS in the functional mode only.
   Sign-off read +11.7 ps of setup on l7 and l8, where the stage kept 15 ps
   on its own extraction.
+
+
+9 Clock Spread Against r12
+==========================
+
+Read after release 1.3 on the routed layouts of r12 and l8, with the clock
+tree stage's log of each run (section "Clock arrival, after the trees" of
+the flow's clock tree stage, estimated parasitics) and
+``make clock-spread LEVEL=ddc_engine_c4`` and
+``LEVEL=ddc_engine_c4_lp`` (checks/timing/clock_spread.tcl: functional
+mode, SS, each final SPEF; distance of each clock pin's cell from the
+clk_core port or from the divided clock's mux, and the late arrival with
+the derate).
+
+Mean sink arrival after the trees and before the common target, in ps:
+
+========== ======= ======= ======
+clock       r12      l8    l8-r12
+========== ======= ======= ======
+clk_core    270.3   299.9   +29.6
+clk_div2    356.3   378.0   +21.7
+clk_div4    329.5   332.9    +3.4
+========== ======= ======= ======
+
+The common target is the latest tree plus its expected routing lag: 386.3
+ps in r12 and 408.0 ps in l8, both set by clk_div2. clk_core then took 4
+delay buffers at its root in r12 and 3 in l8, and clk_div4 none in r12 and
+2 in l8.
+
+Routed, from ``make clock-spread`` (distance in um, arrival in ps):
+
+========== ====== ========= ======== ======== ========= ======== ========
+layout     clock   sinks    mean um  p90 um   max um    mean ps  max ps
+========== ====== ========= ======== ======== ========= ======== ========
+r12        core    10,122    229.4    396.9    462.8     386.8    399.5
+r12        div2     3,679    109.0    173.1    241.7     413.0    420.4
+r12        div4     6,035    237.5    320.3    385.2     393.9    405.8
+l8         core    10,122    204.5    333.8    405.7     394.2    406.3
+l8         div2     3,679    128.5    249.4    280.6     435.1    447.3
+l8         div4     6,035    263.5    399.1    442.9     436.1    452.4
+========== ====== ========= ======== ======== ========= ======== ========
+
+The clk_div2 registers stand 18% farther from their mux on average and 44%
+farther at the 90th percentile, and the clk_div4 registers 11% farther. The
+level's units are placed by the timing-driven placer from its own netlist,
+as r12's were, and the placement came out otherwise. The latest clk_div2
+sink in l8 is a half-band flip-flop of channel 3 behind five buffers, the
+channel's div2 gate and four more buffers, the last of which drives 36
+flip-flops; r12's latest clk_div2 sink is a flip-flop outside the gates
+behind ten buffers. The clk_core registers stand closer to
+their port than in r12 and still arrive later, because clk_core is padded
+to the common target.
+
