@@ -35,13 +35,15 @@ CI_LISTED         := ddc_engine/ci-equivalence=routed_equivalence \
 # list is printed as a listed miss and does not fail the run, as an open
 # sign-off item does not. A step that is still running when the budget is
 # spent is stopped and fails, and the steps after it fail unrun, so that the
-# count is always printed. The last line is the count, and make fails after
-# it.
+# count is always printed. The free disk space and the build folder's size
+# are printed before each level and at the end, since a full disk fails the
+# steps after it. The last line is the count, and make fails after it.
 ci:
 	@passed=0; failed=0; listed=0; \
 	deadline=$$(( $$(date +%s) + $(CI_BUDGET_MINUTES) * 60 )); \
 	for level in $(CI_LEVELS); do \
 	    log_dir=$(CI_LOG_ROOT)/$$level/ci; \
+	    echo "disk: $$(df -Pm $(CI_LOG_ROOT) | awk 'NR == 2 {print $$4}') MB free before $$level, build folder $$(du -sm $(CI_LOG_ROOT)/. | cut -f1) MB"; \
 	    mkdir -p $$log_dir; \
 	    case $$level in \
 	    $(foreach level,$(CI_LEVELS),$(level)$(ci_paren) steps="$(call ci_steps,$(level))" ;;) \
@@ -73,6 +75,7 @@ ci:
 	        printf '%-5s %-30s %5d s\n' $$verdict $$name $$(( $$(date +%s) - start )); \
 	    done; \
 	done; \
+	echo "disk: $$(df -Pm $(CI_LOG_ROOT) | awk 'NR == 2 {print $$4}') MB free at the end, build folder $$(du -sm $(CI_LOG_ROOT)/. | cut -f1) MB"; \
 	echo "$$listed listed misses"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
