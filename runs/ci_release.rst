@@ -32,6 +32,11 @@ b91e106   22      0       0       55 min  release 1.2, both levels and the ECO b
                                           flow wrote the final DEFs of r9, r12 and e2
                                           (8c66a5a0...) byte for byte; all 33, 41 and 77
                                           links proved
+a79b119   31      0       0       89 min  after release 1.3, every level with
+                                          ddc_engine_c4_lp: the flow wrote the final
+                                          DEFs of r9, r12, e2 and l8 (f6379ba3...)
+                                          byte for byte; build folder 19.2 GB at the
+                                          end
 ========  ======  ======  ======  ======  ===============================================
 
 The step lines of the runs at commits 6f42cbd and ca774a5 were:
@@ -108,10 +113,68 @@ The step lines of the run at commit b91e106, release 1.2, were:
 It also stood beside the lock and ran beside the release run s19, with the
 CI budget of 180 minutes.
 
+The CI run of commit 73a9542, the records of release 1.3, failed after
+2,593 s: from the ECO build's mutants on, its steps stopped with no space
+left on the device, and every step of ddc_engine_c4_lp failed unrun. This
+machine's disk had 11 GB free at the start of the next session; the build
+cache of earlier trials was then cut from about 100 GB to 36 GB, and CI
+prints the free space and the build folder's size before each level since
+commit a79b119.
+
+The step lines of the run at commit a79b119 were:
+
+.. code-block:: text
+
+   disk: 85054 MB free before ddc_engine, build folder 1 MB
+   pass  ddc_engine/ci-bench              355 s
+   pass  ddc_engine/ci-model                1 s
+   pass  ddc_engine/ci-flow               236 s
+   pass  ddc_engine/ci-early              213 s
+   pass  ddc_engine/ci-check                1 s
+   pass  ddc_engine/ci-clocks              33 s
+   pass  ddc_engine/ci-own                 29 s
+   pass  ddc_engine/ci-equivalence        165 s
+   disk: 80777 MB free before ddc_engine_c4, build folder 4278 MB
+   pass  ddc_engine_c4/ci-bench           590 s
+   pass  ddc_engine_c4/ci-model             1 s
+   pass  ddc_engine_c4/ci-flow            264 s
+   pass  ddc_engine_c4/ci-early           320 s
+   pass  ddc_engine_c4/ci-check             1 s
+   pass  ddc_engine_c4/ci-clocks           31 s
+   pass  ddc_engine_c4/ci-own              51 s
+   pass  ddc_engine_c4/ci-equivalence     196 s
+   disk: 75187 MB free before ddc_engine_c4_eco1, build folder 9868 MB
+   pass  ddc_engine_c4_eco1/ci-source       1 s
+   pass  ddc_engine_c4_eco1/ci-bench      567 s
+   pass  ddc_engine_c4_eco1/ci-flow       138 s
+   pass  ddc_engine_c4_eco1/ci-clocks      43 s
+   pass  ddc_engine_c4_eco1/ci-own        134 s
+   pass  ddc_engine_c4_eco1/ci-equivalence   274 s
+   disk: 72049 MB free before ddc_engine_c4_lp, build folder 13006 MB
+   pass  ddc_engine_c4_lp/ci-source         1 s
+   pass  ddc_engine_c4_lp/ci-bench        589 s
+   pass  ddc_engine_c4_lp/ci-model          1 s
+   pass  ddc_engine_c4_lp/ci-flow         405 s
+   pass  ddc_engine_c4_lp/ci-early        323 s
+   pass  ddc_engine_c4_lp/ci-check          3 s
+   pass  ddc_engine_c4_lp/ci-clocks        38 s
+   pass  ddc_engine_c4_lp/ci-own           51 s
+   pass  ddc_engine_c4_lp/ci-equivalence   267 s
+   disk: 65866 MB free at the end, build folder 19189 MB
+   0 listed misses
+   31 passed, 0 failed
+
+The clone stood beside the lock, and its sign-off steps compared it (lock 3
+of 3 at ddc_engine_c4_lp). The run took 88.7 minutes of wall clock on an
+otherwise idle machine, within the CI budget of 180 minutes, and at most
+3.8 GB of memory in one process. The own checks of ddc_engine_c4_lp
+included the memory clock check and its tied-open mutant, both passing.
+
 2 Not Checked
 =============
 
-The clone stood in a folder of its own, where the sign-off command found no
-lock to compare, so its lock check read N/A in these runs. The lock check
+In the runs up to commit 1e53d45 the clone stood in a folder of its own,
+where the sign-off command found no lock to compare, so its lock check read
+N/A in those runs. The lock check
 passed in the whole sign-off runs s6 and s7 of the project's checkout. The
 run at commit 3eb84b5 left no step lines in this record, only its counts.
