@@ -116,8 +116,8 @@ CI budget of 180 minutes.
 The CI run of commit 73a9542, the records of release 1.3, failed after
 2,593 s: from the ECO build's mutants on, its steps stopped with no space
 left on the device, and every step of ddc_engine_c4_lp failed unrun. This
-machine's disk had 11 GB free at the start of the next session; the build
-cache of earlier trials was then cut from about 100 GB to 36 GB, and CI
+machine's disk had 11 GB free afterwards; the build cache of earlier
+trials was then cut from about 100 GB to 36 GB, and CI
 prints the free space and the build folder's size before each level since
 commit a79b119.
 
