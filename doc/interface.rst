@@ -118,7 +118,8 @@ hresetn is low, as AHB-Lite requires of a master in reset.
 
 The registers are listed in the table below. Channel c (0 to CHANNELS - 1)
 occupies 32 bytes from 0x100 + 0x20 x c. Staging registers read back their
-staged value, not the active one. All registers reset to 0 except ID.
+staged value, not the active one. All registers reset to 0 except ID, and
+STATUS, which always shows the present state.
 
 =======  ==================  ======  =========================================================
 Offset   Register            Access  Fields
@@ -173,8 +174,11 @@ is given below.
 1. The APPLY write sets the request on hclk and STATUS.BUSY.
 2. The request passes a two-stage synchronizer into clk_core. The core loads
    only on a synchronized rising request, at the next edge T\ :sub:`a` with
-   T\ :sub:`a` modulo 64 = 0. The clk_core and clk_div4 active registers load
-   at that edge, and APPLY_TIME takes T\ :sub:`a`.
+   T\ :sub:`a` modulo 64 = 0. The core decides at edge T\ :sub:`a` - 1 on the
+   synchronizer output, so a request that the first synchronizer stage took
+   at edge T\ :sub:`a` - 3 or earlier loads at T\ :sub:`a`, and a later one at
+   T\ :sub:`a` + 64. The clk_core and clk_div4 active registers load at
+   T\ :sub:`a`, and APPLY_TIME takes T\ :sub:`a`.
 3. The core raises its acknowledge, which passes a two-stage synchronizer
    into hclk. The hclk side copies APPLY_TIME and lowers the request.
 4. The core sees the request fall and lowers its acknowledge. When the hclk
@@ -210,8 +214,8 @@ The header word is laid out as below.
 Bits      Field        Content
 ========  ===========  =====================================================
 [63:60]   MARKER       0xA
-[59]      CHANGED      an apply included the channel during post-trigger
-                       capture
+[59]      CHANGED      an apply included the channel or loaded the
+                       coefficients during post-trigger capture
 [58:56]   CHANNEL      channel number, 0 to CHANNELS - 1
 [55:51]   .            0
 [50:41]   WORDS        data words that follow, PRE_PAIRS + POST_PAIRS + 1
@@ -252,9 +256,9 @@ Triggers of several channels in one cycle                      each record is se
                                                                over the 3 or 4 channels from the channel after
                                                                the one served last, channel 0 first after a
                                                                core reset
-Apply including a channel during post-trigger capture          record completes, CHANGED set, holdoff after
+Apply including a channel or COEF during post-trigger capture  record completes, CHANGED set, holdoff after
                                                                the record is sent
-Apply including a channel while it is frozen                   record sent unchanged, CHANGED clear, holdoff
+Apply including a channel or COEF while the channel is frozen  record sent unchanged, CHANGED clear, holdoff
                                                                after the record is sent
 Disable during a record                                        the channel stays effectively enabled until the
                                                                record is sent, then stops

@@ -165,7 +165,8 @@ staging registers and the other AHB registers are cleared only once the core
 has dropped its acknowledge, so that a destination that is loading an apply
 never sees its data change. The minimum length of 32 hclk cycles covers the
 longest such wait (the wait for an output boundary plus both synchronizers),
-so every register reads its reset value in the first cycle after the release.
+so every register except STATUS reads its reset value in the first cycle
+after the release.
 The core keeps running on its active configuration. The AHB-Lite bus
 releases hresetn on an hclk edge and drives IDLE transfers while it is low.
 The transfer accept takes the pin itself as a synchronous input, not the
@@ -383,7 +384,10 @@ and rounds and saturates to the 16-bit output:
   y(k) = sat16( (sum over j = 0..15 of COEF[j] x (a(2k + 1 - j) + a(2k - 30 + j)) + 2\ :sup:`31`) >>> 32 )
 
 for I and Q with the same coefficients. COEF[0] weighs the newest and the
-oldest sample of the window.
+oldest sample of the window. A coefficient load at edge T\ :sub:`a` takes
+effect within an output. Sample y(T\ :sub:`a` / 64 - 3) takes the new
+COEF[14] and COEF[15] with the old COEF[0] to COEF[13], and
+y(T\ :sub:`a` / 64 - 2) and every later sample use the new set.
 
 Output sample k therefore uses the mixer outputs up to r(64k + 63), and each
 channel delivers one I/Q sample y(k) every 64 clk_core cycles. The index k is
@@ -422,14 +426,17 @@ only while it is frozen, so a bank never sees a read and a write in one cycle.
 -------------------
 
 A record holds PRE = 2 x RECORD.PRE_PAIRS samples before the trigger sample,
-and POST = 2 x (RECORD.POST_PAIRS + 1) samples from the trigger sample on. The
-channel steps through the states below.
+and POST = 2 x (RECORD.POST_PAIRS + 1) samples from the trigger sample on. A
+record keeps the lengths in force at its trigger sample, and its header gives
+them. The channel steps through the states below.
 
 1. Holdoff. After a core reset, an apply that includes the channel, or an
    apply that loads the coefficients, the channel skips 32 output samples.
    The first sample counted is k\ :sub:`0` = T\ :sub:`a` / 64 + 32, where
-   T\ :sub:`a` is the apply edge. The 32 samples cover the refill of the CIC,
-   half-band and FIR histories.
+   T\ :sub:`a` is the apply edge. Where the holdoff waits for a record, the
+   first sample counted is the later of k\ :sub:`0` and the first sample
+   written after the record is sent. The 32 samples cover the refill of the
+   CIC, half-band and FIR histories.
 2. Arming. From k\ :sub:`0`, or from the first sample written after a record
    was sent, the channel counts written samples. It is armed once the count
    reaches PRE, so every pre-trigger sample belongs to the current setting and
@@ -444,11 +451,11 @@ channel steps through the states below.
    with a count of 0.
 
 A channel that is not enabled neither arms nor triggers. An apply that
-includes the channel while its record is in progress (from the trigger sample
-until the last word is accepted) does not end the record. The record is sent
-complete, its header's CHANGED bit is set if the apply came before the last
-post-trigger sample was written, and the channel enters the holdoff once the
-record has been sent.
+includes the channel or loads the coefficients while its record is in progress
+(from the trigger sample until the last word is accepted) does not end the
+record. The record is sent complete, its header's CHANGED bit is set if the
+apply came before the last post-trigger sample was written, and the channel
+enters the holdoff once the record has been sent.
 
 5.4 Framer
 ----------
@@ -474,6 +481,9 @@ last word of that record has been accepted, so a disable during a record takes
 effect only once the record has been sent. The effective enable is used, in
 every domain, for the channel's clock gates, for the mask E\ :sub:`c` at the
 tone adder and for the trigger. A disabled channel adds nothing to the DAC.
+Once the record of a disabled channel has been sent, its tone is masked from
+acc(T) with T = W + 4, where W is the clk_div4 edge at which its last word
+moves.
 
 6.2 Apply
 ---------
