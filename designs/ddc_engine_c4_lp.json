@@ -72,7 +72,7 @@
       "+test=workload",
       "+test=stalls +seed=2",
       "+test=case +case=disable +ready=random +seed=3",
-      "+test=case +case=backtoback +seed=4",
+      "+test=case +case=backtoback +ready=onvalid +seed=4",
       "+test=case +case=laps +seed=5",
       "+test=case +case=saturation +seed=6",
       "+test=reset_random +seed=7 +verilator+rand+reset+2 +verilator+seed+7",

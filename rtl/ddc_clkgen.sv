@@ -27,7 +27,10 @@ module ddc_clkgen (
 
     logic       divider2;
     logic       divider4;
+    logic       divider2_next;
+    logic       divider4_next;
     logic       dividers_started;
+    logic       dividers_enabled;
     logic       dividers_running;
     logic [2:0] hold_count;
     logic       hold_core;
@@ -49,27 +52,44 @@ module ddc_clkgen (
     // Dividers
     // ------------------------------------------------------------------------
 
+    // The dividers stop and start on dividers_started, a clk_core register
+    // that has already sampled the synchronizer output. The pin clears that
+    // output at any moment against clk_core, so a metastable sample then has
+    // a whole clk_core period to settle before it reaches a divided clock.
+    always_ff @(posedge clk_core) begin
+        dividers_started <= core_reset_n_async;
+    end
+
     // Both dividers leave reset on one clk_core edge, so clk_div2 and
     // clk_div4 rise first together and every later rising edge of each
-    // falls on a clk_core rising edge.
-    //
+    // falls on a clk_core rising edge. Once stopped, clk_div4 still
+    // completes a high phase that has begun.
+    assign divider4_next = dividers_started ? (divider4 ^ ~divider2) : (divider4 & divider2);
+    assign divider2_next = dividers_started & ~divider2;
+
     // Blocking assignments put the divided clock edges in the same
     // simulation step as the clk_core edge, before any register updates.
     // With nonblocking ones the divided-clock registers would sample the
-    // new values of clk_core registers. divider4 is assigned first so that
-    // it reads the old divider2.
+    // new values of clk_core registers.
     /* verilator lint_off BLKSEQ */
     always_ff @(posedge clk_core) begin
-        divider4 = core_reset_n_async & (divider4 ^ ~divider2);
-        divider2 = core_reset_n_async & ~divider2;
+        divider4 = divider4_next;
+        divider2 = divider2_next;
     end
     /* verilator lint_on BLKSEQ */
+
+    // Divider inputs never change while clk_core is low. The simulator
+    // starts every event control once at time 0, which the check leaves out.
+    always @(divider2_next or divider4_next) begin
+        assert (clk_core || $time == 0)
+            else $error("divider input changed while clk_core was low");
+    end
 
     // dividers_running rises one clk_core edge after the first clk_div4
     // edge, so that no clk_div4 register samples it while it changes.
     always_ff @(posedge clk_core) begin
-        dividers_started <= core_reset_n_async;
-        dividers_running <= dividers_started;
+        dividers_enabled <= dividers_started;
+        dividers_running <= dividers_enabled;
     end
 
     ddc_clock_mux u_mux_div2 (

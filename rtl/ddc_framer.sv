@@ -66,6 +66,7 @@ module ddc_framer #(
     logic [1:0]  skid_count;
 
     logic        active;
+    logic        output_load;
     logic        word_waiting;
     logic [1:0]  move_count;
     logic [1:0]  hold_count;
@@ -95,12 +96,17 @@ module ddc_framer #(
         end
     end
 
+    // Output load
+    // The output register loads when its word leaves or when it holds none,
+    // so frame_valid never waits for frame_ready.
+    assign output_load = frame_ready || !valid_q;
+
     // Issue control
     // Up to three words may be in flight or buffered, one in the read data
     // register and two in the skid buffer. When all three are taken, a word
-    // leaving for the pins frees a place in the same cycle.
+    // moving to the output register frees a place in the same cycle.
     assign active    = (mode == HEADER) || (mode == DATA);
-    assign can_issue = (occupancy != 2'd3) || frame_ready;
+    assign can_issue = (occupancy != 2'd3) || output_load;
     assign issue     = can_issue && active;
     // valid_q, not the pin-gated frame_valid, so that rst_core_n itself
     // reaches no register. The synchronized reset clears valid_q as soon as
@@ -191,8 +197,8 @@ module ddc_framer #(
 
     // Skid buffer
     // frame_ready arrives late, so each next value is formed from registers
-    // for a moving and for a held output word, and frame_ready only selects
-    // one. An entry that the count marks empty may load any word.
+    // for a moving and for a held output word, and the output load only
+    // selects one. An entry that the count marks empty may load any word.
     assign word_waiting = (skid_count != 2'd0) || read_valid;
     assign move_count   = (skid_count == 2'd2) ? {1'b0, read_valid} + 2'd1 :
                           (skid_count == 2'd1) ? {1'b0, read_valid} : 2'd0;
@@ -204,7 +210,7 @@ module ddc_framer #(
             read_valid <= 1'b0;
             skid_count <= 2'd0;
             occupancy  <= 2'd0;
-        end else if (frame_ready) begin
+        end else if (output_load) begin
             read_valid <= return_valid;
             skid_count <= move_count;
             occupancy  <= occupancy + {1'b0, active} - {1'b0, word_waiting};
@@ -216,7 +222,7 @@ module ddc_framer #(
     end
 
     always_ff @(posedge clk) begin
-        if (frame_ready) begin
+        if (output_load) begin
             skid_data[0]  <= (skid_count == 2'd1) ? read_data : skid_data[1];
             skid_first[0] <= (skid_count == 2'd1) ? read_first : skid_first[1];
         end else if (skid_count == 2'd0) begin
@@ -226,19 +232,17 @@ module ddc_framer #(
     end
 
     always_ff @(posedge clk) begin
-        if (frame_ready || (skid_count != 2'd2)) begin
+        if (output_load || (skid_count != 2'd2)) begin
             skid_data[1]  <= read_data;
             skid_first[1] <= read_first;
         end
     end
 
     // Frame output registers
-    // frame_ready is the load enable of these registers with no logic in
-    // between, because the input budget leaves little of the period.
     // frame_first is qualified by the read data valid bit, so it is known
-    // from the first ready edge after reset although read_first has no reset.
+    // from the first load after reset although read_first has no reset.
     always_ff @(posedge clk) begin
-        if (frame_ready) begin
+        if (output_load) begin
             frame_data  <= (skid_count != 2'd0) ? skid_data[0] : read_data;
             frame_first <= (skid_count != 2'd0) ? skid_first[0] : (read_valid && read_first);
         end
@@ -253,7 +257,7 @@ module ddc_framer #(
     always_ff @(posedge clk or negedge core_reset_n_async) begin
         if (!core_reset_n_async) begin
             valid_q <= 1'b0;
-        end else if (frame_ready || rst) begin
+        end else if (output_load || rst) begin
             valid_q <= !rst && ((skid_count != 2'd0) || read_valid);
         end
     end

@@ -157,7 +157,9 @@ module ddc_engine_tb;
     #(2.0);
     forever begin
       clk_core = 1'b1;
+      core_post_pending = 1'b1;
       #(real'(post_ps) / 1000.0);
+      core_post_pending = 1'b0;
       core_post();
       #(real'(drive_ps) / 1000.0);
       core_drive();
@@ -599,7 +601,8 @@ module ddc_engine_tb;
     READY_RANDOM,
     READY_SINGLE,
     READY_HOLD,
-    READY_MIXED
+    READY_MIXED,
+    READY_ON_VALID
   } ready_mode_t;
 
   typedef enum int {
@@ -626,8 +629,10 @@ module ddc_engine_tb;
 
   logic        rst_core_before_edge = 1'b0;
   logic        div4_previous = 1'b0;
+  bit          core_post_pending = 1'b0;
   longint      release_edge = 0;
   longint      reset_assert_edge = 0;
+  longint      reset_div4_rise_edge = -1;
   int          div4_rises = 0;
   bit          scan_request = 1'b0;
   longint      scan_reset_edge = -1;
@@ -641,6 +646,7 @@ module ddc_engine_tb;
 
     // Nothing is judged before the first core reset
     if (core_state == CORE_START) begin
+      div4_previous = clk_div4_out;
       return;
     end
     check_known();
@@ -668,7 +674,18 @@ module ddc_engine_tb;
             start_time_base();
           end
         end else if (core_edges > reset_assert_edge) begin
-          if (core_edges > reset_assert_edge + 1 && div4_level !== 1'b0) begin
+          // The dividers stop at the second edge after the assertion, and a
+          // clk_div4 high phase that has begun runs to its end.
+          if (rise) begin
+            reset_div4_rise_edge = core_edges;
+          end
+          if (reset_div4_rise_edge >= 0 && core_edges == reset_div4_rise_edge + 1 && div4_level !== 1'b1) begin
+            fail("clk_div4_out pulse cut short by a core reset");
+          end
+          if (core_edges > reset_assert_edge + 1 && rise) begin
+            fail("clk_div4_out rose after the dividers stopped");
+          end
+          if (core_edges > reset_assert_edge + 2 && div4_level !== 1'b0) begin
             fail("clk_div4_out not low during core reset");
           end
           check_dac_idle("core reset");
@@ -803,6 +820,7 @@ module ddc_engine_tb;
       READY_ALWAYS: frame_ready = 1'b1;
       READY_HOLD:   frame_ready = 1'b0;
       READY_RANDOM: frame_ready = (random_range(1, 100) <= ready_percent);
+      READY_ON_VALID: frame_ready = (frame_valid === 1'b1);
       READY_MIXED: begin
         case ((core_time / 8192) % 3)
           0:       frame_ready = (random_range(1, 100) <= 50);
@@ -1954,7 +1972,8 @@ module ddc_engine_tb;
     core_reset_change_ns = longint'($realtime);
     core_state = CORE_RESET;
     time_valid = 1'b0;
-    reset_assert_edge = core_edges;
+    reset_assert_edge = core_post_pending ? core_edges + 1 : core_edges;
+    reset_div4_rise_edge = -1;
     record_channel = -1;
     fork_active = 1'b0;
     for (int j = 0; j < 32; j++) begin
@@ -2017,6 +2036,29 @@ module ddc_engine_tb;
     core_reset_assert();
     #(real'(cycles) * core_period_ns);
     release_core_reset();
+  endtask
+
+  // Core reset asserted while clk_core is low, after an edge T with the given
+  // value of T modulo 4, so that every divider state meets the assertion
+  task automatic core_reset_low_phase(input int phase);
+    int waited;
+    waited = 0;
+    forever begin
+      @(posedge clk_core);
+      #(0.6 * core_period_ns);
+      waited++;
+      if (core_state == CORE_RUN && (core_time % 4) == longint'(phase)) begin
+        break;
+      end
+      if (waited > 1000) begin
+        fail("no clk_core edge found for a core reset in the low phase");
+        return;
+      end
+    end
+    core_reset_assert();
+    #(8.0 * core_period_ns);
+    release_core_reset();
+    wait_running();
   endtask
 
   // AHB reset of a given length, asserted at a random point of a cycle
@@ -2234,6 +2276,8 @@ module ddc_engine_tb;
         ready_mode = READY_SINGLE;
       end else if (ready == "mixed") begin
         ready_mode = READY_MIXED;
+      end else if (ready == "onvalid") begin
+        ready_mode = READY_ON_VALID;
       end
     end
     play_case();
@@ -2611,6 +2655,12 @@ module ddc_engine_tb;
       outcomes[j] = 0;
     end
     power_on();
+
+    // Core reset between edges, in each divider state
+    for (int phase = 0; phase < 4; phase++) begin
+      wait_core(40);
+      core_reset_low_phase(phase);
+    end
     pulse_period = 2048;
     pulse_width = 512;
     start_traffic(4, 7);
