@@ -27,9 +27,10 @@ testbench's run list (``test=NAME``).
 ====  ==================================  ================================================  ========  ==================================================  ===========================================
 No.   Finding                             Failing case                                      Severity  Fix                                                 Covered by
 ====  ==================================  ================================================  ========  ==================================================  ===========================================
-R1    A registered frame_ready loses or   Ready falls for the edge at which word 4 is on    high      frame_ready drives the load enable of the frame     bench ``test=stalls``: random and
-      repeats frame words                 the pins. The framer still sees the old ready,              output registers directly. A two-word skid buffer   single-cycle stalls, every word checked
-                                          loads word 5 and loses word 4.                              covers the memory read latency.                     against the model
+R1    A registered frame_ready loses or   Ready falls for the edge at which word 4 is on    high      frame_ready, or an empty output register, loads     bench ``test=stalls``: random and
+      repeats frame words                 the pins. The framer still sees the old ready,              the frame output registers through one gate. A      single-cycle stalls, every word checked
+                                          loads word 5 and loses word 4.                              two-word skid buffer covers the memory read         against the model, and a receiver that
+                                                                                                      latency.                                            waits for frame_valid (``ready=onvalid``)
 R2    Clock gates closed during reset     hresetn held with no write leaves the staging     high      ddc_clock_gate ORs the domain's synchronized reset  four-state reset simulation, bench run
       stop synchronous resets             banks unclocked, so they come up unknown.                   into its enable. Every enable has a reset value.    ``test=reset_random``
 R3    Dividers balanced as clk_core       300 ps of clk_core insertion plus 320 ps from     high      Dividers on a root tap outside the clk_core         the project's insertion and skew script

@@ -56,8 +56,9 @@ gives the PHY that arrival, so the PHY launches ADC data and captures DAC data
 on adc_clk. The frame ports are timed on clk_div4 with 1.3 ns of input and
 output delay, and clk_div4_out gives the SoC the arrival at the frame
 registers. frame_ready is the one input that is not registered at the pin. It
-drives the load enable of the 66 frame output registers directly, because a
-registered ready would lose or repeat words. The AHB-Lite ports have 2.0 ns of
+reaches the load enable of the 66 frame output registers through one gate,
+which also loads them while they hold no word, because a registered ready
+would lose or repeat words. The AHB-Lite ports have 2.0 ns of
 input and output delay on hclk, and every AHB-Lite output comes from a
 register.
 
@@ -196,8 +197,10 @@ writes to them are refused while BUSY is set.
 ------------
 
 A word moves at a rising edge of clk_div4 at which frame_valid and
-frame_ready are both high. Once frame_valid is high, frame_data, frame_first
-and frame_valid hold until the word moves. frame_valid may be low between
+frame_ready are both high. frame_valid does not wait for frame_ready, so a
+receiver may raise frame_ready only once it sees frame_valid. Once
+frame_valid is high, frame_data, frame_first and frame_valid hold until the
+word moves. frame_valid may be low between
 records and between the words of a record, and frame_ready may change in any
 cycle. Each record starts with a header word, on which frame_first is high,
 and continues with its data words, on which frame_first is low. A receiver

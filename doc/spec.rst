@@ -119,7 +119,8 @@ rst_core_n resets the three synchronous domains together. It is asserted
 asynchronously and must stay low for at least 8 clk_core cycles. While it is
 low:
 
-* the dividers are stopped, so clk_div2, clk_div4 and clk_div4_out stay low;
+* the dividers are stopped, so clk_div2, clk_div4 and clk_div4_out stay low
+  from the third clk_core rising edge after the assertion;
 * dac_i and dac_q are forced to 0 through the asynchronous assertion of the
   synchronized reset, and frame_valid by rst_core_n itself;
 * the active configuration is cleared, so every channel is disabled with all
@@ -127,6 +128,15 @@ low:
 * the AHB-Lite slave, its staging registers and a pending apply are kept.
   STATUS.CORE_RESET reads 1, and a pending apply waits until the core is out
   of reset.
+
+The dividers stop and start on a clk_core flip-flop that samples the
+synchronizer output, never on the synchronizer output itself, which the pin
+clears at any moment against clk_core. A metastable sample of the assertion
+so has a whole clk_core period to settle before it reaches a divided clock.
+At the first clk_core edge after the assertion the dividers still count, at
+the second they stop, and a clk_div4 high phase that has begun runs to its
+end, so each divided clock completes its pulse or never starts it. A sample
+that settles high adds one clk_core cycle.
 
 The release is synchronized to clk_core by two flip-flops. The dividers then
 start in phase, and the first rising edge of clk_div4 (and of clk_div2) comes
@@ -464,10 +474,11 @@ The framer serves frozen channels in round-robin order, starting with the
 channel after the one it served last, and sends each record whole. It reads two
 banks per clk_div4 cycle, registers the read data and holds it in a two-word
 skid buffer, so that a stall on frame_ready never depends on the memory
-outputs. frame_ready drives the load enable of the frame output registers
-directly, so a word moves at every clk_div4 edge at which frame_valid and
-frame_ready are both high. The frame format is given in the interface
-document.
+outputs. The frame output registers load at every clk_div4 edge at which
+frame_ready is high or they hold no word, so frame_valid rises as soon as a
+word is ready, whatever frame_ready is, and a word moves at every clk_div4
+edge at which frame_valid and frame_ready are both high. The frame format is
+given in the interface document.
 
 6 Enables, Configuration and Clock Gating
 =========================================
