@@ -270,8 +270,8 @@ changes as survivors 2, 17, 94 and 106 above.
 
 Bench run b1, on the split CIC integrators and the pipelined tone adder, drew
 again, and the draw moved in the integrators. The changes are listed below.
-The four survivors are the same changes as in s4, now numbered 2, 18, 94 and
-106. The rest of this section uses the numbers of b1.
+The four survivors are the same changes as in s4, numbered 2, 18, 94 and 106
+in b1.
 
 ==================  ======================================================  ==========
 Mutant              Change                                                  Verdict
@@ -286,9 +286,14 @@ Mutant              Change                                                  Verd
 29 of s4            ddc_cordic.sv line 156, bit 12 of the tone rotator      caught in
                     output of channel 0 stuck at 1, no longer drawn         s4
 0 to 15 of s4       the same changes, numbered 1 to 16 in b1                as in s4
-104                 the same change, the hold load of the integrators now   caught
+104 of b1           the same change, the hold load of the integrators now   caught
                     at line 100
 ==================  ======================================================  ==========
+
+The later change to the clock generator and the framer added expressions to
+the draw and moved the numbers of the last two survivors. The draw of the
+current RTL numbers the four 2, 18, 93 and 104, and the rest of this section
+uses these numbers.
 
 Survivor 18 changes only the clock of a stopped channel's combs and first
 half-band filter. A stopped channel neither triggers nor writes its history,
@@ -301,7 +306,7 @@ and restarts it with THRESH 0 and the baseline far off, so that its first
 record holds the samples from k\ :sub:`0` on and compares them with the
 reference. The mutant passes that run, as the argument above expects.
 
-Survivor 94 sets the idle count to 27 instead of 31 in a core reset. The
+Survivor 93 sets the idle count to 27 instead of 31 in a core reset. The
 clk_core gate is open while the count is below 24, so both values keep it
 shut. The mutant's count reaches 31 four cycles after the reset, or both
 restart from 0 when the channel is enabled. No clock edge changes. The drain
@@ -311,7 +316,7 @@ drain of 8 cycles failed the DAC check of the core reset run, whose 50
 disables are made with the threshold at its maximum, so that no record can
 leave a tone in doubt.
 
-Survivor 106 makes the output register of y_i reload the partial sum in the
+Survivor 104 makes the output register of y_i reload the partial sum in the
 15 of 16 clk_div4 cycles in which y_valid is low. In the mutated netlist of
 the sign-off command the change reaches the register of y_i alone, not that
 of y_q. The trigger and the capture take the output only while y_valid is
@@ -326,7 +331,7 @@ changed case match feeds that test alone, and both masks are non-zero.
 
 The sign-off command does not try survivors of a design of this size for
 differences that no output uses. ``make check-survivors`` therefore proves
-the claims for survivors 2, 94 and 106 from committed files, and that for
+the claims for survivors 2, 93 and 104 from committed files, and that for
 survivor 18 in part, and ``make check-survivors-bad`` runs
 each proof on a bad twin, a copy with a change that the design can show. For
 each survivor a script in checks/survivors/ writes its copy of the one
@@ -348,12 +353,12 @@ Survivor  Proof                                  Time    Result   Bad twin
 18        clk_div2 gate cell enables of two      1 s     proved   gate without the effective enable, a
           copies of ddc_channel, differing               in part  counterexample 2 cycles after the reset
           only while the channel is stopped
-94        clk_core idle count and gate enable    1 s     proved   reset value 19, a counterexample 1 cycle
+93        clk_core idle count and gate enable    1 s     proved   reset value 19, a counterexample 1 cycle
           of two copies of ddc_channel, from a                    after the reset
           core reset
-106       ddc_fir with its mutated copy, y_i     1 s     proved   y_i loaded one cycle after the sum is
+104       ddc_fir with its mutated copy, y_i     1 s     proved   y_i loaded one cycle after the sum is
           and y_q equal while y_valid is high                     complete, a counterexample after 1 cycle
-106       trigger and capture of two copies of   1 s     proved   sample register loaded in every cycle, a
+104       trigger and capture of two copies of   1 s     proved   sample register loaded in every cycle, a
           ddc_channel under those FIR outputs                     counterexample after 1 cycle
 ========  =====================================  ======  =======  ============================================
 
@@ -367,7 +372,7 @@ to each other at every output from reset. The bad twin's netlist answers a
 read right behind a RECORD write with the old value, and the checker names
 forward_write as the net to mend.
 
-Survivors 18, 94 and 106 are proved by induction with SymbiYosys and Z3 on
+Survivors 18, 93 and 104 are proved by induction with SymbiYosys and Z3 on
 two copies of one module, the original and the mutant or the original twice,
 with the same inputs. ddc_channel and ddc_fir are each one module for every
 channel, so a proof of the module covers the instance that carries the
@@ -380,7 +385,7 @@ divided clock has no edge. Cover statements in each proof reach a cycle where
 the two copies do differ inside, so no assumption rules out the case that the
 survivor changes.
 
-Survivor 94 is proved from a core reset. In every later cycle enable_q and
+Survivor 93 is proved from a core reset. In every later cycle enable_q and
 the clk_core gate enable are equal in both copies, and the idle counts are
 either equal or the original's stands at 31 while the mutant's lies between
 24 and 31. The capture's record_busy comes from a box in each copy and is
@@ -388,7 +393,7 @@ taken as equal. It is a register of a capture whose inputs, its clock
 included, can differ only after the gate enables have differed, which the
 induction rules out.
 
-Survivor 106 takes two proofs. The first compares ddc_fir with its mutated
+Survivor 104 takes two proofs. The first compares ddc_fir with its mutated
 copy from the same start state. Its two history macros are boxes whose read
 data are taken as equal in both copies. This is sound because a macro
 registers its read data, so its output at an edge depends only on its
@@ -618,7 +623,7 @@ No.   Place                       Change                              Answer
                                   path inverted                       channel 0, each off by one LSB
 2     ddc_regs.sv line 103        RECORD takes the default mask in    none possible, survivor 2 of section 5
                                   the read-after-write forward
-93    ddc_channel.sv line 104     the reset value of channel 0's      none possible, survivor 94 of section 5
+93    ddc_channel.sv line 104     the reset value of channel 0's      none possible, survivor 93 of section 5
                                   clk_core idle count, 27 instead
                                   of 31
 ====  ==========================  ==================================  ==============================================
@@ -632,12 +637,13 @@ of one output sample in about 250 with the coefficients of the cases, and of
 20 to 60 samples in 1,022 under the edge taps. No other run compares more than about 800 samples of
 channel 0, and none of them met a changed sample.
 
-``make check-survivors LEVEL=ddc_engine_c4`` proves that survivors 2 and 93
-of b3 cannot show at the ports, from the files of section 5 at commit
+The draw of the current RTL numbers survivor 93 of b3 as 92.
+``make check-survivors LEVEL=ddc_engine_c4`` proves that survivors 2 and 92
+cannot show at the ports, from the files of section 5 at commit
 01bae53, and ``make check-survivors-bad LEVEL=ddc_engine_c4`` finds a
 counterexample for each bad twin. Survivor 2 synthesizes ddc_regs at the
 level's four channels, and each link compares 1,247 points, the 1,112 output
-bits among them. Survivor 93 runs the proof of survivor 94 unchanged, because
+bits among them. Survivor 92 runs the proof of survivor 93 unchanged, because
 ddc_channel has no channel count and every channel is an instance of it.
 With at most 4 threads the first target took 6 s and the second 20 s. The
 proofs are listed below.
@@ -649,14 +655,14 @@ Survivor  Proof                                  Time    Result   Bad twin
           channels, equal to the original and    and              ahb_hrdata[2] in a trace of 12 cycles,
           to the mutated RTL from reset, 1,247   1 s              found in 15 s
           points each
-93        clk_core idle count and gate enable    1 s     proved   reset value 19, a counterexample 1 cycle
+92        clk_core idle count and gate enable    1 s     proved   reset value 19, a counterexample 1 cycle
           of two copies of ddc_channel, from a                    after the reset
-          core reset, as for survivor 94
+          core reset, as for survivor 93
 ========  =====================================  ======  =======  ============================================
 
 As at three channels, both proofs are of a hand-made RTL edit that
 reproduces the mutant, not of the sign-off command's mutated netlist, and
-the proof of survivor 93 takes record_busy as equal in both copies.
+the proof of survivor 92 takes record_busy as equal in both copies.
 
 Each new check was seen to fail on a bad input, as listed below. Each
 broken copy was built outside the repository.
@@ -775,7 +781,7 @@ always meet it.
 
 The mutant draw of the changed build is that of ``ddc_engine_c4``: 29 of 30
 mutants and 19 of 20 control mutants killed, line coverage 100% and branch
-coverage 99.6%. Survivors 2 and 93 are proved as at the base level, on the
+coverage 99.6%. Survivors 2 and 92 are proved as at the base level, on the
 patched copy (``make check-survivors LEVEL=ddc_engine_c4_eco1``).
 
 ``make equivalence LEVEL=ddc_engine_c4_eco1`` proves the ECO netlist equal
@@ -802,7 +808,7 @@ no cycle at the ports (specification, section 13.3), so every expectation of
 the bench holds as it does for ``ddc_engine_c4_eco1``. The sign-off's bench,
 mutant and coverage checks on the level's RTL passed in run s21, with the
 mutant draw of ``ddc_engine_c4`` (29 of 30 and 19 of 20 control mutants
-killed, lines 100% and branches 99.3%), and survivors 2 and 93 are proved
+killed, lines 100% and branches 99.3%), and survivors 2 and 92 are proved
 on the level's copy (``make check-survivors LEVEL=ddc_engine_c4_lp``). Two
 branches stay uncovered: the framer's, as at ``ddc_engine_c4``, and the
 else branch of the history model's write process, which the gated write

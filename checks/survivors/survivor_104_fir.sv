@@ -1,9 +1,9 @@
 // ============================================================================
-// survivor_106_fir.sv
+// survivor_104_fir.sv
 // FIR outputs while y_valid is high, original against mutant
 // ============================================================================
 
-module survivor_106_fir (
+module survivor_104_fir (
     input  logic              clk,
     input  logic              rst,
     input  logic [3:0]        div4_count,

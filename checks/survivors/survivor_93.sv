@@ -1,9 +1,9 @@
 // ============================================================================
-// survivor_94.sv
+// survivor_93.sv
 // clk_core idle count and gate enable, original against mutant
 // ============================================================================
 
-module survivor_94 (
+module survivor_93 (
 `include "channel_inputs.svh"
 );
 

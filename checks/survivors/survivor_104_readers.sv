@@ -1,14 +1,14 @@
 // ============================================================================
-// survivor_106_readers.sv
+// survivor_104_readers.sv
 // Trigger and capture under the proved FIR outputs
 // ============================================================================
 
-module survivor_106_readers (
+module survivor_104_readers (
 `include "channel_inputs.svh"
 );
 
     // Both copies are the channel as written. Their FIRs are boxes whose
-    // outputs obey what survivor_106_fir.sv proves of the original and the
+    // outputs obey what survivor_104_fir.sv proves of the original and the
     // mutant: y_valid and y_index equal, y_i and y_q equal while y_valid is
     // high and free otherwise.
     ddc_channel original (

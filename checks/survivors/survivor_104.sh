@@ -1,11 +1,11 @@
 #!/usr/bin/env bash
 # ============================================================================
-# survivor_106.sh
+# survivor_104.sh
 # FIR output register, read only with y_valid
 # ============================================================================
 
 set -u
-check_name=survivor_106
+check_name=survivor_104
 source "$(dirname "$0")/common.sh"
 
 require_tools sby yosys z3
@@ -45,8 +45,8 @@ fi
 models="$rtl_dir/models/fakeregfile_64x64.sv $rtl_dir/models/fakeram7_256x32.sv $proof_dir/clock_gate_cell.sv"
 
 # The FIR alone, its history macros as boxes
-run_proof fir survivor_106_fir 1 4 ddc_sram_2p64x64 $models \
-    "$rtl_dir/ddc_sram_2p64x64.sv" "$rtl_dir/ddc_fir.sv" "$check_dir/ddc_fir_mutant.sv" "$proof_dir/survivor_106_fir.sv"
+run_proof fir survivor_104_fir 1 4 ddc_sram_2p64x64 $models \
+    "$rtl_dir/ddc_sram_2p64x64.sv" "$rtl_dir/ddc_fir.sv" "$check_dir/ddc_fir_mutant.sv" "$proof_dir/survivor_104_fir.sv"
 fir_result=$?
 
 # The channel with every unit but the trigger and the capture as a box
@@ -56,8 +56,8 @@ for unit in ddc_sram_2p64x64 ddc_sram_256x32 ddc_clock_gate ddc_phase_acc ddc_co
             ddc_cic_comb ddc_halfband ddc_fir ddc_trigger ddc_channel; do
     units="$units $rtl_dir/$unit.sv"
 done
-run_proof readers survivor_106_readers 1 12 "$boxes" -I "$proof_dir" $models $units "$capture_file" \
-    "$proof_dir/survivor_106_readers.sv"
+run_proof readers survivor_104_readers 1 12 "$boxes" -I "$proof_dir" $models $units "$capture_file" \
+    "$proof_dir/survivor_104_readers.sv"
 readers_result=$?
 
 join_results $fir_result $readers_result
