@@ -21,7 +21,6 @@ ECO_BASE_ddc_engine_c4_eco1 := ddc_engine_c4
 DERIVED_LEVELS := ddc_engine_c4_lp
 DERIVED_BASE_ddc_engine_c4_lp  := ddc_engine_c4
 DERIVED_TESTS_ddc_engine_c4_lp := eco1
-DERIVED_PLACE_SCRIPTS_ddc_engine_c4_lp := pins_from_def.tcl
 DERIVED_CTS_SCRIPTS_ddc_engine_c4_lp   := cts/memory_gates.tcl cts/scan_reorder.tcl
 DERIVED_ECO_SCRIPTS_ddc_engine_c4_lp   := vt_recovery.tcl
 
@@ -97,7 +96,7 @@ SYNTH_KEY     := $(call content_key,$(COMMITTED_RTL) $(COMMITTED_HEADERS) $(ECO_
 LEVEL_CONFIG  := $(PROJECT_DIR)/flow/$(DESIGN).mk $(if $(DERIVED_BASE),$(PROJECT_DIR)/flow/$(LEVEL).mk)
 FLOW_CONFIG   := $(PROJECT_DIR)/flow/$(if $(DERIVED_BASE),$(LEVEL),config).mk
 FLOORPLAN_KEY := $(call content_key,$(LEVEL_CONFIG) $(addprefix $(PROJECT_DIR)/flow/,config.mk scan_common.tcl macro_rows.tcl outline.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl save_floorplan.tcl regions.tcl spares.tcl spare_plan.tcl),$(SYNTH_KEY))
-PLACE_KEY     := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,pins.tcl scan_stitch.tcl place_repair.tcl save_place.tcl $(DERIVED_PLACE_SCRIPTS_$(LEVEL))),$(FLOORPLAN_KEY))
+PLACE_KEY     := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,pins/$(DESIGN).pins.def pins_from_def.tcl scan_stitch.tcl place_repair.tcl save_place.tcl $(DERIVED_PLACE_SCRIPTS_$(LEVEL))),$(FLOORPLAN_KEY))
 CTS_KEY       := $(call content_key,$(addprefix $(PROJECT_DIR)/flow/,cts_timing.tcl cts/clock_trees.tcl cts/clock_report.tcl $(DERIVED_CTS_SCRIPTS_$(LEVEL))),$(PLACE_KEY))
 ROUTE_KEY     := $(call content_key,$(PROJECT_DIR)/flow/config.mk $(LEVEL_CONFIG),$(CTS_KEY))
 ECO_KEY       := $(call content_key,$(PROJECT_DIR)/flow/eco_hold.tcl $(SHIFT_SDC) $(addprefix $(PROJECT_DIR)/flow/,$(DERIVED_ECO_SCRIPTS_$(LEVEL))),$(ROUTE_KEY))
@@ -119,7 +118,7 @@ LAYOUT_FLOW    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(FLOW_CONFIG) DDC_LEVEL=$(DESIGN) WORK_HOME=$(FLOW_WORK) \
                  NUM_CORES=$(TOOL_THREADS) $(LAYOUT_FLOW_ARGS) $(LEVEL_FLOW_ARGS)
 
-.PHONY: all synth floorplan place cts route eco final audit audit-final check picture picture-final picture-units clean cases
+.PHONY: all synth floorplan place cts route eco final audit audit-final check picture picture-final picture-units pin-record check-pins check-pins-bad clean cases
 
 all: place
 
@@ -307,6 +306,33 @@ picture-units: final
 	python3 $(PROJECT_DIR)/flow/unit_picture.py $(FINAL_DIR)/$(DESIGN).final.def $(BUILD_DIR)/final_units.png \
 	    $(CELL_LEF_FILES) $(SRAM_LEF_FILES)
 	convert $(BUILD_DIR)/final_units.png -colors 16 -strip $(BUILD_DIR)/final_units.small.png
+
+# The outline and pins of a base level's released layout (RUN names it),
+# which every later layout of the level keeps
+PIN_RECORD    := $(PROJECT_DIR)/flow/pins/$(DESIGN).pins.def
+
+pin-record:
+	@test -n "$(RUN)" || { echo "FAIL  pin record: RUN names no layout"; exit 1; }
+	@test -z "$(RTL_BASE)" || { echo "FAIL  pin record: $(LEVEL) keeps the pins of $(RTL_BASE)"; exit 1; }
+	python3 $(PROJECT_DIR)/flow/pin_record.py --def $(FINAL_DIR)/$(DESIGN).final.def --run $(RUN) --output $(PIN_RECORD)
+
+# The final layout's die and pins against the pin record, and the comparison
+# seen to fail on a copy of the record with the first shape of adc_i[0]
+# moved by one database unit
+PIN_CHECK     := python3 $(PROJECT_DIR)/checks/views/compare_pins.py
+
+check-pins: final
+	$(PIN_CHECK) $(PIN_RECORD) $(FINAL_DIR)/$(DESIGN).final.def
+
+check-pins-bad:
+	@test -f $(PIN_RECORD) || { echo "FAIL  no pin record $(PIN_RECORD)"; exit 1; }
+	@mkdir -p $(BUILD_DIR)/bad
+	@awk '/^ *- adc_i\[0\] / { pin = 1 } pin && /(PLACED|FIXED) \(/ { $$4 = $$4 + 1; pin = 0 } { print }' \
+	    $(PIN_RECORD) > $(BUILD_DIR)/bad/moved_pin.def
+	@if $(PIN_CHECK) $(PIN_RECORD) $(BUILD_DIR)/bad/moved_pin.def > $(BUILD_DIR)/bad/moved_pin.log; then \
+	    echo "FAIL  the pin comparison passed a moved pin"; exit 1; fi
+	@tail -n 2 $(BUILD_DIR)/bad/moved_pin.log
+	@echo "PASS  the pin comparison fails on a moved pin"
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -88,7 +88,13 @@ export DDC_SCAN_EXCLUDE       = *u_reset_sync.* *sync_stage1* u_clkgen.divider2*
 
 export IO_PLACER_H            = M4 M6
 export IO_PLACER_V            = M5
-export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins.tcl
+
+# Every pin takes its layer, place and shape from the level's released
+# layout (flow/pins, written by make pin-record), so that a new layout
+# keeps the level's slot in the SoC. pins.tcl placed those pins.
+export DDC_BASE_DEF          ?= $(FLOW_DIR)/pins/$(DDC_LEVEL).pins.def
+export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins_from_def.tcl
+export POST_IO_PLACEMENT_TCL  = $(FLOW_DIR)/pins_from_def.tcl
 
 export MIN_ROUTING_LAYER      = M2
 export MIN_CLK_ROUTING_LAYER  = M4

@@ -9,15 +9,6 @@
 include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
 
 # ----------------------------------------------------------------------------
-# Pins
-# ----------------------------------------------------------------------------
-
-# Every pin takes its layer, place and shape from r12's final DEF
-# (DDC_BASE_DEF), so the abstract and the integration timing stay as r12's.
-export PRE_IO_PLACEMENT_TCL   = $(FLOW_DIR)/pins_from_def.tcl
-export POST_IO_PLACEMENT_TCL  = $(FLOW_DIR)/pins_from_def.tcl
-
-# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 

@@ -8,9 +8,6 @@ ifneq ($(DERIVED_BASE),)
 DERIVED_BASE_DIR  := $(PROJECT_DIR)/build/$(DERIVED_BASE)
 DERIVED_BASE_DEF  := $(DERIVED_BASE_DIR)/final/$(DESIGN).final.def
 
-# The level's pins are read from the base level's routed layout
-LEVEL_FLOW_ARGS   := DDC_BASE_DEF=$(DERIVED_BASE_DEF)
-
 .PHONY: source derived-base
 
 # ----------------------------------------------------------------------------
@@ -47,9 +44,9 @@ check-reset check-xprop check-scan check-survivors check-hresetn-release equival
 # Base layout
 # ----------------------------------------------------------------------------
 
-# The floorplan places the pins from the base level's final DEF, and sign-off
-# freezes the ports, pins and outline against it, so the base level is
-# brought up to date first, in a make of its own.
+# Sign-off freezes the ports, pins and outline against the base level's
+# final DEF, so the base level is brought up to date first, in a make of its
+# own.
 derived-base:
 	$(MAKE) --no-print-directory LEVEL=$(DERIVED_BASE) BUILD_DIR=$(DERIVED_BASE_DIR) final
 

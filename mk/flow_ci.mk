@@ -118,12 +118,12 @@ ci-clocks:
 	$(MAKE) --no-print-directory check-clocks $(FINAL_CHECK_ARGS)
 
 # The project's own checks of the reset, the four-state simulation, the
-# SLVT share, the utilization, the scan chains of the routed netlist and the
-# crossing table, at an ECO build the patched bench on the base level and
+# SLVT share, the utilization, the scan chains of the routed netlist, the
+# crossing table and the pins against the pin record, at an ECO build the patched bench on the base level and
 # on the change, and at a level with gated memory clocks the memory clock
 # check and its tied-open mutant. Each runs, and the step fails if any of
 # them fails.
-CI_OWN_CHECKS     = check-reset check-xprop check-slvt check-util check-scan check-crossings \
+CI_OWN_CHECKS     = check-reset check-xprop check-slvt check-util check-scan check-crossings check-pins check-pins-bad \
                     $(if $(ECO_BASE),check-eco-bench) \
                     $(if $(filter $(LEVEL),$(MEMORY_CLOCK_LEVELS)),check-memory-clocks check-memory-clocks-mutant)
 

@@ -6,7 +6,7 @@
 SIGNOFF_OUT                := build/signoff/$(LEVEL)
 SIGNOFF_OWN                := check-clocks check-crossings check-slvt check-util check-scan check-reset \
                               check-xprop check-survivors check-hresetn-release equivalence check-views \
-                              check-integration $(SIGNOFF_OWN_ECO) \
+                              check-integration check-pins check-pins-bad $(SIGNOFF_OWN_ECO) \
                               $(if $(filter $(LEVEL),$(MEMORY_CLOCK_LEVELS)),check-memory-clocks check-memory-clocks-mutant) \
                               $(if $(DERIVED_BASE),check-level-lef check-level-lef-bad)
 
