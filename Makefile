@@ -7,12 +7,10 @@ PROJECT_DIR   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 # Every target builds one level, ddc_engine unless LEVEL names another. Each
 # level is a top module of its own in rtl/, with its own constraints, layout
-# settings and sign-off configuration. An ECO build is a level changed by a
-# metal-only ECO on the routed database of the level it names: its RTL and
-# test changes are patches in eco/, applied to a copy in its build folder.
+# settings and sign-off configuration. The metal-only ECO of engineering
+# change 1 on r12 (eco/) is no longer built, and no level is an ECO build.
 LEVELS        := ddc_engine ddc_engine_c4
-ECO_LEVELS    := ddc_engine_c4_eco1
-ECO_BASE_ddc_engine_c4_eco1 := ddc_engine_c4
+ECO_LEVELS    :=
 
 # A derived level is laid out anew from a released level's RTL, with the
 # units that it changes replaced by its own versions in rtl/TAG (TAG is the

@@ -3,13 +3,8 @@
 # Continuous-integration steps, counted pass or fail
 # ============================================================================
 
-CI_LEVELS         := ddc_engine ddc_engine_c4 ddc_engine_c4_eco1 ddc_engine_c4_lp
+CI_LEVELS         := ddc_engine ddc_engine_c4 ddc_engine_c4_lp
 CI_STEPS          := ci-bench ci-model ci-flow ci-early ci-check ci-clocks ci-own ci-equivalence
-
-# An ECO build has no placement of its own: its steps apply the patches, run
-# the patched bench, the ECO stage with the routed audits, the own checks and
-# the equivalence of its netlist.
-CI_STEPS_ddc_engine_c4_eco1 := ci-source ci-bench ci-flow ci-clocks ci-own ci-equivalence
 
 # A derived level builds its own copy of the sources first and then runs
 # every step of a level

@@ -15,8 +15,7 @@ SIGNOFF_JOBS_ddc_engine    := 8
 SIGNOFF_JOBS_ddc_engine_c4 := 4
 SIGNOFF_JOBS               := $(SIGNOFF_JOBS_$(DESIGN))
 
-# ECO builds signed off after their base level
-SIGNOFF_ECOS_ddc_engine_c4 := ddc_engine_c4_eco1
+# ECO builds signed off after their base level (none is built)
 SIGNOFF_ECOS               := $(SIGNOFF_ECOS_$(LEVEL))
 
 # Further words for the sign-off command, such as --release or --record

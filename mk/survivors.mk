@@ -9,12 +9,11 @@ SURVIVOR_TIMEOUT  ?= 300
 
 # Survivors by level, numbered as in the level's own mutant draw. Survivor
 # 92 of ddc_engine_c4 is the change of ddc_engine's 93 and is proved by the
-# same files. The ECO build ddc_engine_c4_eco1 and the power-recovered level
-# ddc_engine_c4_lp draw the same mutants as ddc_engine_c4 and prove them on
-# their own copies. A level without a list fails both targets.
+# same files. The power-recovered level ddc_engine_c4_lp draws the same
+# mutants as ddc_engine_c4 and proves them on its own copy. A level without a
+# list fails both targets.
 SURVIVORS_ddc_engine         := 2 18 93 104
 SURVIVORS_ddc_engine_c4      := 2 92
-SURVIVORS_ddc_engine_c4_eco1 := 2 92
 SURVIVORS_ddc_engine_c4_lp   := 2 92
 SURVIVORS                    := $(SURVIVORS_$(LEVEL))
 

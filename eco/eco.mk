@@ -3,6 +3,10 @@
 # Patched sources and metal-only ECO stage of an ECO build
 # ============================================================================
 
+# Kept beside the ECO scripts of engineering change 1, which worked on r12.
+# The build no longer includes this file; it ran as mk/eco.mk up to commit
+# f1842a5.
+
 ifneq ($(ECO_BASE),)
 
 ECO_BASE_DIR      := $(PROJECT_DIR)/build/$(ECO_BASE)
