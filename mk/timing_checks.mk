@@ -120,3 +120,19 @@ clock-spread:
 	    > $$log.run 2>&1; status=$$?; \
 	grep -v '^\[INFO' $$log.run > $$log; rm -f $$log.run; grep -E '^(Clock|clock|clk_|FAIL)' $$log; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Crossing record
+# ----------------------------------------------------------------------------
+
+# The crossing tables of the last make check-crossings, with the worst groups,
+# as the level's committed record (RUN names the layout)
+CROSSING_RECORD   ?= $(PROJECT_DIR)/runs/crossings_$(LEVEL).rst
+
+.PHONY: crossing-record
+crossing-record:
+	@test -n "$(RUN)" || { echo "FAIL  crossing record: RUN names no layout"; exit 1; }
+	python3 $(CHECK_TIMING_TCL)/crossing_record.py --level $(LEVEL) --run $(RUN) \
+	    --commit $(or $(COMMIT),$$(git -C $(PROJECT_DIR) rev-parse --short HEAD)) \
+	    --tables $(CHECK_TIMING_DIR) --output $(CROSSING_RECORD)
+
