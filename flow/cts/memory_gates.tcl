@@ -103,6 +103,46 @@ foreach inst $::ddc_memory_gates {
     $clock_pin disconnect
 }
 
+# ----------------------------------------------------------------------------
+# Other clock gates at their loads
+# ----------------------------------------------------------------------------
+
+# The placer set each other clock gate among its loads and the memory gates
+# that then hung on its output. With the memory gates at their pins, the
+# four channels' clk_div4 gates stood at x = 247 um, up to 120 um east of
+# most of their flip-flops (run l9), and the gated trees ran out to them and
+# back, so that clk_div4 set the common target 56 ps later than at
+# ddc_engine_c4. Each such gate moves to the centre of its loads.
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst in $::ddc_memory_gates} {
+        continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set box [[$iterm getInst] getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr loads
+    }
+    if {$loads == 0} {
+        continue
+    }
+    $inst setLocation [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]
+    incr moved_gates
+}
+detailed_placement
+puts "clock gates moved to the centre of their loads: $moved_gates"
+
 source [file join [file dirname [info script]] clock_trees.tcl]
 
 # ----------------------------------------------------------------------------
