@@ -15,10 +15,13 @@ OpenROAD-flow-scripts stages, which read the project's settings and hooks
 from flow/. The tools that run each step are named in tools/README.rst. Two
 levels are built from the same RTL and scripts: ``ddc_engine`` (three
 channels, the released partition) and ``ddc_engine_c4`` (four channels,
-section 16). Every target builds the level named by ``LEVEL``, ``ddc_engine``
-unless make is given another (``make final LEVEL=ddc_engine_c4``), and writes
-into the level's own folder build/LEVEL. The make targets are listed below,
-each with the files it writes for LEVEL = ddc_engine.
+section 16). A third level, ``ddc_engine_c4_lp`` (section 18), is built from a
+copy of the RTL in which the units of its power recovery replace those of
+``ddc_engine_c4``. Every target builds the level named by ``LEVEL``,
+``ddc_engine`` unless make is given another (``make final
+LEVEL=ddc_engine_c4``), and writes into the level's own folder build/LEVEL.
+The make targets are listed below, each with the files it writes for LEVEL =
+ddc_engine.
 
 ==================  ===============================================  ==========================================
 Target              Work                                             Result
@@ -27,8 +30,9 @@ Target              Work                                             Result
                     count by unit
 ``floorplan``       outline, scan swap, macro rows, taps, power      build/ddc_engine/floorplan/
                     grid                                             ddc_engine.floorplan.def
-``place``           scan stitch, pins, timing-driven placement,      build/ddc_engine/place/ddc_engine.place.def
-                    setup repair, legalization
+``place``           pins from the pin record, scan stitch,           build/ddc_engine/place/ddc_engine.place.def
+                    timing-driven placement, setup repair,
+                    legalization
 ``audit``           constraints, legality, supplies and setup        pass or fail, with one line per rule
                     slack of the placed design in both modes
 ``check``           floorplan and scan check on the placed DEF       pass or fail, with one line per rule
@@ -44,6 +48,8 @@ Target              Work                                             Result
                     both modes, slow and fast corners
 ``picture-final``   picture of the routed DEF                        build/ddc_engine/final.png
 ``views``           hand-off views of the routed partition           build/ddc_engine/views/
+``pin-record``      outline and pins of the final DEF of the layout  flow/pins/ddc_engine.pins.def
+                    that RUN names (section 5)
 ``ci``              the continuous-integration steps of section 15   one line per step and a count
 ==================  ===============================================  ==========================================
 
@@ -54,12 +60,13 @@ constraints. No recorded choice of an earlier synthesis is read.
 
 Each stage is redone only when the content of its inputs changes. A stage's
 key is a hash over its scripts and settings and the key of the stage before,
-so a changed RTL file redoes everything, and a changed pin script redoes only
-the placement. The settings are split into flow/config.mk, common to both
-levels, and the level's own file flow/LEVEL.mk, which config.mk includes at
-its end. Both files enter the keys from the floorplan on, so a change to
-flow/ddc_engine_c4.mk leaves the stages of ``ddc_engine`` as they are. File
-dates are not used, because the build folder outlives each checkout.
+so a changed RTL file redoes everything, and a changed pin record redoes the
+stages from placement on. The settings are split into flow/config.mk, common
+to all levels, and the level's own file flow/LEVEL.mk, which config.mk
+includes at its end. Both files enter the keys from the floorplan on, so a
+change to flow/ddc_engine_c4.mk leaves the stages of ``ddc_engine`` as they
+are. File dates are not used, because the build folder outlives each
+checkout.
 Synthesis and the layout stages run on 8 threads, the own timing checks, the
 views and the equivalence links on 4, and the simulation checks on one.
 
@@ -178,9 +185,35 @@ each macro.
 5 Pins
 ======
 
-Pins are placed by interface, as listed below. The hook flow/pins.tcl finds
-the ports by name and the band between the macro rows from the placed
-macros.
+Every level keeps the pins and outline of its released layout, so that a new
+layout of the level keeps its slot in the SoC. They are held in the level's
+pin record flow/pins/DESIGN.pins.def, which copies the outline and the PINS
+section of that layout's final DEF unedited. ``ddc_engine`` keeps those of r9,
+and ``ddc_engine_c4`` and ``ddc_engine_c4_lp`` those of r12. ``make
+pin-record LEVEL=... RUN=...`` writes the record with flow/pin_record.py from
+the level's final DEF and puts the run and the DEF's sha256 in its header.
+Both records were written from the final DEFs of r9 (sha256 2e313aac...) and
+r12 (sha256 e188aba2...), each rebuilt byte for byte from release 1.3 (commit
+4bad9e2). A derived level reads its base level's record, and make pin-record
+refuses to write one for it.
+
+The hook flow/pins_from_def.tcl runs before and after the pin placer. Before
+it, the hook fixes every signal pin, found by name, with the layer, shape and
+place that the record gives it, and stops on a port that the record lacks.
+After it, the hook gives each pin the record's placement status again and
+stops if any pin has moved. The supply pins come from the power grid. The
+record enters the placement key.
+
+``make check-pins`` compares the die and every pin of the final DEF with the
+record, and ``make check-pins-bad`` passes only when that comparison fails on
+a copy of the record with adc_i[0] moved by one database unit. Both run in CI
+(section 15) and after the sign-off command in ``make signoff``. The outline
+of ``ddc_engine`` is derived from its netlist (section 3), so check-pins also
+fails if a netlist derives a die other than r9's.
+
+The pins of the records lie by interface, as listed below. flow/pins.tcl
+placed them so for r9 and r12, finding the ports by name and the band between
+the macro rows from the placed macros, and the flow does not call it.
 
 =======================================  ======================================
 Ports                                    Side
@@ -334,12 +367,37 @@ Slack               no negative setup slack at the slow corner, or hold slack
                     hclk, unless signoff/pending lists ``place_wns`` (placed)
                     or ``route_slack`` (routed), with the level's tag
                     (``place_wns_c4`` and ``route_slack_c4`` at
-                    ``ddc_engine_c4``)
+                    ``ddc_engine_c4``, ``place_wns_c4_lp`` and
+                    ``route_slack_c4_lp`` at ``ddc_engine_c4_lp``)
 ==================  ==========================================================
 
 The placed layout is not judged on hold, which is repaired with the clock
 tree. The routed audit was seen to fail on a copy of the final DEF with the
 wires of one net taken out and a router report with one short (runs/route.rst).
+
+The current layouts r13 and r14 were laid out with the flow of commit dd08270
+from the RTL that repairs the frame port and the dividers (Frame Port and
+Divider Repair, Release 1.4, section 3). Their routed audits in the
+functional mode are listed below, with the clk_core insertion at SS that
+``make check-clocks`` measured. Layout l10 of ``ddc_engine_c4_lp`` is listed
+in section 18.3.
+
+=====  ==============  ========  ==========  ==========  ==================
+Run    Level           Flow      Setup, SS   Hold, FF    clk_core insertion
+=====  ==============  ========  ==========  ==========  ==================
+r13    ddc_engine      dd08270   +28.0 ps    +9.0 ps     370.7 ps
+r14    ddc_engine_c4   dd08270   +19.0 ps    +9.1 ps     349.6 ps
+=====  ==============  ========  ==========  ==========  ==================
+
+The placement audits of r14 and l10 miss setup with ideal clocks and
+estimated wires, and stand in signoff/pending as ``place_wns_c4`` and
+``place_wns_c4_lp`` with their causes. r14 reads -24.9 ps on channel 3's
+phase accumulator, where the placement repair's own estimate had closed at
++18.1 ps. l10 reads -497.9 ps on the reset sequencer behind
+dividers_running, because a buffer that the placement repair added on that
+net joined the clock generator's corner region with its driver and was moved
+192 um into it. The repair of the clock tree stage mends both paths, and the
+routed audits of r14 and l10 pass in both modes.
 
 11 Equivalence
 ==============
@@ -432,8 +490,8 @@ design. With nothing to repair the stage leaves the database as it is.
 15 Continuous Integration
 =========================
 
-``make ci`` runs the steps below for ``ddc_engine`` and then for
-``ddc_engine_c4``, one after another, each also after a failure, and keeps
+``make ci`` runs the steps below for ``ddc_engine``, ``ddc_engine_c4`` and
+``ddc_engine_c4_lp``, one after another, each also after a failure, and keeps
 each step's log in the level's folder build/LEVEL/ci. It prints one line per
 step, named by level and step (``ddc_engine_c4/ci-flow``), and ends with the
 count of listed misses and of steps passed and failed, and fails if any step
@@ -441,16 +499,20 @@ failed. A failed step whose key stands in signoff/pending (``ci-equivalence``
 under ``routed_equivalence`` or ``routed_equivalence_c4``) is printed as a
 listed miss and does not fail the run. A sign-off verdict of PARTIAL or OPEN
 passes, FAIL and ERROR fail. The sign-off command runs on 8 jobs at
-``ddc_engine`` and on 4 at ``ddc_engine_c4``, which fits in memory only so
-(mk/signoff.mk). The whole run has a budget of 180 minutes. A step still
+``ddc_engine`` and on 4 at the four-channel levels, which fit in memory only
+so (mk/signoff.mk). The whole run has a budget of 180 minutes. A step still
 running when it is spent is stopped and fails, and the steps after it fail
 unrun, so that the count line always ends the run. ci-clocks and ci-own name
 the final stage and its DEF, so that they fail when the routed layout is
-missing instead of judging an older stage.
+missing instead of judging an older stage. ``ddc_engine_c4_lp`` first runs
+ci-source, which makes its copy of the sources (section 18.1), and its
+ci-own also runs the memory clock check and its tied-open mutant
+(check-memory-clocks, check-memory-clocks-mutant).
 
 ==================  ==============================================================
 Step                Command
 ==================  ==============================================================
+ci-source           ``make source``, at ``ddc_engine_c4_lp`` only
 ci-bench            ``signoff run signoff/LEVEL.toml --only
                     lock,design,bench,mutants,coverage``
 ci-model            ``python3 model/test_model.py``
@@ -461,7 +523,8 @@ ci-early            ``signoff run signoff/LEVEL.toml --early`` on the placed
 ci-check            ``make check``
 ci-clocks           ``make check-clocks CHECK_STAGE=final``
 ci-own              ``make check-reset check-xprop check-slvt check-util
-                    check-scan check-crossings``, each run, failing if one fails
+                    check-scan check-crossings check-pins check-pins-bad``,
+                    each run, failing if one fails
 ci-equivalence      ``make equivalence``
 ==================  ==============================================================
 
@@ -497,10 +560,13 @@ DDC_ROUTE_LAG                             unset, 35 ps, 60    clk_core 32, clk_d
                                           ps on a trunk       30, clk_div4 45 ps
 ========================================  ==================  =======================  ============
 
-The figures of this section come from run r12, the current layout of the
-level, unless another run is named. r12 is r11 with the spare groups' tie
-nets renamed, and its trees and slacks equal those of r11 (Routing Runs of
-the Four-Channel Level, section 3). Its floorplan figures are those that the
+The current layout of the level is r14, laid out from the repaired RTL with
+the settings above, and its routed audit and clock insertion stand in section
+10. The settings were chosen on the earlier layouts of the level, and the
+figures of this section come from run r12, the layout of release 1.3, unless
+another run is named. r12 is r11 with the spare groups' tie nets renamed, and
+its trees and slacks equal those of r11 (Routing Runs of the Four-Channel
+Level, section 3). Its floorplan figures are those that the
 hooks printed in its make log, and its checks are those of ``make
 audit-final``, ``check-clocks``, ``check-util``, ``check-scan``,
 ``check-slvt``, ``check-crossings``, ``check-reset``, ``check-xprop`` and
@@ -693,8 +759,8 @@ Chains       Domain    Flops each
 16, 17       hclk      578, 579
 ===========  ========  ============
 
-The other results of r12 are listed below, each with the check or run that
-gave it.
+The other results of r12, the layout of release 1.3, are listed below, each
+with the check or run that gave it.
 
 ==================================  ==============================  ==================
 Figure                              r12                             Source
@@ -718,75 +784,27 @@ more and its hold 0.5 ps less than the routed audit.
 17 Engineering Change 1
 =======================
 
-17.1 Build and Stage
---------------------
+Engineering change 1 (Sighnaghi-DDC Engine Specification, section 12) was
+built as ``ddc_engine_c4_eco1``, a metal-only ECO on the routed database of
+r12. Its RTL and test changes were patches in eco/ that make applied to a
+copy of the sources. A scripted stage read r12's database, found the
+registers by their RTL names and the nets of the ID patch by function,
+reconnected pins and spare cells of section 16.5 by metal with no cell added,
+removed, moved or resized, and ran the detailed router on the nets whose
+pins had changed. Its run e2 rerouted 21 nets with no router, slew or
+capacitance violation and changed V1 and M2 to M7 (Engineering Change 1 on
+Layout r12).
 
-The change of the specification's section 12 is built as
-``ddc_engine_c4_eco1``, an ECO build of ``ddc_engine_c4``. Every make target
-takes it as ``LEVEL=ddc_engine_c4_eco1``. Its top module, constraints and
-flow settings are the base level's, and its build folder is its own. The
-steps of the build are listed below.
-
-==========================  ===============================================  =======================================
-Step                        What it does                                     Files
-==========================  ===============================================  =======================================
-``make source``             copies rtl, tb, model, tests and checks into     eco/eco1_rtl.patch, eco/eco1_test.patch
-                            build/ddc_engine_c4_eco1/src and applies the
-                            patches there
-``make synth``              synthesizes the patched RTL, which sign-off      tools/synth.tcl
-                            compares with the ECO netlist
-``make final``              brings r12 up to date in its own make, then      eco/eco1.tcl, eco/eco1_query.py
-                            runs the ECO stage on r12's routed database
-                            and the flow's final stage on the result
-``make audit-final``        the routed audits of section 13 on the ECO       flow/layout_audit.tcl
-                            layout, with the ECO router's report
-``make eco-paths``          the changed paths on r12 and on the ECO          eco/eco1_paths.tcl
-                            layout, each mode and corner in a session
-``make eco-layers``         the GDS layers that differ from r12's            eco/eco1_layers.py
-``make eco-picture``        the changed nets and used spares on the layout   eco/eco1_picture.py
-``make check-eco-bench``    the patched bench on r12's RTL and netlist       checks/sim/eco_bench.sh
-                            (must fail) and on the patched RTL and the ECO
-                            netlist (must pass)
-``make check-eco-lef``      the ECO abstract against r12's                   mk/eco.mk
-==========================  ===============================================  =======================================
-
-The stage is keyed on the content of r12's final DEF, the ECO scripts and
-the patches, so it runs again only when one of them changes. Every other
-own check runs on the ECO build as on its base level, the simulation checks
-and proofs on the patched copy, and the layout checks on the ECO layout.
-The stages up to routing are r12's, and the checks of those stages read
-them.
-
-The ECO stage reads r12's database as the flow wrote it and starts an
-incremental global route. It finds the registers by their RTL names and the
-read accept and word 0 nets of the ID patch by function (specification,
-section 12.2), takes each spare as section 12.3 describes, and reconnects
-pins with the database's own calls. It then destroys the wires of every net
-whose pins changed, ends the incremental global route, and runs the
-detailed router from M2 to M7 on the whole design, which routes those nets
-and leaves the rest. The stage compares every instance's master, place and
-orientation with r12's and stops on any difference. The fillers stay, and
-no placement step runs.
-
-17.2 Runs
----------
-
-The runs of the stage are listed below.
-
-=====  =================================================  ==============================================
-Run    Change                                             Result
-=====  =================================================  ==============================================
-e1     spare inverters on all four lanes, nearest group   0 router violations, 26 nets rerouted, setup
-                                                          met, two slew violations on the DAC lanes
-                                                          (403.5 ps against 320 ps at SS)
-e2     DAC lanes on the inverted net ahead of the         0 router violations, 21 nets rerouted, no other
-       existing inverter, no spare                        wire moved, no slew or capacitance violation
-=====  =================================================  ==============================================
-
-A trial of e2 with the ECO's global and detailed routing held to M2 to M5,
-which would leave M6 and M7 as r12 has them, ended the detailed router with
-11,957 violations and was not taken; its cause was not traced. Run e2 changes V1 and M2 to M7 (specification, section 12.3, and
-the run record of the change).
+The ECO build is not made any more and does not run in CI, and ``LEVEL``
+does not take ``ddc_engine_c4_eco1``. Its patches and scripts stay in eco/
+beside its make include eco/eco.mk, and they run at commit f1842a5, where the
+include is mk/eco.mk. On the four-channel layout r14 its net query found no
+net of the read-accept path (``eco1_query: no net carries read_accept``),
+because synthesis draws that logic anew. A metal-only change of r12's masks
+cannot carry the repair of the frame port and the dividers either.
+``ddc_engine_c4_lp`` carries engineering change 1 in its RTL in r12's slot
+(section 18), and it still applies the test patch eco/eco1_test.patch to its
+copy of the bench.
 
 18 Power-Recovered Level
 ========================
@@ -811,25 +829,41 @@ Step                         What it does                                      F
                              ones and applies the test patch of
                              engineering change 1
 ``make synth``               synthesizes the level's copy of the RTL           tools/synth.tcl
-``make floorplan``           brings r12 up to date in its own make first,      flow/ddc_engine_c4_lp.mk
-                             since the pins are read from its final DEF
-place, IO placement hook     fixes every signal pin where r12's final DEF      flow/pins_from_def.tcl
-                             has it, by name, and checks after the pin
-                             placer that none moved
+``make floorplan``           brings ``ddc_engine_c4`` up to date in its own    mk/derived.mk
+                             make first, since sign-off freezes the level
+                             against its final DEF
 place, scan stitch           cuts each chain from one clock branch             flow/scan_stitch.tcl
                              (DDC_SCAN_ORDER = branch)
-clock tree, before           moves each memory clock gate beside its pin,      flow/cts/memory_gates.tcl
-                             builds the trees without the memory gates, then
-                             gives each channel's gates one root buffer,
-                             drives each memory pin from its ICGx3 and pads
-                             the root until the pins stand 25 ps ahead of
-                             the channel's flip-flops
+clock tree, before           moves each memory clock gate beside its pin       flow/cts/memory_gates.tcl
+                             and takes it off its channel gate's net, moves
+                             every other clock gate to the centre of its
+                             loads, builds the trees without the memory
+                             gates, then gives each channel's gates one root
+                             buffer, drives each memory pin from its ICGx3
+                             and pads the root until the pins stand 25 ps
+                             ahead of the channel's flip-flops
 clock tree, after            reorders each scan chain by clock leaf, then      flow/cts/scan_reorder.tcl,
                              the repair of section 12                          flow/cts_timing.tcl
 routed, before the hold ECO  slew repair on the extracted wires with the       flow/vt_recovery.tcl
                              scan controls' case analysis lifted, then the
                              threshold rounds
 ===========================  ================================================  ==================================
+
+The level places its pins from the pin record of ``ddc_engine_c4``, which
+holds r12's pins (section 5). Sign-off freezes the level's ports, pins, pin
+order and outline against the final DEF of ``ddc_engine_c4``, so that level
+is built first.
+
+The placer sets each channel's clock gates among their flip-flops and the
+memory clock gates that hang on their outputs. Once the memory gates stand at
+their pins and have left the channel gates' nets, a channel gate left in its
+place drives a tree that runs out to it and back. In layout l9 the four
+channels' clk_div4 gates stood at x = 247 um, up to 120 um east of most of
+their flip-flops, and clk_div4 left the tree builder at 380.8 ps (estimate)
+against 330.9 ps in l10, which moves them to the centre of their loads. The
+common target followed clk_div4, and clk_core, padded up to it, reached
+420.6 ps at SS against its ceiling of 380 ps (section 18.3). The tree stage
+legalizes the moved gates.
 
 18.2 Threshold Recovery
 -----------------------
@@ -853,7 +887,11 @@ The trials of the level were built in build folders of their own, each from
 the committed state of its step, and judged by the sign-off command's
 slack, electrical, power and clocks checks (``--only``). They are listed
 below, with the power on the workload at TT and the hold buffers of the
-final layout.
+final layout. Layouts l9 and l10 are of the repaired RTL (Frame Port and
+Divider Repair, Release 1.4, section 3) and were judged by the routed audit
+in the functional mode and by ``make check-clocks``, so their power and hold
+buffers are not given. l10 was built on l9's placement from the clock trees
+on.
 
 =====  ==============================================  ========  =========  ==========================================
 Run    Change                                          Power mW  Hold bufs  Result
@@ -871,9 +909,16 @@ l5     reset out of the memory gates' enable; clock    138.09    2,704      94 s
 l6     case analysis lifted for that slew repair       138.09    2,704      all four checks pass
 l7     registers in the threshold recovery             137.57    2,704      all four checks pass
 l8     divider paths kept as well                      137.57    2,704      final DEF equal to l7's byte for byte
+l9     repaired RTL, pins from the pin record (flow                         setup +15.0 ps at SS, hold +6.1 ps at FF,
+       dd08270)                                                             clk_core 420.6 ps at SS against 380 ps
+l10    other clock gates at the centre of their loads                       setup +15.0 ps at SS, hold +8.2 ps at FF,
+       (flow 51b3510)                                                       clk_core 363.4 ps, clk_div2 390.1 ps and
+                                                                            clk_div4 384.0 ps at SS
 =====  ==============================================  ========  =========  ==========================================
 
-Run l8 is the committed flow, and ``make final LEVEL=ddc_engine_c4_lp``
-rebuilt it in the level's own folder with the same final DEF, byte for
-byte. Its sign-off and the figures by part stand in the run record of the
-level (Power Runs of the Four-Channel Level).
+Run l8 is the layout of release 1.3, and ``make final
+LEVEL=ddc_engine_c4_lp`` rebuilt it in the level's own folder with the same
+final DEF, byte for byte. Its sign-off and the figures by part stand in the
+run record of the level (Power Runs of the Four-Channel Level). l10 is the
+current layout of the level, and its placement audit stands in
+signoff/pending (section 10).
