@@ -179,7 +179,7 @@
  
      // ------------------------------------------------------------------------
      // Design ports
-@@ -205,8 +206,8 @@
+@@ -209,8 +210,8 @@
  
          // Values fixed by the reset and an idle engine
          if (core_asserted) begin
@@ -190,7 +190,7 @@
              end
              if (frame_valid !== 1'b0) begin
                  report_error("frame_valid is not 0 with no channel enabled");
-@@ -255,16 +256,6 @@
+@@ -259,16 +260,6 @@
          $display("read 0x%03h  %h", address, data);
      endtask
  
@@ -207,7 +207,7 @@
      // ------------------------------------------------------------------------
      // Sequence
      // ------------------------------------------------------------------------
-@@ -296,7 +287,7 @@
+@@ -300,7 +291,7 @@
          #(DRIVE_OFFSET);
          hresetn = 1'b1;
  

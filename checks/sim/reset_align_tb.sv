@@ -105,6 +105,8 @@ module reset_align_tb;
     int last_div4_out  = -1;
     int div4_edges     = 0;
     int release_edge   = -1;
+    int stop_edge      = -1;
+    int reset_edges    = 0;
     int worst_align    = 0;
 
     task automatic report_error(input string text);
@@ -122,6 +124,7 @@ module reset_align_tb;
     always @(posedge clk_core) begin
         if (in_reset) begin
             reset_acted <= 1'b1;
+            reset_edges <= reset_edges + 1;
         end
         if (!in_reset && sample_edge < 0 && rst_core_n === 1'b1) begin
             sample_edge = core_edge_index($time);
@@ -139,6 +142,11 @@ module reset_align_tb;
             return;
         end
         edge_index = core_edge_index($time);
+        // The dividers still count at the first clk_core edge of a reset
+        if (in_reset && stop_edge >= 0 && edge_index == stop_edge) begin
+            last = edge_index;
+            return;
+        end
         if (in_reset || sample_edge < 0 || edge_index <= sample_edge) begin
             report_error($sformatf("%s rises while the core reset is held", name));
             return;
@@ -182,13 +190,22 @@ module reset_align_tb;
         int time_base;
         edge_index = core_edge_index($time - CORE_HALF);
 
-        if (reset_acted && in_reset) begin
+        // The dividers stop at the second clk_core edge of a reset and let a
+        // clk_div4 high phase that has begun run to its end, so the divided
+        // clocks are low from the third edge on
+        if (in_reset && reset_edges == 2 && last_div4 == stop_edge && last_div4 >= 0) begin
+            if (dut.u_clkgen.clk_div4 !== 1'b1) begin
+                report_error("clk_div4 cut short by the core reset");
+            end
+        end
+
+        if (in_reset && reset_edges >= 3) begin
             if (dut.u_clkgen.clk_div2 !== 1'b0 || dut.u_clkgen.clk_div4 !== 1'b0 || clk_div4_out !== 1'b0) begin
                 report_error("a divided clock is not low while rst_core_n is held");
             end
         end
 
-        if (reset_acted) begin
+        if (reset_acted && (!in_reset || reset_edges >= 3)) begin
             if ($isunknown({dut.u_clkgen.clk_div2, dut.u_clkgen.clk_div4, clk_div4_out})) begin
                 report_error("a divided clock is unknown");
             end
@@ -285,6 +302,8 @@ module reset_align_tb;
             rst_core_n   = 1'b0;
             in_reset       = 1'b1;
             reset_acted    = 1'b0;
+            stop_edge      = ($time < CORE_HALF) ? 0 : core_edge_index($time) + 1;
+            reset_edges    = 0;
             sample_edge    = -1;
             first_div2     = -1;
             first_div4     = -1;

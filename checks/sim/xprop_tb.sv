@@ -103,7 +103,7 @@ module xprop_tb;
     typedef enum int {
         FROM_START,
         FROM_CORE_ASSERT,
-        FROM_CORE_EDGE,
+        FROM_CORE_THIRD_EDGE,
         FROM_CORE_RELEASE,
         FROM_AHB_ASSERT
     } start_kind;
@@ -112,7 +112,7 @@ module xprop_tb;
                                          "clk_div4_out", "frame_first", "ahb_hreadyout",
                                          "ahb_hresp", "ahb_hrdata", "frame_data"};
     start_kind output_start[OUTPUTS] = '{FROM_START, FROM_START, FROM_CORE_ASSERT, FROM_CORE_ASSERT,
-                                         FROM_CORE_ASSERT, FROM_CORE_EDGE, FROM_CORE_RELEASE,
+                                         FROM_CORE_ASSERT, FROM_CORE_THIRD_EDGE, FROM_CORE_RELEASE,
                                          FROM_AHB_ASSERT, FROM_AHB_ASSERT, FROM_START, FROM_START};
     // ahb_hrdata and frame_data carry data and are only reported
     bit        output_control[OUTPUTS] = '{1, 1, 1, 1, 1, 1, 1, 1, 1, 0, 0};
@@ -126,6 +126,7 @@ module xprop_tb;
 
     bit core_asserted      = 1'b0;
     bit core_edge_in_reset = 1'b0;
+    int core_reset_edges   = 0;
     bit core_released      = 1'b0;
     bit ahb_asserted       = 1'b0;
     int errors             = 0;
@@ -157,15 +158,18 @@ module xprop_tb;
         case (kind)
             FROM_START:        return 1'b1;
             FROM_CORE_ASSERT:  return core_asserted;
-            FROM_CORE_EDGE:    return core_edge_in_reset;
+            FROM_CORE_THIRD_EDGE: return core_reset_edges >= 3;
             FROM_CORE_RELEASE: return core_released;
             default:           return ahb_asserted;
         endcase
     endfunction
 
+    // The dividers stop by the third clk_core edge of the core reset, and only
+    // then are the divided clocks known from any start state
     always @(posedge clk_core) begin
         if (core_asserted) begin
             core_edge_in_reset <= 1'b1;
+            core_reset_edges   <= core_reset_edges + 1;
         end
     end
 
