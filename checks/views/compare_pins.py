@@ -40,7 +40,9 @@ def read_pins(path):
             pins[name] = []
         if name is None:
             fail(f"{path}: line outside a pin: {line.strip()}")
-        pins[name].append(" ".join(line.split()))
+        # The status says whether a tool may move the pin, not where it is:
+        # the layout tool marks FIXED the pins that it placed from the record
+        pins[name].append(" ".join(line.replace("+ FIXED (", "+ PLACED (").split()))
     declared = int(lines[starts[0]].split()[1])
     if declared != len(pins):
         fail(f"{path}: PINS {declared} but {len(pins)} pins")
