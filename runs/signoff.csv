@@ -1,21 +1,21 @@
 name,figure,value
-ddc_engine,bench_divider_align_cycles,2
+ddc_engine,bench_divider_align_cycles,3
 ddc_engine,bench_output_interval_cycles,64
 ddc_engine,bench_tone_latency_cycles,20
-ddc_engine,cell_area_um2,14242.1
+ddc_engine,cell_area_um2,13805.7
 ddc_engine,core_area_um2,37623.4
 ddc_engine,die_area_um2,39424.3
 ddc_engine,die_aspect,2
-ddc_engine,excepted_endpoints,11954
+ddc_engine,excepted_endpoints,11950
 ddc_engine,exceptions,10
-ddc_engine,hold_slack_ns,0.009803
+ddc_engine,hold_slack_ns,0.008696
 ddc_engine,max_delays_ns,1
 ddc_engine,period_ns,0.714
-ddc_engine,power_mw,131.342
-ddc_engine,setup_slack_ns,0.028081
-ddc_engine,synth_cells,84004
-ddc_engine,timed_endpoints,67394
-ddc_engine,wire_length_um,522579
+ddc_engine,power_mw,129.671
+ddc_engine,setup_slack_ns,0.032022
+ddc_engine,synth_cells,82169
+ddc_engine,timed_endpoints,67398
+ddc_engine,wire_length_um,525652
 ddc_engine_c4,bench_divider_align_cycles,2
 ddc_engine_c4,bench_output_interval_cycles,64
 ddc_engine_c4,bench_tone_latency_cycles,20
