@@ -16,23 +16,23 @@ ddc_engine,setup_slack_ns,0.032022
 ddc_engine,synth_cells,82169
 ddc_engine,timed_endpoints,67398
 ddc_engine,wire_length_um,525652
-ddc_engine_c4,bench_divider_align_cycles,2
+ddc_engine_c4,bench_divider_align_cycles,3
 ddc_engine_c4,bench_output_interval_cycles,64
 ddc_engine_c4,bench_tone_latency_cycles,20
-ddc_engine_c4,cell_area_um2,18558.3
+ddc_engine_c4,cell_area_um2,18587.8
 ddc_engine_c4,core_area_um2,49044.8
 ddc_engine_c4,die_area_um2,51097.7
 ddc_engine_c4,die_aspect,2
-ddc_engine_c4,excepted_endpoints,14774
+ddc_engine_c4,excepted_endpoints,14770
 ddc_engine_c4,exceptions,10
-ddc_engine_c4,hold_slack_ns,0.009277
+ddc_engine_c4,hold_slack_ns,0.009041
 ddc_engine_c4,max_delays_ns,1
 ddc_engine_c4,period_ns,0.714
-ddc_engine_c4,power_mw,175.339
-ddc_engine_c4,setup_slack_ns,0.034413
-ddc_engine_c4,synth_cells,108629
-ddc_engine_c4,timed_endpoints,88166
-ddc_engine_c4,wire_length_um,742698
+ddc_engine_c4,power_mw,174.792
+ddc_engine_c4,setup_slack_ns,0.021841
+ddc_engine_c4,synth_cells,108827
+ddc_engine_c4,timed_endpoints,88170
+ddc_engine_c4,wire_length_um,733150
 ddc_engine_c4_eco1,bench_divider_align_cycles,2
 ddc_engine_c4_eco1,bench_output_interval_cycles,64
 ddc_engine_c4_eco1,bench_tone_latency_cycles,20
