@@ -15,30 +15,34 @@ Sighnaghi-DDC Hand-off Views
 build/ddc_engine/views/, and ``make check-views`` checks them. The target
 reads the final DEF, netlist, SPEF and GDS of the layout flow, copies them
 into views/input/ and works on that copy, so no layout stage is run. The
-views are written again whenever the final files change. The four-channel
+views are written again whenever the final files change, and ``make
+signoff`` writes and checks them after the sign-off command. The four-channel
 level ``ddc_engine_c4`` is handed over in the same way from
 build/ddc_engine_c4 (``make views LEVEL=ddc_engine_c4``), and its views are
-given in section 6.
+given in section 6. The power-recovered level ``ddc_engine_c4_lp`` follows in
+section 9.
 
-The table lists the files handed over. Sizes are those of the views of run
-r9, written from the routed layout of the flow of commit 2aca7f0 (final DEF
-SHA-256 2e313aac) with the scripts of the same commit. The layout holds
-211,864 placed cells.
+The table lists the files handed over. Sizes are those of the views of
+layout r13, the routed layout of the flow of commit dd08270 (final DEF
+SHA-256 9a743c1f), written by the own checks of sign-off run s23 with the
+scripts of commit 2171eff. The layout holds 209,122 placed cells. r13
+places the pins of r9 from the pin record flow/pins/ddc_engine.pins.def, so
+the outline and the pins of the abstract are those of r9.
 
 =========================  ===============================================  ========
 File                       Content                                          Size
 =========================  ===============================================  ========
 ddc_engine.lef             abstract: die size, pins on their layers, every  42 kB
                            layer up to M7 blocked over the die
-ddc_engine_ss.lib          timing view at SS, 0.63 V, 100 C                 655 kB
+ddc_engine_ss.lib          timing view at SS, 0.63 V, 100 C                 660 kB
 ddc_engine_tt.lib          timing view at TT, 0.70 V, 25 C                  663 kB
-ddc_engine_ff.lib          timing view at FF, 0.77 V, 0 C                   660 kB
-ddc_engine.v               routed netlist without fill, decap and tap       25 MB
-                           cells (95,891 cells)
+ddc_engine_ff.lib          timing view at FF, 0.77 V, 0 C                   662 kB
+ddc_engine.v               routed netlist without fill, decap and tap       24 MB
+                           cells (92,088 cells)
 ddc_engine.physical.v      routed netlist with every placed cell and the    35 MB
-                           supply connections (211,864 cells)
-ddc_engine.spef            parasitics of the routed layout                  98 MB
-ddc_engine.gds             the routed partition from the final stage        129 MB
+                           supply connections (209,122 cells)
+ddc_engine.spef            parasitics of the routed layout                  97 MB
+ddc_engine.gds             the routed partition from the final stage        127 MB
 ddc_engine.func.sdc        functional constraints, written out against      2.8 MB
                            the routed clock trees
 ddc_engine.shift.sdc       scan shift constraints, likewise                 2.8 MB
@@ -50,8 +54,11 @@ reads, with the layout tool's own database 6_final.odb among the flow's
 results. ``make final`` builds both from the committed files. The
 constraints of both modes as written by the project are
 constraints/ddc_engine.func.sdc and constraints/ddc_engine.shift.sdc, which
-read constraints/ddc_engine.common.sdc, and the crossing table of the three
-synchronous clocks is runs/crossings_r9.rst.
+read constraints/ddc_engine.common.sdc. The crossing table of the three
+synchronous clocks is runs/crossings_ddc_engine.rst, as ``make
+check-crossings`` writes it on r13. It lists 182 endpoint groups in the
+functional mode, the worst with +73.8 ps of setup slack at SS and +24.1 ps
+of hold slack at FF.
 
 2 How the Views Are Written
 ===========================
@@ -107,9 +114,10 @@ constraints read.
 3 Figures
 =========
 
-The table gives the figures of the r9 views on a few named ports, as
-``make check-views`` prints them. Delays are read from the late tables at a
-20 ps clock edge and a 5 fF load, so they include the partition's clock
+The table gives the figures of the r13 views on a few named ports, as
+``make check-views`` printed them in run s23
+(build/ddc_engine/check-views.log). Delays are read from the late tables at
+a 20 ps clock edge and a 5 fF load, so they include the partition's clock
 insertion. A negative setup lets data arrive after the clock edge at the
 pin. The memories have a typical view only, which every corner reads with a
 derate of 10%, so every figure on a path through a memory is an estimate.
@@ -117,58 +125,65 @@ derate of 10%, so every figure on a path through a memory is an estimate.
 ==============  ===========================  ======  =======  ======
 Port            Figure (ps)                  SS      TT       FF
 ==============  ===========================  ======  =======  ======
-adc_i[0]        setup to clk_core            -176.4  -151.1   -137.2
-adc_i[0]        hold to clk_core             251.6   204.7    182.6
-frame_ready     setup to clk_core            281.1   165.5    98.7
-frame_ready     hold to clk_core             142.8   129.1    126.1
-ahb_hwdata[0]   setup to hclk                346.6   213.0    141.1
-ahb_hwdata[0]   hold to hclk                 25.0    33.5     40.6
-dac_i[0]        clk_core to output           453.3   343.1    281.4
-frame_data[0]   clk_core to output           557.3   395.8    306.8
-clk_div4_out    clk_core to output           364.6   281.6    235.4
-adc_clk         clk_core to output           362.4   280.7    236.5
-ahb_hrdata[0]   hclk to output               304.5   215.4    166.5
+adc_i[0]        setup to clk_core            -149.6  -132.2   -121.0
+adc_i[0]        hold to clk_core             231.3   188.5    168.0
+frame_ready     setup to clk_core            288.4   175.1    112.4
+frame_ready     hold to clk_core             222.3   182.3    163.2
+ahb_hwdata[0]   setup to hclk                392.2   255.5    176.2
+ahb_hwdata[0]   hold to hclk                 31.4    37.1     43.3
+dac_i[0]        clk_core to output           485.9   359.9    289.9
+frame_data[0]   clk_core to output           645.9   457.0    353.2
+clk_div4_out    clk_core to output           382.2   294.4    246.8
+adc_clk         clk_core to output           366.7   276.6    227.7
+ahb_hrdata[0]   hclk to output               323.4   228.0    176.0
 ==============  ===========================  ======  =======  ======
 
-The clock figures of each r9 view are given below. Insertion is the clock
+The clock figures of each r13 view are given below. Insertion is the clock
 tree path of the view's tables at a 20 ps clock edge, the later of rise and
 fall for the late path and the earlier for the early one, and the minimum
 period is the one that the view states for the partition's own paths. No
 make target prints these figures. They were read from the clock pins of the
-views with the table reader of the views check, at the same evaluation point.
+r13 views with the table reader of the views check
+(checks/views/check_views.py), at the same evaluation point.
 
 ==========================  =======  =======  =======
 Figure (ps)                 SS       TT       FF
 ==========================  =======  =======  =======
-clk_core insertion, late    412.7    303.1    253.8
+clk_core insertion, late    402.7    315.8    270.1
 clk_core insertion, early   17.1     13.7     11.5
-hclk insertion, late        148.4    112.0    94.7
-clk_core minimum period     691.8    492.9    393.7
-hclk minimum period         842.6    610.2    478.8
+hclk insertion, late        148.6    115.4    98.3
+clk_core minimum period     686.0    498.2    400.1
+hclk minimum period         946.7    684.9    542.8
 ==========================  =======  =======  =======
 
 The early clk_core insertion is the path to the divider registers beside
 the clock pin, and the late one is that to the latest register of the
 trees.
 
-On the layout of run r9 the sessions read a worst setup slack of +22.2 ps
-at SS, on the views' own constraints with ideal edges at the ports. The SS
-view's clk_core period of 691.8 ps lies 22.2 ps inside the 714 ps clock, and
-the worst setup path is a clk_core register path, from the ADC broadcast
-register u_conv.adc_bcast_q[2] into channel 0's mixer CORDIC (fold_x[15]).
-The worst hold slacks read were -13.4 ps at SS, -8.9 ps at TT and -5.9 ps at
-FF. At SS and FF they lie on the inputs adc_i[4] and adc_q[8], and at SS
-also on scan_in[13] (-1.5 ps), where the budget's zero minimum delay is timed
-from an ideal edge without the SoC's driver. Every register-to-register path
-meets hold, the worst by +26.5 ps at SS and +9.8 ps at FF. With the SoC's
-drivers and the forwarded adc_clk, the ADC inputs meet hold at every corner
-(section 4.1). The paths were reported by separate SS and FF sessions on the
-same files and constraints, which no make target repeats.
+The SS view's clk_core period of 686.0 ps lies 28.0 ps inside the 714 ps
+clock, which equals the worst setup slack of the routed audit of r13
+(Sighnaghi-DDC Implementation Flow, section 10).
 
-The figures of sections 1 to 5 are taken on the views of run r9, written
-with the scripts of commit 2aca7f0, and ``make check-views`` passed on them
-at that commit. The trials of section 2 and the shifted-arc copies of
-section 5 were made on earlier views.
+The worst paths behind these figures were reported on the views of run r9 by
+separate SS and FF sessions on the same files and constraints, which no make
+target repeats, and they were not reported again on the r13 views. On r9 the
+sessions read a worst setup slack of +22.2 ps at SS, on the views' own
+constraints with ideal edges at the ports, on a clk_core register path from
+the ADC broadcast register u_conv.adc_bcast_q[2] into channel 0's mixer
+CORDIC (fold_x[15]). The worst hold slacks read on r9 were -13.4 ps at SS,
+-8.9 ps at TT and -5.9 ps at FF. At SS and FF they lay on the inputs
+adc_i[4] and adc_q[8], and at SS also on scan_in[13] (-1.5 ps), where the
+budget's zero minimum delay is timed from an ideal edge without the SoC's
+driver. Every register-to-register path met hold, the worst by +26.5 ps at
+SS and +9.8 ps at FF. With the SoC's drivers and the forwarded adc_clk, the
+ADC inputs of r13 meet hold at every corner (section 4.1).
+
+The figures of sections 1, 3, 4 and 4.1 are taken on the views of r13,
+written in run s23 with the scripts of commit 2171eff, and ``make
+check-views`` and ``make check-integration`` passed on them. The trials of
+section 2, the broken copies of section 4, the trial of section 4.1 with the
+AHB budgets at the hclk pin and the shifted-arc copies of section 5 were made
+on the views of r9 or earlier and were not repeated on r13.
 
 4 Checks
 ========
@@ -195,21 +210,22 @@ functional constraints and the three views, and judges the following.
 An input that no cell reads has no arcs and is reported instead of judged.
 That holds for ahb_htrans[0], which the AHB slave does not decode.
 
-The results on the r9 views of section 1, at commit 2aca7f0, are summarized
-in the table below.
+The results on the r13 views of section 1, in run s23 with the scripts of
+commit 2171eff, are summarized in the table below.
 
 =====================================================  ======
 Check                                                  Result
 =====================================================  ======
-LEF size against the die                               pass
+LEF size against the die, 280.8 by 140.4 um            pass
 263 DEF ports against the LEF pins                     pass
-physical netlist, 211,864 cells                        pass
-logical netlist, 95,891 cells                          pass
+physical netlist, 209,122 cells                        pass
+logical netlist, 92,088 cells                          pass
 ports and directions, each view                        pass
 102 clocked inputs with setup and hold, each view      pass
 152 clocked outputs with clock-to-output, each view    pass
 corner order on 620 tables of 152 outputs              pass
-top link and frame clock latency, each view            pass
+top link and frame clock latency (333.8, 259.7 and     pass
+219.9 ps at SS, TT and FF)
 =====================================================  ======
 
 ``make check-views-bad`` shows the check refusing two broken inputs, and
@@ -223,7 +239,8 @@ on a copy of the views of run r9 at commit 2aca7f0, and the target passed.
 Two more copies of the r9 views were checked by hand with the same script.
 A LEF with adc_clk on M5 and a SIZE of 280.8 by 140.94 um failed the size and
 pin checks, and an SS view without the merged clk_div4_out arcs failed the
-clock-to-output check and the top link of the slow view.
+clock-to-output check and the top link of the slow view. ``make
+check-views-bad`` was not run on the r13 views.
 
 4.1 Integration Timing
 ----------------------
@@ -254,32 +271,35 @@ source latency is the insertion given by the view's clock tree arcs. In a
 trial session on the r9 views with the AHB budgets on hclk at the pin, the
 AHB inputs failed hold by 80.5 ps at SS, 71.6 ps at TT and 68.1 ps at FF, so
 the SoC must balance its hclk against that insertion or hold the AHB inputs
-that much longer. The check fails on a negative slack, on a port without a
+that much longer. No make target runs that trial, and it was not repeated on
+the r13 views. The check fails on a negative slack, on a port without a
 setup or a hold path, on a missing view and on any error or warning of the
 timer. ahb_htrans[0] has no arcs and is left out, and the reset, scan and
 clock ports are not timed.
 
 The worst slacks of each port group are given in the table below, run on the
-views of run r9 at commit 2aca7f0. The hclk insertion read from the views was
-126.3 to 155.0 ps at SS, 97.2 to 114.7 ps at TT and 81.4 to 95.8 ps at FF.
+views of r13 in run s23 with the scripts of commit 2171eff, as
+build/ddc_engine/integration/verdict.log gives them. The hclk insertion read
+from the views was 127.0 to 157.8 ps at SS, 98.0 to 119.8 ps at TT and 82.8
+to 100.7 ps at FF.
 
 ==============  =====  ======  ======  ======  ======  ======  ======
 Port group      Ports  Setup   Setup   Setup   Hold    Hold    Hold
                        SS      TT      FF      SS      TT      FF
 ==============  =====  ======  ======  ======  ======  ======  ======
-ADC inputs      32     181.5   253.3   289.2   64.7    38.9    24.3
-DAC outputs     32     190.6   257.4   288.8   126.8   84.9    60.6
-frame inputs    1      812.0   1015.8  1129.3  189.9   125.6   85.6
-frame outputs   66     965.6   1143.6  1243.0  192.2   131.0   97.6
-AHB inputs      51     746.2   1134.4  1351.2  45.8    25.6    13.3
-AHB outputs     34     1657.4  1732.9  1774.3  126.7   83.9    57.3
+ADC inputs      32     171.8   250.9   291.2   79.2    46.4    26.5
+DAC outputs     32     154.1   240.1   286.3   127.9   89.3    66.7
+frame inputs    1      767.9   982.3   1100.5  155.6   105.6   74.5
+frame outputs   66     941.2   1120.8  1218.4  185.8   127.4   92.6
+AHB inputs      51     938.6   1253.9  1432.1  46.2    27.2    15.3
+AHB outputs     34     1603.9  1702.1  1756.9  129.2   84.2    57.7
 ==============  =====  ======  ======  ======  ======  ======  ======
 
 ``make check-integration-bad`` runs the same sessions without the multicycle
 lines, and passes only if the check then fails on the frame ports. On a
 copy of the views of run r9 at commit 2aca7f0 frame_ready and the frame
 outputs failed setup at every corner, with the figures of section 5, every
-other group passed, and the target passed.
+other group passed, and the target passed. It was not run on the r13 views.
 
 5 Limits
 ========
@@ -319,11 +339,11 @@ other group passed, and the target passed.
   rising edge of clk_core, one in four, and the frame registers launch and
   capture on clk_div4 alone. ``make check-integration`` applies these lines
   with 1.3 ns of input and output delay on FRAME_CLOCK (section 4.1). Run on
-  the views of run r9 at commit 2aca7f0, it gave frame_ready 812.0 ps of
-  setup slack at SS and the frame outputs 965.6 ps, with hold slacks of
-  189.9 and 192.2 ps. Without the lines frame_ready failed setup by
-  1,330.0, 1,126.2 and 1,012.7 ps at SS, TT and FF, and the frame outputs
-  by 1,176.4, 998.4 and 899.0 ps.
+  the views of r13 in run s23, it gave frame_ready 767.9 ps of setup slack
+  at SS and the frame outputs 941.2 ps, with hold slacks of 155.6 and
+  185.8 ps at SS. Without the lines, on a copy of the r9 views, frame_ready
+  failed setup by 1,330.0, 1,126.2 and 1,012.7 ps at SS, TT and FF, and the
+  frame outputs by 1,176.4, 998.4 and 899.0 ps.
 
   The views could carry the divided clock instead. Copies of the r7 views
   whose frame-port arcs were related to clk_div4_out, each shifted by that
@@ -338,9 +358,9 @@ other group passed, and the target passed.
   two arcs between the same pins, and must be confirmed to take the late
   group for setup and the early one for hold. Only OpenSTA has read the
   views here.
-* The abstract holds no antenna data. Its signal pins are the pin placer's
-  small shapes at the die edge (84 by 24 nm on M4, for example), which the
-  SoC must reach on their own tracks.
+* The abstract holds no antenna data. Its signal pins are small shapes at
+  the die edge (84 by 24 nm on M4, for example), as the pin record of the
+  level places them, which the SoC must reach on their own tracks.
 * The views hold no power figures.
 
 6 Views of ddc_engine_c4
@@ -355,23 +375,26 @@ other group passed, and the target passed.
 LEVEL=ddc_engine_c4`` writes its views into build/ddc_engine_c4/views/ by
 the scripts of section 2, and ``make check-views LEVEL=ddc_engine_c4``
 checks them as section 4 describes. The views were written from the routed
-layout of run r12 (final DEF SHA-256 e188aba2) with the scripts of commit
-ded0a54. The files and their sizes on disk are listed below.
+layout r14 (flow of commit dd08270, final DEF SHA-256 c0bfddb2) by the own
+checks of sign-off run s24, with the scripts of commit e8d4378. r14 places
+the pins of r12 from the pin record flow/pins/ddc_engine_c4.pins.def, and
+``make check-pins LEVEL=ddc_engine_c4`` passed on its final DEF in run s24.
+The files and their sizes on disk are listed below.
 
 ===========================  ===============================================  ========
 File                         Content                                          Size
 ===========================  ===============================================  ========
 ddc_engine_c4.lef            abstract: die size, pins on their layers, every  43 kB
                              layer up to M7 blocked over the die
-ddc_engine_c4_ss.lib         timing view at SS, 0.63 V, 100 C                 661 kB
-ddc_engine_c4_tt.lib         timing view at TT, 0.70 V, 25 C                  666 kB
-ddc_engine_c4_ff.lib         timing view at FF, 0.77 V, 0 C                   664 kB
+ddc_engine_c4_ss.lib         timing view at SS, 0.63 V, 100 C                 671 kB
+ddc_engine_c4_tt.lib         timing view at TT, 0.70 V, 25 C                  674 kB
+ddc_engine_c4_ff.lib         timing view at FF, 0.77 V, 0 C                   672 kB
 ddc_engine_c4.v              routed netlist without fill, decap and tap       33 MB
-                             cells (125,367 cells)
+                             cells (124,942 cells)
 ddc_engine_c4.physical.v     routed netlist with every placed cell and the    46 MB
-                             supply connections (276,987 cells)
-ddc_engine_c4.spef           parasitics of the routed layout                  136 MB
-ddc_engine_c4.gds            the routed partition from the final stage        168 MB
+                             supply connections (277,541 cells)
+ddc_engine_c4.spef           parasitics of the routed layout                  135 MB
+ddc_engine_c4.gds            the routed partition from the final stage        167 MB
 ddc_engine_c4.func.sdc       functional constraints, written out against      3.6 MB
                              the routed clock trees
 ddc_engine_c4.shift.sdc      scan shift constraints, likewise                 3.6 MB
@@ -379,112 +402,120 @@ ddc_engine_c4.shift.sdc      scan shift constraints, likewise                 3.
 
 The routed database is build/ddc_engine_c4/final/ddc_engine_c4.final.def.
 The level's constraints, constraints/ddc_engine_c4.func.sdc and
-constraints/ddc_engine_c4.shift.sdc, source those of ``ddc_engine``. Both
-netlists hold the 518 spare cells of section 7 with their tie nets. The
-limits of section 5 apply to these views too.
+constraints/ddc_engine_c4.shift.sdc, source those of ``ddc_engine``. The
+crossing table is runs/crossings_ddc_engine_c4.rst, as ``make
+check-crossings`` writes it on r14. It lists 230 endpoint groups in the
+functional mode, the worst with +64.8 ps of setup slack at SS and +22.1 ps of
+hold slack at FF. Both netlists hold the 518 spare cells of section 7 with
+their tie nets. The limits of section 5 apply to these views too.
 
 6.2 Figures
 -----------
 
-The figures of the r12 views on the ports of section 3, as ``make
-check-views LEVEL=ddc_engine_c4`` printed them, are given below, at a 20 ps
-clock edge and a 5 fF load on the late tables.
+The figures of the r14 views on the ports of section 3, as ``make
+check-views LEVEL=ddc_engine_c4`` printed them in run s24
+(build/ddc_engine_c4/check-views.log), are given below, at a 20 ps clock
+edge and a 5 fF load on the late tables.
 
 ==============  ===========================  ======  =======  ======
 Port            Figure (ps)                  SS      TT       FF
 ==============  ===========================  ======  =======  ======
-adc_i[0]        setup to clk_core            -161.5  -140.2   -126.6
-adc_i[0]        hold to clk_core             244.2   196.6    174.3
-frame_ready     setup to clk_core            309.7   183.1    114.7
-frame_ready     hold to clk_core             177.2   153.7    141.4
-ahb_hwdata[0]   setup to hclk                258.8   164.4    113.2
-ahb_hwdata[0]   hold to hclk                 67.4    62.2     62.0
-dac_i[0]        clk_core to output           574.9   433.4    357.1
-frame_data[0]   clk_core to output           607.8   437.6    341.3
-clk_div4_out    clk_core to output           375.6   289.7    241.9
-adc_clk         clk_core to output           374.4   284.7    235.7
-ahb_hrdata[0]   hclk to output               350.8   245.5    186.9
+adc_i[0]        setup to clk_core            -131.7  -121.3   -116.1
+adc_i[0]        hold to clk_core             209.3   177.3    159.4
+frame_ready     setup to clk_core            346.7   211.7    136.7
+frame_ready     hold to clk_core             184.7   153.8    141.1
+ahb_hwdata[0]   setup to hclk                415.5   259.7    174.9
+ahb_hwdata[0]   hold to hclk                 34.5    44.3     54.3
+dac_i[0]        clk_core to output           506.4   377.7    306.8
+frame_data[0]   clk_core to output           779.8   556.5    432.3
+clk_div4_out    clk_core to output           366.4   285.6    241.0
+adc_clk         clk_core to output           344.0   264.3    221.4
+ahb_hrdata[0]   hclk to output               342.1   244.2    190.5
 ==============  ===========================  ======  =======  ======
 
-The clock figures of the r12 views, read from their clock pins as in
+The clock figures of the r14 views, read from their clock pins as in
 section 3 with the table reader of the views check, are given below. No
 make target prints them.
 
 ==========================  =======  =======  =======
 Figure (ps)                 SS       TT       FF
 ==========================  =======  =======  =======
-clk_core insertion, late    413.8    319.6    271.2
-clk_core insertion, early   17.2     13.7     11.5
-hclk insertion, late        169.9    134.5    116.0
-clk_core minimum period     684.6    499.3    407.8
-hclk minimum period         963.2    694.9    548.6
+clk_core insertion, late    407.4    307.7    259.6
+clk_core insertion, early   17.2     13.8     11.6
+hclk insertion, late        201.8    160.4    139.3
+clk_core minimum period     695.0    498.5    405.2
+hclk minimum period         945.5    672.0    526.9
 ==========================  =======  =======  =======
 
 As at ``ddc_engine``, the early clk_core insertion is the path to the divider
 registers at the clock pin and the late one that to the latest register of
-the trees. The SS
-view's clk_core period lies 29.4 ps inside the 714 ps clock, which equals
-the clk_core setup slack of the routed layout audit of r12.
+the trees. The SS view's clk_core period lies 19.0 ps inside the 714 ps
+clock, which equals the worst setup slack of the routed audit of r14
+(Sighnaghi-DDC Implementation Flow, section 10).
 
 6.3 Checks
 ----------
 
-The checks of section 4 were run on the r12 views with LEVEL=ddc_engine_c4,
-and their results are summarized below.
+The checks of section 4 were run on the r14 views with LEVEL=ddc_engine_c4
+in run s24, with the scripts of commit e8d4378, and their results are
+summarized below.
 
 =====================================================  ======
 Check                                                  Result
 =====================================================  ======
 LEF size against the die, 319.68 by 159.84 um          pass
 263 DEF ports against the LEF pins                     pass
-physical netlist, 276,987 cells                        pass
-logical netlist, 125,367 cells                         pass
+physical netlist, 277,541 cells                        pass
+logical netlist, 124,942 cells                         pass
 ports and directions, each view                        pass
 102 clocked inputs with setup and hold, each view      pass
 152 clocked outputs with clock-to-output, each view    pass
 corner order on 620 tables of 152 outputs              pass
-top link and frame clock latency (330.2, 255.8 and     pass
-215.2 ps at SS, TT and FF)
+top link and frame clock latency (317.2, 248.3 and     pass
+210.8 ps at SS, TT and FF)
 =====================================================  ======
 
-``make check-views-bad LEVEL=ddc_engine_c4`` passed: the copy without
+ahb_htrans[0] has no arcs, as at ``ddc_engine``. ``make check-views-bad
+LEVEL=ddc_engine_c4`` passed on a copy of the r12 views: the copy without
 dac_i[3] failed the slow view's port and clock-to-output checks, and the
-swapped views failed the corner order. ahb_htrans[0] has no arcs, as at
-``ddc_engine``.
+swapped views failed the corner order. It was not run on the r14 views.
 
 ``make check-integration LEVEL=ddc_engine_c4`` passed at every corner on the
-r12 views, with the worst slacks of each port group below. The hclk
-insertion read from the views was 130.8 to 178.1 ps at SS, 100.3 to 138.4 ps
-at TT and 84.3 to 117.9 ps at FF.
+r14 views in run s24, with the worst slacks of each port group below, as
+build/ddc_engine_c4/integration/verdict.log gives them. frame_ready, the
+frame inputs row, has +689.4 ps of setup slack at SS. The hclk insertion
+read from the views was 148.9 to 205.8 ps at SS, 116.0 to 161.4 ps at TT and
+97.6 to 139.2 ps at FF.
 
 ==============  =====  ======  ======  ======  ======  ======  ======
 Port group      Ports  Setup   Setup   Setup   Hold    Hold    Hold
                        SS      TT      FF      SS      TT      FF
 ==============  =====  ======  ======  ======  ======  ======  ======
-ADC inputs      32     159.7   242.8   285.7   51.7    32.8    21.5
-DAC outputs     32     100.5   193.0   241.6   155.9   116.7   91.0
-frame inputs    1      778.1   993.3   1112.0  171.1   113.1   80.0
-frame outputs   66     940.0   1129.4  1233.4  181.0   122.8   91.1
-AHB inputs      51     887.6   1215.9  1394.9  27.8    11.2    4.2
-AHB outputs     34     1609.9  1706.1  1759.1  118.2   71.7    44.2
+ADC inputs      32     188.0   261.6   298.1   61.3    32.8    17.8
+DAC outputs     32     118.8   201.6   248.7   133.9   96.6    75.4
+frame inputs    1      689.4   935.9   1071.8  177.0   121.4   87.0
+frame outputs   66     915.2   1094.7  1192.2  192.3   132.7   100.3
+AHB inputs      51     772.8   1122.8  1314.3  41.3    22.7    11.0
+AHB outputs     34     1616.6  1703.2  1750.0  104.6   60.8    34.5
 ==============  =====  ======  ======  ======  ======  ======  ======
 
-``make check-integration-bad LEVEL=ddc_engine_c4`` passed: without the
-multicycle lines frame_ready failed setup by 1,363.9, 1,148.7 and
-1,030.0 ps at SS, TT and FF, and the frame outputs by 1,202.0, 1,012.6 and
-908.6 ps. In a trial session on the r12 views with the AHB budgets on hclk
-at the pin, as in section 4.1, the AHB inputs failed hold by 103.0 ps at
-SS, 89.1 ps at TT and 80.1 ps at FF. The same session on the r9 views of
-``ddc_engine`` repeated that section's 80.5, 71.6 and 68.1 ps. No make target
-runs that trial.
+``make check-integration-bad LEVEL=ddc_engine_c4`` passed on a copy of the
+r12 views: without the multicycle lines frame_ready failed setup by 1,363.9,
+1,148.7 and 1,030.0 ps at SS, TT and FF, and the frame outputs by 1,202.0,
+1,012.6 and 908.6 ps. In a trial session on the r12 views with the AHB
+budgets on hclk at the pin, as in section 4.1, the AHB inputs failed hold by
+103.0 ps at SS, 89.1 ps at TT and 80.1 ps at FF. The same session on the r9
+views of ``ddc_engine`` repeated that section's 80.5, 71.6 and 68.1 ps. No
+make target runs that trial. Neither the bad-copy check nor the trial was
+repeated on the r14 views.
 
 7 Spare Cells
 =============
 
-``ddc_engine_c4`` carries spare cells for metal-only changes, in groups on
-a grid over the core (Sighnaghi-DDC Implementation Flow, section 16.5).
-``ddc_engine`` has none. One group holds the cells listed below, all of the
-kit's RVT library.
+``ddc_engine_c4`` and ``ddc_engine_c4_lp`` carry spare cells for metal-only
+changes, in groups on a grid over the core (Sighnaghi-DDC Implementation
+Flow, section 16.5). ``ddc_engine`` has none. One group holds the cells
+listed below, all of the kit's RVT library.
 
 =============  =====  ===========
 Cell           Count  Area (um2)
@@ -512,9 +543,9 @@ The grid points stand every 26 um in x and y, from half a pitch inside the
 core's west and south edges, 12 columns by 6 rows, 72 points. A group stands
 on the row of its point, centred on it, and only where it keeps 3 um from
 every macro and stays out of the clock corner region, so no group stands in
-a pin channel, beside a macro edge or in the clock corner. On the layout of
-run r12 37 groups were placed, 518 cells in 55.6 um2. The names are listed
-below, with X the column and Y the row of the group's grid point.
+a pin channel, beside a macro edge or in the clock corner. On the layouts
+r12, r14 and l10 37 groups are placed, 518 cells in 55.6 um2. The names are
+listed below, with X the column and Y the row of the group's grid point.
 
 ==============================  ==============================
 Object                          Name
@@ -529,12 +560,15 @@ Tie net                         ``spare_X_Y_low``
 ==============================  ==============================
 
 The positions are generated by flow/spare_table.py from the final DEF of
-run r12 (``python3 flow/spare_table.py
+r14 (``python3 flow/spare_table.py
 build/ddc_engine_c4/final/ddc_engine_c4.final.def``), whose output
-follows unchanged. The other cells of a group stand east of its tie cell on
-the same row.
+follows unchanged. The floorplan and spare scripts are those of r12, and the
+script gives the same 37 rows on r12's final DEF (SHA-256 e188aba2) and on
+l10's (build/ddc_engine_c4_lp/final/ddc_engine_c4.final.def, SHA-256
+b1c95aef). The other cells of a group stand east of its tie cell on the same
+row.
 
-The 37 groups (518 cells) of build/ddc_engine_c4/final/ddc_engine_c4.final.def (SHA-256 e188aba2) are listed below, as flow/spare_table.py writes them, with x and y the origin of each group's tie cell in die coordinates.
+The 37 groups (518 cells) of build/ddc_engine_c4/final/ddc_engine_c4.final.def (SHA-256 c0bfddb2) are listed below, as flow/spare_table.py writes them, with x and y the origin of each group's tie cell in die coordinates.
 
 ======  ===  =========  =========  =====
 Column  Row  x (um)     y (um)     Cells
@@ -578,25 +612,15 @@ Column  Row  x (um)     y (um)     Cells
 11      5    297.594    144.990    14
 ======  ===  =========  =========  =====
 
-8 Views of ddc_engine_c4_eco1
-=============================
+8 Build ddc_engine_c4_eco1
+==========================
 
-The build ``ddc_engine_c4_eco1`` (engineering change 1, Sighnaghi-DDC Engine
-Specification, section 12) is handed over with the same set of views as
-section 6, written by ``make views LEVEL=ddc_engine_c4_eco1`` into
-build/ddc_engine_c4_eco1/views/ from the ECO layout of run e2. Its abstract
-is r12's byte for byte, since no pin, blockage or outline changes. The
-netlists hold the same 125,367 and 276,987 cells as r12's; five spare cells
-now drive logic, and 513 keep their tie nets. The timing views differ from
-r12's only at the ports that the change touches (Sighnaghi-DDC Engine
-Integration Notes, section 9.3).
-
-``make check-views LEVEL=ddc_engine_c4_eco1`` passed every check of section
-6.3 on these views with the same counts, and the figures of the ports of
-section 6.2 came out within 0.1 ps of r12's. ``make check-integration
-LEVEL=ddc_engine_c4_eco1`` passed at SS, TT and FF with the worst slacks of
-section 6.3. ``make check-eco-lef LEVEL=ddc_engine_c4_eco1`` compares the
-abstract with r12's.
+The build ``ddc_engine_c4_eco1`` was engineering change 1 (Sighnaghi-DDC
+Engine Specification, section 12) as a metal-only change of r12, and its
+views were those of run e2. It is no longer handed over. Its RTL carries both
+defects that the repaired levels correct, a metal-only change of r12's masks
+cannot carry the repair, and ``ddc_engine_c4_lp`` carries engineering change 1
+in r12's slot (section 9). Its scripts run at commit f1842a5.
 
 9 Views of ddc_engine_c4_lp
 ===========================
@@ -609,7 +633,7 @@ view in a session of its own. Its abstract equals r12's byte for byte, since
 the pins and the outline are r12's and the abstract blocks every layer up
 to M7 over the die. The logical netlist holds 120,074 cells and the physical
 one 272,622. The timing views are the level's own (Sighnaghi-DDC Engine
-Integration Notes, section 10.3).
+Integration, section 10.3).
 
 ``make check-views LEVEL=ddc_engine_c4_lp`` passed every check of section
 6.3 on these views, and ``make check-integration LEVEL=ddc_engine_c4_lp``
@@ -617,3 +641,7 @@ passed at SS, TT and FF. ``make check-level-lef LEVEL=ddc_engine_c4_lp``
 compares the abstract's outline and pins with r12's, and ``make
 check-level-lef-bad`` shows that comparison failing on a copy of r12's
 abstract with one pin moved by 0.1 um.
+
+The figures of this section are those of the views of l8, the layout of
+release 1.3 (sign-off run s21), and not of the level's new layout l10 (flow
+of commit 51b3510, sign-off run s25).

@@ -28,17 +28,21 @@ SDC         the functional and scan-shift constraints
 The SoC places 16 engines, one per feedline. Each engine abuts its converter
 PHY on the west edge. The four-channel level ``ddc_engine_c4`` is delivered
 with the same views and ports, and sections 1 to 7 apply to it except where
-section 8 gives its own figures. The figures of sections 2 to 7 are those of
-``ddc_engine``.
+section 8 gives its own figures. The power-recovered level
+``ddc_engine_c4_lp`` takes the same slot with the changes of section 10. The
+figures of sections 2 to 7 are those of ``ddc_engine`` on its layout r13
+(flow of commit dd08270), signed off by run s23 (SIGNOFF PASS, 28 checks
+passed), and of the views and own checks that run s23 wrote and ran on it.
 
 2 Pins
 ======
 
 The signal pins lie on the die edges, on M4 and M6 on the west and east
 edges and on M5 on the north edge, as the table below gives them on the
-final layout of run r9. Each is a small shape placed half a pin length inside
-the die on its layer's track, which the SoC reaches on its own track. The
-supply pins are the M7 straps (section 6).
+final layout of run r9. r13 places the same pins from the pin record
+flow/pins/ddc_engine.pins.def, which holds r9's outline and pins, so the SoC
+sees the pins of r9. Each is a small shape placed half a pin length inside
+the die on its layer's track, which the SoC reaches on its own track. The supply pins are the M7 straps (section 6).
 
 =========  ========  ===============================================  ==================
 Edge       Layers    Pins                                             Span (um from the
@@ -74,25 +78,27 @@ clk_div4_out  clk_div4, forwarded       the frame receiver clocks frame_data,
 ============  ========================  =====================================
 
 Each forwarded clock leaves the block with its arrival matched to the mean
-arrival at its port registers. On the routed layout of run r9 (``make
-check-clocks``, functional mode) the forwarded clocks reach their pins at the
-times below after the rising edge of clk_core at its pin, with the offset from
-their port registers' mean, against the 30 ps that the budgets allow.
+arrival at its port registers. On the routed layout of r13 (``make
+check-clocks`` in run s23, functional mode) the forwarded clocks reach their
+pins at the times below after the rising edge of clk_core at its pin, with
+the offset from their port registers' mean, against the 30 ps that the
+budgets allow.
 
 =============  ======================  ======================  ======================
 Clock          SS                      TT                      FF
 =============  ======================  ======================  ======================
-adc_clk        340.3 ps, +1.5 ps       265.6 ps, +1.7 ps       225.5 ps, +1.5 ps
-clk_div4_out   360.1 ps, -2.4 ps       275.3 ps, -1.0 ps       228.9 ps, -0.7 ps
+adc_clk        344.9 ps, -10.5 ps      263.2 ps, -8.0 ps       218.7 ps, -6.8 ps
+clk_div4_out   375.0 ps, +9.0 ps       288.2 ps, +5.3 ps       241.1 ps, +2.8 ps
 =============  ======================  ======================  ======================
 
-clk_div4_out rises on every fourth rising edge of clk_core, the first one 2
-clk_core cycles after the reset release is sampled (runs/reset_align.rst), and
-stays low while rst_core_n is low. Inside the block clk_core reaches its
-registers in 345.1 ps at SS, clk_div2 in 389.3 ps and clk_div4 in 370.3 ps
-at most (``make check-clocks`` on run r9), and hclk its registers in 134.0 ps
-on average (sign-off run s11's figure clock_arrival_hclk_func_SS_ns); the
-views give hclk insertions of 126.3 to 155.0 ps at SS.
+clk_div4_out rises on every fourth rising edge of clk_core, the first one 3
+clk_core cycles after the reset release is sampled, and is low while the core
+is in reset from the third clk_core edge after rst_core_n falls (section 5).
+Inside the block clk_core reaches its registers in 370.7 ps at SS, clk_div2
+in 377.6 ps and clk_div4 in 386.8 ps at most (``make check-clocks`` on r13),
+and hclk its registers in 140.1 ps on average (sign-off run s23's figure
+clock_arrival_hclk_func_SS_ns). The views of r13 give hclk insertions of
+127.0 to 157.8 ps at SS.
 
 hclk is asynchronous to clk_core and its divided clocks. Every crossing
 between them passes a two-stage synchronizer, or carries data held stable
@@ -101,7 +107,9 @@ while a synchronized signal qualifies it, and is bounded inside the block to
 the two clock groups asynchronous and needs no other constraint between
 them. The crossings between clk_core, clk_div2 and clk_div4 are ordinary
 single-cycle paths inside the block, listed with their slack in
-runs/crossings_r9.rst.
+runs/crossings_ddc_engine.rst, as ``make check-crossings`` writes it on r13
+(182 endpoint groups in the functional mode, worst setup +73.8 ps at SS and
+worst hold +24.1 ps at FF).
 
 4 Interfaces
 ============
@@ -120,26 +128,31 @@ Scan (shift mode)          clk_core  2,000 ps                      10 fF
 =========================  ========  ============================  ===========
 
 Every input is driven by the equivalent of BUFx2_ASAP7_75t_R. frame_ready
-reaches the load enable of 66 output registers with no register of its own,
-and has about 1.4 ns of the clk_div4 period left after its 1.3 ns budget. The
-receiver must accept a record that pauses between words, and must discard an
-unfinished record when frame_first rises (Sighnaghi-DDC Engine Interface,
-section 4).
+has no register of its own. It reaches the load enable of the 66 frame output
+registers through one gate, which also loads them while they hold no word,
+and has about 1.4 ns of the clk_div4 period left after its 1.3 ns budget.
+frame_valid does not wait for frame_ready, so the receiver may raise
+frame_ready only once it sees frame_valid. The receiver must accept a record
+that pauses between words, and must discard an unfinished record when
+frame_first rises (Sighnaghi-DDC Engine Interface, section 4).
 
 ``make check-integration`` times these budgets on the hand-off views in a test
 top, one corner a session (Sighnaghi-DDC Hand-off Views, section 4.1). On the
-views of run r9, written at commit 2aca7f0, every port group passed at SS, TT
-and FF, with the worst slacks below.
+views of r13, written and checked in run s23 with the scripts of commit
+2171eff, every port group passed at SS, TT and FF, with the worst slacks
+below (build/ddc_engine/integration/verdict.log). frame_ready, the row
+frame inputs of that file, has +767.9 ps of setup slack at SS and +74.5 ps
+of hold slack at FF.
 
 ==============  =====  ============  ==========  ==========
 Port group      Ports  Setup, SS     Hold, SS    Hold, FF
 ==============  =====  ============  ==========  ==========
-ADC inputs      32     +181.5 ps     +64.7 ps    +24.3 ps
-DAC outputs     32     +190.6 ps     +126.8 ps   +60.6 ps
-frame_ready     1      +812.0 ps     +189.9 ps   +85.6 ps
-frame outputs   66     +965.6 ps     +192.2 ps   +97.6 ps
-AHB inputs      51     +746.2 ps     +45.8 ps    +13.3 ps
-AHB outputs     34     +1,657.4 ps   +126.7 ps   +57.3 ps
+ADC inputs      32     +171.8 ps     +79.2 ps    +26.5 ps
+DAC outputs     32     +154.1 ps     +127.9 ps   +66.7 ps
+frame_ready     1      +767.9 ps     +155.6 ps   +74.5 ps
+frame outputs   66     +941.2 ps     +185.8 ps   +92.6 ps
+AHB inputs      51     +938.6 ps     +46.2 ps    +15.3 ps
+AHB outputs     34     +1,603.9 ps   +129.2 ps   +57.7 ps
 ==============  =====  ============  ==========  ==========
 
 5 Resets and Modes
@@ -153,12 +166,25 @@ to its transfer accept, so that a transfer in the first cycle after the
 release is served. rst_core_n must stay low for at least 8 clk_core cycles and
 hresetn for at least 32 hclk cycles. The two resets are independent: a core
 reset keeps the AHB-Lite registers, and an AHB reset keeps the core running on
-its active configuration. After rst_core_n is released, clk_div2, clk_div4 and
-clk_div4_out rise first together, 2 clk_core cycles after the pin is sampled
-high (runs/reset_align.rst, limit 8), and the core's domains leave reset at
-the 8th clk_div4 edge, 30 clk_core cycles after the release is sampled. An
-apply written while the core is in reset waits for it (Sighnaghi-DDC Engine
-Specification, section 2.2).
+its active configuration. An apply written while the core is in reset waits
+for it (Sighnaghi-DDC Engine Specification, section 2.2).
+
+The dividers stop from a clk_core register that samples the synchronized
+reset, never from the pin. When rst_core_n falls, clk_div4_out can still give
+one rising edge, at the first clk_core edge after the assertion. A high phase
+that has begun runs to its end, and clk_div2, clk_div4 and clk_div4_out are
+low from the third clk_core edge of the reset until the release. A
+metastable sample of the assertion that settles high stops the dividers one
+clk_core cycle later (Sighnaghi-DDC Engine Specification, section 2.2). A
+receiver clocked by clk_div4_out therefore sees only whole clock pulses and
+no runt. frame_valid is forced low by rst_core_n itself.
+
+After rst_core_n is released, clk_div2, clk_div4 and clk_div4_out rise first
+together, 3 clk_core cycles after the pin is sampled high, and the core's
+domains leave reset at the 8th clk_div4 edge, 31 clk_core cycles after the
+release is sampled (``make check-reset`` in run s24 on the clock generator
+that every level shares, limit 8). The bench figure divider_align_cycles of
+run s23 is 3 as well.
 
 The test controls are listed below. In the functional mode both are held low.
 
@@ -172,10 +198,11 @@ scan_en     shift enable of the 18 chains, from scan_in[17:0] to scan_out[17:0]
 
 In scan shift, scan_mode and scan_en are high, clk_core and hclk run at
 100 MHz, and the tester holds rst_core_n and hresetn steady. Chains 0 to 15
-shift on clk_core and chains 16 and 17 on hclk, 15,973 flip-flops in all, 920
-to 949 a chain on clk_core and 480 on hclk, each inverting at every flop. The
-reset synchronizers, the first stage of every synchronizer and the two divider
-flip-flops are not on the chains (Sighnaghi-DDC Implementation Flow, section 7).
+shift on clk_core and chains 16 and 17 on hclk, 15,974 flip-flops in all on
+r13 (``make check-scan`` in run s23), 920 to 949 a chain on clk_core and 480
+on hclk, each inverting at every flop. The reset synchronizers, the first
+stage of every synchronizer and the two divider flip-flops are not on the
+chains (Sighnaghi-DDC Implementation Flow, section 7).
 
 6 Power
 =======
@@ -183,11 +210,11 @@ flip-flops are not on the chains (Sighnaghi-DDC Implementation Flow, section 7).
 The grid's supply pins are the M7 straps, a VDD and VSS pair every 20 um, 14
 of each, where the SoC's upper grid drops onto them. The static IR-drop limit
 of 3% per rail is shared between the block and the SoC grid above it. With
-ideal supplies at the M7 pin shapes, the block's own drop on run r9 is
-1.62% (11.3 mV of 700 mV, sign-off run s11), so 1.38% remains for
-the SoC's grid down to the pins. The analysis takes the workload's activity
-at TT, 131.3 mW in all, and assumes 1.2 mW per fakeram7_256x32 and 2.0 mW
-per fakeregfile_64x64, since the memories' views state no power.
+ideal supplies at the M7 pin shapes, the block's own drop on r13 is 1.62%
+(11.3 mV of 700 mV, sign-off run s23), so 1.38% remains for the SoC's grid
+down to the pins. The analysis takes the workload's activity at TT, 129.7 mW
+in all (s23), and assumes 1.2 mW per fakeram7_256x32 and 2.0 mW per
+fakeregfile_64x64, since the memories' views state no power.
 
 7 Constraints at the SoC
 ========================
@@ -205,12 +232,13 @@ budgets.
   these ports to clk_core.
 * adc_clk is clk_core forwarded (a generated clock of divide-by 1 on the
   partition's adc_clk pin), and the PHY's budgets count from it.
-* hclk reaches the partition's registers 126.3 to 155.0 ps after its pin at
-  SS (81.4 to 95.8 ps at FF) in the views of run r9. The SoC must balance its
-  hclk tree against that insertion or hold the AHB inputs longer: counted from
-  hclk at the pin with a minimum delay of 0, the AHB inputs failed hold by
-  80.5, 71.6 and 68.1 ps at SS, TT and FF (Sighnaghi-DDC Hand-off Views,
-  section 4.1).
+* hclk reaches the partition's registers 127.0 to 157.8 ps after its pin at
+  SS (82.8 to 100.7 ps at FF) in the views of r13. The SoC must balance its
+  hclk tree against that insertion or hold the AHB inputs longer. Counted
+  from hclk at the pin with a minimum delay of 0, the AHB inputs failed hold
+  by 80.5, 71.6 and 68.1 ps at SS, TT and FF in a trial on the views of r9,
+  which was not repeated on r13 (Sighnaghi-DDC Hand-off Views, section
+  4.1).
 * In the functional mode scan_mode and scan_en are held at 0 by case analysis;
   the shift mode's constraints are constraints/ddc_engine.shift.sdc.
 * The reset pins have no hold requirement and need no timing from the SoC
@@ -225,17 +253,19 @@ budgets.
 
 ``ddc_engine_c4`` covers the four tones of a feedline with 40 SRAMs
 (Sighnaghi-DDC Engine Specification, section 11). Its figures in this
-section come from the routed layout of run r12, its own checks and its
-views (Sighnaghi-DDC Hand-off Views, section 6), and from its sign-off run
-s15 where named. The outline is fixed at the size below.
+section come from its layout r14 (flow of commit dd08270), the own checks
+and views that its sign-off run s24 ran and wrote on it (Sighnaghi-DDC
+Hand-off Views, section 6), and from run s24 itself where named. The outline
+is fixed at the size below, with the routed utilization of ``make
+check-util``.
 
 ==============  ======================  ===================================
-Item            ddc_engine, run r9      ddc_engine_c4, run r12
+Item            ddc_engine, run r13     ddc_engine_c4, run r14
 ==============  ======================  ===================================
 Die             280.80 x 140.40 um      319.68 x 159.84 um (51,097.6 um2)
 Core            276.48 x 136.08 um      315.36 x 155.52 um (49,044.8 um2)
 Margin          2.16 um                 2.16 um
-Utilization     64.5%, routed           65.1%, routed
+Utilization     63.4%, routed           65.2%, routed
 ==============  ======================  ===================================
 
 8.2 Pins
@@ -256,9 +286,10 @@ South      none                                          0
 =========  ============================================  =====
 
 The places along the edges differ from those of section 2, because the pin
-placer picks each pin's place within the range of its edge (flow/pins.tcl)
-for the level's own placement. They are listed below as the final DEF of
-r12 gives them.
+placer picked each pin's place within the range of its edge for r12's own
+placement. r14 places r12's pins from the pin record
+flow/pins/ddc_engine_c4.pins.def, which holds r12's outline and pins. They
+are listed below as the final DEF of r12 gives them.
 
 =========  ========  ===============================================  ==================
 Edge       Layers    Pins                                             Span (um from the
@@ -284,62 +315,73 @@ every 20 um.
 
 The scan ports and modes are those of section 5: 18 chains from
 scan_in[17:0] to scan_out[17:0], chains 0 to 15 on clk_core and chains 16
-and 17 on hclk, each inverting at every flop. The routed netlist of r12
-holds 20,915 flip-flops on the chains (``make check-scan``), 1,260 to 1,261
-a chain on clk_core, 1,226 to 1,227 on clk_div2, 1,198 to 1,199 on clk_div4
-and 578 to 579 on hclk. The spare flip-flops are on no chain.
+and 17 on hclk, each inverting at every flop. The routed netlist of r14
+holds 20,916 flip-flops on the chains (``make check-scan`` in run s24),
+1,260 to 1,261 a chain on clk_core, 1,226 to 1,227 on clk_div2, 1,198 to
+1,199 on clk_div4 and 578 to 579 on hclk. The spare flip-flops are on no
+chain.
 
 8.4 Clocks
 ----------
 
 The forwarded clocks are matched to their port registers as in section 3.
-On the routed layout of r12 (``make check-clocks LEVEL=ddc_engine_c4``,
-functional mode) they reach their pins at the times below after the rising
-edge of clk_core at its pin, with the offset from their port registers'
-mean, against the 30 ps that the budgets allow.
+On the routed layout of r14 (``make check-clocks LEVEL=ddc_engine_c4`` in
+run s24, functional mode) they reach their pins at the times below after the
+rising edge of clk_core at its pin, with the offset from their port
+registers' mean, against the 30 ps that the budgets allow.
 
 =============  ======================  ======================  ======================
 Clock          SS                      TT                      FF
 =============  ======================  ======================  ======================
-adc_clk        354.0 ps, -5.3 ps       269.9 ps, -3.9 ps       224.3 ps, -3.4 ps
-clk_div4_out   370.6 ps, +0.2 ps       283.9 ps, +0.7 ps       236.2 ps, +0.4 ps
+adc_clk        323.9 ps, -10.7 ps      249.7 ps, -8.3 ps       210.2 ps, -7.2 ps
+clk_div4_out   360.1 ps, -2.0 ps       278.1 ps, -0.4 ps       233.2 ps, -0.4 ps
 =============  ======================  ======================  ======================
 
-Inside the block clk_core reaches its registers in 371.2 ps at SS, clk_div2
-in 392.1 ps and clk_div4 in 376.7 ps at most, with the worst crossing pair
-at 34.3 ps. The SoC plans its clk_core delivery against the clock tree arcs
-of the views, 17.2 to 413.8 ps at SS, 13.7 to 319.6 ps at TT and 11.5 to
-271.2 ps at FF from the pin, the early path being that to the dividers at
-the pin. hclk reaches the partition's registers 130.8 to 178.1 ps after its
-pin at SS, 100.3 to 138.4 ps at TT and 84.3 to 117.9 ps at FF in the views
-of r12, about 4 to 23 ps later at SS than at ``ddc_engine``, and 152.7 ps on
-average at SS (sign-off run s15's figure clock_arrival_hclk_func_SS_ns).
+Inside the block clk_core reaches its registers in 349.6 ps at SS, clk_div2
+in 388.3 ps and clk_div4 in 371.4 ps at most, with the worst crossing pair
+at 56.7 ps (clk_core to clk_div2) against the 60 ps limit. The crossing
+table is runs/crossings_ddc_engine_c4.rst, as ``make check-crossings`` writes
+it on r14 (230 endpoint groups in the functional mode, worst setup +64.8 ps
+at SS and worst hold +22.1 ps at FF).
+
+The SoC plans its clk_core delivery against the clock tree arcs of the r14
+views, 17.2 to 407.4 ps at SS, 13.8 to 307.7 ps at TT and 11.6 to 259.6 ps
+at FF from the pin, the early path being that to the dividers at the pin
+(Sighnaghi-DDC Hand-off Views, section 6.2). hclk reaches the partition's
+registers 148.9 to 205.8 ps after its pin at SS, 116.0 to 161.4 ps at TT
+and 97.6 to 139.2 ps at FF in the views of r14, about 22 to 48 ps later at
+SS than at ``ddc_engine``, and 167.5 ps on average at SS (sign-off run s24's
+figure clock_arrival_hclk_func_SS_ns).
 
 8.5 Interfaces
 --------------
 
-The budgets of section 4 apply. ``make check-integration
-LEVEL=ddc_engine_c4`` passed on the views of r12 at SS, TT and FF with the
-worst slacks below.
+The budgets of section 4 apply, and frame_ready reaches its 66 frame output
+registers through one gate as in section 4. ``make check-integration
+LEVEL=ddc_engine_c4`` passed on the views of r14 in run s24 at SS, TT and FF
+with the worst slacks below (build/ddc_engine_c4/integration/verdict.log).
+frame_ready has +689.4 ps of setup slack at SS and +87.0 ps of hold slack at
+FF.
 
 ==============  =====  ============  ==========  ==========
 Port group      Ports  Setup, SS     Hold, SS    Hold, FF
 ==============  =====  ============  ==========  ==========
-ADC inputs      32     +159.7 ps     +51.7 ps    +21.5 ps
-DAC outputs     32     +100.5 ps     +155.9 ps   +91.0 ps
-frame_ready     1      +778.1 ps     +171.1 ps   +80.0 ps
-frame outputs   66     +940.0 ps     +181.0 ps   +91.1 ps
-AHB inputs      51     +887.6 ps     +27.8 ps    +4.2 ps
-AHB outputs     34     +1,609.9 ps   +118.2 ps   +44.2 ps
+ADC inputs      32     +188.0 ps     +61.3 ps    +17.8 ps
+DAC outputs     32     +118.8 ps     +133.9 ps   +75.4 ps
+frame_ready     1      +689.4 ps     +177.0 ps   +87.0 ps
+frame outputs   66     +915.2 ps     +192.3 ps   +100.3 ps
+AHB inputs      51     +772.8 ps     +41.3 ps    +11.0 ps
+AHB outputs     34     +1,616.6 ps   +104.6 ps   +34.5 ps
 ==============  =====  ============  ==========  ==========
 
 The frame ports take the multicycle lines of section 7 at this level too.
 Counted from hclk at the pin with a minimum delay of 0, instead of from hclk
 at the registers, the AHB inputs failed hold by 103.0, 89.1 and 80.1 ps at
-SS, TT and FF (Sighnaghi-DDC Hand-off Views, section 6.3). The SoC must
-therefore balance its hclk tree against the insertion of section 8.4 or hold
-the AHB inputs that much longer, which is 22.5 ps more at SS than
-``ddc_engine`` needs.
+SS, TT and FF in a trial on the views of r12, 22.5 ps more at SS than on the
+r9 views of ``ddc_engine`` (Sighnaghi-DDC Hand-off Views, section 6.3). The
+trial was not repeated on r14, whose hclk insertion is larger still. The SoC
+must therefore balance its hclk tree against the insertion above or hold the
+AHB inputs longer.
 
 8.6 Power
 ---------
@@ -347,27 +389,41 @@ the AHB inputs that much longer, which is 22.5 ps more at SS than
 The supply pins are the 16 VDD and 16 VSS straps on M7 of section 8.2. The
 static IR-drop limit of 3% per rail is shared with the SoC grid as in
 section 6. With ideal supplies at the M7 pin shapes, the block's own drop on
-run r12 is 1.73% (12.1 mV of 700 mV, sign-off run s15), so 1.27% remains for
+r14 is 1.73% (12.1 mV of 700 mV, sign-off run s24), so 1.27% remains for
 the SoC's grid down to the pins, 0.11% less than at ``ddc_engine``. The
-analysis takes the workload's activity at TT, 175.3 mW in all (figure
-power_mw), with the memory power assumed in section 6. Run s15 gave SIGNOFF
-PASS on the layout of r12 with 28 checks passed.
+analysis takes the workload's activity at TT, 174.8 mW in all (figure
+power_mw), with the memory power assumed in section 6. Run s24 gave SIGNOFF
+PASS on the layout of r14 with 28 checks passed.
 
-9 Engineering Change 1 (ddc_engine_c4_eco1)
+9 Build ddc_engine_c4_eco1
+==========================
+
+The build ``ddc_engine_c4_eco1`` was engineering change 1 (Sighnaghi-DDC
+Engine Specification, section 12) as a metal-only change of r12, and its
+views were those of run e2. It is no longer handed over. Its RTL carries both
+defects that the repaired levels correct, a metal-only change of r12's masks
+cannot carry the repair, and ``ddc_engine_c4_lp`` carries engineering change
+1 in r12's slot (section 10). Its scripts run at commit f1842a5.
+
+10 Power-Recovered Level (ddc_engine_c4_lp)
 ===========================================
 
-9.1 What Changes at the Pins
-----------------------------
+10.1 What Changes for the SoC
+-----------------------------
 
-The build ``ddc_engine_c4_eco1`` is ``ddc_engine_c4`` with engineering
-change 1 (Sighnaghi-DDC Engine Specification, section 12). Its outline,
-pins, pin order, supply straps, scan chains, clocks and budgets are those of
-section 8, and its abstract equals r12's byte for byte (``make check-eco-lef
-LEVEL=ddc_engine_c4_eco1``). The differences that the SoC sees are listed
-below.
+The level ``ddc_engine_c4_lp`` (Sighnaghi-DDC Engine Specification, section
+13) takes the slot of ``ddc_engine_c4``. The figures of this section are
+those of l8, the layout of release 1.3 (sign-off run s21), and not of the
+level's new layout l10 (flow of commit 51b3510, sign-off run s25). Its
+outline, pins, pin order and pin shapes are r12's. Its abstract, which blocks
+every layer up to M7 over the die, equals r12's byte for byte, and ``make
+check-level-lef LEVEL=ddc_engine_c4_lp`` compares the outline and all 263
+pins, shapes included. It carries engineering change 1 (Sighnaghi-DDC Engine
+Specification, section 12), so its function at the pins differs from that of
+``ddc_engine_c4`` as listed below.
 
 =====================  ==========================  ==========================
-Item                   ddc_engine_c4 (r12)         ddc_engine_c4_eco1 (e2)
+Item                   ddc_engine_c4               ddc_engine_c4_lp
 =====================  ==========================  ==========================
 adc_i, adc_q           two's complement            offset binary (bit 15
                                                    inverted)
@@ -377,62 +433,9 @@ DAC pins in reset      0x0000                      0x8000
 ID register            0x5DDC0104                  0x5DDC0204
 =====================  ==========================  ==========================
 
-9.2 Masks
----------
-
-The change is made in metal. The layers below M1 and M1 itself are those of
-r12, and the GDS differs from r12's on the twelve layers from V1 to M7, as a
-layer-by-layer comparison of the two files shows (``make eco-layers
-LEVEL=ddc_engine_c4_eco1``, run e2). A re-spin from r12 therefore makes new
-masks for V1, M2, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7, and reuses all
-others.
-
-9.3 Timing at the Converter Ports
----------------------------------
-
-The figures of the views at the ports that the change touches are listed
-below, read with the table reader of the views check at a 20 ps clock edge
-and a 5 fF load, for the views of r12 and of e2. No make target prints
-them.
-
-==============  =========================  ======  ======  ======  ======
-Port            Figure (ps)                r12 SS  e2 SS   r12 FF  e2 FF
-==============  =========================  ======  ======  ======  ======
-adc_i[15]       setup to clk_core          -189.2  -162.3  -142.1  -130.6
-adc_i[15]       hold to clk_core           268.8   252.0   187.5   179.9
-adc_q[15]       setup to clk_core          -190.1  -168.7  -140.6  -131.6
-adc_q[15]       hold to clk_core           269.7   257.7   186.2   180.9
-dac_i[15]       clk_core to output         541.1   541.2   345.2   345.3
-dac_q[15]       clk_core to output         554.8   554.8   342.2   342.2
-ahb_hrdata[8]   hclk to output             335.0   334.9   180.6   180.5
-ahb_haddr[2]    setup to hclk              699.7   751.7   336.1   352.1
-==============  =========================  ======  ======  ======  ======
-
-The ADC sign bits need 27 and 21 ps more setup at SS, because the inverter
-stands between the pin and the first register. ahb_haddr[2], which feeds the word 0
-decode of the ID patch, needs 52 ps more. The DAC and read data outputs stay within 0.1 ps, as do the
-figures of the other ports that the views check prints. ``make check-integration
-LEVEL=ddc_engine_c4_eco1`` passed at SS, TT and FF with the worst slack of
-every port group equal to r12's in section 8.5, because the ADC sign bits
-are not the worst ADC inputs.
-
-10 Power-Recovered Level (ddc_engine_c4_lp)
-===========================================
-
-10.1 What Changes for the SoC
------------------------------
-
-The level ``ddc_engine_c4_lp`` (Sighnaghi-DDC Engine Specification, section
-13) takes the slot of ``ddc_engine_c4``. Its outline, pins, pin order and
-pin shapes are r12's. Its abstract, which blocks every layer up to M7 over
-the die, equals r12's byte for byte, and ``make check-level-lef
-LEVEL=ddc_engine_c4_lp`` compares the outline and all 263 pins, shapes
-included. Its
-function at the pins is that of ``ddc_engine_c4_eco1`` (section 9.1):
-offset-binary converter lanes, DAC pins at 0x8000 in reset and ID
-0x5DDC0204. The scan chains keep their ports, domains and lengths and have
-a new order of flip-flops, so the ATPG patterns of r12 do not apply; the
-SoC's test program takes the level's own scan view.
+The scan chains keep their ports, domains and lengths and have a new order of
+flip-flops, so the ATPG patterns of r12 do not apply; the SoC's test program
+takes the level's own scan view.
 
 10.2 Power
 ----------
@@ -479,8 +482,8 @@ forwarded clocks stand within the 30 ps that the budgets allow, adc_clk at
 375.6 ps (-7.1 ps from its registers' mean) and clk_div4_out at 397.2 ps
 (-13.2 ps) at SS. The threshold recovery slowed the port paths that had
 slack. ``make check-integration LEVEL=ddc_engine_c4_lp`` passed on the
-level's views at SS, TT and FF with the worst slacks below, against r12's
-of section 8.5.
+views of l8 at SS, TT and FF with the worst slacks below, against those of
+r12, the four-channel layout of release 1.3.
 
 ==============  =====  ============  ============  ==========  ==========
 Port group      Ports  Setup, SS     r12           Hold, FF    r12
