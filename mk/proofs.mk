@@ -5,7 +5,9 @@
 
 PROOFS_DIR       := $(SOURCE_DIR)
 PROOFS_BUILD     ?= $(PROJECT_DIR)/build/proofs/$(LEVEL)
-PROOF_TIMEOUT    ?= 300
+# The cover of a release followed by a write takes about 4 minutes at four
+# channels on a loaded machine, so each task gets 15
+PROOF_TIMEOUT    ?= 900
 
 # The register block is built at the level's channel count
 RELEASE_PROOF     := $(PROOFS_DIR)/checks/proofs/hresetn_release
