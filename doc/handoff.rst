@@ -643,5 +643,9 @@ check-level-lef-bad`` shows that comparison failing on a copy of r12's
 abstract with one pin moved by 0.1 um.
 
 The figures of this section are those of the views of l8, the layout of
-release 1.3 (sign-off run s21), and not of the level's new layout l10 (flow
-of commit 51b3510, sign-off run s25).
+release 1.3 (sign-off run s21), whose RTL predates the repair of the frame
+output and of the divider stop (Sighnaghi-DDC Engine Specification, sections
+2.2 and 5.4). The level's layout l10 of the repaired RTL (flow of commit
+51b3510) missed setup in sign-off run s25 by 8.8 ps at SS on one endpoint,
+the scan input of u_clkgen.dividers_started, and its views were not checked.
+No crossing table of l10 is recorded.

@@ -412,13 +412,11 @@ cannot carry the repair, and ``ddc_engine_c4_lp`` carries engineering change
 -----------------------------
 
 The level ``ddc_engine_c4_lp`` (Sighnaghi-DDC Engine Specification, section
-13) takes the slot of ``ddc_engine_c4``. The figures of this section are
-those of l8, the layout of release 1.3 (sign-off run s21), and not of the
-level's new layout l10 (flow of commit 51b3510, sign-off run s25). Its
-outline, pins, pin order and pin shapes are r12's. Its abstract, which blocks
-every layer up to M7 over the die, equals r12's byte for byte, and ``make
-check-level-lef LEVEL=ddc_engine_c4_lp`` compares the outline and all 263
-pins, shapes included. It carries engineering change 1 (Sighnaghi-DDC Engine
+13) takes the slot of ``ddc_engine_c4``. Its outline, pins, pin order and pin
+shapes are r12's. Its abstract, which blocks every layer up to M7 over the
+die, equals r12's byte for byte, and ``make check-level-lef
+LEVEL=ddc_engine_c4_lp`` compares the outline and all 263 pins, shapes
+included. It carries engineering change 1 (Sighnaghi-DDC Engine
 Specification, section 12), so its function at the pins differs from that of
 ``ddc_engine_c4`` as listed below.
 
@@ -436,6 +434,14 @@ ID register            0x5DDC0104                  0x5DDC0204
 The scan chains keep their ports, domains and lengths and have a new order of
 flip-flops, so the ATPG patterns of r12 do not apply; the SoC's test program
 takes the level's own scan view.
+
+The figures of this section are those of l8, the layout of release 1.3
+(sign-off run s21). The RTL of l8 predates the repair of the frame output and
+of the divider stop, so what sections 4 and 5 say of frame_ready and of
+clk_div4_out in a core reset does not hold for l8. The level's layout l10 of
+the repaired RTL (flow of commit 51b3510) missed setup in sign-off run s25 by
+8.8 ps at SS on one endpoint, and its views were not checked (Sighnaghi-DDC
+Hand-off Views, section 9).
 
 10.2 Power
 ----------
