@@ -104,11 +104,17 @@ Register reads         Every read returns the mirrored value, with BUSY and
                        CORE_RESET checked against the apply and reset state.
 AHB-Lite answers       Each transfer is answered OKAY or ERROR as the
                        interface's table of accesses says.
-Reset sequence         clk_div4_out stays low in reset, its first edge comes
-                       within 8 cycles of the release, the release falls on
-                       its 8th edge, its phase follows T, and the DAC is 0
-                       from the first clk_core edge after rst_core_n falls
-                       until then.
+Reset stop             Counting clk_core edges from the instant at which
+                       rst_core_n falls, clk_div4_out may rise only at the
+                       first edge, a high phase begun there must last to
+                       the next edge, and clk_div4_out is low from the
+                       third edge on. An edge that comes before the fall
+                       is not counted, even where the bench samples it
+                       after the fall.
+Reset sequence         After the release the first clk_div4_out edge comes
+                       within 8 cycles, the release falls on its 8th edge,
+                       its phase follows T, and the DAC is 0 from the first
+                       clk_core edge after rst_core_n falls until then.
 adc_clk                adc_clk follows clk_core in every cycle.
 =====================  ======================================================
 
@@ -119,6 +125,18 @@ every record against both, and requires every header that the case lists.
 A case is therefore checked twice, and a disagreement between the model and
 the bench fails the run.
 
+1.4 Divider assertion
+---------------------
+
+The RTL holds one assertion, an immediate assertion in ddc_clkgen that fails
+when divider2_next or divider4_next, the D inputs of the divider flip-flops,
+changes while clk_core is low. It runs in every bench run on the RTL. The
+simulator starts every event control once at time 0, so the assertion leaves
+that instant out. The divider inputs are functions of clk_core registers
+alone and change only after a rising edge. Before the repair they took the
+synchronizer output, which rst_core_n clears at any moment, and a core reset
+asserted in the low phase of clk_core failed the assertion (section 2).
+
 2 Runs
 ======
 
@@ -126,61 +144,146 @@ The design description lists twelve runs, the most that the sign-off command
 allows. Each run and what it covers is given in the table below, with the
 findings of the Design Review of the Plan (section 2) that it answers.
 
-==================================================  ===================================================  ==============
-Run                                                 Content                                              Findings
-==================================================  ===================================================  ==============
-``test=workload``                                   case workload, every channel on every pulse, 65      figures
-                                                    records
-``test=stalls +seed=2``                             case workload with random, 85% and single-cycle      R1
-                                                    stalls on frame_ready, 308 stalled words
-``test=case +case=disable +ready=random +seed=3``   a channel stopped between records and started        R1, R5, S3, S4
-                                                    again, a disable during post-trigger capture
-``test=case +case=backtoback +seed=4``              dips while frozen and before the count reaches PRE   R10
-``test=case +case=laps +seed=5``                    records after the history has wrapped                R7
-``test=case +case=fullscale +seed=6``               full-scale tones at both rails, saturating sum       R9
-``test=reset_random +seed=7``                       random start state of every register, both resets    R2, S2
-                                                    at their minimum lengths, random AHB-Lite traffic
-                                                    during reset
-``test=enable +seed=8``                             disable during readout and post-trigger capture,     R5, S3, S4
-                                                    apply during capture (CHANGED) and while frozen,
-                                                    channel 1 stopped for 3,000 cycles and restarted,
-                                                    its first record checked from k\ :sub:`0`
-``test=ahb_reset_apply +seed=9``                    hresetn in each of 24 cycles of an apply             R6, S2
-``test=core_reset +seed=10``                        core reset in mid-record with the DAC live and the   S6
-                                                    first record of channel 0 checked from k\ :sub:`0`,
-                                                    apply pending through a reset, a reset in each
-                                                    cycle of a handshake, a core reset in scan mode
-``test=ahb +seed=11``                               reset values, named bits, ERROR answers, busy        S1
-                                                    refusal, back-to-back transfers, hresetn in
-                                                    mid-traffic
-``test=fullscale +seed=12``                         tones entering and leaving the sum one at a time     R9
-                                                    and together at apply edges, sums clipped at both
-                                                    rails, every FIR saturated inside records,
-                                                    saturated distances, then noise of a few LSB
-                                                    through FIR taps of gain 16 in records of 1,022
-                                                    samples on every channel
-==================================================  ===================================================  ==============
+=====================================================  ===================================================  ==============
+Run                                                    Content                                              Findings
+=====================================================  ===================================================  ==============
+``test=workload``                                      case workload, every channel on every pulse, 65      figures
+                                                       records
+``test=stalls +seed=2``                                case workload with random, 85% and single-cycle      R1
+                                                       stalls on frame_ready, 271 stalled words in s23
+``test=case +case=disable +ready=random +seed=3``      a channel stopped between records and started        R1, R5, S3, S4
+                                                       again, a disable during post-trigger capture
+``test=case +case=backtoback +ready=onvalid +seed=4``  dips while frozen and before the count reaches       R1, R10
+                                                       PRE, a receiver that raises frame_ready only on
+                                                       frame_valid
+``test=case +case=laps +seed=5``                       records after the history has wrapped                R7
+``test=case +case=fullscale +seed=6``                  full-scale tones at both rails, saturating sum       R9
+``test=reset_random +seed=7``                          random start state of every register, both resets    R2, S2
+                                                       at their minimum lengths, random AHB-Lite traffic
+                                                       during reset
+``test=enable +seed=8``                                disable during readout and post-trigger capture,     R5, S3, S4
+                                                       apply during capture (CHANGED) and while frozen,
+                                                       channel 1 stopped for 3,000 cycles and restarted,
+                                                       its first record checked from k\ :sub:`0`
+``test=ahb_reset_apply +seed=9``                       hresetn in each of 24 cycles of an apply, every      R6, S2
+                                                       channel reprogrammed before each apply
+``test=core_reset +seed=10``                           core resets in the low phase of clk_core after an    S6
+                                                       edge with each value of T modulo 4, a core reset
+                                                       in mid-record with the DAC live and the first
+                                                       record of channel 0 checked from k\ :sub:`0`,
+                                                       apply pending through a reset, a reset in each
+                                                       cycle of a handshake, a core reset in scan mode
+``test=ahb +seed=11``                                  reset values, named bits, ERROR answers, busy        S1
+                                                       refusal, back-to-back transfers, hresetn in
+                                                       mid-traffic
+``test=fullscale +seed=12``                            tones entering and leaving the sum one at a time     R9
+                                                       and together at apply edges, sums clipped at both
+                                                       rails, every FIR saturated inside records,
+                                                       saturated distances, then noise of a few LSB
+                                                       through FIR taps of gain 16 in records of 1,022
+                                                       samples on every channel
+=====================================================  ===================================================  ==============
 
 Findings R3, R4, R8 and S5 concern the clock trees, the floorplan and the
 port timing. They are checked by the layout's scripts and the sign-off
 command, not by the bench. The bench checks only that adc_clk and
 clk_div4_out follow their clocks.
 
-In the core reset run, the scan-mode part holds a word of channel 0 on the
-frame port, switches scan_mode at an instant at which every clock is low, and
-pulses rst_core_n. From the first clk_core edge after the pin falls,
-frame_valid and the DAC must stay 0, through the reset and for 200 cycles
-after it, since the reset disables every channel and abandons every record.
-The run then leaves scan mode with the reset held and goes through the
-ordinary reset sequence.
+The receiver of ``ready=onvalid`` drives frame_ready equal to the
+frame_valid that it sees, so it takes a word only once the engine shows
+one. The interface allows such a receiver (Sighnaghi-DDC Engine Interface,
+section 4.1), and it works only because the frame output registers load
+while they hold no word. The other ready modes raise frame_ready without
+regard to frame_valid.
+
+The core reset run begins with four core resets of 8 cycles. Each is
+asserted 0.6 of a clk_core period after an edge T, with T modulo 4 equal to
+0, 1, 2 and 3 in turn, so that the assertion meets every state of the
+dividers while clk_core is low. In the scan-mode part of the run the bench
+holds a word of channel 0 on the frame port, switches scan_mode at an
+instant at which every clock is low, and pulses rst_core_n. From the first
+clk_core edge after the pin falls, frame_valid and the DAC must stay 0,
+through the reset and for 200 cycles after it, since the reset disables
+every channel and abandons every record. The run then leaves scan mode with
+the reset held and goes through the ordinary reset sequence.
+
+The hresetn run programs every channel with a new frequency, phase and
+amplitude before each apply that hresetn meets, with amplitudes scaled by
+2/CHANNELS so that the sum stays below full scale, and reads every channel's
+staging registers back after each reset. A split outcome, some channels on
+the new values and others on the old, fails and names the channels. With
+the APPLY mask bits of channels 1 and up gated by hresetn in the RTL, the
+earlier form of the run passed at both levels, and this run failed with
+``it matches the applied one on channels 0 and the previous one on channels
+1 2 3``. A narrower fault, channels 1 and up losing their staging registers
+at once, is caught at four channels but not at three with seed 9, because
+the one-cycle sweep does not always meet it.
+
+The ``ready=onvalid`` receiver, the divider assertion and the edge count
+from the reset assertion came with the repair of the frame port and the
+dividers (runs/repair_1_4.rst). The sign-off command's design and bench
+checks ran the twelve runs of each level on the RTL before the repair, with
+the divider D inputs named as nets and the assertion added to otherwise
+unchanged logic, and on the repaired RTL. The outcome is listed below.
+
+==================  ====================  ====================  ==================================================
+Level               Before the repair     After the repair      Runs that failed before the repair
+==================  ====================  ====================  ==================================================
+ddc_engine          4 of 12 failed        12 of 12 passed       backtoback with ``ready=onvalid``, reset_random,
+                                                                core_reset, ahb
+ddc_engine_c4       3 of 12 failed        12 of 12 passed       backtoback with ``ready=onvalid``, reset_random,
+                                                                core_reset
+ddc_engine_c4_lp    3 of 12 failed        12 of 12 passed       the same three
+==================  ====================  ====================  ==================================================
+
+Before the repair the back-to-back run ended with ``channel 0: armed sample
+134 hit and no record was sent`` at ddc_engine (sample 137 at the
+four-channel levels), and the other runs with ``divider input changed while
+clk_core was low``.
+
+The same checks ran on a copy of the repaired RTL whose clk_div4 high phase
+is cut short at the stop (``divider4_next = dividers_started & (divider4 ^
+~divider2)``). It failed 11 of the 12 runs at ddc_engine, all but
+``test=reset_random``, with ``clk_div4_out pulse cut short by a core
+reset``.
+
+Two of the project's own simulations check the core reset inside the
+design, beside the bench. Both run on the RTL of a level, and their rules
+are listed below.
+
+===========  =====================  ======================================================
+Check        Target                 Rule at a core reset
+===========  =====================  ======================================================
+reset_align  ``make check-reset``   clk_div2, clk_div4 and clk_div4_out low from the third
+                                    clk_core edge of the reset, the rises of its first
+                                    edge allowed, and a clk_div4 high phase begun there
+                                    held to the third edge. After each of three releases
+                                    both dividers must be aligned with clk_core within 8
+                                    cycles.
+xprop        ``make check-xprop``   every control output known from its reset on,
+                                    clk_div4_out from the third clk_core edge of the core
+                                    reset (from the first edge before the repair)
+===========  =====================  ======================================================
+
+Both pass at ddc_engine, ddc_engine_c4 and ddc_engine_c4_lp, and
+reset_align gives a divider alignment of 3 cycles (limit 8). The own checks
+after sign-off run s23 still had the earlier rules, which held the divided
+clocks low and known from the first edge, and both failed there
+(``a divided clock is not low while rst_core_n is held``, ``clk_div4_out is
+unknown after clk_core edge 1``). reset_align fails on a copy of the RTL
+whose dividers never stop, with ``a divided clock is not low while
+rst_core_n is held``. The copy that cuts the clk_div4 high phase short
+passes it, since none of its three resets meets a clk_div4 rise at the
+first edge (section 6).
 
 3 Figures
 =========
 
 The bench prints the three figures of the specification (section 8). The
-sign-off command takes them from the workload run. In bench run b1 (the
-working tree on top of commit 98325d2) every run that prints a figure gave the
-same value, as listed below.
+sign-off command takes them from the workload run. In the whole sign-off run
+s23 on the repaired RTL every run that prints a figure gave the same value,
+as listed below, and the bench, coverage and mutant run on the repaired RTL
+gave the same.
 
 =========================  =====  =====  ==========================================
 Figure                     Value  Limit  Runs that print it
@@ -188,50 +291,69 @@ Figure                     Value  Limit  Runs that print it
 output_interval_cycles     64     64     all but the case fullscale and
                                          ahb_reset_apply runs, which take no record
 tone_latency_cycles        20     22     all twelve
-divider_align_cycles       2      8      all twelve
+divider_align_cycles       3      8      all twelve
 =========================  =====  =====  ==========================================
+
+Before the repair the divider alignment was 2 cycles (bench run b1, on the
+working tree on top of commit 98325d2). The dividers now start on a register
+that samples the synchronizer output, so the first clk_div4 edge comes one
+clk_core cycle later.
 
 4 Coverage and Mutants
 ======================
 
-Bench run b1 is the sign-off command's design, bench, coverage and mutant
-checks on the working tree on top of commit 98325d2, which holds the split
-CIC integrators and the pipelined tone adder, run one after the other with 4
-cores. Its report lines are given below.
+The coverage and mutant checks of the repaired RTL ran in the whole sign-off
+run s23 (``signoff run signoff/ddc_engine.toml -j 4 --record``, layout r13)
+and in the bench, coverage and mutant run on the repaired RTL (``--only
+lock,design,bench,mutants,coverage``). Both drew the same 50 mutants and
+gave each the same verdict. The report lines of s23 are given below, each
+with the time since the start of the run.
 
 ::
 
-    PASS  design       14 of 14 items passed, 27 s
-    PASS  bench        16 of 16 items passed, 122 s
-    PASS  coverage     3 of 3 items passed, 123 s
+    PASS  bench        16 of 16 items passed, 1677 s
+    PASS  coverage     3 of 3 items passed, 2346 s
             note: 22 points in constant functions, or in code that constants switch off, are not counted
-    PASS  mutants      2 of 2 items passed, 481 s
+    PASS  gatesim      24 of 24 items passed, 4188 s
+    PASS  mutants      2 of 2 items passed, 5092 s
             note: survivors were not tried for differences that no output uses: the design is too large
             note: survivor 2 (all): rtl/ddc_regs.sv:103: ...
             note: survivor 18 (all): rtl/ddc_channel.sv:136: ...
-            note: survivor 94 (control): rtl/ddc_channel.sv:104: ...
-            note: survivor 106 (control): rtl/ddc_fir.sv:131: ...
-    figures: bench_divider_align_cycles=2 bench_tone_latency_cycles=20 bench_output_interval_cycles=64
+            note: survivor 93 (control): rtl/ddc_channel.sv:104: ...
+            note: survivor 104 (control): rtl/ddc_fir.sv:131: ...
+    figures: bench_divider_align_cycles=3 bench_tone_latency_cycles=20 bench_output_interval_cycles=64 ...
+    SIGNOFF PASS ddc_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The items behind these lines are listed below, beside those of the whole
-sign-off run s4 on the frozen RTL (commit 72469d6, runs/signoff_s4.rst).
+The items behind these lines are listed below, beside those of two earlier
+runs: the whole sign-off run s4 on the frozen RTL (commit 72469d6,
+runs/signoff_s4.rst) and bench run b1, the sign-off command's design, bench,
+coverage and mutant checks on the working tree on top of commit 98325d2,
+which holds the split CIC integrators and the pipelined tone adder. The
+bench, coverage and mutant run on the repaired RTL gave the items of s23,
+gate-level simulation aside, which it does not run.
 
-======================  ========================  ========================  =====
-Item                    Run s4                    Bench run b1              Bar
-======================  ========================  ========================  =====
-coverage, lines         100% (621 of 621)         100% (640 of 640)         90%
-coverage, branches      99.6% (279 of 280)        99.6% (281 of 282)        90%
-mutants, all            28 of 30 caught (93.3%)   28 of 30 caught (93.3%)   85%
-mutants, control        18 of 20 caught (90%)     18 of 20 caught (90%)     70%
-gate-level simulation   24 of 24 items passed     not run                   pass
-======================  ========================  ========================  =====
+======================  ========================  ========================  ========================  =====
+Item                    Run s4                    Bench run b1              Run s23                   Bar
+======================  ========================  ========================  ========================  =====
+bench runs              12 of 12 passed           12 of 12 passed           12 of 12 passed           all
+coverage, lines         100% (621 of 621)         100% (640 of 640)         100% (643 of 643)         90%
+coverage, branches      99.6% (279 of 280)        99.6% (281 of 282)        99.6% (283 of 284)        90%
+mutants, all            28 of 30 caught (93.3%)   28 of 30 caught (93.3%)   28 of 30 caught (93.3%)   85%
+mutants, control        18 of 20 caught (90%)     18 of 20 caught (90%)     18 of 20 caught (90%)     70%
+gate-level simulation   24 of 24 items passed     not run                   24 of 24 items passed     pass
+======================  ========================  ========================  ========================  =====
 
-The branch not reached in both runs is the else arm at line 123 of the
-framer. The mutant check of the bench before commit 8a52654 had caught 26 of
-30 and 18 of 20 mutants of that commit's draw.
+The branch not reached in every run is the else arm of ``if (issue)`` in the
+framer's HEADER state, at line 129 of the repaired RTL and at line 123
+before it. The mutant check of the bench before commit 8a52654 had caught 26
+of 30 and 18 of 20 mutants of that commit's draw.
 
-The twelve runs of b1 took 17.5 s of simulation together, against the limit
-of 40 s.
+The twelve runs took 36.3 s of simulation together in s23 and 39.1 s in the
+bench, coverage and mutant run on the repaired RTL (rtl_simulation_s),
+against 17.5 s in b1. The sign-off command notes that gate-level simulation
+and mutants get slow once the runs take over 40 s. The bench, coverage and
+mutant runs of the four levels ran at the same time, and s23 shared the
+machine with other runs, so the figure varies with the load.
 
 5 Surviving Mutants
 ===================
@@ -290,10 +412,10 @@ Mutant              Change                                                  Verd
                     at line 100
 ==================  ======================================================  ==========
 
-The later change to the clock generator and the framer added expressions to
-the draw and moved the numbers of the last two survivors. The draw of the
-current RTL numbers the four 2, 18, 93 and 104, and the rest of this section
-uses these numbers.
+The repair of the clock generator and the framer added expressions to the
+draw and moved the numbers of the last two survivors. The draw of the
+repaired RTL (run s23 and the bench, coverage and mutant run) numbers the
+four 2, 18, 93 and 104, and the rest of this section uses these numbers.
 
 Survivor 18 changes only the clock of a stopped channel's combs and first
 half-band filter. A stopped channel neither triggers nor writes its history,
@@ -458,7 +580,8 @@ holdoff                                k\ :sub:`0` one sample later            s
 6 Checks Made Loosely or Not at All
 ===================================
 
-The bench leaves the points below loose or unchecked.
+The bench and the checks beside it leave the points below loose or
+unchecked.
 
 =======================================  =========================================================================
 Point                                    Treatment
@@ -480,12 +603,24 @@ Coefficient apply during a record        Not exercised. No run loads coefficient
 Missed triggers                          Checked every 256 cycles, with a slack of 2,048 cycles plus 4 cycles (16
                                          with stalls) for each word of one record of every channel.
 Clock gate drains                        Not visible at the ports beyond the DAC's last live tones (section 5).
-Gate-level runs                          Untimed. The sign-off runs s11 and s12 ran all twelve runs on the
-                                         synthesized and on the routed netlist of run r9, each from three random
-                                         starts and from all ones, and every run passed (96 runs each), as s6 had
-                                         on run r7. Before the last RTL fix, four
-                                         core reset runs of the synthesized netlist had failed on APPLY_TIME, the
-                                         fault that the fix removed.
+Divider inputs in the high phase         The assertion in ddc_clkgen checks the divider D inputs only while
+                                         clk_core is low, so a change in the high phase after an edge would pass
+                                         it. The repaired inputs are functions of clk_core registers alone.
+Metastability at a core reset            Not visible in simulation. The repair removes it by construction, since
+                                         the dividers stop and start on a register that has sampled the
+                                         synchronizer output.
+clk_div4 pulse at a core reset           reset_align holds a clk_div4 high phase begun at the first edge of a
+                                         reset to its end, but none of its three resets meets a clk_div4 rise
+                                         at that edge, so it does not exercise the pulse completion. The bench
+                                         does, and a copy that cuts the pulse short fails 11 of its 12 runs
+                                         (section 2).
+Gate-level runs                          Untimed. The sign-off run s23 ran all twelve runs on the synthesized
+                                         and on the routed netlist of layout r13, each from three random starts
+                                         and from all ones, and every run passed (96 runs), as in s24 at four
+                                         channels (section 7.5), in s11 and s12 on r9 and in s6 on r7. Before the
+                                         RTL fix that preceded s6, four core reset runs of the synthesized
+                                         netlist had failed on APPLY_TIME, the fault that the fix removed. The
+                                         divider assertion is not in the netlists.
 =======================================  =========================================================================
 
 7 Four-Channel Level ddc_engine_c4
@@ -570,21 +705,33 @@ Run                                                Records of       Stalled  Cli
 ``test=fullscale +seed=12``                        10 10 10 10      0        7,711     4.1
 =================================================  ===============  =======  ========  ========
 
-The twelve runs took 25.5 s of simulation together (rtl_simulation_s),
-against the limit of 40 s. Earlier bench runs of the level, before the
-edge-tap part, took 21.3 s and 25.1 s. The edge-tap part adds about 3 s to
-the full-scale run, and the machine was shared with layout runs, so the
-figure varies by a few seconds from run to run.
+In b2 the twelve runs took 25.5 s of simulation together
+(rtl_simulation_s). Earlier bench runs of the level, before the edge-tap
+part, took 21.3 s and 25.1 s, and the edge-tap part adds about 3 s to the
+full-scale run.
+
+On the repaired RTL the back-to-back run takes ``ready=onvalid``, and every
+run sent the records of each channel that b2 lists, in the whole sign-off
+run s24 and in the bench, coverage and mutant runs of ``ddc_engine_c4`` and
+``ddc_engine_c4_lp``. The twelve runs passed at both levels. They took 49 s
+in all in s24, and 46 s at ``ddc_engine_c4`` and 50 s at
+``ddc_engine_c4_lp`` in the bench, coverage and mutant runs, as the sign-off
+command printed them. That is over the 40 s of the command's note, which
+says that gate-level simulation and mutants get slow beyond it. The bench
+already holds twelve runs, the most that the command allows.
 
 Bench run b4 is the same command for ``ddc_engine`` (signoff/ddc_engine.toml)
 on commit 1f9e431. It also ended SIGNOFF PARTIAL with its twelve runs
-passed, in 18.4 s of simulation, and gave the figures of section 3.
+passed, in 18.4 s of simulation, and gave the figures of b1 (section 3).
 
 7.3 Figures
 -----------
 
-Run b2 gave the figures listed below. Every run that prints a figure printed
-the same value, and the sign-off command took them from ``test=workload``.
+On the repaired RTL the whole sign-off run s24 gave the figures listed
+below, and so did the bench, coverage and mutant runs of ``ddc_engine_c4``
+and ``ddc_engine_c4_lp``. Every run that prints a figure printed the same
+value, and the sign-off command took them from ``test=workload``. Run b2
+had given the same figures with a divider alignment of 2 cycles.
 
 =========================  =====  =====  ======================================
 Figure                     Value  Limit  Runs that print it
@@ -592,28 +739,35 @@ Figure                     Value  Limit  Runs that print it
 output_interval_cycles     64     64     all but ``test=ahb_reset_apply``, which
                                          takes no record
 tone_latency_cycles        20     22     all twelve
-divider_align_cycles       2      8      all twelve
+divider_align_cycles       3      8      all twelve
 =========================  =====  =====  ======================================
 
 7.4 Coverage and mutants
 ------------------------
 
-Run b3 is ``signoff run signoff/ddc_engine_c4.toml --only coverage,mutants
--j 4`` on commit 1f9e431. Its items are listed below.
+On the repaired RTL the coverage and mutant checks of the level ran in the
+whole sign-off run s24 (``signoff run signoff/ddc_engine_c4.toml -j 4
+--record``, layout r14) and in the bench, coverage and mutant run on the
+repaired RTL. Both drew the same mutants and gave each the same verdict.
+Their items are listed below, beside those of run b3, ``signoff run
+signoff/ddc_engine_c4.toml --only coverage,mutants -j 4`` on commit 1f9e431.
 
-======================  =========================  =====
-Item                    Run b3                     Bar
-======================  =========================  =====
-coverage, lines         100% (640 of 640)          90%
-coverage, branches      99.6% (281 of 282)         90%
-mutants, all            29 of 30 caught (96.7%)    85%
-mutants, control        19 of 20 caught (95%)      70%
-======================  =========================  =====
+======================  =========================  =========================  =====
+Item                    Run b3                     Run s24                    Bar
+======================  =========================  =========================  =====
+coverage, lines         100% (640 of 640)          100% (643 of 643)          90%
+coverage, branches      99.6% (281 of 282)         99.6% (283 of 284)         90%
+mutants, all            29 of 30 caught (96.7%)    29 of 30 caught (96.7%)    85%
+mutants, control        19 of 20 caught (95%)      19 of 20 caught (95%)      70%
+gate-level simulation   not run                    24 of 24 items passed      pass
+======================  =========================  =========================  =====
 
-The branch not reached is the else arm at line 123 of the framer, as at
-three channels. The first mutant check of the level, on commit 71ef851,
-drew the same mutants and caught 28 of 30 and 19 of 20. Its survivors and
-their answers are listed below, with the numbers of that draw.
+s24 ended SIGNOFF PASS with 28 checks passed. The bench, coverage and mutant
+run on the repaired RTL gave the items of s24, gate-level simulation aside.
+The branch not reached is the else arm of ``if (issue)`` in the framer's
+HEADER state, as at three channels. The first mutant check of the level, on
+commit 71ef851, drew the same mutants and caught 28 of 30 and 19 of 20. Its
+survivors and their answers are listed below, with the numbers of that draw.
 
 ====  ==========================  ==================================  ==============================================
 No.   Place                       Change                              Answer
@@ -637,7 +791,8 @@ of one output sample in about 250 with the coefficients of the cases, and of
 20 to 60 samples in 1,022 under the edge taps. No other run compares more than about 800 samples of
 channel 0, and none of them met a changed sample.
 
-The draw of the current RTL numbers survivor 93 of b3 as 92.
+The draw of the repaired RTL (run s24 and the bench, coverage and mutant
+run) numbers survivor 93 of b3 as 92.
 ``make check-survivors LEVEL=ddc_engine_c4`` proves that survivors 2 and 92
 cannot show at the ports, from the files of section 5 at commit
 01bae53, and ``make check-survivors-bad LEVEL=ddc_engine_c4`` finds a
@@ -689,25 +844,37 @@ edge-tap samples                       survivor 0 of the first draw, in the    `
 
 The points below are open at four channels.
 
-* The gate-level runs of the level are those of the sign-off command's
-  whole run s15, on the synthesized and the routed netlists (24 of 24
-  items passed); no other gate-level run was made.
+* The gate-level runs of the level on the repaired RTL are those of the
+  sign-off command's whole run s24, on the synthesized and the routed
+  netlists of layout r14 (24 of 24 items passed), as s15 had been on r12.
+  No other gate-level run was made.
 * The case saturation sends one record, and no run has a case of four
   channels in phase at full scale without the later steps of saturation.
 
 8 Engineering Change 1 (ddc_engine_c4_eco1)
 ===========================================
 
-8.1 Patched testbench and checks
+8.1 Build
+---------
+
+The build ``ddc_engine_c4_eco1`` was engineering change 1 as a metal-only
+ECO on layout r12. It is no longer built or handed over. A metal-only change
+of r12's masks cannot carry the repair of the frame port and the dividers,
+and ``ddc_engine_c4_lp`` carries the change in its RTL in r12's slot
+(Sighnaghi-DDC Implementation Flow, section 17). The build's make targets
+run at commit f1842a5, and this section keeps the outcome of its checks as
+the build's record. Its test patch eco/eco1_test.patch is still applied by
+``ddc_engine_c4_lp`` (section 9).
+
+8.2 Patched testbench and checks
 --------------------------------
 
-The build ``ddc_engine_c4_eco1`` is verified by the testbench of
-``ddc_engine_c4`` as eco/eco1_test.patch changes it in the build's copy. The
-committed bench, model, cases and checks stay as released. The changes are
-listed below.
+eco/eco1_test.patch changes the testbench of ``ddc_engine_c4`` in a copy,
+and the committed bench, model, cases and checks stay as they are. The
+changes are listed below.
 
 =========================  ====================================================
-Check                      Rule on the changed build
+Check                      Rule on the changed RTL
 =========================  ====================================================
 Converter pins             The bench keeps the model's two's complement values
                            and inverts bit 15 once at the ADC ports and once at
@@ -731,69 +898,41 @@ Four-state reset check     The ID is compared in full with the value that make
 No case and no part of the model changed, because the conversion sits at
 the pins.
 
-8.2 Fails on release 1.1, passes on the change
-----------------------------------------------
+8.3 Record of the build's checks
+--------------------------------
 
-``make check-eco-bench LEVEL=ddc_engine_c4_eco1`` runs all twelve runs of
-the patched bench on the RTL of release 1.1, on r12's routed netlist, on
-the patched RTL and on the ECO netlist (run e2), and fails unless the first
-two fail and the last two pass. The outcome is listed below.
+``make check-eco-bench LEVEL=ddc_engine_c4_eco1`` ran all twelve runs of the
+patched bench on the RTL of release 1.1, on r12's routed netlist, on the
+patched RTL and on the ECO netlist (run e2), and failed unless the first two
+failed and the last two passed. The first two failed every run, on the DAC
+pins at 0x0000 in reset, on the DAC values and on the ID (0x5DDC0104), and
+the last two passed every run with tone latency 20, output interval 64 and
+divider alignment 2. Each fault of the change, planted alone in the patched
+RTL, was caught by the patched bench, and the patched four-state check
+passed on the patched RTL and failed on the RTL of release 1.1 and without
+DDC_EXPECT_ID. The mutant draw of the build was that of ``ddc_engine_c4``,
+and survivors 2 and 92 were proved on the patched copy as at that level.
 
-==================  ==============  ===========================================
-Design              Verdict         First lines of each failing run
-==================  ==============  ===========================================
-RTL of release 1.1  12 of 12 fail   ``DAC pins 0000 0000, not the
-                                    offset-binary zero 8000, during core
-                                    reset``; ``DAC -32768 -32768, expected 0
-                                    0``; ``read of 0x000 gave 5ddc0104,
-                                    expected 5ddc0204``
-r12 netlist         12 of 12 fail   the same three lines
-patched RTL         12 of 12 pass   tone latency 20, output interval 64,
-                                    divider alignment 2
-ECO netlist (e2)    12 of 12 pass   tone latency 20, output interval 64,
-                                    divider alignment 2
-==================  ==============  ===========================================
+After the repair, and before the build left, the sign-off command's bench,
+coverage and mutant checks ran once more on the build's copy (the bench,
+coverage and mutant run on the repaired RTL). It passed all twelve runs in
+49 s with a divider alignment of 3, caught 29 of 30 mutants and 19 of 20
+control mutants, and gave lines 100% (643 of 643) and branches 99.6% (283 of
+284).
 
-Each fault of the change was also planted alone in the patched RTL (the ADC
-lane, the DAC reset value, the ID, and one DAC lane), and the patched bench
-caught each. The patched four-state check passed on the patched RTL (ID
-0x5DDC0204), failed on the RTL of release 1.1 with the DAC pins at 0x0000
-and the ID at 0x5DDC0104, and failed without DDC_EXPECT_ID.
+8.4 Equivalence
+---------------
 
-8.3 Every channel in the hresetn run
-------------------------------------
-
-The bench run ``test=ahb_reset_apply`` of both levels now programs every
-channel with a new frequency, phase and amplitude before each apply that
-hresetn meets, with amplitudes scaled by 2/CHANNELS so that the sum stays
-below full scale, and reads every channel's staging registers back after
-each reset. A split outcome, some channels on the new values and others on
-the old, fails and names the channels. With the APPLY mask bits of channels
-1 and up gated by hresetn in the RTL, the released run passed at both
-levels, and the new run failed with ``it matches the applied one on
-channels 0 and the previous one on channels 1 2 3``. A narrower fault,
-channels 1 and up losing their staging registers at once, is caught at four
-channels but not at three with seed 9, because the one-cycle sweep does not
-always meet it.
-
-8.4 Coverage, mutants and sign-off
-----------------------------------
-
-The mutant draw of the changed build is that of ``ddc_engine_c4``: 29 of 30
-mutants and 19 of 20 control mutants killed, line coverage 100% and branch
-coverage 99.6%. Survivors 2 and 92 are proved as at the base level, on the
-patched copy (``make check-survivors LEVEL=ddc_engine_c4_eco1``).
-
-``make equivalence LEVEL=ddc_engine_c4_eco1`` proves the ECO netlist equal
+``make equivalence LEVEL=ddc_engine_c4_eco1`` proved the ECO netlist equal
 to the patched RTL. The patched RTL's synthesis came out differently from
 r12's in units that the patches leave alone, and the second copy of one
 half-band filter was not decided against its RTL, in 300 s, with the
 synthesis stages as hints, with r12's netlist of that unit as a hint, or in
-1,800 s. The check therefore also synthesizes the released RTL, proves each
-unit that no patch changes against the RTL in that netlist, and proves that
+1,800 s. The check therefore also synthesized the released RTL, proved each
+unit that no patch changes against the RTL in that netlist, and proved that
 netlist's unit equal to the changed build's own (a twin link, decided in
 about a second). The units of the changed files, ddc_conv_if and ddc_regs,
-are proved against the patched RTL directly.
+were proved against the patched RTL directly.
 
 9 Power-Recovered Level (ddc_engine_c4_lp)
 ==========================================
@@ -805,14 +944,21 @@ The level runs the testbench of engineering change 1 unchanged: tb/ with
 eco/eco1_test.patch applied to the level's copy, the same twelve runs with
 the same seeds, and the four-channel cases. The memory clock gates change
 no cycle at the ports (specification, section 13.3), so every expectation of
-the bench holds as it does for ``ddc_engine_c4_eco1``. The sign-off's bench,
-mutant and coverage checks on the level's RTL passed in run s21, with the
-mutant draw of ``ddc_engine_c4`` (29 of 30 and 19 of 20 control mutants
-killed, lines 100% and branches 99.3%), and survivors 2 and 92 are proved
-on the level's copy (``make check-survivors LEVEL=ddc_engine_c4_lp``). Two
-branches stay uncovered: the framer's, as at ``ddc_engine_c4``, and the
-else branch of the history model's write process, which the gated write
-clock now reaches only at a write.
+the patched bench holds as it did for ``ddc_engine_c4_eco1``. On the
+repaired RTL the sign-off command's bench, coverage and mutant checks
+passed in the bench, coverage and mutant run of the level: all twelve runs
+in 50 s, the figures of section 7.3, the mutant draw of ``ddc_engine_c4``
+with 29 of 30 and 19 of 20 control mutants caught, lines 100% (643 of 643)
+and branches 99.3% (282 of 284). Run s21 had given the same percentages.
+Survivors 2 and 92 are proved on the level's copy (``make check-survivors
+LEVEL=ddc_engine_c4_lp``). Two branches stay uncovered: the framer's, as at
+``ddc_engine_c4``, and the else branch of the history model's write process,
+which the gated write clock now reaches only at a write.
+
+The whole sign-off run s25 of the level (layout l10) is not recorded here,
+so the level's gate-level runs on the repaired RTL's netlists are not given.
+A first attempt at s25 ended with ``Killed`` after its crossings check and
+gave no verdict.
 
 9.2 Memory clock check
 ----------------------
