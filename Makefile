@@ -19,6 +19,7 @@ ECO_LEVELS    :=
 DERIVED_LEVELS := ddc_engine_c4_lp
 DERIVED_BASE_ddc_engine_c4_lp  := ddc_engine_c4
 DERIVED_TESTS_ddc_engine_c4_lp := eco1
+DERIVED_PLACE_SCRIPTS_ddc_engine_c4_lp := place_repair_regions.tcl
 DERIVED_CTS_SCRIPTS_ddc_engine_c4_lp   := cts/memory_gates.tcl cts/scan_reorder.tcl
 DERIVED_ECO_SCRIPTS_ddc_engine_c4_lp   := vt_recovery.tcl
 

@@ -9,6 +9,14 @@
 include $(dir $(abspath $(lastword $(MAKEFILE_LIST))))config.mk
 
 # ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The setup repair before legalization keeps the cells that it adds out of
+# the unit regions
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_DIR)/place_repair_regions.tcl
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
