@@ -272,13 +272,13 @@ to the domain whose chains are longest, so that no chain mixes functional
 clocks. The hclk flops form chains 16 and 17. Each chain takes a vertical
 slice of its domain, runs south along the slice's west half and back north
 along its east half, and so starts and ends near the north edge. The chain
-lengths of ``ddc_engine`` (run r9) are listed below, and those of
-``ddc_engine_c4`` in section 16.8.
+lengths of ``ddc_engine`` (run r13, 15,974 flip-flops) are listed below, and
+those of ``ddc_engine_c4`` in section 16.8.
 
 ===========  ========  ============
 Chains       Domain    Flops each
 ===========  ========  ============
-0 to 7       clk_core  948 to 949
+0 to 7       clk_core  949
 8 to 10      clk_div2  920
 11 to 15     clk_div4  932 to 933
 16, 17       hclk      480
@@ -747,8 +747,8 @@ netlist).
 ---------------------
 
 The level has the 18 chains of section 7. ``make check-scan`` shifted
-through every chain of the routed netlist of r12, with the lengths listed
-below, 20,915 flip-flops in all.
+through every chain of the routed netlist of r14, with the lengths listed
+below, 20,916 flip-flops in all.
 
 ===========  ========  ============
 Chains       Domain    Flops each

@@ -830,10 +830,11 @@ within each domain and stitched by placement. Each core-derived chain holds
 one clock domain. clk_core, clk_div2 and clk_div4 start with one chain each,
 and each further chain goes to the domain whose chains are longest.
 
-The first synthesis has 21,007 registers. The chains hold 20,915 of them,
+The synthesis of the level has 21,008 registers. The chains hold 20,916 of
+them,
 as follows:
 
-* 21,007 less the 37 flip-flops with an asynchronous clear (32 DAC register
+* 21,008 less the 37 flip-flops with an asynchronous clear (32 DAC register
   bits, the frame valid register and the 4 reset synchronizer stages), which
   have no scan twin;
 * less the 3 first stages of the apply request, acknowledge and core reset
@@ -847,7 +848,7 @@ The expected chains are listed below.
 ========  ========  ======  ======================
 Chains    Domain    Flops   Flops per chain
 ========  ========  ======  ======================
-0 to 7    clk_core  10,085  1,260 (0, 2, 5), 1,261
+0 to 7    clk_core  10,086  1,260 (0, 4), 1,261
 8 to 10   clk_div2  3,679   1,226 (8, 9), 1,227
 11 to 15  clk_div4  5,994   1,198 (11), 1,199
 16, 17    hclk      1,157   578, 579
@@ -1407,9 +1408,9 @@ lengths. Each chain is cut from the flip-flops of one domain grouped by the
 net at their clock pin, so that a chain stays within one clock gate's or
 root's branch where the branch is long enough, and after the clock trees
 are built each chain is ordered so that the flip-flops of one leaf buffer
-follow each other. In the final layout 906 links of 20,897 join flip-flops
-on different leaf buffers, against 9,012 in the order of placement. The
-chains are listed below.
+follow each other. In the final layout l11, 868 links join flip-flops on
+different leaf buffers, against 8,773 in the order of placement. The chains
+are listed below.
 
 ============  =========  ==================
 Chains        Domain     Flip-flops each
