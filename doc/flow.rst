@@ -379,8 +379,8 @@ The current layouts r13 and r14 were laid out with the flow of commit dd08270
 from the RTL that repairs the frame port and the dividers (Frame Port and
 Divider Repair, Release 1.4, section 3). Their routed audits in the
 functional mode are listed below, with the clk_core insertion at SS that
-``make check-clocks`` measured. Layout l10 of ``ddc_engine_c4_lp`` is listed
-in section 18.3.
+``make check-clocks`` measured. The layouts of ``ddc_engine_c4_lp`` are
+listed in section 18.3.
 
 =====  ==============  ========  ==========  ==========  ==================
 Run    Level           Flow      Setup, SS   Hold, FF    clk_core insertion
@@ -389,15 +389,16 @@ r13    ddc_engine      dd08270   +28.0 ps    +9.0 ps     370.7 ps
 r14    ddc_engine_c4   dd08270   +19.0 ps    +9.1 ps     349.6 ps
 =====  ==============  ========  ==========  ==========  ==================
 
-The placement audits of r14 and l10 miss setup with ideal clocks and
-estimated wires, and stand in signoff/pending as ``place_wns_c4`` and
-``place_wns_c4_lp`` with their causes. r14 reads -24.9 ps on channel 3's
-phase accumulator, where the placement repair's own estimate had closed at
-+18.1 ps. l10 reads -497.9 ps on the reset sequencer behind
+The placement audit of r14 misses setup with ideal clocks and estimated
+wires, and stands in signoff/pending as ``place_wns_c4`` with its cause. It
+reads -24.9 ps on channel 3's phase accumulator, where the placement
+repair's own estimate had closed at +18.1 ps. The repair of the clock tree
+stage mends the path, and the routed audit of r14 passes in both modes. The
+placement audit of l10 read -497.9 ps on the reset sequencer behind
 dividers_running, because a buffer that the placement repair added on that
 net joined the clock generator's corner region with its driver and was moved
-192 um into it. The repair of the clock tree stage mends both paths, and the
-routed audits of r14 and l10 pass in both modes.
+192 um into it. Layout l11 takes such buffers out of the regions (section
+18.1), and its placement audit passes with +23.6 ps at SS.
 
 11 Equivalence
 ==============
@@ -834,6 +835,11 @@ Step                         What it does                                      F
                              against its final DEF
 place, scan stitch           cuts each chain from one clock branch             flow/scan_stitch.tcl
                              (DDC_SCAN_ORDER = branch)
+place, before legalization   takes every buffer and inverter that the          flow/place_repair_regions.tcl,
+                             resizer added out of its unit region and moves    flow/place_repair.tcl
+                             it to the centre of the other pins on its nets,
+                             before the setup repair of section 8 and again
+                             after it
 clock tree, before           moves each memory clock gate beside its pin       flow/cts/memory_gates.tcl
                              and takes it off its channel gate's net, moves
                              every other clock gate to the centre of its
@@ -853,6 +859,21 @@ The level places its pins from the pin record of ``ddc_engine_c4``, which
 holds r12's pins (section 5). Sign-off freezes the level's ports, pins, pin
 order and outline against the final DEF of ``ddc_engine_c4``, so that level
 is built first.
+
+A buffer that the resizer adds on the net of a region member joins the
+member's region, and placement then puts it in that region however far its
+other pins stand. In layout l10 a buffer on u_clkgen.dividers_running
+joined the clock generator's corner region with its driver, while the net's
+input came from x = 164 um and its loads stood at x = 233 um. The net ran out
+to the corner and back through about 650 ps of buffers, set the placement
+audit at -497.9 ps and, in sign-off run s25, missed setup at SS by 8.8 ps
+at the scan input of u_clkgen.dividers_started. The level's hook before
+legalization, flow/place_repair_regions.tcl, therefore takes every buffer
+or inverter that the resizer added out of its region and moves it to the
+centre of the other pins on its nets, once before the setup repair of
+section 8 and once after it, and the step's own placer legalizes them. In
+layout l11 the hook moved 78 buffers, legalization's largest move fell from
+192.3 um (l10) to 20.8 um, and the placement audit reads +23.6 ps at SS.
 
 The placer sets each channel's clock gates among their flip-flops and the
 memory clock gates that hang on their outputs. Once the memory gates stand at
@@ -887,11 +908,13 @@ The trials of the level were built in build folders of their own, each from
 the committed state of its step, and judged by the sign-off command's
 slack, electrical, power and clocks checks (``--only``). They are listed
 below, with the power on the workload at TT and the hold buffers of the
-final layout. Layouts l9 and l10 are of the repaired RTL (Frame Port and
+final layout. Layouts l9 to l11 are of the repaired RTL (Frame Port and
 Divider Repair, Release 1.4, section 3) and were judged by the routed audit
-in the functional mode and by ``make check-clocks``, so their power and hold
-buffers are not given. l10 was built on l9's placement from the clock trees
-on.
+in the functional mode, by the placement audit and by ``make check-clocks``,
+so the power of l9 and l10 and their hold buffers are not given. The hold
+buffers of l11 are the instances named hold* in its final DEF. l10 was built
+on l9's placement from the clock trees on, and l11 was placed anew from the
+same synthesis.
 
 =====  ==============================================  ========  =========  ==========================================
 Run    Change                                          Power mW  Hold bufs  Result
@@ -914,11 +937,15 @@ l9     repaired RTL, pins from the pin record (flow                         setu
 l10    other clock gates at the centre of their loads                       setup +15.0 ps at SS, hold +8.2 ps at FF,
        (flow 51b3510)                                                       clk_core 363.4 ps, clk_div2 390.1 ps and
                                                                             clk_div4 384.0 ps at SS
+l11    resizer's buffers out of the unit regions,                2,361      placement audit +23.6 ps at SS, setup
+       placed anew (flow 2cd7b1d)                                           +15.1 ps at SS, hold +5.1 ps at FF,
+                                                                            clk_core 360.9 ps, clk_div2 396.3 ps and
+                                                                            clk_div4 378.3 ps at SS, skew 49.9 ps in a
+                                                                            domain and 51.8 ps at crossing pairs
 =====  ==============================================  ========  =========  ==========================================
 
 Run l8 is the layout of release 1.3, and ``make final
 LEVEL=ddc_engine_c4_lp`` rebuilt it in the level's own folder with the same
 final DEF, byte for byte. Its sign-off and the figures by part stand in the
-run record of the level (Power Runs of the Four-Channel Level). l10 is the
-current layout of the level, and its placement audit stands in
-signoff/pending (section 10).
+run record of the level (Power Runs of the Four-Channel Level). l11 is the
+current layout of the level, and its placement audit passes (section 10).
