@@ -91,3 +91,12 @@ l7,working tree after f7fcabd,as l6 with registers in the threshold recovery,sig
 l8,3d97064,as l7 with the divider paths kept; final DEF equal to l7's,final,,,,,0,,64.2,power_c4_lp.rst
 s21,3d97064,sign-off of l8 with --record; SIGNOFF PASS; 29 passed; power 137.57 mW on the workload at TT; frozen against r12 in ports pins pin order outline,signoff,11.7,0.0,9.2,,0,,64.2,power_c4_lp.rst
 s22,4bad9e2,make signoff --release of ddc_engine_c4_lp from a fresh clone of release 1.3; r12 and l8 byte for byte; SIGNOFF PASS; 30 passed; 16 of 16 own checks,signoff,11.7,0.0,9.2,,0,,64.2,release_1_3.rst
+r13,dd08270,repaired RTL; pins from r9's record,final,28.1,0.0,9.0,34,0,,63.4,repair_1_4.rst
+r14,dd08270,repaired RTL; pins from r12's record,final,19.0,0.0,9.1,17,0,,65.2,repair_1_4.rst
+l9,dd08270,repaired RTL of the power-recovered level; clk_core 420.6 ps at SS over its 380 ps ceiling,final,15.0,0.0,6.1,52,0,,,repair_1_4.rst
+l10,51b3510,l9's placement with the clock gates moved to the centre of their loads before the trees; clk_core 363.4 ps at SS,final,15.0,0.0,8.2,39,0,,,repair_1_4.rst
+s23,working tree after e4c41dd,sign-off of r13 with --record; SIGNOFF PASS; 28 passed,signoff,32.0,0.0,8.7,,0,,63.4,repair_1_4.rst
+s24,working tree after 0c1df67,sign-off of r14 with --record; SIGNOFF PASS; 28 passed,signoff,21.8,0.0,9.0,,0,,65.2,repair_1_4.rst
+l11,2cd7b1d,l10's synthesis placed anew with the resizer's buffers out of the unit regions; placement audit +23.6 ps,final,15.1,0.0,5.1,34,0,,,repair_1_4.rst
+s25,working tree after 51b3510,sign-off of l10 with --record; slack failed by 8.8 ps at SS on the scan input of dividers_started; stopped,signoff,-8.8,,,,,,,repair_1_4.rst
+s26,e8d4378,make signoff --release of ddc_engine from a fresh clone; r13's netlist and final DEF byte for byte; SIGNOFF PASS; 29 passed; record 19 of 19,signoff,32.0,0.0,8.7,,0,,63.4,repair_1_4.rst
