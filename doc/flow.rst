@@ -911,10 +911,10 @@ below, with the power on the workload at TT and the hold buffers of the
 final layout. Layouts l9 to l11 are of the repaired RTL (Frame Port and
 Divider Repair, Release 1.4, section 3) and were judged by the routed audit
 in the functional mode, by the placement audit and by ``make check-clocks``,
-so the power of l9 and l10 and their hold buffers are not given. The hold
-buffers of l11 are the instances named hold* in its final DEF. l10 was built
-on l9's placement from the clock trees on, and l11 was placed anew from the
-same synthesis.
+so the power of l9 and l10 and their hold buffers are not given. The power
+of l11 is that of its sign-off run s27, and its hold buffers are the
+instances named hold* in its final DEF. l10 was built on l9's placement from
+the clock trees on, and l11 was placed anew from the same synthesis.
 
 =====  ==============================================  ========  =========  ==========================================
 Run    Change                                          Power mW  Hold bufs  Result
@@ -937,7 +937,7 @@ l9     repaired RTL, pins from the pin record (flow                         setu
 l10    other clock gates at the centre of their loads                       setup +15.0 ps at SS, hold +8.2 ps at FF,
        (flow 51b3510)                                                       clk_core 363.4 ps, clk_div2 390.1 ps and
                                                                             clk_div4 384.0 ps at SS
-l11    resizer's buffers out of the unit regions,                2,361      placement audit +23.6 ps at SS, setup
+l11    resizer's buffers out of the unit regions,      136.60    2,361      placement audit +23.6 ps at SS, setup
        placed anew (flow 2cd7b1d)                                           +15.1 ps at SS, hold +5.1 ps at FF,
                                                                             clk_core 360.9 ps, clk_div2 396.3 ps and
                                                                             clk_div4 378.3 ps at SS, skew 49.9 ps in a
@@ -949,3 +949,6 @@ LEVEL=ddc_engine_c4_lp`` rebuilt it in the level's own folder with the same
 final DEF, byte for byte. Its sign-off and the figures by part stand in the
 run record of the level (Power Runs of the Four-Channel Level). l11 is the
 current layout of the level, and its placement audit passes (section 10).
+Sign-off run s27 of l11 (``--record``) gave SIGNOFF PASS with 29 checks
+passed, setup +3.9 ps at SS and hold +8.0 ps at FF, and 136.60 mW on the
+workload at TT.

@@ -648,4 +648,8 @@ output and of the divider stop (Sighnaghi-DDC Engine Specification, sections
 2.2 and 5.4). The level's layout l10 of the repaired RTL (flow of commit
 51b3510) missed setup in sign-off run s25 by 8.8 ps at SS on one endpoint,
 the scan input of u_clkgen.dividers_started, and its views were not checked.
-No crossing table of l10 is recorded.
+The current layout l11 (flow of commit 2cd7b1d) gave SIGNOFF PASS in
+sign-off run s27, with 29 checks passed, and its views are those that the
+own checks of ``make signoff LEVEL=ddc_engine_c4_lp`` write in that run.
+The level's crossing table is runs/crossings_ddc_engine_c4_lp.rst, which
+``make crossing-record`` writes on l11.

@@ -435,34 +435,34 @@ The scan chains keep their ports, domains and lengths and have a new order of
 flip-flops, so the ATPG patterns of r12 do not apply; the SoC's test program
 takes the level's own scan view.
 
-The figures of this section are those of l8, the layout of release 1.3
-(sign-off run s21). The RTL of l8 predates the repair of the frame output and
-of the divider stop, so what sections 4 and 5 say of frame_ready and of
-clk_div4_out in a core reset does not hold for l8. The level's layout l10 of
-the repaired RTL (flow of commit 51b3510) missed setup in sign-off run s25 by
-8.8 ps at SS on one endpoint, and its views were not checked (Sighnaghi-DDC
-Hand-off Views, section 9).
+The figures of this section are those of layout l11 (flow of commit
+2cd7b1d), laid out from the RTL that repairs the frame output and the
+divider stop, and of its sign-off run s27, which gave SIGNOFF PASS with 29
+checks passed. They are compared with r14, the layout of ``ddc_engine_c4``
+from the same repair, and its sign-off run s24 (section 8). The port
+timing tables of section 10.3 are still those of the views of l8, the
+layout of release 1.3 (sign-off run s21), whose RTL predates the repair.
 
 10.2 Power
 ----------
 
 The level has one supply pair, VDD and VSS, on the 16 and 16 M7 straps of
-section 8.2. On the workload at TT sign-off run s21 gives 137.6 mW in all,
-196.5 mA from the 0.7 V supply. Its parts are listed below. The memory
-figures rest on the kit's memory views and on the stated figures of the
-requirements, so they are estimates.
+section 8.2. On the workload at TT sign-off run s27 gives 136.6 mW in all,
+195.1 mA from the 0.7 V supply, against 174.8 mW of r14 in run s24. Its
+parts are listed below. The memory figures rest on the kit's memory views
+and on the stated figures of the requirements, so they are estimates.
 
 =================================  ==========  ==========
-Part                               r12 (s15)   Level (s21)
+Part                               r14 (s24)   l11 (s27)
 =================================  ==========  ==========
 Memories, stated figures           54.4 mW     54.4 mW
 Memories, views                    49.0 mW     13.8 mW
-Flip-flops                         34.8 mW     33.9 mW
-Clock trees and gates              13.1 mW     12.8 mW
-Other cells                        24.0 mW     22.7 mW
-Total                              175.3 mW    137.6 mW
-Internal                           88.9 mW     51.4 mW
-Switching                          26.6 mW     26.5 mW
+Flip-flops                         34.4 mW     33.8 mW
+Clock trees and gates              13.2 mW     12.1 mW
+Other cells                        23.8 mW     22.5 mW
+Total                              174.8 mW    136.6 mW
+Internal                           88.6 mW     50.8 mW
+Switching                          26.4 mW     26.1 mW
 Leakage                            5.4 mW      5.3 mW
 =================================  ==========  ==========
 
@@ -472,22 +472,35 @@ memory clocks no longer run at 350 MHz: a capture bank's clock pin sees
 12.5%, and a record readout or a burst of triggers raises the capture
 banks' share for its length. The SoC's power plan should take the
 workload figure above with the memories' stated figures as the level's
-average, and the ungated figure of r12 as its bound. With ideal supplies at
-the M7 pin shapes, the block's own static drop is 1.38% on VDD and 1.31% on
-VSS at the workload's power (s21), so 1.62% of the 3% limit remains for the
-SoC's grid, 0.35% more than at r12.
+average, and the ungated figure of r14 as its bound. With ideal supplies at
+the M7 pin shapes, the block's own static drop is 1.37% on VDD and 1.31% on
+VSS at the workload's power (s27), so 1.63% of the 3% limit remains for the
+SoC's grid, 0.36% more than at r14.
 
 10.3 Clocks and Timing at the Ports
 -----------------------------------
 
-The clock trees of the level arrive later than r12's: clk_core reaches its
-registers in 379.3 ps at SS, 8.1 ps later and 0.7 ps under its ceiling,
-clk_div2 in 415.6 ps and clk_div4 in 419.3 ps, with the worst crossing
-pair at 55.1 ps (``make check-clocks LEVEL=ddc_engine_c4_lp``). The
-forwarded clocks stand within the 30 ps that the budgets allow, adc_clk at
-375.6 ps (-7.1 ps from its registers' mean) and clk_div4_out at 397.2 ps
-(-13.2 ps) at SS. The threshold recovery slowed the port paths that had
-slack. ``make check-integration LEVEL=ddc_engine_c4_lp`` passed on the
+The clock trees of layout l11 arrive a little later than those of r14
+(``make check-clocks LEVEL=ddc_engine_c4_lp``, functional mode). At SS
+clk_core reaches its registers in 360.9 ps, 11.3 ps later than at r14 and
+19.1 ps under its ceiling, clk_div2 in 396.3 ps (388.3 ps at r14) and
+clk_div4 in 378.3 ps (371.4 ps). The largest skew within a domain is
+49.9 ps (clk_div4, 28.9 ps at r14) and the worst crossing pair 51.8 ps
+(clk_core to clk_div2, 56.7 ps at r14). The forwarded clocks of l11 reach
+their pins at the times below after the rising edge of clk_core at its pin,
+with the offset from their port registers' mean, against the 30 ps that the
+budgets allow.
+
+=============  ======================  ======================  ======================
+Clock          SS                      TT                      FF
+=============  ======================  ======================  ======================
+adc_clk        339.7 ps, -9.1 ps       256.3 ps, -9.3 ps       210.6 ps, -9.9 ps
+clk_div4_out   369.8 ps, +5.1 ps       284.2 ps, +3.2 ps       237.7 ps, +1.3 ps
+=============  ======================  ======================  ======================
+
+At SS adc_clk arrives 15.8 ps and clk_div4_out 9.7 ps later than at r14
+(section 8.4). The threshold recovery slowed the port paths that had slack.
+``make check-integration LEVEL=ddc_engine_c4_lp`` passed on the
 views of l8 at SS, TT and FF with the worst slacks below, against those of
 r12, the four-channel layout of release 1.3.
 

@@ -1368,8 +1368,8 @@ whose clocks part at the root of their tree, and the 5% derate on that
 separate clock path cost about 4,300 hold buffers. In this level each
 chain is cut from one clock branch, and after the trees are built each
 chain is reordered so that the flip-flops of one leaf buffer follow each
-other. The chains keep their number and lengths and stand in section
-13.6. On the routed layout, every cell outside the clock network and the
+other. The final layout l11 holds 2,361 hold buffers. The chains keep
+their number and lengths and stand in section 13.6. On the routed layout, every cell outside the clock network and the
 scan enable tree whose setup slack at SS exceeds a floor (150, 80, then 40
 ps) moves one threshold up (SLVT to LVT, LVT to RVT) while the worst setup
 slack stays at 15 ps or more. The cells keep their footprints and pins, so
@@ -1380,7 +1380,8 @@ no wire changes.
 
 The budget by part is listed below: the figures of r12 (run s15), the
 targets as revised from the split of r12 (Power and Hold Buffers of Layout
-r12, section 7) and the level's own sign-off run s21. The memory figures
+r12, section 7) and sign-off run s27 of the level's layout l11, split by
+part with checks/power/power_split.py. The memory figures
 rest on the kit's memory views and on the stated figures, so the saving in
 the memories is an estimate. The memories' 5.16 mW of leakage in their
 views, and the 54.4 mW of stated figures, are not changed by any means of
@@ -1388,16 +1389,16 @@ the level, and the cells' own leakage is 0.3 mW, so leakage is no means of
 the level.
 
 =================================  ==========  ==========  ==========  ==============================================
-Part                               r12 (mW)    Target      s21 (mW)    Means
+Part                               r12 (mW)    Target      s27 (mW)    Means
 =================================  ==========  ==========  ==========  ==============================================
 Memories, stated figures           54.40       54.40       54.40       none, fixed by the requirements
 Memories, views                    49.02       13.8        13.79       gates open only at an access
-Flip-flops                         34.83       34.8        33.86       higher threshold where slack allows
-Clock-tree buffers and gates       13.11       13.2        12.81       memory gates' own trees
-Hold buffers                       1.01        0.4         0.18        scan order, memory clocks ahead
-Other repair buffers               2.83        2.8         3.10        none
-Combinational logic                20.15       20.2        19.43       higher threshold where slack allows
-Total                              175.34      139.6       137.57
+Flip-flops                         34.83       34.8        33.83       higher threshold where slack allows
+Clock-tree buffers and gates       13.11       13.2        12.08       memory gates' own trees
+Hold buffers                       1.01        0.4         0.15        scan order, memory clocks ahead
+Other repair buffers               2.83        2.8         3.01        none
+Combinational logic                20.15       20.2        19.34       higher threshold where slack allows
+Total                              175.34      139.6       136.60
 =================================  ==========  ==========  ==========  ==============================================
 
 13.6 Scan chains
