@@ -651,5 +651,7 @@ the scan input of u_clkgen.dividers_started, and its views were not checked.
 The current layout l11 (flow of commit 2cd7b1d) gave SIGNOFF PASS in
 sign-off run s27, with 29 checks passed, and its views are those that the
 own checks of ``make signoff LEVEL=ddc_engine_c4_lp`` write in that run.
-The level's crossing table is runs/crossings_ddc_engine_c4_lp.rst, which
-``make crossing-record`` writes on l11.
+The level's crossing table is runs/crossings_ddc_engine_c4_lp.rst, as
+``make crossing-record`` writes it on l11. It lists 230 endpoint groups in
+the functional mode, the worst with +22.2 ps of setup slack at SS and
++29.6 ps of hold slack at FF.

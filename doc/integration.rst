@@ -486,7 +486,11 @@ clk_core reaches its registers in 360.9 ps, 11.3 ps later than at r14 and
 19.1 ps under its ceiling, clk_div2 in 396.3 ps (388.3 ps at r14) and
 clk_div4 in 378.3 ps (371.4 ps). The largest skew within a domain is
 49.9 ps (clk_div4, 28.9 ps at r14) and the worst crossing pair 51.8 ps
-(clk_core to clk_div2, 56.7 ps at r14). The forwarded clocks of l11 reach
+(clk_core to clk_div2, 56.7 ps at r14). The crossing table is
+runs/crossings_ddc_engine_c4_lp.rst, as ``make crossing-record`` writes it
+on l11 (230 endpoint groups in the functional mode, worst setup +22.2 ps at
+SS and worst hold +29.6 ps at FF, against +64.8 ps and +22.1 ps at r14).
+The forwarded clocks of l11 reach
 their pins at the times below after the rising edge of clk_core at its pin,
 with the offset from their port registers' mean, against the 30 ps that the
 budgets allow.
