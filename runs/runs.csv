@@ -100,3 +100,4 @@ s24,working tree after 0c1df67,sign-off of r14 with --record; SIGNOFF PASS; 28 p
 l11,2cd7b1d,l10's synthesis placed anew with the resizer's buffers out of the unit regions; placement audit +23.6 ps,final,15.1,0.0,5.1,34,0,,,repair_1_4.rst
 s25,working tree after 51b3510,sign-off of l10 with --record; slack failed by 8.8 ps at SS on the scan input of dividers_started; stopped,signoff,-8.8,,,,,,,repair_1_4.rst
 s26,e8d4378,make signoff --release of ddc_engine from a fresh clone; r13's netlist and final DEF byte for byte; SIGNOFF PASS; 29 passed; record 19 of 19,signoff,32.0,0.0,8.7,,0,,63.4,repair_1_4.rst
+s27,working tree after 2cd7b1d,sign-off of l11 with --record; SIGNOFF PASS; 29 passed; power 136.60 mW on the workload at TT; frozen against r14 in ports pins pin order outline,signoff,3.9,0.0,8.0,,0,,64.0,repair_1_4.rst

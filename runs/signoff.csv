@@ -50,20 +50,20 @@ ddc_engine_c4_eco1,setup_slack_ns,0.034413
 ddc_engine_c4_eco1,synth_cells,107758
 ddc_engine_c4_eco1,timed_endpoints,88166
 ddc_engine_c4_eco1,wire_length_um,742814
-ddc_engine_c4_lp,bench_divider_align_cycles,2
+ddc_engine_c4_lp,bench_divider_align_cycles,3
 ddc_engine_c4_lp,bench_output_interval_cycles,64
 ddc_engine_c4_lp,bench_tone_latency_cycles,20
-ddc_engine_c4_lp,cell_area_um2,18090.5
+ddc_engine_c4_lp,cell_area_um2,18020
 ddc_engine_c4_lp,core_area_um2,49044.8
 ddc_engine_c4_lp,die_area_um2,51097.7
 ddc_engine_c4_lp,die_aspect,2
-ddc_engine_c4_lp,excepted_endpoints,14774
+ddc_engine_c4_lp,excepted_endpoints,14770
 ddc_engine_c4_lp,exceptions,10
-ddc_engine_c4_lp,hold_slack_ns,0.009229
+ddc_engine_c4_lp,hold_slack_ns,0.008002
 ddc_engine_c4_lp,max_delays_ns,1
 ddc_engine_c4_lp,period_ns,0.714
-ddc_engine_c4_lp,power_mw,137.565
-ddc_engine_c4_lp,setup_slack_ns,0.011717
-ddc_engine_c4_lp,synth_cells,108057
-ddc_engine_c4_lp,timed_endpoints,88246
-ddc_engine_c4_lp,wire_length_um,800351
+ddc_engine_c4_lp,power_mw,136.602
+ddc_engine_c4_lp,setup_slack_ns,0.003882
+ddc_engine_c4_lp,synth_cells,108156
+ddc_engine_c4_lp,timed_endpoints,88250
+ddc_engine_c4_lp,wire_length_um,773963
