@@ -76,7 +76,7 @@
  
    task automatic reference_clear();
      for (int c = 0; c < CHANNELS; c++) begin
-@@ -772,9 +788,21 @@
+@@ -776,9 +792,21 @@
      end
    endtask
  
@@ -100,7 +100,7 @@
      end
    endtask
  
-@@ -814,6 +842,10 @@
+@@ -818,6 +846,10 @@
      adc_q = 16'(value_q);
      adc_driven_i[next_time & 63] = value_i;
      adc_driven_q[next_time & 63] = value_q;
@@ -111,7 +111,7 @@
  
      // Frame ready
      case (ready_mode)
-@@ -1251,6 +1283,10 @@
+@@ -1255,6 +1287,10 @@
        end
        dac_model_i[core_time & 63] = int'(saturate(longint'(expect_i[slot]), 16));
        dac_model_q[core_time & 63] = int'(saturate(longint'(expect_q[slot]), 16));
@@ -122,7 +122,7 @@
        if (main_match && count == 0 && !expect_alternate_valid[slot] &&
            (saturate(longint'(expect_i[slot]), 16) != expect_i[slot] ||
             saturate(longint'(expect_q[slot]), 16) != expect_q[slot])) begin
-@@ -1846,7 +1882,7 @@
+@@ -1850,7 +1886,7 @@
      expected = 32'd0;
      reads_checked++;
      if (address == ADDR_ID) begin
@@ -131,7 +131,7 @@
      end else if (address == ADDR_STATUS) begin
        care = 32'hFFFF_FFFC;
        if (data[0] == 1'b0) begin
-@@ -1974,6 +2010,7 @@
+@@ -1978,6 +2014,7 @@
      time_valid = 1'b0;
      reset_assert_edge = core_post_pending ? core_edges + 1 : core_edges;
      reset_div4_rise_edge = -1;
@@ -139,7 +139,7 @@
      record_channel = -1;
      fork_active = 1'b0;
      for (int j = 0; j < 32; j++) begin
-@@ -2366,6 +2403,9 @@
+@@ -2370,6 +2407,9 @@
      if (dac_clipped_checked == 0) begin
        fail("no DAC sample of a clipped tone sum checked");
      end
@@ -149,7 +149,7 @@
  
      // Every channel on one tone, summed to full scale and looped back at
      // unit gain. Taps of twice the gain make every FIR saturate inside the
-@@ -3062,7 +3102,7 @@
+@@ -3066,7 +3106,7 @@
        $display("BENCH ERROR %t T=%0d: tone latency %0d cycles, not %0d (limit %0d)", $realtime, core_time,
                 tone_latency, TONE_LATENCY, TONE_LIMIT);
      end
@@ -158,7 +158,7 @@
      if (align_cycles_max >= 0) begin
        $display("FIGURE divider_align_cycles %0d", align_cycles_max);
      end
-@@ -3088,6 +3128,8 @@
+@@ -3092,6 +3132,8 @@
      $display("BENCH NOTE test %s: records by channel%s", test_name, by_channel);
      $display("BENCH NOTE test %s: %0d tones entered or left the DAC sum, %0d records from a holdoff end",
               test_name, mask_changes_checked, holdoff_records_checked);

@@ -751,8 +751,12 @@ module ddc_engine_tb;
   endtask
 
   // Control outputs once a reset has acted
+  // From an unknown start the dividers are known from the third clk_core
+  // edge of a core reset, when they have stopped
   task automatic check_known();
-    if ($isunknown({clk_div4_out, frame_valid, ahb_hreadyout, ahb_hresp, adc_clk})) begin
+    logic divided_known;
+    divided_known = (core_state != CORE_RESET || core_edges > reset_assert_edge + 2) ? clk_div4_out : 1'b0;
+    if ($isunknown({divided_known, frame_valid, ahb_hreadyout, ahb_hresp, adc_clk})) begin
       fail($sformatf("unknown control output: clk_div4_out %b frame_valid %b hreadyout %b hresp %b adc_clk %b",
                      clk_div4_out, frame_valid, ahb_hreadyout, ahb_hresp, adc_clk));
     end
