@@ -628,30 +628,23 @@ in r12's slot (section 9). Its scripts run at commit f1842a5.
 The power-recovered level ``ddc_engine_c4_lp`` (Sighnaghi-DDC Engine
 Specification, section 13) is handed over with the same set of views as
 section 6, written by ``make views LEVEL=ddc_engine_c4_lp`` into
-build/ddc_engine_c4_lp/views/ from its final layout (run l8), each timing
-view in a session of its own. Its abstract equals r12's byte for byte, since
-the pins and the outline are r12's and the abstract blocks every layer up
-to M7 over the die. The logical netlist holds 120,074 cells and the physical
-one 272,622. The timing views are the level's own (Sighnaghi-DDC Engine
-Integration, section 10.3).
+build/ddc_engine_c4_lp/views/ from its final layout, run l11 (flow of commit
+2cd7b1d), each timing view in a session of its own, by the own checks of
+sign-off run s27. Its abstract equals that of ddc_engine_c4's r14 byte for
+byte, since the pins and the outline are r12's at both levels and the
+abstract blocks every layer up to M7 over the die. The timing views are the
+level's own (Sighnaghi-DDC Engine Integration, section 10.3).
 
-``make check-views LEVEL=ddc_engine_c4_lp`` passed every check of section
-6.3 on these views, and ``make check-integration LEVEL=ddc_engine_c4_lp``
-passed at SS, TT and FF. ``make check-level-lef LEVEL=ddc_engine_c4_lp``
-compares the abstract's outline and pins with r12's, and ``make
-check-level-lef-bad`` shows that comparison failing on a copy of r12's
-abstract with one pin moved by 0.1 um.
+In s27, ``make check-views LEVEL=ddc_engine_c4_lp`` passed every check of
+section 6.3 on these views, ``make check-integration LEVEL=ddc_engine_c4_lp``
+passed at SS, TT and FF (frame_ready with +659.3 ps of setup at SS and
++65.9 ps of hold at FF), and ``make check-level-lef LEVEL=ddc_engine_c4_lp``
+found the abstract's outline and 263 pins, shapes included, equal to those
+of ddc_engine_c4's abstract; ``make check-level-lef-bad`` shows that
+comparison failing on a copy with one pin moved by 0.1 um. The file sizes
+and cell counts of l11's views were not tabulated here.
 
-The figures of this section are those of the views of l8, the layout of
-release 1.3 (sign-off run s21), whose RTL predates the repair of the frame
-output and of the divider stop (Sighnaghi-DDC Engine Specification, sections
-2.2 and 5.4). The level's layout l10 of the repaired RTL (flow of commit
-51b3510) missed setup in sign-off run s25 by 8.8 ps at SS on one endpoint,
-the scan input of u_clkgen.dividers_started, and its views were not checked.
-The current layout l11 (flow of commit 2cd7b1d) gave SIGNOFF PASS in
-sign-off run s27, with 29 checks passed, and its views are those that the
-own checks of ``make signoff LEVEL=ddc_engine_c4_lp`` write in that run.
 The level's crossing table is runs/crossings_ddc_engine_c4_lp.rst, as
-``make crossing-record`` writes it on l11. It lists 230 endpoint groups in
-the functional mode, the worst with +22.2 ps of setup slack at SS and
-+29.6 ps of hold slack at FF.
+``make check-crossings`` writes it on l11 (``make crossing-record``). It
+lists 230 endpoint groups in the functional mode, the worst with +22.2 ps of
+setup slack at SS and +29.6 ps of hold slack at FF.

@@ -504,23 +504,25 @@ clk_div4_out   369.8 ps, +5.1 ps       284.2 ps, +3.2 ps       237.7 ps, +1.3 ps
 
 At SS adc_clk arrives 15.8 ps and clk_div4_out 9.7 ps later than at r14
 (section 8.4). The threshold recovery slowed the port paths that had slack.
-``make check-integration LEVEL=ddc_engine_c4_lp`` passed on the
-views of l8 at SS, TT and FF with the worst slacks below, against those of
-r12, the four-channel layout of release 1.3.
+``make check-integration LEVEL=ddc_engine_c4_lp`` passed on the views of
+l11 at SS, TT and FF in s27, with the worst slacks below, against those of
+r14 (section 8.5).
 
-==============  =====  ============  ============  ==========  ==========
-Port group      Ports  Setup, SS     r12           Hold, FF    r12
-==============  =====  ============  ============  ==========  ==========
-ADC inputs      32     +153.2 ps     +159.7 ps     +21.0 ps    +21.5 ps
-DAC outputs     32     +52.2 ps      +100.5 ps     +67.4 ps    +91.0 ps
-frame_ready     1      +744.4 ps     +778.1 ps     +69.7 ps    +80.0 ps
-frame outputs   66     +1,031.0 ps   +940.0 ps     +82.9 ps    +91.1 ps
-AHB inputs      51     +732.7 ps     +887.6 ps     +6.5 ps     +4.2 ps
-AHB outputs     34     +1,578.9 ps   +1,609.9 ps   +51.8 ps    +44.2 ps
-==============  =====  ============  ============  ==========  ==========
+=============  =====  ===========  ===========  ========  =========
+Port group     Ports  Setup, SS    r14          Hold, FF  r14
+=============  =====  ===========  ===========  ========  =========
+ADC inputs     32     +205.5 ps    +188.0 ps    +13.6 ps  +17.8 ps
+DAC outputs    32     +33.6 ps     +118.8 ps    +71.1 ps  +75.4 ps
+frame_ready    1      +659.3 ps    +689.4 ps    +65.9 ps  +87.0 ps
+frame outputs  66     +1,135.8 ps  +915.2 ps    +76.9 ps  +100.3 ps
+AHB inputs     51     +833.9 ps    +772.8 ps    +9.3 ps   +11.0 ps
+AHB outputs    34     +1,558.5 ps  +1,616.6 ps  +40.7 ps  +34.5 ps
+=============  =====  ===========  ===========  ========  =========
 
 Some port figures of the views, in ps at SS, TT and FF, are listed below
-for r12 and the level, as the views check prints them.
+for r12 and the level's release 1.3 layout l8, as the views check printed
+them; they were not tabulated again for l11, whose views check passed in
+s27.
 
 ==============  ==================  ======================  ======================
 Port            Figure              r12                     Level
@@ -533,8 +535,8 @@ adc_clk         clk_core to output  374.4, 284.7, 235.7     391.5, 299.4, 249.9
 ahb_hrdata[0]   hclk to output      350.8, 245.5, 186.9     387.8, 272.1, 207.8
 ==============  ==================  ======================  ======================
 
-hclk reaches the level's registers 138.6 to 183.1 ps after its pin at SS,
-105.9 to 141.3 ps at TT and 88.2 to 121.0 ps at FF in its views, up to 8 ps
+In l8's views hclk reached the level's registers 138.6 to 183.1 ps after
+its pin at SS, 105.9 to 141.3 ps at TT and 88.2 to 121.0 ps at FF, up to 8 ps
 later than at r12. Counted from hclk at the registers, the AHB inputs hold
 by 6.5 ps at FF against r12's 4.2 ps; counted from hclk at the pin they
 need the balancing or the longer hold of section 8.5, as at r12.
