@@ -439,9 +439,10 @@ The figures of this section are those of layout l11 (flow of commit
 2cd7b1d), laid out from the RTL that repairs the frame output and the
 divider stop, and of its sign-off run s27, which gave SIGNOFF PASS with 29
 checks passed. They are compared with r14, the layout of ``ddc_engine_c4``
-from the same repair, and its sign-off run s24 (section 8). The port
-timing tables of section 10.3 are still those of the views of l8, the
-layout of release 1.3 (sign-off run s21), whose RTL predates the repair.
+from the same repair, and its sign-off run s24 (section 8). Only the last
+table of section 10.3, some port figures of the views, and the hclk
+arrivals after it are those of l8, the layout of release 1.3 (sign-off run
+s21), whose RTL predates the repair.
 
 10.2 Power
 ----------

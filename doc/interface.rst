@@ -65,19 +65,19 @@ register.
 1.1 Converter Lane Format
 -------------------------
 
-The engine computes in two's complement. The build ``ddc_engine_c4_eco1``
-(engineering change 1, Sighnaghi-DDC Engine Specification, section 12) meets
-a converter PHY whose lanes carry offset binary, so bit 15 of adc_i, adc_q,
-dac_i and dac_q is inverted at its pins and every other bit is unchanged.
-A sample x in two's complement appears at the pins as x + 32,768. The
-format of each build is listed below.
+The engine computes in two's complement. The level ``ddc_engine_c4_lp``
+carries engineering change 1 (Sighnaghi-DDC Engine Specification, sections
+12 and 13) and meets a converter PHY whose lanes carry offset binary, so
+bit 15 of adc_i, adc_q, dac_i and dac_q is inverted at its pins and every
+other bit is unchanged. A sample x in two's complement appears at the pins
+as x + 32,768. The format of each build is listed below.
 
 ===================  ================  ===========================  ================
 Build                Lane format       Sample -32,768 / 0 / 32,767  DAC pins in reset
 ===================  ================  ===========================  ================
 ddc_engine           two's complement  0x8000 / 0x0000 / 0x7FFF     0x0000
 ddc_engine_c4        two's complement  0x8000 / 0x0000 / 0x7FFF     0x0000
-ddc_engine_c4_eco1   offset binary     0x0000 / 0x8000 / 0xFFFF     0x8000
+ddc_engine_c4_lp     offset binary     0x0000 / 0x8000 / 0xFFFF     0x8000
 ===================  ================  ===========================  ================
 
 The DAC pins show the code of zero from the moment rst_core_n falls, in
@@ -150,7 +150,7 @@ Specification, sections 3 to 6).
 The facts that depend on the build are listed in the table below.
 
 ========================  ==============  ==============  ==================
-Item                      ddc_engine      ddc_engine_c4   ddc_engine_c4_eco1
+Item                      ddc_engine      ddc_engine_c4   ddc_engine_c4_lp
 ========================  ==============  ==============  ==================
 CHANNELS                  3               4               4
 ID version                0x01            0x01            0x02

@@ -720,6 +720,22 @@ Tone adder                 pipelined: the masked tones are registered beside
                            path of sign-off runs s6 to s8 at SS, +10.4 ps,
                            ran from a tone CORDIC's output through the mask,
                            the three-input sum and the saturation.
+Framer                     the skid buffer, the frame output registers and
+                           the valid register load at every clk_div4 edge at
+                           which frame_ready is high or the output registers
+                           hold no word, and the read-issue limit follows the
+                           same load (section 5.4). Reason: a receiver that
+                           waits for frame_valid before it raises frame_ready
+                           deadlocked the frame port, since an empty output
+                           register loaded only on frame_ready.
+Clock generator            the dividers stop and start on a clk_core register
+                           that samples the synchronized reset, and a
+                           clk_div4 high phase that has begun runs to its end;
+                           the first clk_div4 edge after a release comes one
+                           clk_core cycle later (section 2.2). Reason: the
+                           asynchronously asserted reset reached the divider
+                           flip-flops' D inputs, so a divider could go
+                           metastable and send a runt on the divided clocks.
 =========================  ===================================================
 
 The outline that the starting utilization of 63% gives at the freeze is fixed
@@ -1074,13 +1090,15 @@ version 0x02 in the ID register, so that software can tell it from release
 1.1. Ports, pins, clocks, modes, budgets, scan chains, frames and the
 register map are those of release 1.1.
 
-The change is made only on ``ddc_engine_c4``, as a metal-only ECO on the
-routed database of its layout r12. No cell is added, removed, moved or
-resized, and the base layers stay as r12 has them, so only spare cells and
-cells already in the logic can be connected anew. ``ddc_engine`` has no
-spares and keeps release 1.0. The changed build is called
+The change was made first on ``ddc_engine_c4``, as a metal-only ECO on the
+routed database of its layout r12, handed over in releases 1.2 and 1.3 and
+no longer handed over since release 1.4 (section 12.6); this section
+describes that build. No cell is added, removed, moved or resized, and the
+base layers stay as r12 has them, so only spare cells and cells already in
+the logic can be connected anew. ``ddc_engine`` has no spares, and the
+change was not made on it. The changed build is called
 ``ddc_engine_c4_eco1``, and its top module is the same ``ddc_engine_c4``.
-The three builds are listed below.
+The three builds of release 1.2 are listed below.
 
 ===================  ========  ==============  ==========================
 Build                Channels  ID              Converter lanes at the pins
@@ -1220,18 +1238,27 @@ with the figures of section 8.
 12.6 Build
 ----------
 
-The RTL and the flow of both levels stay as released, so that make
-rebuilds r9 and r12 byte for byte. The changes to the RTL and to the
-testbench, model and checks are patches (eco/eco1_rtl.patch and
-eco/eco1_test.patch) that make applies to a copy in the build's folder.
-``make final LEVEL=ddc_engine_c4_eco1`` builds r12 if needed, runs the ECO
-stage on its routed database and writes the build's own database, DEF,
-GDS, netlist and SPEF. The sign-off configuration
-signoff/ddc_engine_c4_eco1.toml includes the level's locked limits, names
-the changed RTL as its design and its synthesis as the netlist to compare,
-and freezes the ports, pins, pin order, outline, placement, base layers and
-clock tree against r12. Its own targets are no cell added, removed, moved or
-resized, and at most 48 rerouted nets.
+The build ``ddc_engine_c4_eco1`` is no longer handed over, and make no
+longer takes it as a level: its RTL carries the two defects that release 1.4
+repairs (section 10), and a metal-only change of r12's masks cannot carry
+the repair. ``ddc_engine_c4_lp`` carries engineering change 1 in its RTL in
+the same SoC slot (section 13). The build runs at commit f1842a5, whose
+sources and flow are those of commit a79b119; CI from a fresh clone of
+a79b119 rebuilt r9, r12 and the build's layout e2 byte for byte (Release
+Runs of CI, section 1). No commit since release 1.4 rebuilds them: the
+shared RTL has changed, and the levels are laid out as r13 and r14. The
+changes to the RTL and to the testbench, model and checks are patches
+(eco/eco1_rtl.patch and eco/eco1_test.patch) that make applies to a copy in
+the build's folder; the test patch is still applied to the sources of
+``ddc_engine_c4_lp``. At commit f1842a5, ``make final
+LEVEL=ddc_engine_c4_eco1`` builds r12 if needed, runs the ECO stage on its
+routed database and writes the build's own database, DEF, GDS, netlist and
+SPEF, and its sign-off configuration signoff/ddc_engine_c4_eco1.toml
+includes the level's locked limits, names the changed RTL as its design and
+its synthesis as the netlist to compare, and freezes the ports, pins, pin
+order, outline, placement, base layers and clock tree against r12. Its own
+targets are no cell added, removed, moved or resized, and at most 48
+rerouted nets.
 
 13 Power-Recovered Level ddc_engine_c4_lp
 =========================================
@@ -1257,6 +1284,9 @@ ddc_engine_c4        4         0x5DDC0104      two's complement             chan
 ddc_engine_c4_eco1   4         0x5DDC0204      offset binary                channel gate
 ddc_engine_c4_lp     4         0x5DDC0204      offset binary                gated to each access
 ===================  ========  ==============  ===========================  ======================
+
+``ddc_engine_c4_eco1`` was handed over in releases 1.2 and 1.3 and is no
+longer handed over (section 12.6).
 
 The level's RTL is the released RTL with the units that it changes
 replaced by its own versions, kept in rtl/c4_lp. These are the converter
@@ -1427,16 +1457,19 @@ Chains        Domain     Flip-flops each
 
 ``make final LEVEL=ddc_engine_c4_lp`` copies the sources into the level's
 build folder with the units of rtl/c4_lp in place of the released ones and
-the test patch of engineering change 1 applied, builds r12 first, since the
-level reads r12's final DEF for its pins, and then the level from its own
-synthesis to GDS with its own settings file. The released RTL, flow and
-layouts stay as they are, so make rebuilds r9, r12 and e2 byte for byte.
-The testbench is the one of engineering change 1: tb/ with
-eco/eco1_test.patch applied to the copy, the same twelve runs with the same
-seeds, and the four-channel cases. The sign-off configuration
-signoff/ddc_engine_c4_lp.toml includes the locked
-signoff/ddc_engine_c4_lp.limits.toml, names the level's copy of the RTL as
-its design and its synthesis as the netlist to compare, and freezes ports,
-pins, pin order and outline against r12. The level's own checks are those
-of ``ddc_engine_c4``, with the memory clock check of section 13.3 and the
-comparison of its abstract with r12's.
+the test patch of engineering change 1 applied, brings the final layout of
+``ddc_engine_c4`` up to date first, since sign-off freezes the level's
+ports, pins and outline against its final DEF, and then builds the level
+from its own synthesis to GDS with its own settings file. The level places
+its pins from the pin record of ``ddc_engine_c4``, which holds r12's pins and
+outline, so both layouts have r12's. The committed RTL of the other levels
+stays as it is: the level's own units live only in the copy. The testbench
+is the one of engineering change 1: tb/ with eco/eco1_test.patch applied to
+the copy, the same twelve runs with the same seeds, and the four-channel
+cases. The sign-off configuration signoff/ddc_engine_c4_lp.toml includes
+the locked signoff/ddc_engine_c4_lp.limits.toml, names the level's copy of
+the RTL as its design and its synthesis as the netlist to compare, and
+freezes ports, pins, pin order and outline against the final DEF of
+``ddc_engine_c4``. The level's own checks are those of ``ddc_engine_c4``,
+with the memory clock check of section 13.3 and the comparison of its
+abstract with that of ``ddc_engine_c4``.
