@@ -414,9 +414,9 @@ cannot carry the repair, and ``ddc_engine_c4_lp`` carries engineering change
 The level ``ddc_engine_c4_lp`` (Sighnaghi-DDC Engine Specification, section
 13) takes the slot of ``ddc_engine_c4``. Its outline, pins, pin order and pin
 shapes are r12's. Its abstract, which blocks every layer up to M7 over the
-die, equals r12's byte for byte, and ``make check-level-lef
-LEVEL=ddc_engine_c4_lp`` compares the outline and all 263 pins, shapes
-included. It carries engineering change 1 (Sighnaghi-DDC Engine
+die, equals that of ``ddc_engine_c4``'s r14 byte for byte, and ``make
+check-level-lef LEVEL=ddc_engine_c4_lp`` compares the outline and all 263
+pins, shapes included. It carries engineering change 1 (Sighnaghi-DDC Engine
 Specification, section 12), so its function at the pins differs from that of
 ``ddc_engine_c4`` as listed below.
 
